@@ -1,0 +1,442 @@
+stishovite-ciu specification
+============================
+
+stishovite-ciu is the curve intersection unit of the ray-tracing core. It finds
+where a ray meets a cubic Bezier hair segment of varying radius, by Bezier
+clipping on the squared distance between the ray and the curve. One unit sits in
+each ray-tracing core. It runs at 1.125 GHz (``clk``, 888.888 ps) on ASAP7 and
+starts 16 clip steps every 12 cycles.
+
+The unit has two levels. ``ciu_tile`` is a hardened clip tile that performs one
+clip step every 12 cycles. ``ciu_top`` holds sixteen tiles in four columns of
+four above a control strip. The strip admits jobs, keeps each job's record and
+interval stack in SRAM, dispatches steps to the tiles and returns hits. What is
+seen at the ports and registers is specified in the interface specification
+(``doc/interface.rst``), and the floorplan and clocking in the sections below.
+
+Jobs and clip steps
+-------------------
+
+A job is one ray and one cubic Bezier segment, given in ray space, where the ray
+runs along +z from the origin. The segment has four control points, each with
+coordinates x, y and z and a radius r. The unit looks for the parameters t in
+[0, 1] where
+
+.. math::
+
+   D(t) = x(t)^2 + y(t)^2 - r(t)^2
+
+changes sign, that is where the ray enters the swept tube. Each job keeps a stack
+of parameter intervals, at most eight deep, and starts with [0, 1]. The top
+interval is popped and sent to a tile as one clip step. The step does four
+things:
+
+#. restricts x, y, r and z to the interval (subdivision),
+#. forms the seven degree-six Bernstein coefficients of D on the interval
+   (distance polynomial),
+#. clips the interval to where the convex hull of the coefficients crosses zero
+   (hull clip),
+#. maps the clip back to the interval and decides what follows (decide).
+
+The step returns one of four results. A job returns each hit that it finds, in
+the order found, and ends with one closing record.
+
+========  ==================================================================
+Result    Meaning
+========  ==================================================================
+drop      The hull does not cross zero. The interval is discarded.
+continue  The clip kept at most half of the interval. The clipped interval
+          replaces it.
+split     The clip kept more than half. The clipped interval is halved and
+          both halves are pushed, the lower half on top.
+hit       The clipped interval is no wider than the job's tolerance. The
+          hit carries t (the clipped interval's lower end) and the depth
+          z(t).
+========  ==================================================================
+
+Number formats
+--------------
+
+Every quantity is an integer. A scale of 2^n means that the integer holds the
+value times 2^n.
+
+=====================  ===========================  =========================
+Quantity               Format                       Range
+=====================  ===========================  =========================
+x, y, z                16-bit two's complement      -32768 to 32767
+r                      12-bit unsigned              0 to 4095
+Shared exponent        8-bit, carried unchanged     any
+Parameter (a, b, t)    25-bit unsigned, scale 2^24  0 to 2^24 (1.0 inclusive)
+Tolerance exponent T   5-bit unsigned               0 to 24
+Restricted power       27-bit two's complement,     below 2^26 in magnitude
+coefficients           scale 2^7
+D coefficients c_k     36-bit two's complement      below 2^34 in magnitude
+Local clip parameter   17-bit unsigned, scale 2^16  0 to 65536
+Depth                  27-bit two's complement,     below 2^26 in magnitude
+                       scale 2^10
+=====================  ===========================  =========================
+
+The unit of last place of a parameter (ulp) is 2^-24. Parameters saturate at
+1.0 by construction: every computed endpoint lies between the endpoints of the
+interval that it came from. The exponent scales all coordinates alike, so it
+changes no decision of the clip. It is returned in each record for the hit
+scheduler.
+
+``rne(v, n)`` below is v / 2^n rounded to the nearest integer, with ties to the
+even integer, for v of either sign. ``floor`` and ``ceil`` are taken on the
+exact rational value.
+
+Clip step arithmetic
+--------------------
+
+This section is the bit-exact definition of a step. The reference model
+(``model/ciu_model.py``) follows it line by line. A step has the control points,
+the interval [A, B] (0 <= A <= B <= 2^24) and the tolerance exponent T.
+
+Power basis
+~~~~~~~~~~~
+
+For each of x, y, r and z, with control values c0 to c3, the power coefficients
+are exact integers:
+
+.. code-block:: text
+
+   p0 = c0
+   p1 = 3 (c1 - c0)
+   p2 = 3 (c0 - 2 c1 + c2)
+   p3 = c3 - c0 + 3 (c1 - c2)
+
+They need 20 bits with sign. Only adders are used.
+
+Parameter powers
+~~~~~~~~~~~~~~~~
+
+.. code-block:: text
+
+   W  = B - A
+   A2 = rne(A * A, 24)     A3 = rne(A2 * A, 24)
+   W2 = rne(W * W, 24)     W3 = rne(W2 * W, 24)
+
+All four lie in 0 to 2^24. With W1 = W, these take 4 products a step.
+
+Taylor shift to A
+~~~~~~~~~~~~~~~~~
+
+For each of x, y and r (18 products a step), at scale 2^24:
+
+.. code-block:: text
+
+   m1 = p1 * A    m2 = p2 * A    m3 = p3 * A
+   n2 = p2 * A2   n3 = p3 * A2   o3 = p3 * A3
+   Q0 = p0 * 2^24 + m1 + n2 + o3
+   Q1 = p1 * 2^24 + 2 m2 + 3 n3
+   Q2 = p2 * 2^24 + 3 m3
+   Q3 = p3 * 2^24
+   q_k = rne(Q_k, 17)          (k = 0 .. 3, scale 2^7)
+
+Q1 is the derivative at A and Q2 half the second derivative, so |q1| < 2^25,
+|q2| < 2^26 and |q3| < 2^25. q0 is the curve at A, below 2^22.
+
+Scaling to the interval
+~~~~~~~~~~~~~~~~~~~~~~~
+
+For each of x, y and r (9 products a step), at scale 2^7:
+
+.. code-block:: text
+
+   X0 = q0
+   X_k = rne(q_k * W_k, 24)    (k = 1 .. 3, W_1 = W, W_2 = W2, W_3 = W3)
+
+X0 to X3 (and Y, R alike) are the power coefficients of the coordinate on the
+local parameter s in [0, 1], where t = a + (b - a) s.
+
+Distance polynomial
+~~~~~~~~~~~~~~~~~~~
+
+The 30 pair products X_i X_j, Y_i Y_j and R_i R_j (i <= j) give the power
+coefficients of D at scale 2^14:
+
+.. code-block:: text
+
+   E_k = sum over i <= j, i + j = k of  m_ij (X_i X_j + Y_i Y_j - R_i R_j)
+   m_ij = 1 if i = j, else 2                          (k = 0 .. 6)
+
+The Bernstein coefficients times 60 follow with constant weights, which are
+shifts and adds:
+
+.. code-block:: text
+
+   G_i = sum over k = 0 .. i of  C(i, k) * (60 / C(6, k)) * E_k
+   c_i = rne(G_i, 17)                                  (i = 0 .. 6)
+
+====  ==========================
+i     weights on E_0 .. E_i
+====  ==========================
+0     60
+1     60 10
+2     60 20 4
+3     60 30 12 3
+4     60 40 24 12 4
+5     60 50 40 30 20 10
+6     60 60 60 60 60 60 60
+====  ==========================
+
+The factor 60 clears the denominators and changes no sign or ratio. c_i is 7.5
+times the Bernstein coefficient of D in coordinate units. Each Bernstein
+coefficient of x^2 is a weighted mean of products of restricted control values,
+so it lies below 2^30, and |c_i| < 7.5 (2^30 + 2^30 + 2^24) < 2^34. The
+coefficients are held in 36 bits with margin, and no step saturates them.
+
+Hull clip
+~~~~~~~~~
+
+The control points of D are (k/6, c_k). Let P, N and Z be the indices with
+c_k > 0, c_k < 0 and c_k = 0.
+
+* If all seven are zero, the clip keeps the whole interval: lo = 0, hi = 65536.
+* Otherwise each zero index k is a candidate crossing k/6, and each pair of
+  i in P and j in N is a candidate crossing
+
+  .. math::
+
+     u_{ij} = \frac{j c_i - i c_j}{6 (c_i - c_j)}
+
+  With p positive, n negative and z zero coefficients there are p n + z
+  candidates, at most 12.
+* Each candidate u gives floor(65536 u) and ceil(65536 u).
+* lo is the least floor and hi the greatest ceil over all candidates.
+* With no candidate the result is drop.
+
+The numerator is below 2^38 and the denominator below 2^39. Candidates are
+rounded outward, so the clip never loses a crossing of the hull.
+
+Decide
+~~~~~~
+
+.. code-block:: text
+
+   A' = A + floor(W * lo / 2^16)
+   B' = A + ceil(W * hi / 2^16)
+   W' = B' - A'
+
+The rules are taken in this order:
+
+#. no candidate: drop;
+#. W' <= 2^T: hit at t = A';
+#. 2 W' > W: split into [A', M] and [M, B'], with M = A' + floor(W' / 2);
+#. otherwise: continue with [A', B'].
+
+Since T >= 0, an interval of one ulp or less is always a hit and is never
+halved. A continue at least halves the width, and each half of a split is
+narrower than the interval that was popped, so every job ends.
+
+The depth of a hit is z at t = A', by Horner's rule on the power coefficients
+of z (3 products):
+
+.. code-block:: text
+
+   h2    = pz2 * 2^7 + rne(pz3 * A', 17)     (scale 2^7)
+   h1    = pz1 * 2^7 + rne(h2 * A', 24)      (scale 2^7)
+   depth = pz0 * 2^10 + rne(h1 * A', 21)     (scale 2^10)
+
+|h2| <= max(|pz2|, |pz2 + pz3|) < 2^19 and |h1| is a secant slope below
+3 * 2^16, so both fit 27 bits at scale 2^7. Depth lies within the segment's z
+range, plus rounding.
+
+A step takes 4 + 18 + 9 + 30 + 2 + 3 = 66 products, within the 72 that six
+multipliers give in 12 cycles. Every product fits a signed 27 x 27 bit
+multiplier.
+
+Job control
+-----------
+
+Each job has a stack of up to eight intervals (levels 0 to 7), a count of steps
+left, its tolerance exponent T, an incomplete flag and a hit-found flag. T and
+the step limit are taken from the registers in the cycle in which the job is
+accepted on ``job_in``. Admission pushes [0, 2^24] as level 0.
+
+The job then repeats, one step in flight at a time:
+
+#. If the stack is empty, the job ends.
+#. If no steps are left, the remaining intervals are discarded, the job is
+   marked incomplete, and the job ends.
+#. The top interval (level L) is popped and sent as a step. One step is
+   counted.
+#. The result is applied:
+
+   ========  =============================================================
+   Result    Stack after the step
+   ========  =============================================================
+   drop      levels 0 .. L-1
+   continue  [A', B'] at level L
+   split     upper half [M, B'] at level L, lower half [A', M] at L+1;
+             when L = 7 the upper half is dropped, the lower half is
+             written at level 7 and the job is marked incomplete
+   hit       levels 0 .. L-1; the hit record is sent, and the job waits
+             until it has left on ``hit_out``
+   ========  =============================================================
+
+When the job ends, its closing record is sent: ``miss`` if it found no hit,
+``end`` if it did, flagged last, and flagged incomplete if an overflow or the
+step limit cut it short. The job's slot is free once the closing record has
+left. Records of one job leave in the order found. Records of different jobs
+may interleave in any order.
+
+Step limit
+  A step limit of S allows exactly S steps. A job whose stack empties on its
+  S-th step is complete.
+
+Overflow
+  Only a split popped from level 7 overflows. The dropped upper half is the
+  part of the interval with the larger parameters, so a job that overflows
+  still returns the hits of smallest t that it reaches.
+
+Tile
+----
+
+A tile holds four stages, each with an initiation interval of 12 cycles, so a
+tile works on up to four steps at once and starts one every 12 cycles.
+
+==================  =========================================================
+Stage               Work
+==================  =========================================================
+Subdivision         power basis, parameter powers, Taylor shift and scaling
+                    for x, y and r (31 products)
+Distance            pair products, power to Bernstein, rounding to 36 bits
+polynomial          (30 products)
+Hull clip           candidates, divider, least floor and greatest ceil
+Decide              map back, decision, halving, depth (5 products)
+==================  =========================================================
+
+The six multipliers (``MULTIPLIERS`` = 6) are shared by all four stages on a
+fixed 12-cycle schedule, given with each product's cycle and operand widths in
+the section on the multiplier schedule. Each multiplier is a signed 27 x 27 bit
+multiplier with a two-cycle pipeline. The hull clip has its own divider, which
+accepts one candidate a cycle.
+
+Chains
+------
+
+Work travels north and results travel south through the four tiles of a column.
+Each chain has exactly one register in each tile, and no chain register ever
+stalls. Tiles are identical and carry no position. A work item carries a hop
+count. A tile whose work register holds a valid item with hop 0 takes the item
+into its input buffer, and otherwise passes it north with the hop count reduced
+by one. The dispatcher sets the hop count to the target tile's row.
+
+A tile's input buffer has two entries. The dispatcher holds two credits for each
+tile. Credits return on the result chain as a 4-bit vector: each tile passes
+south the vector that it received, shifted up by one place, with its own credit
+in bit 0. A tile sets its credit bit in the cycle after an entry of its buffer is
+freed. At the strip, bit k of the vector is the credit of the tile in row k.
+
+The strip accepts a result in every cycle, so the result chain needs no credits.
+A tile passes on every valid result that it receives from the north, and puts
+its own result on the chain in a cycle when the register that it loads is free.
+
+Work item (312 bits, ``work_in`` and ``work_out``)
+
+=========  =====  ===========================================================
+Bits       Width  Field
+=========  =====  ===========================================================
+247:0      248    job record without the tag: control points and exponent,
+                  in the layout of ``job_in_data[247:0]``
+272:248    25     interval lower end A
+297:273    25     interval upper end B
+302:298    5      tolerance exponent T
+308:303    6      job slot in the column
+310:309    2      hop count
+311        1      valid
+=========  =====  ===========================================================
+
+Result item (88 bits, ``result_in`` and ``result_out``)
+
+=========  =====  ===========================================================
+Bits       Width  Field
+=========  =====  ===========================================================
+74:0       75     payload, by kind: continue A' [24:0], B' [49:25];
+                  split A' [24:0], M [49:25], B' [74:50];
+                  hit t [24:0], depth [51:25]; unused bits are zero
+76:75      2      kind: 0 drop, 1 continue, 2 split, 3 hit
+82:77      6      job slot
+83         1      valid
+87:84      4      credit vector
+=========  =====  ===========================================================
+
+Without contention an item reaches the tile in row 3 in five cycles from the
+dispatcher's output register, and a result from that tile reaches the strip in
+five cycles, against a limit of six.
+
+Tile ports
+
+==============  =========  =====  ============================================
+Port            Direction  Edge   Function
+==============  =========  =====  ============================================
+clk             in         south  core clock
+rst_n_in        in         south  core reset from the tile below or the strip
+rst_n_out       out        north  core reset, registered once in the tile
+scan_en_in      in         south  scan enable
+scan_en_out     out        north  scan enable, buffered through
+scan_in[1:0]    in         south  chains 0 and 1, running north
+scan_out[1:0]   out        north  chains 0 and 1
+scan_in[3:2]    in         north  chains 2 and 3, running south
+scan_out[3:2]   out        south  chains 2 and 3
+work_in         in         south  work item from below
+work_out        out        north  work item to the tile above
+result_in       in         north  result item from the tile above
+result_out      out        south  result item to the tile below
+==============  =========  =====  ============================================
+
+The tile's reset is the registered ``rst_n_out``. ``scan_in`` and ``scan_out``
+are stitched after synthesis. In the RTL the scan outputs are driven low.
+
+Top
+---
+
+The strip holds, for each column, a work-list manager, a dispatcher, one record
+SRAM (``ciu_sram_64x256``: 64 records of 256 bits) and two stack SRAMs
+(``ciu_sram_256x64``: even levels in one, odd levels in the other, word
+address slot * 4 + level / 2). A result that writes two levels writes one in
+each macro.
+
+Admission
+  registers ``job_in`` at the pins, together with T and the step limit, picks
+  the column with the most free slots (the lowest column on a tie), writes the
+  record into that column's record SRAM at a free slot and pushes [0, 2^24].
+
+Work-list manager
+  keeps each slot's state, stack depth, steps left, T and flags, the list of
+  jobs ready to dispatch, and the credits. It writes results into the stack,
+  ahead of pops, and ends a job at the result that leaves its stack empty.
+
+Dispatcher
+  pops a ready job's top interval, reads its record, joins them into a work
+  item, and drives the column base register, which feeds the tile in row 0.
+
+Hit return
+  forms records from the four columns, taken round robin, into
+  ``hit_out_data``. A hit waits in its job's stack word, and its job is not
+  dispatched until it has left. Backpressure on ``hit_out_ready`` holds only
+  such jobs, never a chain.
+
+Registers
+  the AXI4-Lite slave on ``aclk`` holds the control and settings registers.
+  Counters and sticky status bits live on ``clk`` and are read over timed paths.
+
+Clocks and resets
+-----------------
+
+``clk`` enters on the west edge. ``aclk`` is ``clk`` through the clock gate
+wrapper ``ciu_clock_gate``, enabled by ``axi_clk_en``. The GPU's clock
+controller drives ``axi_clk_en`` high in every second cycle, so ``aclk`` runs at
+half the rate of ``clk`` and in phase with the GPU's own AXI clock. Both clocks
+come from one source and every path between them is timed.
+
+Both resets are active low and synchronous. ``rst_n`` is registered at the pin,
+again at each column base, and once in each tile. ``s_axi_aresetn`` resets the
+AXI4-Lite slave and the settings registers on ``aclk``. What each reset alone
+does, and its minimum length, is in the interface specification.
+
+Every flip-flop is a scan flip-flop. Register banks are clock gated through
+``ciu_clock_gate``, whose test enable is ``scan_en``. Every flip-flop with a
+reset value is on an ungated clock or has the reset in its gate's enable.
