@@ -11,8 +11,8 @@ The unit has two levels. ``ciu_tile`` is a hardened clip tile that performs one
 clip step every 12 cycles. ``ciu_top`` holds sixteen tiles in four columns of
 four above a control strip. The strip admits jobs, keeps each job's record and
 interval stack in SRAM, dispatches steps to the tiles and returns hits. What is
-seen at the ports and registers is specified in the interface specification
-(``doc/interface.rst``), and the floorplan and clocking in the sections below.
+seen at the ports and registers is specified in the interface specification.
+The floorplan is derived in Floorplan and clocking.
 
 Jobs and clip steps
 -------------------
@@ -309,8 +309,8 @@ Decide              map back, decision, halving, depth (5 products)
 ==================  =========================================================
 
 The six multipliers (``MULTIPLIERS`` = 6) are shared by all four stages on a
-fixed 12-cycle schedule, given with each product's cycle and operand widths in
-the section on the multiplier schedule. Each multiplier is a signed 27 x 27 bit
+fixed 12-cycle schedule. The multiplier schedule gives each product's cycle,
+multiplier and operand widths, the divider, and each stage's latency. Each multiplier is a signed 27 x 27 bit
 multiplier with a two-cycle pipeline. The hull clip has its own divider, which
 accepts one candidate a cycle.
 

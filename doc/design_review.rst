@@ -1,0 +1,151 @@
+Design review
+=============
+
+The plan was reviewed before design work, by working concrete cases through
+it. R1 to R13 come from the first review of the plan, S1 to S3 from a second
+review, and F1 onwards from the project's own work. Each row gives the failing
+case, its severity, the fix or the reason for none, and the test or run that
+covers it. The status column says what has been run on the design as it
+stands. "Open" means that the covering test or run does not exist yet or has
+not passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A job halves, finds a hit in the upper half while the lower half waits,
+       and the lower half ends empty. No record carries the last flag, and a
+       slot freed at the first pop could receive the old job's result.
+     - serious
+     - Every job ends with one closing record, flagged last. A job ends at the
+       result that leaves its stack empty, and its slot is freed when the
+       closing record leaves.
+     - Top bench, run ``review``: ``split_hits_first_last`` (hits in both
+       halves) and one closing record a job; slot reuse with all 256 slots
+       full in run ``backpressure``.
+   * - R2
+     - Reserving result space at dispatch needs about 7,500 flip-flops in the
+       strip.
+     - serious
+     - Each result is written into its own job's free stack words, ahead of
+       pops, so the result chain needs no credits.
+     - Top bench, run ``workload`` at 16 steps per 12 cycles with random
+       ``hit_out_ready``, and the strip's cell count at synthesis.
+   * - R3
+     - A straight strand of radius 3 cut into three segments returns three
+       misses, because the hull clip ignored zero coefficients.
+     - serious
+     - Each zero coefficient is a candidate at k/6, and seven zeros keep the
+       whole interval.
+     - Model and benches: ``strand_segment_1..3`` (as given and with
+       normalized mantissas), ``all_zero``, ``root_on_half``.
+   * - R4
+     - 1.0 does not fit a 24-bit fraction, so a root at the segment end is
+       lost and a one-ulp interval is halved forever.
+     - serious
+     - Parameters are 1.24 values. A clipped interval no wider than 2^T ulp,
+       and so every one-ulp interval, is a hit and is never halved.
+     - ``root_at_zero``, ``root_below_one`` (hit at 1 - 2^-24 with T = 0),
+       ``root_at_one``, and every job set at T = 0.
+   * - R5
+     - Register writes or an AXI reset change the tolerance and step limit
+       under jobs in flight, and tiles had no tolerance.
+     - serious
+     - Admission captures T and the step limit for each job. T travels in
+       the work item.
+     - Top bench, runs ``registers`` and ``resets``: writes and an AXI reset
+       in mid-traffic, each job checked at its own settings.
+   * - R6
+     - Counters on ``aclk`` miss one-cycle ``clk`` events.
+     - serious
+     - Counters and sticky bits live on ``clk`` and are read over timed paths.
+     - Top bench, run ``registers``: back-to-back acceptance and hits against
+       the bench's own counts.
+   * - R7
+     - Hold repair on the SRAM inputs breaks the 8% hold-buffer limit.
+     - serious
+     - The SRAMs are clocked about 60 ps ahead of the strip's registers.
+     - Top clock tree run with the hold-buffer area script (not yet run).
+   * - R8
+     - Three SRAMs side by side leave no room for their pin edges.
+     - serious
+     - The record SRAM is mirrored to face two stacked stack SRAMs across the
+       manager's channel.
+     - Top floorplan and placement, layout picture; global route (not yet
+       run).
+   * - R9
+     - The tile outline was sized before scan.
+     - serious
+     - The outline comes from the scan netlist's area.
+     - Tile floorplan from the synthesized netlist with SDFH area, and the
+       floorplan check script.
+   * - R10
+     - One divider cannot serve 12 candidates in a 9-cycle step.
+     - minor
+     - The divider count follows the step interval.
+     - Multiplier schedule. At ``MULTIPLIERS`` = 6 one divider takes a
+       candidate a cycle. The workload run's throughput figure.
+   * - R11
+     - ``aclk`` in shift mode was timed as divided by two.
+     - minor
+     - The shift constraints give ``aclk`` edges 1, 2 and 3.
+     - Shift-mode SDC, sign-off timing in shift (not yet run).
+   * - R12
+     - A synchronous reset does not reach a clock-gated bank.
+     - minor
+     - Every flip-flop with a reset value is on an ungated clock or has the
+       reset in its gate's enable.
+     - Four-state reset simulation (not yet written) and the core reset in
+       mid-traffic in run ``resets``.
+   * - R13
+     - The clock trunk on M7 cannot keep double spacing.
+     - minor
+     - The trunk runs on M5 and M6 in the channels.
+     - Top clock tree and the M7 reservation script (not yet run).
+   * - S1
+     - The top's IR analysis loads only the SRAMs, so the sixteen tiles'
+       current through the M8 and M9 grid is missed.
+     - serious
+     - Each tile instance is loaded with the tile's own workload power in the
+       top's drop analysis, and a tile without a figure fails the run.
+       The 2.0% top and 1.0% tile shares stay.
+     - Top IR analysis (not built yet).
+   * - S2
+     - Port delays have no stated clock reference, so insertion delay can
+       eat the 417 ps left for ``hit_out`` after the outside delay.
+     - serious
+     - Port budgets count from the mean clock arrival at the port registers
+       (``at_mean_arrival``). The integration notes give that arrival at
+       each corner once the tree is built, and the GPU's registers must be
+       clocked to it.
+     - Constraints (``at_mean_arrival`` in every port delay); arrival figures
+       from the top clock tree run (not built yet).
+   * - S3
+     - At a stack overflow or the step limit, what happens to the remaining
+       intervals was open, and at the step limit a job could hold its slot
+       forever.
+     - serious
+     - An overflowing split keeps the lower half and drops the upper one, and
+       the job goes on. At the step limit the remaining intervals are
+       discarded, a waiting hit is sent, and the incomplete closing record
+       follows.
+     - Model and top bench: ``all_zero`` at T = 10 (overflow, then step
+       limit) and the settings with step limits of 1 and 5.
+   * - F1
+     - Near a simple root the computed coefficients carry a rounding error of
+       about 2^-8 coordinate units, so t is known only to about
+       2^-8 / \|x'\| (x' in mantissa units). ``root_on_half`` (x from 512 to
+       3584) finds its hit 71 ulp from 0.5 at T = 10 and returns a miss at
+       T = 0.
+     - serious
+     - None yet. The expected records follow the specification bit for bit.
+       A conservative hull (coefficients within their error bound taken as
+       zero) or wider operands would keep the root. Until then, inputs should
+       use the full mantissa range.
+     - ``root_on_half`` in the review set (model figures above).

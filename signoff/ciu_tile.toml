@@ -1,0 +1,38 @@
+include = "signoff/ciu_tile.limits.toml"
+design = "designs/ciu_tile.json"
+
+[files]
+synth = "build/ciu_tile/1_synth.v"
+odb = "build/ciu_tile/6_final.odb"
+gds = "build/ciu_tile/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ciu_tile.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ciu_tile.shift.sdc"]
+
+# chain ports keep 40% of the period inside the tile
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_pct = [0.0, 60.0]
+output_pct = [0.0, 60.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 1.5]
+output_ns = [0.0, 1.5]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[inserted]]
+hold = { scan_en_in = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement"
