@@ -36,3 +36,8 @@ hold = { scan_en_in = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement"
+
+[[fault]]
+patch = "tests/faults/model_rounding.patch"
+command = "python3 model/test_model.py"
+says = "FAIL"
