@@ -134,11 +134,15 @@ CTRL, HIT_TOL and STEP_LIMIT live on ``aclk`` and are reset by
 of 1 to a W1C bit clears it in one ``clk`` cycle. An event in that cycle sets the
 bit again.
 
-The AXI4-Lite slave takes a write when both ``s_axi_awvalid`` and
-``s_axi_wvalid`` are high and no write response is waiting, and raises
-``s_axi_awready`` and ``s_axi_wready`` together for that one cycle. It takes a
-read when no read response is waiting. Each response follows at the next
-``aclk`` edge and holds until its ready.
+The AXI4-Lite slave registers its ready outputs. When it samples
+``s_axi_awvalid`` and ``s_axi_wvalid`` both high at an ``aclk`` edge, with no
+write response waiting and its ready low, it raises ``s_axi_awready`` and
+``s_axi_wready`` together for the next ``aclk`` cycle and takes the write at the
+edge that ends it. A read is taken the same way, one edge after
+``s_axi_arvalid`` is sampled high with no read response waiting. A master must
+therefore hold its valid signals until the transfer, as AXI requires. Each
+response is raised at the edge that takes its request and holds until its
+ready.
 
 Where requests meet
 -------------------

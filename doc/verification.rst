@@ -1,0 +1,243 @@
+Verification plan
+=================
+
+Two self-checking testbenches verify the unit from its ports: ``tb/ciu_top_tb.sv``
+drives ``ciu_top`` and ``tb/ciu_tile_tb.sv`` drives one ``ciu_tile``. Both were
+written from the specification and the interface specification, not from the
+RTL. Every record, result and register value that they check comes either from
+the reference model, through the case files in ``tests/cases/``, or from the
+bench's own count of what happened at the ports.
+
+Each run is one set of plusargs. A run prints its progress, ends with
+``BENCH PASS`` or ``BENCH FAIL``, and stops with ``BENCH FAIL`` when its
+watchdog expires. ``+period_ns`` sets the clock period and ``+seed`` the
+bench's own random sequence.
+
+Expected results
+----------------
+
+``tests/gen_bench_cases.py`` writes the top bench's job sets from the model. Each
+set holds every job at every pair of T and step limit in its list, so that any
+order of register writes leaves every accepted job with a setting that the set
+holds. For each job and setting, ``<set>_steps.hex`` gives the model's step
+count and whether the job overflowed or reached its step limit.
+
+==================  =====  ============================  ==================================
+Set                 Jobs   Settings (T x step limit)     Use
+==================  =====  ============================  ==================================
+``bench_traffic``   384    {0, 4, 10, 24} x              random jobs of at most 40 steps,
+                           {1, 3, 8, 256, 1023}          for traffic, resets and registers
+``bench_review``    15     {0, 4, 10, 24} x {1, 12, 64}  the design review's directed jobs
+``bench_workload``  384    {2} x {1, 48}                 jobs of 10 to 48 steps
+==================  =====  ============================  ==================================
+
+The tile bench reads ``tile_steps_work.hex`` and ``tile_steps_result.hex``
+from the model's own generator: 2,400 steps from job traces and random
+intervals at T of 0, 4, 10 and 24.
+
+Regenerate the sets after any change to the model:
+
+.. code-block:: sh
+
+   python3 model/gen_cases.py
+   python3 tests/gen_bench_cases.py
+
+What every run checks
+---------------------
+
+The top bench samples the ports at the falling edge of ``clk`` and drives them a
+quarter period after the rising edge. ``axi_clk_en`` is high in every second
+cycle, the AXI4-Lite inputs change only after ``aclk`` edges, and the AXI4-Lite
+outputs are sampled at the ``clk`` edges that are ``aclk`` edges. In every
+cycle of every run the bench checks the following.
+
+* Every ``hit_out`` record matches the model's next record for the job with its
+  tag, at the T and step limit that the registers held before the edge at which
+  the job was accepted. The last flag is set on the job's final record only.
+  A record for a tag with no job in flight fails, so records of jobs discarded
+  by a reset are caught. Tags of discarded jobs are reused last.
+* ``hit_out_valid`` and ``hit_out_data`` hold until the transfer.
+* ``job_in_ready`` and ``hit_out_valid`` are low from the edge after ``rst_n``
+  is first sampled low up to and including the first edge that samples it high.
+  A job taken at the first edge of the reset counts as discarded.
+* No job is taken from three edges after a write of CTRL.ENABLE = 0.
+* The AXI4-Lite outputs change only at ``aclk`` edges. A write is taken at
+  every ``aclk`` edge with ``s_axi_awvalid`` and ``s_axi_wvalid`` high and no
+  write response waiting, and at no other, with ``s_axi_awready`` equal to
+  ``s_axi_wready``. A read is taken at every ``aclk`` edge with
+  ``s_axi_arvalid`` high and no read response waiting. Each response is valid
+  at the next ``aclk`` edge and holds, with its data, until its ready.
+  While ``s_axi_aresetn`` is sampled low after its first low edge, every
+  AXI4-Lite ready and valid output is low, and a pending response is dropped.
+* Every read returns what the bench expects. CTRL, HIT_TOL and STEP_LIMIT
+  hold the value before any write taken at the same edge. JOBS, HITS and
+  CLOSED equal the bench's counts of transfers up to the edge before the read
+  is taken. STEPS lies between the step counts of the jobs closed and of the
+  jobs accepted, which pins it exactly once the unit is idle. Unused bits read
+  as 0. Addresses that are not one of the eight registers answer SLVERR and
+  read as 0.
+* STATUS.BUSY is checked when jobs have been held, or none, for six cycles
+  before the read. OVERFLOW and LIMIT must read 1 once a job with that event,
+  accepted after the last clear, has closed, and 0 when no such job has been
+  in flight since the clear. Between these, and within six cycles of a core
+  reset, the bits are not checked.
+
+The tile bench checks in every cycle that ``rst_n_out`` is ``rst_n_in``
+delayed by one cycle and that ``scan_en_out`` follows ``scan_en_in``. An item
+with hop 1 to 3 leaves on ``work_out`` in the next cycle with its hop reduced
+by one and nothing else changed, and an item with hop 0 never leaves. A valid
+``result_in`` leaves on ``result_out`` in the next cycle, unchanged. Bits 3 to 1
+of the credit vector are the north's bits 2 to 0 of the cycle before. Each own
+credit returns one buffer entry, never more than the two in use, and two own
+credits are at least 12 cycles apart. Each own result matches the model for its
+slot. While the tile is in reset, ``work_out`` and ``result_out`` carry no valid
+item and, from the second reset cycle, no credit.
+
+Top bench runs
+--------------
+
+======================  =================================================  ==================
+Run                     What it adds                                       Covers
+======================  =================================================  ==================
+``+test=workload``      Jobs of 10 to 48 steps from ``bench_workload``     R2, R10, the
+                        fill all 256 slots. STEPS is read twice, 3,120      throughput and
+                        cycles apart, first with ``hit_out_ready`` high,    chain targets
+                        then again with it high in 85% of cycles. Then
+                        lone single-step jobs, and pairs of probes for the
+                        chain figures (see below).
+``+test=reset_core``    Four core resets of 8 or 9 cycles in random         Resets, R12
+``+seed=1``             traffic with register traffic, first sampled at
+                        an ``aclk`` edge and between two. A job is offered
+                        and an AXI4-Lite read queued in the first cycle
+                        after each reset.
+``+test=reset_axi``     Four AXI4-Lite resets of two ``aclk`` cycles in     Resets, R5
+``+seed=2``             the same traffic, each with a read and a write
+                        response waiting, which it must drop. Jobs in
+                        flight keep their settings, later jobs take the
+                        reset values, counters continue.
+``+test=reset_both``    Four resets of both for 8 cycles, the core reset   Resets
+``+seed=3``             starting with the AXI4-Lite reset or a cycle
+                        later.
+``+test=registers``     Reset values, every writable bit, ``wstrb``, the    Interface rules,
+                        HIT_TOL clamp, STEP_LIMIT 0 stores 1, read-only     R6
+                        registers, SLVERR on eight bad addresses, a read
+                        and a write of each register at one edge,
+                        responses held by their ready with requests
+                        waiting, CTRL.ENABLE = 0, each W1C bit alone and a
+                        strobe that misses them, then W1C clears against
+                        new events with counters read in mid-traffic.
+``+test=settings``      900 jobs offered back to back while random          R5, R6
+``+seed=4``             register writes change T and the step limit, so
+                        writes and acceptances meet at one edge, with
+                        counter reads and W1C clears.
+``+test=backpressure``  ``hit_out_ready`` held low until all 256 slots     R1, R2
+``+seed=5``             hold a job, then random at 25% while 1,200 more
+                        jobs reuse slots under full occupancy.
+``+test=review``        All 15 review jobs at all 12 settings, with         R1, R3, R4,
+``+seed=6``             ``hit_out_ready`` random at 50%: the three          overflow and
+                        straight-strand segments, all-zero coefficients,    step limit
+                        roots at t = 0, 1 - 2^-24 and 1.0, a root on the
+                        halving point, split jobs with hits first and
+                        last, T = 0, and stack overflow at eight levels.
+======================  =================================================  ==================
+
+Measured figures
+~~~~~~~~~~~~~~~~
+
+The figures below were measured on the RTL as it stood at the time of writing,
+with the tile's one keyword clash (``cross``) renamed in a scratch copy and
+with the AXI4-Lite take rule relaxed in a scratch copy of the bench (see
+Open items). The strict bench fails every top run on that rule.
+
+=====================================  ======  ===========================================
+Figure                                 Value   How it is measured
+=====================================  ======  ===========================================
+``clip_steps_per_12_cycles``           16.000  STEPS difference over 260 windows of 12
+                                               cycles, ``hit_out_ready`` high
+``stalled_clip_steps_per_12_cycles``   16.000  the same with ``hit_out_ready`` at 85%
+``lone_job_cycles``                    76      least ``job_in`` to ``hit_out`` latency of
+                                               a single-step job in an idle unit
+``row_spread_cycles``                  6       derived from probe pairs, see below
+``work_chain_cycles``                  5       2 + half the row spread
+``result_chain_cycles``                5       2 + half the row spread, rounded up
+``tile_steps_per_12_cycles``           1.000   credits of one tile with a full buffer
+``tile_step_latency_cycles``           83      longest ``work_in`` to ``result_out``
+                                               with a full buffer
+=====================================  ======  ===========================================
+
+On the RTL the eight top runs take 16 s together, of which the workload run
+takes 6 s, and the six tile runs take under 1 s.
+
+The STEPS counter is read at two ``aclk`` edges whose distance is a multiple of
+12 cycles. A read returns the count up to the edge before the one at which it is
+taken, so the difference covers exactly the cycles between the two takes. If a
+read is not taken at the planned edge, the bench plans a later one and fails
+unless the distance is a whole number of windows.
+
+The chain latencies cannot be seen at the ports, so the two chain figures rest
+on one measurement and two stated facts. Admission puts a job in the column with
+the most free slots and the dispatcher sends it to the row with the most
+credits, the lowest on a tie. The bench holds one job in column 0 and three long
+jobs in each other column, frees column 0, and then sends pairs of single-step
+probes into it. The second probe of a pair is dispatched before the first one's
+credit can return, so it goes to row 1 while the first goes to row 0. A lone
+step in a tile waits 0 to 11 cycles for the tile's 12-cycle schedule, which
+hides the row difference in any single latency. The difference between the two
+probes' latencies is, however, the same in most trials (4 cycles at a spacing of
+2 cycles, 3 at a spacing of 3), because both probes meet the same schedule. The
+bench takes that common difference at both spacings and requires it to fall by
+exactly one cycle when the spacing grows by one, which shows that the second
+probe queues behind the first. The bench then takes the dispatcher as issuing at
+most one new job every four cycles, so that a spacing of 3 carries one cycle of
+queueing, and the row step is the difference at spacing 3 less one (2 cycles,
+one register in each direction). The tile bench checks that each tile adds
+exactly one cycle in each direction, so rows 2 and 3 add the same step, and
+the row spread to row 3 is three steps. Each chain figure adds 2 cycles below
+row 3's three hops: the column base register and the work register of the tile
+in row 0 on the way north, and the result register of the tile in row 0 and the
+strip's capture on the way south, which is how the specification's chain
+section arrives at five cycles. These 2 cycles are taken from the
+specification, not measured.
+
+Tile bench runs
+---------------
+
+====================================  ================================================  ==============
+Run                                   What it adds                                      Time
+====================================  ================================================  ==============
+``+test=steps``                       All 2,400 vectors with the buffer kept full.      0.34 s
+                                      Credits and results must come exactly 12
+                                      cycles apart.
+``+test=latency +count=48``           Lone steps into an idle tile. Prints the least    0.06 s
+                                      and greatest latency (63 and 74 cycles).
+``+test=forward +count=1200``         Items for the tiles above in 40% of cycles,       0.11 s
+``+first=1200``                       mixed with own steps and gaps.
+``+test=south +count=1200``           Results and credits from the north, at most       0.11 s
+                                      three in 12 cycles as from three tiles above.
+``+test=reset +count=800 +seed=2``    Six resets of 8 to 12 cycles in mid-traffic,      0.03 s
+                                      half of them with ``scan_en_in`` pulsed
+                                      inside the reset.
+``+test=random +count=600 +seed=3``   Everything at once, with one reset.               0.09 s
+====================================  ================================================  ==============
+
+Open items
+----------
+
+* The interface specification says that the AXI4-Lite slave takes a write
+  when both valids are high and no write response is waiting, and a read when
+  no read response is waiting. The strip's slave raises its ready one ``aclk``
+  cycle after the request appears, so each request is taken one ``aclk`` edge
+  late. Every top run fails on this until the RTL or the interface
+  specification changes.
+* The tile RTL names a signal ``cross``, which is a SystemVerilog keyword, so
+  the bench does not build on it as it stands.
+* The same-edge race between a W1C clear and a new event cannot be aimed at
+  from the ports, since the event's cycle is internal. The runs clear the bits
+  repeatedly while flagged jobs are in flight and check the outcome before
+  and after.
+* The bench does not write bits above bit 4 of HIT_TOL, nor write 0 to the low
+  ten bits of STEP_LIMIT with other bits set, because the interface
+  specification does not say whether the clamp applies to the written word or
+  to the stored field.
+* The round-robin order of the four columns at ``hit_out`` and the order of
+  dispatch within a column are free, so they are not checked.

@@ -1,0 +1,1425 @@
+// Curve intersection unit testbench
+
+module ciu_top_tb;
+
+  localparam integer JOB_LIMIT = 1024;
+  localparam integer SETTING_LIMIT = 32;
+  localparam integer RUN_LIMIT = 32768;
+  localparam integer RECORD_LIMIT = 65536;
+  localparam integer TAGS = 256;
+  localparam integer SLOTS = 256;
+  localparam integer STATUS_SLACK = 6;
+
+  localparam [7:0] ADDRESS_CTRL = 8'h00;
+  localparam [7:0] ADDRESS_HIT_TOL = 8'h04;
+  localparam [7:0] ADDRESS_STEP_LIMIT = 8'h08;
+  localparam [7:0] ADDRESS_STATUS = 8'h0C;
+  localparam [7:0] ADDRESS_JOBS = 8'h10;
+  localparam [7:0] ADDRESS_HITS = 8'h14;
+  localparam [7:0] ADDRESS_CLOSED = 8'h18;
+  localparam [7:0] ADDRESS_STEPS = 8'h1C;
+
+  localparam [1:0] OKAY = 2'b00;
+  localparam [1:0] SLVERR = 2'b10;
+
+  // clock
+  real period_ns = 0.888888;
+  reg clk = 1'b0;
+
+  // ports
+  reg rst_n = 1'b0;
+  reg axi_clk_en = 1'b0;
+  reg write_ready_due = 1'b0;
+  reg write_ready_next = 1'b0;
+  reg read_ready_due = 1'b0;
+  reg read_ready_next = 1'b0;
+  reg scan_en = 1'b0;
+  reg [7:0] scan_in = 8'h00;
+  wire [7:0] scan_out;
+  reg job_in_valid = 1'b0;
+  wire job_in_ready;
+  reg [255:0] job_in_data = 256'b0;
+  wire hit_out_valid;
+  reg hit_out_ready = 1'b0;
+  wire [71:0] hit_out_data;
+  reg s_axi_aresetn = 1'b0;
+  reg s_axi_awvalid = 1'b0;
+  wire s_axi_awready;
+  reg [7:0] s_axi_awaddr = 8'h00;
+  reg s_axi_wvalid = 1'b0;
+  wire s_axi_wready;
+  reg [31:0] s_axi_wdata = 32'h0;
+  reg [3:0] s_axi_wstrb = 4'h0;
+  wire s_axi_bvalid;
+  reg s_axi_bready = 1'b0;
+  wire [1:0] s_axi_bresp;
+  reg s_axi_arvalid = 1'b0;
+  wire s_axi_arready;
+  reg [7:0] s_axi_araddr = 8'h00;
+  wire s_axi_rvalid;
+  reg s_axi_rready = 1'b0;
+  wire [31:0] s_axi_rdata;
+  wire [1:0] s_axi_rresp;
+
+  ciu_top dut (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .axi_clk_en   (axi_clk_en),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out),
+    .job_in_valid (job_in_valid),
+    .job_in_ready (job_in_ready),
+    .job_in_data  (job_in_data),
+    .hit_out_valid(hit_out_valid),
+    .hit_out_ready(hit_out_ready),
+    .hit_out_data (hit_out_data),
+    .s_axi_aresetn(s_axi_aresetn),
+    .s_axi_awvalid(s_axi_awvalid),
+    .s_axi_awready(s_axi_awready),
+    .s_axi_awaddr (s_axi_awaddr),
+    .s_axi_wvalid (s_axi_wvalid),
+    .s_axi_wready (s_axi_wready),
+    .s_axi_wdata  (s_axi_wdata),
+    .s_axi_wstrb  (s_axi_wstrb),
+    .s_axi_bvalid (s_axi_bvalid),
+    .s_axi_bready (s_axi_bready),
+    .s_axi_bresp  (s_axi_bresp),
+    .s_axi_arvalid(s_axi_arvalid),
+    .s_axi_arready(s_axi_arready),
+    .s_axi_araddr (s_axi_araddr),
+    .s_axi_rvalid (s_axi_rvalid),
+    .s_axi_rready (s_axi_rready),
+    .s_axi_rdata  (s_axi_rdata),
+    .s_axi_rresp  (s_axi_rresp)
+  );
+
+  // job sets from the model
+  reg [255:0] case_jobs [0:JOB_LIMIT-1];
+  reg [23:0] case_settings [0:SETTING_LIMIT-1];
+  reg [31:0] case_index [0:RUN_LIMIT-1];
+  reg [71:0] case_records [0:RECORD_LIMIT-1];
+  reg [23:0] case_steps [0:RUN_LIMIT-1];
+  integer job_total = 0;
+  integer setting_total = 0;
+  string case_set = "bench_traffic";
+  string test_name = "workload";
+
+  // progress and errors
+  integer edges = 0;
+  integer checking = 0;
+  integer failures = 0;
+  reg [31:0] random_state = 32'h6a09e667;
+
+  // registers as the bench expects them
+  reg shadow_enable = 1'b1;
+  reg [4:0] shadow_tol = 5'd10;
+  reg [9:0] shadow_limit = 10'd256;
+  integer disabled_from = -1;
+
+  // counts since the last core reset
+  reg [31:0] count_jobs = 32'h0;
+  reg [31:0] count_hits = 32'h0;
+  reg [31:0] count_closed = 32'h0;
+  integer steps_closed = 0;
+  integer steps_accepted = 0;
+  integer in_flight = 0;
+  integer busy_since = 0;
+  integer idle_since = 0;
+  integer total_accepted = 0;
+  integer total_closed = 0;
+  integer total_records = 0;
+  integer total_discarded = 0;
+
+  // sticky status bits: 0 overflow, 1 limit
+  integer sticky_dirty [0:1];
+  integer sticky_owed [0:1];
+  integer sticky_clear_edge [0:1];
+  integer flagged_in_flight [0:1];
+  integer last_flag_close [0:1];
+
+  // reset tracking
+  reg seen_rst_n = 1'b0;
+  reg seen_aresetn = 1'b0;
+  reg last_aclk_aresetn = 1'b0;
+  integer last_core_low_edge = 0;
+  integer core_resets = 0;
+  integer axi_resets = 0;
+
+  // jobs per tag
+  integer job_active [0:TAGS-1];
+  integer job_number [0:TAGS-1];
+  integer job_setting [0:TAGS-1];
+  integer job_offset [0:TAGS-1];
+  integer job_count [0:TAGS-1];
+  integer job_received [0:TAGS-1];
+  integer job_accept_edge [0:TAGS-1];
+  integer job_first_record_edge [0:TAGS-1];
+  integer job_steps [0:TAGS-1];
+  integer job_overflow [0:TAGS-1];
+  integer job_limited [0:TAGS-1];
+  int tag_pool [$];
+
+  // job source knobs
+  integer offer_on = 0;
+  integer offers_left = 0;
+  integer offer_gap_percent = 0;
+  integer offer_change_percent = 0;
+  integer job_first = 0;
+  integer job_last = 0;
+  integer job_random = 0;
+  integer job_cursor = 0;
+  integer ready_percent = 100;
+  integer offer_active = 0;
+  integer offer_tag = 0;
+  integer offer_job = 0;
+  integer most_in_flight = 0;
+  integer last_accepted_tag = 0;
+  int probe_tags [$];
+  reg [7:0] bad_addresses [0:7] = '{8'h20, 8'h24, 8'h40, 8'hfc, 8'h01, 8'h06, 8'h0b, 8'h1f};
+
+  // handshakes at the coming edge, found at each sample
+  reg job_taken = 1'b0;
+  reg aclk_coming = 1'b0;
+  reg aclk_passed = 1'b0;
+  reg write_taken = 1'b0;
+  reg read_taken = 1'b0;
+  reg write_answered = 1'b0;
+  reg read_answered = 1'b0;
+
+  // last sampled outputs
+  reg seen_hit_valid = 1'b0;
+  reg seen_hit_taken = 1'b0;
+  reg [71:0] seen_hit_data = 72'b0;
+  reg [40:0] seen_axi_outputs = 41'b0;
+  reg held_write = 1'b0;
+  reg held_read = 1'b0;
+  reg [1:0] held_bresp = 2'b00;
+  reg [33:0] held_read_data = 34'b0;
+
+  // AXI4-Lite master
+  reg [43:0] write_queue [$];
+  reg [7:0] read_queue [$];
+  integer write_state = 0;
+  integer read_state = 0;
+  integer write_issued = 0;
+  integer write_done = 0;
+  integer read_issued = 0;
+  integer read_done = 0;
+  integer aw_early_percent = 0;
+  integer bready_percent = 100;
+  integer rready_percent = 100;
+  integer b_pending = 0;
+  integer r_pending = 0;
+  reg [1:0] write_expect_resp = 2'b00;
+  reg [7:0] write_take_address = 8'h00;
+  reg [31:0] write_take_data = 32'h0;
+  reg [3:0] write_take_strobe = 4'h0;
+  reg [1:0] read_expect_resp = 2'b00;
+  reg [31:0] read_expect_value = 32'h0;
+  reg [31:0] read_expect_mask = 32'h0;
+  integer read_steps_check = 0;
+  integer read_steps_low = 0;
+  integer read_steps_high = 0;
+  integer read_take_edge = 0;
+  integer write_take_edge = 0;
+  reg [7:0] read_take_address = 8'h00;
+  reg [31:0] read_value = 32'h0;
+  reg [1:0] read_resp = 2'b00;
+  reg [1:0] write_resp = 2'b00;
+  integer read_value_edge = 0;
+  integer write_dropped = 0;
+  integer read_dropped = 0;
+  integer reads_checked = 0;
+
+  // random numbers
+  function automatic [31:0] random_word();
+    reg [31:0] value;
+    value = random_state;
+    value = value ^ (value << 13);
+    value = value ^ (value >> 17);
+    value = value ^ (value << 5);
+    random_state = value;
+    return value;
+  endfunction
+
+  function automatic integer random_below(input integer limit);
+    return (limit <= 0) ? 0 : integer'(random_word() % limit);
+  endfunction
+
+  function automatic integer chance(input integer percent);
+    return (random_below(100) < percent) ? 1 : 0;
+  endfunction
+
+  task automatic fail(input string message);
+    $display("ERROR at edge %0d: %s", edges, message);
+    failures = failures + 1;
+    if (failures >= 10) begin
+      $display("BENCH FAIL: %0d errors", failures);
+      $finish;
+    end
+  endtask
+
+  // setting index of a pair of T and step limit
+  function automatic integer setting_of(input [4:0] tol, input [9:0] limit);
+    integer found;
+    found = -1;
+    for (int index = 0; index < setting_total; index++)
+      if (case_settings[index][23:16] == {3'b000, tol} && case_settings[index][15:0] == {6'b0, limit})
+        found = index;
+    return found;
+  endfunction
+
+  // expected read data, before the writes and events of this edge
+  task automatic expect_read(input [7:0] address, input integer edge_now);
+    integer near_reset;
+    read_steps_check = 0;
+    read_expect_resp = OKAY;
+    read_expect_mask = 32'hffffffff;
+    read_expect_value = 32'h0;
+    near_reset = (edge_now - last_core_low_edge <= STATUS_SLACK) || (seen_rst_n == 1'b0) || (rst_n == 1'b0);
+    if (address[1:0] != 2'b00 || address >= 8'h20) begin
+      read_expect_resp = SLVERR;
+    end else begin
+      case (address)
+        ADDRESS_CTRL: read_expect_value = {31'b0, shadow_enable};
+        ADDRESS_HIT_TOL: read_expect_value = {27'b0, shadow_tol};
+        ADDRESS_STEP_LIMIT: read_expect_value = {22'b0, shadow_limit};
+        ADDRESS_STATUS: begin
+          read_expect_mask = 32'hfffffcfe;
+          if (!near_reset) begin
+            if (in_flight > 0 && edge_now - busy_since >= STATUS_SLACK) begin
+              read_expect_value[0] = 1'b1;
+              read_expect_mask[0] = 1'b1;
+            end
+            if (in_flight == 0 && edge_now - idle_since >= STATUS_SLACK)
+              read_expect_mask[0] = 1'b1;
+            for (int bit_index = 0; bit_index < 2; bit_index++) begin
+              if (sticky_owed[bit_index] != 0) begin
+                read_expect_value[8 + bit_index] = 1'b1;
+                read_expect_mask[8 + bit_index] = 1'b1;
+              end else if (sticky_dirty[bit_index] == 0 && edge_now - sticky_clear_edge[bit_index] >= 2) begin
+                read_expect_mask[8 + bit_index] = 1'b1;
+              end
+            end
+          end
+        end
+        ADDRESS_JOBS: read_expect_value = count_jobs;
+        ADDRESS_HITS: read_expect_value = count_hits;
+        ADDRESS_CLOSED: read_expect_value = count_closed;
+        default: begin
+          read_expect_mask = 32'h0;
+          read_steps_check = 1;
+          read_steps_low = steps_closed;
+          read_steps_high = steps_accepted;
+        end
+      endcase
+      if (near_reset && address >= ADDRESS_STATUS) begin
+        read_expect_mask = 32'h0;
+        read_steps_check = 0;
+      end
+    end
+    read_take_edge = edge_now;
+    read_take_address = address;
+  endtask
+
+  // effect of a write taken at this edge
+  task automatic apply_write(input integer edge_now);
+    reg [9:0] merged;
+    if (write_take_address[1:0] != 2'b00 || write_take_address >= 8'h20)
+      return;
+    case (write_take_address)
+      ADDRESS_CTRL: begin
+        if (write_take_strobe[0]) begin
+          if (shadow_enable && !write_take_data[0])
+            disabled_from = edge_now + 3;
+          if (write_take_data[0])
+            disabled_from = -1;
+          shadow_enable = write_take_data[0];
+        end
+      end
+      ADDRESS_HIT_TOL: begin
+        if (write_take_strobe[0])
+          shadow_tol = (write_take_data[4:0] > 5'd24) ? 5'd24 : write_take_data[4:0];
+      end
+      ADDRESS_STEP_LIMIT: begin
+        merged = shadow_limit;
+        if (write_take_strobe[0])
+          merged[7:0] = write_take_data[7:0];
+        if (write_take_strobe[1])
+          merged[9:8] = write_take_data[9:8];
+        shadow_limit = (merged == 10'd0) ? 10'd1 : merged;
+      end
+      ADDRESS_STATUS: begin
+        for (int bit_index = 0; bit_index < 2; bit_index++) begin
+          if (write_take_strobe[1] && write_take_data[8 + bit_index]) begin
+            sticky_owed[bit_index] = 0;
+            sticky_clear_edge[bit_index] = edge_now;
+            sticky_dirty[bit_index] = (flagged_in_flight[bit_index] > 0 || edge_now - last_flag_close[bit_index] <= 4) ? 1 : 0;
+          end
+        end
+      end
+      default: ;
+    endcase
+  endtask
+
+  // settings and the AXI4-Lite slave return to reset values
+  task automatic reset_settings();
+    shadow_enable = 1'b1;
+    shadow_tol = 5'd10;
+    shadow_limit = 10'd256;
+    disabled_from = -1;
+  endtask
+
+  // every job is discarded without records
+  task automatic discard_jobs(input integer edge_now);
+    for (int tag = 0; tag < TAGS; tag++) begin
+      if (job_active[tag] != 0) begin
+        job_active[tag] = 0;
+        tag_pool.push_back(tag);
+        total_discarded = total_discarded + 1;
+      end
+    end
+    in_flight = 0;
+    idle_since = edge_now;
+    count_jobs = 32'h0;
+    count_hits = 32'h0;
+    count_closed = 32'h0;
+    steps_closed = 0;
+    steps_accepted = 0;
+    for (int bit_index = 0; bit_index < 2; bit_index++) begin
+      sticky_dirty[bit_index] = 0;
+      sticky_owed[bit_index] = 0;
+      sticky_clear_edge[bit_index] = edge_now;
+      flagged_in_flight[bit_index] = 0;
+      last_flag_close[bit_index] = -100;
+    end
+  endtask
+
+  // a job accepted at this edge
+  task automatic accept_job(input integer edge_now);
+    integer tag;
+    integer setting;
+    integer run;
+    tag = job_in_data[255:248];
+    if (offer_active == 0 || tag != offer_tag) begin
+      fail("job accepted that the bench did not offer");
+      return;
+    end
+    offer_active = 0;
+    if (rst_n == 1'b0) begin
+      // accepted as the core reset is first sampled, so it is discarded
+      tag_pool.push_back(tag);
+      total_discarded = total_discarded + 1;
+      return;
+    end
+    if (disabled_from >= 0 && edge_now >= disabled_from)
+      fail("job accepted while CTRL.ENABLE is 0");
+    setting = setting_of(shadow_tol, shadow_limit);
+    if (setting < 0) begin
+      fail($sformatf("job accepted at T %0d and step limit %0d, which the case set lacks", shadow_tol, shadow_limit));
+      setting = 0;
+    end
+    run = offer_job * setting_total + setting;
+    job_active[tag] = 1;
+    last_accepted_tag = tag;
+    probe_tags.push_back(tag);
+    job_number[tag] = offer_job;
+    job_setting[tag] = setting;
+    job_offset[tag] = case_index[run][31:16];
+    job_count[tag] = case_index[run][15:0];
+    job_received[tag] = 0;
+    job_accept_edge[tag] = edge_now;
+    job_first_record_edge[tag] = -1;
+    job_steps[tag] = case_steps[run][15:0];
+    job_overflow[tag] = case_steps[run][23:20];
+    job_limited[tag] = case_steps[run][19:16];
+    if (in_flight == 0)
+      busy_since = edge_now;
+    in_flight = in_flight + 1;
+    if (in_flight > most_in_flight)
+      most_in_flight = in_flight;
+    count_jobs = count_jobs + 1;
+    steps_accepted = steps_accepted + job_steps[tag];
+    total_accepted = total_accepted + 1;
+    if (job_overflow[tag] != 0) begin
+      flagged_in_flight[0] = flagged_in_flight[0] + 1;
+      sticky_dirty[0] = 1;
+    end
+    if (job_limited[tag] != 0) begin
+      flagged_in_flight[1] = flagged_in_flight[1] + 1;
+      sticky_dirty[1] = 1;
+    end
+  endtask
+
+  // a record sent at this edge
+  task automatic take_record(input integer edge_now);
+    integer tag;
+    reg [71:0] expected;
+    tag = hit_out_data[7:0];
+    if (job_active[tag] == 0) begin
+      fail($sformatf("record %h for tag %0d, which has no job", hit_out_data, tag));
+      return;
+    end
+    expected = case_records[job_offset[tag] + job_received[tag]];
+    if (hit_out_data[71:8] !== expected[71:8])
+      fail($sformatf("tag %0d job %0d setting %0d record %0d: %h, expected %h", tag, job_number[tag], job_setting[tag],
+                     job_received[tag], hit_out_data, {expected[71:8], hit_out_data[7:0]}));
+    if (job_first_record_edge[tag] < 0)
+      job_first_record_edge[tag] = edge_now;
+    job_received[tag] = job_received[tag] + 1;
+    total_records = total_records + 1;
+    if (hit_out_data[9:8] == 2'd0)
+      count_hits = count_hits + 1;
+    if (hit_out_data[10])
+      count_closed = count_closed + 1;
+    if (hit_out_data[10] != (job_received[tag] == job_count[tag]))
+      fail($sformatf("tag %0d: last flag %b on record %0d of %0d", tag, hit_out_data[10], job_received[tag], job_count[tag]));
+    if (job_received[tag] == job_count[tag]) begin
+      job_active[tag] = 0;
+      tag_pool.push_back(tag);
+      in_flight = in_flight - 1;
+      if (in_flight == 0)
+        idle_since = edge_now;
+      steps_closed = steps_closed + job_steps[tag];
+      total_closed = total_closed + 1;
+      if (job_overflow[tag] != 0) begin
+        flagged_in_flight[0] = flagged_in_flight[0] - 1;
+        last_flag_close[0] = edge_now;
+        if (job_accept_edge[tag] > sticky_clear_edge[0] + 1)
+          sticky_owed[0] = 1;
+      end
+      if (job_limited[tag] != 0) begin
+        flagged_in_flight[1] = flagged_in_flight[1] - 1;
+        last_flag_close[1] = edge_now;
+        if (job_accept_edge[tag] > sticky_clear_edge[1] + 1)
+          sticky_owed[1] = 1;
+      end
+    end
+  endtask
+
+  // sample phase, at each falling edge: the values that the next rising edge sees
+  task automatic sample();
+    integer edge_next;
+    reg [40:0] axi_outputs;
+    edge_next = edges + 1;
+    aclk_passed = aclk_coming;
+    aclk_coming = axi_clk_en;
+    axi_outputs = {s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_bresp, s_axi_arready, s_axi_rvalid, s_axi_rresp, s_axi_rdata};
+    job_taken = job_in_valid && job_in_ready;
+    write_taken = 1'b0;
+    read_taken = 1'b0;
+    write_answered = 1'b0;
+    read_answered = 1'b0;
+
+    // ready outputs are registered: due one aclk edge after a request is seen
+    if (aclk_coming) begin
+      write_ready_due = write_ready_next;
+      read_ready_due = read_ready_next;
+      write_ready_next = s_axi_aresetn && s_axi_awvalid && s_axi_wvalid && !s_axi_bvalid && !s_axi_awready;
+      read_ready_next = s_axi_aresetn && s_axi_arvalid && !s_axi_rvalid && !s_axi_arready;
+    end
+
+    if (checking != 0) begin
+      // no transfer while the logic behind job_in and hit_out is in reset
+      if (seen_rst_n == 1'b0) begin
+        if (job_in_ready !== 1'b0)
+          fail("job_in_ready high during the core reset");
+        if (hit_out_valid !== 1'b0)
+          fail("hit_out_valid high during the core reset");
+      end
+      if (job_in_ready !== 1'b0 && job_in_ready !== 1'b1)
+        fail("job_in_ready unknown");
+      if (hit_out_valid !== 1'b0 && hit_out_valid !== 1'b1)
+        fail("hit_out_valid unknown");
+
+      // an offered record holds until taken
+      if (seen_hit_valid && !seen_hit_taken && seen_rst_n) begin
+        if (hit_out_valid !== 1'b1)
+          fail("hit_out_valid dropped before the transfer");
+        else if (hit_out_data !== seen_hit_data)
+          fail($sformatf("hit_out_data changed from %h to %h before the transfer", seen_hit_data, hit_out_data));
+      end
+
+      // AXI4-Lite outputs change only at aclk edges
+      if (!aclk_passed && axi_outputs !== seen_axi_outputs)
+        fail("AXI4-Lite outputs changed between aclk edges");
+
+      if (aclk_coming) begin
+        if (s_axi_aresetn == 1'b0 && last_aclk_aresetn == 1'b0) begin
+          if ({s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid} !== 5'b0)
+            fail("AXI4-Lite ready or valid high during the AXI4-Lite reset");
+        end else begin
+          // write channel
+          if (s_axi_awready !== s_axi_wready)
+            fail("s_axi_awready and s_axi_wready differ");
+          if (s_axi_awready && !(s_axi_awvalid && s_axi_wvalid))
+            fail("write ready without both write address and data valid");
+          if (s_axi_awready !== write_ready_due)
+            fail($sformatf("s_axi_awready is %b, expected %b from the request seen at the last aclk edge", s_axi_awready, write_ready_due));
+          if (s_axi_bvalid && !s_axi_bready && s_axi_awready)
+            fail("write taken while a write response waits");
+          if (s_axi_bvalid !== (b_pending != 0))
+            fail($sformatf("s_axi_bvalid is %b with %0d write responses owed", s_axi_bvalid, b_pending));
+          // read channel
+          if (s_axi_arready !== read_ready_due)
+            fail($sformatf("s_axi_arready is %b, expected %b from the request seen at the last aclk edge", s_axi_arready, read_ready_due));
+          if (s_axi_arvalid && s_axi_rvalid && !s_axi_rready && s_axi_arready)
+            fail("read taken while a read response waits");
+          if (s_axi_rvalid !== (r_pending != 0))
+            fail($sformatf("s_axi_rvalid is %b with %0d read responses owed", s_axi_rvalid, r_pending));
+        end
+
+        // a response holds until taken
+        if (held_write && b_pending != 0 && s_axi_bresp !== held_bresp)
+          fail("s_axi_bresp changed before the response was taken");
+        if (held_read && r_pending != 0 && {s_axi_rresp, s_axi_rdata} !== held_read_data)
+          fail("s_axi_rdata or s_axi_rresp changed before the response was taken");
+        held_write = s_axi_bvalid && !s_axi_bready;
+        held_read = s_axi_rvalid && !s_axi_rready;
+        held_bresp = s_axi_bresp;
+        held_read_data = {s_axi_rresp, s_axi_rdata};
+
+        // responses
+        if (s_axi_bvalid && s_axi_bready && b_pending != 0) begin
+          write_answered = 1'b1;
+          write_resp = s_axi_bresp;
+          if (s_axi_bresp !== write_expect_resp)
+            fail($sformatf("write to %h answered %b, expected %b", write_take_address, s_axi_bresp, write_expect_resp));
+          b_pending = 0;
+        end
+        if (s_axi_rvalid && s_axi_rready && r_pending != 0) begin
+          read_answered = 1'b1;
+          read_value = s_axi_rdata;
+          read_resp = s_axi_rresp;
+          read_value_edge = read_take_edge;
+          reads_checked = reads_checked + 1;
+          if (s_axi_rresp !== read_expect_resp)
+            fail($sformatf("read of %h answered %b, expected %b", read_take_address, s_axi_rresp, read_expect_resp));
+          if ((s_axi_rdata & read_expect_mask) !== (read_expect_value & read_expect_mask))
+            fail($sformatf("read of %h taken at edge %0d returned %h, expected %h under mask %h",
+                           read_take_address, read_take_edge, s_axi_rdata, read_expect_value, read_expect_mask));
+          if (read_steps_check != 0 && (integer'(s_axi_rdata) < read_steps_low || integer'(s_axi_rdata) > read_steps_high))
+            fail($sformatf("STEPS read %0d, expected %0d to %0d", s_axi_rdata, read_steps_low, read_steps_high));
+          r_pending = 0;
+        end
+
+        // requests taken at this edge
+        read_taken = s_axi_arvalid && s_axi_arready && s_axi_aresetn;
+        write_taken = s_axi_awvalid && s_axi_awready && s_axi_wvalid && s_axi_wready && s_axi_aresetn;
+        if (read_taken) begin
+          expect_read(s_axi_araddr, edge_next);
+          r_pending = 1;
+        end
+        if (write_taken) begin
+          write_take_edge = edge_next;
+          write_take_address = s_axi_awaddr;
+          write_take_data = s_axi_wdata;
+          write_take_strobe = s_axi_wstrb;
+          write_expect_resp = (s_axi_awaddr[1:0] != 2'b00 || s_axi_awaddr >= 8'h20) ? SLVERR : OKAY;
+          b_pending = 1;
+        end
+      end
+
+      // jobs and records
+      if (job_taken)
+        accept_job(edge_next);
+      if (hit_out_valid && hit_out_ready)
+        take_record(edge_next);
+      if (rst_n == 1'b0 && seen_rst_n == 1'b1) begin
+        core_resets = core_resets + 1;
+        discard_jobs(edge_next);
+      end
+      if (rst_n == 1'b0) begin
+        last_core_low_edge = edge_next;
+        idle_since = edge_next;
+      end
+
+      // register writes and the AXI4-Lite reset after the jobs of this edge
+      if (aclk_coming) begin
+        if (write_taken)
+          apply_write(edge_next);
+        if (s_axi_aresetn == 1'b0) begin
+          if (last_aclk_aresetn == 1'b1)
+            axi_resets = axi_resets + 1;
+          reset_settings();
+          if (b_pending != 0 && !write_answered)
+            write_dropped = write_dropped + 1;
+          if (r_pending != 0 && !read_answered)
+            read_dropped = read_dropped + 1;
+          b_pending = 0;
+          r_pending = 0;
+        end
+        last_aclk_aresetn = s_axi_aresetn;
+      end
+    end
+
+    seen_hit_valid = hit_out_valid;
+    seen_hit_taken = hit_out_valid && hit_out_ready;
+    seen_hit_data = hit_out_data;
+    seen_axi_outputs = axi_outputs;
+    seen_rst_n = rst_n;
+    seen_aresetn = s_axi_aresetn;
+  endtask
+
+  // job source
+  task automatic offer_next();
+    integer tag;
+    if (offer_active != 0) begin
+      tag_pool.push_front(offer_tag);
+      offer_active = 0;
+    end
+    if (offer_on == 0 || offers_left <= 0 || tag_pool.size() == 0 || chance(offer_gap_percent) != 0)
+      return;
+    tag = tag_pool.pop_front();
+    if (job_random != 0) begin
+      offer_job = job_first + random_below(job_last - job_first + 1);
+    end else begin
+      offer_job = job_cursor;
+      job_cursor = (job_cursor >= job_last) ? job_first : job_cursor + 1;
+    end
+    offer_tag = tag;
+    offer_active = 1;
+  endtask
+
+  // drive phase, a quarter period after each rising edge
+  task automatic drive();
+    axi_clk_en = ~axi_clk_en;
+
+    // job_in: a new offer after a transfer, else now and then another one
+    if (offer_on == 0 && offer_active != 0) begin
+      tag_pool.push_front(offer_tag);
+      offer_active = 0;
+    end
+    if (job_taken) begin
+      offers_left = offers_left - 1;
+      offer_next();
+    end else if (offer_active == 0 || chance(offer_change_percent) != 0) begin
+      offer_next();
+    end
+    if (offer_active != 0) begin
+      job_in_valid = 1'b1;
+      job_in_data = {offer_tag[7:0], case_jobs[offer_job][247:0]};
+    end else begin
+      job_in_valid = 1'b0;
+      job_in_data = {8{random_word()}};
+    end
+
+    // hit_out
+    hit_out_ready = chance(ready_percent) != 0;
+
+    // AXI4-Lite master, after each aclk edge
+    if (aclk_coming) begin
+      if (write_taken)
+        write_state = 2;
+      if (write_answered || (seen_aresetn == 1'b0 && write_state == 2)) begin
+        write_state = 0;
+        write_done = write_done + 1;
+      end
+      if (read_taken)
+        read_state = 2;
+      if (read_answered || (seen_aresetn == 1'b0 && read_state == 2)) begin
+        read_state = 0;
+        read_done = read_done + 1;
+      end
+
+      if (write_state == 1 && !s_axi_wvalid)
+        s_axi_wvalid = 1'b1;
+      if (write_state == 0 && write_queue.size() > 0 && s_axi_aresetn) begin
+        {s_axi_wstrb, s_axi_awaddr, s_axi_wdata} = write_queue.pop_front();
+        s_axi_awvalid = 1'b1;
+        s_axi_wvalid = (chance(aw_early_percent) != 0) ? 1'b0 : 1'b1;
+        write_state = 1;
+      end
+      if (write_state != 1) begin
+        s_axi_awvalid = 1'b0;
+        s_axi_wvalid = 1'b0;
+        s_axi_awaddr = random_word();
+        s_axi_wdata = random_word();
+        s_axi_wstrb = random_word();
+      end
+
+      if (read_state == 0 && read_queue.size() > 0 && s_axi_aresetn) begin
+        s_axi_araddr = read_queue.pop_front();
+        s_axi_arvalid = 1'b1;
+        read_state = 1;
+      end
+      if (read_state != 1) begin
+        s_axi_arvalid = 1'b0;
+        s_axi_araddr = random_word();
+      end
+
+      // the master is reset with the slave and holds its requests meanwhile
+      if (!s_axi_aresetn) begin
+        if (write_state == 1) begin
+          write_queue.push_front({s_axi_wstrb, s_axi_awaddr, s_axi_wdata});
+          write_state = 0;
+        end
+        if (read_state == 1) begin
+          read_queue.push_front(s_axi_araddr);
+          read_state = 0;
+        end
+        s_axi_awvalid = 1'b0;
+        s_axi_wvalid = 1'b0;
+        s_axi_arvalid = 1'b0;
+      end
+      s_axi_bready = chance(bready_percent) != 0;
+      s_axi_rready = chance(rready_percent) != 0;
+    end
+  endtask
+
+  // clock
+  initial begin
+    if ($value$plusargs("period_ns=%f", period_ns))
+      $display("clock period %0.6f ns", period_ns);
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  // drive and sample every cycle
+  initial begin
+    for (int tag = 0; tag < TAGS; tag++) begin
+      job_active[tag] = 0;
+      job_number[tag] = 0;
+      job_setting[tag] = 0;
+      job_offset[tag] = 0;
+      job_count[tag] = 0;
+      job_received[tag] = 0;
+      job_accept_edge[tag] = 0;
+      job_first_record_edge[tag] = 0;
+      job_steps[tag] = 0;
+      job_overflow[tag] = 0;
+      job_limited[tag] = 0;
+      tag_pool.push_back(tag);
+    end
+    for (int bit_index = 0; bit_index < 2; bit_index++) begin
+      sticky_dirty[bit_index] = 0;
+      sticky_owed[bit_index] = 0;
+      sticky_clear_edge[bit_index] = 0;
+      flagged_in_flight[bit_index] = 0;
+      last_flag_close[bit_index] = -100;
+    end
+    forever begin
+      @(posedge clk);
+      edges = edges + 1;
+      if (edges >= 3)
+        checking = 1;
+      #(period_ns / 4.0);
+      drive();
+      @(negedge clk);
+      sample();
+    end
+  end
+
+  // watchdog
+  initial begin
+    integer limit_cycles;
+    limit_cycles = 40000;
+    void'($value$plusargs("cycles=%d", limit_cycles));
+    #(period_ns * limit_cycles);
+    $display("ERROR: watchdog expired after %0d cycles: %0d jobs in flight, %0d of %0d jobs closed",
+             limit_cycles, in_flight, total_closed, total_accepted);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  // sequence steps act an eighth of a period after a rising edge
+  task automatic step();
+    @(posedge clk);
+    #(period_ns / 8.0);
+  endtask
+
+  task automatic cycles(input integer count);
+    repeat (count) step();
+  endtask
+
+  task automatic after_aclk();
+    step();
+    while (!aclk_coming_at_last_edge())
+      step();
+  endtask
+
+  // axi_clk_en still holds the last cycle's value when a step resumes
+  function automatic integer aclk_coming_at_last_edge();
+    return (axi_clk_en == 1'b1) ? 1 : 0;
+  endfunction
+
+  task automatic axi_write(input [7:0] address, input [31:0] data, input [3:0] strobe);
+    integer ticket;
+    write_queue.push_back({strobe, address, data});
+    write_issued = write_issued + 1;
+    ticket = write_issued;
+    while (write_done < ticket)
+      step();
+  endtask
+
+  task automatic axi_read(input [7:0] address);
+    integer ticket;
+    read_queue.push_back(address);
+    read_issued = read_issued + 1;
+    ticket = read_issued;
+    while (read_done < ticket)
+      step();
+  endtask
+
+  task automatic axi_idle();
+    while (write_done < write_issued || read_done < read_issued)
+      step();
+  endtask
+
+  task automatic read_registers();
+    for (int index = 0; index < 8; index++)
+      axi_read(8'(index * 4));
+  endtask
+
+  task automatic program_setting(input integer setting);
+    axi_write(ADDRESS_HIT_TOL, {24'b0, case_settings[setting][23:16]}, 4'hf);
+    axi_write(ADDRESS_STEP_LIMIT, {16'b0, case_settings[setting][15:0]}, 4'hf);
+  endtask
+
+  task automatic send_jobs(input integer first, input integer last, input integer count, input integer random_order);
+    job_first = first;
+    job_last = (last >= job_total) ? job_total - 1 : last;
+    job_cursor = first;
+    job_random = random_order;
+    offers_left = count;
+    offer_on = 1;
+  endtask
+
+  task automatic wait_offers(input integer limit);
+    integer waited;
+    waited = 0;
+    while (offers_left > 0 && waited < limit) begin
+      step();
+      waited = waited + 1;
+    end
+    if (offers_left > 0)
+      fail($sformatf("%0d jobs not accepted after %0d cycles", offers_left, limit));
+  endtask
+
+  task automatic stop_offers();
+    offer_on = 0;
+    offers_left = 0;
+  endtask
+
+  task automatic wait_jobs(input integer limit);
+    integer waited;
+    waited = 0;
+    while (offers_left > 0 || in_flight > 0) begin
+      step();
+      waited = waited + 1;
+      if (waited > limit) begin
+        fail($sformatf("jobs not done after %0d cycles: %0d offers left, %0d in flight", limit, offers_left, in_flight));
+        return;
+      end
+    end
+    stop_offers();
+  endtask
+
+  // core reset of a given length, first sampled at an aclk edge or between two
+  task automatic core_reset(input integer length, input integer at_aclk_edge);
+    step();
+    while ((axi_clk_en == 1'b0) != (at_aclk_edge != 0))
+      step();
+    rst_n = 1'b0;
+    cycles(length);
+    rst_n = 1'b1;
+  endtask
+
+  // AXI4-Lite reset for two aclk cycles
+  task automatic axi_reset();
+    after_aclk();
+    s_axi_aresetn = 1'b0;
+    cycles(4);
+    s_axi_aresetn = 1'b1;
+  endtask
+
+  // both resets for a given number of clk cycles; in phase 1 the core reset starts and ends a cycle later
+  task automatic both_reset(input integer length, input integer phase);
+    after_aclk();
+    s_axi_aresetn = 1'b0;
+    if (phase != 0)
+      step();
+    rst_n = 1'b0;
+    cycles(length - phase);
+    s_axi_aresetn = 1'b1;
+    cycles(phase);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic load_cases();
+    string path;
+    for (int index = 0; index < JOB_LIMIT; index++)
+      case_jobs[index] = {256{1'b1}};
+    for (int index = 0; index < SETTING_LIMIT; index++)
+      case_settings[index] = {24{1'b1}};
+    path = {"tests/cases/", case_set, "_jobs.hex"};
+    $readmemh(path, case_jobs);
+    path = {"tests/cases/", case_set, "_settings.hex"};
+    $readmemh(path, case_settings);
+    path = {"tests/cases/", case_set, "_index.hex"};
+    $readmemh(path, case_index);
+    path = {"tests/cases/", case_set, "_records.hex"};
+    $readmemh(path, case_records);
+    path = {"tests/cases/", case_set, "_steps.hex"};
+    $readmemh(path, case_steps);
+    while (job_total < JOB_LIMIT && case_jobs[job_total] !== {256{1'b1}})
+      job_total = job_total + 1;
+    while (setting_total < SETTING_LIMIT && case_settings[setting_total] !== {24{1'b1}})
+      setting_total = setting_total + 1;
+    $display("case set %s: %0d jobs, %0d settings", case_set, job_total, setting_total);
+    if (job_total == 0 || setting_total == 0) begin
+      $display("BENCH FAIL: case set %s missing", case_set);
+      $finish;
+    end
+  endtask
+
+  // pick a setting of the set
+  function automatic integer setting_with(input integer tol, input integer limit);
+    integer found;
+    found = setting_of(tol[4:0], limit[9:0]);
+    if (found < 0) begin
+      $display("BENCH FAIL: case set %s lacks T %0d with step limit %0d", case_set, tol, limit);
+      $finish;
+    end
+    return found;
+  endfunction
+
+  task automatic finish_run();
+    integer settle;
+    stop_offers();
+    ready_percent = 100;
+    wait_jobs(20000);
+    axi_idle();
+    cycles(STATUS_SLACK + 4);
+    read_registers();
+    axi_idle();
+    settle = 0;
+    while (settle < 20) begin
+      step();
+      if (hit_out_valid !== 1'b0)
+        fail("hit_out_valid with every job closed");
+      settle = settle + 1;
+    end
+    $display("%0d jobs accepted, %0d closed, %0d discarded, %0d records, %0d register reads, %0d core and %0d AXI4-Lite resets",
+             total_accepted, total_closed, total_discarded, total_records, reads_checked, core_resets, axi_resets);
+    $display("%0d write and %0d read responses dropped by AXI4-Lite resets", write_dropped, read_dropped);
+    if (total_closed == 0)
+      fail("no job completed");
+    if (failures == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors", failures);
+    $finish;
+  endtask
+
+  // test sequences
+  // background register traffic
+  integer traffic_on = 0;
+  integer traffic_clears = 0;
+  integer traffic_settings = 1;
+  integer traffic_busy = 0;
+
+  initial begin : register_traffic
+    integer choice;
+    integer setting;
+    reg [7:0] address;
+    forever begin
+      step();
+      if (traffic_on != 0) begin
+        traffic_busy = 1;
+        choice = random_below(12);
+        setting = random_below(setting_total);
+        if (choice < 5) begin
+          axi_read(8'(random_below(8) * 4));
+        end else if (choice < 6 && traffic_settings != 0) begin
+          if (case_settings[setting][20:16] == 5'd24 && chance(50) != 0)
+            axi_write(ADDRESS_HIT_TOL, 32'd31, 4'hf);
+          else
+            axi_write(ADDRESS_HIT_TOL, {24'b0, case_settings[setting][23:16]}, 4'hf);
+        end else if (choice < 7 && traffic_settings != 0) begin
+          if (case_settings[setting][15:0] == 16'd1 && chance(50) != 0)
+            axi_write(ADDRESS_STEP_LIMIT, 32'd0, 4'hf);
+          else
+            axi_write(ADDRESS_STEP_LIMIT, {random_word() & 32'hfffffc00} | {16'b0, case_settings[setting][15:0]}, 4'hf);
+        end else if (choice < 8 && traffic_clears != 0) begin
+          axi_write(ADDRESS_STATUS, 32'h100 << random_below(2), 4'b0010);
+        end else if (choice < 9) begin
+          address = random_word();
+          if (address[1:0] == 2'b00 && address < 8'h20)
+            address = address | 8'h40;
+          if (chance(50) != 0)
+            axi_read(address);
+          else
+            axi_write(address, random_word(), random_word());
+        end else begin
+          cycles(random_below(24));
+        end
+        traffic_busy = 0;
+      end
+    end
+  end
+
+  task automatic traffic_off();
+    traffic_on = 0;
+    while (traffic_busy != 0)
+      step();
+  endtask
+
+  // lone single-step jobs, one at a time
+  integer lone_min = 1 << 30;
+  integer lone_max = 0;
+  integer lone_count = 0;
+
+  task automatic lone_jobs(input integer count);
+    integer tag;
+    integer latency;
+    for (int round = 0; round < count; round++) begin
+      send_jobs(round % job_total, round % job_total, 1, 0);
+      wait_offers(500);
+      tag = last_accepted_tag;
+      wait_jobs(2000);
+      latency = job_first_record_edge[tag] - job_accept_edge[tag];
+      if (latency < lone_min)
+        lone_min = latency;
+      if (latency > lone_max)
+        lone_max = latency;
+      lone_count = lone_count + 1;
+      cycles(1 + random_below(12));
+    end
+  endtask
+
+  // each reset in mid-traffic, then an access in the first cycle after it
+  task automatic reset_round(input string kind, input integer phase);
+    integer setting;
+    ready_percent = 50 + random_below(50);
+    offer_gap_percent = random_below(40);
+    send_jobs(0, job_total - 1, 100000, 1);
+    cycles(150 + random_below(300));
+    read_queue.push_back(ADDRESS_JOBS);
+    read_issued = read_issued + 1;
+    // hold a read and a write response so that the AXI4-Lite reset drops them
+    if (kind != "core") begin
+      bready_percent = 0;
+      rready_percent = 0;
+      read_queue.push_back(ADDRESS_CTRL);
+      read_issued = read_issued + 1;
+      write_queue.push_back({4'hf, ADDRESS_STEP_LIMIT, 32'd8});
+      write_issued = write_issued + 1;
+      for (int waited = 0; waited < 200 && (b_pending == 0 || r_pending == 0); waited++)
+        step();
+    end
+    $display("edge %0d: %s reset, phase %0d, %0d jobs in flight", edges, kind, phase, in_flight);
+    if (kind == "core") begin
+      core_reset(8 + random_below(2), phase);
+    end else if (kind == "axi") begin
+      axi_reset();
+    end else begin
+      both_reset(8, phase);
+    end
+    bready_percent = 70;
+    rready_percent = 70;
+    offer_gap_percent = 0;
+    offer_change_percent = 0;
+    read_queue.push_back(ADDRESS_HIT_TOL);
+    read_issued = read_issued + 1;
+    cycles(12);
+    offer_change_percent = 10;
+    cycles(100 + random_below(200));
+    stop_offers();
+  endtask
+
+  initial begin : test_sequence
+    integer seed;
+    integer setting;
+    integer first_steps;
+    integer first_edge;
+    integer target;
+    integer latency;
+    integer long_setting;
+    integer long_job;
+    integer row_spread;
+    integer difference_count [0:63];
+    integer common_difference [2:3];
+    integer probe_latency [0:3];
+    real rate;
+
+    void'($value$plusargs("test=%s", test_name));
+    case_set = (test_name == "workload") ? "bench_workload" : (test_name == "review" || test_name == "registers") ? "bench_review" : "bench_traffic";
+    void'($value$plusargs("set=%s", case_set));
+    seed = 1;
+    if ($value$plusargs("seed=%d", seed))
+      random_state = 32'h9e3779b9 ^ (seed * 32'h85ebca6b);
+    $display("test %s, seed %0d", test_name, seed);
+    load_cases();
+
+    // both resets at start
+    rst_n = 1'b0;
+    s_axi_aresetn = 1'b0;
+    cycles(10);
+    after_aclk();
+    rst_n = 1'b1;
+    s_axi_aresetn = 1'b1;
+    cycles(2);
+
+    if (test_name == "workload") begin
+      // all tiles busy, steps counted over whole 12-cycle windows
+      program_setting(setting_with(2, 48));
+      send_jobs(0, job_total - 1, 100000, 0);
+      cycles(1500);
+      for (int window = 0; window < 2; window++) begin
+        axi_read(ADDRESS_STEPS);
+        first_steps = read_value;
+        first_edge = read_value_edge;
+        target = first_edge + 12 * 250;
+        for (int attempt = 0; attempt < 3; attempt++) begin
+          while (edges < target - 2)
+            step();
+          axi_read(ADDRESS_STEPS);
+          if ((read_value_edge - first_edge) % 12 == 0)
+            break;
+          target = target + 12 * 10 - (read_value_edge - target);
+        end
+        if ((read_value_edge - first_edge) % 12 != 0)
+          fail($sformatf("STEPS reads at edges %0d and %0d do not span whole 12-cycle windows", first_edge, read_value_edge));
+        rate = real'(read_value - first_steps) * 12.0 / real'(read_value_edge - first_edge);
+        $display("%0d steps between edges %0d and %0d with hit_out_ready high %0d%% of cycles, %0d jobs in flight at most",
+                 read_value - first_steps, first_edge, read_value_edge, ready_percent, most_in_flight);
+
+        // the second window with hit_out stalled at random
+        if (window == 0) begin
+          $display("FIGURE clip_steps_per_12_cycles %0.3f", rate);
+          ready_percent = 85;
+        end else begin
+          $display("FIGURE stalled_clip_steps_per_12_cycles %0.3f", rate);
+        end
+      end
+      stop_offers();
+      ready_percent = 100;
+      wait_jobs(20000);
+
+      // lone single-step jobs into an idle unit
+      program_setting(setting_with(2, 1));
+      lone_jobs(16);
+      $display("%0d lone single-step jobs, %0d to %0d cycles from job_in to hit_out", lone_count, lone_min, lone_max);
+      $display("FIGURE lone_job_cycles %0d", lone_min);
+
+      // hold one job in column 0 and three long jobs in each other column, three times over
+      long_setting = setting_with(2, 48);
+      long_job = 0;
+      ready_percent = 0;
+      for (int round = 0; round < 3; round++) begin
+        program_setting(setting_with(2, 1));
+        send_jobs(round, round, 1, 0);
+        wait_offers(200);
+        cycles(10);
+        program_setting(long_setting);
+        for (int column = 1; column < 4; column++) begin
+          while (long_job < job_total - 1 && case_steps[long_job * setting_total + long_setting][15:0] < 30)
+            long_job = long_job + 1;
+          send_jobs(long_job, long_job, 1, 0);
+          long_job = long_job + 1;
+          wait_offers(200);
+          cycles(10);
+        end
+      end
+
+      // free column 0, then pairs of probes into it, the first to row 0 and the second to row 1
+      ready_percent = 100;
+      program_setting(setting_with(2, 1));
+      cycles(100);
+      for (int spacing = 2; spacing <= 3; spacing++) begin
+        for (int value = 0; value < 64; value++)
+          difference_count[value] = 0;
+        for (int trial = 0; trial < 16; trial++) begin
+          cycles(random_below(12));
+          probe_tags.delete();
+          for (int probe = 0; probe < 2; probe++) begin
+            send_jobs(40 + probe, 40 + probe, 1, 0);
+            wait_offers(200);
+            if (probe == 0)
+              cycles(spacing - 2);
+          end
+          while (job_active[probe_tags[0]] + job_active[probe_tags[1]] != 0)
+            step();
+          for (int probe = 0; probe < 2; probe++)
+            probe_latency[probe] = job_first_record_edge[probe_tags[probe]] - job_accept_edge[probe_tags[probe]];
+          if (job_accept_edge[probe_tags[1]] - job_accept_edge[probe_tags[0]] != spacing)
+            fail($sformatf("probes accepted %0d cycles apart, not %0d", job_accept_edge[probe_tags[1]] - job_accept_edge[probe_tags[0]], spacing));
+          else if (probe_latency[1] - probe_latency[0] >= 0 && probe_latency[1] - probe_latency[0] < 64)
+            difference_count[probe_latency[1] - probe_latency[0]] += 1;
+        end
+        common_difference[spacing] = 0;
+        for (int value = 0; value < 64; value++)
+          if (difference_count[value] > difference_count[common_difference[spacing]])
+            common_difference[spacing] = value;
+        $display("probes %0d cycles apart: the second takes %0d cycles longer in %0d of 16 trials", spacing,
+                 common_difference[spacing], difference_count[common_difference[spacing]]);
+      end
+      if (common_difference[2] - common_difference[3] != 1)
+        fail("the second probe does not wait one cycle less for each cycle of spacing");
+      row_spread = 3 * (common_difference[3] - 1);
+      $display("FIGURE row_spread_cycles %0d", row_spread);
+      $display("FIGURE work_chain_cycles %0d", 2 + row_spread / 2);
+      $display("FIGURE result_chain_cycles %0d", 2 + (row_spread + 1) / 2);
+    end else if (test_name == "reset_core" || test_name == "reset_axi" || test_name == "reset_both") begin
+      // resets from a random state, at both phases of axi_clk_en
+      aw_early_percent = 30;
+      bready_percent = 70;
+      rready_percent = 70;
+      traffic_on = 1;
+      for (int round = 0; round < 4; round++)
+        reset_round(test_name.substr(6, test_name.len() - 1), round % 2);
+      traffic_off();
+      if (test_name != "reset_core" && (write_dropped == 0 || read_dropped == 0))
+        fail("no response was pending at an AXI4-Lite reset");
+    end else if (test_name == "registers") begin
+      // reset values
+      read_registers();
+
+      // CTRL
+      axi_write(ADDRESS_CTRL, 32'h0, 4'hf);
+      axi_write(ADDRESS_CTRL, 32'hffffffff, 4'he);
+      axi_read(ADDRESS_CTRL);
+      axi_write(ADDRESS_CTRL, 32'hfffffffe, 4'h1);
+      axi_write(ADDRESS_CTRL, 32'hffffffff, 4'h1);
+      axi_read(ADDRESS_CTRL);
+
+      // HIT_TOL and its clamp
+      for (int value = 0; value < 32; value += 3) begin
+        axi_write(ADDRESS_HIT_TOL, value, 4'hf);
+        axi_read(ADDRESS_HIT_TOL);
+      end
+      axi_write(ADDRESS_HIT_TOL, 32'd25, 4'h1);
+      axi_read(ADDRESS_HIT_TOL);
+      axi_write(ADDRESS_HIT_TOL, 32'd3, 4'he);
+      axi_read(ADDRESS_HIT_TOL);
+
+      // STEP_LIMIT, 0 stores 1
+      axi_write(ADDRESS_STEP_LIMIT, 32'd0, 4'hf);
+      axi_read(ADDRESS_STEP_LIMIT);
+      axi_write(ADDRESS_STEP_LIMIT, 32'hfffffc00 | 32'd1023, 4'hf);
+      axi_read(ADDRESS_STEP_LIMIT);
+      axi_write(ADDRESS_STEP_LIMIT, 32'h155, 4'hf);
+      axi_write(ADDRESS_STEP_LIMIT, 32'h2aa, 4'h1);
+      axi_read(ADDRESS_STEP_LIMIT);
+      axi_write(ADDRESS_STEP_LIMIT, 32'h2aa, 4'h2);
+      axi_read(ADDRESS_STEP_LIMIT);
+      axi_write(ADDRESS_STEP_LIMIT, 32'h0, 4'h0);
+      axi_read(ADDRESS_STEP_LIMIT);
+
+      // read-only registers and bad addresses
+      for (int index = 3; index < 8; index++)
+        axi_write(8'(index * 4), random_word(), 4'hf);
+      foreach (bad_addresses[index]) begin
+        axi_write(bad_addresses[index], random_word(), 4'hf);
+        axi_read(bad_addresses[index]);
+      end
+      read_registers();
+
+      // a read and a write of one register at the same edge
+      aw_early_percent = 0;
+      for (int index = 0; index < 4; index++) begin
+        write_queue.push_back({4'hf, 8'(index * 4), (index == 3) ? 32'h300 : random_word() & 32'h1f});
+        write_issued = write_issued + 1;
+        read_queue.push_back(8'(index * 4));
+        read_issued = read_issued + 1;
+        axi_idle();
+        if (write_take_edge != read_value_edge)
+          fail($sformatf("read and write of %h taken at edges %0d and %0d", index * 4, read_value_edge, write_take_edge));
+      end
+      read_registers();
+
+      // responses held by their ready, requests waiting meanwhile
+      aw_early_percent = 50;
+      bready_percent = 0;
+      rready_percent = 0;
+      write_queue.push_back({4'hf, ADDRESS_HIT_TOL, 32'd4});
+      write_queue.push_back({4'hf, ADDRESS_HIT_TOL, 32'd0});
+      write_issued = write_issued + 2;
+      read_queue.push_back(ADDRESS_HIT_TOL);
+      read_queue.push_back(ADDRESS_STEP_LIMIT);
+      read_issued = read_issued + 2;
+      cycles(30);
+      bready_percent = 40;
+      rready_percent = 40;
+      axi_idle();
+      bready_percent = 100;
+      rready_percent = 100;
+      aw_early_percent = 0;
+
+      // admission off
+      setting = setting_with(0, 64);
+      program_setting(setting);
+      axi_write(ADDRESS_CTRL, 32'h0, 4'h1);
+      send_jobs(0, job_total - 1, 8, 0);
+      cycles(80);
+      if (total_accepted != 0)
+        fail("jobs accepted with CTRL.ENABLE at 0");
+      axi_write(ADDRESS_CTRL, 32'h1, 4'h1);
+      wait_jobs(20000);
+      read_registers();
+
+      // sticky bits, each cleared alone, and a strobe that misses them
+      axi_write(ADDRESS_STATUS, 32'h100, 4'b0010);
+      axi_read(ADDRESS_STATUS);
+      axi_write(ADDRESS_STATUS, 32'h200, 4'b1101);
+      axi_read(ADDRESS_STATUS);
+      axi_write(ADDRESS_STATUS, 32'h201, 4'b0011);
+      axi_read(ADDRESS_STATUS);
+
+      // clears against new events, with counters read in mid-traffic
+      ready_percent = 60;
+      send_jobs(0, job_total - 1, 150, 1);
+      traffic_settings = 0;
+      traffic_clears = 1;
+      traffic_on = 1;
+      wait_jobs(30000);
+      traffic_off();
+    end else if (test_name == "settings") begin
+      // register writes under back-to-back jobs, every job at the settings it took
+      ready_percent = 85;
+      traffic_clears = 1;
+      traffic_on = 1;
+      send_jobs(0, job_total - 1, 900, 1);
+      wait_jobs(30000);
+      traffic_off();
+    end else if (test_name == "backpressure") begin
+      // every slot held while hit_out is stalled
+      program_setting(setting_with(10, 8));
+      ready_percent = 0;
+      send_jobs(0, job_total - 1, SLOTS, 1);
+      while (total_accepted < SLOTS && edges < 4000)
+        step();
+      cycles(200);
+      $display("edge %0d: %0d jobs held with hit_out stalled", edges, in_flight);
+      if (in_flight != SLOTS)
+        fail($sformatf("%0d jobs held, expected all %0d slots", in_flight, SLOTS));
+      read_registers();
+
+      // slots reused while nearly full
+      ready_percent = 25;
+      send_jobs(0, job_total - 1, 1200, 1);
+      traffic_on = 1;
+      cycles(2500);
+      traffic_off();
+      $display("%0d jobs held at most", most_in_flight);
+    end else if (test_name == "review") begin
+      // every review job at every setting, with hit_out stalled at random
+      ready_percent = 50;
+      for (int index = 0; index < setting_total; index++) begin
+        program_setting(index);
+        send_jobs(0, job_total - 1, job_total, 0);
+        while (offers_left > 0)
+          step();
+      end
+    end else begin
+      $display("BENCH FAIL: no test %s", test_name);
+      $finish;
+    end
+    finish_run();
+  end
+
+endmodule
