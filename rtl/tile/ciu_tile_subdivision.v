@@ -1,0 +1,254 @@
+// Subdivision stage
+
+module ciu_tile_subdivision (
+    input  wire         clk,
+    input  wire         test_enable,
+    input  wire [11:0]  phase,
+    input  wire         start,
+    input  wire [300:0] head_item,
+    input  wire [53:0]  product_0,
+    input  wire [53:0]  product_1,
+    input  wire [53:0]  product_2,
+    input  wire [53:0]  product_3,
+    input  wire [53:0]  product_4,
+    input  wire [53:0]  product_5,
+    output reg  [24:0]  lower_squared,
+    output reg  [24:0]  lower_cubed,
+    output reg  [24:0]  width_squared,
+    output reg  [24:0]  width_cubed,
+    output wire [59:0]  power_1,
+    output wire [59:0]  power_2,
+    output wire [59:0]  power_3,
+    output wire [80:0]  shifted_1,
+    output wire [80:0]  shifted_2,
+    output wire [80:0]  local_0,
+    output wire [80:0]  local_1,
+    output wire [80:0]  local_2,
+    output wire [80:0]  local_3
+);
+
+    wire clk_powers_2;
+    wire clk_powers_3;
+
+    // Square and cube the interval end and width
+    ciu_clock_gate gate_powers_2 (
+        .clk        (clk),
+        .enable     (phase[2]),
+        .test_enable(test_enable),
+        .gated_clk  (clk_powers_2)
+    );
+
+    ciu_clock_gate gate_powers_3 (
+        .clk        (clk),
+        .enable     (phase[5]),
+        .test_enable(test_enable),
+        .gated_clk  (clk_powers_3)
+    );
+
+    wire round_3 = product_3[23] & (product_3[24] | (|product_3[22:0]));
+    wire round_4 = product_4[23] & (product_4[24] | (|product_4[22:0]));
+
+    always @(posedge clk_powers_2) begin
+        lower_squared <= product_3[48:24] + {24'd0, round_3};
+        width_squared <= product_4[48:24] + {24'd0, round_4};
+    end
+
+    always @(posedge clk_powers_3) begin
+        lower_cubed <= product_3[48:24] + {24'd0, round_3};
+        width_cubed <= product_4[48:24] + {24'd0, round_4};
+    end
+
+    // One lane for each of x, y and r
+    wire [53:0] lane_product [0:2];
+    wire [53:0] single_product [0:2];
+
+    assign lane_product[0] = product_0;
+    assign lane_product[1] = product_1;
+    assign lane_product[2] = product_2;
+    assign single_product[0] = product_3;
+    assign single_product[1] = product_4;
+    assign single_product[2] = product_5;
+
+    genvar c;
+    generate
+        for (c = 0; c < 3; c = c + 1) begin : coordinate
+            wire [19:0] value_0;
+            wire [19:0] value_1;
+            wire [19:0] value_2;
+            wire [19:0] value_3;
+
+            reg  [19:0] power_0_q;
+            reg  [19:0] power_1_q;
+            reg  [19:0] power_2_q;
+            reg  [19:0] power_3_q;
+            reg  [40:0] taylor_0;
+            reg  [43:0] taylor_1;
+            reg  [43:0] taylor_2;
+            reg  [26:0] shifted_1_q;
+            reg  [26:0] local_0_q;
+            reg  [26:0] local_1_q;
+            reg  [26:0] local_2_q;
+            reg  [26:0] local_3_q;
+
+            wire clk_power;
+            wire clk_taylor_0;
+            wire clk_taylor_1;
+            wire clk_taylor_2;
+            wire clk_late;
+            wire clk_local_3;
+            wire clk_local_0;
+            wire clk_local_1;
+
+            // Take the control values, r unsigned
+            if (c == 2) begin : radius
+                assign value_0 = {8'd0, head_item[59:48]};
+                assign value_1 = {8'd0, head_item[119:108]};
+                assign value_2 = {8'd0, head_item[179:168]};
+                assign value_3 = {8'd0, head_item[239:228]};
+            end else begin : position
+                assign value_0 = {{4{head_item[16*c+15]}}, head_item[16*c+15:16*c]};
+                assign value_1 = {{4{head_item[16*c+75]}}, head_item[16*c+75:16*c+60]};
+                assign value_2 = {{4{head_item[16*c+135]}}, head_item[16*c+135:16*c+120]};
+                assign value_3 = {{4{head_item[16*c+195]}}, head_item[16*c+195:16*c+180]};
+            end
+
+            // Form the power basis at the start
+            wire [19:0] step_01 = value_1 - value_0;
+            wire [19:0] step_12 = value_2 - value_1;
+            wire [19:0] bend = value_0 - value_1 - value_1 + value_2;
+
+            ciu_clock_gate gate_power (
+                .clk        (clk),
+                .enable     (start),
+                .test_enable(test_enable),
+                .gated_clk  (clk_power)
+            );
+
+            always @(posedge clk_power) begin
+                power_0_q <= value_0;
+                power_1_q <= step_01 + step_01 + step_01;
+                power_2_q <= bend + bend + bend;
+                power_3_q <= value_3 - value_0 - step_12 - step_12 - step_12;
+            end
+
+            // Shift the Taylor sums in from the products
+            wire [53:0] product = lane_product[c];
+            wire [43:0] product_doubled = {product[42:0], 1'b0};
+            wire [43:0] product_tripled = product[43:0] + {product[42:0], 1'b0};
+            wire [43:0] single_tripled = single_product[c][43:0] + {single_product[c][42:0], 1'b0};
+
+            ciu_clock_gate gate_taylor_0 (
+                .clk        (clk),
+                .enable     (phase[2] | phase[5] | phase[8]),
+                .test_enable(test_enable),
+                .gated_clk  (clk_taylor_0)
+            );
+
+            always @(posedge clk_taylor_0) begin
+                if (phase[2]) begin
+                    taylor_0 <= {power_0_q[16:0], 24'd0} + product[40:0];
+                end else begin
+                    taylor_0 <= taylor_0 + product[40:0];
+                end
+            end
+
+            ciu_clock_gate gate_taylor_1 (
+                .clk        (clk),
+                .enable     (phase[3] | phase[6]),
+                .test_enable(test_enable),
+                .gated_clk  (clk_taylor_1)
+            );
+
+            always @(posedge clk_taylor_1) begin
+                if (phase[3]) begin
+                    taylor_1 <= {power_1_q, 24'd0} + product_doubled;
+                end else begin
+                    taylor_1 <= taylor_1 + product_tripled;
+                end
+            end
+
+            ciu_clock_gate gate_taylor_2 (
+                .clk        (clk),
+                .enable     (phase[3] | phase[4]),
+                .test_enable(test_enable),
+                .gated_clk  (clk_taylor_2)
+            );
+
+            wire round_taylor_2 = taylor_2[16] & (taylor_2[17] | (|taylor_2[15:0]));
+
+            // Reuse the sum register for q2 once it is rounded
+            always @(posedge clk_taylor_2) begin
+                if (phase[3]) begin
+                    taylor_2 <= {power_2_q, 24'd0} + single_tripled;
+                end else begin
+                    taylor_2 <= {17'd0, taylor_2[43:17] + {26'd0, round_taylor_2}};
+                end
+            end
+
+            // Round q1 and X2 together
+            wire round_taylor_1 = taylor_1[16] & (taylor_1[17] | (|taylor_1[15:0]));
+            wire round_shifted_24 = product[23] & (product[24] | (|product[22:0]));
+
+            ciu_clock_gate gate_late (
+                .clk        (clk),
+                .enable     (phase[7]),
+                .test_enable(test_enable),
+                .gated_clk  (clk_late)
+            );
+
+            always @(posedge clk_late) begin
+                shifted_1_q <= taylor_1[43:17] + {26'd0, round_taylor_1};
+                local_2_q <= product[50:24] + {26'd0, round_shifted_24};
+            end
+
+            // Round X3, X0 and X1
+            wire [53:0] cube_product = single_product[c];
+            wire round_cube = cube_product[16] & (cube_product[17] | (|cube_product[15:0]));
+            wire round_taylor_0 = taylor_0[16] & (taylor_0[17] | (|taylor_0[15:0]));
+
+            ciu_clock_gate gate_local_3 (
+                .clk        (clk),
+                .enable     (phase[8]),
+                .test_enable(test_enable),
+                .gated_clk  (clk_local_3)
+            );
+
+            ciu_clock_gate gate_local_0 (
+                .clk        (clk),
+                .enable     (phase[9]),
+                .test_enable(test_enable),
+                .gated_clk  (clk_local_0)
+            );
+
+            ciu_clock_gate gate_local_1 (
+                .clk        (clk),
+                .enable     (phase[10]),
+                .test_enable(test_enable),
+                .gated_clk  (clk_local_1)
+            );
+
+            always @(posedge clk_local_3) begin
+                local_3_q <= cube_product[43:17] + {26'd0, round_cube};
+            end
+
+            always @(posedge clk_local_0) begin
+                local_0_q <= {{3{taylor_0[40]}}, taylor_0[40:17]} + {26'd0, round_taylor_0};
+            end
+
+            always @(posedge clk_local_1) begin
+                local_1_q <= product[50:24] + {26'd0, round_shifted_24};
+            end
+
+            assign power_1[20*c+19:20*c] = power_1_q;
+            assign power_2[20*c+19:20*c] = power_2_q;
+            assign power_3[20*c+19:20*c] = power_3_q;
+            assign shifted_1[27*c+26:27*c] = shifted_1_q;
+            assign shifted_2[27*c+26:27*c] = taylor_2[26:0];
+            assign local_0[27*c+26:27*c] = local_0_q;
+            assign local_1[27*c+26:27*c] = local_1_q;
+            assign local_2[27*c+26:27*c] = local_2_q;
+            assign local_3[27*c+26:27*c] = local_3_q;
+        end
+    endgenerate
+
+endmodule
