@@ -1,0 +1,70 @@
+// Status bits and counters
+
+module ciu_status (
+    input  wire        clk,
+    input  wire        rst_n,
+    input  wire        axi_clk_en,
+
+    // events
+    input  wire        job_accept,
+    input  wire        hit_sent,
+    input  wire        close_sent,
+    input  wire [3:0]  step_events,
+    input  wire [3:0]  overflow_events,
+    input  wire [3:0]  limit_events,
+    input  wire        busy,
+
+    // write-one-to-clear strobes from the register slave
+    input  wire        clear_overflow,
+    input  wire        clear_limit,
+
+    // read by the register slave
+    output reg         status_busy,
+    output reg         status_overflow,
+    output reg         status_limit,
+    output reg  [31:0] jobs_count,
+    output reg  [31:0] hits_count,
+    output reg  [31:0] closed_count,
+    output reg  [31:0] steps_count
+);
+
+    reg  [3:0] step_events_q;
+    wire [2:0] steps_added;
+
+    // a clear strobe lasts one aclk cycle, so act only in its second clk cycle
+    wire clear_overflow_now = clear_overflow && axi_clk_en;
+    wire clear_limit_now = clear_limit && axi_clk_en;
+
+    // sticky bits, an event wins over a clear
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            status_busy <= 1'b0;
+            status_overflow <= 1'b0;
+            status_limit <= 1'b0;
+        end else begin
+            status_busy <= busy;
+            status_overflow <= (|overflow_events) || (status_overflow && !clear_overflow_now);
+            status_limit <= (|limit_events) || (status_limit && !clear_limit_now);
+        end
+    end
+
+    // counters
+    assign steps_added = {2'd0, step_events_q[0]} + {2'd0, step_events_q[1]} + {2'd0, step_events_q[2]} + {2'd0, step_events_q[3]};
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            step_events_q <= 4'd0;
+            jobs_count <= 32'd0;
+            hits_count <= 32'd0;
+            closed_count <= 32'd0;
+            steps_count <= 32'd0;
+        end else begin
+            step_events_q <= step_events;
+            jobs_count <= jobs_count + {31'd0, job_accept};
+            hits_count <= hits_count + {31'd0, hit_sent};
+            closed_count <= closed_count + {31'd0, close_sent};
+            steps_count <= steps_count + {29'd0, steps_added};
+        end
+    end
+
+endmodule
