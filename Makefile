@@ -1,0 +1,166 @@
+# stishovite-ciu build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DEFAULT_GOAL := help
+
+export FLOW_HOME ?= /opt/orfs/flow
+export TMPDIR ?= /tmp
+NUM_CORES ?= 4
+BUILD := build
+OPENROAD := openroad -exit -no_init -threads $(NUM_CORES)
+
+# Cells kept from synthesis: the platform's own list, the scan flops and
+# clock gates that the flow places itself, and DFFHQx4, which has no scan twin.
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+STAGE_SCRIPTS := flow/settings.tcl flow/scripts/libraries.tcl flow/scripts/scan.tcl
+
+# Run a stage only when the content of its inputs or its command changed.
+# $(1) stamp, $(2) input files, $(3) command
+define run_stage
+	@mkdir -p $(dir $(1))
+	@hash=$$( { sha256sum $(2); echo '$(subst ','"'"',$(3))'; } | sha256sum | cut -d' ' -f1 ); \
+	if [ -f $(1) ] && [ "$$(cat $(1))" = "$$hash" ]; then \
+	    echo "$(basename $(notdir $(1))): inputs unchanged"; \
+	else \
+	    rm -f $(1); \
+	    echo "$(basename $(notdir $(1))): running"; \
+	    $(3) && echo $$hash > $(1); \
+	fi
+endef
+
+# Fail on a constraint that matches nothing
+define check_sdc_log
+	@if grep -E '\[WARNING STA-[0-9]+\].*not found' $(1); then \
+	    echo "Constraints: the lines above match nothing"; exit 1; \
+	fi
+endef
+
+.PHONY: help
+help:
+	@echo "Tile:  make tile-synth tile-floorplan tile-pdn tile-place tile-views tile-route-estimate tile-picture"
+	@echo "Top:   make top-synth top-floorplan top-pdn top-place top-route-estimate top-picture"
+	@echo "CI:    make ci-flow check-floorplan"
+
+# Tile
+
+TILE := $(BUILD)/ciu_tile
+TILE_RTL := $(sort $(wildcard rtl/tile/*.v)) rtl/common/ciu_clock_gate.v
+TILE_SDC := constraints/ciu_tile.func.sdc constraints/ciu_tile.shift.sdc constraints/ciu_tile.common.sdc
+TILE_ORFS := $(abspath $(TILE))/orfs
+TILE_ORFS_RESULTS := $(TILE_ORFS)/results/asap7/ciu_tile/base
+
+.PHONY: tile-synth tile-floorplan tile-pdn tile-place tile-views tile-route-estimate tile-picture
+
+tile-synth:
+	$(call run_stage,$(TILE)/1_synth.stamp,$(TILE_RTL) $(TILE_SDC) flow/tile/config.mk,\
+	    rm -rf $(TILE_ORFS) && mkdir -p $(TILE)/reports $(TILE)/logs && \
+	    $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/tile/config.mk) \
+	        WORK_HOME=$(TILE_ORFS) FLOW_VARIANT=base NUM_CORES=$(NUM_CORES) \
+	        DONT_USE_CELLS='$(SYNTH_DONT_USE)' synth 2>&1 | tee $(TILE)/logs/1_synth.log && \
+	    cp $(TILE_ORFS_RESULTS)/1_2_yosys.v $(TILE)/1_synth.v && \
+	    cp $(TILE_ORFS)/reports/asap7/ciu_tile/base/synth_stat.txt $(TILE)/reports/1_synth_stat.txt)
+
+tile-floorplan: tile-synth
+	$(call run_stage,$(TILE)/2_floorplan.stamp,$(TILE)/1_synth.v flow/scripts/tile_floorplan.tcl $(STAGE_SCRIPTS),\
+	    NETLIST=$(TILE)/1_synth.v OUTPUT=$(TILE)/2_floorplan.odb \
+	    $(OPENROAD) flow/scripts/tile_floorplan.tcl 2>&1 | tee $(TILE)/logs/2_floorplan.log)
+
+tile-pdn: tile-floorplan
+	$(call run_stage,$(TILE)/3_pdn.stamp,$(TILE)/2_floorplan.odb flow/scripts/tile_pdn.tcl $(STAGE_SCRIPTS),\
+	    INPUT=$(TILE)/2_floorplan.odb OUTPUT=$(TILE)/3_pdn.odb \
+	    $(OPENROAD) flow/scripts/tile_pdn.tcl 2>&1 | tee $(TILE)/logs/3_pdn.log)
+
+tile-place: tile-pdn
+	$(call run_stage,$(TILE)/4_place.stamp,$(TILE)/3_pdn.odb flow/scripts/place.tcl $(STAGE_SCRIPTS) $(TILE_SDC),\
+	    LEVEL=tile INPUT=$(TILE)/3_pdn.odb SDC=constraints/ciu_tile.func.sdc OUTPUT=$(TILE)/4_place.odb REPORTS=$(TILE)/reports \
+	    $(OPENROAD) flow/scripts/place.tcl 2>&1 | tee $(TILE)/logs/4_place.log)
+	$(call check_sdc_log,$(TILE)/logs/4_place.log)
+
+tile-views: tile-place
+	$(call run_stage,$(TILE)/views.stamp,$(TILE)/4_place.odb flow/scripts/views.tcl $(STAGE_SCRIPTS) $(TILE_SDC),\
+	    mkdir -p $(TILE)/views && \
+	    for view in SS:slow TT:typical FF:fast; do \
+	        CORNER=$${view%:*} ROLE=$${view#*:} INPUT=$(TILE)/4_place.odb SDC=constraints/ciu_tile.func.sdc VIEWS=$(TILE)/views \
+	        $(OPENROAD) flow/scripts/views.tcl 2>&1 | tee $(TILE)/logs/views_$${view#*:}.log || exit 1; \
+	    done)
+
+tile-route-estimate: tile-place
+	LEVEL=tile INPUT=$(TILE)/4_place.odb SDC=constraints/ciu_tile.func.sdc REPORTS=$(TILE)/reports \
+	    $(OPENROAD) flow/scripts/route_estimate.tcl 2>&1 | tee $(TILE)/logs/route_estimate.log
+
+tile-picture: tile-place
+	INPUT=$(TILE)/4_place.odb IMAGE=doc/figures/ciu_tile_placed.png XDG_RUNTIME_DIR=$(TMPDIR) \
+	    QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/scripts/picture.tcl 2>&1 | tee $(TILE)/logs/picture.log
+
+# Top
+
+TOP := $(BUILD)/ciu_top
+TOP_RTL := $(sort $(wildcard rtl/top/*.v)) $(wildcard rtl/common/*.v)
+TOP_SDC := constraints/ciu_top.func.sdc constraints/ciu_top.shift.sdc constraints/ciu_top.common.sdc
+TOP_ORFS := $(abspath $(TOP))/orfs
+TOP_ORFS_RESULTS := $(TOP_ORFS)/results/asap7/ciu_top/base
+TILE_VIEWS := $(TILE)/views/ciu_tile.lef $(TILE)/views/ciu_tile_slow.lib
+PLATFORM_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+TOP_EXTRA_LIBS := $(PLATFORM_LIB)/fakeram7_64x256.lib $(PLATFORM_LIB)/fakeram_256x64.lib $(TILE)/views/ciu_tile_slow.lib
+
+.PHONY: top-synth top-floorplan top-pdn top-place top-route-estimate top-picture
+
+# The netlist alone, without ORFS's database step, so that the top's
+# synthesis needs no tile views and can run beside the tile
+top-synth:
+	$(call run_stage,$(TOP)/1_synth.stamp,$(TOP_RTL) $(TILE_RTL) $(TOP_SDC) flow/top/config.mk,\
+	    rm -rf $(TOP_ORFS) && mkdir -p $(TOP)/reports $(TOP)/logs && \
+	    $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/top/config.mk) \
+	        WORK_HOME=$(TOP_ORFS) FLOW_VARIANT=base NUM_CORES=$(NUM_CORES) TILE_VIEWS=$(abspath $(TILE)/views) \
+	        DONT_USE_CELLS='$(SYNTH_DONT_USE)' $(TOP_ORFS_RESULTS)/1_2_yosys.v 2>&1 | tee $(TOP)/logs/1_synth.log && \
+	    cp $(TOP_ORFS_RESULTS)/1_2_yosys.v $(TOP)/1_synth.v && \
+	    cp $(TOP_ORFS)/reports/asap7/ciu_top/base/synth_stat.txt $(TOP)/reports/1_synth_stat.txt)
+
+top-floorplan: top-synth tile-views
+	$(call run_stage,$(TOP)/2_floorplan.stamp,$(TOP)/1_synth.v $(TILE_VIEWS) flow/scripts/top_floorplan.tcl $(STAGE_SCRIPTS),\
+	    NETLIST=$(TOP)/1_synth.v TILE_LEF=$(TILE)/views/ciu_tile.lef OUTPUT=$(TOP)/2_floorplan.odb \
+	    EXTRA_LIBS='$(TOP_EXTRA_LIBS)' \
+	    $(OPENROAD) flow/scripts/top_floorplan.tcl 2>&1 | tee $(TOP)/logs/2_floorplan.log)
+
+top-pdn: top-floorplan
+	$(call run_stage,$(TOP)/3_pdn.stamp,$(TOP)/2_floorplan.odb flow/scripts/top_pdn.tcl $(STAGE_SCRIPTS),\
+	    INPUT=$(TOP)/2_floorplan.odb OUTPUT=$(TOP)/3_pdn.odb \
+	    $(OPENROAD) flow/scripts/top_pdn.tcl 2>&1 | tee $(TOP)/logs/3_pdn.log)
+
+top-place: top-pdn
+	$(call run_stage,$(TOP)/4_place.stamp,$(TOP)/3_pdn.odb flow/scripts/place.tcl $(STAGE_SCRIPTS) $(TOP_SDC),\
+	    LEVEL=top INPUT=$(TOP)/3_pdn.odb SDC=constraints/ciu_top.func.sdc OUTPUT=$(TOP)/4_place.odb REPORTS=$(TOP)/reports \
+	    EXTRA_LIBS='$(TOP_EXTRA_LIBS)' \
+	    $(OPENROAD) flow/scripts/place.tcl 2>&1 | tee $(TOP)/logs/4_place.log)
+	$(call check_sdc_log,$(TOP)/logs/4_place.log)
+
+top-route-estimate: top-place
+	LEVEL=top INPUT=$(TOP)/4_place.odb SDC=constraints/ciu_top.func.sdc REPORTS=$(TOP)/reports \
+	    EXTRA_LIBS='$(TOP_EXTRA_LIBS)' \
+	    $(OPENROAD) flow/scripts/route_estimate.tcl 2>&1 | tee $(TOP)/logs/route_estimate.log
+
+top-picture: top-place
+	INPUT=$(TOP)/4_place.odb IMAGE=doc/figures/ciu_top_placed.png XDG_RUNTIME_DIR=$(TMPDIR) \
+	    QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/scripts/picture.tcl 2>&1 | tee $(TOP)/logs/picture.log
+
+# Checks
+
+.PHONY: ci-flow check-floorplan check-floorplan-top
+
+# The tile through global placement and legalization, without timing
+# repair, then the floorplan check on that database
+ci-flow: tile-pdn
+	$(call run_stage,$(TILE)/ci/4_place.stamp,$(TILE)/3_pdn.odb flow/scripts/place.tcl $(STAGE_SCRIPTS) $(TILE_SDC),\
+	    mkdir -p $(TILE)/ci && \
+	    LEVEL=tile PLACE_MODE=ci INPUT=$(TILE)/3_pdn.odb SDC=constraints/ciu_tile.func.sdc OUTPUT=$(TILE)/ci/4_place.odb REPORTS=$(TILE)/ci \
+	    $(OPENROAD) flow/scripts/place.tcl 2>&1 | tee $(TILE)/logs/ci_place.log)
+	$(call check_sdc_log,$(TILE)/logs/ci_place.log)
+	LEVEL=tile INPUT=$(TILE)/ci/4_place.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(TILE)/logs/ci_check_floorplan.log
+
+check-floorplan: tile-place
+	LEVEL=tile INPUT=$(TILE)/4_place.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(TILE)/logs/check_floorplan.log
+
+check-floorplan-top: top-place
+	LEVEL=top INPUT=$(TOP)/4_place.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(TOP)/logs/check_floorplan.log

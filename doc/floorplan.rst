@@ -1,0 +1,245 @@
+Floorplan and clocking
+======================
+
+The unit is built in two levels. The clip tile ``ciu_tile`` is hardened
+once and placed sixteen times, in four columns of four, over the control strip
+of ``ciu_top``. Every size below follows from the area of the scan netlist,
+that is the synthesized netlist after each DFFHQN flip-flop has been replaced
+by the SDFH scan flip-flop of the same drive. The flow computes the sizes
+itself (``flow/scripts/tile_floorplan.tcl`` and
+``flow/scripts/top_floorplan.tcl``), from the settings in
+``flow/settings.tcl``, and ``scripts/check_floorplan.tcl`` holds the placed
+design to them.
+
+The figures in this document come from the tile run recorded in
+``runs/tile-3.rst``. Figures of the top are derived from that tile and are not
+yet measured on a placed top.
+
+Tile outline
+------------
+
+You size the tile core from the scan netlist so that the routed tile reaches
+the specification's 54% utilization. Area grows between the scan netlist and
+the routed tile by port buffers, taps, repair, the clock tree and hold buffers.
+The flow allows 12% for this growth (``tile_growth_to_route``), so the scan
+netlist fills 48% of the core:
+
+.. math::
+
+   A_{core} = \frac{1.12 \, A_{scan}}{0.54}
+
+The shape of the tile follows from the top's rule that the whole outline is
+1.6 times as tall as it is wide. With four rows of tiles of die width w and
+height h over a strip of height S, and a channel c on every side of a tile,
+the top is W = 4 (w + c) + c wide and H = S + 4 (h + c) + c tall. H = 1.6 W
+gives
+
+.. math::
+
+   h = 1.6 \, w + \frac{3c - S}{4}
+
+which, with w h equal to the die area, fixes w. The die adds a margin of
+1.08 um (four rows) on every side of the core, and the core is rounded up to
+whole sites (0.054 um) and rows (0.27 um).
+
+========================  ==================  =========================
+Quantity                  Value               Source
+========================  ==================  =========================
+Scan flip-flops           5,760               scan netlist
+Scan netlist cells        81,279              scan netlist
+Scan netlist area         10,507.8 um2        scan netlist
+Core                      122.256 x 178.470   A_core and the shape rule
+Die                       124.416 x 180.630   core and margins
+Scan netlist fill         48.2%               of the core
+========================  ==================  =========================
+
+The strip height S = 89.1 um and the channel c = 5 um are settings of the top
+(see below). With them the array of tiles measures 522.7 x 836.6 um, 1.601
+times as tall as wide.
+
+Tile pins
+---------
+
+Every pin of the tile is on M5 on the north or south edge. A chain pin and its
+twin on the other edge sit at exactly the same x offset, so that the chain net
+between two tiles of a column runs straight across the channel. Pins use every
+second M5 track (0.096 um) in one band at the centre of the edge. Slots closer
+than 0.26 um to the centre of an M5 power strap pair are skipped, so that no
+pin touches a strap.
+
+==============================  ==============================  =======
+South pin                       North twin                      Pairs
+==============================  ==============================  =======
+``scan_en_in``                  ``scan_en_out``                 1
+``rst_n_in``                    ``rst_n_out``                   1
+``scan_in[1:0]``                ``scan_out[1:0]``               2
+``scan_out[3:2]``               ``scan_in[3:2]``                2
+``work_in[311:0]``              ``work_out[311:0]``             312
+``result_out[87:0]``            ``result_in[87:0]``             88
+==============================  ==============================  =======
+
+The 406 pairs and the clock take 43.0 um of the edge, from x = 40.380 to
+83.388 um. The clock pin ``clk`` takes the middle slot of the band on the south
+edge (x = 61.884 um), and its twin slot on the north edge stays empty. All
+sixteen tile clock pins therefore sit at one offset, which the top's clock
+tree reaches from the channel below each row.
+
+Tile power grid
+---------------
+
+The tile grid ends on M6, where its power pins are.
+
+=====  ===========  ========  ========  ===============================
+Layer  Direction    Width     Pitch     Use
+=====  ===========  ========  ========  ===============================
+M1     horizontal   0.018     0.54      rails, following the rows
+M2     horizontal   0.018     0.54      rails, following the rows
+M5     vertical     0.12      5.4       straps, VSS and VDD 0.192 apart
+M6     horizontal   0.288     5.4       straps and pins for the top
+=====  ===========  ========  ========  ===============================
+
+The first strap pair of each layer is 2.7 um from the core edge. Well taps
+stand every 25 um along each row, within the 30 um that the kit requires.
+Signals route on M2 to M6.
+
+Scan chains
+-----------
+
+Each tile holds four chains. After global placement the scan flip-flops are
+sorted by x into four strips of equal count, and each strip is stitched in
+bands of four rows, turning at the end of each band. From west to east the
+strips hold chain 0 (north), chain 2 (south), chain 1 (north) and chain 3
+(south), so that a chain starts at the edge where its scan input is. SE of
+every scan flip-flop is on ``scan_en_in``. ASAP7's SDFH has only an inverted
+output, so every chain inverts at each flip-flop. Clock gates are ICG cells
+behind ``ciu_clock_gate`` and stay as synthesized.
+
+Top outline
+-----------
+
+The columns stand on a pitch of the tile width plus one channel, rounded up to
+0.432 um, the least common multiple of the M5 track pitch (0.048 um) and the
+site width (0.054 um). The tiles' pins then land on the top's M5 tracks. Rows
+of tiles stand on a pitch of the tile height plus one channel, rounded up to
+two rows (0.54 um).
+
+=======================  ===============  ===================================
+Quantity                 Value            Derivation
+=======================  ===============  ===================================
+Channel                  5 um             at most 10 um by the specification
+Column pitch             129.600 um       124.416 + 5, on 0.432 um
+Row pitch                185.760 um       180.630 + 5, on 0.54 um
+Strip height             89.1 um          stack SRAMs (84 um) and margins
+Top die                  523.584 x        4 pitches and a channel; strip,
+                         837.540 um       4 row pitches and a channel
+Aspect                   1.600            target 1.6
+=======================  ===============  ===================================
+
+The strip height is set by the two stacked stack SRAMs (2 x 42.0 um), the
+2.16 um core margin and the channel above it. Top utilization is the area of
+the top's own cells and SRAMs over the core less the array of tiles and
+channels, which a soft blockage closes to placement but for buffers. With a
+strip of 519.3 x 86.9 um (45,145 um2) and 11,842 um2 of SRAMs, the strip
+reaches the specification's 52% with 11,633 um2 of the top's own cells after
+growth. The top's figure is measured by ``make check-floorplan-top`` once the
+top is placed.
+
+SRAM placement
+--------------
+
+Every fakeram pin is on the macro's left edge, on M4. In each column the
+record SRAM is mirrored (MY) so that its pin edge faces east, and the two stack
+SRAMs stand one above the other at the east side of the column, unmirrored, so
+that their pin edge faces west. The work-list manager is placed in the channel
+between the two pin edges.
+
+================================  ===========  ======================================
+SRAM                              Orientation  Position in column k (tile at x_k)
+================================  ===========  ======================================
+Record, ``fakeram7_64x256``       MY           left edge at x_k, top edge 8 rows
+                                               below the strip's top
+Stack even, ``fakeram_256x64``    R0           right edge at the tile's right edge,
+                                               on the core's bottom edge
+Stack odd, ``fakeram_256x64``     R0           on top of the even stack SRAM
+================================  ===========  ======================================
+
+With the tile width above, the manager channel between the pin edges is
+124.416 - 33.25 - 16.72 = 74.45 um wide, far above the 15 um that the
+record SRAM's 521 pins need. The eight rows above the record SRAM hold the
+dispatcher's output register, under tile 0's chain band. Rows are cut 2 um
+around every macro.
+
+Top pins and the M7 reservation
+-------------------------------
+
+``job_in_*`` and ``hit_out_*`` (332 pins) sit at the centre of the south edge on
+M5, every second track. ``clk``, ``axi_clk_en``, ``rst_n``, ``scan_en``, the
+``s_axi_*`` port and the scan ports sit low on the west edge on M4, beside the
+strip's AXI4-Lite slave.
+
+The GPU owns every third M7 track over the whole outline. The floorplan puts a
+routing obstruction on each of them (M7 tracks at 0.016 + 0.192 k um), and the
+top's M7 power straps stand on free tracks only.
+
+Top power grid
+--------------
+
+=====  ===========  ========  ========  =======================================
+Layer  Direction    Width     Pitch     Use
+=====  ===========  ========  ========  =======================================
+M1-M2  horizontal   0.018     0.54      strip rails
+M5     vertical     0.12      5.4       strip straps
+M6     horizontal   0.288     5.4       strip straps
+M7     vertical     0.032     2.688     on free tracks, VDD and VSS 1.344 apart
+M8     horizontal   1.6       20        mesh
+M9     vertical     1.6       20        mesh and pins
+=====  ===========  ========  ========  =======================================
+
+M7 joins the mesh to the tiles' M6 pins and to the strip's M6 straps. The
+SRAMs get M5 straps over the macro on their M4 pins. Note that this grid does
+not yet build: see the open items in ``runs/README.rst``.
+
+Clocks and modes
+----------------
+
+=======  ======  ===========  ==========================================
+Clock    Mode    Period       Definition
+=======  ======  ===========  ==========================================
+clk      func    888.888 ps   port ``clk``
+aclk     func    1777.776 ps  generated on ``aclk_gate/gate/GCLK``,
+                              edges 1, 2 and 5 of ``clk``
+clk      shift   5000 ps      port ``clk``
+aclk     shift   5000 ps      generated on ``aclk_gate/gate/GCLK``,
+                              edges 1, 2 and 3, because the scan enable
+                              holds the gate open
+=======  ======  ===========  ==========================================
+
+The scan enable (``scan_en`` at the top, ``scan_en_in`` in the tile) is held at
+0 in ``func`` and at 1 in ``shift`` by case analysis. These are the only
+exceptions. Every path between ``clk`` and ``aclk`` is timed.
+
+Uncertainty is 27 ps for setup and 8 ps for hold. Cells and nets carry a 5%
+derate, early and late, and the SRAMs, whose Liberty is typical only, carry
+10%. Inputs are driven by BUFx4_ASAP7_75t_L, and outputs drive 5 fF.
+
+Port budgets
+------------
+
+Port delays count from the mean clock arrival at the registers, through
+``at_mean_arrival``. Minimum delays are 0.
+
+===================================  ==========  ======================
+Ports                                Clock       Delay outside (func)
+===================================  ==========  ======================
+``job_in_*``                         clk         330 ps
+``hit_out_*``                        clk         445 ps
+``s_axi_*``                          aclk        710 ps
+``rst_n``, ``axi_clk_en``, scan      clk         444.444 ps (50%)
+tile: every port                     clk         533.333 ps (60%)
+every port in ``shift``              clk, aclk   1500 ps
+===================================  ==========  ======================
+
+A tile's chain ports keep 40% of the period inside the tile, for each input and
+each output. The other 60% is the neighbour's register, the channel hop and
+the skew between the two tiles. The tile's reset, scan enable and scan ports
+get the same budget, because they run along the same chains.

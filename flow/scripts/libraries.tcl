@@ -1,0 +1,65 @@
+# Cell libraries
+
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+
+# Read the standard cells at one corner
+proc read_cell_libraries {corner} {
+    global lib_dir vt_flavours
+    suppress_message STA 1212
+    foreach vt $vt_flavours {
+        foreach group {AO_ INVBUF_ OA_ SEQ_ SIMPLE_} {
+            foreach file [glob $lib_dir/asap7sc7p5t_${group}${vt}VT_${corner}_nldm_*] {
+                read_liberty $file
+            }
+        }
+    }
+}
+
+# Read the cell LEFs
+proc read_cell_lefs {} {
+    global platform_dir vt_flavours
+    read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+    foreach vt $vt_flavours {
+        read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+    }
+}
+
+# Set the wire parasitics for placement estimates
+proc set_wire_parasitics {} {
+    global platform_dir
+    source $platform_dir/setRC.tcl
+    # Estimate clock wires on M5, where the tree is routed, instead of the
+    # platform's 51 ohm/um average.
+    set_wire_rc -clock -layer M5
+}
+
+# Open a stage's input database with its libraries, constraints and parasitics
+proc open_stage {} {
+    global slow_corner
+    read_cell_libraries $slow_corner
+    foreach file [split [string trim [expr {[info exists ::env(EXTRA_LIBS)] ? $::env(EXTRA_LIBS) : ""}]]] {
+        if {$file ne ""} { read_liberty $file }
+    }
+    read_db $::env(INPUT)
+    read_sdc $::env(SDC)
+    set_wire_parasitics
+}
+
+# Fail on a supply pin that no net reaches
+proc check_supplies {} {
+    set open 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+                puts "Unconnected supply pin [$inst getName]/[[$iterm getMTerm] getName]"
+                incr open
+            }
+        }
+    }
+    foreach net {VDD VSS} {
+        if {![check_power_grid -net $net]} { incr open }
+    }
+    if {$open} { error "Power: $open unconnected supply pins or grids" }
+    puts "Power: every supply pin is connected"
+}

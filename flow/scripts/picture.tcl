@@ -1,0 +1,10 @@
+# Layout picture of a placed level
+
+read_db $::env(INPUT)
+
+# Draw cells and macros without the supply and signal wiring. Below about
+# 560 pixels the viewer leaves out the cells, so draw larger and shrink.
+set full_image [file rootname $::env(IMAGE)]_full.png
+save_image -width 600 -display_option {Nets/* false} $full_image
+exec env FULL_IMAGE=$full_image klayout -b -r flow/scripts/shrink_picture.py >@ stdout
+file delete $full_image

@@ -1,0 +1,114 @@
+# Placement and timing repair
+
+source flow/settings.tcl
+source flow/scripts/libraries.tcl
+source flow/scripts/scan.tcl
+
+set level $::env(LEVEL)
+open_stage
+set block [ord::get_db_block]
+set_routing_layers -signal [set ${level}_min_layer]-[set ${level}_max_layer] -clock M4-[set ${level}_max_layer]
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* SDF* DFFHQx4_ASAP7*}
+
+# The CI run places without timing, stitches, checks the constraints and
+# legalizes. The full run drives placement by timing and repairs.
+set full [expr {![info exists ::env(PLACE_MODE)] || $::env(PLACE_MODE) ne "ci"}]
+
+# Buffer the ports
+if {$full} {
+    buffer_ports
+}
+
+# Place globally
+if {$full} {
+    global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+} else {
+    global_placement -density $place_density -pad_left 1 -pad_right 1
+}
+
+# Stitch the scan chains by location
+stitch_scan_chains [set ${level}_scan_chains]
+
+# Check the constraints once the chains are stitched
+if {![check_setup -verbose]} {
+    error "Constraints: check_setup found unconstrained or unclocked paths"
+}
+puts "Constraints: check_setup is clean"
+
+# Repair slew, capacitance and fanout
+if {$full} {
+    estimate_parasitics -placement
+    repair_design
+}
+
+# Legalize, and stop on an illegal cell or macro
+detailed_placement
+check_placement -verbose
+
+# Repair setup on the worst paths. The pass limit bounds the run time while
+# the RTL still misses the clock by hundreds of picoseconds. Synthesis already
+# takes SLVT close to its limit of 28% of cells, so repair gets no SLVT.
+if {$full} {
+    set_dont_use *_ASAP7_75t_SL
+    estimate_parasitics -placement
+    repair_timing -setup -repair_tns 0 -max_passes $repair_passes -skip_last_gasp
+    detailed_placement
+    optimize_mirroring
+    check_placement -verbose
+}
+
+write_db $::env(OUTPUT)
+
+# Report timing at the slow corner
+estimate_parasitics -placement
+report_checks -path_delay max -fields {fanout cap slew} -digits 1 -group_path_count 5 > $::env(REPORTS)/4_place_setup.rpt
+report_checks -path_delay min -digits 1 -group_path_count 5 > $::env(REPORTS)/4_place_hold.rpt
+set setup_wns [sta::worst_slack -max]
+set setup_tns [sta::total_negative_slack -max]
+set hold_wns [sta::worst_slack -min]
+set hold_tns [sta::total_negative_slack -min]
+
+# Count the cells by kind and flavour
+set counts [dict create cells 0 flops 0 scan_flops 0 clock_gates 0 taps 0 buffers 0 slvt 0 lvt 0 rvt 0]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        continue
+    }
+    set cell_area [expr {$cell_area + $area}]
+    dict incr counts cells
+    if {[string match TAPCELL* $name]} { dict incr counts taps }
+    if {[string match SDFH* $name]} { dict incr counts scan_flops }
+    if {[regexp {^(DFF|SDF)} $name]} { dict incr counts flops }
+    if {[string match ICG* $name]} { dict incr counts clock_gates }
+    if {[regexp {^(BUF|HB)} $name]} { dict incr counts buffers }
+    switch -glob $name {
+        *_SL { dict incr counts slvt }
+        *_L { dict incr counts lvt }
+        *_R { dict incr counts rvt }
+    }
+}
+set core [$block getCoreArea]
+set core_area [expr {[$core dx] * [$core dy] / 1e6}]
+
+# Write the figures for the run table
+set figures [open $::env(REPORTS)/4_place.figures w]
+foreach {key value} [list \
+    setup_wns_ps [format %.1f $setup_wns] \
+    setup_tns_ps [format %.1f $setup_tns] \
+    hold_wns_ps [format %.1f $hold_wns] \
+    hold_tns_ps [format %.1f $hold_tns] \
+    cell_area_um2 [format %.1f $cell_area] \
+    macro_area_um2 [format %.1f $macro_area] \
+    core_area_um2 [format %.1f $core_area] \
+    slvt_pct [format %.1f [expr {100.0 * [dict get $counts slvt] / [dict get $counts cells]}]] \
+    {*}$counts] {
+    puts $figures "$key $value"
+    puts "Place: $key $value"
+}
+close $figures

@@ -1,0 +1,169 @@
+# Control top floorplan
+
+source flow/settings.tcl
+source flow/scripts/libraries.tcl
+source flow/scripts/scan.tcl
+
+# Read the synthesized netlist with the SRAM and tile abstracts
+read_cell_lefs
+read_lef $platform_dir/lef/fakeram7_64x256.lef
+read_lef $platform_dir/lef/fakeram_256x64.lef
+read_lef $::env(TILE_LEF)
+read_cell_libraries $slow_corner
+foreach file $::env(EXTRA_LIBS) { read_liberty $file }
+read_verilog $::env(NETLIST)
+link_design ciu_top
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# Make the scan netlist
+swap_scan_flops scan_en
+
+# Measure the strip's cells and SRAMs
+set cell_area 0.0
+set sram_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
+    if {[string match fakeram* [$master getName]]} {
+        set sram_area [expr {$sram_area + $area}]
+    } elseif {![$master isBlock]} {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+puts [format "Floorplan: strip cells %.1f um2, SRAMs %.1f um2" $cell_area $sram_area]
+
+# Take the tile size from its abstract
+set tile_master [$db findMaster ciu_tile]
+set tile_width [expr {[$tile_master getWidth] / 1000.0}]
+set tile_height [expr {[$tile_master getHeight] / 1000.0}]
+
+# Put the columns on a pitch that keeps M5 tracks and sites aligned in every tile
+set column_pitch [expr {ceil(($tile_width + $channel_width) / $column_pitch_grid) * $column_pitch_grid}]
+set row_height 0.27
+set row_pitch [expr {ceil(($tile_height + $channel_width) / (2 * $row_height)) * 2 * $row_height}]
+set die_width [expr {4 * $column_pitch + $channel_width}]
+set die_width [expr {ceil($die_width / $column_pitch_grid) * $column_pitch_grid}]
+set array_bottom [expr {ceil($strip_height / (2 * $row_height)) * 2 * $row_height}]
+set die_height [expr {$array_bottom + 4 * $row_pitch + $channel_width}]
+set die_height [expr {ceil($die_height / (2 * $row_height)) * 2 * $row_height}]
+puts [format "Floorplan: die %.3f x %.3f um (%.3f tall per wide), column pitch %.3f um, row pitch %.3f um" \
+    $die_width $die_height [expr {$die_height / $die_width}] $column_pitch $row_pitch]
+
+set margin $top_core_margin
+initialize_floorplan -site asap7sc7p5t \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
+source $platform_dir/openRoad/make_tracks.tcl
+
+# Place the tiles in four columns of four over the strip
+set column_x {}
+for {set column 0} {$column < 4} {incr column} {
+    set x [expr {$channel_width + $column * $column_pitch}]
+    set x [expr {ceil($x / $column_pitch_grid) * $column_pitch_grid}]
+    lappend column_x $x
+    for {set row 0} {$row < 4} {incr row} {
+        set y [expr {$array_bottom + $channel_width + $row * $row_pitch}]
+        place_macro -macro_name tile_c${column}_r$row -location [list $x $y] -orientation R0 -exact
+    }
+}
+
+# Place each column's SRAMs: the record SRAM mirrored at the west side under
+# the tile, its pin edge facing east, and the two stack SRAMs stacked at the
+# east side, their pin edge facing west, with the manager between them.
+set dbu [$block getDefUnits]
+proc place_sram {column name x y orientation} {
+    global block dbu
+    foreach inst [$block getInsts] {
+        if {[string match "column${column}*${name}*" [$inst getName]] && [string match fakeram* [[$inst getMaster] getName]]} {
+            $inst setOrient $orientation
+            $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+            $inst setPlacementStatus FIRM
+            return $inst
+        }
+    }
+    error "Floorplan: no SRAM $name in column $column"
+}
+set record_master [$db findMaster fakeram7_64x256]
+set stack_master [$db findMaster fakeram_256x64]
+set record_width [expr {[$record_master getWidth] / 1000.0}]
+set record_height [expr {[$record_master getHeight] / 1000.0}]
+set stack_width [expr {[$stack_master getWidth] / 1000.0}]
+set stack_height [expr {[$stack_master getHeight] / 1000.0}]
+foreach x $column_x column {0 1 2 3} {
+    set record_x [expr {round($x / 0.048) * 0.048}]
+    set record_y [expr {$array_bottom - $record_height - 8 * $row_height}]
+    set record_y [expr {floor($record_y / $row_height) * $row_height}]
+    place_sram $column record_sram $record_x $record_y MY
+    set stack_x [expr {$x + $tile_width - $stack_width}]
+    set stack_x [expr {floor($stack_x / 0.048) * 0.048}]
+    place_sram $column stack_even_sram $stack_x $margin R0
+    place_sram $column stack_odd_sram $stack_x [expr {$margin + $stack_height}] R0
+    puts [format "Floorplan: column %d at x %.3f um, manager channel %.2f um" $column $x [expr {$stack_x - $record_x - $record_width}]]
+}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { $inst setPlacementStatus FIRM }
+}
+
+# Cut the rows under the macros and their halos
+cut_rows -halo_width_x $sram_halo -halo_width_y $sram_halo
+
+# Keep logic out of the channels between tiles. A soft blockage still lets
+# the tree and repair put buffers there.
+set blockage [odb::dbBlockage_create $block [expr {int($margin * $dbu)}] [expr {int($array_bottom * $dbu)}] \
+    [expr {int(($die_width - $margin) * $dbu)}] [expr {int(($die_height - $margin) * $dbu)}]]
+$blockage setSoft
+
+# Place a band of pins on one edge, every second track
+proc place_band {ports edge layer start} {
+    global die_width die_height
+    set pitch [expr {$layer eq "M4" ? 0.048 : 0.048}]
+    set offset 0.012
+    set step [expr {2 * $pitch}]
+    set position [expr {$offset + ceil(($start - $offset) / $step) * $step}]
+    set size [list 0.024 0.192]
+    foreach port $ports {
+        switch $edge {
+            south { place_pin -pin_name $port -layer $layer -location [list $position 0.096] -pin_size $size }
+            west { place_pin -pin_name $port -layer $layer -location [list 0.096 $position] -pin_size [lreverse $size] }
+        }
+        set position [expr {$position + $step}]
+    }
+    return $position
+}
+
+proc port_names {pattern} {
+    set names {}
+    foreach port [get_ports $pattern] { lappend names [get_full_name $port] }
+    return [lsort -dictionary $names]
+}
+
+# Job input and hit output at the centre of the south edge
+set south [concat [port_names job_in_*] [port_names hit_out_*]]
+set south_start [expr {$die_width / 2 - [llength $south] * 0.048}]
+set south_end [place_band $south south M5 $south_start]
+puts [format "Floorplan: %d south pins from x %.3f to %.3f um" [llength $south] $south_start $south_end]
+
+# Clock, resets, scan and AXI4-Lite on the west edge, low in the strip
+set west [concat {clk axi_clk_en rst_n scan_en} [port_names s_axi_*] [port_names scan_in*] [port_names scan_out*]]
+set west_end [place_band $west west M4 [expr {$margin + 4}]]
+puts [format "Floorplan: %d west pins up to y %.3f um" [llength $west] $west_end]
+
+# Reserve every third M7 track for the GPU over the whole outline
+set m7 [[$db getTech] findLayer M7]
+set track_offset 0.016
+set track_pitch 0.064
+set reserved 0
+for {set track 0} {$track_offset + $track * $track_pitch < $die_width} {incr track $m7_reserved_step} {
+    set x [expr {$track_offset + $track * $track_pitch}]
+    odb::dbObstruction_create $block $m7 [expr {int(($x - 0.016) * $dbu)}] 0 [expr {int(($x + 0.016) * $dbu)}] [expr {int($die_height * $dbu)}]
+    incr reserved
+}
+puts "Floorplan: $reserved M7 tracks reserved"
+
+# Insert well taps and end caps
+tapcell -distance $tap_distance \
+    -tapcell_master TAPCELL_ASAP7_75t_L \
+    -endcap_master TAPCELL_ASAP7_75t_L
+
+write_db $::env(OUTPUT)

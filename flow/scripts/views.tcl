@@ -1,0 +1,23 @@
+# Tile abstract views, one corner a session
+
+source flow/settings.tcl
+source flow/scripts/libraries.tcl
+
+# Read one corner only, because with several loaded every view takes the
+# slow corner's clock to output.
+set corner $::env(CORNER)
+set slow_corner $corner
+set ::views_without_driver 1
+open_stage
+estimate_parasitics -placement
+
+# Write the Liberty view
+set role $::env(ROLE)
+write_timing_model -library_name ciu_tile_$role -cell_name ciu_tile $::env(VIEWS)/ciu_tile_$role.lib
+puts "Views: wrote ciu_tile_$role.lib at $corner"
+
+# Write the LEF once
+if {$corner eq "SS"} {
+    write_abstract_lef -bloat_occupied_layers $::env(VIEWS)/ciu_tile.lef
+    puts "Views: wrote ciu_tile.lef"
+}

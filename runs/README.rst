@@ -1,0 +1,46 @@
+Runs
+====
+
+Every run of the physical flow that decided something, in order. Timing is at
+the SS corner with ideal clocks before the clock tree, with scan flip-flops,
+clock gates, 5% OCV and the specification's uncertainty in, and with
+placement parasitics unless noted. Cells count taps and buffers. Area is the
+standard cell area without taps unless noted.
+
+=============  ===============  ========  ===========  =======  =========  ==========  ========  ==========================
+Run            Stage reached    WNS (ps)  TNS (ns)     Hold     Overflow   Area (um2)  Cells     Record
+=============  ===============  ========  ===========  =======  =========  ==========  ========  ==========================
+tile-1         place, stopped   -409 [1]  -115.7 [1]   not run  not run    11,900.6    95,430    ``tile-1.rst``
+               in repair                                                   [2]
+tile-2         place            -350.0    -184.95      -9.1     not run    12,810.9    110,051   ``tile-2.rst``
+                                                                           [3]
+tile-ci-1      global place     not run   not run      not run  not run    11,147.6    90,630    ``tile-ci.rst``
+                                                                           [2]
+tile-ci-2      global place     not run   not run      not run  not run    10,438.8    83,451    ``tile-ci.rst``
+                                                                           [2]
+tile-3         place            -392.9    -214.71      -9.7     not run    11,970.9    100,548   ``tile-3.rst``
+                                                                           [3]
+top-synth      synthesis        not run   not run      not run  not run    not run     not run   ``top-synthesis.rst``
+top-pdn        power grid,      not run   not run      not run  not run    not run     not run   ``top-pdn.rst``
+               failed
+=============  ===============  ========  ===========  =======  =========  ==========  ========  ==========================
+
+[1] With ideal wires on the power grid database; placement stopped before its
+report. [2] The scan netlist. [3] With taps. Hold before the clock tree is
+shown for completeness only. The DRC count is not given, because no run
+reached routing.
+
+Open items
+----------
+
+- The tile misses the clock by 350 to 390 ps at placement, in the operand
+  selection into the multipliers and in the distance stage's rounding of the
+  products (``tile-2.rst``, ``tile-3.rst``). The target for this trial is
+  about -44 ps.
+- The tile is 81,000 to 95,000 cells, against the plan's 26,000 and the
+  locked limit of 52,000 cells. Its outline follows the netlist, so it is
+  about 124 x 181 um instead of 73 x 97 um.
+- Placed utilization exceeds 54% while timing is missed (``tile-2.rst``).
+- The top's power grid does not build (``top-pdn.rst``), so the top has not
+  been placed, and no layout picture of the top exists.
+- No global route has been run, so no overflow figure exists.
