@@ -164,3 +164,9 @@ check-floorplan: tile-place
 
 check-floorplan-top: top-place
 	LEVEL=top INPUT=$(TOP)/4_place.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(TOP)/logs/check_floorplan.log
+
+# Tests
+
+.PHONY: test
+test:
+	bash scripts/run_tests.sh

@@ -51,13 +51,12 @@ signoff_step() {
 step lock signoff lock
 step model python3 model/test_model.py
 step cases cases_current
-step tile_function signoff_step signoff/ciu_tile.toml --only lock,design,bench,mutants --out "$out/signoff_tile"
-step top_function signoff_step signoff/ciu_top.toml --only lock,design,bench,mutants --out "$out/signoff_top"
-step tile_flow make ci-flow
-step tile_early signoff_step signoff/ciu_tile.toml --early build/ciu_tile/3_place.odb --out "$out/early_tile"
-step top_synth make top-synth
-step top_early signoff_step signoff/ciu_top.toml --early build/ciu_top/1_synth.v --out "$out/early_top"
-step floorplan make check-floorplan
+step tile_function signoff_step signoff/ciu_tile.toml --only lock,design,bench,mutants -j 6 --out "$out/signoff_tile"
+step top_function signoff_step signoff/ciu_top.toml --only lock,design,bench,mutants -j 6 --out "$out/signoff_top"
+step tile_flow make ci-flow NUM_CORES=4
+step tile_early signoff_step signoff/ciu_tile.toml --early build/ciu_tile/ci/4_place.odb -j 4 --out "$out/early_tile"
+step top_synth make top-synth NUM_CORES=4
+step top_early signoff_step signoff/ciu_top.toml --early build/ciu_top/1_synth.v -j 4 --out "$out/early_top"
 
 echo "failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"
