@@ -43,7 +43,8 @@
       "+test=registers",
       "+test=settings +seed=4",
       "+test=backpressure +seed=5",
-      "+test=review +seed=6"
+      "+test=review +seed=6",
+      "+test=columns +seed=7"
     ]
   },
   "spec": "doc/specification.rst",

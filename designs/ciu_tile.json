@@ -29,6 +29,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=steps",
+      "+test=steps +set=ties",
       "+test=latency +count=48",
       "+test=forward +count=1200 +first=1200",
       "+test=south +count=1200",

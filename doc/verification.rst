@@ -27,13 +27,43 @@ Set                 Jobs   Settings (T x step limit)     Use
 ==================  =====  ============================  ==================================
 ``bench_traffic``   384    {0, 4, 10, 24} x              random jobs of at most 40 steps,
                            {1, 3, 8, 256, 1023}          for traffic, resets and registers
-``bench_review``    15     {0, 4, 10, 24} x {1, 12, 64}  the design review's directed jobs
+``bench_review``    21     {0, 4, 10, 24} x {1, 12, 64}  the design review's directed jobs
+                                                         and six rounding-tie jobs
 ``bench_workload``  384    {2} x {1, 48}                 jobs of 10 to 48 steps
 ==================  =====  ============================  ==================================
 
 The tile bench reads ``tile_steps_work.hex`` and ``tile_steps_result.hex``
 from the model's own generator: 2,400 steps from job traces and random
 intervals at T of 0, 4, 10 and 24.
+
+Random steps almost never meet an exact rounding tie, so
+``tests/gen_bench_cases.py`` also writes ``tile_ties_work.hex`` and
+``tile_ties_result.hex``, 118 steps in which a tie decides the result. In the
+first 108, one scaled coefficient X_k = rne(q_k W_k, 24) of x, y or r lies
+exactly halfway between two integers, and rounding it to the other integer
+would change the step's result. There are six such steps for each coordinate,
+each k from 1 to 3 and each parity of the lower integer, so that ties are
+rounded both down and up. Because q_3 = p_3 at scale 2^7 for every interval,
+and q_1 and q_2 are p_1 and p_2 at scale 2^7 when A = 0, the generator builds
+the ties from the power of two in p_k. It picks W_k as an odd multiple of the
+matching power of two, then finds the width W that gives it.
+
+In the last 10 steps, G_2 or G_4 is exactly +2^16 or -2^16, so the coefficient
+rounds to 0 and k/6 becomes a zero candidate. Most of them have no coefficient
+of the opposite sign, so the zero candidate alone sets the clip. Only G_2 and
+G_4 can tie, because the weights make G_0, G_1, G_3, G_5 and G_6 multiples of 3
+or 5. These steps were found once by a random search over small coordinates
+and intervals and are listed in the generator, which checks that each one
+still ties and that the tie still decides the result.
+
+The six rounding-tie jobs at the end of ``bench_review`` carry the same case
+to the top. For each coordinate and each parity, the generator draws random
+jobs whose p_3 in that coordinate is a multiple of 2^12, so that X_3 ties on
+about one interval in 32. It keeps the first job whose records at a step limit
+of 64, with T of 0, 4 or 10, change when those ties are rounded the other way.
+The changed records are found with the model, temporarily patched so that only
+that one rounding goes the other way. The patch is used only in the search, and
+every expected record comes from the model as it stands.
 
 Regenerate the sets after any change to the model:
 
@@ -96,58 +126,82 @@ item and, from the second reset cycle, no credit.
 Top bench runs
 --------------
 
-======================  =================================================  ==================
-Run                     What it adds                                       Covers
-======================  =================================================  ==================
-``+test=workload``      Jobs of 10 to 48 steps from ``bench_workload``     R2, R10, the
-                        fill all 256 slots. STEPS is read twice, 3,120      throughput and
-                        cycles apart, first with ``hit_out_ready`` high,    chain targets
-                        then again with it high in 85% of cycles. Then
-                        lone single-step jobs, and pairs of probes for the
-                        chain figures (see below).
-``+test=reset_core``    Four core resets of 8 or 9 cycles in random         Resets, R12
-``+seed=1``             traffic with register traffic, first sampled at
-                        an ``aclk`` edge and between two. A job is offered
-                        and an AXI4-Lite read queued in the first cycle
-                        after each reset.
-``+test=reset_axi``     Four AXI4-Lite resets of two ``aclk`` cycles in     Resets, R5
-``+seed=2``             the same traffic, each with a read and a write
-                        response waiting, which it must drop. Jobs in
-                        flight keep their settings, later jobs take the
-                        reset values, counters continue.
-``+test=reset_both``    Four resets of both for 8 cycles, the core reset   Resets
-``+seed=3``             starting with the AXI4-Lite reset or a cycle
-                        later.
-``+test=registers``     Reset values, every writable bit, ``wstrb``, the    Interface rules,
-                        HIT_TOL clamp, STEP_LIMIT 0 stores 1, read-only     R6
-                        registers, SLVERR on eight bad addresses, a read
-                        and a write of each register at one edge,
-                        responses held by their ready with requests
-                        waiting, CTRL.ENABLE = 0, each W1C bit alone and a
-                        strobe that misses them, then W1C clears against
-                        new events with counters read in mid-traffic.
-``+test=settings``      900 jobs offered back to back while random          R5, R6
-``+seed=4``             register writes change T and the step limit, so
-                        writes and acceptances meet at one edge, with
-                        counter reads and W1C clears.
-``+test=backpressure``  ``hit_out_ready`` held low until all 256 slots     R1, R2
-``+seed=5``             hold a job, then random at 25% while 1,200 more
-                        jobs reuse slots under full occupancy.
-``+test=review``        All 15 review jobs at all 12 settings, with         R1, R3, R4,
-``+seed=6``             ``hit_out_ready`` random at 50%: the three          overflow and
-                        straight-strand segments, all-zero coefficients,    step limit
-                        roots at t = 0, 1 - 2^-24 and 1.0, a root on the
-                        halving point, split jobs with hits first and
-                        last, T = 0, and stack overflow at eight levels.
-======================  =================================================  ==================
+===============================  ====================================================  ==================
+Run                              What it adds                                          Covers
+===============================  ====================================================  ==================
+``+test=workload``               Jobs of 10 to 48 steps from ``bench_workload`` fill   R2, R10, the
+                                 all 256 slots. STEPS is read twice, 3,120 cycles      throughput and
+                                 apart, first with ``hit_out_ready`` high, then again  chain targets
+                                 with it high in 85% of cycles. Then lone single-step
+                                 jobs, and pairs of probes for the chain figures (see
+                                 below).
+``+test=reset_core +seed=1``     Four core resets of 8 or 9 cycles in random traffic   Resets, R12
+                                 with register traffic, first sampled at an ``aclk``
+                                 edge and between two. A job is offered and an
+                                 AXI4-Lite read queued in the first cycle after each
+                                 reset.
+``+test=reset_axi +seed=2``      Four AXI4-Lite resets of two ``aclk`` cycles in the   Resets, R5
+                                 same traffic, each with a read and a write response
+                                 waiting, which it must drop. Jobs in flight keep
+                                 their settings, later jobs take the reset values,
+                                 counters continue.
+``+test=reset_both +seed=3``     Four resets of both for 8 cycles, the core reset      Resets
+                                 starting with the AXI4-Lite reset or a cycle later.
+``+test=registers``              Reset values, every writable bit, ``wstrb``, the      Interface rules,
+                                 HIT_TOL clamp, STEP_LIMIT 0 stores 1, read-only       R6
+                                 registers, SLVERR on eight bad addresses, a read and
+                                 a write of each register at one edge, responses held
+                                 by their ready with requests waiting,
+                                 CTRL.ENABLE = 0, each W1C bit alone and a strobe
+                                 that misses them, then W1C clears against new events
+                                 with counters read in mid-traffic.
+``+test=settings +seed=4``       900 jobs offered back to back while random register   R5, R6
+                                 writes change T and the step limit, so writes and
+                                 acceptances meet at one edge, with counter reads and
+                                 W1C clears.
+``+test=backpressure +seed=5``   ``hit_out_ready`` held low until all 256 slots hold   R1, R2
+                                 a job, then random at 25% while 1,200 more jobs
+                                 reuse slots under full occupancy.
+``+test=review +seed=6``         All 21 jobs of ``bench_review`` at all 12 settings,   R1, R3, R4,
+                                 with ``hit_out_ready`` random at 50%: the three       overflow and step
+                                 straight-strand segments, all-zero coefficients,      limit, rounding
+                                 roots at t = 0, 1 - 2^-24 and 1.0, a root on the      ties
+                                 halving point, split jobs with hits first and last,
+                                 T = 0, stack overflow at eight levels, and the six
+                                 rounding-tie jobs.
+``+test=columns +seed=7``        OVERFLOW and LIMIT raised from each column in turn,   STATUS, hit-out
+                                 then eight trials of the round robin at ``hit_out``   round robin
+                                 (see below).
+===============================  ====================================================  ==================
+
+Each column has its own overflow and limit events and its own place in the
+round robin, so the ``columns`` run steers jobs into chosen columns. It relies
+on the admission rule of the specification (section Top): a job goes to the
+column with the most free slots, the lowest on a tie. From an idle unit, with
+``hit_out_ready`` low so that no job can close, jobs sent 12 cycles apart
+therefore land in columns 0, 1, 2 and 3 in that order. The run waits 20 cycles
+after the unit goes idle before it sends the first one, because a freed slot
+reaches admission's count a few cycles after the closing record has left.
+
+For each column in turn, the run clears the bit with a W1C write and reads it
+as 0. It then holds one short job in each lower column and sends a flagged job,
+which lands in the chosen column. It raises ``hit_out_ready`` and reads the bit
+as 1 once every job has closed. OVERFLOW is raised by the all-zero job at T = 0
+and a step limit of 12, and LIMIT by a job whose only step is a split, at a step
+limit of 1.
+
+For the round robin, the run sends one single-step job into each column with
+``hit_out_ready`` low and waits 400 to 423 cycles, so that every column has a
+record waiting and one of them is already in the output register. It then
+holds ``hit_out_ready`` high. Once the first record has left, the other three
+columns still hold a record each, so the next three records must come from the
+columns that follow the first one in turn, in rising or falling order. Which
+column goes first, and the order between jobs of one column, are not checked.
 
 Measured figures
 ~~~~~~~~~~~~~~~~
 
-The figures below were measured on the RTL as it stood at the time of writing,
-with the tile's one keyword clash (``cross``) renamed in a scratch copy and
-with the AXI4-Lite take rule relaxed in a scratch copy of the bench (see
-Open items). The strict bench fails every top run on that rule.
+The figures below were measured on the RTL with the run lists as they stand.
 
 =====================================  ======  ===========================================
 Figure                                 Value   How it is measured
@@ -155,7 +209,7 @@ Figure                                 Value   How it is measured
 ``clip_steps_per_12_cycles``           16.000  STEPS difference over 260 windows of 12
                                                cycles, ``hit_out_ready`` high
 ``stalled_clip_steps_per_12_cycles``   16.000  the same with ``hit_out_ready`` at 85%
-``lone_job_cycles``                    76      least ``job_in`` to ``hit_out`` latency of
+``lone_job_cycles``                    77      least ``job_in`` to ``hit_out`` latency of
                                                a single-step job in an idle unit
 ``row_spread_cycles``                  6       derived from probe pairs, see below
 ``work_chain_cycles``                  5       2 + half the row spread
@@ -165,8 +219,8 @@ Figure                                 Value   How it is measured
                                                with a full buffer
 =====================================  ======  ===========================================
 
-On the RTL the eight top runs take 16 s together, of which the workload run
-takes 6 s, and the six tile runs take under 1 s.
+On the RTL the nine top runs take 15 s together, of which the workload run
+takes 4.4 s and the ``columns`` run 2.1 s, and the seven tile runs take 1 s.
 
 The STEPS counter is read at two ``aclk`` edges whose distance is a multiple of
 12 cycles. A read returns the count up to the edge before the one at which it is
@@ -205,32 +259,92 @@ Tile bench runs
 ====================================  ================================================  ==============
 Run                                   What it adds                                      Time
 ====================================  ================================================  ==============
-``+test=steps``                       All 2,400 vectors with the buffer kept full.      0.34 s
+``+test=steps``                       All 2,400 vectors with the buffer kept full.      0.35 s
                                       Credits and results must come exactly 12
                                       cycles apart.
-``+test=latency +count=48``           Lone steps into an idle tile. Prints the least    0.06 s
+``+test=steps +set=ties``             The same with the 118 rounding-tie steps.         0.02 s
+``+test=latency +count=48``           Lone steps into an idle tile. Prints the least    0.05 s
                                       and greatest latency (63 and 74 cycles).
-``+test=forward +count=1200``         Items for the tiles above in 40% of cycles,       0.11 s
+``+test=forward +count=1200``         Items for the tiles above in 40% of cycles,       0.23 s
 ``+first=1200``                       mixed with own steps and gaps.
-``+test=south +count=1200``           Results and credits from the north, at most       0.11 s
+``+test=south +count=1200``           Results and credits from the north, at most       0.17 s
                                       three in 12 cycles as from three tiles above.
-``+test=reset +count=800 +seed=2``    Six resets of 8 to 12 cycles in mid-traffic,      0.03 s
+``+test=reset +count=800 +seed=2``    Six resets of 8 to 12 cycles in mid-traffic,      0.06 s
                                       half of them with ``scan_en_in`` pulsed
                                       inside the reset.
-``+test=random +count=600 +seed=3``   Everything at once, with one reset.               0.09 s
+``+test=random +count=600 +seed=3``   Everything at once, with one reset.               0.15 s
 ====================================  ================================================  ==============
+
+Mutation testing
+----------------
+
+``signoff`` draws mutants from the RTL and requires the runs above to catch
+them. The mutants below have been drawn with the default seed. They change no
+behaviour that the specification or the interface specification defines, so no
+bench check can catch them, and they stay as survivors for the reasons given.
+
+=========================  ==========================================================
+Mutant                     Why no port check can catch it
+=========================  ==========================================================
+``fifth_valid`` inverted   ``ciu_tile_record.v``. The register is read only in the
+                           last cycle of each 12-cycle frame, where it loads the
+                           result holding register. Inverted, it feeds its own
+                           inverse back while it holds, so it toggles in each of
+                           the 11 cycles between two frame ends and reads the
+                           loaded value again in the next frame-end cycle. It is
+                           reset with the phase counter, so the first frame end
+                           reads 0 as well. Every output is the same in every
+                           cycle.
+AXI read take              ``ciu_axi_regs.v``, ``s_axi_arvalid`` stuck at 1 in the
+                           read take. The slave raises ``s_axi_arready`` only in
+                           the ``aclk`` cycle after it sampled ``s_axi_arvalid``
+                           high, and the interface specification requires the
+                           master to hold ``s_axi_arvalid`` until the transfer.
+                           At every edge with ``s_axi_arready`` high,
+                           ``s_axi_arvalid`` is therefore high too, and the mutant
+                           takes the same reads. It differs only for a master that
+                           withdraws a read, for which no outcome is defined.
+Second stack write         ``ciu_manager.v`` of column 2, ``!discard`` stuck at 1.
+                           When the step limit ends a job on a split, the mutant
+                           still writes the lower half into the job's own stack at
+                           the next level. The job closes at that result, its
+                           closing record carries no stack data, and a job
+                           admitted into the slot later writes each level before
+                           reading it. The write only takes the stack SRAM for one
+                           cycle, which can delay an admission, a pop or a
+                           hit-return read of column 2 by a cycle. The interface
+                           specification leaves that timing and the order between
+                           jobs free. The ``columns`` run puts such a job (a split
+                           as its only step, at a step limit of 1) into column 2
+                           and passes with and without the mutant.
+Hit-return slot picker     ``ciu_slot_picker.v`` of column 1, bit 55 of the mask
+                           stuck at 0. After slot 54 returns a record, the next
+                           pick restarts from the lowest slot with a record
+                           waiting instead of from slot 55. Every record still
+                           leaves, in order within its job, and only the order
+                           between jobs of column 1 changes, which is free. Under
+                           long backpressure the jobs in slots 55 to 63 can wait
+                           longer, but the specification sets no bound on that
+                           wait.
+=========================  ==========================================================
+
+``signoff`` also sets aside mutants that change only a RAM's idle pins or reads
+that no output uses, such as the chip enable of column 1's record SRAM stuck at
+1, but only when its analysis of the design finishes. On the top it does not
+always finish, and such a mutant is then listed as a survivor.
+
+The rounding-tie steps and the ``columns`` run were added for mutants that the
+other runs missed. The ``steps +set=ties`` tile run catches a fault in the tie
+of X_3 for r. The ``columns`` run catches a column whose overflow events no
+longer reach STATUS.OVERFLOW, and a round-robin pointer in the hit return that
+served the columns as 0, 2, 1, 3. A fault that classifies a coefficient as
+positive at G_k = +2^16 can show only for k = 2 or 4, where the coefficient-tie
+steps expose it. For the other coefficients it cannot show, since their G_k
+never ties.
 
 Open items
 ----------
 
-* The interface specification says that the AXI4-Lite slave takes a write
-  when both valids are high and no write response is waiting, and a read when
-  no read response is waiting. The strip's slave raises its ready one ``aclk``
-  cycle after the request appears, so each request is taken one ``aclk`` edge
-  late. Every top run fails on this until the RTL or the interface
-  specification changes.
-* The tile RTL names a signal ``cross``, which is a SystemVerilog keyword, so
-  the bench does not build on it as it stands.
 * The same-edge race between a W1C clear and a new event cannot be aimed at
   from the ports, since the event's cycle is internal. The runs clear the bits
   repeatedly while flagged jobs are in flight and check the outcome before
@@ -239,5 +353,6 @@ Open items
   ten bits of STEP_LIMIT with other bits set, because the interface
   specification does not say whether the clamp applies to the written word or
   to the stored field.
-* The round-robin order of the four columns at ``hit_out`` and the order of
-  dispatch within a column are free, so they are not checked.
+* The order of dispatch within a column and the order of records between jobs
+  are free, so they are not checked. Only the turn of the four columns at
+  ``hit_out`` is checked, in the ``columns`` run.

@@ -176,6 +176,8 @@ module ciu_top_tb;
   integer most_in_flight = 0;
   integer last_accepted_tag = 0;
   int probe_tags [$];
+  int sent_tags [$];
+  integer log_sent = 0;
   reg [7:0] bad_addresses [0:7] = '{8'h20, 8'h24, 8'h40, 8'hfc, 8'h01, 8'h06, 8'h0b, 8'h1f};
 
   // handshakes at the coming edge, found at each sample
@@ -467,6 +469,8 @@ module ciu_top_tb;
                      job_received[tag], hit_out_data, {expected[71:8], hit_out_data[7:0]}));
     if (job_first_record_edge[tag] < 0)
       job_first_record_edge[tag] = edge_now;
+    if (log_sent != 0)
+      sent_tags.push_back(tag);
     job_received[tag] = job_received[tag] + 1;
     total_records = total_records + 1;
     if (hit_out_data[9:8] == 2'd0)
@@ -1091,6 +1095,102 @@ module ciu_top_tb;
     end
   endtask
 
+  // first job of the set with the given flags at one setting
+  function automatic integer job_with(input integer setting, input integer overflow, input integer limited);
+    integer found;
+    found = -1;
+    for (int job = job_total - 1; job >= 0; job--)
+      if (case_steps[job * setting_total + setting][23:20] == overflow && case_steps[job * setting_total + setting][19:16] == limited)
+        found = job;
+    if (found < 0) begin
+      $display("BENCH FAIL: case set %s has no job with overflow %0d and limit %0d at setting %0d", case_set, overflow, limited, setting);
+      $finish;
+    end
+    return found;
+  endfunction
+
+  // admit one job and let admission count it before the next
+  task automatic one_job(input integer job);
+    send_jobs(job, job, 1, 0);
+    wait_offers(200);
+    cycles(12);
+  endtask
+
+  // a flagged job behind one held job in each lower column, so that admission puts it in the given column
+  task automatic flag_in_column(input integer column, input integer setting, input integer blocker, input integer target,
+                                input integer status_bit);
+    wait_jobs(20000);
+    program_setting(setting);
+    axi_write(ADDRESS_STATUS, 32'h300, 4'b0010);
+    cycles(4);
+    axi_read(ADDRESS_STATUS);
+    if (read_value[status_bit] !== 1'b0)
+      fail($sformatf("STATUS bit %0d still set after its clear", status_bit));
+    ready_percent = 0;
+    for (int lower = 0; lower < column; lower++)
+      one_job(blocker);
+    one_job(target);
+    ready_percent = 100;
+    wait_jobs(20000);
+    cycles(STATUS_SLACK + 4);
+    axi_read(ADDRESS_STATUS);
+    if (read_value[status_bit] !== 1'b1)
+      fail($sformatf("STATUS bit %0d clear after a flagged job closed in column %0d", status_bit, column));
+    else
+      $display("edge %0d: STATUS bit %0d set by a job in column %0d", edges, status_bit, column);
+  endtask
+
+  // one record waiting in each column, then hit_out opened
+  integer order_checks = 0;
+
+  task automatic round_robin_trial();
+    integer waited;
+    integer rising;
+    integer falling;
+    integer order [0:3];
+    wait_jobs(20000);
+
+    // Let the freed slots reach admission's count first, since the columns are known only from an idle start.
+    cycles(20);
+    ready_percent = 0;
+    probe_tags.delete();
+    for (int column = 0; column < 4; column++)
+      one_job(random_below(job_total));
+    cycles(400 + random_below(24));
+    sent_tags.delete();
+    log_sent = 1;
+    ready_percent = 100;
+    waited = 0;
+    while (sent_tags.size() < 4 && waited < 1000) begin
+      step();
+      waited = waited + 1;
+    end
+    log_sent = 0;
+    if (sent_tags.size() < 4) begin
+      fail($sformatf("%0d records after hit_out_ready rose with four waiting", sent_tags.size()));
+      return;
+    end
+
+    // columns after the first must follow in turn, in either direction
+    for (int index = 0; index < 4; index++) begin
+      order[index] = -1;
+      for (int column = 0; column < 4; column++)
+        if (probe_tags[column] == sent_tags[index])
+          order[index] = column;
+    end
+    rising = 1;
+    falling = 1;
+    for (int index = 1; index < 4; index++) begin
+      if (order[index] != (order[index - 1] + 1) % 4)
+        rising = 0;
+      if (order[index] != (order[index - 1] + 3) % 4)
+        falling = 0;
+    end
+    if (rising == 0 && falling == 0)
+      fail($sformatf("records left from columns %0d %0d %0d %0d, not in round robin", order[0], order[1], order[2], order[3]));
+    order_checks = order_checks + 1;
+  endtask
+
   // each reset in mid-traffic, then an access in the first cycle after it
   task automatic reset_round(input string kind, input integer phase);
     integer setting;
@@ -1147,7 +1247,7 @@ module ciu_top_tb;
     real rate;
 
     void'($value$plusargs("test=%s", test_name));
-    case_set = (test_name == "workload") ? "bench_workload" : (test_name == "review" || test_name == "registers") ? "bench_review" : "bench_traffic";
+    case_set = (test_name == "workload") ? "bench_workload" : (test_name == "review" || test_name == "registers" || test_name == "columns") ? "bench_review" : "bench_traffic";
     void'($value$plusargs("set=%s", case_set));
     seed = 1;
     if ($value$plusargs("seed=%d", seed))
@@ -1415,6 +1515,20 @@ module ciu_top_tb;
         while (offers_left > 0)
           step();
       end
+    end else if (test_name == "columns") begin
+      // OVERFLOW and LIMIT set from every column
+      setting = setting_with(0, 12);
+      for (int column = 0; column < 4; column++)
+        flag_in_column(column, setting, job_with(setting, 0, 0), job_with(setting, 1, 1), 8);
+      setting = setting_with(0, 1);
+      for (int column = 0; column < 4; column++)
+        flag_in_column(column, setting, job_with(setting, 0, 0), job_with(setting, 0, 1), 9);
+
+      // round robin over the four columns at hit_out
+      program_setting(setting_with(0, 1));
+      for (int trial = 0; trial < 8; trial++)
+        round_robin_trial();
+      $display("%0d round-robin orders checked", order_checks);
     end else begin
       $display("BENCH FAIL: no test %s", test_name);
       $finish;
