@@ -10,13 +10,15 @@ the same work in the same phase of every frame, whichever step it serves. No
 stage ever stalls, and the tile needs no arbitration between stages.
 
 The six multipliers (``MULTIPLIERS`` = 6) are signed 27 x 27 bit multipliers.
-The operands are selected in the issue cycle, the two half products (operand a
-times the low 14 bits and times the high 13 bits of operand b) are registered
-at its end, and the next cycle adds them into the product register. A product
-issued in step cycle t can therefore be used in cycle t + 2, and a value that
-needs rounding or a sum after the product can be an operand again in cycle
-t + 3. Only 6 multipliers are scheduled. The 4- and 8-multiplier variants need
-their own timetables.
+In the issue cycle each multiplier selects its operands, recodes operand b in
+radix 4 (Booth) into 14 partial products, and reduces them in six carry-save
+levels to a sum word and a carry word, which are registered at its end. The
+next cycle adds the two words into the product register. A product issued in
+step cycle t can therefore be used in cycle t + 2, and a value that needs
+rounding or a sum after the product can be an operand again in cycle t + 3. The
+operand selects are registered one cycle ahead from the frame phase, so that
+the operand mux starts from flip-flops. Only 6 multipliers are scheduled. The
+4- and 8-multiplier variants need their own timetables.
 
 Multipliers 0, 1 and 2 carry x, y and r in that order, and so do multipliers
 3, 4 and 5 for the second coordinate triple of a phase. A pair product of one
@@ -110,9 +112,9 @@ q1, X2                      7              7       8, and X2 to 11
 X3                          8              8       9 to 17
 X0                          9              9       10 to 17
 X1                          10             10      11 to 14
-D4, D5, D2 and D6           10 to 16       10..4   20
-D3, D1, D0                  13 to 19       1..7    20, and D0 to 21
-G1..G6                      20             8       21
+Pair sums, lane 0           11 to 16       11..4   the next cycle
+Pair sums, lane 1           10 to 19       10..7   the next cycle
+G0..G6, sum and carry       11 to 20       11..8   21
 c0..c6, signs, pair list    21             9       22 to 33
 lo, hi, found               33 to 44       9..8    45
 A', B'                      47             11      48 to 59
@@ -122,14 +124,18 @@ h1                          53             5       57
 Holding register            59             11      from 60
 ==========================  =============  ======  =============================
 
-The distance stage accumulates D_k = (60 / C(6, k)) E_k in place of each power
-coefficient E_k, with the weights 60, 10, 4, 3, 4, 10 and 60 applied as shifts
-and adds on the pair products, so that G_i is the sum of C(i, k) D_k and G0 is
-D0 itself. The Taylor sums are kept modulo 2^41 (Q0) and 2^44 (Q1, Q2), and D0
-to D6 and G1 to G6 modulo 2^53. The specification's bounds (magnitudes below
-2^22 for q0, 2^25 for q1, 2^26 for q2 and 2^51 for G) put every true value
-inside these ranges, so the wrap never shows in a rounded result. The depth
-terms h2, h1 and the depth are kept modulo 2^27 for the same reason.
+The distance stage first adds the x and y products of a lane and subtracts the
+r product into a pair sum, in the cycle after the product register is written.
+In the next cycle it adds the pair sum, times the weight C(i, k) (60 / C(6, k))
+m_ij of its power coefficient E_k, straight into every G_i with i >= k. The
+weights are split into two or three signed powers of two. No power coefficient
+is formed, and G is held in carry-save form, as a sum word and a carry word.
+The hull stage adds the two words in cycle 21, in the cycle in which it rounds
+G to c and takes the signs. The Taylor sums are kept modulo 2^41 (Q0) and 2^44
+(Q1, Q2), and G0 to G6 modulo 2^53. The specification's bounds (magnitudes
+below 2^22 for q0, 2^25 for q1, 2^26 for q2 and 2^51 for G) put every true
+value inside these ranges, so the wrap never shows in a rounded result. The
+depth terms h2, h1 and the depth are kept modulo 2^27 for the same reason.
 
 The fields that the decide stage needs (A, W, T, the slot and z) ride through
 five frame registers, one for each 12-cycle frame of a step's life. The fifth
@@ -164,10 +170,11 @@ is at most 7, p n is at most 12.
 The signs are taken from G in cycle 21: c is positive when G > 2^16, negative
 when G < -2^16 and zero otherwise, which agrees with the rounding of G to c.
 The 21 pairs (a, b) with a < b are numbered from (0, 1) to (5, 6), and a pair
-list holds those of opposite sign. From cycle 22 to cycle 33 the lowest listed
-pair is issued, one a cycle. The next cycle forms the numerator j c_i - i c_j
-(38 bits) and the denominator 6 (c_i - c_j) (38 bits), and the divider takes the
-pair in the cycle after.
+list holds those of opposite sign, together with the sign of c_a, so that the
+issue cycle can register c_i and c_j in order. From cycle 22 to cycle 33 the
+lowest listed pair is issued, one a cycle. The next cycle forms the numerator
+j c_i - i c_j (38 bits) and the denominator 6 (c_i - c_j) (38 bits), and the
+divider takes the pair in the cycle after.
 
 The zero candidates need no division. Their bounds are floor and ceil of
 65536 k/6, so the least floor comes from the lowest zero index and the greatest
@@ -177,7 +184,9 @@ candidates at 0 and 6, which gives lo = 0 and hi = 65536, the whole interval.
 The divider is a restoring divider with one pipeline for the hull clip. It
 computes floor(65536 num / den) in 17 quotient steps. Since num <= den, the
 first step is a compare for equality, and then each of nine registered stages
-takes up to two subtract-and-select steps on a 39-bit remainder. The ceiling is
+takes up to two quotient bits. A stage that takes two forms 4r - d, 4r - 2d
+and 4r - 3d side by side (the last as 4r - 4d + d) and keeps the largest that
+is not negative, so that no subtraction waits for another. The ceiling is
 the floor plus one when the final remainder is not zero. A pair issued in cycle
 t leaves the divider in cycle t + 11, so the results of a step arrive in cycles
 33 to 44 and lo, hi and the found flag are complete in cycle 45. The hull stage

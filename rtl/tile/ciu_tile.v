@@ -113,17 +113,21 @@ module ciu_tile #(
     );
 
     // Share six multipliers on the fixed schedule
-    wire [161:0] operand_a;
-    wire [161:0] operand_b;
-    wire [53:0]  product [0:5];
+    wire [1457:0] sources_a;
+    wire [53:0]   select_a;
+    wire [1457:0] sources_b;
+    wire [53:0]   select_b;
+    wire [53:0]   product [0:5];
 
     genvar m;
     generate
         for (m = 0; m < 6; m = m + 1) begin : multiplier
             ciu_tile_multiplier unit (
                 .clk      (clk),
-                .operand_a(operand_a[27*m+26:27*m]),
-                .operand_b(operand_b[27*m+26:27*m]),
+                .sources_a(sources_a[243*m+242:243*m]),
+                .select_a (select_a[9*m+8:9*m]),
+                .sources_b(sources_b[243*m+242:243*m]),
+                .select_b (select_b[9*m+8:9*m]),
                 .product  (product[m])
             );
         end
@@ -172,12 +176,11 @@ module ciu_tile #(
     );
 
     // Form the Bernstein coefficients of the distance
-    wire [251:0] coefficients;
-    wire [6:0]   positive;
-    wire [6:0]   negative;
+    wire [741:0] sums;
 
     ciu_tile_distance distance (
         .clk         (clk),
+        .reset_n     (reset_n),
         .test_enable (scan_en_in),
         .phase       (phase),
         .product_0   (product[0]),
@@ -186,9 +189,7 @@ module ciu_tile #(
         .product_3   (product[3]),
         .product_4   (product[4]),
         .product_5   (product[5]),
-        .coefficients(coefficients),
-        .positive    (positive),
-        .negative    (negative)
+        .sums        (sums)
     );
 
     // Clip the interval to the hull
@@ -200,9 +201,7 @@ module ciu_tile #(
         .clk         (clk),
         .test_enable (scan_en_in),
         .phase       (phase),
-        .coefficients(coefficients),
-        .positive    (positive),
-        .negative    (negative),
+        .sums        (sums),
         .lower_clip  (lower_clip),
         .upper_clip  (upper_clip),
         .found       (found)
@@ -241,6 +240,7 @@ module ciu_tile #(
     );
 
     ciu_tile_operands operands (
+        .clk          (clk),
         .phase        (phase),
         .power_1      (power_1),
         .power_2      (power_2),
@@ -264,8 +264,10 @@ module ciu_tile #(
         .clipped_lower(clipped_lower),
         .horner_2     (horner_2),
         .horner_1     (horner_1),
-        .operand_a    (operand_a),
-        .operand_b    (operand_b)
+        .sources_a    (sources_a),
+        .select_a     (select_a),
+        .sources_b    (sources_b),
+        .select_b     (select_b)
     );
 
     // Pass results from the north first, then the own result, with the credits

@@ -8,57 +8,56 @@ module ciu_tile_buffer (
     input  wire [300:0] item,
     input  wire         frame_end,
     output wire         start,
-    output wire [300:0] head_item
+    output reg  [300:0] head_item
 );
 
-    reg  [1:0]   entry_valid;
-    reg          head;
-    reg  [300:0] entry_0;
-    reg  [300:0] entry_1;
-    wire         clk_entry_0;
-    wire         clk_entry_1;
+    // The older item is always in the head register, so that the step
+    // fields come straight from flip-flops in the cycle that starts a step
+    reg          head_valid;
+    reg          tail_valid;
+    reg  [300:0] tail_item;
+    wire         clk_head;
+    wire         clk_tail;
 
-    // Write the older free entry and read the older full one
-    wire write_index = entry_valid[head] ? ~head : head;
-    wire write_0 = take & ~write_index;
-    wire write_1 = take & write_index;
+    assign start = frame_end & head_valid;
 
-    assign start = frame_end & entry_valid[head];
-    assign head_item = head ? entry_1 : entry_0;
+    // Fill the head when it is empty or leaves with no tail behind it
+    wire head_from_item = take & (start ? ~tail_valid : ~head_valid);
+    wire head_from_tail = start & tail_valid;
+    wire tail_from_item = take & (start ? tail_valid : head_valid);
 
-    // Track occupancy and age
+    // Track occupancy
     always @(posedge clk) begin
         if (!reset_n) begin
-            entry_valid <= 2'b00;
-            head <= 1'b0;
+            head_valid <= 1'b0;
+            tail_valid <= 1'b0;
         end else begin
-            entry_valid[0] <= write_0 | (entry_valid[0] & ~(start & ~head));
-            entry_valid[1] <= write_1 | (entry_valid[1] & ~(start & head));
-            head <= head ^ start;
+            head_valid <= head_from_item | head_from_tail | (head_valid & ~start);
+            tail_valid <= tail_from_item | (tail_valid & ~start);
         end
     end
 
     // Hold the entries
-    ciu_clock_gate gate_entry_0 (
+    ciu_clock_gate gate_head (
         .clk        (clk),
-        .enable     (write_0),
+        .enable     (head_from_item | head_from_tail),
         .test_enable(test_enable),
-        .gated_clk  (clk_entry_0)
+        .gated_clk  (clk_head)
     );
 
-    ciu_clock_gate gate_entry_1 (
+    ciu_clock_gate gate_tail (
         .clk        (clk),
-        .enable     (write_1),
+        .enable     (tail_from_item),
         .test_enable(test_enable),
-        .gated_clk  (clk_entry_1)
+        .gated_clk  (clk_tail)
     );
 
-    always @(posedge clk_entry_0) begin
-        entry_0 <= item;
+    always @(posedge clk_head) begin
+        head_item <= head_from_tail ? tail_item : item;
     end
 
-    always @(posedge clk_entry_1) begin
-        entry_1 <= item;
+    always @(posedge clk_tail) begin
+        tail_item <= item;
     end
 
 endmodule

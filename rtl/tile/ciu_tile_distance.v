@@ -2,6 +2,7 @@
 
 module ciu_tile_distance (
     input  wire         clk,
+    input  wire         reset_n,
     input  wire         test_enable,
     input  wire [11:0]  phase,
     input  wire [53:0]  product_0,
@@ -10,217 +11,374 @@ module ciu_tile_distance (
     input  wire [53:0]  product_3,
     input  wire [53:0]  product_4,
     input  wire [53:0]  product_5,
-    output wire [251:0] coefficients,
-    output wire [6:0]   positive,
-    output wire [6:0]   negative
+    output wire [741:0] sums
 );
 
-    // D_k = (60 / C(6, k)) E_k are accumulated in place of the power
-    // coefficients E_k, so that G_i is the sum of C(i, k) D_k. D and G are
-    // kept modulo 2^53. Every G lies below 2^51, so the wrap never shows.
-    reg [52:0] scaled_0;
-    reg [52:0] scaled_1;
-    reg [52:0] scaled_2;
-    reg [52:0] scaled_3;
-    reg [52:0] scaled_4;
-    reg [52:0] scaled_5;
-    reg [52:0] scaled_6;
-    reg [52:0] sum_1;
-    reg [52:0] sum_2;
-    reg [52:0] sum_3;
-    reg [52:0] sum_4;
-    reg [52:0] sum_5;
-    reg [52:0] sum_6;
-    reg [35:0] coefficient_0;
-    reg [35:0] coefficient_1;
-    reg [35:0] coefficient_2;
-    reg [35:0] coefficient_3;
-    reg [35:0] coefficient_4;
-    reg [35:0] coefficient_5;
-    reg [35:0] coefficient_6;
+    // Every pair product adds C(i, k) (60 / C(6, k)) m_ij to each G_i with
+    // i >= k = i + j, so G0 to G6 are accumulated directly and no sum of
+    // power coefficients is formed. Each G is held as a sum and a carry word
+    // modulo 2^53, and the hull adds the two. Every G lies below 2^51, so
+    // the wrap never shows.
+    reg  [52:0] pair_0;
+    reg  [52:0] pair_1;
+    wire        clk_pair_0;
+    wire        clk_pair_1;
 
-    wire clk_scaled_0;
-    wire clk_scaled_1;
-    wire clk_scaled_2;
-    wire clk_scaled_3;
-    wire clk_scaled_4;
-    wire clk_scaled_5;
-    wire clk_scaled_6;
-    wire clk_sum;
-    wire clk_coefficient;
+    // Reduce nine words to a sum and a carry word in four carry-save levels
+    function [105:0] compress;
+        input [476:0] rows;
+        reg   [52:0]  level_1 [0:5];
+        reg   [52:0]  level_2 [0:3];
+        reg   [52:0]  level_3 [0:2];
+        integer       group;
+        reg   [52:0]  first;
+        reg   [52:0]  second;
+        reg   [52:0]  third;
+        begin
+            for (group = 0; group < 3; group = group + 1) begin
+                first = rows[159*group+52 -: 53];
+                second = rows[159*group+105 -: 53];
+                third = rows[159*group+158 -: 53];
+                level_1[2*group] = first ^ second ^ third;
+                level_1[2*group+1] = {(first[51:0] & second[51:0]) | (first[51:0] & third[51:0]) | (second[51:0] & third[51:0]), 1'b0};
+            end
+            for (group = 0; group < 2; group = group + 1) begin
+                first = level_1[3*group];
+                second = level_1[3*group+1];
+                third = level_1[3*group+2];
+                level_2[2*group] = first ^ second ^ third;
+                level_2[2*group+1] = {(first[51:0] & second[51:0]) | (first[51:0] & third[51:0]) | (second[51:0] & third[51:0]), 1'b0};
+            end
+            level_3[0] = level_2[0] ^ level_2[1] ^ level_2[2];
+            level_3[1] = {(level_2[0][51:0] & level_2[1][51:0]) | (level_2[0][51:0] & level_2[2][51:0]) | (level_2[1][51:0] & level_2[2][51:0]), 1'b0};
+            level_3[2] = level_2[3];
+            compress[52:0] = level_3[0] ^ level_3[1] ^ level_3[2];
+            compress[105:53] = {(level_3[0][51:0] & level_3[1][51:0]) | (level_3[0][51:0] & level_3[2][51:0]) | (level_3[1][51:0] & level_3[2][51:0]), 1'b0};
+        end
+    endfunction
 
-    // Pair products of x, y and r arrive on lanes 0 to 2 and 3 to 5
-    wire [52:0] lane_0_x = product_0[52:0];
-    wire [52:0] lane_0_y = product_1[52:0];
-    wire [52:0] lane_0_r = product_2[52:0];
-    wire [52:0] lane_1_x = product_3[52:0];
-    wire [52:0] lane_1_y = product_4[52:0];
-    wire [52:0] lane_1_r = product_5[52:0];
-
-    // Accumulate D0 = 60 X0 X0
-    ciu_clock_gate gate_scaled_0 (
+    // Add x and y and subtract r for each lane
+    ciu_clock_gate gate_pair_0 (
         .clk        (clk),
-        .enable     (phase[6]),
+        .enable     (phase[11] | phase[0] | phase[1] | phase[4]),
         .test_enable(test_enable),
-        .gated_clk  (clk_scaled_0)
+        .gated_clk  (clk_pair_0)
     );
 
-    always @(posedge clk_scaled_0) begin
-        scaled_0 <= (lane_1_x << 6) + (lane_1_y << 6) - (lane_1_r << 6) - (lane_1_x << 2) - (lane_1_y << 2) + (lane_1_r << 2);
+    always @(posedge clk_pair_0) begin
+        pair_0 <= product_0[52:0] + product_1[52:0] - product_2[52:0];
     end
 
-    // Accumulate D1 = 10 (2 X0 X1)
-    ciu_clock_gate gate_scaled_1 (
+    ciu_clock_gate gate_pair_1 (
         .clk        (clk),
-        .enable     (phase[1]),
+        .enable     (phase[10] | phase[0] | phase[1] | phase[4] | phase[6] | phase[7]),
         .test_enable(test_enable),
-        .gated_clk  (clk_scaled_1)
+        .gated_clk  (clk_pair_1)
     );
 
-    always @(posedge clk_scaled_1) begin
-        scaled_1 <= (lane_1_x << 4) + (lane_1_y << 4) - (lane_1_r << 4) + (lane_1_x << 2) + (lane_1_y << 2) - (lane_1_r << 2);
+    always @(posedge clk_pair_1) begin
+        pair_1 <= product_3[52:0] + product_4[52:0] - product_5[52:0];
     end
 
-    // Accumulate D2 = 4 (2 X0 X2), then 4 X1 X1
-    wire [52:0] scaled_2_base = phase[0] ? 53'd0 : scaled_2;
-    wire [52:0] scaled_2_x = phase[0] ? lane_1_x << 3 : lane_0_x << 2;
-    wire [52:0] scaled_2_y = phase[0] ? lane_1_y << 3 : lane_0_y << 2;
-    wire [52:0] scaled_2_r = phase[0] ? lane_1_r << 3 : lane_0_r << 2;
+    // Lane 0 brings 2 X2 X3, X3 X3, 2 X1 X2 and X1 X1 in phases 0, 1, 2 and
+    // 5. Lane 1 brings X2 X2, 2 X0 X2, 2 X0 X1, 2 X1 X3, X0 X0 and 2 X0 X3
+    // in phases 11, 1, 2, 5, 7 and 8. Each weight is split into two or three
+    // signed powers of two, and a subtracted word enters inverted with its
+    // ones added in a word of its own.
+    //
+    // Each accumulator runs its own copy of the frame phase, so that no
+    // phase flip-flop has to drive the selects of all seven.
 
-    ciu_clock_gate gate_scaled_2 (
+    // Accumulate G0, which takes 60 X0 X0 alone in phase 7
+    reg  [52:0] sum_0;
+    reg  [52:0] carry_0;
+    wire        clk_sum_0;
+    wire [105:0] next_0 = compress({318'd0, 53'd4, ~pair_1[50:0], 2'd0, pair_1[46:0], 6'd0});
+
+    ciu_clock_gate gate_sum_0 (
         .clk        (clk),
-        .enable     (phase[0] | phase[4]),
+        .enable     (phase[7]),
         .test_enable(test_enable),
-        .gated_clk  (clk_scaled_2)
+        .gated_clk  (clk_sum_0)
     );
 
-    always @(posedge clk_scaled_2) begin
-        scaled_2 <= scaled_2_base + scaled_2_x + scaled_2_y - scaled_2_r;
+    always @(posedge clk_sum_0) begin
+        sum_0 <= next_0[52:0];
+        carry_0 <= next_0[105:53];
     end
 
-    // Accumulate D3 = 3 (2 X1 X2), then 3 (2 X0 X3)
-    wire [52:0] scaled_3_base = phase[1] ? 53'd0 : scaled_3;
-    wire [52:0] scaled_3_x = phase[1] ? lane_0_x : lane_1_x;
-    wire [52:0] scaled_3_y = phase[1] ? lane_0_y : lane_1_y;
-    wire [52:0] scaled_3_r = phase[1] ? lane_0_r : lane_1_r;
+    // Accumulate G1
+    reg  [11:0] ring_1;
+    reg  [52:0] sum_1;
+    reg  [52:0] carry_1;
+    wire        clk_sum_1;
 
-    ciu_clock_gate gate_scaled_3 (
+    always @(posedge clk) begin
+        if (!reset_n) begin
+            ring_1 <= 12'd1;
+        end else begin
+            ring_1 <= {ring_1[10:0], ring_1[11]};
+        end
+    end
+
+    wire [52:0] term_1_1_high = ({53{ring_1[2]}} & {pair_1[48:0], 4'd0}) |
+        ({53{ring_1[7]}} & {pair_1[46:0], 6'd0});
+    wire [52:0] term_1_1_low = ({53{ring_1[2]}} & {pair_1[50:0], 2'd0});
+    wire [52:0] term_1_1_minus = ({53{ring_1[7]}} & {~pair_1[50:0], 2'd0});
+    wire [52:0] term_1_ones = ({53{ring_1[7]}} & 53'd4);
+    wire [52:0] base_sum_1 = ring_1[2] ? 53'd0 : sum_1;
+    wire [52:0] base_carry_1 = ring_1[2] ? 53'd0 : carry_1;
+    wire [105:0] next_1 = compress({53'd0, 53'd0, 53'd0, term_1_ones, term_1_1_minus, term_1_1_low, term_1_1_high, base_carry_1, base_sum_1});
+
+    ciu_clock_gate gate_sum_1 (
         .clk        (clk),
-        .enable     (phase[1] | phase[7]),
+        .enable     (phase[2] | phase[7]),
         .test_enable(test_enable),
-        .gated_clk  (clk_scaled_3)
+        .gated_clk  (clk_sum_1)
     );
 
-    always @(posedge clk_scaled_3) begin
-        scaled_3 <= scaled_3_base + (scaled_3_x << 2) + (scaled_3_y << 2) - (scaled_3_r << 2) + (scaled_3_x << 1) + (scaled_3_y << 1) - (scaled_3_r << 1);
+    always @(posedge clk_sum_1) begin
+        sum_1 <= next_1[52:0];
+        carry_1 <= next_1[105:53];
     end
 
-    // Accumulate D4 = 4 X2 X2, then 4 (2 X1 X3)
-    wire [52:0] scaled_4_base = phase[10] ? 53'd0 : scaled_4;
-    wire [52:0] scaled_4_x = phase[10] ? lane_1_x << 2 : lane_1_x << 3;
-    wire [52:0] scaled_4_y = phase[10] ? lane_1_y << 2 : lane_1_y << 3;
-    wire [52:0] scaled_4_r = phase[10] ? lane_1_r << 2 : lane_1_r << 3;
+    // Accumulate G2
+    reg  [11:0] ring_2;
+    reg  [52:0] sum_2;
+    reg  [52:0] carry_2;
+    wire        clk_sum_2;
 
-    ciu_clock_gate gate_scaled_4 (
+    always @(posedge clk) begin
+        if (!reset_n) begin
+            ring_2 <= 12'd1;
+        end else begin
+            ring_2 <= {ring_2[10:0], ring_2[11]};
+        end
+    end
+
+    wire [52:0] term_2_0_high = ({53{ring_2[5]}} & {pair_0[50:0], 2'd0});
+    wire [52:0] term_2_1_high = ({53{ring_2[1]}} & {pair_1[49:0], 3'd0}) |
+        ({53{ring_2[2]}} & {pair_1[47:0], 5'd0}) |
+        ({53{ring_2[7]}} & {pair_1[46:0], 6'd0});
+    wire [52:0] term_2_1_low = ({53{ring_2[2]}} & {pair_1[49:0], 3'd0});
+    wire [52:0] term_2_1_minus = ({53{ring_2[7]}} & {~pair_1[50:0], 2'd0});
+    wire [52:0] term_2_ones = ({53{ring_2[7]}} & 53'd4);
+    wire [52:0] base_sum_2 = ring_2[1] ? 53'd0 : sum_2;
+    wire [52:0] base_carry_2 = ring_2[1] ? 53'd0 : carry_2;
+    wire [105:0] next_2 = compress({53'd0, 53'd0, term_2_ones, term_2_1_minus, term_2_1_low, term_2_1_high, term_2_0_high, base_carry_2, base_sum_2});
+
+    ciu_clock_gate gate_sum_2 (
         .clk        (clk),
-        .enable     (phase[10] | phase[4]),
+        .enable     (phase[1] | phase[2] | phase[5] | phase[7]),
         .test_enable(test_enable),
-        .gated_clk  (clk_scaled_4)
+        .gated_clk  (clk_sum_2)
     );
 
-    always @(posedge clk_scaled_4) begin
-        scaled_4 <= scaled_4_base + scaled_4_x + scaled_4_y - scaled_4_r;
+    always @(posedge clk_sum_2) begin
+        sum_2 <= next_2[52:0];
+        carry_2 <= next_2[105:53];
     end
 
-    // Accumulate D5 = 10 (2 X2 X3)
-    ciu_clock_gate gate_scaled_5 (
+    // Accumulate G3
+    reg  [11:0] ring_3;
+    reg  [52:0] sum_3;
+    reg  [52:0] carry_3;
+    wire        clk_sum_3;
+
+    always @(posedge clk) begin
+        if (!reset_n) begin
+            ring_3 <= 12'd1;
+        end else begin
+            ring_3 <= {ring_3[10:0], ring_3[11]};
+        end
+    end
+
+    wire [52:0] term_3_0_high = ({53{ring_3[2]}} & {pair_0[49:0], 3'd0}) |
+        ({53{ring_3[5]}} & {pair_0[48:0], 4'd0});
+    wire [52:0] term_3_0_minus = ({53{ring_3[2]}} & {~pair_0[51:0], 1'd0}) |
+        ({53{ring_3[5]}} & {~pair_0[50:0], 2'd0});
+    wire [52:0] term_3_1_high = ({53{ring_3[1]}} & {pair_1[48:0], 4'd0}) |
+        ({53{ring_3[2]}} & {pair_1[46:0], 6'd0}) |
+        ({53{ring_3[7]}} & {pair_1[46:0], 6'd0}) |
+        ({53{ring_3[8]}} & {pair_1[49:0], 3'd0});
+    wire [52:0] term_3_1_low = ({53{ring_3[1]}} & {pair_1[49:0], 3'd0});
+    wire [52:0] term_3_1_minus = ({53{ring_3[2]}} & {~pair_1[50:0], 2'd0}) |
+        ({53{ring_3[7]}} & {~pair_1[50:0], 2'd0}) |
+        ({53{ring_3[8]}} & {~pair_1[51:0], 1'd0});
+    wire [52:0] term_3_ones = ({53{ring_3[2]}} & 53'd6) |
+        ({53{ring_3[5]}} & 53'd4) |
+        ({53{ring_3[7]}} & 53'd4) |
+        ({53{ring_3[8]}} & 53'd2);
+    wire [52:0] base_sum_3 = ring_3[1] ? 53'd0 : sum_3;
+    wire [52:0] base_carry_3 = ring_3[1] ? 53'd0 : carry_3;
+    wire [105:0] next_3 = compress({53'd0, term_3_ones, term_3_1_minus, term_3_1_low, term_3_1_high, term_3_0_minus, term_3_0_high, base_carry_3, base_sum_3});
+
+    ciu_clock_gate gate_sum_3 (
         .clk        (clk),
-        .enable     (phase[11]),
+        .enable     (phase[1] | phase[2] | phase[5] | phase[7] | phase[8]),
         .test_enable(test_enable),
-        .gated_clk  (clk_scaled_5)
+        .gated_clk  (clk_sum_3)
     );
 
-    always @(posedge clk_scaled_5) begin
-        scaled_5 <= (lane_0_x << 4) + (lane_0_y << 4) - (lane_0_r << 4) + (lane_0_x << 2) + (lane_0_y << 2) - (lane_0_r << 2);
+    always @(posedge clk_sum_3) begin
+        sum_3 <= next_3[52:0];
+        carry_3 <= next_3[105:53];
     end
 
-    // Accumulate D6 = 60 X3 X3
-    ciu_clock_gate gate_scaled_6 (
+    // Accumulate G4
+    reg  [11:0] ring_4;
+    reg  [52:0] sum_4;
+    reg  [52:0] carry_4;
+    wire        clk_sum_4;
+
+    always @(posedge clk) begin
+        if (!reset_n) begin
+            ring_4 <= 12'd1;
+        end else begin
+            ring_4 <= {ring_4[10:0], ring_4[11]};
+        end
+    end
+
+    wire [52:0] term_4_0_high = ({53{ring_4[2]}} & {pair_0[48:0], 4'd0}) |
+        ({53{ring_4[5]}} & {pair_0[48:0], 4'd0});
+    wire [52:0] term_4_0_low = ({53{ring_4[2]}} & {pair_0[49:0], 3'd0}) |
+        ({53{ring_4[5]}} & {pair_0[49:0], 3'd0});
+    wire [52:0] term_4_1_high = ({53{ring_4[11]}} & {pair_1[50:0], 2'd0}) |
+        ({53{ring_4[1]}} & {pair_1[47:0], 5'd0}) |
+        ({53{ring_4[2]}} & {pair_1[46:0], 6'd0}) |
+        ({53{ring_4[5]}} & {pair_1[49:0], 3'd0}) |
+        ({53{ring_4[7]}} & {pair_1[46:0], 6'd0}) |
+        ({53{ring_4[8]}} & {pair_1[48:0], 4'd0});
+    wire [52:0] term_4_1_low = ({53{ring_4[1]}} & {pair_1[48:0], 4'd0}) |
+        ({53{ring_4[2]}} & {pair_1[48:0], 4'd0}) |
+        ({53{ring_4[8]}} & {pair_1[49:0], 3'd0});
+    wire [52:0] term_4_1_minus = ({53{ring_4[7]}} & {~pair_1[50:0], 2'd0});
+    wire [52:0] term_4_ones = ({53{ring_4[7]}} & 53'd4);
+    wire [52:0] base_sum_4 = ring_4[11] ? 53'd0 : sum_4;
+    wire [52:0] base_carry_4 = ring_4[11] ? 53'd0 : carry_4;
+    wire [105:0] next_4 = compress({53'd0, term_4_ones, term_4_1_minus, term_4_1_low, term_4_1_high, term_4_0_low, term_4_0_high, base_carry_4, base_sum_4});
+
+    ciu_clock_gate gate_sum_4 (
         .clk        (clk),
-        .enable     (phase[0]),
+        .enable     (phase[11] | phase[1] | phase[2] | phase[5] | phase[7] | phase[8]),
         .test_enable(test_enable),
-        .gated_clk  (clk_scaled_6)
+        .gated_clk  (clk_sum_4)
     );
 
-    always @(posedge clk_scaled_6) begin
-        scaled_6 <= (lane_0_x << 6) + (lane_0_y << 6) - (lane_0_r << 6) - (lane_0_x << 2) - (lane_0_y << 2) + (lane_0_r << 2);
+    always @(posedge clk_sum_4) begin
+        sum_4 <= next_4[52:0];
+        carry_4 <= next_4[105:53];
     end
 
-    // Sum C(i, k) D_k. G0 is D0 itself.
-    ciu_clock_gate gate_sum (
+    // Accumulate G5
+    reg  [11:0] ring_5;
+    reg  [52:0] sum_5;
+    reg  [52:0] carry_5;
+    wire        clk_sum_5;
+
+    always @(posedge clk) begin
+        if (!reset_n) begin
+            ring_5 <= 12'd1;
+        end else begin
+            ring_5 <= {ring_5[10:0], ring_5[11]};
+        end
+    end
+
+    wire [52:0] term_5_0_high = ({53{ring_5[0]}} & {pair_0[48:0], 4'd0}) |
+        ({53{ring_5[2]}} & {pair_0[46:0], 6'd0}) |
+        ({53{ring_5[5]}} & {pair_0[47:0], 5'd0});
+    wire [52:0] term_5_0_low = ({53{ring_5[0]}} & {pair_0[50:0], 2'd0}) |
+        ({53{ring_5[5]}} & {pair_0[49:0], 3'd0});
+    wire [52:0] term_5_0_minus = ({53{ring_5[2]}} & {~pair_0[50:0], 2'd0});
+    wire [52:0] term_5_1_high = ({53{ring_5[11]}} & {pair_1[48:0], 4'd0}) |
+        ({53{ring_5[1]}} & {pair_1[46:0], 6'd0}) |
+        ({53{ring_5[2]}} & {pair_1[45:0], 7'd0}) |
+        ({53{ring_5[5]}} & {pair_1[47:0], 5'd0}) |
+        ({53{ring_5[7]}} & {pair_1[46:0], 6'd0}) |
+        ({53{ring_5[8]}} & {pair_1[46:0], 6'd0});
+    wire [52:0] term_5_1_low = ({53{ring_5[11]}} & {pair_1[50:0], 2'd0}) |
+        ({53{ring_5[1]}} & {pair_1[48:0], 4'd0}) |
+        ({53{ring_5[2]}} & {pair_1[50:0], 2'd0}) |
+        ({53{ring_5[5]}} & {pair_1[49:0], 3'd0});
+    wire [52:0] term_5_1_minus = ({53{ring_5[2]}} & {~pair_1[47:0], 5'd0}) |
+        ({53{ring_5[7]}} & {~pair_1[50:0], 2'd0}) |
+        ({53{ring_5[8]}} & {~pair_1[50:0], 2'd0});
+    wire [52:0] term_5_ones = ({53{ring_5[2]}} & 53'd36) |
+        ({53{ring_5[7]}} & 53'd4) |
+        ({53{ring_5[8]}} & 53'd4);
+    wire [52:0] base_sum_5 = ring_5[11] ? 53'd0 : sum_5;
+    wire [52:0] base_carry_5 = ring_5[11] ? 53'd0 : carry_5;
+    wire [105:0] next_5 = compress({term_5_ones, term_5_1_minus, term_5_1_low, term_5_1_high, term_5_0_minus, term_5_0_low, term_5_0_high, base_carry_5, base_sum_5});
+
+    ciu_clock_gate gate_sum_5 (
         .clk        (clk),
-        .enable     (phase[8]),
+        .enable     (phase[11] | phase[0] | phase[1] | phase[2] | phase[5] | phase[7] | phase[8]),
         .test_enable(test_enable),
-        .gated_clk  (clk_sum)
+        .gated_clk  (clk_sum_5)
     );
 
-    wire [52:0] sum_0 = scaled_0;
-
-    always @(posedge clk_sum) begin
-        sum_1 <= scaled_0 + scaled_1;
-        sum_2 <= scaled_0 + (scaled_1 << 1) + scaled_2;
-        sum_3 <= scaled_0 + (scaled_1 << 1) + scaled_1 + (scaled_2 << 1) + scaled_2 + scaled_3;
-        sum_4 <= scaled_0 + (scaled_1 << 2) + (scaled_2 << 2) + (scaled_2 << 1) + (scaled_3 << 2) + scaled_4;
-        sum_5 <= scaled_0 + (scaled_1 << 2) + scaled_1 + (scaled_2 << 3) + (scaled_2 << 1) + (scaled_3 << 3) + (scaled_3 << 1) + (scaled_4 << 2) + scaled_4 + scaled_5;
-        sum_6 <= scaled_0 + (scaled_1 << 2) + (scaled_1 << 1) + (scaled_2 << 4) - scaled_2 + (scaled_3 << 4) + (scaled_3 << 2) + (scaled_4 << 4) - scaled_4 + (scaled_5 << 2) + (scaled_5 << 1) + scaled_6;
+    always @(posedge clk_sum_5) begin
+        sum_5 <= next_5[52:0];
+        carry_5 <= next_5[105:53];
     end
 
-    // Round to 36 bits, ties to even
-    ciu_clock_gate gate_coefficient (
+    // Accumulate G6
+    reg  [11:0] ring_6;
+    reg  [52:0] sum_6;
+    reg  [52:0] carry_6;
+    wire        clk_sum_6;
+
+    always @(posedge clk) begin
+        if (!reset_n) begin
+            ring_6 <= 12'd1;
+        end else begin
+            ring_6 <= {ring_6[10:0], ring_6[11]};
+        end
+    end
+
+    wire [52:0] term_6_0_high = ({53{ring_6[0]}} & {pair_0[45:0], 7'd0}) |
+        ({53{ring_6[1]}} & {pair_0[46:0], 6'd0}) |
+        ({53{ring_6[2]}} & {pair_0[45:0], 7'd0}) |
+        ({53{ring_6[5]}} & {pair_0[46:0], 6'd0});
+    wire [52:0] term_6_0_minus = ({53{ring_6[0]}} & {~pair_0[49:0], 3'd0}) |
+        ({53{ring_6[1]}} & {~pair_0[50:0], 2'd0}) |
+        ({53{ring_6[2]}} & {~pair_0[49:0], 3'd0}) |
+        ({53{ring_6[5]}} & {~pair_0[50:0], 2'd0});
+    wire [52:0] term_6_1_high = ({53{ring_6[11]}} & {pair_1[46:0], 6'd0}) |
+        ({53{ring_6[1]}} & {pair_1[45:0], 7'd0}) |
+        ({53{ring_6[2]}} & {pair_1[45:0], 7'd0}) |
+        ({53{ring_6[5]}} & {pair_1[45:0], 7'd0}) |
+        ({53{ring_6[7]}} & {pair_1[46:0], 6'd0}) |
+        ({53{ring_6[8]}} & {pair_1[45:0], 7'd0});
+    wire [52:0] term_6_1_minus = ({53{ring_6[11]}} & {~pair_1[50:0], 2'd0}) |
+        ({53{ring_6[1]}} & {~pair_1[49:0], 3'd0}) |
+        ({53{ring_6[2]}} & {~pair_1[49:0], 3'd0}) |
+        ({53{ring_6[5]}} & {~pair_1[49:0], 3'd0}) |
+        ({53{ring_6[7]}} & {~pair_1[50:0], 2'd0}) |
+        ({53{ring_6[8]}} & {~pair_1[49:0], 3'd0});
+    wire [52:0] term_6_ones = ({53{ring_6[11]}} & 53'd4) |
+        ({53{ring_6[0]}} & 53'd8) |
+        ({53{ring_6[1]}} & 53'd12) |
+        ({53{ring_6[2]}} & 53'd16) |
+        ({53{ring_6[5]}} & 53'd12) |
+        ({53{ring_6[7]}} & 53'd4) |
+        ({53{ring_6[8]}} & 53'd8);
+    wire [52:0] base_sum_6 = ring_6[11] ? 53'd0 : sum_6;
+    wire [52:0] base_carry_6 = ring_6[11] ? 53'd0 : carry_6;
+    wire [105:0] next_6 = compress({53'd0, 53'd0, term_6_ones, term_6_1_minus, term_6_1_high, term_6_0_minus, term_6_0_high, base_carry_6, base_sum_6});
+
+    ciu_clock_gate gate_sum_6 (
         .clk        (clk),
-        .enable     (phase[9]),
+        .enable     (phase[11] | phase[0] | phase[1] | phase[2] | phase[5] | phase[7] | phase[8]),
         .test_enable(test_enable),
-        .gated_clk  (clk_coefficient)
+        .gated_clk  (clk_sum_6)
     );
 
-    wire round_0 = sum_0[16] & (sum_0[17] | (|sum_0[15:0]));
-    wire round_1 = sum_1[16] & (sum_1[17] | (|sum_1[15:0]));
-    wire round_2 = sum_2[16] & (sum_2[17] | (|sum_2[15:0]));
-    wire round_3 = sum_3[16] & (sum_3[17] | (|sum_3[15:0]));
-    wire round_4 = sum_4[16] & (sum_4[17] | (|sum_4[15:0]));
-    wire round_5 = sum_5[16] & (sum_5[17] | (|sum_5[15:0]));
-    wire round_6 = sum_6[16] & (sum_6[17] | (|sum_6[15:0]));
-
-    always @(posedge clk_coefficient) begin
-        coefficient_0 <= sum_0[52:17] + {35'd0, round_0};
-        coefficient_1 <= sum_1[52:17] + {35'd0, round_1};
-        coefficient_2 <= sum_2[52:17] + {35'd0, round_2};
-        coefficient_3 <= sum_3[52:17] + {35'd0, round_3};
-        coefficient_4 <= sum_4[52:17] + {35'd0, round_4};
-        coefficient_5 <= sum_5[52:17] + {35'd0, round_5};
-        coefficient_6 <= sum_6[52:17] + {35'd0, round_6};
+    always @(posedge clk_sum_6) begin
+        sum_6 <= next_6[52:0];
+        carry_6 <= next_6[105:53];
     end
-
-    assign coefficients = {coefficient_6, coefficient_5, coefficient_4, coefficient_3,
-                           coefficient_2, coefficient_1, coefficient_0};
-
-    // Classify the rounded coefficients from their sums
-    wire [52:0] rounds_up = 53'd65537;
-    wire [52:0] rounds_down = -53'd65537;
-
-    assign positive[0] = $signed(sum_0) >= $signed(rounds_up);
-    assign positive[1] = $signed(sum_1) >= $signed(rounds_up);
-    assign positive[2] = $signed(sum_2) >= $signed(rounds_up);
-    assign positive[3] = $signed(sum_3) >= $signed(rounds_up);
-    assign positive[4] = $signed(sum_4) >= $signed(rounds_up);
-    assign positive[5] = $signed(sum_5) >= $signed(rounds_up);
-    assign positive[6] = $signed(sum_6) >= $signed(rounds_up);
-    assign negative[0] = $signed(sum_0) <= $signed(rounds_down);
-    assign negative[1] = $signed(sum_1) <= $signed(rounds_down);
-    assign negative[2] = $signed(sum_2) <= $signed(rounds_down);
-    assign negative[3] = $signed(sum_3) <= $signed(rounds_down);
-    assign negative[4] = $signed(sum_4) <= $signed(rounds_down);
-    assign negative[5] = $signed(sum_5) <= $signed(rounds_down);
-    assign negative[6] = $signed(sum_6) <= $signed(rounds_down);
+    assign sums = {carry_6, sum_6, carry_5, sum_5, carry_4, sum_4, carry_3, sum_3,
+                   carry_2, sum_2, carry_1, sum_1, carry_0, sum_0};
 
 endmodule

@@ -17,13 +17,17 @@ module ciu_tile_divider_stage #(
 
     wire clk_data;
 
-    // Subtract the divisor where the doubled remainder reaches it
-    wire [38:0] trial_1 = {in_remainder, 1'b0};
-    wire        bit_1 = trial_1 >= {1'b0, in_divisor};
-    wire [38:0] next_1 = bit_1 ? trial_1 - {1'b0, in_divisor} : trial_1;
-    wire [38:0] trial_2 = {next_1[37:0], 1'b0};
-    wire        bit_2 = trial_2 >= {1'b0, in_divisor};
-    wire [38:0] next_2 = bit_2 ? trial_2 - {1'b0, in_divisor} : trial_2;
+    // Take two quotient bits at once from three trials in parallel, with
+    // 4r - 3d formed as 4r - 4d + d, so that no subtraction waits for another
+    wire [40:0] scaled = {1'b0, in_remainder, 2'b00};
+    wire [40:0] trial_1 = scaled - {3'd0, in_divisor};
+    wire [40:0] trial_2 = scaled - {2'd0, in_divisor, 1'b0};
+    wire [40:0] trial_3 = scaled - {1'b0, in_divisor, 2'b00} + {3'd0, in_divisor};
+    wire        bit_1 = ~trial_2[40];
+    wire        bit_2 = bit_1 ? ~trial_3[40] : ~trial_1[40];
+    wire [40:0] next_2 = ~trial_3[40] ? trial_3 :
+                         ~trial_2[40] ? trial_2 :
+                         ~trial_1[40] ? trial_1 : scaled;
 
     always @(posedge clk) begin
         out_valid <= in_valid;

@@ -4,9 +4,7 @@ module ciu_tile_hull (
     input  wire         clk,
     input  wire         test_enable,
     input  wire [11:0]  phase,
-    input  wire [251:0] coefficients,
-    input  wire [6:0]   positive,
-    input  wire [6:0]   negative,
+    input  wire [741:0] sums,
     output reg  [16:0]  lower_clip,
     output reg  [16:0]  upper_clip,
     output reg          found
@@ -27,30 +25,55 @@ module ciu_tile_hull (
     localparam [20:0] SECOND_IS_6 = 21'h1A4420;
 
     reg  [20:0] pending;
+    reg  [20:0] first_positive;
     reg  [6:0]  zero;
     reg         candidate_valid;
-    reg  [2:0]  candidate_first;
-    reg  [2:0]  candidate_second;
-    reg  [35:0] candidate_first_value;
-    reg  [35:0] candidate_second_value;
+    reg  [2:0]  candidate_positive;
+    reg  [2:0]  candidate_negative;
+    reg  [35:0] candidate_positive_value;
+    reg  [35:0] candidate_negative_value;
     reg         division_valid;
     reg  [37:0] numerator;
     reg  [37:0] denominator;
     wire        clk_candidate;
     wire        clk_division;
+    wire        clk_coefficient;
 
     wire [35:0] value [0:6];
+    wire [6:0]  positive;
+    wire [6:0]  negative;
 
-    assign value[0] = coefficients[35:0];
-    assign value[1] = coefficients[71:36];
-    assign value[2] = coefficients[107:72];
-    assign value[3] = coefficients[143:108];
-    assign value[4] = coefficients[179:144];
-    assign value[5] = coefficients[215:180];
-    assign value[6] = coefficients[251:216];
+    // Add the sum and carry words of G, round it to 36 bits, ties to even,
+    // and classify the coefficients from G. A sum above 2^16 rounds to a positive coefficient, and one below
+    // -2^16 to a negative one.
+    ciu_clock_gate gate_coefficient (
+        .clk        (clk),
+        .enable     (phase[9]),
+        .test_enable(test_enable),
+        .gated_clk  (clk_coefficient)
+    );
+
+    genvar k;
+    generate
+        for (k = 0; k < 7; k = k + 1) begin : coefficient
+            wire [52:0] sum = sums[106*k+52:106*k] + sums[106*k+105:106*k+53];
+            wire        round = sum[16] & (sum[17] | (|sum[15:0]));
+            reg  [35:0] rounded;
+
+            always @(posedge clk_coefficient) begin
+                rounded <= sum[52:17] + {35'd0, round};
+            end
+
+            assign value[k] = rounded;
+
+            assign positive[k] = ~sum[52] & ((|sum[51:17]) | (sum[16] & (|sum[15:0])));
+            assign negative[k] = sum[52] & ~(&sum[51:16]);
+        end
+    endgenerate
 
     // List the pairs of opposite sign
     wire [20:0] opposite;
+    wire [20:0] first_is_positive;
 
     genvar a;
     genvar b;
@@ -59,35 +82,54 @@ module ciu_tile_hull (
             for (b = a + 1; b < 7; b = b + 1) begin : second
                 assign opposite[a * 6 - a * (a - 1) / 2 + b - a - 1] =
                     (positive[a] & negative[b]) | (negative[a] & positive[b]);
+                assign first_is_positive[a * 6 - a * (a - 1) / 2 + b - a - 1] = positive[a];
             end
         end
     endgenerate
 
     // Issue one pair a cycle, lowest number first
     wire [20:0] lowest = pending & (~pending + 21'd1);
-    wire [5:0]  first_select = {|(lowest & FIRST_IS_5), |(lowest & FIRST_IS_4), |(lowest & FIRST_IS_3),
-                                |(lowest & FIRST_IS_2), |(lowest & FIRST_IS_1), |(lowest & FIRST_IS_0)};
-    wire [5:0]  second_select = {|(lowest & SECOND_IS_6), |(lowest & SECOND_IS_5), |(lowest & SECOND_IS_4),
-                                 |(lowest & SECOND_IS_3), |(lowest & SECOND_IS_2), |(lowest & SECOND_IS_1)};
 
-    wire [2:0] first_index = {first_select[4] | first_select[5],
-                              first_select[2] | first_select[3],
-                              first_select[1] | first_select[3] | first_select[5]};
-    wire [2:0] second_index = {second_select[3] | second_select[4] | second_select[5],
-                               second_select[1] | second_select[2] | second_select[5],
-                               second_select[0] | second_select[2] | second_select[4]};
+    // Pick the positive and the negative coefficient of the pair, with the
+    // signs listed at the reload, so that the next cycle needs no swap
+    wire [20:0] positive_first = lowest & first_positive;
+    wire [20:0] positive_second = lowest & ~first_positive;
+    wire [6:0]  positive_select = {|(positive_second & SECOND_IS_6),
+                                   |(positive_first & FIRST_IS_5) | |(positive_second & SECOND_IS_5),
+                                   |(positive_first & FIRST_IS_4) | |(positive_second & SECOND_IS_4),
+                                   |(positive_first & FIRST_IS_3) | |(positive_second & SECOND_IS_3),
+                                   |(positive_first & FIRST_IS_2) | |(positive_second & SECOND_IS_2),
+                                   |(positive_first & FIRST_IS_1) | |(positive_second & SECOND_IS_1),
+                                   |(positive_first & FIRST_IS_0)};
+    wire [6:0]  negative_select = {|(positive_first & SECOND_IS_6),
+                                   |(positive_second & FIRST_IS_5) | |(positive_first & SECOND_IS_5),
+                                   |(positive_second & FIRST_IS_4) | |(positive_first & SECOND_IS_4),
+                                   |(positive_second & FIRST_IS_3) | |(positive_first & SECOND_IS_3),
+                                   |(positive_second & FIRST_IS_2) | |(positive_first & SECOND_IS_2),
+                                   |(positive_second & FIRST_IS_1) | |(positive_first & SECOND_IS_1),
+                                   |(positive_second & FIRST_IS_0)};
 
-    wire [35:0] first_value = ({36{first_select[0]}} & value[0]) | ({36{first_select[1]}} & value[1]) |
-                              ({36{first_select[2]}} & value[2]) | ({36{first_select[3]}} & value[3]) |
-                              ({36{first_select[4]}} & value[4]) | ({36{first_select[5]}} & value[5]);
-    wire [35:0] second_value = ({36{second_select[0]}} & value[1]) | ({36{second_select[1]}} & value[2]) |
-                               ({36{second_select[2]}} & value[3]) | ({36{second_select[3]}} & value[4]) |
-                               ({36{second_select[4]}} & value[5]) | ({36{second_select[5]}} & value[6]);
+    wire [2:0]  positive_index = {positive_select[4] | positive_select[5] | positive_select[6],
+                                  positive_select[2] | positive_select[3] | positive_select[6],
+                                  positive_select[1] | positive_select[3] | positive_select[5]};
+    wire [2:0]  negative_index = {negative_select[4] | negative_select[5] | negative_select[6],
+                                  negative_select[2] | negative_select[3] | negative_select[6],
+                                  negative_select[1] | negative_select[3] | negative_select[5]};
+
+    wire [35:0] positive_value = ({36{positive_select[0]}} & value[0]) | ({36{positive_select[1]}} & value[1]) |
+                                 ({36{positive_select[2]}} & value[2]) | ({36{positive_select[3]}} & value[3]) |
+                                 ({36{positive_select[4]}} & value[4]) | ({36{positive_select[5]}} & value[5]) |
+                                 ({36{positive_select[6]}} & value[6]);
+    wire [35:0] negative_value = ({36{negative_select[0]}} & value[0]) | ({36{negative_select[1]}} & value[1]) |
+                                 ({36{negative_select[2]}} & value[2]) | ({36{negative_select[3]}} & value[3]) |
+                                 ({36{negative_select[4]}} & value[4]) | ({36{negative_select[5]}} & value[5]) |
+                                 ({36{negative_select[6]}} & value[6]);
 
     // Reload the pairs and zeros of the next step in the frame's last issue cycle
     always @(posedge clk) begin
         if (phase[9]) begin
             pending <= opposite;
+            first_positive <= first_is_positive;
             zero <= ~(positive | negative);
         end else begin
             pending <= pending & ~lowest;
@@ -106,20 +148,17 @@ module ciu_tile_hull (
     );
 
     always @(posedge clk_candidate) begin
-        candidate_first <= first_index;
-        candidate_second <= second_index;
-        candidate_first_value <= first_value;
-        candidate_second_value <= second_value;
+        candidate_positive <= positive_index;
+        candidate_negative <= negative_index;
+        candidate_positive_value <= positive_value;
+        candidate_negative_value <= negative_value;
     end
 
     // Form j c_i - i c_j and 6 (c_i - c_j) with c_i > 0 > c_j
-    wire        first_positive = ~candidate_first_value[35];
-    wire [2:0]  index_i = first_positive ? candidate_first : candidate_second;
-    wire [2:0]  index_j = first_positive ? candidate_second : candidate_first;
-    wire [39:0] value_i = first_positive ? {{4{candidate_first_value[35]}}, candidate_first_value}
-                                         : {{4{candidate_second_value[35]}}, candidate_second_value};
-    wire [39:0] value_j = first_positive ? {{4{candidate_second_value[35]}}, candidate_second_value}
-                                         : {{4{candidate_first_value[35]}}, candidate_first_value};
+    wire [2:0]  index_i = candidate_positive;
+    wire [2:0]  index_j = candidate_negative;
+    wire [39:0] value_i = {{4{candidate_positive_value[35]}}, candidate_positive_value};
+    wire [39:0] value_j = {{4{candidate_negative_value[35]}}, candidate_negative_value};
     wire [39:0] span = value_i - value_j;
     wire [39:0] crossing = {37'd0, index_j} * value_i - {37'd0, index_i} * value_j;
 

@@ -112,10 +112,11 @@ module ciu_tile_subdivision (
                 assign value_3 = {{4{head_item[16*c+195]}}, head_item[16*c+195:16*c+180]};
             end
 
-            // Form the power basis at the start
-            wire [19:0] step_01 = value_1 - value_0;
-            wire [19:0] step_12 = value_2 - value_1;
-            wire [19:0] bend = value_0 - value_1 - value_1 + value_2;
+            // Form the power basis at the start, each as one sum of shifted values
+            wire [19:0] value_0_twice = {value_0[18:0], 1'b0};
+            wire [19:0] value_1_twice = {value_1[18:0], 1'b0};
+            wire [19:0] value_1_four = {value_1[17:0], 2'b00};
+            wire [19:0] value_2_twice = {value_2[18:0], 1'b0};
 
             ciu_clock_gate gate_power (
                 .clk        (clk),
@@ -126,9 +127,9 @@ module ciu_tile_subdivision (
 
             always @(posedge clk_power) begin
                 power_0_q <= value_0;
-                power_1_q <= step_01 + step_01 + step_01;
-                power_2_q <= bend + bend + bend;
-                power_3_q <= value_3 - value_0 - step_12 - step_12 - step_12;
+                power_1_q <= value_1 + value_1_twice - value_0 - value_0_twice;
+                power_2_q <= value_0 + value_0_twice + value_2 + value_2_twice - value_1_four - value_1_twice;
+                power_3_q <= value_3 - value_0 + value_1 + value_1_twice - value_2 - value_2_twice;
             end
 
             // Shift the Taylor sums in from the products
