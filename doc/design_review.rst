@@ -28,15 +28,16 @@ not passed.
        closing record leaves.
      - Top bench, run ``review``: ``split_hits_first_last`` (hits in both
        halves) and one closing record a job; slot reuse with all 256 slots
-       full in run ``backpressure``.
+       full in run ``backpressure``. Both pass.
    * - R2
      - Reserving result space at dispatch needs about 7,500 flip-flops in the
        strip.
      - serious
      - Each result is written into its own job's free stack words, ahead of
        pops, so the result chain needs no credits.
-     - Top bench, run ``workload`` at 16 steps per 12 cycles with random
-       ``hit_out_ready``, and the strip's cell count at synthesis.
+     - Top bench, run ``workload``: 16.000 steps per 12 cycles, also with
+       random ``hit_out_ready``. The strip's synthesis gives 49,099 cells,
+       over its 15,000-cell plan (listed as pending).
    * - R3
      - A straight strand of radius 3 cut into three segments returns three
        misses, because the hull clip ignored zero coefficients.
@@ -44,7 +45,8 @@ not passed.
      - Each zero coefficient is a candidate at k/6, and seven zeros keep the
        whole interval.
      - Model and benches: ``strand_segment_1..3`` (as given and with
-       normalized mantissas), ``all_zero``, ``root_on_half``.
+       normalized mantissas), ``all_zero``, ``root_on_half``, in the tile
+       vectors and the top run ``review``. Pass.
    * - R4
      - 1.0 does not fit a 24-bit fraction, so a root at the segment end is
        lost and a one-ulp interval is halved forever.
@@ -52,21 +54,21 @@ not passed.
      - Parameters are 1.24 values. A clipped interval no wider than 2^T ulp,
        and so every one-ulp interval, is a hit and is never halved.
      - ``root_at_zero``, ``root_below_one`` (hit at 1 - 2^-24 with T = 0),
-       ``root_at_one``, and every job set at T = 0.
+       ``root_at_one``, and every job set at T = 0, in run ``review``. Pass.
    * - R5
      - Register writes or an AXI reset change the tolerance and step limit
        under jobs in flight, and tiles had no tolerance.
      - serious
      - Admission captures T and the step limit for each job. T travels in
        the work item.
-     - Top bench, runs ``registers`` and ``resets``: writes and an AXI reset
-       in mid-traffic, each job checked at its own settings.
+     - Top bench, runs ``settings`` and ``reset_axi``: writes and an AXI reset
+       in mid-traffic, each job checked at its own settings. Passes.
    * - R6
      - Counters on ``aclk`` miss one-cycle ``clk`` events.
      - serious
      - Counters and sticky bits live on ``clk`` and are read over timed paths.
-     - Top bench, run ``registers``: back-to-back acceptance and hits against
-       the bench's own counts.
+     - Top bench, runs ``registers`` and ``settings``: back-to-back acceptance
+       and hits against the bench's own counts. Passes.
    * - R7
      - Hold repair on the SRAM inputs breaks the 8% hold-buffer limit.
      - serious
@@ -90,7 +92,8 @@ not passed.
      - minor
      - The divider count follows the step interval.
      - Multiplier schedule. At ``MULTIPLIERS`` = 6 one divider takes a
-       candidate a cycle. The workload run's throughput figure.
+       candidate a cycle. The workload run measures 16.000 steps per 12
+       cycles.
    * - R11
      - ``aclk`` in shift mode was timed as divided by two.
      - minor
@@ -101,8 +104,8 @@ not passed.
      - minor
      - Every flip-flop with a reset value is on an ungated clock or has the
        reset in its gate's enable.
-     - Four-state reset simulation (not yet written) and the core reset in
-       mid-traffic in run ``resets``.
+     - Core reset in mid-traffic in runs ``reset_core`` and ``reset_both``
+       (pass). The four-state reset simulation is not yet written.
    * - R13
      - The clock trunk on M7 cannot keep double spacing.
      - minor
@@ -136,7 +139,8 @@ not passed.
        discarded, a waiting hit is sent, and the incomplete closing record
        follows.
      - Model and top bench: ``all_zero`` at T = 10 (overflow, then step
-       limit) and the settings with step limits of 1 and 5.
+       limit) and step limits down to 1, in runs ``review`` and ``columns``
+       (OVERFLOW and LIMIT in every column). Pass.
    * - F1
      - Near a simple root the computed coefficients carry a rounding error of
        about 2^-8 coordinate units, so t is known only to about

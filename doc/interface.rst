@@ -213,4 +213,6 @@ it is taken once ``job_in_ready`` rises. An AXI4-Lite request may be offered at
 the first ``aclk`` edge after ``s_axi_aresetn`` rises.
 
 In scan shift (``scan_en`` high) every flip-flop of the unit forms part of the
-eight chains and the ports carry no transfers.
+eight chains. The values on ``job_in_ready``, ``hit_out`` and the AXI4-Lite
+outputs then have no meaning, and the unit must be reset with both resets
+before functional use.
