@@ -116,6 +116,7 @@ Pair sums, lane 0           11 to 16       11..4   the next cycle
 Pair sums, lane 1           10 to 19       10..7   the next cycle
 G0..G6, sum and carry       11 to 20       11..8   21
 c0..c6, signs, pair list    21             9       22 to 33
+Zero bounds of lo and hi    22             10      33
 lo, hi, found               33 to 44       9..8    45
 A', B'                      47             11      48 to 59
 kind, M                     48             0       59
@@ -169,17 +170,28 @@ is at most 7, p n is at most 12.
 
 The signs are taken from G in cycle 21: c is positive when G > 2^16, negative
 when G < -2^16 and zero otherwise, which agrees with the rounding of G to c.
+To keep the add, the rounding and the signs within the cycle, the sum and carry
+words are each added to a constant in one carry-save layer, giving G + 2^16 and
+G - 2^16 - 1, and both go through a prefix carry tree. Then c is bits 52 to 17
+of G + 2^16, with its last bit cleared when bits 16 to 0 are zero (a tie), so
+no increment follows the add. The negative sign is bit 52 of G + 2^16 and the
+positive sign is the inverse of bit 52 of G - 2^16 - 1, of which only the carry
+is formed.
+
 The 21 pairs (a, b) with a < b are numbered from (0, 1) to (5, 6), and a pair
 list holds those of opposite sign, together with the sign of c_a, so that the
 issue cycle can register c_i and c_j in order. From cycle 22 to cycle 33 the
 lowest listed pair is issued, one a cycle. The next cycle forms the numerator
-j c_i - i c_j (38 bits) and the denominator 6 (c_i - c_j) (38 bits), and the
+j c_i - i c_j (38 bits) and the denominator 6 (c_i - c_j) (38 bits), each
+from its partial products in carry-save layers and one prefix add, and the
 divider takes the pair in the cycle after.
 
 The zero candidates need no division. Their bounds are floor and ceil of
 65536 k/6, so the least floor comes from the lowest zero index and the greatest
 ceiling from the highest. A step whose seven coefficients are all zero has
 candidates at 0 and 6, which gives lo = 0 and hi = 65536, the whole interval.
+The two bounds are registered in cycle 22, so that the merge of the step's
+first result in cycle 33 starts from a register and not from the zero flags.
 
 The divider is a restoring divider with one pipeline for the hull clip. It
 computes floor(65536 num / den) in 17 quotient steps. Since num <= den, the

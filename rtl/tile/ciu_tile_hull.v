@@ -43,9 +43,12 @@ module ciu_tile_hull (
     wire [6:0]  positive;
     wire [6:0]  negative;
 
-    // Add the sum and carry words of G, round it to 36 bits, ties to even,
-    // and classify the coefficients from G. A sum above 2^16 rounds to a positive coefficient, and one below
-    // -2^16 to a negative one.
+    // Round G to 36 bits, ties to even, and classify the coefficients. Both
+    // take G + 2^16 and G - 2^16 - 1 from the sum and carry words through one
+    // carry-save layer, so that no increment follows the add and the signs need
+    // only a carry out. Since rne(G, 17) is floor((G + 2^16) / 2^17) with the
+    // last bit cleared on a tie, c > 0 exactly when G > 2^16 and c < 0 exactly
+    // when G < -2^16.
     ciu_clock_gate gate_coefficient (
         .clk        (clk),
         .enable     (phase[9]),
@@ -53,21 +56,59 @@ module ciu_tile_hull (
         .gated_clk  (clk_coefficient)
     );
 
+    // Add with a prefix carry tree, since the mapped adders rippled
+    function [52:0] prefix_add;
+        input [52:0] left;
+        input [52:0] right;
+        reg   [52:0] carry_generate;
+        reg   [52:0] carry_propagate;
+        integer      level;
+        integer      position;
+        begin
+            carry_generate = left & right;
+            carry_propagate = left ^ right;
+            for (level = 0; level < 6; level = level + 1) begin
+                for (position = 0; position < 53; position = position + 1) begin
+                    if ((position >> level) % 2 == 1) begin
+                        carry_generate[position] = carry_generate[position] |
+                            (carry_propagate[position] & carry_generate[((position >> level) << level) - 1]);
+                        carry_propagate[position] = carry_propagate[position] &
+                            carry_propagate[((position >> level) << level) - 1];
+                    end
+                end
+            end
+            prefix_add = left ^ right ^ {carry_generate[51:0], 1'b0};
+        end
+    endfunction
+
+    localparam [52:0] HALF = 53'h0_0000_0001_0000;
+    localparam [52:0] LESS_HALF = 53'h1F_FFFF_FFFE_FFFF;
+
     genvar k;
     generate
         for (k = 0; k < 7; k = k + 1) begin : coefficient
-            wire [52:0] sum = sums[106*k+52:106*k] + sums[106*k+105:106*k+53];
-            wire        round = sum[16] & (sum[17] | (|sum[15:0]));
+            wire [52:0] sum_word = sums[106*k+52:106*k];
+            wire [52:0] carry_word = sums[106*k+105:106*k+53];
+
+            // Fold in the constants
+            wire [52:0] up_sum = sum_word ^ carry_word ^ HALF;
+            wire [52:0] up_carry = (sum_word & carry_word) | ((sum_word | carry_word) & HALF);
+            wire [52:0] down_sum = sum_word ^ carry_word ^ LESS_HALF;
+            wire [52:0] down_carry = (sum_word & carry_word) | ((sum_word | carry_word) & LESS_HALF);
+
+            wire [52:0] up = prefix_add(up_sum, {up_carry[51:0], 1'b0});
+            wire [52:0] down = prefix_add(down_sum, {down_carry[51:0], 1'b0});
+            wire        tie = ~(|up[16:0]);
             reg  [35:0] rounded;
 
             always @(posedge clk_coefficient) begin
-                rounded <= sum[52:17] + {35'd0, round};
+                rounded <= {up[52:18], up[17] & ~tie};
             end
 
             assign value[k] = rounded;
 
-            assign positive[k] = ~sum[52] & ((|sum[51:17]) | (sum[16] & (|sum[15:0])));
-            assign negative[k] = sum[52] & ~(&sum[51:16]);
+            assign positive[k] = ~down[52];
+            assign negative[k] = up[52];
         end
     endgenerate
 
@@ -157,10 +198,36 @@ module ciu_tile_hull (
     // Form j c_i - i c_j and 6 (c_i - c_j) with c_i > 0 > c_j
     wire [2:0]  index_i = candidate_positive;
     wire [2:0]  index_j = candidate_negative;
-    wire [39:0] value_i = {{4{candidate_positive_value[35]}}, candidate_positive_value};
-    wire [39:0] value_j = {{4{candidate_negative_value[35]}}, candidate_negative_value};
-    wire [39:0] span = value_i - value_j;
-    wire [39:0] crossing = {37'd0, index_j} * value_i - {37'd0, index_i} * value_j;
+    wire [37:0] value_i = {{2{candidate_positive_value[35]}}, candidate_positive_value};
+    wire [37:0] value_j = {{2{candidate_negative_value[35]}}, candidate_negative_value};
+
+    // Reduce the terms in carry-save layers before one prefix add. Each
+    // subtracted term is inverted, and its +1 rides in a free carry bit.
+    wire [37:0] cross_plus_0 = {38{index_j[0]}} & value_i;
+    wire [37:0] cross_plus_1 = {38{index_j[1]}} & {value_i[36:0], 1'b0};
+    wire [37:0] cross_plus_2 = {38{index_j[2]}} & {value_i[35:0], 2'b00};
+    wire [37:0] cross_minus_0 = ~({38{index_i[0]}} & value_j);
+    wire [37:0] cross_minus_1 = ~({38{index_i[1]}} & {value_j[36:0], 1'b0});
+    wire [37:0] cross_minus_2 = ~({38{index_i[2]}} & {value_j[35:0], 2'b00});
+    wire [37:0] plus_sum = cross_plus_0 ^ cross_plus_1 ^ cross_plus_2;
+    wire [37:0] plus_carry = {(cross_plus_0[36:0] & cross_plus_1[36:0]) | (cross_plus_2[36:0] & (cross_plus_0[36:0] | cross_plus_1[36:0])), 1'b1};
+    wire [37:0] minus_sum = cross_minus_0 ^ cross_minus_1 ^ cross_minus_2;
+    wire [37:0] minus_carry = {(cross_minus_0[36:0] & cross_minus_1[36:0]) | (cross_minus_2[36:0] & (cross_minus_0[36:0] | cross_minus_1[36:0])), 1'b1};
+    wire [37:0] mixed_sum = plus_sum ^ plus_carry ^ minus_sum;
+    wire [37:0] mixed_carry = {(plus_sum[36:0] & plus_carry[36:0]) | (minus_sum[36:0] & (plus_sum[36:0] | plus_carry[36:0])), 1'b1};
+    wire [37:0] cross_sum = mixed_sum ^ mixed_carry ^ minus_carry;
+    wire [37:0] cross_carry = {(mixed_sum[36:0] & mixed_carry[36:0]) | (minus_carry[36:0] & (mixed_sum[36:0] | mixed_carry[36:0])), 1'b0};
+    wire [52:0] crossing = prefix_add({15'd0, cross_sum}, {15'd0, cross_carry});
+
+    wire [37:0] span_first = {value_i[35:0], 2'b00};
+    wire [37:0] span_second = {value_i[36:0], 1'b0};
+    wire [37:0] span_third = ~{value_j[35:0], 2'b00};
+    wire [37:0] span_fourth = ~{value_j[36:0], 1'b0};
+    wire [37:0] span_partial_sum = span_first ^ span_second ^ span_third;
+    wire [37:0] span_partial_carry = {(span_first[36:0] & span_second[36:0]) | (span_third[36:0] & (span_first[36:0] | span_second[36:0])), 1'b1};
+    wire [37:0] span_sum = span_partial_sum ^ span_partial_carry ^ span_fourth;
+    wire [37:0] span_carry = {(span_partial_sum[36:0] & span_partial_carry[36:0]) | (span_fourth[36:0] & (span_partial_sum[36:0] | span_partial_carry[36:0])), 1'b1};
+    wire [52:0] span_six = prefix_add({15'd0, span_sum}, {15'd0, span_carry});
 
     always @(posedge clk) begin
         division_valid <= candidate_valid;
@@ -175,7 +242,7 @@ module ciu_tile_hull (
 
     always @(posedge clk_division) begin
         numerator <= crossing[37:0];
-        denominator <= {span[35:0], 2'b00} + {span[36:0], 1'b0};
+        denominator <= span_six[37:0];
     end
 
     // Divide one candidate a cycle
@@ -194,21 +261,39 @@ module ciu_tile_hull (
         .quotient_ceil (result_ceil)
     );
 
-    // Zero coefficients give k/6 rounded outward
+    // Zero coefficients give k/6 rounded outward. The bounds are registered
+    // in the cycle after the zeros, so that the merge starts from a register.
     wire [16:0] zero_floor = zero[0] ? 17'd0 : zero[1] ? 17'd10922 : zero[2] ? 17'd21845 :
                              zero[3] ? 17'd32768 : zero[4] ? 17'd43690 : zero[5] ? 17'd54613 : 17'd65536;
     wire [16:0] zero_ceil = zero[6] ? 17'd65536 : zero[5] ? 17'd54614 : zero[4] ? 17'd43691 :
                             zero[3] ? 17'd32768 : zero[2] ? 17'd21846 : zero[1] ? 17'd10923 : 17'd0;
     wire        any_zero = |zero;
-
-    // Keep the least floor and greatest ceiling of the step, starting in its first result cycle
-    wire [16:0] lower_base = phase[9] ? (any_zero ? zero_floor : 17'h1FFFF) : lower_clip;
-    wire [16:0] upper_base = phase[9] ? (any_zero ? zero_ceil : 17'd0) : upper_clip;
-    wire        found_base = phase[9] ? any_zero : found;
+    reg  [16:0] lower_start;
+    reg  [16:0] upper_start;
+    reg         found_start;
 
     always @(posedge clk) begin
-        lower_clip <= (result_valid && result_floor < lower_base) ? result_floor : lower_base;
-        upper_clip <= (result_valid && result_ceil > upper_base) ? result_ceil : upper_base;
+        if (phase[10]) begin
+            lower_start <= any_zero ? zero_floor : 17'h1FFFF;
+            upper_start <= any_zero ? zero_ceil : 17'd0;
+            found_start <= any_zero;
+        end
+    end
+
+    // Keep the least floor and greatest ceiling of the step, starting in its first result cycle
+    wire        below_start = result_floor < lower_start;
+    wire        below_clip = result_floor < lower_clip;
+    wire        above_start = result_ceil > upper_start;
+    wire        above_clip = result_ceil > upper_clip;
+    wire [16:0] lower_base = phase[9] ? lower_start : lower_clip;
+    wire [16:0] upper_base = phase[9] ? upper_start : upper_clip;
+    wire        lower_take = result_valid & (phase[9] ? below_start : below_clip);
+    wire        upper_take = result_valid & (phase[9] ? above_start : above_clip);
+    wire        found_base = phase[9] ? found_start : found;
+
+    always @(posedge clk) begin
+        lower_clip <= lower_take ? result_floor : lower_base;
+        upper_clip <= upper_take ? result_ceil : upper_base;
         found <= found_base | result_valid;
     end
 
