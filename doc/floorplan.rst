@@ -144,6 +144,11 @@ reaches the specification's 52% with 11,633 um2 of the top's own cells after
 growth. The top's figure is measured by ``make check-floorplan-top`` once the
 top is placed.
 
+The 4,880 nets that join only tile pins are marked do-not-touch in the
+floorplan, so that placement and repair leave them unbuffered. Each crosses a
+single channel between pins at the same x, and the resizer's rebuffering
+stops on them otherwise (RSZ-2008).
+
 SRAM placement
 --------------
 
@@ -196,8 +201,20 @@ M9     vertical     1.6       20        mesh and pins
 =====  ===========  ========  ========  =======================================
 
 M7 joins the mesh to the tiles' M6 pins and to the strip's M6 straps. The
-SRAMs get M5 straps over the macro on their M4 pins. Note that this grid does
-not yet build: see the open items in ``runs/README.rst``.
+SRAMs get M5 straps over the macro on their M4 pins.
+
+The M7 straps are single tracks, because the 0.144 um between two reserved
+tracks cannot hold the next legal M7 width (0.16 um). The VDD strap is on the
+first free track after a reserved one (track 37, x = 2.384 um) and the VSS
+strap 21 tracks further east. The pitch of 2.688 um is 42 tracks, a multiple
+of three, so every strap stays on a free track, 0.032 um from the reserved
+track beside it. Note that ``add_pdn_stripe -offset`` gives the strap's centre
+line.
+
+pdngen drops M7 straps near obstructions that stand at M7's minimum spacing,
+so the power stage takes the M7 reservation off while ``pdngen`` runs and puts
+it back before the database is written. The floorplan check then confirms that
+no strap or via of the top is on a reserved track.
 
 Clocks and modes
 ----------------

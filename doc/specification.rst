@@ -440,3 +440,19 @@ does, and its minimum length, is in the interface specification.
 Every flip-flop is a scan flip-flop. Register banks are clock gated through
 ``ciu_clock_gate``, whose test enable is ``scan_en``. Every flip-flop with a
 reset value is on an ungated clock or has the reset in its gate's enable.
+
+Port timing and power
+---------------------
+
+Every port budget counts from the mean clock arrival at the unit's own port
+registers at each corner, and the constraints give every port delay against
+that arrival. The GPU's registers on ``job_in``, ``hit_out`` and the AXI4-Lite
+port must be clocked at it. The integration notes give the arrival at each
+corner once the top's clock tree is built.
+
+The IR-drop limit is shared out as 1.0% inside the tile, measured from its M6
+supply pins, and 2.0% in the top. The top's drop analysis loads every tile
+instance with the tile's own power from the sustained workload, and the twelve
+SRAMs with 3 mW for each ``fakeram_256x64`` and 5 mW for each
+``fakeram7_64x256``. A tile instance without a power figure fails the
+analysis.

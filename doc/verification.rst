@@ -356,3 +356,19 @@ Open items
 * The order of dispatch within a column and the order of records between jobs
   are free, so they are not checked. Only the turn of the four columns at
   ``hit_out`` is checked, in the ``columns`` run.
+
+Planned checks
+--------------
+
+These checks need a routed layout and are not written yet:
+
+* a scan shift simulation through every chain of the routed top;
+* a short four-state simulation in Icarus in which no control output is
+  unknown after reset (review finding R12);
+* flat timing across the hierarchy at SS and FF, skew over every register,
+  chain net lengths, hold-buffer area and the M7 reservation;
+* the top's static IR drop with every tile instance loaded with the tile's
+  workload power (review finding S1), failing when a tile has no figure;
+* the mean clock arrival at the port registers at each corner, for the
+  integration notes (review finding S2).
+

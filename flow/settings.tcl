@@ -50,6 +50,13 @@ set top_m8_pitch 20.0
 set top_m9_width 1.6
 set top_m9_pitch 20.0
 
+# Top scan chains. None are stitched yet: the stitching proc runs a chain
+# from one port to another, but each top chain must run from its scan_in
+# port through the strip's flip-flops into the first tile's scan input.
+# Until that is written, the strip's scan flip-flops keep SI open and
+# placement stops at check_setup on their 9,717 unconstrained SI pins.
+set top_scan_chains {}
+
 # Top routing
 set top_min_layer M2
 set top_max_layer M7

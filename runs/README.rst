@@ -23,10 +23,15 @@ tile-3         place            -392.9    -214.71      -9.7     not run    11,97
 top-synth      synthesis        not run   not run      not run  not run    not run     not run   ``top-synthesis.rst``
 top-pdn        power grid,      not run   not run      not run  not run    not run     not run   ``top-pdn.rst``
                failed
+top-pdn-4      power grid       not run   not run      not run  not run    not run     49,071    ``top-pdn.rst``
+                                                                                       [4]
+top-1          place [5]        -384.4    -83.52       +13.6    not run    8,999.8     90,632    ``top-1.rst``
+                                                                           [3]
 =============  ===============  ========  ===========  =======  =========  ==========  ========  ==========================
 
 [1] With ideal wires on the power grid database; placement stopped before its
-report. [2] The scan netlist. [3] With taps. Hold before the clock tree is
+report. [2] The scan netlist. [3] With taps. [4] Standard cells of the
+synthesized netlist, without taps. [5] With stand-in scan chains. Hold before the clock tree is
 shown for completeness only. The DRC count is not given, because no run
 reached routing.
 
@@ -41,6 +46,9 @@ Open items
   locked limit of 52,000 cells. Its outline follows the netlist, so it is
   about 124 x 181 um instead of 73 x 97 um.
 - Placed utilization exceeds 54% while timing is missed (``tile-2.rst``).
-- The top's power grid does not build (``top-pdn.rst``), so the top has not
-  been placed, and no layout picture of the top exists.
+- The top's scan chains are not stitched (``top-1.rst``). The placement stage
+  stops at its constraint check on the open SI pins until a stitching step
+  splices the strip's flip-flops ahead of each tile column's chain.
+- The top is about 49,000 cells against the plan's 15,000 and the size
+  check's 45,000. Synthesis with ABC gave 1.3% fewer cells (``top-1.rst``).
 - No global route has been run, so no overflow figure exists.

@@ -161,6 +161,24 @@ for {set track 0} {$track_offset + $track * $track_pitch < $die_width} {incr tra
 }
 puts "Floorplan: $reserved M7 tracks reserved"
 
+# Keep the nets between tiles unbuffered. They cross one channel between
+# pins at the same x, and the resizer's rebuffering in timing-driven
+# placement stops on them (RSZ-2008, wire step options empty).
+set held 0
+foreach net [$block getNets] {
+    set iterms [$net getITerms]
+    if {[llength [$net getBTerms]] || [llength $iterms] < 2} continue
+    set tiles_only 1
+    foreach iterm $iterms {
+        if {[[[$iterm getInst] getMaster] getName] ne "ciu_tile"} { set tiles_only 0 }
+    }
+    if {$tiles_only} {
+        $net setDoNotTouch 1
+        incr held
+    }
+}
+puts "Floorplan: $held nets between tiles kept unbuffered"
+
 # Insert well taps and end caps
 tapcell -distance $tap_distance \
     -tapcell_master TAPCELL_ASAP7_75t_L \

@@ -21,11 +21,10 @@ add_pdn_stripe -grid top -layer M5 -width $top_m5_width -spacing 0.072 -pitch $t
 add_pdn_stripe -grid top -layer M6 -width $top_m6_width -spacing 0.096 -pitch $top_m6_pitch -offset 2.7
 
 # Put the M7 straps on free tracks, VDD and VSS each on the first free
-# track after a reserved one. A VSS strap on the second free track lost
-# most of its length to the reservation next to it.
+# track after a reserved one. The offset is to the strap's centre line.
 set core_x [expr {[[$block getCoreArea] xMin] / 1000.0}]
 set first_free [expr {int(ceil(($core_x - 0.016) / 0.064 / $m7_reserved_step)) * $m7_reserved_step + 1}]
-set m7_offset [expr {0.016 + $first_free * 0.064 - $top_m7_width / 2 - $core_x}]
+set m7_offset [expr {0.016 + $first_free * 0.064 - $core_x}]
 add_pdn_stripe -grid top -layer M7 -nets VDD -width $top_m7_width -pitch $top_m7_pitch -offset $m7_offset
 add_pdn_stripe -grid top -layer M7 -nets VSS -width $top_m7_width -pitch $top_m7_pitch \
     -offset [expr {$m7_offset + $top_m7_pitch / 2}]
@@ -49,7 +48,26 @@ define_pdn_grid -name srams -voltage_domains CORE -macro -cells {fakeram7_64x256
 add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.35
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}
+
+# Lift the M7 reservation while pdngen runs, and put it back afterwards.
+# With the reservation in place pdngen leaves M7 out of several channels
+# between tile columns and stops in channel repair (PDN-0179). The offsets
+# above keep the straps on free tracks, 0.032 um (M7's spacing) from the
+# reserved ones.
+set m7 [[ord::get_db_tech] findLayer M7]
+set reserved {}
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box getTechLayer] eq $m7} {
+        lappend reserved [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        odb::dbObstruction_destroy $obstruction
+    }
+}
 pdngen
+foreach box $reserved {
+    odb::dbObstruction_create $block $m7 {*}$box
+}
+puts "Power: [llength $reserved] M7 reservations restored"
 
 # Check that every cell, SRAM and tile reaches the grid
 check_supplies
