@@ -20,6 +20,8 @@ tile-ci-2      global place     not run   not run      not run  not run    10,43
                                                                            [2]
 tile-3         place            -392.9    -214.71      -9.7     not run    11,970.9    100,548   ``tile-3.rst``
                                                                            [3]
+tile-4         place            -130.0    -34.56       -10.8    not run    11,376.3    94,068    ``tile-4.rst``
+                                                                           [3]
 top-synth      synthesis        not run   not run      not run  not run    not run     not run   ``top-synthesis.rst``
 top-pdn        power grid,      not run   not run      not run  not run    not run     not run   ``top-pdn.rst``
                failed
