@@ -76,17 +76,13 @@ OpenROAD-flow-scripts at `$FLOW_HOME`, Verilator and Python 3.
 
 | Command | What it does |
 |---|---|
-| `make test` | The test run that CI makes (`.ci/run` calls it) |
-| `make tile-place`, `make top-place` | Each level's flow through placement |
-| `make check-floorplan` | Holds the placed levels to the floorplan and scan targets |
-| `python3 model/gen_cases.py`, `python3 tests/gen_bench_cases.py` | Regenerate the committed test cases from the reference model |
+| `make test` | The test run that CI makes (`.ci/run` calls it); about 32 minutes on 15 cores |
+| `make tile-place`, `make top-place` | Each level's flow through placement (the top stops at `check_setup` until its scan chains are stitched) |
+| `make check-floorplan`, `make check-floorplan-top` | Hold the placed levels to the floorplan and scan targets |
+| `python3 model/gen_cases.py`, then `python3 tests/gen_bench_cases.py` | Regenerate the committed test cases from the reference model |
 
 ## Documents
 
-- Specification (`doc/specification.rst`), with the multiplier schedule
-  (`doc/schedule.rst`) and Floorplan and clocking (`doc/floorplan.rst`)
-- Interface specification (`doc/interface.rst`)
-- Design review (`doc/design_review.rst`)
-- Verification plan (`doc/verification.rst`)
-- Integration notes (`doc/integration.rst`)
-- Run records (`runs/`)
+The documents in `doc/` are the specification (with the multiplier schedule
+and Floorplan and clocking), the interface specification, the design review,
+the verification plan and the integration notes. Run records are in `runs/`.
