@@ -372,3 +372,25 @@ These checks need a routed layout and are not written yet:
 * the mean clock arrival at the port registers at each corner, for the
   integration notes (review finding S2).
 
+
+Survivors not yet answered
+--------------------------
+
+The draw on the current RTL (``make test``, default seed) leaves these
+survivors, which were not analysed further and have no better test yet. Both
+levels still meet the mutant bars.
+
+======================================================  =========================
+Survivor                                                Place
+======================================================  =========================
+``sum_word[15]`` stuck at 1 in the G - 2^16 - 1 sum      ``ciu_tile_hull.v`` line 96
+Pair-register gate enable, ``phase[0]`` stuck at 1       ``ciu_tile_distance.v`` line 74
+G sum gate enable stuck at 1                             ``ciu_tile_distance.v`` line 315
+Carry-save bit 2 of ``next_5`` stuck at 1                ``ciu_tile_distance.v`` line 50
+Prefix carry bit 22 in the rounding of c_6               ``ciu_tile_hull.v`` line 74
+Column 1 record SRAM chip enable stuck at 1              ``ciu_manager.v`` line 323
+======================================================  =========================
+
+The two clock-gate enables and the chip enable look like power-saving enables
+whose extra loads nothing reads, but no proof was completed for them, because
+the design is too large for the tool's analysis at the top.
