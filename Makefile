@@ -39,9 +39,9 @@ endef
 
 .PHONY: help
 help:
-	@echo "Tile:  make tile-synth tile-floorplan tile-pdn tile-place tile-cts tile-grt tile-route tile-final tile-gds tile-views"
+	@echo "Tile:  make tile-synth tile-floorplan tile-pdn tile-place tile-cts tile-grt tile-ports tile-route-first tile-route tile-final tile-gds tile-views"
 	@echo "       make tile-route-estimate tile-picture tile-picture-routed"
-	@echo "Top:   make top-synth top-floorplan top-pdn top-place top-cts top-grt top-route top-final top-gds"
+	@echo "Top:   make top-synth top-floorplan top-pdn top-place top-cts top-ports top-grt top-route-first top-route top-final top-gds top-views"
 	@echo "       make top-power-sources top-route-estimate top-picture"
 	@echo "CI:    make ci-flow check-floorplan"
 
@@ -54,7 +54,7 @@ TILE_ORFS := $(abspath $(TILE))/orfs
 TILE_ORFS_RESULTS := $(TILE_ORFS)/results/asap7/ciu_tile/base
 TILE_ROUTE_SCRIPTS := $(STAGE_SCRIPTS) flow/scripts/figures.tcl
 
-.PHONY: tile-synth tile-floorplan tile-pdn tile-place tile-cts tile-grt tile-route tile-final tile-gds tile-views
+.PHONY: tile-synth tile-floorplan tile-pdn tile-place tile-cts tile-grt tile-ports tile-route-first tile-route tile-final tile-gds tile-views
 .PHONY: tile-route-estimate tile-picture tile-picture-routed
 
 tile-synth:
@@ -94,10 +94,24 @@ tile-grt: tile-cts
 	    $(OPENROAD) flow/scripts/grt.tcl 2>&1 | tee $(TILE)/logs/6_grt.log)
 	$(call check_sdc_log,$(TILE)/logs/6_grt.log)
 
-# The router sets its own thread count (tile_route_threads)
-tile-route: tile-grt
-	$(call run_stage,$(TILE)/6_route.stamp,$(TILE)/6_grt.odb flow/scripts/route.tcl $(STAGE_SCRIPTS),\
-	    INPUT=$(TILE)/6_grt.odb OUTPUT=$(TILE)/6_route.odb REPORTS=$(TILE)/reports \
+# The router sets its own thread count (tile_route_threads). The route runs
+# in two calls, with a database after the first passes.
+# Buffers for the input ports under case analysis, on the global routes.
+# Placement buffers them already (place.tcl), and this stage then passes
+# the database through unchanged.
+tile-ports: tile-grt
+	$(call run_stage,$(TILE)/6_ports.stamp,$(TILE)/6_grt.odb flow/scripts/port_buffers.tcl $(STAGE_SCRIPTS) $(TILE_SDC),\
+	    LEVEL=tile INPUT=$(TILE)/6_grt.odb SDC=constraints/ciu_tile.func.sdc OUTPUT=$(TILE)/6_ports.odb \
+	    $(OPENROAD) flow/scripts/port_buffers.tcl 2>&1 | tee $(TILE)/logs/6_ports.log)
+
+tile-route-first: tile-ports
+	$(call run_stage,$(TILE)/6_route_first.stamp,$(TILE)/6_ports.odb flow/scripts/route.tcl flow/scripts/route_common.tcl $(STAGE_SCRIPTS),\
+	    ROUTE_PART=first INPUT=$(TILE)/6_ports.odb OUTPUT=$(TILE)/6_route_first.odb REPORTS=$(TILE)/reports \
+	    $(OPENROAD) flow/scripts/route.tcl 2>&1 | tee $(TILE)/logs/6_route_first.log)
+
+tile-route: tile-route-first
+	$(call run_stage,$(TILE)/6_route.stamp,$(TILE)/6_route_first.odb flow/scripts/route.tcl flow/scripts/route_common.tcl $(STAGE_SCRIPTS),\
+	    ROUTE_PART=second INPUT=$(TILE)/6_route_first.odb OUTPUT=$(TILE)/6_route.odb REPORTS=$(TILE)/reports \
 	    $(OPENROAD) flow/scripts/route.tcl 2>&1 | tee $(TILE)/logs/6_route.log)
 
 tile-final: tile-route
@@ -142,7 +156,7 @@ TILE_VIEWS := $(TILE)/views/ciu_tile.lef $(TILE)/views/ciu_tile_slow.lib
 PLATFORM_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 TOP_EXTRA_LIBS := $(PLATFORM_LIB)/fakeram7_64x256.lib $(PLATFORM_LIB)/fakeram_256x64.lib $(TILE)/views/ciu_tile_slow.lib
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-grt top-route top-final top-gds top-power-sources
+.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-ports top-grt top-route-first top-route top-final top-gds top-power-sources
 .PHONY: top-route-estimate top-picture
 
 # The netlist alone, without ORFS's database step, so that the top's
@@ -175,7 +189,7 @@ top-place: top-pdn
 	$(call check_sdc_log,$(TOP)/logs/4_place.log)
 
 # Top stages after placement, with both corners of the SRAMs and tiles
-TOP_ROUTE_SCRIPTS := $(STAGE_SCRIPTS) flow/scripts/figures.tcl
+TOP_ROUTE_SCRIPTS := $(STAGE_SCRIPTS) flow/scripts/figures.tcl flow/scripts/route_common.tcl
 TILE_TIMING_VIEWS := $(TILE)/views/ciu_tile_slow.lib $(TILE)/views/ciu_tile_fast.lib \
     $(TILE)/views/ciu_tile_slow.latency $(TILE)/views/ciu_tile_fast.latency
 SRAM_LIBS := $(PLATFORM_LIB)/fakeram7_64x256.lib $(PLATFORM_LIB)/fakeram_256x64.lib
@@ -188,16 +202,28 @@ top-cts: top-place tile-views
 	    $(OPENROAD) flow/scripts/top_cts.tcl 2>&1 | tee $(TOP)/logs/5_cts.log)
 	$(call check_sdc_log,$(TOP)/logs/5_cts.log)
 
-top-grt: top-cts
-	$(call run_stage,$(TOP)/6_grt.stamp,$(TOP)/5_cts.odb flow/scripts/top_grt.tcl $(TOP_ROUTE_SCRIPTS) $(TOP_SDC) $(TILE_TIMING_VIEWS),\
-	    INPUT=$(TOP)/5_cts.odb SDC=constraints/ciu_top.func.sdc OUTPUT=$(TOP)/6_grt.odb REPORTS=$(TOP)/reports $(TOP_LIBS_ENV) \
+# Buffers for the input ports under case analysis (see tile-ports)
+top-ports: top-cts
+	$(call run_stage,$(TOP)/5_ports.stamp,$(TOP)/5_cts.odb flow/scripts/port_buffers.tcl $(STAGE_SCRIPTS) $(TOP_SDC) $(TILE_TIMING_VIEWS),\
+	    LEVEL=top INPUT=$(TOP)/5_cts.odb SDC=constraints/ciu_top.func.sdc OUTPUT=$(TOP)/5_ports.odb $(TOP_LIBS_ENV) \
+	    $(OPENROAD) flow/scripts/port_buffers.tcl 2>&1 | tee $(TOP)/logs/5_ports.log)
+
+top-grt: top-ports
+	$(call run_stage,$(TOP)/6_grt.stamp,$(TOP)/5_ports.odb flow/scripts/top_grt.tcl $(TOP_ROUTE_SCRIPTS) $(TOP_SDC) $(TILE_TIMING_VIEWS),\
+	    INPUT=$(TOP)/5_ports.odb SDC=constraints/ciu_top.func.sdc OUTPUT=$(TOP)/6_grt.odb REPORTS=$(TOP)/reports $(TOP_LIBS_ENV) \
 	    $(OPENROAD) flow/scripts/top_grt.tcl 2>&1 | tee $(TOP)/logs/6_grt.log)
 	$(call check_sdc_log,$(TOP)/logs/6_grt.log)
 
-# The router sets its own thread count (top_route_threads)
-top-route: top-grt
-	$(call run_stage,$(TOP)/6_route.stamp,$(TOP)/6_grt.odb flow/scripts/top_route.tcl $(STAGE_SCRIPTS),\
-	    INPUT=$(TOP)/6_grt.odb OUTPUT=$(TOP)/6_route.odb REPORTS=$(TOP)/reports \
+# The router sets its own thread count (top_route_threads). The route runs
+# in two calls, with a database after the first passes.
+top-route-first: top-grt
+	$(call run_stage,$(TOP)/6_route_first.stamp,$(TOP)/6_grt.odb flow/scripts/top_route.tcl flow/scripts/route_common.tcl $(STAGE_SCRIPTS),\
+	    ROUTE_PART=first INPUT=$(TOP)/6_grt.odb OUTPUT=$(TOP)/6_route_first.odb REPORTS=$(TOP)/reports \
+	    $(OPENROAD) flow/scripts/top_route.tcl 2>&1 | tee $(TOP)/logs/6_route_first.log)
+
+top-route: top-route-first
+	$(call run_stage,$(TOP)/6_route.stamp,$(TOP)/6_route_first.odb flow/scripts/top_route.tcl flow/scripts/route_common.tcl $(STAGE_SCRIPTS),\
+	    ROUTE_PART=second INPUT=$(TOP)/6_route_first.odb OUTPUT=$(TOP)/6_route.odb REPORTS=$(TOP)/reports \
 	    $(OPENROAD) flow/scripts/top_route.tcl 2>&1 | tee $(TOP)/logs/6_route.log)
 
 top-final: top-route
@@ -249,15 +275,29 @@ check-floorplan-top: top-place
 
 -include flow/checks.mk flow/checks_layout.mk
 
-# Hand-off views of the tile: GDS, LEF, Liberty for each corner, netlist,
-# SPEF and the constraints it was built with
-.PHONY: handoff
-handoff: tile-gds tile-views
-	mkdir -p $(BUILD)/handoff/ciu_tile
+# Abstract views of the top, one corner a session, for the GPU's
+# integration: LEF, Liberty for each corner and the netlist
+top-views: top-final
+	$(call run_stage,$(TOP)/views.stamp,$(TOP)/6_final.odb $(TOP)/6_final.SS.spef flow/scripts/views.tcl $(STAGE_SCRIPTS) $(TOP_SDC) $(TILE_TIMING_VIEWS),\
+	    mkdir -p $(TOP)/views && \
+	    cp $(TOP)/6_final.v $(TOP)/views/ciu_top.v && \
+	    for view in SS:slow TT:typical FF:fast; do \
+	        DESIGN=ciu_top CORNER=$${view%:*} ROLE=$${view#*:} INPUT=$(TOP)/6_final.odb SPEF=$(TOP)/6_final.$${view%:*}.spef \
+	        SDC=constraints/ciu_top.func.sdc VIEWS=$(TOP)/views $(TOP_LIBS_ENV) \
+	        $(OPENROAD) flow/scripts/views.tcl 2>&1 | tee $(TOP)/logs/views_$${view#*:}.log || exit 1; \
+	    done)
+
+# Hand-off views of both levels: GDS, LEF, Liberty for each corner, netlist,
+# SPEF and the constraints each was built with
+.PHONY: handoff top-views
+handoff: tile-gds tile-views top-gds top-views
+	mkdir -p $(BUILD)/handoff/ciu_tile $(BUILD)/handoff/ciu_top
 	cp $(TILE)/6_final.gds $(TILE)/6_final.SS.spef $(TILE)/6_final.TT.spef $(TILE)/6_final.FF.spef \
 	    $(TILE)/views/ciu_tile.lef $(TILE)/views/ciu_tile.v $(TILE)/views/ciu_tile_slow.lib \
 	    $(TILE)/views/ciu_tile_typical.lib $(TILE)/views/ciu_tile_fast.lib $(TILE_SDC) $(BUILD)/handoff/ciu_tile/
-	@echo "handoff: the top's views come with its stages after placement, which are not written yet"
+	cp $(TOP)/6_final.gds $(TOP)/6_final.SS.spef $(TOP)/6_final.TT.spef $(TOP)/6_final.FF.spef \
+	    $(TOP)/views/ciu_top.lef $(TOP)/views/ciu_top.v $(TOP)/views/ciu_top_slow.lib \
+	    $(TOP)/views/ciu_top_typical.lib $(TOP)/views/ciu_top_fast.lib $(TOP_SDC) $(BUILD)/handoff/ciu_top/
 
 # Whole sign-off: every level to GDS, signoff and the own scripts
 .PHONY: signoff

@@ -1,7 +1,11 @@
 # Control top, shared constraints
 
-# Drive every input from the specification's buffer
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# Drive every input from the specification's buffer. The abstract views are
+# written without it, because write_timing_model would fold the driver into
+# every arc of the top's Liberty.
+if {![info exists ::views_without_driver] || !$::views_without_driver} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # Uncertainty and on-chip variation

@@ -106,7 +106,11 @@ set tile_scan_chains {
 set fast_corner FF
 set tile_clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set tile_clock_root_buffer BUFx12_ASAP7_75t_L
+# Buffer for input ports under case analysis (buffer_held_ports)
+set port_buffer_cell BUFx4_ASAP7_75t_L
 set tile_hold_margin 6
-set tile_route_threads 8
+set tile_route_threads 12
+# Router passes of the first of two route calls (ROUTE_PART=first)
+set route_first_passes 4
 set tile_layer_adjustments {M2 0.5 M3 0.3 M4 0.3 M5 0.3 M6 0.3}
 set tile_fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -44,7 +44,7 @@ step reset_x make_step check-reset-x
 step reset_x_fault make_step check-reset-x-fault
 
 # Top to GDS, and its checks
-if step top_flow make_step top-gds; then
+if step top_flow make_step top-gds top-views handoff; then
     step top_signoff signoff run signoff/ciu_top.toml -j "$threads" -D build="$build" -D tile_report="$out/ciu_tile/report.json" --out "$out/ciu_top"
     step top_layout make_step check-layout LEVEL=top INPUT="$build/ciu_top/6_final.odb"
     step top_layout_fault make_step check-layout-fault LEVEL=top INPUT="$build/ciu_top/6_final.odb"

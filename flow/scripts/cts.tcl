@@ -26,10 +26,12 @@ clock_tree_synthesis \
     -apply_ndr none \
     -repair_clock_nets
 
-# Give the trunk double width and spacing. Trunk nets are the clock nets
+# Give the trunk double spacing, at the layers' own width (a wider wire on
+# a default via is a shape that the rect-only rule forbids, route_common.tcl).
+# Trunk nets are the clock nets
 # whose loads are all buffers or clock gates, which leaves the leaf nets at
 # the default rule.
-create_ndr -name clock_trunk -width {*2} -spacing {*2}
+create_ndr -name clock_trunk -spacing {*2}
 set trunk_nets 0
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue

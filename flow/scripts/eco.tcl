@@ -4,7 +4,12 @@ source flow/settings.tcl
 source flow/scripts/libraries.tcl
 
 set level $::env(LEVEL)
-if {$level eq "top"} {
+# ECO_CORNER=fast loads the fast corner alone and repairs hold only, which
+# times the top's clk-to-aclk crossings as sign-off does
+set eco_corner [expr {[info exists ::env(ECO_CORNER)] ? $::env(ECO_CORNER) : "both"}]
+if {$eco_corner eq "fast"} {
+    read_fast_corner_libraries $level
+} elseif {$level eq "top"} {
     read_top_corner_libraries
 } else {
     read_corner_libraries
@@ -14,13 +19,20 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
+if {$eco_corner ne "fast" && $level eq "top"} {
+    exclude_mixed_corner_crossings
+}
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* SDF* DFFHQx4_ASAP7*}
 set_routing_layers -signal [set ${level}_min_layer]-[set ${level}_max_layer] \
     -clock [expr {$level eq "top" ? $top_clock_layers : "M4-$tile_max_layer"}]
 
 # Read the extracted parasitics of the routed database at each corner
-read_spef -corner slow $::env(SPEF_SLOW)
-read_spef -corner fast $::env(SPEF_FAST)
+if {$eco_corner eq "fast"} {
+    read_spef $::env(SPEF_FAST)
+} else {
+    read_spef -corner slow $::env(SPEF_SLOW)
+    read_spef -corner fast $::env(SPEF_FAST)
+}
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
@@ -38,7 +50,9 @@ proc cell_states {} {
 remove_fillers
 set before [cell_states]
 global_route -start_incremental
-repair_timing -setup -repair_tns 100
+if {$eco_corner ne "fast"} {
+    repair_timing -setup -repair_tns 100
+}
 repair_timing -hold -hold_margin [set ${level}_hold_margin]
 set scan_enable [expr {$level eq "top" ? "scan_en" : "scan_en_in"}]
 unset_case_analysis [get_ports $scan_enable]

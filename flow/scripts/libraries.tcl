@@ -102,3 +102,69 @@ proc read_top_corner_libraries {} {
     read_liberty -corner slow $::env(TILE_VIEWS)/ciu_tile_slow.lib
     read_liberty -corner fast $::env(TILE_VIEWS)/ciu_tile_fast.lib
 }
+
+# With both corners loaded in one session, the generated clock aclk takes
+# the slow corner's latency up to its gate at the fast corner too, so hold
+# between clk and aclk reads some 300 ps worse at FF than it is. The flow's
+# two-corner repair leaves those crossings out of hold repair (a flow-only
+# exception: the sign-off constraints keep them), and the crossings' hold is
+# repaired in a session with the fast corner alone (eco.tcl, ECO_CORNER=fast).
+proc exclude_mixed_corner_crossings {} {
+    if {[llength [get_clocks -quiet aclk]] == 0} {
+        error "Flow: no clock aclk to leave out of two-corner hold repair"
+    }
+    set_false_path -hold -from [get_clocks clk] -to [get_clocks aclk]
+    set_false_path -hold -from [get_clocks aclk] -to [get_clocks clk]
+}
+
+# Read the fast corner alone (one corner, as sign-off times each), with the
+# top's SRAM and tile views at the top
+proc read_fast_corner_libraries {level} {
+    global fast_corner
+    suppress_message STA 1212
+    suppress_message STA 1111
+    foreach file [cell_library_files $fast_corner] {
+        read_liberty $file
+    }
+    if {$level eq "top"} {
+        foreach file $::env(SRAM_LIBS) {
+            read_liberty $file
+        }
+        read_liberty $::env(TILE_VIEWS)/ciu_tile_fast.lib
+    }
+}
+
+# Buffer every data input port that buffer_ports leaves out. buffer_ports
+# skips inputs under case analysis, so the scan enable would reach every scan
+# flip-flop straight from its port. Each such port gets a buffer beside it,
+# and the caller's repair_design, with the case analysis lifted, builds the
+# fan-out tree. Returns the number of buffers inserted.
+proc buffer_held_ports {buffer} {
+    set block [ord::get_db_block]
+    set clock_ports {}
+    foreach clock [get_clocks -quiet *] {
+        foreach source [get_property $clock sources] {
+            lappend clock_ports [get_full_name $source]
+        }
+    }
+    set inserted 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "INPUT"} continue
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        set name [$bterm getName]
+        if {[lsearch -exact $clock_ports $name] >= 0 || [$net getSigType] eq "CLOCK"} continue
+        set loads [$net getITerms]
+        if {[llength $loads] == 0} continue
+        if {[llength $loads] == 1 && [regexp {^BUF} [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+        set box [$bterm getBBox]
+        set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+        set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+        insert_buffer -buffer_cell $buffer -net [$net getName] -location [list $x $y] \
+            -buffer_name port_buffer_$inserted
+        puts "Ports: buffer at $name, [llength $loads] loads"
+        incr inserted
+    }
+    return $inserted
+}
+

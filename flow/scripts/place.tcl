@@ -14,9 +14,12 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* SDF* DFFHQx4_ASAP7*}
 # legalizes. The full run drives placement by timing and repairs.
 set full [expr {![info exists ::env(PLACE_MODE)] || $::env(PLACE_MODE) ne "ci"}]
 
-# Buffer the ports
+# Buffer the ports, including those under case analysis, which
+# buffer_ports leaves out
+set scan_enable [expr {$level eq "top" ? "scan_en" : "scan_en_in"}]
 if {$full} {
     buffer_ports
+    buffer_held_ports $port_buffer_cell
 }
 
 # Place globally. The top places by wire length alone, because timing-driven
@@ -41,10 +44,13 @@ if {![check_setup -verbose]} {
 }
 puts "Constraints: check_setup is clean"
 
-# Repair slew, capacitance and fanout
+# Repair slew, capacitance and fanout, with the scan enable free so that
+# its fan-out gets a tree too
 if {$full} {
     estimate_parasitics -placement
+    unset_case_analysis [get_ports $scan_enable]
     repair_design
+    set_case_analysis 0 [get_ports $scan_enable]
 }
 
 # Legalize, and stop on an illegal cell or macro

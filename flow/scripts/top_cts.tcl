@@ -2,6 +2,7 @@
 
 source flow/settings.tcl
 source flow/scripts/libraries.tcl
+source flow/scripts/route_common.tcl
 source flow/scripts/figures.tcl
 
 # Load both corners, each with its own tile view
@@ -387,26 +388,19 @@ foreach inst [$block getInsts] {
 }
 puts "Clock: $trunk_buffers trunk buffers fixed"
 
-# Give the trunk double width and spacing: every clock net whose loads are
-# all buffers, clock gates or tiles
-create_ndr -name clock_trunk -width {*2} -spacing {*2}
+# Give the trunk double spacing, at the layers' own width (route_common.tcl):
+# the clock port's net and every net that a trunk buffer drives. The strip's
+# own trees keep the default rule, for room in the strip.
+create_ndr -name clock_trunk -spacing {*2}
 set trunk_nets 0
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
-    set leaf 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        if {![regexp {^(BUF|ICG|ciu_tile)} [[[$iterm getInst] getMaster] getName]]} {
-            set leaf 1
-            break
-        }
-    }
-    if {!$leaf} {
+    if {[top_trunk_net $net]} {
         assign_ndr -ndr clock_trunk -net [$net getName]
         incr trunk_nets
     }
 }
-puts "Clock: double width and spacing on $trunk_nets trunk nets"
+puts "Clock: double spacing on $trunk_nets trunk nets"
 
 # Legalize. Timing is repaired on the global routes, where the trunk's
 # wires are known.

@@ -3,17 +3,23 @@
 source flow/settings.tcl
 source flow/scripts/libraries.tcl
 source flow/scripts/figures.tcl
+source flow/scripts/route_common.tcl
 
 read_top_corner_libraries
 read_db $::env(INPUT)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
+exclude_mixed_corner_crossings
 set_wire_parasitics
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* SDF* DFFHQx4_ASAP7*}
 
-# Route globally, and stop on overflow
+# Route globally, and stop on overflow. The trunk's rule is brought to the
+# form that top_cts.tcl now gives (route_common.tcl).
 set_routing_layers -signal $top_min_layer-$top_max_layer -clock $top_clock_layers
+set block [ord::get_db_block]
+keep_rule_on_top_trunk $block
+narrow_trunk_rules $block
 foreach {layer adjustment} $top_layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }

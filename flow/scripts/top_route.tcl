@@ -2,6 +2,7 @@
 
 source flow/settings.tcl
 source flow/scripts/libraries.tcl
+source flow/scripts/route_common.tcl
 
 read_db $::env(INPUT)
 set block [ord::get_db_block]
@@ -9,26 +10,24 @@ set block [ord::get_db_block]
 # Route on a fixed thread count, because the router's memory grows with it
 set_thread_count $top_route_threads
 set_routing_layers -signal $top_min_layer-$top_max_layer -clock $top_clock_layers
-detailed_route -output_drc $::env(REPORTS)/6_route_drc.rpt -verbose 1
-
-# Fill every free site, and connect the fill's rails
-filler_placement $tile_fill_cells
-global_connect
-check_supplies
-check_placement -verbose
-
-write_db $::env(OUTPUT)
-
-# Count the router's markers, and stop on a report that lists none in a
-# form this count knows
-set markers 0
-if {[file exists $::env(REPORTS)/6_route_drc.rpt]} {
-    set file [open $::env(REPORTS)/6_route_drc.rpt]
-    set text [read $file]
-    close $file
-    set markers [regexp -all -line -nocase {^\s*violation type} $text]
-    if {$markers == 0 && [string trim $text] ne ""} {
-        error "Route: the marker report has text but no marker this count reads"
-    }
+narrow_trunk_rules $block
+set part [route_part]
+set report $::env(REPORTS)/6_route_drc.rpt
+if {$part eq "first"} {
+    set report $::env(REPORTS)/6_route_first_drc.rpt
+    detailed_route -output_drc $report -verbose 1 -droute_end_iter $route_first_passes
+} else {
+    detailed_route -output_drc $report -verbose 1
 }
+set markers [count_markers $report]
+summarize_markers $report
 puts "Route: $markers markers"
+
+if {$part ne "first"} {
+    # Fill every free site, and connect the fill's rails
+    filler_placement $tile_fill_cells
+    global_connect
+    check_supplies
+    check_placement -verbose
+}
+write_db $::env(OUTPUT)
