@@ -39,9 +39,9 @@ endef
 
 .PHONY: help
 help:
-	@echo "Tile:  make tile-synth tile-floorplan tile-pdn tile-place tile-cts tile-grt tile-ports tile-route-first tile-route tile-final tile-gds tile-views"
+	@echo "Tile:  make tile-synth tile-floorplan tile-pdn tile-place tile-cts tile-grt tile-ports tile-route tile-final tile-gds tile-views"
 	@echo "       make tile-route-estimate tile-picture tile-picture-routed"
-	@echo "Top:   make top-synth top-floorplan top-pdn top-place top-cts top-ports top-grt top-route-first top-route top-final top-gds top-views"
+	@echo "Top:   make top-synth top-floorplan top-pdn top-place top-cts top-ports top-grt top-route top-final top-gds top-views"
 	@echo "       make top-power-sources top-route-estimate top-picture"
 	@echo "CI:    make ci-flow check-floorplan"
 
@@ -54,7 +54,7 @@ TILE_ORFS := $(abspath $(TILE))/orfs
 TILE_ORFS_RESULTS := $(TILE_ORFS)/results/asap7/ciu_tile/base
 TILE_ROUTE_SCRIPTS := $(STAGE_SCRIPTS) flow/scripts/figures.tcl
 
-.PHONY: tile-synth tile-floorplan tile-pdn tile-place tile-cts tile-grt tile-ports tile-route-first tile-route tile-final tile-gds tile-views
+.PHONY: tile-synth tile-floorplan tile-pdn tile-place tile-cts tile-grt tile-ports tile-route tile-final tile-gds tile-views
 .PHONY: tile-route-estimate tile-picture tile-picture-routed
 
 tile-synth:
@@ -95,23 +95,12 @@ tile-grt: tile-cts
 	$(call check_sdc_log,$(TILE)/logs/6_grt.log)
 
 # The router sets its own thread count (tile_route_threads). The route runs
-# in two calls, with a database after the first passes.
-# Buffers for the input ports under case analysis, on the global routes.
-# Placement buffers them already (place.tcl), and this stage then passes
-# the database through unchanged.
-tile-ports: tile-grt
-	$(call run_stage,$(TILE)/6_ports.stamp,$(TILE)/6_grt.odb flow/scripts/port_buffers.tcl $(STAGE_SCRIPTS) $(TILE_SDC),\
-	    LEVEL=tile INPUT=$(TILE)/6_grt.odb SDC=constraints/ciu_tile.func.sdc OUTPUT=$(TILE)/6_ports.odb \
-	    $(OPENROAD) flow/scripts/port_buffers.tcl 2>&1 | tee $(TILE)/logs/6_ports.log)
-
-tile-route-first: tile-ports
-	$(call run_stage,$(TILE)/6_route_first.stamp,$(TILE)/6_ports.odb flow/scripts/route.tcl flow/scripts/route_common.tcl $(STAGE_SCRIPTS),\
-	    ROUTE_PART=first INPUT=$(TILE)/6_ports.odb OUTPUT=$(TILE)/6_route_first.odb REPORTS=$(TILE)/reports \
-	    $(OPENROAD) flow/scripts/route.tcl 2>&1 | tee $(TILE)/logs/6_route_first.log)
-
-tile-route: tile-route-first
-	$(call run_stage,$(TILE)/6_route.stamp,$(TILE)/6_route_first.odb flow/scripts/route.tcl flow/scripts/route_common.tcl $(STAGE_SCRIPTS),\
-	    ROUTE_PART=second INPUT=$(TILE)/6_route_first.odb OUTPUT=$(TILE)/6_route.odb REPORTS=$(TILE)/reports \
+# in one call: a second call on a partial database redid pin access, which
+# left 1,054 markers at the pins and stopped on a pin without access
+# (DRT-1231, run tile-8).
+tile-route: tile-ports
+	$(call run_stage,$(TILE)/6_route.stamp,$(TILE)/6_ports.odb flow/scripts/route.tcl flow/scripts/route_common.tcl $(STAGE_SCRIPTS),\
+	    INPUT=$(TILE)/6_ports.odb OUTPUT=$(TILE)/6_route.odb REPORTS=$(TILE)/reports \
 	    $(OPENROAD) flow/scripts/route.tcl 2>&1 | tee $(TILE)/logs/6_route.log)
 
 tile-final: tile-route
@@ -156,7 +145,7 @@ TILE_VIEWS := $(TILE)/views/ciu_tile.lef $(TILE)/views/ciu_tile_slow.lib
 PLATFORM_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 TOP_EXTRA_LIBS := $(PLATFORM_LIB)/fakeram7_64x256.lib $(PLATFORM_LIB)/fakeram_256x64.lib $(TILE)/views/ciu_tile_slow.lib
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-ports top-grt top-route-first top-route top-final top-gds top-power-sources
+.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-ports top-grt top-route top-final top-gds top-power-sources
 .PHONY: top-route-estimate top-picture
 
 # The netlist alone, without ORFS's database step, so that the top's
@@ -215,15 +204,12 @@ top-grt: top-ports
 	$(call check_sdc_log,$(TOP)/logs/6_grt.log)
 
 # The router sets its own thread count (top_route_threads). The route runs
-# in two calls, with a database after the first passes.
-top-route-first: top-grt
-	$(call run_stage,$(TOP)/6_route_first.stamp,$(TOP)/6_grt.odb flow/scripts/top_route.tcl flow/scripts/route_common.tcl $(STAGE_SCRIPTS),\
-	    ROUTE_PART=first INPUT=$(TOP)/6_grt.odb OUTPUT=$(TOP)/6_route_first.odb REPORTS=$(TOP)/reports \
-	    $(OPENROAD) flow/scripts/top_route.tcl 2>&1 | tee $(TOP)/logs/6_route_first.log)
-
-top-route: top-route-first
-	$(call run_stage,$(TOP)/6_route.stamp,$(TOP)/6_route_first.odb flow/scripts/top_route.tcl flow/scripts/route_common.tcl $(STAGE_SCRIPTS),\
-	    ROUTE_PART=second INPUT=$(TOP)/6_route_first.odb OUTPUT=$(TOP)/6_route.odb REPORTS=$(TOP)/reports \
+# in one call: a second call on a partial database redid pin access, which
+# left 1,054 markers at the pins and stopped on a pin without access
+# (DRT-1231, run tile-8).
+top-route: top-grt
+	$(call run_stage,$(TOP)/6_route.stamp,$(TOP)/6_grt.odb flow/scripts/top_route.tcl flow/scripts/route_common.tcl $(STAGE_SCRIPTS),\
+	    INPUT=$(TOP)/6_grt.odb OUTPUT=$(TOP)/6_route.odb REPORTS=$(TOP)/reports \
 	    $(OPENROAD) flow/scripts/top_route.tcl 2>&1 | tee $(TOP)/logs/6_route.log)
 
 top-final: top-route

@@ -121,7 +121,11 @@ of the credit vector are the north's bits 2 to 0 of the cycle before. Each own
 credit returns one buffer entry, never more than the two in use, and two own
 credits are at least 12 cycles apart. Each own result matches the model for its
 slot. While the tile is in reset, ``work_out`` and ``result_out`` carry no valid
-item and, from the second reset cycle, no credit.
+item and, from the second reset cycle, no credit. At an edge where
+``scan_en_in`` is high, and at the edge after it, only ``scan_en_out`` is
+checked. In the final netlist every flip-flop then shifts its chain, so
+the outputs carry chain data, and the reset register may hold a shifted 1
+for one more edge.
 
 Top bench runs
 --------------

@@ -7,6 +7,11 @@ set slow_corner SS
 # Array
 set channel_width 5.0
 set strip_height 89.1
+# Gap between each column's two stack SRAMs at the top, which raises the
+# array by as much. Stacked flush, the pair is a wall over the strip's whole
+# height that only M6 crosses, and the top's global route overflowed over it
+# (run top-5).
+set top_stack_gap 14.04
 set top_aspect 1.6
 set column_pitch_grid 0.432
 
@@ -85,7 +90,7 @@ set top_hold_margin 6
 
 # Top routing
 set top_layer_adjustments {M2 0.5 M3 0.3 M4 0.3 M5 0.3 M6 0.3 M7 0.3}
-set top_route_threads 6
+set top_route_threads 10
 
 # Placement
 set place_density 0.68
@@ -108,6 +113,9 @@ set tile_clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set tile_clock_root_buffer BUFx12_ASAP7_75t_L
 # Buffer for input ports under case analysis (buffer_held_ports)
 set port_buffer_cell BUFx4_ASAP7_75t_L
+# Tie cells, one for each load (split_tie_fanout)
+set tie_lo_port TIELOx1_ASAP7_75t_L/L
+set tie_hi_port TIEHIx1_ASAP7_75t_L/H
 set tile_hold_margin 6
 set tile_route_threads 12
 # Router passes of the first of two route calls (ROUTE_PART=first)

@@ -36,6 +36,15 @@ output_ns = [0.0, 1.5]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 
+# Credits return on the result chain as a 4-bit vector (specification,
+# Chains): each tile passes south the vector that it received, shifted up by
+# one place, with its own credit in bit 0, so the vector's top bit from the
+# north leaves the column. It would be the credit of a fifth row.
+[[allow]]
+what = "unread_input"
+names = ["result_in[87]"]
+reason = "the credit of a fifth row, which a column of four tiles has not"
+
 [[inserted]]
 hold = { scan_en_in = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -86,6 +86,8 @@ module ciu_tile_tb;
   reg seen_rst_n = 1'b0;
   reg earlier_rst_n = 1'b0;
   reg seen_reset_active = 1'b0;
+  reg seen_scan_en = 1'b0;
+  reg earlier_scan_en = 1'b0;
   integer seen_slot_sent = -1;
 
   // random numbers
@@ -184,7 +186,19 @@ module ciu_tile_tb;
       fail("scan_en_out does not follow scan_en_in");
 
     reset_now = (earlier_rst_n == 1'b0);
-    if (checking != 0) begin
+    // In scan shift every flip-flop is in a chain and the outputs have no
+    // meaning; the edge after it still sees the shifted reset register.
+    if (checking != 0 && (seen_scan_en || earlier_scan_en)) begin
+      if (!seen_reset_active && reset_now) begin
+        for (int index = 0; index < SLOTS; index++) begin
+          if (slot_busy[index] != 0)
+            sent_steps = sent_steps - 1;
+          slot_busy[index] = 0;
+        end
+        credits = 2;
+        reset_quiet_cycles = 0;
+      end
+    end else if (checking != 0) begin
       if (rst_n_out !== seen_rst_n)
         fail($sformatf("rst_n_out is %b, rst_n_in was %b at the last edge", rst_n_out, seen_rst_n));
 
@@ -275,6 +289,8 @@ module ciu_tile_tb;
     end
 
     seen_reset_active = reset_now;
+    earlier_scan_en = seen_scan_en;
+    seen_scan_en = scan_en_in;
     earlier_rst_n = seen_rst_n;
     seen_rst_n = rst_n_in;
     seen_work = work_in;

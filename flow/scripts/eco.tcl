@@ -4,11 +4,11 @@ source flow/settings.tcl
 source flow/scripts/libraries.tcl
 
 set level $::env(LEVEL)
-# ECO_CORNER=fast loads the fast corner alone and repairs hold only, which
-# times the top's clk-to-aclk crossings as sign-off does
+# ECO_CORNER=slow or fast loads that corner alone and repairs setup or hold
+# only, which times the top's clk-to-aclk crossings as sign-off does
 set eco_corner [expr {[info exists ::env(ECO_CORNER)] ? $::env(ECO_CORNER) : "both"}]
-if {$eco_corner eq "fast"} {
-    read_fast_corner_libraries $level
+if {$eco_corner ne "both"} {
+    read_one_corner_libraries $level $eco_corner
 } elseif {$level eq "top"} {
     read_top_corner_libraries
 } else {
@@ -19,7 +19,8 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
-if {$eco_corner ne "fast" && $level eq "top"} {
+set_wire_parasitics
+if {$eco_corner eq "both" && $level eq "top"} {
     exclude_mixed_corner_crossings
 }
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* SDF* DFFHQx4_ASAP7*}
@@ -27,11 +28,27 @@ set_routing_layers -signal [set ${level}_min_layer]-[set ${level}_max_layer] \
     -clock [expr {$level eq "top" ? $top_clock_layers : "M4-$tile_max_layer"}]
 
 # Read the extracted parasitics of the routed database at each corner
-if {$eco_corner eq "fast"} {
-    read_spef $::env(SPEF_FAST)
+if {[info exists ::env(SPEF_SLOW)]} {
+    if {$eco_corner ne "both"} {
+        read_spef [expr {$eco_corner eq "slow" ? $::env(SPEF_SLOW) : $::env(SPEF_FAST)}]
+    } else {
+        read_spef -corner slow $::env(SPEF_SLOW)
+        read_spef -corner fast $::env(SPEF_FAST)
+    }
 } else {
-    read_spef -corner slow $::env(SPEF_SLOW)
-    read_spef -corner fast $::env(SPEF_FAST)
+    # Extract with the platform's rules, as the final stage does, and read
+    # the SPEF back for each corner. The extraction alone annotated one
+    # corner only, which read +59.8 ps setup where sign-off read -18.5 ps.
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    set spef $::env(REPORTS)/6_eco_input.spef
+    write_spef $spef
+    if {$eco_corner eq "both"} {
+        read_spef -corner slow $spef
+        read_spef -corner fast $spef
+    } else {
+        read_spef $spef
+    }
 }
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -50,14 +67,23 @@ proc cell_states {} {
 remove_fillers
 set before [cell_states]
 global_route -start_incremental
+
+# Give every tie load its own tie cell, since one tie cell on 424 pins broke
+# the slew limit (run tile-8), and repair slew, capacitance and fan-out on
+# the extracted wires. The tie nets' old wires are taken off below.
+set tie_nets [tie_net_names]
+split_tie_fanout
+repair_design
 if {$eco_corner ne "fast"} {
     repair_timing -setup -repair_tns 100
 }
-repair_timing -hold -hold_margin [set ${level}_hold_margin]
-set scan_enable [expr {$level eq "top" ? "scan_en" : "scan_en_in"}]
-unset_case_analysis [get_ports $scan_enable]
-repair_timing -hold -hold_margin [set ${level}_hold_margin]
-set_case_analysis 0 [get_ports $scan_enable]
+if {$eco_corner ne "slow"} {
+    repair_timing -hold -hold_margin [set ${level}_hold_margin]
+    set scan_enable [expr {$level eq "top" ? "scan_en" : "scan_en_in"}]
+    unset_case_analysis [get_ports $scan_enable]
+    repair_timing -hold -hold_margin [set ${level}_hold_margin]
+    set_case_analysis 0 [get_ports $scan_enable]
+}
 detailed_placement
 
 # Take the wires off every net of a new, resized or moved cell
@@ -72,6 +98,10 @@ foreach inst [$block getInsts] {
         set net [$iterm getNet]
         if {$net ne "NULL" && ![$net isSpecial]} { dict set nets [$net getName] $net }
     }
+}
+foreach name $tie_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} { dict set nets $name $net }
 }
 dict for {name net} $nets {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }

@@ -104,33 +104,35 @@ proc read_top_corner_libraries {} {
 }
 
 # With both corners loaded in one session, the generated clock aclk takes
-# the slow corner's latency up to its gate at the fast corner too, so hold
-# between clk and aclk reads some 300 ps worse at FF than it is. The flow's
-# two-corner repair leaves those crossings out of hold repair (a flow-only
-# exception: the sign-off constraints keep them), and the crossings' hold is
-# repaired in a session with the fast corner alone (eco.tcl, ECO_CORNER=fast).
+# one corner's latency up to its gate at the other corner too, so setup
+# between clk and aclk read -326.7 ps at global route where SS alone read
+# -59.0 ps on placement estimates, and hold some 300 ps worse at FF. The
+# flow's two-corner repair leaves those crossings out (a flow-only
+# exception: the sign-off constraints keep them), and they are repaired in a
+# session with one corner alone (eco.tcl, ECO_CORNER=slow or fast).
 proc exclude_mixed_corner_crossings {} {
     if {[llength [get_clocks -quiet aclk]] == 0} {
-        error "Flow: no clock aclk to leave out of two-corner hold repair"
+        error "Flow: no clock aclk to leave out of two-corner repair"
     }
-    set_false_path -hold -from [get_clocks clk] -to [get_clocks aclk]
-    set_false_path -hold -from [get_clocks aclk] -to [get_clocks clk]
+    set_false_path -from [get_clocks clk] -to [get_clocks aclk]
+    set_false_path -from [get_clocks aclk] -to [get_clocks clk]
 }
 
-# Read the fast corner alone (one corner, as sign-off times each), with the
-# top's SRAM and tile views at the top
-proc read_fast_corner_libraries {level} {
-    global fast_corner
+# Read one corner alone, as sign-off times each, with the top's SRAM and
+# tile views at the top
+proc read_one_corner_libraries {level role} {
+    global slow_corner fast_corner
     suppress_message STA 1212
     suppress_message STA 1111
-    foreach file [cell_library_files $fast_corner] {
+    set corner [expr {$role eq "slow" ? $slow_corner : $fast_corner}]
+    foreach file [cell_library_files $corner] {
         read_liberty $file
     }
     if {$level eq "top"} {
         foreach file $::env(SRAM_LIBS) {
             read_liberty $file
         }
-        read_liberty $::env(TILE_VIEWS)/ciu_tile_fast.lib
+        read_liberty $::env(TILE_VIEWS)/ciu_tile_$role.lib
     }
 }
 
@@ -168,3 +170,24 @@ proc buffer_held_ports {buffer} {
     return $inserted
 }
 
+
+# The nets that tie cells drive
+proc tie_net_names {} {
+    set names {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match TIE* [[$inst getMaster] getName]]} continue
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend names [[$iterm getNet] getName]
+            }
+        }
+    }
+    return $names
+}
+
+# One tie cell for each load, beside it
+proc split_tie_fanout {} {
+    global tie_lo_port tie_hi_port
+    repair_tie_fanout -separation 0.5 $tie_lo_port
+    repair_tie_fanout -separation 0.5 $tie_hi_port
+}

@@ -20,6 +20,7 @@ set scan_enable [expr {$level eq "top" ? "scan_en" : "scan_en_in"}]
 if {$full} {
     buffer_ports
     buffer_held_ports $port_buffer_cell
+    split_tie_fanout
 }
 
 # Place globally. The top places by wire length alone, because timing-driven

@@ -1,5 +1,5 @@
-# Detailed route, fill and supplies. ROUTE_PART (route_common.tcl) splits
-# the route into two calls with a database between them.
+# Detailed route, fill and supplies. ROUTE_PART=first (route_common.tcl)
+# stops part way for a look at the markers.
 
 source flow/settings.tcl
 source flow/scripts/libraries.tcl

@@ -23,10 +23,12 @@ proc narrow_trunk_rules {block} {
     puts "Route: $changed non-default layer widths set to the layer default"
 }
 
-# Route in two calls, so that a database stands after the first passes.
 # ROUTE_PART=first stops after route_first_passes passes and writes the
-# database without fill; ROUTE_PART=second goes on from such a database; an
-# unset ROUTE_PART routes in one call.
+# database without fill, so that the markers can be read part way. A second
+# call on such a database (ROUTE_PART=second) redoes pin access: on the tile
+# it left 1,054 markers at the pins and stopped on a pin without an access
+# point (DRT-1231, run tile-8), so the flow routes in one call (ROUTE_PART
+# unset).
 proc route_part {} {
     if {[info exists ::env(ROUTE_PART)]} {
         return $::env(ROUTE_PART)

@@ -44,7 +44,7 @@ set row_height 0.27
 set row_pitch [expr {ceil(($tile_height + $channel_width) / (2 * $row_height)) * 2 * $row_height}]
 set die_width [expr {4 * $column_pitch + $channel_width}]
 set die_width [expr {ceil($die_width / $column_pitch_grid) * $column_pitch_grid}]
-set array_bottom [expr {ceil($strip_height / (2 * $row_height)) * 2 * $row_height}]
+set array_bottom [expr {ceil(($strip_height + $top_stack_gap) / (2 * $row_height)) * 2 * $row_height}]
 set die_height [expr {$array_bottom + 4 * $row_pitch + $channel_width}]
 set die_height [expr {ceil($die_height / (2 * $row_height)) * 2 * $row_height}]
 puts [format "Floorplan: die %.3f x %.3f um (%.3f tall per wide), column pitch %.3f um, row pitch %.3f um" \
@@ -69,8 +69,10 @@ for {set column 0} {$column < 4} {incr column} {
 }
 
 # Place each column's SRAMs: the record SRAM mirrored at the west side under
-# the tile, its pin edge facing east, and the two stack SRAMs stacked at the
-# east side, their pin edge facing west, with the manager between them.
+# the tile, its pin edge facing east, and the two stack SRAMs one above the
+# other at the east side, their pin edge facing west, with the manager
+# between them. A gap of top_stack_gap between the stack SRAMs lets the
+# routes across the strip pass on M2 and M4 too.
 set dbu [$block getDefUnits]
 proc place_sram {column name x y orientation} {
     global block dbu
@@ -98,7 +100,7 @@ foreach x $column_x column {0 1 2 3} {
     set stack_x [expr {$x + $tile_width - $stack_width}]
     set stack_x [expr {floor($stack_x / 0.048) * 0.048}]
     place_sram $column stack_even_sram $stack_x $margin R0
-    place_sram $column stack_odd_sram $stack_x [expr {$margin + $stack_height}] R0
+    place_sram $column stack_odd_sram $stack_x [expr {$margin + $stack_height + $top_stack_gap}] R0
     puts [format "Floorplan: column %d at x %.3f um, manager channel %.2f um" $column $x [expr {$stack_x - $record_x - $record_width}]]
 }
 foreach inst [$block getInsts] {
