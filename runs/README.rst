@@ -38,6 +38,8 @@ tile-6         global route     -15.6     -0.37        +6.0     0          not r
 tile-7         detailed route,  not run   not run      not run  0 [6]      395 [9]  not run     not run   ``tile-7.rst``
                stopped in
                pass 17
+tile-8         sign-off [13]    -18.5     -0.25        -0.8     0 [6]      3 [14]   11,926.4    96,863    ``tile-8.rst``
+                                [15]      [15]         [15]                         [7]         [16]
 top-synth      synthesis        not run   not run      not run  not run    not run  not run     not run   ``top-synthesis.rst``
 top-pdn        power grid,      not run   not run      not run  not run    not run  not run     not run   ``top-pdn.rst``
                failed
@@ -51,6 +53,10 @@ top-3          place            +3.8      0            +13.9    not run    not r
                                                                                     [3]
 top-4          clock tree [10]  -419.1    -16.09       -80.3    not run    not run  8,281.5     53,247    ``top-4.rst``
                                 [6]       [6]          [11]                         [7]         [12]
+top-5          global route,    not run   not run      not run  5,694      not run  not run     not run   ``top-5.rst``
+               failed                                           [17]
+top-6          global route,    -321.7    not run      -156.8   0          not run  8,855.7     86,619    ``top-6.rst``
+               in repair        [18]                   [18]                         [19]        [19]
 =============  ===============  ========  ===========  =======  =========  =======  ==========  ========  ==========================
 
 [1] With ideal wires on the power grid database; placement stopped before its
@@ -65,19 +71,33 @@ database was written. [10] Placed by wire length, with preliminary tile
 views; repair after the tree was moved to the global route stage. [11] FF
 alone, after the AXI4-Lite gate's delay chain was taken out. [12] Without
 taps, tiles or SRAMs. Hold before the clock tree is shown for
-completeness only. No run has finished detailed routing.
+completeness only. [13] Routed in five router passes, filled, and through
+a whole ``signoff`` run; the ECO that followed was stopped in its
+detailed route. [14] Router markers in ``signoff``'s routing
+check (9 after the router's last pass); its DRC check found no marker
+outside the stock blocks' classes in 50 windows. [15] ``signoff``, extracted,
+setup at SS and hold at FF each with its corner alone; TNS is the sum of the
+internal and output misses at SS. [16] Placed cells with taps and fill
+excluded, in the final netlist. [17] Total overflow after two iterations of
+a diagnostic global route; the stage's own 50 iterations did not clear it.
+[18] Before repair, on global-route parasitics with both corners loaded and
+the clk-aclk crossings left out. [19] At placement.
+
+``signoff.csv`` holds the main figures of the last whole ``signoff`` run
+and is written by ``signoff run --record`` (run tile-8). ``tile-8-signoff.txt``
+is that run's one-line verdict for each check.
 
 Open items
 ----------
 
-- No detailed route has finished. Run tile-7 reached 395 router markers in
-  its 17th pass before the session ended, mostly rect-only markers on M4 and
-  M5 (``tile-7.rst``). The route stage is to be split so that it writes a
-  database part way.
-- The tile is 81,000 to 95,000 cells, against the plan's 26,000 and the
+- The tile's route stops at five router passes, with 3 markers left in
+  ``signoff``'s routing check; the one-call route of the flow has not run to
+  its end. Its ECO (setup -18.5 ps, hold -0.8 ps, the tie cell's slew) was stopped
+  in its detailed route at 992,169 markers (``tile-8.rst``).
+- The tile is about 97,000 cells placed, against the plan's 26,000 and the
   locked limit of 52,000 cells. Its outline follows the netlist.
-- The top places legally only by wire length, at -122.0 ps after repair
-  (``top-4.rst``). Its clock tree is built, with the sixteen tile pins within
-  1.5 ps, but its global route, detailed route and GDS have not run.
+- The top's global route has no overflow since the stack SRAMs were parted
+  (``top-5.rst``, ``top-6.rst``), but its repair had not ended, and its tree
+  is to be balanced again to the routed tile's views.
 - The top is about 49,000 cells against the plan's 15,000 and the size
   check's 45,000.

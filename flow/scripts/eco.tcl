@@ -107,7 +107,24 @@ dict for {name net} $nets {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 puts "ECO: $changed cells changed, [dict size $nets] nets to route again"
-global_route -end_incremental
+
+# Route the changed nets globally with the trunk's rule lifted, and put the
+# rule back for the detailed route. With the rule on, the incremental route
+# took it off net after net for congestion and had not ended after 40
+# minutes (run tile-8); the trunk's own wires are not rerouted.
+set ruled {}
+foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL"} {
+        lappend ruled $net $rule
+        $net setNonDefaultRule NULL
+    }
+}
+global_route -end_incremental -congestion_iterations 10 -allow_congestion \
+    -congestion_report_file $::env(REPORTS)/6_eco_congestion.rpt
+foreach {net rule} $ruled {
+    $net setNonDefaultRule $rule
+}
 
 # Route the changed nets, then fill and connect the supplies again
 set_thread_count [set ${level}_route_threads]

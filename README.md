@@ -15,13 +15,14 @@ SRAMs, 523.6 x 837.5 um.
 
 ## Status
 
-The tile has been taken through its clock tree and global route, and its
-detailed route reached 395 router markers before it was stopped (run tile-7).
-The top has its clock tree (run top-4). Nothing is routed in detail or signed
-off yet. The figures below
-were measured on the commits and runs named beside them (run records in
-`runs/`). The bench, mutant and coverage figures come from `make test` on a
-clean checkout of commit 1233d36 (9 steps pass in 891 s).
+The tile is routed and has its first whole `signoff` run (run tile-8), which
+ends in SIGNOFF FAIL on setup and hold by under 19 ps, one tie cell's slew
+and 3 router markers. The top is placed again with its stack SRAMs parted, and
+its global route has no overflow (run top-6), but it has no detailed route
+and no `signoff` run yet. Nothing is signed off. The figures below were
+measured on the commits and runs named beside them (run records in `runs/`).
+The bench, mutant and coverage figures come from `make test` on a clean
+checkout of commit dd790f3 (9 steps pass in 907 s).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -38,17 +39,20 @@ clean checkout of commit 1233d36 (9 steps pass in 891 s).
 | Tile setup WNS at SS, placed | about -44 ps for the trial | -1.4 ps (TNS -0.002 ns) | run tile-4c |
 | Tile setup WNS at SS, clock tree | 0 | -11.4 ps (TNS -0.81 ns), hold +4.5 ps at FF | run tile-6 |
 | Tile setup WNS at SS, global route | 0 | -15.6 ps (TNS -0.37 ns), hold +6.0 ps at FF, no overflow | run tile-6 |
-| Tile register clock spread at SS | 100 ps with the top | 99.3 ps in the tile alone | run tile-6 |
+| Tile setup WNS at SS, routed | 0 | -18.5 ps (TNS -0.25 ns), hold -0.8 ps at FF | run tile-8, `signoff` |
+| Tile static IR drop and power | | 0.47%, 32.8 mW in the workload | run tile-8, `signoff` |
+| Tile register clock spread at SS | 100 ps with the top | 99.3 ps in the tile alone at global route; clock skew 84.5 ps routed | runs tile-6, tile-8 |
 | Hold-buffer area | under 8% | 1.79% (tile, after the tree) | `make check-layout`, run tile-6 |
 | Top setup WNS at SS, placed | about -44 ps for the trial | +3.8 ps (tile of run 4); -122.0 ps placed by wire length with the tile of run 6 | runs top-3, top-4 |
 | Tile clock pin spread, top trunk | under 20 ps | 1.5 ps at SS, 1.3 ps at FF, placement estimates | run top-4 |
-| Tile detailed route | no router marker | 395 markers after 16 passes, not finished | run tile-7 |
+| Tile detailed route | no router marker | 3 markers in the routing check, 9 after the router's fifth pass; no DRC marker outside the stock classes in 50 windows | run tile-8, `signoff` |
 | Tile outline | 73 x 97 um planned | 126.1 x 183.3 um, from the netlist | run tile-4c |
-| Top outline | | 523.6 x 837.5 um | run top-3 |
-| Tile utilization | 54% routed | 51.2% placed, 53.0% after the clock tree | runs tile-4c, tile-6 |
+| Top outline | | 530.5 x 862.4 um with the stack SRAMs parted | run top-6 |
+| Top global route | no overflow | no overflow (5,694 before the stack SRAMs were parted) | runs top-5, top-6 |
+| Tile utilization | 54% routed | 53.5% routed | run tile-8, `signoff` |
 | Top utilization | 52% | 45.2% placed | run top-3 |
 | SLVT share | at most 28% | tile 9.8% at global route (run tile-6), top 4.0% placed (run top-3) | stage reports |
-| Sign-off | SIGNOFF PASS at both levels | not yet: see below | |
+| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF FAIL (slack, electrical, routing, structure, gatesim); top: not run | run tile-8 |
 
 ## What is closed and what is open
 
@@ -61,22 +65,32 @@ Closed:
   coverage in CI, SDC for both levels and both modes.
 - Placed timing at both levels within the trial's target, and the top's eight
   scan chains stitched through the strip and the columns.
+- The tile through detailed route, GDS, views and a whole `signoff` run
+  (run tile-8). Equivalence, crossings, placement, grid, IR drop, power, DRC,
+  LVS, parasitics, clocks and the constraint checks pass there.
 - The own sign-off scripts: the four-state reset simulation, the scan shift
   simulation, the layout check and flat timing across the hierarchy, each with
   fault cases that fail as required.
 
 Open (each stands in `signoff/pending` with its figure):
 
-- No detailed route has finished, so neither level has a GDS or a whole
-  `signoff` run. The tile's route of run 6 (-15.6 ps at global route) ran 17
-  router passes in about five hours and stood at 395 markers, mostly rect-only
-  markers on M4 and M5, when the session ended (run tile-7). The route stage
-  is to write its database part way, so that a second call can finish it.
-- The top's clock tree, global route, detailed route, GDS and ECO stages are
-  written, with the bump sources for its IR drop. Only the clock tree has run
-  (run top-4): the tile pins are within 1.5 ps, and the worst FF hold is
-  -80.3 ps into the SRAMs, for repair on the global routes. The top now places
-  by wire length, at -122.0 ps after repair.
+- The tile's sign-off run (run tile-8) misses setup by 18.5 ps at SS and hold
+  by 0.8 ps at FF, has 424 pins over the slew limit behind one tie cell, and
+  3 router markers, since its route stopped after five passes. Its ECO stage
+  repaired all of these in the database, but its detailed route of the
+  changed nets redid pin access and stood at 992,169 markers a third of the
+  way through its first pass, and was stopped. The flow's one-call route
+  has not run to its end.
+- In that run the gate-level bench failed on the final netlist because it
+  judged outputs during scan shift, and `result_in[87]` was reported unread.
+  The bench and the configuration are corrected (commit dd790f3) but not yet
+  judged by a new sign-off run.
+- The top has no detailed route, GDS or `signoff` run. Its global route has
+  no overflow, but with both corners loaded it reads -321.7 ps setup before
+  repair, and with the slow corner alone a path from a tile's result into a
+  column manager misses by 193 ps on placement estimates (run top-6). Its tree
+  is to be balanced again to the routed tile, whose register arrival is 46 ps
+  earlier at SS than the views it was built for.
 - Size: the tile is about three times and the strip about three times their
   planned cell counts, so the tile outline is 126 x 183 um instead of
   73 x 97 um, and the strip exceeds the size check's 45,000 cells.
@@ -84,7 +98,9 @@ Open (each stands in `signoff/pending` with its figure):
   multipliers and a second divider to a tile that is already over.
 - Finding F1: at the smallest tolerance a poorly normalized segment can lose a
   root (design review).
-- RTL freeze is not declared, because the top has not been routed.
+- RTL freeze is not declared. The top has not been routed, and its worst
+  path at global route (a tile's result bit fanned out to ten loads before
+  a column manager's register) may call for a change in the strip's RTL.
 
 ## Using the repository
 
