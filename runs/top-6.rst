@@ -51,7 +51,10 @@ reads -59.0 ps, since with both corners loaded aclk takes one corner's
 latency up to its gate at the other. The stage was started again with the
 clk-aclk crossings left out of the two-corner repair, for a repair with one
 corner loaded later. Before repair it read -321.7 ps setup and -156.8 ps
-hold, so the clk-aclk crossings are not the whole of it.
+hold, so the clk-aclk crossings are not the whole of it. After
+``repair_design``, setup repair began at -205.4 ps and ended at -108.0 ps
+(worst endpoint ``scan_out[7]``), and hold repair began at -140.6 ps, at
+column 2's stack SRAM address inputs.
 
 The worst path with the slow corner alone on placement estimates, after the
 crossings, runs from ``tile_c0_r0``'s ``result_out[77]`` into
@@ -66,5 +69,6 @@ balanced again to the routed tile.
 Not run
 -------
 
-The global route's repair had not ended, so there is no detailed route,
-GDS or sign-off run of the top.
+The global route's hold repair had not ended when the session's work was
+landed, so there is no detailed route, GDS or sign-off run of the top. In
+run top-6's first attempt the same hold repair made no step in 55 minutes.
