@@ -39,7 +39,7 @@ endef
 
 .PHONY: help
 help:
-	@echo "Tile:  make tile-synth tile-floorplan tile-pdn tile-place tile-cts tile-grt tile-ports tile-route tile-final tile-gds tile-views"
+	@echo "Tile:  make tile-synth tile-floorplan tile-pdn tile-place tile-cts tile-grt tile-ports tile-route tile-eco tile-final tile-gds tile-views"
 	@echo "       make tile-route-estimate tile-picture tile-picture-routed"
 	@echo "Top:   make top-synth top-floorplan top-pdn top-place top-cts top-ports top-grt top-route top-final top-gds top-views"
 	@echo "       make top-power-sources top-route-estimate top-picture"
@@ -54,7 +54,7 @@ TILE_ORFS := $(abspath $(TILE))/orfs
 TILE_ORFS_RESULTS := $(TILE_ORFS)/results/asap7/ciu_tile/base
 TILE_ROUTE_SCRIPTS := $(STAGE_SCRIPTS) flow/scripts/figures.tcl
 
-.PHONY: tile-synth tile-floorplan tile-pdn tile-place tile-cts tile-grt tile-ports tile-route tile-final tile-gds tile-views
+.PHONY: tile-synth tile-floorplan tile-pdn tile-place tile-cts tile-grt tile-ports tile-route tile-eco tile-final tile-gds tile-views
 .PHONY: tile-route-estimate tile-picture tile-picture-routed
 
 tile-synth:
@@ -103,9 +103,20 @@ tile-route: tile-ports
 	    INPUT=$(TILE)/6_ports.odb OUTPUT=$(TILE)/6_route.odb REPORTS=$(TILE)/reports \
 	    $(OPENROAD) flow/scripts/route.tcl 2>&1 | tee $(TILE)/logs/6_route.log)
 
-tile-final: tile-route
-	$(call run_stage,$(TILE)/6_final.stamp,$(TILE)/6_route.odb flow/scripts/final.tcl $(STAGE_SCRIPTS),\
-	    INPUT=$(TILE)/6_route.odb FINAL=$(TILE)/6_final \
+# Timing, hold and tie fan-out ECO on the routed tile, with the extracted
+# wires of both corners. Its detailed route takes every signal wire off and
+# routes again on the guides (eco_reroute in settings.tcl): a route of the
+# changed nets alone diverged twice (run tile-9).
+tile-eco: tile-route
+	$(call run_stage,$(TILE)/6_eco.stamp,$(TILE)/6_route.odb flow/scripts/eco.tcl flow/scripts/eco_route.tcl flow/scripts/route_common.tcl $(STAGE_SCRIPTS) $(TILE_SDC),\
+	    LEVEL=tile INPUT=$(TILE)/6_route.odb SDC=constraints/ciu_tile.func.sdc OUTPUT_GRT=$(TILE)/6_eco_grt.odb \
+	    OUTPUT=$(TILE)/6_eco.odb REPORTS=$(TILE)/reports \
+	    $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(TILE)/logs/6_eco.log)
+	$(call check_sdc_log,$(TILE)/logs/6_eco.log)
+
+tile-final: tile-eco
+	$(call run_stage,$(TILE)/6_final.stamp,$(TILE)/6_eco.odb flow/scripts/final.tcl $(STAGE_SCRIPTS),\
+	    INPUT=$(TILE)/6_eco.odb FINAL=$(TILE)/6_final \
 	    $(OPENROAD) flow/scripts/final.tcl 2>&1 | tee $(TILE)/logs/6_final.log)
 
 tile-gds: tile-final

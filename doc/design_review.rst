@@ -73,7 +73,10 @@ not passed.
      - Hold repair on the SRAM inputs breaks the 8% hold-buffer limit.
      - serious
      - The SRAMs are clocked about 60 ps ahead of the strip's registers.
-     - Top clock tree run with the hold-buffer area script (not yet run).
+     - Top clock tree run top-7: the SRAMs hang on the strip's own tree and
+       lead its registers by 59.0 ps at SS but only 9.8 ps at FF (placement
+       estimates). Open: the hold-buffer area script has not run on a
+       routed top.
    * - R8
      - Three SRAMs side by side leave no room for their pin edges.
      - serious

@@ -323,12 +323,19 @@ own mean register arrival, which the tile's view stage writes for each corner.
 The tree builder balances the AXI4-Lite clock gate ``aclk_gate`` as one more
 clock gate of ``clk`` and puts a chain of delay buffers ahead of it, which
 clocked the aclk registers about 300 ps after the clk registers that feed
-them at FF (run top-4). The stage takes that chain out. The strip and the
-SRAMs branch off the trunk's feed at its last repeater in the strip, so that
-they share the first part of the feed with the tiles. The SRAMs hang on one
-buffer for each column, fed through a
-delay chain of their own that ends 60 ps ahead of the strip's mean register
-arrival (``top_sram_lead``). Clock nets route on M5 and M6 only, and every
+them at FF (run top-4). The stage takes that chain out. The strip
+branches off the trunk's feed at its last repeater in the strip, so that it
+shares the first part of the feed with the tiles. Each column's three SRAMs
+hang on one BUFx12 fed from the strip's own tree: the stage walks the clock
+path of the column manager's address register up towards the root, above
+any clock gate, and takes the latest node from which the SRAMs arrive no
+later than 60 ps ahead of the strip's mean register arrival at SS
+(``top_sram_lead``), with BUFx4 delay buffers ahead of the column's buffer
+where they would arrive more than half a buffer early. A delay chain of the
+SRAMs' own from the feed, with 15 buffers, led by 49 ps at SS but lagged the
+manager's registers by 61 ps at FF (run top-6), since it did not share the
+strip tree's mix of wire and cell delay; hung on the strip's tree the SRAMs
+lead by 57.6 ps at SS and 10.9 ps at FF (run top-7). Clock nets route on M5 and M6 only, and every
 clock net whose loads are all buffers, clock gates or tiles gets double
 width and spacing.
 

@@ -117,6 +117,11 @@ set port_buffer_cell BUFx4_ASAP7_75t_L
 set tie_lo_port TIELOx1_ASAP7_75t_L/L
 set tie_hi_port TIEHIx1_ASAP7_75t_L/H
 set tile_hold_margin 6
+# Setup margin of the ECO on a routed level, in ps
+set eco_setup_margin 8
+# Wires that the ECO's detailed route takes off: all, or changed (the nets
+# of new, resized and moved cells alone)
+set eco_reroute all
 set tile_route_threads 12
 # Router passes of the first of two route calls (ROUTE_PART=first)
 set route_first_passes 4

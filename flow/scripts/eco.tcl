@@ -53,12 +53,17 @@ if {[info exists ::env(SPEF_SLOW)]} {
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# Note every cell's master and place, so that the nets of changed cells can
-# be rerouted
+# Note every cell's footprint and place, so that the nets of changed cells
+# can be rerouted. A cell's flavours (L, R, SL) share one footprint and
+# differ only in their threshold layer, so a threshold swap in place keeps
+# every wire and is not a change here.
+proc footprint {master} {
+    return [regsub {_ASAP7_75t_(L|R|SL)$} $master {}]
+}
 proc cell_states {} {
     set states {}
     foreach inst [[ord::get_db_block] getInsts] {
-        dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+        dict set states [$inst getName] [list [footprint [[$inst getMaster] getName]] {*}[$inst getLocation] [$inst getOrient]]
     }
     return $states
 }
@@ -74,24 +79,46 @@ global_route -start_incremental
 set tie_nets [tie_net_names]
 split_tie_fanout
 repair_design
+# Setup is repaired with a margin, since the changed nets route again and
+# slack moved by several ps between the global and the detailed route
 if {$eco_corner ne "fast"} {
-    repair_timing -setup -repair_tns 100
+    repair_timing -setup -repair_tns 100 -setup_margin $eco_setup_margin
 }
+# Hold is repaired with the scan enable held at 0, as sign-off holds it in
+# both modes: the enable's own pins are not timed there. Repairing them
+# with the enable free buffered the enable's tree, whose nets are among the
+# largest in the tile (run tile-8's ECO)
 if {$eco_corner ne "slow"} {
     repair_timing -hold -hold_margin [set ${level}_hold_margin]
-    set scan_enable [expr {$level eq "top" ? "scan_en" : "scan_en_in"}]
-    unset_case_analysis [get_ports $scan_enable]
-    repair_timing -hold -hold_margin [set ${level}_hold_margin]
-    set_case_analysis 0 [get_ports $scan_enable]
+}
+# Legalize the new and resized cells alone: every other placed cell is
+# locked, so that its wires stay. Unlocked, the legalizer moved neighbours
+# by up to 2.3 um, whose nets then routed again, among them the scan
+# enable's tree (55 to 63 loads a net), where run tile-8's changed-net route
+# twice stood at over 900,000 markers a third of the way through its first
+# pass.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    if {![dict exists $before $name]} continue
+    set state [list [footprint [[$inst getMaster] getName]] {*}[$inst getLocation] [$inst getOrient]]
+    if {[dict get $before $name] ne $state} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
 }
 detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+puts "ECO: [llength $locked] unchanged cells held in place"
 
 # Take the wires off every net of a new, resized or moved cell
 set changed 0
 set nets {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    set state [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    set state [list [footprint [[$inst getMaster] getName]] {*}[$inst getLocation] [$inst getOrient]]
     if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
     incr changed
     foreach iterm [$inst getITerms] {
@@ -107,6 +134,11 @@ dict for {name net} $nets {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 puts "ECO: $changed cells changed, [dict size $nets] nets to route again"
+set sizes {}
+dict for {name net} $nets {
+    lappend sizes [list $name [llength [$net getITerms]]]
+}
+puts "ECO: largest nets to route again: [lrange [lsort -integer -decreasing -index 1 $sizes] 0 4]"
 
 # Route the changed nets globally with the trunk's rule lifted, and put the
 # rule back for the detailed route. With the rule on, the incremental route
@@ -126,12 +158,10 @@ foreach {net rule} $ruled {
     $net setNonDefaultRule $rule
 }
 
-# Route the changed nets, then fill and connect the supplies again
-set_thread_count [set ${level}_route_threads]
-detailed_route -output_drc $::env(REPORTS)/6_eco_drc.rpt -verbose 1
-filler_placement $tile_fill_cells
-global_connect
-check_supplies
-check_placement -verbose
-
-write_db $::env(OUTPUT)
+if {[info exists ::env(OUTPUT_GRT)]} {
+    write_db $::env(OUTPUT_GRT)
+}
+if {[info exists ::env(ECO_STOP)] && $::env(ECO_STOP) eq "grt"} {
+    exit
+}
+source flow/scripts/eco_route.tcl

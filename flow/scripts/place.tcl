@@ -20,7 +20,6 @@ set scan_enable [expr {$level eq "top" ? "scan_en" : "scan_en_in"}]
 if {$full} {
     buffer_ports
     buffer_held_ports $port_buffer_cell
-    split_tie_fanout
 }
 
 # Place globally. The top places by wire length alone, because timing-driven
@@ -30,6 +29,14 @@ if {$full && [set ${level}_timing_driven]} {
     global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 } else {
     global_placement -density $place_density -pad_left 1 -pad_right 1
+}
+
+# Give every tie load its own tie cell once the loads stand. With the top's
+# 450 extra tie cells split before it, global placement ended at 1.21
+# million um of wire (run top-7), against 0.70 million in run top-6 without
+# them, and the global route overflowed.
+if {$full} {
+    split_tie_fanout
 }
 
 # Stitch the scan chains by location

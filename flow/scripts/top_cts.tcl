@@ -234,30 +234,6 @@ for {set row 0} {$row < 4} {incr row} {
 }
 puts "Clock: trunk reaches $pin_count tile clock pins"
 
-# Hang the SRAMs on a branch of their own: one buffer a column, at the
-# centre of its three SRAM clock pins
-set sram_root [add_buffer clock_sram_root $top_trunk_buffer $tap_x [expr {$tap_y + 2}] $tap_net]
-set sram_net [add_clock_net clk_sram_root $sram_root]
-set sram_by_column {}
-foreach iterm $sram_pins {
-    regexp {column(\d)} [[$iterm getInst] getName] -> column
-    dict lappend sram_by_column $column $iterm
-}
-dict for {column iterms} $sram_by_column {
-    set xs {}
-    set ys {}
-    foreach iterm $iterms {
-        lassign [pin_centre $iterm] x y
-        lappend xs $x
-        lappend ys $y
-    }
-    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
-    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
-    set buffer [add_buffer clock_sram_column$column $top_trunk_buffer $x $y $sram_net]
-    set net [add_clock_net clk_sram_column$column $buffer]
-    foreach iterm $iterms { $iterm connect $net }
-}
-
 # Legalize the new buffers and measure the tree with propagated clocks
 detailed_placement
 set ::clock_tree_built 1
@@ -334,17 +310,6 @@ proc strip_arrival {} {
     return [lindex [measure_tree slow] 2]
 }
 
-proc sram_arrival {} {
-    global sram_pins
-    estimate_parasitics -placement
-    sta::worst_slack -max
-    set times {}
-    foreach iterm $sram_pins {
-        lappend times [arrival_ps [[$iterm getInst] getName]/clk slow]
-    }
-    return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-}
-
 # Delay the strip's tree until its registers meet the tile registers, whose
 # clock is the tile pin's arrival plus the tile's own insertion delay
 set strip_net [odb::dbNet_create $block clk_strip]
@@ -365,17 +330,134 @@ puts [format "Clock: %d delay buffers take the strip registers to %.1f ps, %.1f 
     $delays $strip_mean [expr {$strip_mean - $target}]]
 
 # Clock the SRAMs ahead of the strip's registers, because each SRAM input
-# has a 50 ps hold time that would otherwise take hold buffers
+# has a 50 ps hold time that would otherwise take hold buffers (design
+# review R7). Each column's SRAMs hang on the strip's register tree, one
+# buffer a column, at the node of its manager's clock path that lies
+# top_sram_lead ahead of the strip's registers, so that the lead follows the
+# tree at both corners. A branch of their own from the trunk's tap, with 15
+# delay buffers, led by 49 ps at SS but lagged the manager's registers by
+# 61 ps at FF (run top-6), which failed the SRAM inputs' hold by up to 140 ps.
 set sram_target [expr {$strip_mean - $top_sram_lead}]
-lassign [delay_branch $sram_net clock_sram_delay $tap_x [expr {$tap_y + 2}] $sram_target sram_arrival] delays sram_mean
-puts [format "Clock: %d delay buffers take the SRAMs to %.1f ps, %.1f ps ahead of the strip registers" \
-    $delays $sram_mean [expr {$strip_mean - $sram_mean}]]
+set sram_by_column {}
+foreach iterm $sram_pins {
+    regexp {column(\d)} [[$iterm getInst] getName] -> column
+    dict lappend sram_by_column $column $iterm
+}
+
+# The clock nets from a register of a column's manager up to the strip's
+# tree root, with the arrival at each at SS. A net below a clock gate is
+# left out, since an SRAM there would stop with the gate.
+proc manager_clock_path {column} {
+    global block
+    set reference ""
+    foreach inst [$block getInsts] {
+        # Hierarchical names escape their separators in the database
+        if {[string match "column${column}/manager/even_address_q*" [string map {\\ {}} [$inst getName]]]} {
+            set reference $inst
+            break
+        }
+    }
+    if {$reference eq ""} { error "Clock: no address register in column $column's manager" }
+    set net [[$reference findITerm CLK] getNet]
+    set path {}
+    while 1 {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            set path {}
+            set net [[$inst findITerm CLK] getNet]
+            continue
+        }
+        if {![regexp {^BUF} $master]} { error "Clock: [$inst getName] ($master) on column $column's clock path" }
+        lappend path [list $net [arrival_ps [$inst getName]/Y slow]]
+        if {[string match clock_strip_* [$inst getName]]} break
+        set net [[$inst findITerm A] getNet]
+    }
+    return $path
+}
+
+proc column_sram_arrival {iterms} {
+    estimate_parasitics -placement
+    sta::worst_slack -max
+    set times {}
+    foreach iterm $iterms {
+        lappend times [arrival_ps [[$iterm getInst] getName]/clk slow]
+    }
+    return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+estimate_parasitics -placement
+sta::worst_slack -max
+set sram_delays 0
+dict for {column iterms} $sram_by_column {
+    set path [manager_clock_path $column]
+    set xs {}
+    set ys {}
+    foreach iterm $iterms {
+        lassign [pin_centre $iterm] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    # Take the latest node that leaves room for the column's buffer, and go
+    # one node nearer the root while the SRAMs still arrive late
+    set index 0
+    while {$index < [llength $path] - 1 && [lindex $path $index 1] > $sram_target - 20.0} {
+        incr index
+    }
+    set buffer [add_buffer clock_sram_column$column $top_trunk_buffer $x $y [lindex $path $index 0]]
+    set net [add_clock_net clk_sram_column$column $buffer]
+    foreach iterm $iterms { $iterm connect $net }
+    detailed_placement
+    set arrival [column_sram_arrival $iterms]
+    while {$arrival > $sram_target + 10.0 && $index < [llength $path] - 1} {
+        incr index
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect [lindex $path $index 0]
+        set arrival [column_sram_arrival $iterms]
+    }
+    set node [[[lindex $path $index 0] getFirstOutput] getInst]
+    puts [format "Clock: column %d path %s, SRAMs at %.1f ps below %s, target %.1f ps" $column \
+        [join [lmap step $path {format %.1f [lindex $step 1]}] /] $arrival [$node getName] $sram_target]
+    # Delay the column's buffer at its input, so that the SRAMs keep the
+    # column's strong buffer as their driver. A delay buffer is added only
+    # where the SRAMs arrive more than half a buffer early; a buffer adds
+    # about 25 ps at SS (run top-7).
+    set delays 0
+    set step 25.0
+    while {$sram_target - $arrival > $step / 2} {
+        set before $arrival
+        set input [$buffer findITerm A]
+        set feed [$input getNet]
+        $input disconnect
+        set delay [add_buffer clock_sram_delay_c${column}_$delays $top_delay_buffer $x $y $feed]
+        $input connect [add_clock_net clock_sram_delay_c${column}_${delays}_out $delay]
+        incr delays
+        detailed_placement
+        set arrival [column_sram_arrival $iterms]
+        set step [expr {$arrival - $before}]
+        if {$step <= 0} { error "Clock: a delay buffer in column $column's SRAM branch did not add delay" }
+        if {$delays > $top_max_delay_buffers} { error "Clock: column $column's SRAMs need more than $top_max_delay_buffers delay buffers" }
+    }
+    incr sram_delays $delays
+    puts [format "Clock: column %d SRAMs hang below %s with %d delay buffers, at %.1f ps, %.1f ps ahead of the strip registers" \
+        $column [$node getName] $delays $arrival [expr {$strip_mean - $arrival}]]
+}
 
 # Report both corners
 foreach corner {slow fast} {
     lassign [measure_tree $corner] pin_mean pin_spread strip_mean
-    puts [format "Clock: %s tile pins %.1f ps (spread %.1f ps), tile registers %.1f ps, strip registers %.1f ps" \
-        $corner $pin_mean $pin_spread [expr {$pin_mean + [dict get $tile_latency $corner]}] $strip_mean]
+    set times {}
+    foreach iterm $sram_pins {
+        lappend times [arrival_ps [[$iterm getInst] getName]/clk $corner]
+    }
+    set sram_mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    puts [format "Clock: %s tile pins %.1f ps (spread %.1f ps), tile registers %.1f ps, strip registers %.1f ps, SRAMs %.1f ps (%.1f to %.1f ps)" \
+        $corner $pin_mean $pin_spread [expr {$pin_mean + [dict get $tile_latency $corner]}] $strip_mean \
+        $sram_mean [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
 }
 
 # Keep the trunk's buffers where they stand from here on

@@ -34,17 +34,25 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS)/6_grt_congestion_design.rpt
 
-# Repair setup, then hold in both modes
-estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin $top_hold_margin
-unset_case_analysis [get_ports scan_en]
-estimate_parasitics -global_routing
-repair_timing -hold -hold_margin $top_hold_margin
-set_case_analysis 0 [get_ports scan_en]
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS)/6_grt_congestion_timing.rpt
+# TOP_GRT_REPAIR=design stops after the slew repair, for a first routed top
+# whose timing misses sign-off is to measure: in runs top-6 and top-7 the
+# hold repair below had made no step after 55 minutes, and after at least
+# 10 when it was stopped.
+set repair_timing [expr {![info exists ::env(TOP_GRT_REPAIR)] || $::env(TOP_GRT_REPAIR) ne "design"}]
+
+# Repair setup, then hold. Hold is repaired with the scan enable held at 0,
+# as sign-off holds it in both modes, and may cost setup: the strip's
+# register tree spreads over about 150 ps, so that many paths need hold
+# buffers where setup is also short, and a hold repair that kept setup made
+# no step in 55 minutes (run top-6).
+if {$repair_timing} {
+    estimate_parasitics -global_routing
+    repair_timing -setup -repair_tns 100
+    repair_timing -hold -hold_margin $top_hold_margin -allow_setup_violations
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $::env(REPORTS)/6_grt_congestion_timing.rpt
+}
 check_placement -verbose
 
 write_db $::env(OUTPUT)
