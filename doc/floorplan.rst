@@ -153,8 +153,8 @@ Channel                  5 um             at most 10 um by the specification
 Column pitch             129.600 um       124.416 + 5, on 0.432 um
 Row pitch                185.760 um       180.630 + 5, on 0.54 um
 Strip height             89.1 um          stack SRAMs (84 um) and margins,
-                                          and 14.04 um of gap between the
-                                          stack SRAMs (run top-6)
+                                          and 14.16 um of gap between the
+                                          stack SRAMs (run top-7)
 Top die                  523.584 x        4 pitches and a channel; strip,
                          837.540 um       4 row pitches and a channel
 Aspect                   1.600            target 1.6
@@ -188,20 +188,26 @@ between the two pin edges.
 SRAM                              Orientation  Position in column k (tile at x_k)
 ================================  ===========  ======================================
 Record, ``fakeram7_64x256``       MY           left edge at x_k, top edge 8 rows
-                                               below the strip's top
+                                               below the strip's top, bottom edge
+                                               on a multiple of 2.16 um
 Stack even, ``fakeram_256x64``    R0           right edge at the tile's right edge,
                                                on the core's bottom edge
-Stack odd, ``fakeram_256x64``     R0           14.04 um above the even stack SRAM
+Stack odd, ``fakeram_256x64``     R0           14.16 um above the even stack SRAM
 ================================  ===========  ======================================
 
-The 14.04-um gap between the stack SRAMs is the strip's only passage across
+The gap between the stack SRAMs is the strip's only passage across
 a column's east edge below M6. The SRAMs block M1 to M4, and stacked flush
 they formed a wall over the strip's whole height. Run top-5's global route
 overflowed over that wall (5,694 in all, nearly all of it over column 2's
 pair), and run top-6, with the gap, routed globally without overflow. The
-gap raises the array by as much, so the die of run top-6 is 530.496 x
-862.380 um (1.626 tall per wide) with the tile outline of run tile-6
-(126.090 x 183.330 um).
+gap raises the array by as much. Run top-6 had a gap of 14.04 um, which
+left the odd stack SRAM's pins half an M4 track off (its bottom edge at
+58.20 um), and run top-7's detailed route stopped on them (DRT-0418 and
+DRT-0255). Every SRAM's bottom edge now stands on a multiple of 2.16 um,
+the least common multiple of the row height (0.27 um) and the M4 pitch
+(0.048 um), which a gap of 14.16 um gives, and the floorplan stage stops on
+any SRAM pin off its tracks. The die is then 530.496 x 862.920 um (1.627
+tall per wide) with the tile outline of run tile-6 (126.090 x 183.330 um).
 
 With the tile width above, the manager channel between the pin edges is
 124.416 - 33.25 - 16.72 = 74.45 um wide, far above the 15 um that the

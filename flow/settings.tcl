@@ -10,8 +10,10 @@ set strip_height 89.1
 # Gap between each column's two stack SRAMs at the top, which raises the
 # array by as much. Stacked flush, the pair is a wall over the strip's whole
 # height that only M6 crosses, and the top's global route overflowed over it
-# (run top-5).
-set top_stack_gap 14.04
+# (run top-5). The odd SRAM's y must stay on a multiple of 2.16 um, on both
+# the rows and the M4 tracks of its pins: a gap of 14.04 um left every pin
+# half a track off, and the detailed route stopped on them (run top-7).
+set top_stack_gap 14.16
 set top_aspect 1.6
 set column_pitch_grid 0.432
 

@@ -74,6 +74,47 @@ for {set column 0} {$column < 4} {incr column} {
 # between them. A gap of top_stack_gap between the stack SRAMs lets the
 # routes across the strip pass on M2 and M4 too.
 set dbu [$block getDefUnits]
+
+# Stop on an SRAM signal pin whose centre is off its layer's routing tracks
+# (the pins run along one edge on M4, at the track pitch). With a stack gap
+# of 14.04 um every stack_odd pin stood half a track off, and the detailed
+# route stopped on them (DRT-0418, DRT-0255, run top-7).
+proc check_sram_pins_on_tracks {block} {
+    set off 0
+    set checked 0
+    foreach inst [$block getInsts] {
+        if {![string match fakeram* [[$inst getMaster] getName]]} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} continue
+            set layer "NULL"
+            foreach mpin [[$iterm getMTerm] getMPins] {
+                foreach box [$mpin getGeometry] {
+                    if {[$box getTechLayer] ne "NULL"} { set layer [$box getTechLayer] }
+                }
+            }
+            if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} continue
+            set grid [$block findTrackGrid $layer]
+            set rect [$iterm getBBox]
+            if {[$layer getDirection] eq "HORIZONTAL"} {
+                set centre [expr {([$rect yMin] + [$rect yMax]) / 2}]
+                set tracks [$grid getGridY]
+            } else {
+                set centre [expr {([$rect xMin] + [$rect xMax]) / 2}]
+                set tracks [$grid getGridX]
+            }
+            set pitch [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
+            incr checked
+            if {($centre - [lindex $tracks 0]) % $pitch != 0} {
+                if {$off < 5} { puts "Floorplan: [$inst getName]/[[$iterm getMTerm] getName] is off the [$layer getName] tracks" }
+                incr off
+            }
+        }
+    }
+    if {$checked == 0} { error "Floorplan: no SRAM pin was checked against the tracks" }
+    if {$off} { error "Floorplan: $off of $checked SRAM pins are off their tracks" }
+    puts "Floorplan: all $checked SRAM pins are on their tracks"
+}
+
 proc place_sram {column name x y orientation} {
     global block dbu
     foreach inst [$block getInsts] {
@@ -95,7 +136,9 @@ set stack_height [expr {[$stack_master getHeight] / 1000.0}]
 foreach x $column_x column {0 1 2 3} {
     set record_x [expr {round($x / 0.048) * 0.048}]
     set record_y [expr {$array_bottom - $record_height - 8 * $row_height}]
-    set record_y [expr {floor($record_y / $row_height) * $row_height}]
+    # On both the rows and the M4 tracks of the SRAM's pins: 2.16 um is the
+    # least common multiple of the row height and the M4 pitch
+    set record_y [expr {floor($record_y / 2.16) * 2.16}]
     place_sram $column record_sram $record_x $record_y MY
     set stack_x [expr {$x + $tile_width - $stack_width}]
     set stack_x [expr {floor($stack_x / 0.048) * 0.048}]
@@ -106,6 +149,7 @@ foreach x $column_x column {0 1 2 3} {
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} { $inst setPlacementStatus FIRM }
 }
+check_sram_pins_on_tracks $block
 
 # Cut the rows under the macros and their halos
 cut_rows -halo_width_x $sram_halo -halo_width_y $sram_halo
