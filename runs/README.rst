@@ -57,6 +57,10 @@ top-5          global route,    not run   not run      not run  5,694      not r
                failed                                           [17]
 top-6          global route,    -321.7    not run      -156.8   0          not run  8,855.7     86,619    ``top-6.rst``
                in repair        [18]                   [18]                         [19]        [19]
+tile-9         sign-off [20]    -50.5     -1.40        +4.7     0 [6]      0 [21]   11,965      not run   ``tile-9.rst``
+                                [15]      [15]         [15]                         [7]
+top-7          detailed route,  -300.1    -44.41       -153.8   0          not run  8,413.9     54,150    ``top-7.rst``
+               failed [22]      [18]      [18]         [18]                         [7]         [7]
 =============  ===============  ========  ===========  =======  =========  =======  ==========  ========  ==========================
 
 [1] With ideal wires on the power grid database; placement stopped before its
@@ -81,23 +85,29 @@ internal and output misses at SS. [16] Placed cells with taps and fill
 excluded, in the final netlist. [17] Total overflow after two iterations of
 a diagnostic global route; the stage's own 50 iterations did not clear it.
 [18] Before repair, on global-route parasitics with both corners loaded and
-the clk-aclk crossings left out. [19] At placement.
+the clk-aclk crossings left out. [19] At placement. [20] ECO on run 8's
+routed tile, routed again in full, final, GDS, views and a whole
+``signoff`` run. [21] Router markers in ``signoff``'s routing check.
+[22] Stopped in pin access on SRAM pins off their M4 tracks; the global
+route's figures, without setup or hold repair.
 
 ``signoff.csv`` holds the main figures of the last whole ``signoff`` run
-and is written by ``signoff run --record`` (run tile-8). ``tile-8-signoff.txt``
-is that run's one-line verdict for each check.
+and is written by ``signoff run --record`` (run tile-9). ``tile-9-signoff.txt``
+is that run's one-line verdict for each check (``tile-8-signoff.txt`` for
+run 8).
 
 Open items
 ----------
 
-- The tile's route stops at five router passes, with 3 markers left in
-  ``signoff``'s routing check; the one-call route of the flow has not run to
-  its end. Its ECO (setup -18.5 ps, hold -0.8 ps, the tie cell's slew) was stopped
-  in its detailed route at 992,169 markers (``tile-8.rst``).
+- The tile's sign-off (run tile-9) fails on slack (-50.5 ps at SS after the
+  ECO's full reroute) and on the four unbuffered scan outputs.
+- The tile's ECO routes the tile again in full (89 minutes), since a route
+  of the changed nets alone diverged on wires it had kept; the cause is not
+  known.
 - The tile is about 97,000 cells placed, against the plan's 26,000 and the
   locked limit of 52,000 cells. Its outline follows the netlist.
-- The top's global route has no overflow since the stack SRAMs were parted
-  (``top-5.rst``, ``top-6.rst``), but its repair had not ended, and its tree
-  is to be balanced again to the routed tile's views.
+- The top has not been routed in detail. Its global route has no overflow,
+  but its setup (-300.1 ps) and hold (-153.8 ps, 3,407 endpoints) were not
+  repaired: the hold repair makes no step on the strip's register tree.
 - The top is about 49,000 cells against the plan's 15,000 and the size
   check's 45,000.
