@@ -94,6 +94,14 @@ tile-grt: tile-cts
 	    $(OPENROAD) flow/scripts/grt.tcl 2>&1 | tee $(TILE)/logs/6_grt.log)
 	$(call check_sdc_log,$(TILE)/logs/6_grt.log)
 
+# Buffers for the input ports under case analysis, on the global routes.
+# Placement buffers them already (place.tcl), and this stage then passes
+# the database through unchanged.
+tile-ports: tile-grt
+	$(call run_stage,$(TILE)/6_ports.stamp,$(TILE)/6_grt.odb flow/scripts/port_buffers.tcl $(STAGE_SCRIPTS) $(TILE_SDC),\
+	    LEVEL=tile INPUT=$(TILE)/6_grt.odb SDC=constraints/ciu_tile.func.sdc OUTPUT=$(TILE)/6_ports.odb \
+	    $(OPENROAD) flow/scripts/port_buffers.tcl 2>&1 | tee $(TILE)/logs/6_ports.log)
+
 # The router sets its own thread count (tile_route_threads). The route runs
 # in one call: a second call on a partial database redid pin access, which
 # left 1,054 markers at the pins and stopped on a pin without access
