@@ -93,9 +93,6 @@ module ciu_manager (
     reg  [1:0]  result_kind_q;
     reg  [5:0]  result_slot_q;
     reg  [74:0] result_payload_q;
-    reg  [3:0]  result_depth_q;
-    reg  [9:0]  result_steps_q;
-    reg         steps_exhausted_q;
 
     // column base result register
     ciu_clock_gate result_gate (
@@ -115,30 +112,30 @@ module ciu_manager (
         end
     end
 
-    // Read the job's depth and steps with the result, from the slot that
-    // arrives. A job has one step in flight, so neither changes until its
-    // own update.
     always @(posedge result_clk) begin
         result_payload_q <= result_in[74:0];
         result_kind_q <= result_in[76:75];
         result_slot_q <= result_in[82:77];
-        result_depth_q <= result_depth;
-        result_steps_q <= result_steps;
-        steps_exhausted_q <= result_steps == 10'd1;
     end
 
-    assign result_slot = result_in[82:77];
+    // Read the job's depth and steps from the registered slot, so that the
+    // slot table's 64-way read does not follow the result's path from the
+    // tile. A job has one step in flight, and only its own update or a new
+    // allocation writes its slot, so the read returns what it held when the
+    // result arrived.
+    assign result_slot = result_slot_q;
+    wire        steps_exhausted = result_steps == 10'd1;
 
     // apply the result to the job's stack
     wire        kind_drop = result_kind_q == KIND_DROP;
     wire        kind_continue = result_kind_q == KIND_CONTINUE;
     wire        kind_split = result_kind_q == KIND_SPLIT;
     wire        kind_hit = result_kind_q == KIND_HIT;
-    wire [2:0]  level = result_depth_q[2:0] - 3'd1;
+    wire [2:0]  level = result_depth[2:0] - 3'd1;
     wire        split_top = kind_split && (level == 3'd7);
     wire        split_both = kind_split && !split_top;
-    wire [3:0]  depth_after_step = (kind_drop || kind_hit) ? result_depth_q - 4'd1 : split_both ? result_depth_q + 4'd1 : result_depth_q;
-    wire        discard = steps_exhausted_q && (depth_after_step != 4'd0);
+    wire [3:0]  depth_after_step = (kind_drop || kind_hit) ? result_depth - 4'd1 : split_both ? result_depth + 4'd1 : result_depth;
+    wire        discard = steps_exhausted && (depth_after_step != 4'd0);
     wire [3:0]  depth_next = discard ? 4'd0 : depth_after_step;
     wire [2:0]  first_level = discard ? 3'd0 : level;
     wire [2:0]  second_level = level + 3'd1;
@@ -188,7 +185,7 @@ module ciu_manager (
         update_slot <= result_slot_q;
         update_state <= state_next;
         update_depth <= depth_next;
-        update_steps <= result_steps_q - 10'd1;
+        update_steps <= result_steps - 10'd1;
         update_incomplete <= split_top || discard;
         update_hit_found <= kind_hit;
         even_address_q <= {result_slot_q, even_first ? first_level[2:1] : second_level[2:1]};
