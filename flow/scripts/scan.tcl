@@ -56,6 +56,29 @@ proc move_port_to_net {port net} {
     }
 }
 
+# Put a buffer between an output port and its net, at the cell that drives
+# the net, so that the port's load and wire are not on that cell's output
+# (the chain's last flip-flop also drives its own logic). Placement
+# legalizes it.
+proc buffer_output_port {port buffer_cell driver} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $port]
+    set net [$bterm getNet]
+    set master [[ord::get_db] findMaster $buffer_cell]
+    if {$master eq "NULL"} { error "Scan: no cell $buffer_cell" }
+    set name [string map {[ _ ] _} $port]
+    set inst [odb::dbInst_create $block $master ${name}_buffer]
+    set out [odb::dbNet_create $block ${name}_buffered]
+    $bterm disconnect
+    $bterm connect $out
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} { $iterm connect $net }
+        if {[$iterm isOutputSignal]} { $iterm connect $out }
+    }
+    $inst setLocation {*}[$driver getLocation]
+    $inst setPlacementStatus PLACED
+}
+
 # Stitch the scan flops into chains by location. Each chain takes one strip
 # of the outline, from left to right, and runs north (up) or south (down)
 # through it in rows, turning at the end of each row.
@@ -112,6 +135,7 @@ proc stitch_scan_chains {chains} {
             }
         }
         move_port_to_net $scan_out $previous
+        buffer_output_port $scan_out $::port_buffer_cell [lindex $keyed end 0]
         puts "Scan: chain $scan_in -> $scan_out ($direction) holds [llength $keyed] flip-flops"
     }
 }
