@@ -40,7 +40,7 @@ endef
 .PHONY: help
 help:
 	@echo "Tile:  make tile-synth tile-floorplan tile-pdn tile-place tile-cts tile-grt tile-ports tile-route tile-eco tile-final tile-gds tile-views"
-	@echo "       make tile-route-estimate tile-picture tile-picture-routed"
+	@echo "       make tile-route-estimate tile-picture tile-picture-routed tile-views-early"
 	@echo "Top:   make top-synth top-floorplan top-pdn top-place top-cts top-ports top-grt top-route top-final top-gds top-views"
 	@echo "       make top-power-sources top-route-estimate top-picture"
 	@echo "CI:    make ci-flow check-floorplan"
@@ -55,7 +55,7 @@ TILE_ORFS_RESULTS := $(TILE_ORFS)/results/asap7/ciu_tile/base
 TILE_ROUTE_SCRIPTS := $(STAGE_SCRIPTS) flow/scripts/figures.tcl
 
 .PHONY: tile-synth tile-floorplan tile-pdn tile-place tile-cts tile-grt tile-ports tile-route tile-eco tile-final tile-gds tile-views
-.PHONY: tile-route-estimate tile-picture tile-picture-routed
+.PHONY: tile-route-estimate tile-picture tile-picture-routed tile-views-early
 
 tile-synth:
 	$(call run_stage,$(TILE)/1_synth.stamp,$(TILE_RTL) $(TILE_SDC) flow/tile/config.mk,\
@@ -122,9 +122,13 @@ tile-eco: tile-route
 	    $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(TILE)/logs/6_eco.log)
 	$(call check_sdc_log,$(TILE)/logs/6_eco.log)
 
-tile-final: tile-eco
-	$(call run_stage,$(TILE)/6_final.stamp,$(TILE)/6_eco.odb flow/scripts/final.tcl $(STAGE_SCRIPTS),\
-	    INPUT=$(TILE)/6_eco.odb FINAL=$(TILE)/6_final \
+# The final stage takes the ECO's database, or with TILE_FINAL_FROM=route
+# the first route's, without the ECO's 90 minutes or more: in run tile-9 the
+# ECO's full reroute ended 32 ps worse in setup than the route before it.
+TILE_FINAL_FROM ?= eco
+tile-final: tile-$(TILE_FINAL_FROM)
+	$(call run_stage,$(TILE)/6_final.stamp,$(TILE)/6_$(TILE_FINAL_FROM).odb flow/scripts/final.tcl $(STAGE_SCRIPTS),\
+	    INPUT=$(TILE)/6_$(TILE_FINAL_FROM).odb FINAL=$(TILE)/6_final \
 	    $(OPENROAD) flow/scripts/final.tcl 2>&1 | tee $(TILE)/logs/6_final.log)
 
 tile-gds: tile-final
@@ -139,6 +143,17 @@ tile-views: tile-final
 	        CORNER=$${view%:*} ROLE=$${view#*:} INPUT=$(TILE)/6_final.odb SPEF=$(TILE)/6_final.$${view%:*}.spef \
 	        SDC=constraints/ciu_tile.func.sdc VIEWS=$(TILE)/views \
 	        $(OPENROAD) flow/scripts/views.tcl 2>&1 | tee $(TILE)/logs/views_$${view#*:}.log || exit 1; \
+	    done)
+
+# Early views from the tile's clock tree database, on placement estimates,
+# for a first pass at the top while the tile is routed (TILE_VIEWS_DIR)
+tile-views-early: tile-cts
+	$(call run_stage,$(TILE)/views_early.stamp,$(TILE)/5_cts.odb flow/scripts/views.tcl $(STAGE_SCRIPTS) $(TILE_SDC),\
+	    mkdir -p $(TILE)/views_early && \
+	    for view in SS:slow TT:typical FF:fast; do \
+	        CORNER=$${view%:*} ROLE=$${view#*:} INPUT=$(TILE)/5_cts.odb \
+	        SDC=constraints/ciu_tile.func.sdc VIEWS=$(TILE)/views_early \
+	        $(OPENROAD) flow/scripts/views.tcl 2>&1 | tee $(TILE)/logs/views_early_$${view#*:}.log || exit 1; \
 	    done)
 
 tile-route-estimate: tile-place
@@ -156,13 +171,20 @@ tile-picture-routed: tile-final
 # Top
 
 TOP := $(BUILD)/ciu_top
+
+# The tile's views that the top is built on. A first pass at the top may
+# start on views written from an unrouted tile (views.tcl without a SPEF)
+# with TILE_VIEWS_DIR set to their folder and TOP_TILE_DEP empty; the
+# stages are redone once the routed tile's views differ in content.
+TILE_VIEWS_DIR ?= $(TILE)/views
+TOP_TILE_DEP ?= tile-views
 TOP_RTL := $(sort $(wildcard rtl/top/*.v)) $(wildcard rtl/common/*.v)
 TOP_SDC := constraints/ciu_top.func.sdc constraints/ciu_top.shift.sdc constraints/ciu_top.common.sdc
 TOP_ORFS := $(abspath $(TOP))/orfs
 TOP_ORFS_RESULTS := $(TOP_ORFS)/results/asap7/ciu_top/base
-TILE_VIEWS := $(TILE)/views/ciu_tile.lef $(TILE)/views/ciu_tile_slow.lib
+TILE_VIEWS := $(TILE_VIEWS_DIR)/ciu_tile.lef $(TILE_VIEWS_DIR)/ciu_tile_slow.lib
 PLATFORM_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
-TOP_EXTRA_LIBS := $(PLATFORM_LIB)/fakeram7_64x256.lib $(PLATFORM_LIB)/fakeram_256x64.lib $(TILE)/views/ciu_tile_slow.lib
+TOP_EXTRA_LIBS := $(PLATFORM_LIB)/fakeram7_64x256.lib $(PLATFORM_LIB)/fakeram_256x64.lib $(TILE_VIEWS_DIR)/ciu_tile_slow.lib
 
 .PHONY: top-synth top-floorplan top-pdn top-place top-cts top-ports top-grt top-route top-final top-gds top-power-sources
 .PHONY: top-route-estimate top-picture
@@ -173,14 +195,14 @@ top-synth:
 	$(call run_stage,$(TOP)/1_synth.stamp,$(TOP_RTL) $(TILE_RTL) $(TOP_SDC) flow/top/config.mk,\
 	    rm -rf $(TOP_ORFS) && mkdir -p $(TOP)/reports $(TOP)/logs && \
 	    $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/top/config.mk) \
-	        WORK_HOME=$(TOP_ORFS) FLOW_VARIANT=base NUM_CORES=$(NUM_CORES) TILE_VIEWS=$(abspath $(TILE)/views) \
+	        WORK_HOME=$(TOP_ORFS) FLOW_VARIANT=base NUM_CORES=$(NUM_CORES) TILE_VIEWS=$(abspath $(TILE_VIEWS_DIR)) \
 	        DONT_USE_CELLS='$(SYNTH_DONT_USE)' $(TOP_ORFS_RESULTS)/1_2_yosys.v 2>&1 | tee $(TOP)/logs/1_synth.log && \
 	    cp $(TOP_ORFS_RESULTS)/1_2_yosys.v $(TOP)/1_synth.v && \
 	    cp $(TOP_ORFS)/reports/asap7/ciu_top/base/synth_stat.txt $(TOP)/reports/1_synth_stat.txt)
 
-top-floorplan: top-synth tile-views
+top-floorplan: top-synth $(TOP_TILE_DEP)
 	$(call run_stage,$(TOP)/2_floorplan.stamp,$(TOP)/1_synth.v $(TILE_VIEWS) flow/scripts/top_floorplan.tcl $(STAGE_SCRIPTS),\
-	    NETLIST=$(TOP)/1_synth.v TILE_LEF=$(TILE)/views/ciu_tile.lef OUTPUT=$(TOP)/2_floorplan.odb \
+	    NETLIST=$(TOP)/1_synth.v TILE_LEF=$(TILE_VIEWS_DIR)/ciu_tile.lef OUTPUT=$(TOP)/2_floorplan.odb \
 	    EXTRA_LIBS='$(TOP_EXTRA_LIBS)' \
 	    $(OPENROAD) flow/scripts/top_floorplan.tcl 2>&1 | tee $(TOP)/logs/2_floorplan.log)
 
@@ -198,13 +220,13 @@ top-place: top-pdn
 
 # Top stages after placement, with both corners of the SRAMs and tiles
 TOP_ROUTE_SCRIPTS := $(STAGE_SCRIPTS) flow/scripts/figures.tcl flow/scripts/route_common.tcl
-TILE_TIMING_VIEWS := $(TILE)/views/ciu_tile_slow.lib $(TILE)/views/ciu_tile_fast.lib \
-    $(TILE)/views/ciu_tile_slow.latency $(TILE)/views/ciu_tile_fast.latency
+TILE_TIMING_VIEWS := $(TILE_VIEWS_DIR)/ciu_tile_slow.lib $(TILE_VIEWS_DIR)/ciu_tile_fast.lib \
+    $(TILE_VIEWS_DIR)/ciu_tile_slow.latency $(TILE_VIEWS_DIR)/ciu_tile_fast.latency
 SRAM_LIBS := $(PLATFORM_LIB)/fakeram7_64x256.lib $(PLATFORM_LIB)/fakeram_256x64.lib
-TOP_LIBS_ENV := SRAM_LIBS='$(SRAM_LIBS)' TILE_VIEWS=$(TILE)/views
+TOP_LIBS_ENV := SRAM_LIBS='$(SRAM_LIBS)' TILE_VIEWS=$(TILE_VIEWS_DIR)
 SRAM_LEFS := $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
 
-top-cts: top-place tile-views
+top-cts: top-place $(TOP_TILE_DEP)
 	$(call run_stage,$(TOP)/5_cts.stamp,$(TOP)/4_place.odb flow/scripts/top_cts.tcl $(TOP_ROUTE_SCRIPTS) $(TOP_SDC) $(TILE_TIMING_VIEWS),\
 	    INPUT=$(TOP)/4_place.odb SDC=constraints/ciu_top.func.sdc OUTPUT=$(TOP)/5_cts.odb REPORTS=$(TOP)/reports $(TOP_LIBS_ENV) \
 	    $(OPENROAD) flow/scripts/top_cts.tcl 2>&1 | tee $(TOP)/logs/5_cts.log)
@@ -238,8 +260,8 @@ top-final: top-route
 
 # The SRAMs are black boxes in the GDS, as their kit gives no layout
 top-gds: top-final tile-gds
-	$(call run_stage,$(TOP)/6_gds.stamp,$(TOP)/6_final.def $(TILE)/6_final.gds $(TILE)/views/ciu_tile.lef flow/scripts/gds.py,\
-	    TOP=ciu_top DEF=$(TOP)/6_final.def GDS=$(TOP)/6_final.gds MACRO_LEFS='$(TILE)/views/ciu_tile.lef $(SRAM_LEFS)' \
+	$(call run_stage,$(TOP)/6_gds.stamp,$(TOP)/6_final.def $(TILE)/6_final.gds $(TILE_VIEWS_DIR)/ciu_tile.lef flow/scripts/gds.py,\
+	    TOP=ciu_top DEF=$(TOP)/6_final.def GDS=$(TOP)/6_final.gds MACRO_LEFS='$(TILE_VIEWS_DIR)/ciu_tile.lef $(SRAM_LEFS)' \
 	    MACRO_GDS=$(TILE)/6_final.gds BLACK_BOXES='fakeram7_64x256 fakeram_256x64' \
 	    klayout -b -r flow/scripts/gds.py 2>&1 | tee $(TOP)/logs/6_gds.log)
 

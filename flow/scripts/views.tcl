@@ -46,8 +46,23 @@ puts "Views: mean register clock arrival $latency ps at $corner"
 write_timing_model -library_name ${design}_$role -cell_name $design $::env(VIEWS)/${design}_$role.lib
 puts "Views: wrote ${design}_$role.lib at $corner"
 
-# Write the LEF once
+# Write the LEF once. A tile that is not routed yet has wires on only some
+# of its routing layers; an obstruction over the whole outline on each layer
+# up to its top routing layer, in this session alone, gives the abstract
+# that the routed tile will have, so that the top does not route over it.
 if {$corner eq "SS"} {
+    if {![info exists ::env(SPEF)] && $design eq "ciu_tile"} {
+        set block [ord::get_db_block]
+        set die [$block getDieArea]
+        set tech [[ord::get_db] getTech]
+        set top_level [[$tech findLayer $tile_max_layer] getRoutingLevel]
+        foreach layer [$tech getLayers] {
+            set level [$layer getRoutingLevel]
+            if {$level < 1 || $level > $top_level} continue
+            odb::dbObstruction_create $block $layer [$die xMin] [$die yMin] [$die xMax] [$die yMax]
+        }
+        puts "Views: unrouted tile, layers up to $tile_max_layer marked occupied"
+    }
     write_abstract_lef -bloat_occupied_layers $::env(VIEWS)/$design.lef
     puts "Views: wrote $design.lef"
 }
