@@ -337,7 +337,13 @@ puts [format "Clock: %d delay buffers take the strip registers to %.1f ps, %.1f 
 # tree at both corners. A branch of their own from the trunk's tap, with 15
 # delay buffers, led by 49 ps at SS but lagged the manager's registers by
 # 61 ps at FF (run top-6), which failed the SRAM inputs' hold by up to 140 ps.
-set sram_target [expr {$strip_mean - $top_sram_lead}]
+#
+# The lead is set at FF, where the SRAM inputs' hold is judged. Set at SS
+# it was 59.0 ps there and 9.8 ps at FF (run top-7), since the cells speed
+# up at FF and the SRAM branch's long wire does not.
+set sram_corner fast
+lassign [measure_tree $sram_corner] - - strip_mean_fast
+set sram_target [expr {$strip_mean_fast - $top_sram_lead}]
 set sram_by_column {}
 foreach iterm $sram_pins {
     regexp {column(\d)} [[$iterm getInst] getName] -> column
@@ -371,7 +377,7 @@ proc manager_clock_path {column} {
             continue
         }
         if {![regexp {^BUF} $master]} { error "Clock: [$inst getName] ($master) on column $column's clock path" }
-        lappend path [list $net [arrival_ps [$inst getName]/Y slow]]
+        lappend path [list $net [arrival_ps [$inst getName]/Y $::sram_corner]]
         if {[string match clock_strip_* [$inst getName]]} break
         set net [[$inst findITerm A] getNet]
     }
@@ -383,7 +389,7 @@ proc column_sram_arrival {iterms} {
     sta::worst_slack -max
     set times {}
     foreach iterm $iterms {
-        lappend times [arrival_ps [[$iterm getInst] getName]/clk slow]
+        lappend times [arrival_ps [[$iterm getInst] getName]/clk $::sram_corner]
     }
     return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 }
@@ -424,10 +430,11 @@ dict for {column iterms} $sram_by_column {
         [join [lmap step $path {format %.1f [lindex $step 1]}] /] $arrival [$node getName] $sram_target]
     # Delay the column's buffer at its input, so that the SRAMs keep the
     # column's strong buffer as their driver. A delay buffer is added only
-    # where the SRAMs arrive more than half a buffer early; a buffer adds
-    # about 25 ps at SS (run top-7).
+    # where the SRAMs arrive more than half a buffer early. A buffer added
+    # about 25 ps at SS (run top-7); 15 ps at FF is a first guess, which the
+    # first buffer's measured step replaces.
     set delays 0
-    set step 25.0
+    set step 15.0
     while {$sram_target - $arrival > $step / 2} {
         set before $arrival
         set input [$buffer findITerm A]
@@ -443,8 +450,8 @@ dict for {column iterms} $sram_by_column {
         if {$delays > $top_max_delay_buffers} { error "Clock: column $column's SRAMs need more than $top_max_delay_buffers delay buffers" }
     }
     incr sram_delays $delays
-    puts [format "Clock: column %d SRAMs hang below %s with %d delay buffers, at %.1f ps, %.1f ps ahead of the strip registers" \
-        $column [$node getName] $delays $arrival [expr {$strip_mean - $arrival}]]
+    puts [format "Clock: column %d SRAMs hang below %s with %d delay buffers, at %.1f ps, %.1f ps ahead of the strip registers at FF" \
+        $column [$node getName] $delays $arrival [expr {$strip_mean_fast - $arrival}]]
 }
 
 # Report both corners

@@ -34,21 +34,27 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS)/6_grt_congestion_design.rpt
 
-# TOP_GRT_REPAIR=design stops after the slew repair, for a first routed top
-# whose timing misses sign-off is to measure: in runs top-6 and top-7 the
-# hold repair below had made no step after 55 minutes, and after at least
-# 10 when it was stopped.
-set repair_timing [expr {![info exists ::env(TOP_GRT_REPAIR)] || $::env(TOP_GRT_REPAIR) ne "design"}]
-
-# Repair setup, then hold. Hold is repaired with the scan enable held at 0,
-# as sign-off holds it in both modes, and may cost setup: the strip's
-# register tree spreads over about 150 ps, so that many paths need hold
-# buffers where setup is also short, and a hold repair that kept setup made
-# no step in 55 minutes (run top-6).
-if {$repair_timing} {
+# Repair after the global route. TOP_GRT_REPAIR chooses how far:
+#   design  slew repair alone
+#   setup   and setup repair (the default)
+#   full    and hold repair, with the scan enable held at 0 as sign-off
+#           holds it, at the cost of setup where it must
+# The hold repair is not the default: in runs top-6 and top-7 it had made
+# no step after 55 minutes, and after at least 10 when it was stopped, on
+# over 3,000 endpoints behind the strip's register tree, whose spread is
+# about 100 ps. The hold misses stand open in sign-off until the tree is
+# balanced better.
+set repair_mode [expr {[info exists ::env(TOP_GRT_REPAIR)] ? $::env(TOP_GRT_REPAIR) : "setup"}]
+if {[lsearch -exact {design setup full} $repair_mode] < 0} {
+    error "Global route: TOP_GRT_REPAIR is $repair_mode, not design, setup or full"
+}
+puts "Global route: repair $repair_mode"
+if {$repair_mode ne "design"} {
     estimate_parasitics -global_routing
     repair_timing -setup -repair_tns 100
-    repair_timing -hold -hold_margin $top_hold_margin -allow_setup_violations
+    if {$repair_mode eq "full"} {
+        repair_timing -hold -hold_margin $top_hold_margin -allow_setup_violations
+    }
     global_route -start_incremental
     detailed_placement
     global_route -end_incremental -congestion_report_file $::env(REPORTS)/6_grt_congestion_timing.rpt
