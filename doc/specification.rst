@@ -407,7 +407,9 @@ Admission
 Work-list manager
   keeps each slot's state, stack depth, steps left, T and flags, the list of
   jobs ready to dispatch, and the credits. It writes results into the stack,
-  ahead of pops, and ends a job at the result that leaves its stack empty.
+  ahead of pops, and ends a job at the result that leaves its stack empty. A
+  result takes three cycles in the manager: the result register, the read
+  of its slot's depth and steps, and the stack write with the slot's update.
 
 Dispatcher
   pops a ready job's top interval, reads its record, joins them into a work

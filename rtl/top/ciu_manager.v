@@ -118,31 +118,64 @@ module ciu_manager (
         result_slot_q <= result_in[82:77];
     end
 
-    // Read the job's depth and steps from the registered slot, so that the
-    // slot table's 64-way read does not follow the result's path from the
-    // tile. A job has one step in flight, and only its own update or a new
+    // Read the job's depth and steps from the registered slot, in a cycle
+    // of its own, so that the slot table's 64-way read neither follows the
+    // result's path from the tile nor comes before the stack update in one
+    // cycle. A job has one step in flight, and only its own update or a new
     // allocation writes its slot, so the read returns what it held when the
     // result arrived.
     assign result_slot = result_slot_q;
-    wire        steps_exhausted = result_steps == 10'd1;
+
+    wire        step_clk;
+    reg         step_valid_q;
+    reg  [1:0]  step_kind_q;
+    reg  [5:0]  step_slot_q;
+    reg  [74:0] step_payload_q;
+    reg  [3:0]  step_depth_q;
+    reg  [9:0]  step_steps_q;
+
+    ciu_clock_gate step_gate (
+        .clk        (clk),
+        .enable     (result_valid_q),
+        .test_enable(scan_en),
+        .gated_clk  (step_clk)
+    );
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            step_valid_q <= 1'b0;
+        end else begin
+            step_valid_q <= result_valid_q;
+        end
+    end
+
+    always @(posedge step_clk) begin
+        step_payload_q <= result_payload_q;
+        step_kind_q <= result_kind_q;
+        step_slot_q <= result_slot_q;
+        step_depth_q <= result_depth;
+        step_steps_q <= result_steps;
+    end
+
+    wire        steps_exhausted = step_steps_q == 10'd1;
 
     // apply the result to the job's stack
-    wire        kind_drop = result_kind_q == KIND_DROP;
-    wire        kind_continue = result_kind_q == KIND_CONTINUE;
-    wire        kind_split = result_kind_q == KIND_SPLIT;
-    wire        kind_hit = result_kind_q == KIND_HIT;
-    wire [2:0]  level = result_depth[2:0] - 3'd1;
+    wire        kind_drop = step_kind_q == KIND_DROP;
+    wire        kind_continue = step_kind_q == KIND_CONTINUE;
+    wire        kind_split = step_kind_q == KIND_SPLIT;
+    wire        kind_hit = step_kind_q == KIND_HIT;
+    wire [2:0]  level = step_depth_q[2:0] - 3'd1;
     wire        split_top = kind_split && (level == 3'd7);
     wire        split_both = kind_split && !split_top;
-    wire [3:0]  depth_after_step = (kind_drop || kind_hit) ? result_depth - 4'd1 : split_both ? result_depth + 4'd1 : result_depth;
+    wire [3:0]  depth_after_step = (kind_drop || kind_hit) ? step_depth_q - 4'd1 : split_both ? step_depth_q + 4'd1 : step_depth_q;
     wire        discard = steps_exhausted && (depth_after_step != 4'd0);
     wire [3:0]  depth_next = discard ? 4'd0 : depth_after_step;
     wire [2:0]  first_level = discard ? 3'd0 : level;
     wire [2:0]  second_level = level + 3'd1;
     wire        first_write = kind_hit || ((kind_continue || kind_split) && !discard);
     wire        second_write = split_both && !discard;
-    wire [51:0] first_word = kind_hit ? result_payload_q[51:0] : split_both ? {2'd0, result_payload_q[74:25]} : {2'd0, result_payload_q[49:0]};
-    wire [51:0] second_word = {2'd0, result_payload_q[49:0]};
+    wire [51:0] first_word = kind_hit ? step_payload_q[51:0] : split_both ? {2'd0, step_payload_q[74:25]} : {2'd0, step_payload_q[49:0]};
+    wire [51:0] second_word = {2'd0, step_payload_q[49:0]};
     wire        even_first = first_write && !first_level[0];
     wire        odd_first = first_write && first_level[0];
     wire        even_write = even_first || (second_write && !second_level[0]);
@@ -160,7 +193,7 @@ module ciu_manager (
 
     ciu_clock_gate apply_gate (
         .clk        (clk),
-        .enable     (result_valid_q),
+        .enable     (step_valid_q),
         .test_enable(scan_en),
         .gated_clk  (apply_clk)
     );
@@ -173,23 +206,23 @@ module ciu_manager (
             overflow_event <= 1'b0;
             limit_event <= 1'b0;
         end else begin
-            update_valid <= result_valid_q;
-            even_write_q <= result_valid_q && even_write;
-            odd_write_q <= result_valid_q && odd_write;
-            overflow_event <= result_valid_q && split_top;
-            limit_event <= result_valid_q && discard;
+            update_valid <= step_valid_q;
+            even_write_q <= step_valid_q && even_write;
+            odd_write_q <= step_valid_q && odd_write;
+            overflow_event <= step_valid_q && split_top;
+            limit_event <= step_valid_q && discard;
         end
     end
 
     always @(posedge apply_clk) begin
-        update_slot <= result_slot_q;
+        update_slot <= step_slot_q;
         update_state <= state_next;
         update_depth <= depth_next;
-        update_steps <= result_steps - 10'd1;
+        update_steps <= step_steps_q - 10'd1;
         update_incomplete <= split_top || discard;
         update_hit_found <= kind_hit;
-        even_address_q <= {result_slot_q, even_first ? first_level[2:1] : second_level[2:1]};
-        odd_address_q <= {result_slot_q, odd_first ? first_level[2:1] : second_level[2:1]};
+        even_address_q <= {step_slot_q, even_first ? first_level[2:1] : second_level[2:1]};
+        odd_address_q <= {step_slot_q, odd_first ? first_level[2:1] : second_level[2:1]};
         even_word_q <= even_first ? first_word : second_word;
         odd_word_q <= odd_first ? first_word : second_word;
     end
