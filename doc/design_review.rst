@@ -74,7 +74,8 @@ not passed.
      - serious
      - The SRAMs are clocked about 60 ps ahead of the strip's registers.
      - Top clock tree run top-7: the SRAMs hang on the strip's own tree and
-       lead its registers by 59.0 ps at SS but only 9.8 ps at FF (placement
+       led its registers by 59.0 ps at SS but only 9.8 ps at FF. Run top-8
+       sets the lead at FF: 59.5 ps at FF and 144.3 ps at SS (placement
        estimates). Open: the hold-buffer area script has not run on a
        routed top.
    * - R8

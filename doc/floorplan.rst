@@ -335,13 +335,16 @@ shares the first part of the feed with the tiles. Each column's three SRAMs
 hang on one BUFx12 fed from the strip's own tree: the stage walks the clock
 path of the column manager's address register up towards the root, above
 any clock gate, and takes the latest node from which the SRAMs arrive no
-later than 60 ps ahead of the strip's mean register arrival at SS
-(``top_sram_lead``), with BUFx4 delay buffers ahead of the column's buffer
-where they would arrive more than half a buffer early. A delay chain of the
-SRAMs' own from the feed, with 15 buffers, led by 49 ps at SS but lagged the
-manager's registers by 61 ps at FF (run top-6), since it did not share the
-strip tree's mix of wire and cell delay; hung on the strip's tree the SRAMs
-lead by 57.6 ps at SS and 10.9 ps at FF (run top-7). Clock nets route on M5 and M6 only, and every
+later than 60 ps ahead of the strip's mean register arrival at FF
+(``top_sram_lead``), where the SRAM inputs' 50 ps hold is judged, with
+BUFx4 delay buffers ahead of the column's buffer where they would arrive
+more than half a buffer early. A delay chain of the SRAMs' own from the
+feed, with 15 buffers, led by 49 ps at SS but lagged the manager's
+registers by 61 ps at FF (run top-6), since it did not share the strip
+tree's mix of wire and cell delay. Hung on the strip's tree with the lead
+set at SS, the SRAMs led by 59.0 ps at SS and 9.8 ps at FF (run top-7);
+with the lead set at FF they lead by 59.5 ps at FF and 144.3 ps at SS
+(run top-8, placement estimates). Clock nets route on M5 and M6 only, and every
 clock net whose loads are all buffers, clock gates or tiles gets double
 width and spacing.
 

@@ -61,6 +61,8 @@ tile-9         sign-off [20]    -50.5     -1.40        +4.7     0 [6]      0 [21
                                 [15]      [15]         [15]                         [7]
 top-7          detailed route,  -300.1    -44.41       -153.8   0          not run  8,413.9     54,150    ``top-7.rst``
                failed [22]      [18]      [18]         [18]                         [7]         [7]
+tile-10        sign-off [23]    -29.0     -0.62        +1.0     0 [6]      0 [21]   11,946      not run   ``tile-10.rst``
+                                [15]      [15]         [15]                         [7]
 =============  ===============  ========  ===========  =======  =========  =======  ==========  ========  ==========================
 
 [1] With ideal wires on the power grid database; placement stopped before its
@@ -89,12 +91,13 @@ the clk-aclk crossings left out. [19] At placement. [20] ECO on run 8's
 routed tile, routed again in full, final, GDS, views and a whole
 ``signoff`` run. [21] Router markers in ``signoff``'s routing check.
 [22] Stopped in pin access on SRAM pins off their M4 tracks; the global
-route's figures, without setup or hold repair.
+route's figures, without setup or hold repair. [23] Routed in one call
+to 0 markers, without the ECO stage (``TILE_FINAL_FROM=route``).
 
 ``signoff.csv`` holds the main figures of the last whole ``signoff`` run
-and is written by ``signoff run --record`` (run tile-9). ``tile-9-signoff.txt``
-is that run's one-line verdict for each check (``tile-8-signoff.txt`` for
-run 8).
+and is written by ``signoff run --record`` (run tile-10 for the tile).
+``tile-10-signoff.txt`` is that run's one-line verdict for each check
+(``tile-9-signoff.txt`` and ``tile-8-signoff.txt`` for the earlier runs).
 
 Open items
 ----------

@@ -48,8 +48,10 @@ puts "Views: wrote ${design}_$role.lib at $corner"
 
 # Write the LEF once. A tile that is not routed yet has wires on only some
 # of its routing layers; an obstruction over the whole outline on each layer
-# up to its top routing layer, in this session alone, gives the abstract
-# that the routed tile will have, so that the top does not route over it.
+# up to its top routing layer, in this session alone, keeps the top from
+# routing over it. The routed tile's abstract leaves a strip of 1.08 um free
+# at its east and west edges, which this one covers too (run tile-10), so a
+# top routed on it is also legal against the routed tile.
 if {$corner eq "SS"} {
     if {![info exists ::env(SPEF)] && $design eq "ciu_tile"} {
         set block [ord::get_db_block]

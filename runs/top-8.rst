@@ -1,0 +1,99 @@
+Top run 8: early tile views, the manager's slot read in a cycle of its own
+==========================================================================
+
+This run takes the top from synthesis to detailed route on views written
+from the clock tree database of the tile of run tile-10 (``make
+tile-views-early``), while that tile was routed. The stages ran by hand in
+a private build folder with the Makefile's commands, six threads a stage.
+
+Early tile views
+----------------
+
+The early views read the tile on placement estimates. Their mean register
+clock arrival is 263.8 ps at SS and 163.9 ps at FF, against 251.3 ps and
+157.0 ps in the routed tile of run tile-9. Their abstract marks every
+routing layer up to M6 as occupied over the whole outline, as the routed
+tile's does, and it was the same file, byte for byte, when written from the
+tile's placed database. A first floorplan and placement ran on views from
+the placed tile, whose clock had no tree (1,529.8 ps of arrival at SS), and
+were run again on the early views.
+
+First clock tree, with the one-cycle slot read
+----------------------------------------------
+
+Commit 08e5984 had moved the column manager's slot-table read behind the
+result register, to take the 64-way read off the path from the tile. The
+clock tree stage on that netlist read -529.5 ps of setup (placement
+estimates, both corners loaded), on ``column2/manager/result_slot_q[1]`` to
+``even_word_q[28]``: the read (about 670 ps, most of it in the select's
+buffer tree across the 64 slots) and the stack update (about 580 ps) now
+shared one cycle, and the result register's gated clock arrived 116 ps
+after the update registers' (91.9 ps of it credited back as
+reconvergence). The manager now reads the slot in a cycle of its own, with
+the result's kind, slot and payload carried alongside: a result takes three
+cycles in the manager. The top bench passes with the same figures (16
+clip steps per 12 cycles, lone job 77 cycles, result chain 5 cycles).
+
+That clock tree also showed what the FF lead of the SRAMs gives::
+
+    SS  tile pins 679.1 ps (spread 1.5), tile registers 942.9 ps,
+        strip registers 961.1 ps, SRAMs 815.0 ps (784.6 to 840.1)
+    FF  tile pins 486.4 ps (spread 1.4), tile registers 650.3 ps,
+        strip registers 616.2 ps, SRAMs 554.2 ps (529.9 to 569.3)
+
+The same stage with ``-balance_levels`` given to the tree builder gave the
+same arrivals to 0.1 ps at every step that it reported, and was stopped.
+
+Placement and clock tree
+------------------------
+
+Placed by wire length on the early views, with the three-cycle manager, the
+top reads -86.2 ps of setup (TNS -0.26 ns) at SS on placement estimates with
+ideal clocks. The clock tree stage gives::
+
+    SS  tile pins 679.2 ps (spread 1.5), tile registers 943.0 ps,
+        strip registers 953.1 ps, SRAMs 808.8 ps (780.1 to 836.4)
+    FF  tile pins 486.4 ps (spread 1.4), tile registers 650.3 ps,
+        strip registers 610.7 ps, SRAMs 551.2 ps (527.5 to 566.2)
+
+The SRAMs lead the strip's registers by 59.5 ps at FF and 144.3 ps at SS.
+The strip's registers sit 10.1 ps after the tile registers at SS and
+39.6 ps before them at FF. The stage's own figures, with both corners
+loaded and the clk-aclk crossings in (they are timed one corner at a time in
+sign-off)::
+
+    Figures: 5_cts setup_wns_ps -401.1
+    Figures: 5_cts setup_tns_ns -11.45
+    Figures: 5_cts hold_wns_ps -404.1
+    Figures: 5_cts hold_tns_ns -45.09
+    Figures: 5_cts clock_skew_slow_ps 104.2
+    Figures: 5_cts clock_skew_fast_ps 54.8
+    Figures: 5_cts cells 54947
+
+The worst setup paths are the aclk crossings into the AXI4-Lite read data.
+
+Global route
+------------
+
+The global route has no overflow (988,600 um of wire, 15.1% of the
+resources in use, 4.0% on M7). Before repair the stage read -198.6 ps of
+setup and -86.8 ps of hold, against -336.6 ps and -147.1 ps in run top-7.
+Slew repair put in 125 buffers on 70 nets. Setup repair (the stage's new
+default, ``TOP_GRT_REPAIR=setup``) started at -237.9 ps over 475 endpoints
+and ended at -134.2 ps over 10 endpoints (167 buffers, 357 cells resized),
+all at ports: ``scan_out[6]``, and ``axi_clk_en`` into the status
+registers. The stage took 12 minutes::
+
+    Figures: 6_grt setup_wns_ps -134.2
+    Figures: 6_grt setup_tns_ns -0.75
+    Figures: 6_grt hold_wns_ps -109.8
+    Figures: 6_grt hold_tns_ns -43.78
+    Figures: 6_grt cell_area_um2 8593.7
+    Figures: 6_grt clock_latency_slow_ps 935.2
+    Figures: 6_grt clock_latency_fast_ps 584.6
+
+The worst hold paths are scan paths in the strip, where a chain passes
+between registers whose clocks arrive far apart: ``admission/job_record[123]``
+is clocked at 821.0 ps and the next flip-flop of its chain,
+``hit_return/hit_out_valid``, at 1,048.9 ps (-109.8 ps). Hold was not
+repaired.

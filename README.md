@@ -108,7 +108,10 @@ OpenROAD-flow-scripts at `$FLOW_HOME`, Verilator and Python 3.
 |---|---|
 | `make test` | The test run that CI makes (`.ci/run` calls it); about 15 minutes on 15 cores |
 | `make tile-gds`, `make tile-views` | The tile through clock tree, routing and GDS, and its views for the top |
+| `make tile-gds TILE_FINAL_FROM=route` | The same without the tile's ECO stage: the final stage takes the first route |
+| `make tile-views-early` | Views from the tile's clock tree database on placement estimates, for a first pass at the top |
 | `make top-gds` | The top through clock tree, routing and GDS, with the tile's GDS merged |
+| `make top-grt TILE_VIEWS_DIR=build/ciu_tile/views_early TOP_TILE_DEP=` | The top on the tile's early views, before the tile is routed |
 | `make signoff` | Every level to GDS, `signoff` at each level and the project's own scripts |
 | `make check-reset-x`, `make check-scan-shift`, `make check-layout`, `make flat-timing` | The project's own sign-off scripts, each with a `-fault` target |
 | `make check-floorplan`, `make check-floorplan-top` | Hold the placed levels to the floorplan and scan targets |
