@@ -15,16 +15,17 @@ SRAMs, 523.6 x 837.5 um.
 
 ## Status
 
-The tile is routed and has a whole `signoff` run after its ECO (run tile-9),
-which ends in SIGNOFF FAIL with two open misses: setup by 50.5 ps at SS and
-the four scan outputs without a port buffer. The top is placed, has its
-clock tree and a global route with no overflow (run top-7), but its detailed
-route stopped at once on SRAM pins off their M4 tracks (fixed in the
-floorplan, commit 823469a, not routed again), and it has no `signoff` run
-yet. Nothing is signed off, and RTL freeze is not declared. The figures below
-were measured on the commits and runs named beside them (run records in
-`runs/`). The bench, mutant and coverage figures come from `make test` on a
-clean checkout of commit dd790f3 (9 steps pass in 907 s).
+The tile is routed to 0 markers and has a whole `signoff` run (run
+tile-10), which ends in SIGNOFF OPEN with two open misses: setup by 19.5 ps
+inside and 29.0 ps at the outputs at SS, and 14 scan-enable pins over the
+slew limit at FF. The top (run top-8) is placed on the tile's early views,
+has its clock tree and a global route with no overflow at -134.2 ps of
+setup after repair, and was being routed in detail when this was written;
+it has no `signoff` run yet. Nothing is signed off, and RTL freeze is not
+declared. The figures below were measured on the commits and runs named
+beside them (run records in `runs/`). The bench, mutant and coverage
+figures come from `make test` on a clean checkout of commit dd790f3 (9
+steps pass in 907 s).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -41,20 +42,20 @@ clean checkout of commit dd790f3 (9 steps pass in 907 s).
 | Tile setup WNS at SS, placed | about -44 ps for the trial | -1.4 ps (TNS -0.002 ns) | run tile-4c |
 | Tile setup WNS at SS, clock tree | 0 | -11.4 ps (TNS -0.81 ns), hold +4.5 ps at FF | run tile-6 |
 | Tile setup WNS at SS, global route | 0 | -15.6 ps (TNS -0.37 ns), hold +6.0 ps at FF, no overflow | run tile-6 |
-| Tile setup WNS at SS, routed | 0 | -50.5 ps (TNS -1.396 ns), hold +4.7 ps at FF, after the ECO and a full reroute; -18.5 ps and -0.8 ps before the ECO (run tile-8) | run tile-9, `signoff` |
-| Tile static IR drop and power | | 0.47% (run tile-8); 32.85 mW in the workload (run tile-9) | runs tile-8, tile-9, `signoff` |
+| Tile setup WNS at SS, routed | 0 | -29.0 ps at the outputs and -19.5 ps inside (TNS -0.62 ns), hold +1.0 ps at FF, without the ECO; -50.5 ps after the ECO's full reroute in run tile-9 | run tile-10, `signoff` |
+| Tile static IR drop and power | | 0.47% (run tile-8); 32.79 mW in the workload | runs tile-8, tile-10, `signoff` |
 | Tile register clock spread at SS | 100 ps with the top | 99.3 ps in the tile alone at global route; clock skew 84.5 ps routed | runs tile-6, tile-8 |
 | Hold-buffer area | under 8% | 1.79% (tile, after the tree) | `make check-layout`, run tile-6 |
 | Top setup WNS at SS, placed | about -44 ps for the trial | +3.8 ps (tile of run 4); -122.0 ps placed by wire length with the tile of run 6 | runs top-3, top-4 |
 | Tile clock pin spread, top trunk | under 20 ps | 1.5 ps at SS, 1.3 ps at FF, placement estimates | run top-4 |
-| Tile detailed route | no router marker | 0 markers in the routing check after the ECO's full reroute; no DRC marker outside the stock classes in 50 windows (run tile-8) | run tile-9, `signoff` |
+| Tile detailed route | no router marker | 0 markers in one call of five passes (60 minutes); routing and DRC checks pass | run tile-10, `signoff` |
 | Tile outline | 73 x 97 um planned | 126.1 x 183.3 um, from the netlist | run tile-4c |
 | Top outline | | 530.5 x 862.9 um with the stack SRAMs' pins on their M4 tracks | commit 823469a, floorplan |
-| Top global route | no overflow | no overflow in 7.2 minutes (5,694 before the stack SRAMs were parted); setup -300.1 ps, hold -153.8 ps at global route without repair | runs top-5, top-7 |
+| Top global route | no overflow | no overflow (5,694 before the stack SRAMs were parted); setup -134.2 ps after repair, hold -109.8 ps not repaired | runs top-5, top-8 |
 | Tile utilization | 54% routed | 53.5% routed | run tile-8, `signoff` |
 | Top utilization | 52% | 45.2% placed | run top-3 |
 | SLVT share | at most 28% | tile 9.8% at global route (run tile-6), top 4.0% placed (run top-3) | stage reports |
-| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF FAIL, 23 checks pass, slack and electrical open (gatesim and routing failed only on stale pending rows); top: not run | run tile-9 |
+| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF OPEN, 25 checks pass, slack and electrical open; top: not run | run tile-10 |
 
 ## What is closed and what is open
 
@@ -67,8 +68,8 @@ Closed:
   coverage in CI, SDC for both levels and both modes.
 - Placed timing at both levels within the trial's target, and the top's eight
   scan chains stitched through the strip and the columns.
-- The tile through detailed route, ECO, GDS, views and a whole `signoff`
-  run (run tile-9): 23 checks pass, among them equivalence, structure,
+- The tile through detailed route, GDS, views and a whole `signoff` run
+  (run tile-10): 25 checks pass, among them equivalence, structure,
   gate-level simulation, crossings, placement, grid, routing (0 markers), IR
   drop, power, DRC, LVS, parasitics, clocks and the constraint checks.
 - The own sign-off scripts: the four-state reset simulation, the scan shift
@@ -77,18 +78,20 @@ Closed:
 
 Open (each stands in `signoff/pending` with its figure):
 
-- The tile's sign-off run (run tile-9) misses setup by 50.5 ps at SS (132
-  endpoints, TNS -1.396 ns): the ECO repaired to +7.9 ps on the earlier
-  wires, and its full reroute lost 58 ps on the worst path. The four scan
-  outputs have no port buffer. A route of the ECO's changed nets alone
-  diverged on wires it had kept (over 900,000 markers); the cause is not
-  known, so the ECO routes the tile again in full (89 minutes).
-- The top has no detailed route, GDS or `signoff` run. Its detailed route
-  (run top-7) stopped on SRAM pins off their M4 tracks, which commit
-  823469a fixes. At global route it reads -300.1 ps setup and -153.8 ps hold
-  over 3,407 endpoints; the hold repair makes no step on the strip's register
-  tree, whose spread is 101.2 ps at SS, and a path from a tile's result into a
-  column manager's step counter calls for a change in the strip's RTL.
+- The tile's sign-off run (run tile-10) misses setup by 19.5 ps inside
+  (108 endpoints, on the multiplier operand selects) and 29.0 ps at the
+  outputs (13 endpoints) at SS, and 14 scan-enable pins are over the slew
+  limit at FF. It was routed without the ECO stage: in run tile-9 the
+  ECO's full reroute ended 32 ps worse than the route before it, and a
+  route of the ECO's changed nets alone diverged on wires it had kept
+  (over 900,000 markers); the cause is not known.
+- The top has no `signoff` run. Run top-8 is built on the tile's early
+  views (written from its clock tree database): at global route it reads
+  -134.2 ps setup after repair (at ports: `scan_out[6]`, `axi_clk_en`) and
+  -109.8 ps hold, not repaired, on scan paths between strip registers
+  whose clocks arrive up to about 230 ps apart. The strip's register tree,
+  with 532 clock gates, spreads over about 100 ps at SS; the hold repair
+  at global route made no step in runs top-6 and top-7.
 - Size: the tile is about three times and the strip about three times their
   planned cell counts, so the tile outline is 126 x 183 um instead of
   73 x 97 um, and the strip exceeds the size check's 45,000 cells.
