@@ -97,3 +97,45 @@ between registers whose clocks arrive far apart: ``admission/job_record[123]``
 is clocked at 821.0 ps and the next flip-flop of its chain,
 ``hit_return/hit_out_valid``, at 1,048.9 ps (-109.8 ps). Hold was not
 repaired.
+
+Detailed route
+--------------
+
+The route ran in one call on ten threads (``top_route_threads``), beside
+the tile's route of run tile-10 on twelve (the two together peaked at 41 GB
+of the machine's 47), and took the router's 64 passes in 107 minutes, at a
+peak of 13.3 GB for the top. It did not converge::
+
+    passes   markers
+    0-3      30,555  8,329  7,934  821
+    4-10     239 to 93
+    11-63    between 90 and 207, ending at 111
+
+All 111 markers lie on M5 within 0.2 um of the south edge of the four tiles
+in row 1 (y 296.97 to 297.14 um), between the chain nets that enter those
+tiles' south-edge pins (``work_c*_r1``, ``result_c*_r1``, one
+``scan_en_c1_r1`` and one ``rst_c1_r1``) and the strip grid's M5 VDD straps,
+which run up the channel below and end 0.152 um short of the tile's edge
+(at 296.988 um): 57 metal spacing, 27 end-of-line keep-out and 26 shorts on
+M5, and one spacing marker on M4. No marker lies at the tiles of the
+other rows. Final, the three SPEF files and the GDS
+(with the routed tile's GDS and abstract, the SRAMs as black boxes)
+followed.
+
+Own checks on the routed top
+----------------------------
+
+- ``make check-layout LEVEL=top`` passes: every signal net routed, cells and
+  SRAMs fill 40.2% of the area outside the array (at most 52%), SLVT 6.8%
+  of cells, no hold buffers (hold was not repaired), pins on their edges,
+  tiles unturned, SRAM pin edges facing, channels 5.13 to 5.24 um, no top
+  shape on a reserved M7 track, and all 4,872 chain nets within 2 um of
+  their straight pin distance (worst +1.09 um). Its fault case
+  (``check-layout-fault``) fails as it must, on the planted hold buffers,
+  M7 shapes and long chain net.
+- ``make check-scan-shift LEVEL=top`` on the final netlists of the top and
+  the tile passes: 8 chains of 105,828 flip-flops in all (13,228 or 13,229
+  each), every bit out as expected, the inversions as traced.
+
+The tile's layout check also passes on run tile-10 (53.6% of the core,
+SLVT 10.4%, hold buffers 1.92% of the cell area).

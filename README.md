@@ -8,24 +8,25 @@ registers, twelve SRAMs) under a 4 x 4 array of one hardened clip tile,
 `ciu_tile`. The target is ASAP7 at 1.125 GHz with 16 clip steps every 12
 cycles.
 
-<img src="doc/figures/ciu_top_placed.png" width="180" alt="Placed top">
+<img src="doc/figures/ciu_top_routed.png" width="180" alt="Routed top">
 
-The placed top of run top-3: sixteen tiles over the strip with its twelve
-SRAMs, 523.6 x 837.5 um.
+The routed top of run top-8 (commit 25364af's RTL): sixteen tiles over the
+strip with its twelve SRAMs, 530.5 x 862.9 um.
 
 ## Status
 
 The tile is routed to 0 markers and has a whole `signoff` run (run
 tile-10), which ends in SIGNOFF OPEN with two open misses: setup by 19.5 ps
 inside and 29.0 ps at the outputs at SS, and 14 scan-enable pins over the
-slew limit at FF. The top (run top-8) is placed on the tile's early views,
-has its clock tree and a global route with no overflow at -134.2 ps of
-setup after repair, and was being routed in detail when this was written;
-it has no `signoff` run yet. Nothing is signed off, and RTL freeze is not
-declared. The figures below were measured on the commits and runs named
+slew limit at FF. The top (run top-8), built on the tile's early views, is
+routed in detail and has its GDS, with 111 router markers left on M5 at the
+south edge of the row-1 tiles, where the strip grid's M5 straps end 0.152 um
+short of the tiles. Its layout and scan shift checks pass; its first whole
+`signoff` run was still running when this was written. Nothing is signed
+off, and RTL freeze is not declared. The figures below were measured on the commits and runs named
 beside them (run records in `runs/`). The bench, mutant and coverage
-figures come from `make test` on a clean checkout of commit dd790f3 (9
-steps pass in 907 s).
+figures come from `make test` on a clean checkout of commit c7d65bb (9
+steps pass in 659 s).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -33,10 +34,10 @@ steps pass in 907 s).
 | Work chain, dispatcher to row 3 | at most 6 cycles | 5 | top bench, `workload` (derived, see the verification plan) |
 | Result chain, row 3 to strip | at most 6 cycles | 5 | top bench, `workload` (derived) |
 | Bit-exact against the model | every record | all top and tile runs pass | `make test` |
-| Mutants caught | 26 of 30, 14 of 20 | pass at both levels | `make test` |
+| Mutants caught | 26 of 30, 14 of 20 | pass at both levels; survivors listed under Open | `make test` |
 | Coverage | 90% lines and branches | 100% and 100% at both levels | `make test` |
 | Reset to known outputs (R12) | no control output unknown | pass on the RTL of both levels | `make check-reset-x` |
-| Scan chains | every chain shifts | tile 4 chains, top 8 chains of 12,743 flip-flops, all pass | `make check-scan-shift` on run tile-4 and run top-3 |
+| Scan chains | every chain shifts | top 8 chains of 105,828 flip-flops in all through the routed top and tiles, all pass; tile 4 chains (run tile-4) | `make check-scan-shift` on run top-8 |
 | Tile cells | about 26,000 | 86,616 in synthesis, about 77,800 without buffers and ties | run tile-4a |
 | Top cells | about 15,000 | 48,914 standard cells | run top-3 |
 | Tile setup WNS at SS, placed | about -44 ps for the trial | -1.4 ps (TNS -0.002 ns) | run tile-4c |
@@ -52,6 +53,7 @@ steps pass in 907 s).
 | Tile outline | 73 x 97 um planned | 126.1 x 183.3 um, from the netlist | run tile-4c |
 | Top outline | | 530.5 x 862.9 um with the stack SRAMs' pins on their M4 tracks | commit 823469a, floorplan |
 | Top global route | no overflow | no overflow (5,694 before the stack SRAMs were parted); setup -134.2 ps after repair, hold -109.8 ps not repaired | runs top-5, top-8 |
+| Top detailed route | no router marker | 111 markers after 64 passes (107 minutes), all on M5 at the row-1 tiles' south edge | run top-8 |
 | Tile utilization | 54% routed | 53.5% routed | run tile-8, `signoff` |
 | Top utilization | 52% | 45.2% placed | run top-3 |
 | SLVT share | at most 28% | tile 9.8% at global route (run tile-6), top 4.0% placed (run top-3) | stage reports |
@@ -85,8 +87,11 @@ Open (each stands in `signoff/pending` with its figure):
   ECO's full reroute ended 32 ps worse than the route before it, and a
   route of the ECO's changed nets alone diverged on wires it had kept
   (over 900,000 markers); the cause is not known.
-- The top has no `signoff` run. Run top-8 is built on the tile's early
-  views (written from its clock tree database): at global route it reads
+- The top's detailed route (run top-8) ended after 64 passes at 111
+  markers, all on M5 beside the strip grid's VDD straps that end just short
+  of the row-1 tiles' south edge. Its whole `signoff` run is not on record
+  yet. Run top-8 is built on the tile's early views (written from its clock
+  tree database): at global route it reads
   -134.2 ps setup after repair (at ports: `scan_out[6]`, `axi_clk_en`) and
   -109.8 ps hold, not repaired, on scan paths between strip registers
   whose clocks arrive up to about 230 ps apart. The strip's register tree,
@@ -97,6 +102,16 @@ Open (each stands in `signoff/pending` with its figure):
   73 x 97 um, and the strip exceeds the size check's 45,000 cells.
   `MULTIPLIERS` is 6: 4 cannot reach 16 steps per 12 cycles, and 8 adds
   multipliers and a second divider to a tile that is already over.
+- Surviving mutants (`make test`, commit c7d65bb). At the top: 14 (the
+  slot picker's round-robin compare; the bench does not judge the pick
+  order), 25 and 27 (tile datapath bits in the distance and hull units that
+  the top's cases do not reach), 28 (a record SRAM's chip enable held on),
+  90 (`s_axi_arvalid` held in the read handshake) and 96 (a second stack
+  write on a discarded job). In the tile: 31 (a hull sum bit) and 109 (a
+  clock gate's enable held on). By reasoning, 28, 90, 96 and 109 change no
+  output that the benches can see (power only, a handshake that AXI4-Lite
+  stimulus cannot tell apart, or a write to a stack that is never read
+  again); this is not proved. 14, 25, 27 and 31 need better tests.
 - Finding F1: at the smallest tolerance a poorly normalized segment can lose a
   root (design review).
 - RTL freeze is not declared: the strip's RTL change above comes first.
