@@ -63,6 +63,8 @@ top-7          detailed route,  -300.1    -44.41       -153.8   0          not r
                failed [22]      [18]      [18]         [18]                         [7]         [7]
 tile-10        sign-off [23]    -29.0     -0.62        +1.0     0 [6]      0 [21]   11,946      not run   ``tile-10.rst``
                                 [15]      [15]         [15]                         [7]
+top-8          sign-off [24]    -72.3     -1.44        -98.5    0          111 [21] 8,593.7     not run   ``top-8.rst``
+                                [15]      [15]         [15]                         [7]
 =============  ===============  ========  ===========  =======  =========  =======  ==========  ========  ==========================
 
 [1] With ideal wires on the power grid database; placement stopped before its
@@ -93,24 +95,28 @@ routed tile, routed again in full, final, GDS, views and a whole
 [22] Stopped in pin access on SRAM pins off their M4 tracks; the global
 route's figures, without setup or hold repair. [23] Routed in one call
 to 0 markers, without the ECO stage (``TILE_FINAL_FROM=route``).
+[24] Built on the tile's early views; routed to 111 markers after 64
+passes, hold not repaired, and through a whole ``signoff`` run.
 
 ``signoff.csv`` holds the main figures of the last whole ``signoff`` run
-and is written by ``signoff run --record`` (run tile-10 for the tile).
+and is written by ``signoff run --record`` (run tile-10 for the tile, run
+top-8 for the top; ``top-8-signoff.txt`` is the top's verdicts).
 ``tile-10-signoff.txt`` is that run's one-line verdict for each check
 (``tile-9-signoff.txt`` and ``tile-8-signoff.txt`` for the earlier runs).
 
 Open items
 ----------
 
-- The tile's sign-off (run tile-9) fails on slack (-50.5 ps at SS after the
-  ECO's full reroute) and on the four unbuffered scan outputs.
+- The tile's sign-off (run tile-10) is open on slack (-19.5 ps inside and
+  -29.0 ps at the outputs at SS) and on 14 scan-enable pins over the slew
+  limit at FF.
 - The tile's ECO routes the tile again in full (89 minutes), since a route
   of the changed nets alone diverged on wires it had kept; the cause is not
   known.
 - The tile is about 97,000 cells placed, against the plan's 26,000 and the
   locked limit of 52,000 cells. Its outline follows the netlist.
-- The top has not been routed in detail. Its global route has no overflow,
-  but its setup (-300.1 ps) and hold (-153.8 ps, 3,407 endpoints) were not
-  repaired: the hold repair makes no step on the strip's register tree.
+- The top (run top-8) is routed with 111 markers at the row-1 tiles' south
+  edge; its sign-off misses setup by 72.3 ps and hold by 98.5 ps, static
+  drop by 2.3 points, and the clocks' port skew and slew limits.
 - The top is about 49,000 cells against the plan's 15,000 and the size
   check's 45,000.

@@ -139,3 +139,49 @@ Own checks on the routed top
 
 The tile's layout check also passes on run tile-10 (53.6% of the core,
 SLVT 10.4%, hold buffers 1.92% of the cell area).
+
+Sign-off run
+------------
+
+``signoff run signoff/ciu_top.toml -j 10 --record`` with run tile-10's
+report (excerpt in ``top-8-signoff.txt``) took 76 minutes, most of it in
+DRC over 940 windows, and ended in SIGNOFF FAIL: 6 checks pass (lock,
+design, bench, coverage, mutants, goals), 12 failed only on pending rows
+of earlier runs that no longer fail (gatesim, crossings, placement, grid,
+antenna, power, corners, parasitics, sdc, constrained, exceptions, record),
+and these misses are open and now stand in ``signoff/pending``:
+
+- slack: setup -72.3 ps at SS (``axi_clk_en`` into the status registers, 82
+  endpoints, TNS -1.438 ns); hold -98.5 ps at SS over 1,246 endpoints and
+  -88.4 ps at FF over 1,367, on scan paths across the strip's clock spread.
+  Hold was not repaired.
+- clocks: port-register skew 66.8 ps at SS against 44.4 ps; clock pin slew
+  211.7 ps at TT on 111 pins, worst the manager's new slot-read registers
+  (``column3/manager/step_slot_q[1]``).
+- routing, DRC and LVS: the 111 router markers at the row-1 tiles' south
+  edge, seen by DRC as 16 M5.AUX.3 and 18 M5.S.2 markers and by LVS as one
+  short of VDD to three chain nets.
+- ir: static drop 4.30% on VDD and 3.25% on VSS against 2%, worst at
+  column 3's even stack SRAM in the die's south-east corner.
+- electrical: slew over 0.32 ns on 65 pins at SS (worst 0.395 ns).
+- macros: the tile's abstract differs from the early one that the layout
+  was made with.
+- equiv and rtl: the eight scan inputs of the row-0 tiles are fed by the
+  strip's chain, which the configuration does not yet tell the checks.
+- structure: two constant response bits and 24 unread write-data and strobe
+  bits, by the interface specification; they are now listed under
+  ``[[allow]]``, and a structure-only run passes with them.
+- size: 46,040 cells against 45,000. levels: the tile's run does not pass.
+
+Figures: cell area 8,593.7 um2, wire length 855,140 um, power 620.6 mW,
+57,112 timed endpoints.
+
+``make flat-timing`` on the routed levels did not link: its own check
+counted 368 tiles where 16 are hierarchical, and the tile's SPEF names did
+not match the linked instances (34 million annotation warnings in ten
+minutes at SS). It was stopped and stands as a failing own check.
+
+Next: stop the strip's M5 straps clear of the tiles' pin edges; balance the
+strip's register tree (clock gates behind the slot table) and repair hold;
+feed the SRAM corner's grid better; build the top on the routed tile's views
+through ``make``; mend flat timing's linking.

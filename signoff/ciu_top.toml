@@ -43,3 +43,16 @@ reason = "scan chains are stitched after placement"
 
 [power]
 workload = "test=workload"
+
+# The AXI4-Lite registers hold 10 bits at most, so the upper write data and
+# its strobes are not stored (interface specification, Registers: bits not listed ignore writes)
+[[allow]]
+what = "unread_input"
+names = ["s_axi_wdata[10]", "s_axi_wdata[11]", "s_axi_wdata[12]", "s_axi_wdata[13]", "s_axi_wdata[14]", "s_axi_wdata[15]", "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[2]", "s_axi_wstrb[3]"]
+reason = "the registers are at most 10 bits wide; writes to the upper bytes have no effect"
+
+# The slave answers OKAY (00) or SLVERR (10) only, never EXOKAY or DECERR
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "responses are OKAY or SLVERR, whose low bit is 0"

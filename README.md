@@ -21,9 +21,13 @@ inside and 29.0 ps at the outputs at SS, and 14 scan-enable pins over the
 slew limit at FF. The top (run top-8), built on the tile's early views, is
 routed in detail and has its GDS, with 111 router markers left on M5 at the
 south edge of the row-1 tiles, where the strip grid's M5 straps end 0.152 um
-short of the tiles. Its layout and scan shift checks pass; its first whole
-`signoff` run was still running when this was written. Nothing is signed
-off, and RTL freeze is not declared. The figures below were measured on the commits and runs named
+short of the tiles. Its layout and scan shift checks pass, and its first
+whole `signoff` run ends in SIGNOFF FAIL: setup -72.3 ps and hold -98.5 ps
+(not repaired), static drop 4.3% against 2%, port skew and clock slew, the
+route's markers, and 12 checks that failed only on pending rows of earlier
+runs, since removed. Flat timing across the hierarchy does not link yet.
+Nothing is signed off, and RTL freeze is not declared. The figures below
+were measured on the commits and runs named
 beside them (run records in `runs/`). The bench, mutant and coverage
 figures come from `make test` on a clean checkout of commit c7d65bb (9
 steps pass in 659 s).
@@ -54,10 +58,12 @@ steps pass in 659 s).
 | Top outline | | 530.5 x 862.9 um with the stack SRAMs' pins on their M4 tracks | commit 823469a, floorplan |
 | Top global route | no overflow | no overflow (5,694 before the stack SRAMs were parted); setup -134.2 ps after repair, hold -109.8 ps not repaired | runs top-5, top-8 |
 | Top detailed route | no router marker | 111 markers after 64 passes (107 minutes), all on M5 at the row-1 tiles' south edge | run top-8 |
+| Top setup and hold at sign-off | 0 | setup -72.3 ps at SS (82 endpoints), hold -98.5 ps at SS and -88.4 ps at FF (over 1,200 endpoints each), hold not repaired | run top-8, `signoff` |
+| Top static IR drop | 2% | 4.30% VDD, 3.25% VSS; power 620.6 mW | run top-8, `signoff` |
 | Tile utilization | 54% routed | 53.5% routed | run tile-8, `signoff` |
 | Top utilization | 52% | 45.2% placed | run top-3 |
 | SLVT share | at most 28% | tile 9.8% at global route (run tile-6), top 4.0% placed (run top-3) | stage reports |
-| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF OPEN, 25 checks pass, slack and electrical open; top: not run | run tile-10 |
+| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF OPEN, 25 checks pass, slack and electrical open; top: SIGNOFF FAIL, 6 pass, 12 failed on stale pending rows, 13 open | runs tile-10, top-8 |
 
 ## What is closed and what is open
 
@@ -87,16 +93,22 @@ Open (each stands in `signoff/pending` with its figure):
   ECO's full reroute ended 32 ps worse than the route before it, and a
   route of the ECO's changed nets alone diverged on wires it had kept
   (over 900,000 markers); the cause is not known.
-- The top's detailed route (run top-8) ended after 64 passes at 111
-  markers, all on M5 beside the strip grid's VDD straps that end just short
-  of the row-1 tiles' south edge. Its whole `signoff` run is not on record
-  yet. Run top-8 is built on the tile's early views (written from its clock
-  tree database): at global route it reads
-  -134.2 ps setup after repair (at ports: `scan_out[6]`, `axi_clk_en`) and
-  -109.8 ps hold, not repaired, on scan paths between strip registers
-  whose clocks arrive up to about 230 ps apart. The strip's register tree,
-  with 532 clock gates, spreads over about 100 ps at SS; the hold repair
-  at global route made no step in runs top-6 and top-7.
+- The top (run top-8) is routed and through a whole `signoff` run that
+  fails. Its route ended after 64 passes at 111 markers, all on M5 beside
+  the strip grid's VDD straps that end 0.152 um short of the row-1 tiles'
+  south edge (also 34 DRC markers and one LVS short there). Setup misses by
+  72.3 ps (`axi_clk_en` into the status registers) and hold by 98.5 ps
+  over 1,246 endpoints at SS, on scan paths between strip registers whose
+  clocks arrive up to about 230 ps apart: the strip's tree, with 532 clock
+  gates, misses the port skew limit (66.8 ps against 44.4 ps), and the hold
+  repair made no step in runs top-6 and top-7, so it was not run. Static
+  drop is 4.30% at column 3's even stack SRAM. Clock pin slew reaches
+  211.7 ps on 111 pins. The top was built on the tile's early views, whose
+  abstract differs from the routed tile's (macros), and equivalence does
+  not yet know that the row-0 tiles' scan inputs come from the strip's chain.
+- `make flat-timing` does not link the routed levels (it counts 368 tiles
+  where 16 are hierarchical, and the tile's SPEF names do not match); it
+  stands as a failing own check, not a result.
 - Size: the tile is about three times and the strip about three times their
   planned cell counts, so the tile outline is 126 x 183 um instead of
   73 x 97 um, and the strip exceeds the size check's 45,000 cells.
@@ -114,7 +126,11 @@ Open (each stands in `signoff/pending` with its figure):
   again); this is not proved. 14, 25, 27 and 31 need better tests.
 - Finding F1: at the smallest tolerance a poorly normalized segment can lose a
   root (design review).
-- RTL freeze is not declared: the strip's RTL change above comes first.
+- RTL freeze is not declared. The strip's slot read has its own cycle
+  (commit 25364af), which took the top's worst path at global route from
+  -300.1 ps (run top-7) to the ports; but the top is 46,040 cells against
+  45,000, and its clock-gated register tree misses skew and hold, and
+  either may still call for a change in the strip's RTL.
 
 ## Using the repository
 
