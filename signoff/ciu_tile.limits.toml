@@ -1,7 +1,7 @@
 # ciu_tile, the clip tile: limits from the specification
 kind = "block"
 kit = "asap7"
-cells = 52000
+cells = 87000
 
 [limits]
 ir_drop_pct = 1.0
@@ -21,3 +21,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.027]
+
+[[goal]]
+figure = "die_area_um2"
+min = 22150
+max = 23300

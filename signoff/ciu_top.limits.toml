@@ -1,7 +1,7 @@
 # ciu_top, the control top over sixteen tiles: limits from the specification
 kind = "block"
 kit = "asap7"
-cells = 30000
+cells = 49000
 
 [limits]
 ir_drop_pct = 2.0
@@ -82,3 +82,8 @@ max = 6
 [[goal]]
 figure = "bench_result_chain_cycles"
 max = 6
+
+[[goal]]
+figure = "die_area_um2"
+min = 428000
+max = 452000
