@@ -114,9 +114,9 @@ module ciu_tile #(
 
     // Share six multipliers on the fixed schedule
     wire [1457:0] sources_a;
-    wire [53:0]   select_a;
+    wire [53:0]   next_select_a;
     wire [1457:0] sources_b;
-    wire [53:0]   select_b;
+    wire [53:0]   next_select_b;
     wire [53:0]   product [0:5];
 
     genvar m;
@@ -125,9 +125,9 @@ module ciu_tile #(
             ciu_tile_multiplier unit (
                 .clk      (clk),
                 .sources_a(sources_a[243*m+242:243*m]),
-                .select_a (select_a[9*m+8:9*m]),
+                .next_select_a(next_select_a[9*m+8:9*m]),
                 .sources_b(sources_b[243*m+242:243*m]),
-                .select_b (select_b[9*m+8:9*m]),
+                .next_select_b(next_select_b[9*m+8:9*m]),
                 .product  (product[m])
             );
         end
@@ -240,7 +240,6 @@ module ciu_tile #(
     );
 
     ciu_tile_operands operands (
-        .clk          (clk),
         .phase        (phase),
         .power_1      (power_1),
         .power_2      (power_2),
@@ -265,9 +264,9 @@ module ciu_tile #(
         .horner_2     (horner_2),
         .horner_1     (horner_1),
         .sources_a    (sources_a),
-        .select_a     (select_a),
+        .next_select_a(next_select_a),
         .sources_b    (sources_b),
-        .select_b     (select_b)
+        .next_select_b(next_select_b)
     );
 
     // Pass results from the north first, then the own result, with the credits

@@ -3,9 +3,9 @@
 module ciu_tile_multiplier (
     input  wire         clk,
     input  wire [242:0] sources_a,
-    input  wire [8:0]   select_a,
+    input  wire [8:0]   next_select_a,
     input  wire [242:0] sources_b,
-    input  wire [8:0]   select_b,
+    input  wire [8:0]   next_select_b,
     output reg  [53:0]  product
 );
 
@@ -29,6 +29,18 @@ module ciu_tile_multiplier (
             carry_save_carry = {(first[52:0] & second[52:0]) | (first[52:0] & third[52:0]) | (second[52:0] & third[52:0]), 1'b0};
         end
     endfunction
+
+    // Register the source selects of this lane one cycle ahead, so that
+    // the operand mux sees a flip-flop in place of the decoded frame phase.
+    // The selects are not reset, because no step is in flight in the first
+    // frame.
+    reg [8:0] select_a;
+    reg [8:0] select_b;
+
+    always @(posedge clk) begin
+        select_a <= next_select_a;
+        select_b <= next_select_b;
+    end
 
     // Select the operands. The mux sits here and not with the schedule, so
     // that synthesis sees each path from the source registers to the

@@ -1,7 +1,6 @@
 // Multiplier operand schedule
 
 module ciu_tile_operands (
-    input  wire        clk,
     input  wire [11:0] phase,
     input  wire [59:0] power_1,
     input  wire [59:0] power_2,
@@ -26,9 +25,9 @@ module ciu_tile_operands (
     input  wire [26:0] horner_2,
     input  wire [26:0] horner_1,
     output wire [1457:0] sources_a,
-    output wire [53:0]   select_a,
+    output wire [53:0]   next_select_a,
     output wire [1457:0] sources_b,
-    output wire [53:0]   select_b
+    output wire [53:0]   next_select_b
 );
 
     // Widen the shared operands
@@ -44,24 +43,19 @@ module ciu_tile_operands (
     wire [26:0] pz3 = {{7{fifth_power3[19]}}, fifth_power3};
     wire [26:0] t = {2'd0, clipped_lower};
 
-    // Register the source selects one cycle ahead, so that each operand
-    // mux sees a flip-flop in place of the decoded frame phase. The selects
-    // are not reset, because no step is in flight in the first frame.
-    reg [7:0] coordinate_a_select;
-    reg [7:0] coordinate_b_select;
-    reg [6:0] single_a_select;
-    reg [8:0] single_b_select;
-
-    always @(posedge clk) begin
-        coordinate_a_select <= {phase[9], phase[8], phase[7], phase[4], phase[3] | phase[5],
-                                phase[1] | phase[10], phase[0] | phase[2], phase[11]};
-        coordinate_b_select <= {phase[10], phase[8] | phase[9], phase[7], phase[5], phase[4],
-                                phase[2] | phase[3], phase[1], phase[11] | phase[0]};
-        single_a_select <= {phase[8], phase[7], phase[3] | phase[4] | phase[9] | phase[10],
-                            phase[2], phase[1], phase[0] | phase[5], phase[11]};
-        single_b_select <= {phase[10], phase[8], phase[7] | phase[9], phase[5], phase[3],
-                            phase[2], phase[1] | phase[4], phase[0], phase[11]};
-    end
+    // Decode the source selects of the next cycle. Each multiplier
+    // registers its own copy (ciu_tile_multiplier), so that a select
+    // flip-flop drives the operand mux of one lane and not of three: with
+    // one register for three lanes, the select paths into the partial sums
+    // were the tile's worst setup paths (run tile-10).
+    wire [7:0] coordinate_a_select = {phase[9], phase[8], phase[7], phase[4], phase[3] | phase[5],
+                                      phase[1] | phase[10], phase[0] | phase[2], phase[11]};
+    wire [7:0] coordinate_b_select = {phase[10], phase[8] | phase[9], phase[7], phase[5], phase[4],
+                                      phase[2] | phase[3], phase[1], phase[11] | phase[0]};
+    wire [6:0] single_a_select = {phase[8], phase[7], phase[3] | phase[4] | phase[9] | phase[10],
+                                  phase[2], phase[1], phase[0] | phase[5], phase[11]};
+    wire [8:0] single_b_select = {phase[10], phase[8], phase[7] | phase[9], phase[5], phase[3],
+                                  phase[2], phase[1] | phase[4], phase[0], phase[11]};
 
     // Lanes 0 to 2 serve x, y and r. Lanes 3 to 5 serve them again for
     // pair products, and carry the parameter powers and decide products
@@ -87,9 +81,9 @@ module ciu_tile_operands (
 
             // Steps of subdivision and pair products
             assign sources_a[243*c+242:243*c] = {27'd0, x3, x2, q1, q2, p3, x1, p2, p1};
-            assign select_a[9*c+8:9*c] = {1'b0, coordinate_a_select};
+            assign next_select_a[9*c+8:9*c] = {1'b0, coordinate_a_select};
             assign sources_b[243*c+242:243*c] = {27'd0, x2, x3, w, a3, w2, a2, x1, a};
-            assign select_b[9*c+8:9*c] = {1'b0, coordinate_b_select};
+            assign next_select_b[9*c+8:9*c] = {1'b0, coordinate_b_select};
 
             // Pick the single products of this lane
             if (c == 0) begin : lower_lane
@@ -116,9 +110,9 @@ module ciu_tile_operands (
             end
 
             assign sources_a[243*c+971:243*c+729] = {27'd0, 27'd0, single_9_a, x2, x0, single_3_a, x1, p3, single_0_a};
-            assign select_a[9*c+35:9*c+27] = {2'b00, single_a_select};
+            assign next_select_a[9*c+35:9*c+27] = {2'b00, single_a_select};
             assign sources_b[243*c+971:243*c+729] = {x1, single_9_b, x2, w3, x0, single_3_b, x3, a, single_0_b};
-            assign select_b[9*c+35:9*c+27] = single_b_select;
+            assign next_select_b[9*c+35:9*c+27] = single_b_select;
         end
     endgenerate
 
