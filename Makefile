@@ -15,6 +15,8 @@ OPENROAD := openroad -exit -no_init -threads $(NUM_CORES)
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 STAGE_SCRIPTS := flow/settings.tcl flow/scripts/libraries.tcl flow/scripts/scan.tcl
+# The top's stages hash the top's own settings as well (flow/top_settings.tcl)
+TOP_STAGE_SCRIPTS := $(STAGE_SCRIPTS) flow/top_settings.tcl
 
 # Run a stage only when the content of its inputs or its command changed.
 # $(1) stamp, $(2) input files, $(3) command
@@ -202,25 +204,25 @@ top-synth:
 	    cp $(TOP_ORFS)/reports/asap7/ciu_top/base/synth_stat.txt $(TOP)/reports/1_synth_stat.txt)
 
 top-floorplan: top-synth $(TOP_TILE_DEP)
-	$(call run_stage,$(TOP)/2_floorplan.stamp,$(TOP)/1_synth.v $(TILE_VIEWS) flow/scripts/top_floorplan.tcl $(STAGE_SCRIPTS),\
+	$(call run_stage,$(TOP)/2_floorplan.stamp,$(TOP)/1_synth.v $(TILE_VIEWS) flow/scripts/top_floorplan.tcl $(TOP_STAGE_SCRIPTS),\
 	    NETLIST=$(TOP)/1_synth.v TILE_LEF=$(TILE_VIEWS_DIR)/ciu_tile.lef OUTPUT=$(TOP)/2_floorplan.odb \
 	    EXTRA_LIBS='$(TOP_EXTRA_LIBS)' \
 	    $(OPENROAD) flow/scripts/top_floorplan.tcl 2>&1 | tee $(TOP)/logs/2_floorplan.log)
 
 top-pdn: top-floorplan
-	$(call run_stage,$(TOP)/3_pdn.stamp,$(TOP)/2_floorplan.odb flow/scripts/top_pdn.tcl $(STAGE_SCRIPTS),\
+	$(call run_stage,$(TOP)/3_pdn.stamp,$(TOP)/2_floorplan.odb flow/scripts/top_pdn.tcl $(TOP_STAGE_SCRIPTS),\
 	    INPUT=$(TOP)/2_floorplan.odb OUTPUT=$(TOP)/3_pdn.odb \
 	    $(OPENROAD) flow/scripts/top_pdn.tcl 2>&1 | tee $(TOP)/logs/3_pdn.log)
 
 top-place: top-pdn
-	$(call run_stage,$(TOP)/4_place.stamp,$(TOP)/3_pdn.odb flow/scripts/place.tcl $(STAGE_SCRIPTS) $(TOP_SDC),\
+	$(call run_stage,$(TOP)/4_place.stamp,$(TOP)/3_pdn.odb flow/scripts/place.tcl $(TOP_STAGE_SCRIPTS) $(TOP_SDC),\
 	    LEVEL=top INPUT=$(TOP)/3_pdn.odb SDC=constraints/ciu_top.func.sdc OUTPUT=$(TOP)/4_place.odb REPORTS=$(TOP)/reports \
 	    EXTRA_LIBS='$(TOP_EXTRA_LIBS)' \
 	    $(OPENROAD) flow/scripts/place.tcl 2>&1 | tee $(TOP)/logs/4_place.log)
 	$(call check_sdc_log,$(TOP)/logs/4_place.log)
 
 # Top stages after placement, with both corners of the SRAMs and tiles
-TOP_ROUTE_SCRIPTS := $(STAGE_SCRIPTS) flow/scripts/figures.tcl flow/scripts/route_common.tcl
+TOP_ROUTE_SCRIPTS := $(TOP_STAGE_SCRIPTS) flow/scripts/figures.tcl flow/scripts/route_common.tcl
 TILE_TIMING_VIEWS := $(TILE_VIEWS_DIR)/ciu_tile_slow.lib $(TILE_VIEWS_DIR)/ciu_tile_fast.lib \
     $(TILE_VIEWS_DIR)/ciu_tile_slow.latency $(TILE_VIEWS_DIR)/ciu_tile_fast.latency
 SRAM_LIBS := $(PLATFORM_LIB)/fakeram7_64x256.lib $(PLATFORM_LIB)/fakeram_256x64.lib
@@ -235,7 +237,7 @@ top-cts: top-place $(TOP_TILE_DEP)
 
 # Buffers for the input ports under case analysis (see tile-ports)
 top-ports: top-cts
-	$(call run_stage,$(TOP)/5_ports.stamp,$(TOP)/5_cts.odb flow/scripts/port_buffers.tcl $(STAGE_SCRIPTS) $(TOP_SDC) $(TILE_TIMING_VIEWS),\
+	$(call run_stage,$(TOP)/5_ports.stamp,$(TOP)/5_cts.odb flow/scripts/port_buffers.tcl $(TOP_STAGE_SCRIPTS) $(TOP_SDC) $(TILE_TIMING_VIEWS),\
 	    LEVEL=top INPUT=$(TOP)/5_cts.odb SDC=constraints/ciu_top.func.sdc OUTPUT=$(TOP)/5_ports.odb $(TOP_LIBS_ENV) \
 	    $(OPENROAD) flow/scripts/port_buffers.tcl 2>&1 | tee $(TOP)/logs/5_ports.log)
 
@@ -250,12 +252,12 @@ top-grt: top-ports
 # left 1,054 markers at the pins and stopped on a pin without access
 # (DRT-1231, run tile-8).
 top-route: top-grt
-	$(call run_stage,$(TOP)/6_route.stamp,$(TOP)/6_grt.odb flow/scripts/top_route.tcl flow/scripts/route_common.tcl $(STAGE_SCRIPTS),\
+	$(call run_stage,$(TOP)/6_route.stamp,$(TOP)/6_grt.odb flow/scripts/top_route.tcl flow/scripts/route_common.tcl $(TOP_STAGE_SCRIPTS),\
 	    INPUT=$(TOP)/6_grt.odb OUTPUT=$(TOP)/6_route.odb REPORTS=$(TOP)/reports \
 	    $(OPENROAD) flow/scripts/top_route.tcl 2>&1 | tee $(TOP)/logs/6_route.log)
 
 top-final: top-route
-	$(call run_stage,$(TOP)/6_final.stamp,$(TOP)/6_route.odb flow/scripts/final.tcl $(STAGE_SCRIPTS),\
+	$(call run_stage,$(TOP)/6_final.stamp,$(TOP)/6_route.odb flow/scripts/final.tcl $(TOP_STAGE_SCRIPTS),\
 	    INPUT=$(TOP)/6_route.odb FINAL=$(TOP)/6_final \
 	    $(OPENROAD) flow/scripts/final.tcl 2>&1 | tee $(TOP)/logs/6_final.log)
 
@@ -306,7 +308,7 @@ check-floorplan-top: top-place
 # Abstract views of the top, one corner a session, for the GPU's
 # integration: LEF, Liberty for each corner and the netlist
 top-views: top-final
-	$(call run_stage,$(TOP)/views.stamp,$(TOP)/6_final.odb $(TOP)/6_final.SS.spef flow/scripts/views.tcl $(STAGE_SCRIPTS) $(TOP_SDC) $(TILE_TIMING_VIEWS),\
+	$(call run_stage,$(TOP)/views.stamp,$(TOP)/6_final.odb $(TOP)/6_final.SS.spef flow/scripts/views.tcl $(TOP_STAGE_SCRIPTS) $(TOP_SDC) $(TILE_TIMING_VIEWS),\
 	    mkdir -p $(TOP)/views && \
 	    cp $(TOP)/6_final.v $(TOP)/views/ciu_top.v && \
 	    for view in SS:slow TT:typical FF:fast; do \

@@ -4,16 +4,10 @@
 set vt_flavours {L R SL}
 set slow_corner SS
 
-# Array
+# Array, shared by the tile's shape and the top's outline. The tile is
+# shaped so that four rows of tiles over the strip keep the top's aspect.
 set channel_width 5.0
-set strip_height 89.1
-# Gap between each column's two stack SRAMs at the top, which raises the
-# array by as much. Stacked flush, the pair is a wall over the strip's whole
-# height that only M6 crosses, and the top's global route overflowed over it
-# (run top-5). The odd SRAM's y must stay on a multiple of 2.16 um, on both
-# the rows and the M4 tracks of its pins: a gap of 14.04 um left every pin
-# half a track off, and the detailed route stopped on them (run top-7).
-set top_stack_gap 14.16
+set strip_height 82.0
 set top_aspect 1.6
 set column_pitch_grid 0.432
 
@@ -38,66 +32,9 @@ set tile_m6_offset 2.7
 set tile_min_layer M2
 set tile_max_layer M6
 
-# Top floorplan
-set top_utilization 0.52
-set top_core_margin 2.16
-set sram_halo 2.0
-set tile_halo 0.54
-set clock_node_rows 4
-set manager_channel 20.0
-set m7_reserved_step 3
-
-# Top power grid
-set top_m5_width 0.12
-set top_m5_pitch 5.4
-set top_m6_width 0.288
-set top_m6_pitch 5.4
-set top_m7_width 0.032
-set top_m7_pitch 2.688
-set top_m8_width 1.6
-set top_m8_pitch 20.0
-set top_m9_width 1.6
-set top_m9_pitch 20.0
-set bump_pitch 50.0
-set bump_pad 16.0
-
-# Top scan chains, from west to east. Each runs from its port through a
-# share of the strip's flops into the row 0 tile of its column, then up and
-# down the column's tiles to the scan output.
-set top_scan_chains {
-    {scan_in[0] tile_c0_r0 scan_in[0]}
-    {scan_in[1] tile_c0_r0 scan_in[1]}
-    {scan_in[2] tile_c1_r0 scan_in[0]}
-    {scan_in[3] tile_c1_r0 scan_in[1]}
-    {scan_in[4] tile_c2_r0 scan_in[0]}
-    {scan_in[5] tile_c2_r0 scan_in[1]}
-    {scan_in[6] tile_c3_r0 scan_in[0]}
-    {scan_in[7] tile_c3_r0 scan_in[1]}
-}
-
-# Top routing
-set top_min_layer M2
-set top_max_layer M7
-
-# Top clock tree
-set top_clock_layers M5-M6
-set top_clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set top_clock_root_buffer BUFx12_ASAP7_75t_L
-set top_trunk_buffer BUFx12_ASAP7_75t_L
-set top_trunk_repeater_distance 150.0
-set top_delay_buffer BUFx4_ASAP7_75t_L
-set top_max_delay_buffers 60
-set top_sram_lead 60.0
-set top_hold_margin 6
-
-# Top routing
-set top_layer_adjustments {M2 0.5 M3 0.3 M4 0.3 M5 0.3 M6 0.3 M7 0.3}
-set top_route_threads 10
-
 # Placement
 set place_density 0.68
 set tile_timing_driven 1
-set top_timing_driven 0
 set tap_distance 25
 set repair_passes 50
 
@@ -129,3 +66,7 @@ set tile_route_threads 12
 set route_first_passes 4
 set tile_layer_adjustments {M2 0.5 M3 0.3 M4 0.3 M5 0.3 M6 0.3}
 set tile_fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# Settings of the top alone. They stand in their own file, so that a change
+# to the top does not redo the tile's stages, which hash this file.
+source [file join [file dirname [info script]] top_settings.tcl]
