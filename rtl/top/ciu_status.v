@@ -3,7 +3,7 @@
 module ciu_status (
     input  wire        clk,
     input  wire        rst_n,
-    input  wire        axi_clk_en,
+    input  wire        aclk_phase,
 
     // events
     input  wire        job_accept,
@@ -38,9 +38,9 @@ module ciu_status (
     reg  [31:0] closed_total_q;
     reg  [31:0] steps_total_q;
 
-    // a clear strobe lasts one aclk cycle, so act only in its second clk cycle
-    wire clear_overflow_now = clear_overflow && axi_clk_en;
-    wire clear_limit_now = clear_limit && axi_clk_en;
+    // a clear strobe lasts one aclk cycle, so act only in its first clk cycle
+    wire clear_overflow_now = clear_overflow && aclk_phase;
+    wire clear_limit_now = clear_limit && aclk_phase;
 
     // sticky bits, an event wins over a clear
     always @(posedge clk) begin

@@ -42,6 +42,7 @@ module ciu_top (
     wire         aclk;
     reg          rst_n_pin;
     reg          rst_n_strip;
+    reg          aclk_phase;
     wire         enable;
     wire [4:0]   tolerance;
     wire [9:0]   step_limit;
@@ -87,6 +88,14 @@ module ciu_top (
         rst_n_strip <= rst_n_pin;
     end
 
+    // Register the AXI clock enable at its pin for the core's own use. The
+    // enable from the west edge to the status registers missed setup by
+    // 72.3 ps at SS (run top-8). The register is high in the first clk
+    // cycle of each aclk cycle.
+    always @(posedge clk) begin
+        aclk_phase <= axi_clk_en;
+    end
+
     ciu_axi_regs registers (
         .aclk           (aclk),
         .s_axi_aresetn  (s_axi_aresetn),
@@ -124,7 +133,7 @@ module ciu_top (
     ciu_status status (
         .clk            (clk),
         .rst_n          (rst_n_strip),
-        .axi_clk_en     (axi_clk_en),
+        .aclk_phase     (aclk_phase),
         .job_accept     (job_accept),
         .hit_sent       (hit_sent),
         .close_sent     (close_sent),
