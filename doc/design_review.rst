@@ -156,6 +156,9 @@ not passed.
      - serious
      - None yet. The expected records follow the specification bit for bit.
        A conservative hull (coefficients within their error bound taken as
-       zero) or wider operands would keep the root. Until then, inputs should
-       use the full mantissa range.
-     - ``root_on_half`` in the review set (model figures above).
+       zero) or wider operands would keep the root. The rate on random
+       segments is given under Limitations in the stishovite-ciu
+       specification. Of the jobs with a simple root, 76.1% lose one at
+       T = 0 and 11.1% at T = 10.
+     - ``root_on_half`` in the review set (model figures above), and
+       ``model/f1_rate.py`` on 20,000 random jobs (seed 20261222).

@@ -458,3 +458,139 @@ instance with the tile's own power from the sustained workload, and the twelve
 SRAMs with 3 mW for each ``fakeram_256x64`` and 5 mW for each
 ``fakeram7_64x256``. A tile instance without a power figure fails the
 analysis.
+
+Size
+----
+
+The planned size is 87,000 cells for the tile and 49,000 for the top's own
+cells, from the first full synthesis with every unit at full function and
+``MULTIPLIERS`` = 6. The first estimates were 26,000 and 15,000. The size check
+allows 1.5 times the planned count.
+
+The tile's figures come from the flow's tile synthesis of 24 December 2026
+(report written at 20:51 UTC), on the tile RTL of commit 0f0ee71. That
+synthesis keeps the module boundaries. Each unit's count includes its clock
+gates and the buffers that synthesis put inside it.
+
+=======================================  =========  ======  ==========
+Tile unit                                Instances  Cells   Flip-flops
+=======================================  =========  ======  ==========
+Multipliers, each with its operand mux   6          26,412  1,038
+and select registers
+Operand selects (``ciu_tile_operands``)  1          3,025   0
+Subdivision: power basis, Taylor sums    1          13,983  1,101
+and scaling
+Distance polynomial: pair sums and the   1          13,290  872
+weighted sums G
+Hull clip without its divider            1          9,458   486
+Divider (nine stages)                    1          12,685  723
+Frame registers (``ciu_tile_record``)    1          2,509   616
+Input buffer                             1          1,924   604
+Decide                                   1          1,873   216
+Chain registers, credits, frame phase    1          1,038   413
+Total                                               86,197  6,069
+=======================================  =========  ======  ==========
+
+A multiplier takes 4,402 cells. The operand selects are almost entirely
+buffers (3,014 of 3,025) that fan the shared sources out to the six lanes,
+since each lane's mux sits in its multiplier. Subdivision, distance and hull
+clip are mostly wide adders and their pipeline registers, 36,731 cells
+together. Buffers make up 9,072 cells of the tile, so about 77,100 cells remain
+without buffers and ties.
+
+No value of ``MULTIPLIERS`` brings the tile near 26,000 cells, because the
+multipliers are only 31% of it and the other 59,785 cells are already 2.3
+times the estimate. The count is set by the rate. A step takes 66 products,
+and six multipliers give 72 slots in a 12-cycle frame, so each tile starts a
+step every 12 cycles and the sixteen tiles reach 16 steps every 12 cycles.
+Five multipliers would give only 60 slots. With 4, a step needs 17 cycles and
+the schedule takes 18, so the unit would start 16 steps every 18 cycles (10.7
+every 12). The two multipliers saved (8,804 cells) would leave about 77,400
+cells, and holding the rate would take 24 tiles. With 8, a step takes 9
+cycles, which the rate does not need, and the tile gains two multipliers and
+a second divider, about 21,500 cells.
+
+The top is synthesized flat by its flow. That synthesis on commit 6450e08
+gives 49,889 standard cells, beside the 16 tiles and the 12 SRAMs. The split
+below comes from a second synthesis with the same settings on the same commit,
+in which the top's modules are kept as hierarchy (``SYNTH_KEEP_MODULES``). The
+kept boundaries cost 1,945 cells, so its total is 51,834.
+
+=======================================  =========  ======  ==========
+Top unit                                 Instances  Cells   Flip-flops
+=======================================  =========  ======  ==========
+Slot tables (``ciu_slot_table``)         4          33,276  6,400
+Work-list managers with their slot       4          9,220   1,428
+pickers
+Dispatchers with their slot pickers      4          6,604   1,432
+Hit return                               1          780     374
+Admission                                1          775     287
+Status registers and counters            1          626     138
+AXI4-Lite slave                          1          536     56
+Pin and column registers, ``aclk`` gate             17      7
+Total                                               51,834  10,122
+=======================================  =========  ======  ==========
+
+The slot tables hold two thirds of the top. Each keeps 25 bits of state for
+each of its 64 slots (state, depth, steps left, T and two flags) in 1,600
+flip-flops behind 128 clock gates, and reads them on three ports (dispatch,
+results and hit return).
+
+Limitations
+-----------
+
+A simple root can be lost at small tolerances (finding F1 of the design
+review). The restricted power coefficients X_k are rounded at a scale of 2^7,
+so D on every interval carries an error of the order of 2^-7 (\|x\| + \|y\| +
+r) in coordinate units squared. That error moves the apparent root by about
+2^-8 / \|x'\|, with x' in coordinate units per unit of t. When a clip keeps an
+interval that holds the apparent root but not the true one, the next step on
+it finds coefficients of one sign and drops it. A larger T reports the hit
+before the interval is that narrow, with t off by up to the same amount.
+
+``model/f1_rate.py`` measures the rate on random segments. It draws jobs as
+the case generator does, with the spread of the control points chosen from
+60, 400, 3000 and 20000 coordinate units, and runs each in the reference model
+with a step limit of 1023. A floating-point root finder, independent of the
+model, takes the roots of D from its power form. A root counts as simple when
+it lies in (2^-12, 1 - 2^-12) and every other root of D, complex roots
+included, is at least 2^-6 away, so tangent and grazing rays are left out. A
+root is found when a hit lies within 2^-7 of it. Jobs that end incomplete are
+left out. Before it draws, the script checks that ``root_on_half`` is found at
+T = 10 and missed at T = 0, and it fails if either is not so.
+
+With seed 20261222 and 20,000 jobs drawn, it gives these rates.
+
+======  ===============  ================  ===============  ================
+Spread  Jobs at T = 0    Missed at T = 0   Jobs at T = 10   Missed at T = 10
+======  ===============  ================  ===============  ================
+60      2,229            1,953 (87.6%)     2,444            594 (24.3%)
+400     2,552            2,315 (90.7%)     2,552            223 (8.7%)
+3000    2,479            1,458 (58.8%)     2,479            64 (2.6%)
+20000   491              171 (34.8%)       491              3 (0.6%)
+All     7,751            5,897 (76.1%)     7,966            884 (11.1%)
+======  ===============  ================  ===============  ================
+
+The F1 rate is 76.1% at T = 0 and 11.1% at T = 10, with 95% intervals of 0.95
+and 0.69 points. Note that at T = 0 most jobs with a simple root lose it, and
+that even at the reset value T = 10 about one job in nine does. The rates
+hardly depend on the isolation bound. With ``--isolation 3`` (2^-3) and the
+same seed they are 77.4% of 7,046 jobs and 10.5% of 7,245 jobs. The largest
+offset of a found root was 9,205 ulp at T = 0 and 13,232 ulp at T = 10, far
+inside the 2^-7 window.
+
+The first failing job of the draw (tag 7) has x (365, 492, 586, 68), y (42,
+573, 448, 53), z (-21347, -6262, 20934, -11953), r (33, 367, 165, 370) and
+exponent 161. D has one simple root, at t = 0.869591695 (14,589,327.69 ulp).
+At T = 0 the third step clips [14464315, 14603152] to [14589328, 14589365],
+whose lower end lies 0.3 ulp above the root. On that interval all seven
+coefficients are 40, so the fourth step drops it and the job closes with a
+miss. At T = 10 the third step reports a hit at t = 14589328. You can repeat
+the job alone with ``--record`` and its ``job_in_data``
+(``07a1172d14f003500440a551c601c0024a16fe78a023d01ec021ac9d002a016d``), which
+reports one miss in one job and exits with status 1.
+
+No setting avoids the loss. It falls as T grows and as the coordinates fill
+the 16-bit range, but the widest spread drawn still loses 0.6% of its jobs at
+T = 10. The loss comes from the arithmetic that this specification defines,
+so a fix changes the specification, the model and the RTL together.
