@@ -25,6 +25,178 @@ clock_tree_synthesis \
     -dont_use_dummy_load \
     -apply_ndr none \
     -repair_clock_nets
+detailed_placement
+
+# Balance the clock gates' subtrees. The builder balances the tree to the
+# gates' clock pins, not to the registers behind them, and the subtrees
+# below the gates have one to three levels, so that the groups' mean
+# arrivals spread over 58 ps at SS (run tile-11's tree). A chain of delay
+# buffers ahead of each early gate, and ahead of the ungated registers'
+# tree, brings every group's mean to the latest one's.
+set balance_buffer BUFx4_ASAP7_75t_L
+set balance_rounds 4
+set balance_max_buffers 8
+set db [ord::get_db]
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
+# Find each register's group: the clock gate above it, or the root tree
+proc clock_group {iterm} {
+    set net [$iterm getNet]
+    for {set level 0} {$level < 40} {incr level} {
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} { set driver $candidate }
+        }
+        if {$driver eq ""} { return "" }
+        set inst [$driver getInst]
+        if {[string match ICG* [[$inst getMaster] getName]]} { return [$inst getName] }
+        set input [$inst findITerm A]
+        if {$input eq "NULL"} { return "" }
+        set net [$input getNet]
+    }
+    return ""
+}
+
+# Mean register arrival of each group, in ps, at both corners
+proc group_means {groups} {
+    estimate_parasitics -placement
+    set latencies [dict get [::clock_arrival::latencies] clk]
+    set sums {}
+    dict for {pin corners} $latencies {
+        set name [[[sta::sta_to_db_pin $pin] getInst] getName]/CLK
+        if {![dict exists $groups $name]} continue
+        set group [dict get $groups $name]
+        foreach corner {slow fast} {
+            dict incr counts $group,$corner
+            set sum [expr {[dict exists $sums $group,$corner] ? [dict get $sums $group,$corner] : 0.0}]
+            dict set sums $group,$corner [expr {$sum + [dict get $corners $corner] * 1e12}]
+        }
+    }
+    set means {}
+    dict for {key sum} $sums {
+        lassign [split $key ,] group corner
+        dict set means $group $corner [expr {$sum / [dict get $counts $key]}]
+    }
+    return $means
+}
+
+# Put a delay buffer between a clock net and the given loads
+proc insert_delay {net loads name x y} {
+    global block db balance_buffer
+    set inst [odb::dbInst_create $block [$db findMaster $balance_buffer] $name]
+    $inst setLocation [expr {round($x / 54.0) * 54}] [expr {round($y / 270.0) * 270}]
+    $inst setPlacementStatus PLACED
+    $inst setSourceType TIMING
+    [$inst findITerm A] connect $net
+    set output [odb::dbNet_create $block ${name}_out]
+    $output setSigType CLOCK
+    [$inst findITerm Y] connect $output
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $output
+    }
+    return $output
+}
+
+set groups {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match SDF* $master] && ![string match DFF* $master]} continue
+    set clock [$inst findITerm CLK]
+    set group [clock_group $clock]
+    dict set groups [$inst getName]/CLK [expr {$group eq "" ? "root" : $group}]
+}
+
+# Find each group's head: the gate's clock pin, or the root tree's net
+set root_net [$block findNet clk_regs]
+if {$root_net eq "NULL"} { error "Clock: no net clk_regs at the head of the register tree" }
+set heads {}
+foreach group [lsort -unique [dict values $groups]] {
+    if {$group eq "root"} {
+        set loads {}
+        foreach iterm [$root_net getITerms] {
+            if {[$iterm isInputSignal]} { lappend loads $iterm }
+        }
+        set driver [lindex [$root_net getITerms] 0]
+        foreach iterm [$root_net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        dict set heads root [list $root_net $loads [$driver getInst]]
+    } else {
+        set gate [$block findInst $group]
+        set clock [$gate findITerm CLK]
+        dict set heads $group [list [$clock getNet] [list $clock] $gate]
+    }
+}
+puts "Clock: [dict size $groups] registers in [dict size $heads] groups"
+
+# Raise the early groups toward the latest one, refining the delay of one
+# buffer from each round. The target stays at the first round's latest
+# mean, so that a group raised past it does not lift the rest.
+set step 25.0
+set inserted 0
+dict for {group head} $heads { dict set added $group 0 }
+set target ""
+for {set round 0} {$round < $balance_rounds} {incr round} {
+    set means [group_means $groups]
+    set slow {}
+    dict for {group corners} $means { lappend slow [dict get $corners slow] }
+    if {$target eq ""} { set target [tcl::mathfunc::max {*}$slow] }
+    puts [format "Clock: round %d, group means %.1f to %.1f ps at SS against %.1f ps, one buffer %.1f ps" \
+        $round [tcl::mathfunc::min {*}$slow] [tcl::mathfunc::max {*}$slow] $target $step]
+    # Round down in the first round, whose buffer delay is a guess, and to
+    # the nearest count once the delay is measured
+    set rounding [expr {$round == 0 ? 0.0 : 0.5}]
+    set planned {}
+    dict for {group corners} $means {
+        set count [expr {int(floor(($target - [dict get $corners slow]) / $step + $rounding))}]
+        if {$count > 0} { dict set planned $group $count }
+    }
+    if {[dict size $planned] == 0} break
+    set before $means
+    set round_buffers 0
+    dict for {group count} $planned {
+        lassign [dict get $heads $group] net loads inst
+        lassign [$inst getLocation] x y
+        for {set index 0} {$index < $count} {incr index} {
+            set name clock_balance_[string map {/ _ [ _ ] _ . _ \\ {}} $group]_[dict get $added $group]
+            set net [insert_delay $net $loads $name $x $y]
+            dict incr added $group
+            incr round_buffers
+        }
+        dict set heads $group [list $net $loads $inst]
+        if {[dict get $added $group] > $balance_max_buffers} {
+            error "Clock: group $group needs more than $balance_max_buffers delay buffers"
+        }
+    }
+    incr inserted $round_buffers
+    detailed_placement
+    set after [group_means $groups]
+    set gained 0.0
+    dict for {group count} $planned {
+        set gained [expr {$gained + [dict get $after $group slow] - [dict get $before $group slow]}]
+    }
+    set step [expr {$gained / $round_buffers}]
+    if {$step <= 1.0} { error "Clock: a delay buffer added [format %.1f $step] ps" }
+}
+
+# Report the groups' spread at both corners
+set means [group_means $groups]
+foreach corner {slow fast} {
+    set values {}
+    dict for {group corners} $means { lappend values [dict get $corners $corner] }
+    puts [format "Clock: %d delay buffers, group means %.1f to %.1f ps at %s" $inserted \
+        [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $corner]
+}
+set latencies [dict get [::clock_arrival::latencies] clk]
+foreach corner {slow fast} {
+    set values {}
+    dict for {pin corners} $latencies { lappend values [expr {[dict get $corners $corner] * 1e12}] }
+    puts [format "Clock: register arrivals %.1f to %.1f ps at %s (%.1f ps)" [tcl::mathfunc::min {*}$values] \
+        [tcl::mathfunc::max {*}$values] $corner [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]]
+}
 
 # Give the trunk double spacing, at the layers' own width (a wider wire on
 # a default via is a shape that the rect-only rule forbids, route_common.tcl).
@@ -64,15 +236,15 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # Repair setup, then hold with a margin for flat timing at the top
-repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin $tile_hold_margin
+repair_timing -setup -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $tile_hold_margin -verbose
 detailed_placement
 
 # Repair hold on the shift paths and on scan_en_in. With the enable free,
 # the chains and the enable's fan-out are timed in the same session.
 unset_case_analysis [get_ports scan_en_in]
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $tile_hold_margin
+repair_timing -hold -hold_margin $tile_hold_margin -verbose
 set_case_analysis 0 [get_ports scan_en_in]
 detailed_placement
 optimize_mirroring

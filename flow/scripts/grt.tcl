@@ -22,19 +22,25 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# Repair slew and capacitance on the routed wires
-repair_design
+# Repair slew and capacitance on the routed wires, with the scan enable
+# freed so that its tree is repaired on these wires too. Placement alone had
+# repaired it, and sign-off read 14 enable pins at up to 0.331 ns against
+# 0.32 ns at FF on the routed tile (run tile-10). The margin covers the
+# detailed route's growth over the global routes.
+unset_case_analysis [get_ports scan_en_in]
+repair_design -slew_margin 10 -verbose
+set_case_analysis 0 [get_ports scan_en_in]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS)/6_grt_congestion_design.rpt
 
 # Repair setup, then hold, in both modes as at the tree
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin $tile_hold_margin
+repair_timing -setup -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $tile_hold_margin -verbose
 unset_case_analysis [get_ports scan_en_in]
 estimate_parasitics -global_routing
-repair_timing -hold -hold_margin $tile_hold_margin
+repair_timing -hold -hold_margin $tile_hold_margin -verbose
 set_case_analysis 0 [get_ports scan_en_in]
 global_route -start_incremental
 detailed_placement
