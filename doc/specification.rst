@@ -134,8 +134,8 @@ For each of x, y and r (18 products a step), at scale 2^24:
    Q3 = p3 * 2^24
    q_k = rne(Q_k, 17)          (k = 0 .. 3, scale 2^7)
 
-Q1 is the derivative at A and Q2 half the second derivative, so |q1| < 2^25,
-|q2| < 2^26 and |q3| < 2^25. q0 is the curve at A, below 2^22.
+Q1 is the derivative at A and Q2 half the second derivative, so abs(q1) < 2^25,
+abs(q2) < 2^26 and abs(q3) < 2^25. q0 is the curve at A, below 2^22.
 
 Scaling to the interval
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -239,7 +239,7 @@ of z (3 products):
    h1    = pz1 * 2^7 + rne(h2 * A', 24)      (scale 2^7)
    depth = pz0 * 2^10 + rne(h1 * A', 21)     (scale 2^10)
 
-|h2| <= max(|pz2|, |pz2 + pz3|) < 2^19 and |h1| is a secant slope below
+abs(h2) <= max(abs(pz2), abs(pz2 + pz3)) < 2^19 and abs(h1) is a secant slope below
 3 * 2^16, so both fit 27 bits at scale 2^7. Depth lies within the segment's z
 range, plus rounding.
 
@@ -442,6 +442,34 @@ does, and its minimum length, is in the interface specification.
 Every flip-flop is a scan flip-flop. Register banks are clock gated through
 ``ciu_clock_gate``, whose test enable is ``scan_en``. Every flip-flop with a
 reset value is on an ungated clock or has the reset in its gate's enable.
+
+The clock arrival is held to 100 ps at SS and at FF, measured flat over every
+register of all sixteen tiles and of the strip and over the twelve SRAM clock
+pins. The budget is shared out as follows.
+
+==============================  ========  ==========================================
+Part                            Budget    Reason
+==============================  ========  ==========================================
+Registers inside one tile       50 ps     half the budget, for the tile's own tree
+                                          behind its one clock pin
+Tile clock pins                 10 ps     chain paths between neighboring tiles
+                                          see the difference of two pin arrivals
+Strip registers                 inside    so that the band of all registers is
+                                the band  the tiles' band of 60 ps
+Port registers of one clock     35 ps     from their mean, at SS, TT and FF, under
+                                          the sign-off port-skew limit of 44.4 ps
+SRAM clock pins                 lead      the earliest SRAM pin at most 100 ps
+                                60 ps     before the latest tile register
+==============================  ========  ==========================================
+
+The tiles' band is 10 ps of pin spread plus 50 ps inside a tile, 60 ps in all,
+and the strip's registers must fall inside it. The SRAMs are clocked about 60
+ps ahead of the strip's mean, because each of their inputs has a 50 ps hold
+time. With the strip's mean at the middle of the band, the latest tile register
+is 30 ps after it and the SRAMs' mean 60 ps before it, so the earliest SRAM pin
+may lie at most 10 ps before the SRAMs' mean. The lead is set at SS, where the
+cells are slowest; at FF it is shorter, and the SRAM inputs' remaining hold is
+met with hold buffers.
 
 Port timing and power
 ---------------------
