@@ -184,7 +184,7 @@ i     weights on E_0 .. E_i
 The factor 60 clears the denominators and changes no sign or ratio. c_i is 7.5
 times the Bernstein coefficient of D in coordinate units. Each Bernstein
 coefficient of x^2 is a weighted mean of products of restricted control values,
-so it lies below 2^30, and |c_i| < 7.5 (2^30 + 2^30 + 2^24) < 2^34. The
+so it lies below 2^30, and abs(c_i) < 7.5 (2^30 + 2^30 + 2^24) < 2^34. The
 coefficients are held in 36 bits with margin, and no step saturates them.
 
 Hull clip
