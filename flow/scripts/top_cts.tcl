@@ -155,10 +155,7 @@ foreach inst [$block getInsts] {
 }
 
 # Feed the trunk from the port: east along the strip's foot, then north up
-# the middle channel to the trunk's centre, with a repeater at every step.
-# The strip's tree and the SRAMs branch off at the last repeater in the
-# strip, so that the path that they share with the tiles is as long as it
-# can be.
+# the middle channel to the trunk's centre, with a repeater at every step
 set array_bottom [expr {[lindex $channel_y 0] - $gap / 2}]
 set trunk_y [expr {([lindex $channel_y 1] + [lindex $channel_y 2]) / 2}]
 set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
@@ -179,13 +176,8 @@ for {set index 0} {$index < $feed_count} {incr index} {
     }
     set buffer [add_buffer clock_trunk_feed_$index $top_trunk_buffer $x $y $net]
     set net [add_clock_net clk_trunk_feed_$index $buffer]
-    if {$y < $array_bottom} {
-        set tap_net $net
-        set tap_x $x
-        set tap_y $y
-    }
 }
-puts [format "Clock: %d feed repeaters over %.1f um, strip and SRAMs tapped at x %.1f um" $feed_count $feed_length $tap_x]
+puts [format "Clock: %d feed repeaters over %.1f um" $feed_count $feed_length]
 
 # Build the trunk as a tree of equal branches. Each node has one buffer
 # for each branch, so that every buffer drives one wire, and a branch longer
@@ -235,6 +227,15 @@ for {set row 0} {$row < 4} {incr row} {
 }
 puts "Clock: trunk reaches $pin_count tile clock pins"
 
+# Tap the strip's tree and the SRAMs at the row-0 node of the trunk, the
+# last node that they share with the row-0 tiles, so that the paths between
+# the strip and those tiles have most of their clock path in common and the
+# derate falls on the last levels alone. The tap moves up the trunk below
+# where the strip's tree is too deep for it.
+set tap_net [lindex $row_nets 0]
+set tap_x $middle_x
+set tap_y [expr {$array_bottom - 6}]
+
 # Legalize the new buffers and measure the tree with propagated clocks
 detailed_placement
 set ::clock_tree_built 1
@@ -282,16 +283,18 @@ proc insert_delay {net name x y} {
 
 # Delay a branch at its head until the arrival that measure gives is within
 # half a buffer of the target. The first buffer gives the delay of one, the
-# bulk follows at once, and single buffers finish it.
+# bulk follows at once, and single buffers finish it. The first guess of a
+# buffer's delay is 25 ps at SS (run top-7).
 proc delay_branch {net prefix x y target measure} {
     global top_max_delay_buffers
     set arrival [{*}$measure]
     set delays 0
-    set step 0.0
+    set step 25.0
+    set measured 0
     while {$target - $arrival > $step / 2} {
         set before $arrival
         set count 1
-        if {$step > 0} {
+        if {$measured} {
             set count [expr {max(1, int(floor(($target - $arrival) / $step - 0.5)))}]
         }
         for {set index 0} {$index < $count} {incr index} {
@@ -301,6 +304,7 @@ proc delay_branch {net prefix x y target measure} {
         detailed_placement
         set arrival [{*}$measure]
         set step [expr {($arrival - $before) / $count}]
+        set measured 1
         if {$step <= 0} { error "Clock: a delay buffer in $prefix did not add delay" }
         if {$delays > $top_max_delay_buffers} { error "Clock: $prefix needs more than $top_max_delay_buffers delay buffers" }
     }
@@ -322,6 +326,154 @@ foreach iterm $strip_roots {
     $iterm connect $strip_net
 }
 detailed_placement
+
+# Balance the strip's clock gates' subtrees. The builder balances the tree
+# to the gates' clock pins and not to the registers behind them, and the
+# subtrees below the 532 gates differ in levels, so that the strip's
+# registers spread over about 230 ps behind them (run top-8). A chain of
+# delay buffers ahead of each early gate, and ahead of the ungated
+# registers' tree, brings every group's mean at SS to the latest one's.
+proc clock_group {iterm} {
+    set net [$iterm getNet]
+    for {set level 0} {$level < 60} {incr level} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { return "" }
+        set inst [$driver getInst]
+        if {[string match ICG* [[$inst getMaster] getName]]} { return [$inst getName] }
+        set input [$inst findITerm A]
+        if {$input eq "NULL"} { return "" }
+        set net [$input getNet]
+    }
+    return ""
+}
+
+proc group_means {groups} {
+    estimate_parasitics -placement
+    set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+    if {![dict exists $latencies clk]} { error "Clock: no register arrival on clk" }
+    set sums {}
+    set counts {}
+    dict for {pin corners} [dict get $latencies clk] {
+        set name [[[sta::sta_to_db_pin $pin] getInst] getName]
+        if {![dict exists $groups $name]} continue
+        set group [dict get $groups $name]
+        dict incr counts $group
+        set sum [expr {[dict exists $sums $group] ? [dict get $sums $group] : 0.0}]
+        dict set sums $group [expr {$sum + [dict get $corners slow] * 1e12}]
+    }
+    return [dict map {group sum} $sums { expr {$sum / [dict get $counts $group]} }]
+}
+
+set groups {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match SDF* $master] && ![string match DFF* $master]} continue
+    set group [clock_group [$inst findITerm CLK]]
+    if {$group eq {aclk_gate\/gate}} continue
+    dict set groups [$inst getName] [expr {$group eq "" ? "root" : $group}]
+}
+set root_net [$block findNet clk_regs]
+if {$root_net eq "NULL"} { error "Clock: no net clk_regs at the head of the strip's register tree" }
+set heads {}
+foreach group [lsort -unique [dict values $groups]] {
+    if {$group eq "root"} {
+        set loads {}
+        foreach iterm [$root_net getITerms] {
+            if {[$iterm isInputSignal]} { lappend loads $iterm }
+        }
+        lassign [pin_centre [$root_net getFirstOutput]] x y
+        dict set heads root [list $root_net $loads $x $y]
+    } else {
+        set clock [[$block findInst $group] findITerm CLK]
+        lassign [pin_centre $clock] x y
+        dict set heads $group [list [$clock getNet] [list $clock] $x $y]
+    }
+    dict set added $group 0
+}
+puts "Clock: [dict size $groups] strip registers in [dict size $heads] groups"
+
+set balance_rounds 4
+set balance_max_buffers 12
+set step 25.0
+set balance_target ""
+set balance_buffers 0
+for {set round 0} {$round < $balance_rounds} {incr round} {
+    set means [group_means $groups]
+    set values [dict values $means]
+    if {$balance_target eq ""} { set balance_target [tcl::mathfunc::max {*}$values] }
+    puts [format "Clock: round %d, group means %.1f to %.1f ps at SS against %.1f ps, one buffer %.1f ps" \
+        $round [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $balance_target $step]
+    # Round down in the first round, whose buffer delay is a guess
+    set rounding [expr {$round == 0 ? 0.0 : 0.5}]
+    set planned {}
+    dict for {group mean} $means {
+        set count [expr {int(floor(($balance_target - $mean) / $step + $rounding))}]
+        if {$count > 0} { dict set planned $group $count }
+    }
+    if {[dict size $planned] == 0} break
+    set round_buffers 0
+    dict for {group count} $planned {
+        lassign [dict get $heads $group] net loads x y
+        for {set index 0} {$index < $count} {incr index} {
+            set name clock_balance_[string map {/ _ [ _ ] _ . _ \\ {}} $group]_[dict get $added $group]
+            set buffer [add_buffer $name $top_delay_buffer $x $y $net]
+            set net [add_clock_net ${name}_out $buffer]
+            foreach iterm $loads {
+                $iterm disconnect
+                $iterm connect $net
+            }
+            dict incr added $group
+            incr round_buffers
+        }
+        dict set heads $group [list $net $loads $x $y]
+        if {[dict get $added $group] > $balance_max_buffers} {
+            error "Clock: group $group needs more than $balance_max_buffers delay buffers"
+        }
+    }
+    incr balance_buffers $round_buffers
+    detailed_placement
+    set after [group_means $groups]
+    set gained 0.0
+    dict for {group count} $planned {
+        set gained [expr {$gained + [dict get $after $group] - [dict get $means $group]}]
+    }
+    set step [expr {$gained / $round_buffers}]
+    if {$step <= 1.0} { error "Clock: a delay buffer added [format %.1f $step] ps" }
+}
+set values [dict values [group_means $groups]]
+puts [format "Clock: %d balance buffers, strip group means %.1f to %.1f ps at SS" $balance_buffers \
+    [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+
+# Move the tap up the trunk, from the row-0 node toward the port, to the
+# first node from which the strip's registers can still meet the tile
+# registers' mean. Below the row-0 node the strip's own tree, with its 535
+# clock gates, is deeper than the tile's.
+lassign [measure_tree slow] pin_mean pin_spread strip_mean
+set target [expr {$pin_mean + [dict get $tile_latency slow]}]
+set strip_input [$strip_head findITerm A]
+set tap_arrival [arrival_ps [[[$tap_net getFirstOutput] getInst] getName]/Y slow]
+set strip_latency [expr {$strip_mean - $tap_arrival}]
+set chosen $tap_net
+set net $tap_net
+while 1 {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        set chosen $net
+        set arrival 0.0
+        break
+    }
+    set arrival [arrival_ps [[$driver getInst] getName]/Y slow]
+    set chosen $net
+    if {$arrival + $strip_latency <= $target} break
+    set net [[[$driver getInst] findITerm A] getNet]
+}
+if {$chosen ne $tap_net} {
+    $strip_input disconnect
+    $strip_input connect $chosen
+}
+puts [format "Clock: strip tree %.1f ps below its tap; tapped at %s (%.1f ps) for tile registers at %.1f ps" \
+    $strip_latency [$chosen getName] $arrival $target]
+
 lassign [measure_tree slow] pin_mean pin_spread strip_mean
 set target [expr {$pin_mean + [dict get $tile_latency slow]}]
 puts [format "Clock: tile pins %.1f ps (spread %.1f ps), tile registers %.1f ps, strip registers %.1f ps at SS" \
@@ -339,12 +491,13 @@ puts [format "Clock: %d delay buffers take the strip registers to %.1f ps, %.1f 
 # delay buffers, led by 49 ps at SS but lagged the manager's registers by
 # 61 ps at FF (run top-6), which failed the SRAM inputs' hold by up to 140 ps.
 #
-# The lead is set at FF, where the SRAM inputs' hold is judged. Set at SS
-# it was 59.0 ps there and 9.8 ps at FF (run top-7), since the cells speed
-# up at FF and the SRAM branch's long wire does not.
-set sram_corner fast
-lassign [measure_tree $sram_corner] - - strip_mean_fast
-set sram_target [expr {$strip_mean_fast - $top_sram_lead}]
+# The lead is set at SS, because the SRAM pins count in the array's skew
+# budget of 100 ps at both corners. Set at FF alone it grew to 144 ps at SS
+# (run top-8). What remains of the SRAM inputs' hold at FF is left to hold
+# repair, with buffers.
+set sram_corner slow
+lassign [measure_tree $sram_corner] - - strip_mean_lead
+set sram_target [expr {$strip_mean_lead - $top_sram_lead}]
 set sram_by_column {}
 foreach iterm $sram_pins {
     regexp {column(\d)} [[$iterm getInst] getName] -> column
@@ -432,10 +585,10 @@ dict for {column iterms} $sram_by_column {
     # Delay the column's buffer at its input, so that the SRAMs keep the
     # column's strong buffer as their driver. A delay buffer is added only
     # where the SRAMs arrive more than half a buffer early. A buffer added
-    # about 25 ps at SS (run top-7); 15 ps at FF is a first guess, which the
-    # first buffer's measured step replaces.
+    # about 25 ps at SS (run top-7), a first guess that the first buffer's
+    # measured step replaces.
     set delays 0
-    set step 15.0
+    set step 25.0
     while {$sram_target - $arrival > $step / 2} {
         set before $arrival
         set input [$buffer findITerm A]
@@ -451,8 +604,8 @@ dict for {column iterms} $sram_by_column {
         if {$delays > $top_max_delay_buffers} { error "Clock: column $column's SRAMs need more than $top_max_delay_buffers delay buffers" }
     }
     incr sram_delays $delays
-    puts [format "Clock: column %d SRAMs hang below %s with %d delay buffers, at %.1f ps, %.1f ps ahead of the strip registers at FF" \
-        $column [$node getName] $delays $arrival [expr {$strip_mean_fast - $arrival}]]
+    puts [format "Clock: column %d SRAMs hang below %s with %d delay buffers, at %.1f ps, %.1f ps ahead of the strip registers at SS" \
+        $column [$node getName] $delays $arrival [expr {$strip_mean_lead - $arrival}]]
 }
 
 # Report both corners
