@@ -303,7 +303,7 @@ check-floorplan-top: top-place
 
 # Own sign-off scripts
 
--include flow/checks.mk flow/checks_layout.mk
+-include flow/checks.mk flow/checks_layout.mk flow/handoff.mk
 
 # Abstract views of the top, one corner a session, for the GPU's
 # integration: LEF, Liberty for each corner and the netlist
@@ -316,18 +316,6 @@ top-views: top-final
 	        SDC=constraints/ciu_top.func.sdc VIEWS=$(TOP)/views $(TOP_LIBS_ENV) \
 	        $(OPENROAD) flow/scripts/views.tcl 2>&1 | tee $(TOP)/logs/views_$${view#*:}.log || exit 1; \
 	    done)
-
-# Hand-off views of both levels: GDS, LEF, Liberty for each corner, netlist,
-# SPEF and the constraints each was built with
-.PHONY: handoff top-views
-handoff: tile-gds tile-views top-gds top-views
-	mkdir -p $(BUILD)/handoff/ciu_tile $(BUILD)/handoff/ciu_top
-	cp $(TILE)/6_final.gds $(TILE)/6_final.SS.spef $(TILE)/6_final.TT.spef $(TILE)/6_final.FF.spef \
-	    $(TILE)/views/ciu_tile.lef $(TILE)/views/ciu_tile.v $(TILE)/views/ciu_tile_slow.lib \
-	    $(TILE)/views/ciu_tile_typical.lib $(TILE)/views/ciu_tile_fast.lib $(TILE_SDC) $(BUILD)/handoff/ciu_tile/
-	cp $(TOP)/6_final.gds $(TOP)/6_final.SS.spef $(TOP)/6_final.TT.spef $(TOP)/6_final.FF.spef \
-	    $(TOP)/views/ciu_top.lef $(TOP)/views/ciu_top.v $(TOP)/views/ciu_top_slow.lib \
-	    $(TOP)/views/ciu_top_typical.lib $(TOP)/views/ciu_top_fast.lib $(TOP_SDC) $(BUILD)/handoff/ciu_top/
 
 # Whole sign-off: every level to GDS, signoff and the own scripts
 .PHONY: signoff

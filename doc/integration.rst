@@ -1,65 +1,376 @@
 Integration notes
 =================
 
-These notes tell you what the GPU must provide around ``ciu_top`` and what it
-receives. The ports, records and registers are in the interface specification.
+``ciu_top`` is one curve intersection unit, delivered as a hard block: sixteen
+instances of the clip tile ``ciu_tile`` in four columns above a control strip
+with twelve SRAMs. These notes tell you what you receive, how to place, clock,
+reset, power and test the block, and which figures are still estimates. The
+ports, records and registers are in the interface specification.
+
+Neither level is signed off yet. The section on known limits lists what is
+still open.
+
+Hand-off views
+--------------
+
+``make handoff`` builds both levels to their final stage, collects their views
+in ``build/handoff/ciu_top`` and ``build/handoff/ciu_tile`` and then checks
+them. Each folder holds these files (shown for ``ciu_top``):
+
+=============================================  ===========================================
+File                                           Contents
+=============================================  ===========================================
+``ciu_top.gds``                                Layout, with the tile's layout merged in
+``ciu_top.lef``                                Abstract: outline, pins, obstructions
+``ciu_top_slow.lib``                           Timing model at SS (0.63 V, 100 C)
+``ciu_top_typical.lib``                        Timing model at TT (0.70 V, 25 C)
+``ciu_top_fast.lib``                           Timing model at FF (0.77 V, 0 C)
+``ciu_top.v``                                  Final netlist without fill and tap cells
+``ciu_top.physical.v``                         Final netlist with fill and tap cells
+``ciu_top.SS.spef``, also TT and FF            Extracted parasitics for each corner
+``ciu_top.func.sdc``, ``ciu_top.shift.sdc``    Constraints of the functional and the scan
+                                               shift mode
+=============================================  ===========================================
+
+The SRAMs (``fakeram7_64x256`` and ``fakeram_256x64``) are black boxes in the
+GDS. The kit gives them an abstract and a typical timing model but no layout,
+so their cells are empty, and you must merge the memories that replace them.
+
+Each Liberty view was written in a session with its corner alone, because with
+several corners loaded every view takes the slow corner's clock to output. The
+views are written without the input driving cell of the constraints, so that
+its delay is not folded into every arc. They model the functional mode, with
+``scan_en`` held low.
+
+The kit has one set of extraction rules, so the three SPEF files hold the same
+extraction. Only the cell delays differ between the corners.
+
+The SDC files are plain SDC that any timer reads alone. They were written by
+OpenSTA's ``write_sdc`` after the project's constraints had been read on the
+final database with the clocks propagated and the parasitics of every corner
+loaded. Every port delay is a number, given with ``-reference_pin`` against the
+clock pin of one register of the block: the register whose arrival lies
+nearest the mean register arrival at SS, TT and FF together. The budgets below
+therefore count from the block's own mean clock arrival at every corner.
+
+At its end, ``make handoff`` runs ``scripts/check_handoff.sh`` on both folders.
+The check requires every file above to exist and not be empty, and fails on
+any absolute path in a view and on any command in an SDC file other than SDC.
+It compares the LEF pins, both netlists and the three Liberty views against
+the netlist's ports, checks the pins' layers and edges, the obstructions, the
+corner of each Liberty view, and the GDS's top cell, extent and black boxes.
+It then times the netlist in ``sta`` in each mode at each corner, with the
+kit's cells, the SRAM views and (at the top) the handed-off tile views, the
+plain SDC and the SPEF, and requires a report without warnings. ``make
+handoff-fault`` runs the check on two damaged copies of the hand-off, one
+without a SPEF file and one whose SDC sources a file, and requires both to
+fail.
+
+Pins
+----
+
+The outline of ``ciu_top`` is 530.496 um wide, a width that follows the tile
+columns. Its height follows the strip (862.920 um in run top-8), and the LEF
+abstract gives the exact size of each build. Signal pins are 0.024 um wide and
+0.192 um deep, every second track (0.096 um apart), with bits in ascending
+order from west to east and from south to north. The floorplan places them from
+the width and the core margin, so a change of height leaves them in place.
+
+=====  =====  =======================================  ======================
+Edge   Layer  Pins                                     Centres along the edge
+=====  =====  =======================================  ======================
+south  M5     ``job_in_data[255:0]``                   x 249.324 to 273.804
+south  M5     ``job_in_ready``, ``job_in_valid``       x 273.900, 273.996
+south  M5     ``hit_out_data[71:0]``                   x 274.092 to 280.908
+south  M5     ``hit_out_ready``, ``hit_out_valid``     x 281.004, 281.100
+west   M4     ``clk``, ``axi_clk_en``, ``rst_n``,      y 6.252 to 6.540
+              ``scan_en``
+west   M4     ``s_axi_*``, by name                     y 6.636 to 16.044
+west   M4     ``scan_in[7:0]``                         y 16.140 to 16.812
+west   M4     ``scan_out[7:0]``                        y 16.908 to 17.580
+top    M9     ``VDD``, ``VSS``                         see Power
+=====  =====  =======================================  ======================
+
+The 99 AXI4-Lite pins follow one another in the order of their names
+(``s_axi_araddr`` first, ``s_axi_wvalid`` last). The tile, inside the top,
+has its 813 signal pins on M5 only. Its chain pins stand in one band from
+x 41.244 to 84.252 um, at the same offsets on its north and south edges, and
+its ``clk`` pin is on the south edge at x 62.748 um. Its supply pins are the
+M6 straps of its grid.
+
+Placement
+---------
+
+The block's own standard cell rows start 2.16 um inside its outline, so none
+of its cells lies nearer the edge than that, and you can place your own cells
+as close to the outline as your rules for a hard block allow. Its abstract
+obstructs M1 to M9 over the outline. Inside the block, the 5 um channels
+between the tiles are blocked for placement but for clock buffers, and the
+rows are cut 2 um around every SRAM.
 
 Clocks
 ------
 
-Drive ``clk`` at 1.125 GHz on the west edge. Drive ``axi_clk_en`` from a
-register on ``clk`` that is high in every second cycle and in phase with the
-GPU's own AXI4-Lite clock, so that ``aclk`` inside the unit has the same rising
-edges as that clock. There is no asynchronous clock and no synchronizer.
+Drive ``clk`` at 1.125 GHz (888.888 ps) on the west edge. Every port budget
+counts from the mean clock arrival at the block's own registers, and your
+registers that drive or receive a port must be clocked at that arrival. The
+figures below come from sign-off's clock check on the routed top of run top-8,
+counted from the ``clk`` pin.
+
+======  ==========================  ================================
+Corner  Mean arrival of ``clk``     Farthest port register from the
+        at the port registers       mean (limit 44.4 ps)
+======  ==========================  ================================
+SS      859.1 ps                    66.8 ps
+TT      652.6 ps                    47.0 ps
+FF      535.1 ps                    46.7 ps
+======  ==========================  ================================
+
+Your clock tree must therefore reach your registers on every port of the block
+at these latencies after the edge that it delivers to the ``clk`` pin. If your
+registers are clocked later than this, the difference is lost from the setup
+budget of the inputs and from the hold margin of the outputs. If they are
+clocked earlier, it is lost from the hold margin of the inputs and from the
+setup budget of the outputs. Run top-8 was built on the tile's early views and
+misses its port-register spread limit at every corner, so these figures will
+change. They are to be measured again on the next routed top, and the arrival
+of ``aclk`` at the AXI4-Lite port registers was not recorded in run top-8 and
+is also to be measured there.
+
+``aclk`` is ``clk`` through the clock gate ``aclk_gate``, whose enable is
+``axi_clk_en``. Drive ``axi_clk_en`` from a register on ``clk`` that is high in
+every second cycle, in the cycle before each rising edge of your own AXI4-Lite
+clock. ``aclk`` then rises at the ``clk`` edges that follow a cycle in which
+``axi_clk_en`` was high, in phase with your AXI4-Lite clock, at 562.5 MHz. The
+AXI4-Lite port is timed against ``aclk``, and its inputs are sampled, and its
+outputs change, only at those edges. Both clocks come from one source, so every
+path between them is timed and there is no synchronizer.
 
 Port timing
 -----------
 
-Every port budget counts from the mean clock arrival at the unit's own port
-registers, at each corner. The GPU's registers that drive ``job_in`` and
-receive ``hit_out`` must be clocked at that arrival. Their budgets outside the
-unit are:
+The budgets are the time that the outside of the block may use, of the clock
+period, counted from the mean arrival above. Each input's minimum delay is 0,
+so data from outside must not change before the mean arrival. The inputs are
+driven by a ``BUFx4_ASAP7_75t_L`` and the outputs carry 5 fF in the
+constraints.
 
-==================  ==============================================
-Ports               Time outside the unit, of the 888.888 ps cycle
-==================  ==============================================
-``job_in_*``        330 ps, both directions
-``hit_out_*``       445 ps, both directions
-``s_axi_*``         710 ps, against ``aclk``
-``rst_n``,          444 ps
-``axi_clk_en``
-==================  ==============================================
-
-The mean arrival at each corner comes from the routed top's clock tree and is
-not yet measured. It will be given here with the run that measured it.
+=================================  ==========  ===========================
+Ports                              Clock       Time outside the block
+=================================  ==========  ===========================
+``job_in_*``                       ``clk``     330 ps, both directions
+``hit_out_*``                      ``clk``     445 ps, both directions
+``s_axi_*``                        ``aclk``    710 ps, both directions
+``rst_n``, ``axi_clk_en``,         ``clk``     444.444 ps
+``scan_en``, ``scan_in``,
+``scan_out``
+Every port, scan shift mode        ``clk``     1.5 ns
+=================================  ==========  ===========================
 
 Resets
 ------
 
-Hold ``rst_n`` low for at least 8 ``clk`` cycles and ``s_axi_aresetn`` for at
-least 2 ``aclk`` cycles, both from registers. Either may be used alone. The
-interface specification says what each does.
+Both resets are active low and synchronous, and both must come from registers.
+``rst_n`` is sampled on ``clk`` and ``s_axi_aresetn`` on ``aclk``.
+
+=================  ==============  ==============================================
+Reset              Minimum         Reach
+=================  ==============  ==============================================
+``rst_n``          8 ``clk``       Registered at the pin, again at each column
+                   cycles          base and once in each tile, so it reaches the
+                                   tiles in row 3 six cycles after the pin.
+``s_axi_aresetn``  2 ``aclk``      Sampled at ``aclk`` edges only, so it must be
+                   cycles          held across two of them.
+Both together      8 ``clk``
+                   cycles
+=================  ==============  ==============================================
+
+Either reset may be used alone or with the other, in either order, and the
+interface specification says what each one does. ``job_in`` may offer a job in
+the first cycle after ``rst_n`` rises, and an AXI4-Lite request may be offered
+at the first ``aclk`` edge after ``s_axi_aresetn`` rises. ``CTRL.ENABLE``
+resets to 1, so admission takes jobs at once, with the tolerance and the step
+limit that hold when each job is accepted. If your jobs need settings other
+than the reset values (``HIT_TOL`` 10, ``STEP_LIMIT`` 256), release
+``s_axi_aresetn`` and write them before you offer the first job.
+
+Scan
+----
+
+Every flip-flop of the block is on one of eight scan chains. Chain k enters
+the row-0 tile of column k / 2 (rounded down) at ``scan_in[k]``, runs up the
+column through tile chain k mod 2 and down again through tile chain
+2 + k mod 2, and then through its share of the strip's flip-flops, in order of
+falling clock arrival, to ``scan_out[k]``. The chains are set by
+``top_scan_chains`` in ``flow/top_settings.tcl``. In run top-8 the strip's
+share still stood ahead of the tiles.
+
+=======================================  ===========================  ========
+Figure                                   Value                        Run
+=======================================  ===========================  ========
+Flip-flops on the eight chains           105,828                      top-8
+Flip-flops a chain                       13,228 or 13,229             top-8
+Strip flip-flops a chain                 1,264 or 1,265               top-10
+Shift clock                              200 MHz (5 ns) on ``clk``
+=======================================  ===========================  ========
+
+The scan shift simulation of run top-8 shifted every chain of the final
+netlists and found every bit as expected. Each scan flip-flop (``SDFH``) has an
+inverted output only, so a chain's output is inverted where its flip-flops and
+inverters add up to an odd number. Trace the polarity in the netlist.
+
+Hold ``scan_en`` low in functional use. While it is high, every clock gate is
+held open, so ``aclk`` follows every edge of ``clk`` and ``axi_clk_en`` has no
+effect. ``job_in_ready``, ``hit_out_valid``, ``hit_out_data`` and the
+AXI4-Lite outputs then have no meaning, and your logic must ignore them. After
+shifting, apply both resets before functional use.
+
+M7 reservation
+--------------
+
+You own every third M7 track over the whole outline of ``ciu_top``, from its
+south edge to its north edge. M7 runs vertically with a 0.064 um pitch, and the reserved
+tracks are those at x = 0.016 + 0.192 k um (k = 0 to 2,762, so 2,763 tracks).
+The block's router is kept off them, its M7 power straps stand on free tracks
+only, and the tiles use only M1 to M6. The layout check of run top-8 found no
+shape of the block on a reserved track. Note that the block's own M7 wires run
+on the two free tracks between each pair of yours, so each of your wires has
+a neighbour of the block's at one track pitch on either side.
+
+The LEF abstract obstructs M7 over the whole outline, reserved tracks
+included, because it is written with every occupied layer filled. Before you
+route over the block, open the abstract's M7 obstruction along the reserved
+tracks.
+
+Power
+-----
+
+The block's supply pins are its M9 straps: 1.6 um wide, one VSS and one VDD
+strap 0.4 um apart in every 20 um (VSS at x = 6.36 + 20 k um, VDD at
+x = 8.36 + 20 k um, to their left edges), running from 2.151 um above the
+south edge to 2.151 um below the north edge. The grid
+continues on M8 and down through M7 on free tracks to the tiles' M6 pins, the
+strip's rails and the SRAMs.
+
+The block's IR analysis assumes your bumps on M9: VDD and VSS each on a 50 um
+pitch, staggered, with VDD centred at (25 + 50 i, 25 + 50 j) um and VSS at
+(50 + 50 i, 50 + 50 j) um from the block's lower left corner, each under a
+16 um pad. If your bumps lie elsewhere, the figures below do not hold. The
+static IR-drop limit of 3% is shared out as 1.0% inside the tile, measured from
+its M6 pins, and 2.0% in the top.
+
+=====================  ==================  ===========  ====================
+Level                  Static drop         Limit        Run
+=====================  ==================  ===========  ====================
+Tile                   0.47%               1.0%         tile-8
+Top, VDD               4.30%               2.0%         top-8
+Top, VSS               3.25%               2.0%         top-8
+=====================  ==================  ===========  ====================
+
+The tile's drop also passed sign-off in run tile-10. By sign-off's default
+for a hardened block, the top's analysis loads each tile instance with the
+tile's own workload power. The top's drop is worst at column 3's even stack
+SRAM, in the south-east corner, and the top does not meet its share yet.
+
+Power in the workload
+---------------------
+
+The sustained workload of the testbench starts 16 clip steps in every 12
+cycles. Sign-off's power check on it, at TT, reads:
+
+=============================  ==========  ====================
+Level                          Power       Run
+=============================  ==========  ====================
+``ciu_tile``, one instance     32.79 mW    tile-10
+``ciu_top``, whole block       620.6 mW    top-8
+=============================  ==========  ====================
+
+The top's figure counts each tile instance with the tile's own run, and the
+SRAMs' part rests on their typical-only models.
+
+Estimates
+---------
+
+These figures rest on a typical-only SRAM model or on an abstract, and are
+therefore estimates:
+
+* Every timing figure through an SRAM. The SRAMs have only a typical view,
+  which the constraints time with a 10% derate at every corner, and the top's
+  Liberty views inherit it.
+* The SRAMs' power and their share of the top's IR drop, which use 3 mW for
+  each ``fakeram_256x64`` and 5 mW for each ``fakeram7_64x256``.
+* The top's timing, clock arrivals and power in run top-8, which was built
+  on the tile's early abstract and Liberty views, written from the tile's clock
+  tree database on placement estimates.
+* The top's timing at sign-off, which reads each tile through its Liberty
+  view. Timing across the hierarchy with the tiles' own netlists has not yet
+  run on routed levels.
 
 Inputs
 ------
 
 The clip works on integer mantissas. Choose the shared exponent so that the
 largest coordinate magnitude of a segment lies near the top of the 16-bit
-range. Parameter precision near a simple root is about 2^-8 / |x'| of the
+range. Parameter precision near a simple root is about 2^-8 / \|x'\| of the
 interval, where x' is the segment's speed in mantissa units, so a poorly
 normalized segment loses precision and, at the smallest tolerances, can lose a
-root (finding F1 of the design review).
+root (finding F1 of the design review). In the review's case of a root on a
+halving point, the hit is found 71 ulp from it at T = 10 and missed at T = 0.
 
-Power
------
+Known limits
+------------
 
-The top's grid is M8 and M9. VDD and VSS enter from the GPU's bumps, on a
-50 um pitch each, staggered. The IR-drop limit is shared out as 1.0% inside the
-tile and 2.0% in the top.
+Finding F1 of the design review, under Inputs, has no fix yet.
 
-Hand-off views
---------------
+The mutants that the verification plan lists as survivors change nothing that
+you can see at the ports, except in cases whose outcome the interface
+specification leaves free:
 
-``make views`` builds the views for each level: GDS, LEF abstract, Liberty at
-the slow, typical and fast corners (each written in a session of its own),
-netlist, SPEF and the SDC of each mode.
+=====================================  =============================================
+Survivor                               What it could change for you
+=====================================  =============================================
+``fifth_valid`` inverted (tile)        Nothing at any output
+AXI read take                          Only a read whose ``s_axi_arvalid`` is
+                                       withdrawn before its transfer, which AXI
+                                       forbids
+Second stack write (column 2)          The timing and order of jobs, which are free
+Hit-return and dispatcher slot         The order between jobs of column 1, which
+pickers (column 1)                     is free
+``c_6`` rounding carry (tile)          Nothing, by a proof on the sign logic
+Two clock-gate enables in the tile,    Power only, as far as the tests show. No
+the record SRAM's chip enable in       proof was completed.
+column 1
+=====================================  =============================================
+
+Neither level passes sign-off yet. The open items, with their figures, are:
+
+===========================  ===================================================
+Item                         State
+===========================  ===================================================
+Tile slack                   Setup -19.5 ps inside and -29.0 ps at the outputs
+                             at SS (run tile-10). Hold passes.
+Tile slew                    14 scan-enable pins over 0.32 ns at FF (run
+                             tile-10)
+Cell counts                  46,040 cells in the top against 45,000 allowed
+                             (run top-8), and 86,616 in the tile's synthesis
+                             against the plan's 26,000
+Top scan wiring              The eight row-0 tile scan inputs are fed from the
+                             strip's chains in the layout and from ``scan_in``
+                             in the RTL (equivalence and RTL checks, run
+                             top-8). The layout now follows the RTL, and no
+                             top has reached sign-off since.
+Top abstract of the tile     Run top-8 was built on the tile's early abstract
+Top routing, DRC and LVS     111 router markers, 34 DRC markers and one VDD
+                             short to three chain nets, all at the row-1
+                             tiles' south edge (run top-8)
+Top IR drop                  Over its share on both rails (see Power)
+Top slack                    Setup -72.3 ps at SS, hold -98.5 ps at SS and
+                             -88.4 ps at FF, hold not repaired (run top-8)
+Top clocks                   Port registers too far from the mean at every
+                             corner (see Clocks), and clock pin slew 211.7 ps
+                             at TT against 60 ps (run top-8)
+Top slew                     65 pins over 0.32 ns at SS, 29 at TT and 52 at
+                             FF (run top-8)
+Top levels                   The tile's sign-off does not pass
+Flat timing                  Not yet run on all four columns of routed levels
+===========================  ===================================================
