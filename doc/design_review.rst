@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before design work, by working concrete cases through
 it. R1 to R13 come from the first review of the plan, S1 to S3 from a second
-review, and F1 onwards from the project's own work. Each row gives the failing
+review, V1 to V4 from the review of the plan's revision after the first full
+pass, and F1 onwards from the project's own work. Each row gives the failing
 case, its severity, the fix or the reason for none, and the test or run that
 covers it. The status column says what has been run on the design as it
 stands. "Open" means that the covering test or run does not exist yet or has
@@ -124,7 +125,11 @@ not passed.
      - Each tile instance is loaded with the tile's own workload power in the
        top's drop analysis, and a tile without a figure fails the run.
        The 2.0% top and 1.0% tile shares stay.
-     - Top IR analysis (not built yet).
+     - The sign-off IR check, which loads each instance of a hardened block
+       with its own run's workload power unless told otherwise, so that the
+       top's figure carries the array's current (4.30% on VDD in run top-8).
+       The per-instance currents of its report have not been read on a
+       routed top since.
    * - S2
      - Port delays have no stated clock reference, so insertion delay can
        eat the 417 ps left for ``hit_out`` after the outside delay.
@@ -162,3 +167,40 @@ not passed.
        T = 0 and 11.1% at T = 10.
      - ``root_on_half`` in the review set (model figures above), and
        ``model/f1_rate.py`` on 20,000 random jobs (seed 20261222).
+   * - V1
+     - The tile's and the top's die-area windows did not follow from one
+       calculation: a tile at the top of its window gave a top over its
+       own, and the strip's height left out the SRAMs' 2 um halos.
+     - serious
+     - Both windows from one calculation with the halos and the pitch
+       rounding (tile 22,150 to 23,300 um2, top 428,000 to 452,000 um2), and
+       a strip of about 82 um with each column's three SRAMs in one row.
+     - The ``die_area_um2`` goals at both levels in sign-off, and the layout
+       check's strip utilization against 52%. The tile of run tile-12 is
+       125.442 x 184.140 um (23,099 um2); the top has not been built on it.
+   * - V2
+     - The skew split left out the SRAM clock pins, whose lead was set at FF
+       alone and reached 163 ps from the tile registers' mean at SS (run
+       top-8).
+     - serious
+     - The SRAM pins count in the 100 ps, the SRAM branch hangs on the
+       strip's tree with its lead set at SS, and the SRAM inputs' remaining
+       hold at FF is met with buffers.
+     - Flat timing's skew over all four columns at SS and FF, with the SRAM
+       pins (not yet run on a routed top).
+   * - V3
+     - Port registers could sit anywhere in a band of up to 60 ps, which put
+       them 51.6 ps from their mean against sign-off's 44.4 ps (run top-8).
+     - serious
+     - Each clock's port registers within 35 ps of their mean at SS, TT and
+       FF; the strip's clock gate subtrees are balanced to one mean.
+     - The sign-off clocks check's port-skew items (not yet run on the
+       balanced strip tree).
+   * - V4
+     - The recorded stage times of the first pass did not fit a five-hour
+       sign-off run.
+     - serious
+     - Time each stage in one clean serial run, run the top's early stages on
+       an early tile abstract while the tile routes, converge each route and
+       cap its passes, and keep jobs within 15 cores and 47 GB.
+     - The release run's wall time by stage (not yet run).
