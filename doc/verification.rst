@@ -245,9 +245,12 @@ Figure                                 Value   How it is measured
                                                with a full buffer
 =====================================  ======  ===========================================
 
-On the RTL the nine top runs before the ``fill`` run take 15 s together, of
-which the workload run takes 4.4 s and the ``columns`` run 2.1 s, and the
-seven tile runs take 1 s. The ``fill`` run adds 3.2 s, timed alone.
+On the current RTL the ten top runs take 34 s together, of which the workload
+run takes 7.7 s, the ``fill`` and ``registers`` runs 5.1 s each and the
+``columns`` run 3.3 s, and the eight tile runs take 2 s. These times were
+measured by ``signoff`` with three runs at a time. With other jobs loading the
+machine, the top runs took up to 56 s, over the 40 s that ``signoff`` allows
+before it warns that gate simulation and mutants will be slow.
 
 The STEPS counter is read at two ``aclk`` edges whose distance is a multiple of
 12 cycles. A read returns the count up to the edge before the one at which it is
@@ -307,75 +310,121 @@ Run                                   What it adds                              
 Mutation testing
 ----------------
 
-``signoff`` draws mutants from the RTL and requires the runs above to catch
-them. The mutants below have been drawn with the default seed. They change no
-behaviour that the specification or the interface specification defines, so no
-bench check can catch them, and they stay as survivors for the reasons given.
+``signoff`` draws mutants from the RTL and requires the runs above to catch 26
+of 30 mutants over all modules and 14 of 20 in control logic. A run that fails
+or hangs catches its mutant. With the default seed, the current RTL gives:
 
-=========================  ==========================================================
-Mutant                     Why no port check can catch it
-=========================  ==========================================================
-``fifth_valid`` inverted   ``ciu_tile_record.v``. The register is read only in the
-                           last cycle of each 12-cycle frame, where it loads the
-                           result holding register. Inverted, it feeds its own
-                           inverse back while it holds, so it toggles in each of
-                           the 11 cycles between two frame ends and reads the
-                           loaded value again in the next frame-end cycle. It is
-                           reset with the phase counter, so the first frame end
-                           reads 0 as well. Every output is the same in every
-                           cycle.
-AXI read take              ``ciu_axi_regs.v``, ``s_axi_arvalid`` stuck at 1 in the
-                           read take. The slave raises ``s_axi_arready`` only in
-                           the ``aclk`` cycle after it sampled ``s_axi_arvalid``
-                           high, and the interface specification requires the
-                           master to hold ``s_axi_arvalid`` until the transfer.
-                           At every edge with ``s_axi_arready`` high,
-                           ``s_axi_arvalid`` is therefore high too, and the mutant
-                           takes the same reads. It differs only for a master that
-                           withdraws a read, for which no outcome is defined.
-Second stack write         ``ciu_manager.v`` of column 2, ``!discard`` stuck at 1.
-                           When the step limit ends a job on a split, the mutant
-                           still writes the lower half into the job's own stack at
-                           the next level. The job closes at that result, its
-                           closing record carries no stack data, and a job
-                           admitted into the slot later writes each level before
-                           reading it. The write only takes the stack SRAM for one
-                           cycle, which can delay an admission, a pop or a
-                           hit-return read of column 2 by a cycle. The interface
-                           specification leaves that timing and the order between
-                           jobs free. The ``columns`` run puts such a job (a split
-                           as its only step, at a step limit of 1) into column 2
-                           and passes with and without the mutant.
-Hit-return slot picker     ``ciu_slot_picker.v`` of column 1, bit 55 of the mask
-                           stuck at 0. After slot 54 returns a record, the next
-                           pick restarts from the lowest slot with a record
-                           waiting instead of from slot 55. Every record still
-                           leaves, in order within its job, and only the order
-                           between jobs of column 1 changes, which is free. Under
-                           long backpressure the jobs in slots 55 to 63 can wait
-                           longer, but the specification sets no bound on that
-                           wait. The picker now compares each position with the
-                           last grant, and the current draw leaves bit 1 of that
-                           constant inverted in column 1, which moves the restart
-                           point in the same way and is free for the same reason.
-Dispatcher slot picker     ``ciu_slot_picker.v`` in column 1's dispatcher, the
-                           compare for slot 33 made against 35. After slot 34 is
-                           dispatched, a ready slot 33 goes ahead of the others.
-                           Only the order of dispatch between jobs changes, which
-                           the interface specification leaves free. A probe in a
-                           mutant copy saw no pick change in the ten top runs
-                           but one, where one pick changed and the bench passed.
-c_6 rounding carry         ``ciu_tile_hull.v`` line 74, prefix carry bit 22 of the
-                           ``down`` sum of c_6 in one tile. A Yosys SAT proof on
-                           the sign logic alone showed that it changes bit 23 of
-                           the 53-bit sum and never the sign that is used, and
-                           the mutated netlist reads only bit 52 of that sum.
-=========================  ==========================================================
+=====  ========================  ===================  =======================
+Level  All modules               Control logic        Time of the run
+=====  ========================  ===================  =======================
+Top    27 of 30                  18 of 20             20 min with ``-j 3``
+Tile   30 of 30, and 2 more      18 of 20             5 min with ``-j 3``
+       proved equivalent
+=====  ========================  ===================  =======================
 
-``signoff`` also sets aside mutants that change only a RAM's idle pins or reads
-that no output uses, such as the chip enable of column 1's record SRAM stuck at
-1, but only when its analysis of the design finishes. On the top it does not
-always finish, and such a mutant is then listed as a survivor.
+The two runs ran side by side, on a machine shared with other jobs. You can
+repeat the draw with ``signoff run signoff/ciu_top.toml --only
+lock,design,bench,mutants --out <folder>``, and the same with
+``signoff/ciu_tile.toml``. ``mutants/mutants.csv`` in the output folder gives
+each mutant's number, place, change and verdict.
+
+The seven survivors below change no behaviour that the specification or the
+interface specification defines, so no bench check can catch them. Each reason
+follows from the mutant's change to the RTL.
+
+==========  =========================================  ==========================================
+Survivor    Change                                     Why no port check can catch it
+==========  =========================================  ==========================================
+Top 13      ``ciu_slot_picker.v`` line 27, in column   After slot 33 or 34 is dispatched, a ready
+            1's dispatcher: the compare for slot 33    slot 33 goes ahead of slots 35 to 63. A
+            is made against 35 (bit 1 of the           job has one step in flight, so slot 33 is
+            constant inverted).                        never ready again at the pick after its
+                                                       own dispatch, and every ready slot is
+                                                       still served. Only the order of dispatch
+                                                       within column 1 changes, which the
+                                                       interface specification leaves free.
+Top 27      ``ciu_tile_hull.v`` line 74, in tile       Level k of the prefix tree reads only the
+            ``tile_c0_r1``: bit 22 of the propagate    group carries one below a multiple of 2^k.
+            word stuck at 0 in the level-1 carry of    Since 23 is odd, only level 0 reads
+            position 22, in the ``down`` sum of c_6.   position 22, before the mutated level. The
+                                                       mutant therefore changes bit 23 of the
+                                                       53-bit ``down`` sum alone, and the hull
+                                                       reads only bit 52, the sign of c_6. In the
+                                                       tile's own draw, ``signoff`` proves the
+                                                       same kind of mutant on c_5 equivalent.
+Top 28      ``ciu_manager.v`` line 369, column 1:      The record SRAM also reads in cycles
+            ``record_ce`` stuck at 1.                  without an access. The dispatcher and the
+                                                       hit return take its output only in the
+                                                       cycle after their own read, which the
+                                                       mutant makes as well, so the extra reads
+                                                       are never used.
+Top 90      ``ciu_axi_regs.v`` line 112:               The slave raises ``s_axi_arready`` only in
+            ``s_axi_arvalid`` stuck at 1 in the read   the ``aclk`` cycle after it sampled
+            take, so a read is taken at every          ``s_axi_arvalid`` high with its ready low
+            ``aclk`` edge with ``s_axi_arready``       and no read response waiting, and the
+            high.                                      interface specification requires the
+                                                       master to hold ``s_axi_arvalid`` until
+                                                       the transfer. At every edge with
+                                                       ``s_axi_arready`` high, ``s_axi_arvalid``
+                                                       is therefore high too, and the mutant
+                                                       takes the same reads. It differs only for
+                                                       a master that withdraws a read, for which
+                                                       no outcome is defined.
+Top 96      ``ciu_manager.v`` line 176, column 2:      When the step limit ends a job on a
+            ``!discard`` stuck at 1 in the second      split, the mutant still writes the lower
+            stack write.                               half into the job's own stack at the next
+                                                       level. The job closes at that result, its
+                                                       closing record carries no stack data, and
+                                                       a job admitted into the slot later writes
+                                                       each level before reading it. The write
+                                                       takes the stack SRAM for one cycle, which
+                                                       can delay an admission, a pop or a
+                                                       hit-return read of column 2 by a cycle.
+                                                       The interface specification leaves that
+                                                       timing and the order between jobs free.
+                                                       The ``columns`` run puts such a job (a
+                                                       split as its only step, at a step limit
+                                                       of 1) into column 2.
+Tile 90     ``ciu_tile_distance.v`` line 74:           The accumulators read ``pair_1`` only in
+            ``phase[0]`` stuck at 1 in the enable of   frame phases 11, 1, 2, 5, 7 and 8, each
+            ``gate_pair_1``, so the lane-1 pair        time the value loaded at the edge before,
+            register is clocked in every cycle.        which the mutant loads as well. The extra
+                                                       loads are overwritten before any read.
+Tile 109    ``ciu_tile_distance.v`` line 315: the      In the five phases added (3, 4, 6, 9 and
+            enable of ``gate_sum_5`` stuck at 1, so    10) every term of G_5 is zero, so the
+            the G_5 accumulator is clocked in every    carry-save layer only rewrites the sum
+            cycle.                                     and carry words, without changing their
+                                                       sum modulo 2^53. The hull reads G_5 only
+                                                       through that sum, so c_5 and its sign are
+                                                       unchanged.
+==========  =========================================  ==========================================
+
+The two tile survivors change only how often a gated bank is clocked. The
+specification states that register banks are clock gated, but it gives no
+schedule for these banks, which follow the frame phase and are clocked while
+the tile is idle as well. A count of their clock edges would test the RTL
+against itself, so no run counts them.
+
+The reasons were checked once, outside the repository, by driving the mutated
+design and the unmutated RTL side by side from every bench run, with the same
+inputs, and comparing every valid and ready output in every cycle and the data
+while it is valid. Top mutants 13, 27, 28 and 90 and tile mutants 90 and 109
+changed no output in any cycle of the ten top or the eight tile runs. Top
+mutant 96 changed the order and timing of ``hit_out`` records between jobs in
+the ``settings`` and ``reset_both`` runs, and every record still matched the
+model.
+
+``signoff`` sets aside a mutant that changes only a RAM's idle pins or reads
+that no output uses, such as top mutant 28, but only when its analysis of the
+design finishes. On the top it does not finish, so such a mutant stays a
+survivor.
+
+Earlier draws left two more survivors, which the current draw does not hold.
+``fifth_valid`` inverted in ``ciu_tile_record.v`` toggles only between the
+frame ends at which it is read, and reads the loaded value again at each one.
+Bit 55 of the hit-return slot picker's mask stuck at 0 in column 1 moves only
+the point from which the next pick starts, so it changes the order between
+jobs and nothing else.
 
 The rounding-tie steps and the ``columns`` run were added for mutants that the
 other runs missed. The ``steps +set=ties`` tile run catches a fault in the tie
@@ -618,15 +667,16 @@ SLVT share                  at most 28% of the standard cells                bot
 Hold buffers                under 8% of the standard cell area               both
 Pins                        tile: signal pins on M5 on the north or south    both
                             edge, ``clk`` south, supply pins on M6. Top:
-                            ``job_in_*`` and ``hit_out_*`` south, ``s_axi_*``
-                            and ``clk`` west
+                            ``job_in_*`` and ``hit_out_*`` south,
+                            ``s_axi_*`` and ``clk`` west
 Macros                      tile: none. Top: 16 tiles in R0, record SRAMs    both
                             MY, stack SRAMs R0
 Channels                    between tile columns and rows, 5 to 10 um        top
-M7 reservation              every third M7 track, from x = 0.016 um, has its  top
-                            obstruction over the whole die, and no wire,
-                            via, strap, pin, fill or other obstruction of
-                            the top overlaps one. Macros have no M7.
+M7 reservation              every third M7 track, from x = 0.016 um, has     top
+                            its obstruction over the whole die, and no
+                            wire, via, strap, pin, fill or other
+                            obstruction of the top overlaps one. Macros
+                            have no M7.
 Chain nets                  every net between two neighbouring tiles of a    top
                             column is routed and at most 2 um longer than
                             the straight distance between its pin centres
@@ -747,23 +797,3 @@ These checks need a routed layout and are not written or not run yet:
   workload power (review finding S1), failing when a tile has no figure;
 * the mean clock arrival at the port registers at each corner, for the
   integration notes (review finding S2).
-
-
-Survivors not yet answered
---------------------------
-
-The draw on the current RTL (``make test``, default seed) leaves these
-survivors, which were not analysed further and have no better test yet. Both
-levels still meet the mutant bars.
-
-======================================================  =========================
-Survivor                                                Place
-======================================================  =========================
-Pair-register gate enable, ``phase[0]`` stuck at 1       ``ciu_tile_distance.v`` line 74
-G sum gate enable stuck at 1                             ``ciu_tile_distance.v`` line 315
-Column 1 record SRAM chip enable stuck at 1              ``ciu_manager.v`` line 339
-======================================================  =========================
-
-The two clock-gate enables and the chip enable look like power-saving enables
-whose extra loads nothing reads, but no proof was completed for them, because
-the design is too large for the tool's analysis at the top.
