@@ -237,10 +237,9 @@ shape of the block on a reserved track. Note that the block's own M7 wires run
 on the two free tracks between each pair of yours, so each of your wires has
 a neighbour of the block's at one track pitch on either side.
 
-The LEF abstract obstructs M7 over the whole outline, reserved tracks
-included, because it is written with every occupied layer filled. Before you
-route over the block, open the abstract's M7 obstruction along the reserved
-tracks.
+The LEF abstract obstructs M1 to M9 over the whole outline, except on M7,
+where it obstructs the tracks between yours and leaves each of your tracks
+open with the M7 spacing of 0.032 um on both sides.
 
 Power
 -----
@@ -320,7 +319,7 @@ halving point, the hit is found 71 ulp from it at T = 10 and missed at T = 0.
 Known limits
 ------------
 
-Finding F1 of the design review, under Inputs, has no fix yet.
+Finding F1 of the design review has no fix yet. A simple root is lost in 11.1% of random jobs at the reset tolerance T = 10, and in 76.1% at T = 0 (the specification's Limitations).
 
 The mutants that the verification plan lists as survivors change nothing that
 you can see at the ports, except in cases whose outcome the interface
@@ -329,14 +328,14 @@ specification leaves free:
 =====================================  =============================================
 Survivor                               What it could change for you
 =====================================  =============================================
-``fifth_valid`` inverted (tile)        Nothing at any output
 AXI read take                          Only a read whose ``s_axi_arvalid`` is
                                        withdrawn before its transfer, which AXI
                                        forbids
 Second stack write (column 2)          The timing and order of jobs, which are free
 Hit-return and dispatcher slot         The order between jobs of column 1, which
 pickers (column 1)                     is free
-``c_6`` rounding carry (tile)          Nothing, by a proof on the sign logic
+``c_6`` sum carry (tile, in column 0)  Nothing: the hull reads only the sum's sign,
+                                       and the mutated bit reaches no higher bit
 Two clock-gate enables in the tile,    Power only, as far as the tests show. No
 the record SRAM's chip enable in       proof was completed.
 column 1

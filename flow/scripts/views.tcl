@@ -67,4 +67,35 @@ if {$corner eq "SS"} {
     }
     write_abstract_lef -bloat_occupied_layers $::env(VIEWS)/$design.lef
     puts "Views: wrote $design.lef"
+
+    # Open the GPU's M7 tracks in the top's abstract. The writer blocks all
+    # of M7, which would hide from the GPU's router the tracks that it owns
+    # (every third track, top_floorplan.tcl). The obstruction now covers the
+    # tracks between, each opening its owned track and the M7 spacing beside
+    # it on both sides.
+    if {$design eq "ciu_top"} {
+        set die [[ord::get_db_block] getDieArea]
+        set width [expr {[$die xMax] / 1000.0}]
+        set height [expr {[$die yMax] / 1000.0}]
+        set clear [expr {0.016 + 0.032}]
+        set stripes {}
+        for {set x 0.016} {$x < $width} {set x [expr {$x + $m7_reserved_step * 0.064}]} {
+            set left [expr {$x + $clear}]
+            set right [expr {min($x + $m7_reserved_step * 0.064 - $clear, $width)}]
+            if {$right > $left} {
+                lappend stripes [format "     RECT  %.3f 0 %.3f %.3f ;" $left $right $height]
+            }
+        }
+        set file [open $::env(VIEWS)/$design.lef]
+        set text [read $file]
+        close $file
+        set pattern {    LAYER M7 ;\n(     RECT [^\n]*\n)+}
+        if {[regsub $pattern $text "    LAYER M7 ;\n[join $stripes \n]\n" text] != 1} {
+            error "Views: no M7 obstruction in $design.lef"
+        }
+        set file [open $::env(VIEWS)/$design.lef w]
+        puts -nonewline $file $text
+        close $file
+        puts "Views: M7 obstruction of $design.lef in [llength $stripes] stripes, the GPU's tracks open"
+    }
 }
