@@ -144,31 +144,48 @@ The columns stand on a pitch of the tile width plus one channel, rounded up to
 0.432 um, the least common multiple of the M5 track pitch (0.048 um) and the
 site width (0.054 um). The tiles' pins then land on the top's M5 tracks. Rows
 of tiles stand on a pitch of the tile height plus one channel, rounded up to
-two rows (0.54 um).
+two rows (0.54 um). The array starts at the strip height, also rounded up to
+two rows. The figures below are for a tile of 126.090 x 183.330 um.
 
 =======================  ===============  ===================================
 Quantity                 Value            Derivation
 =======================  ===============  ===================================
 Channel                  5 um             at most 10 um by the specification
-Column pitch             129.600 um       124.416 + 5, on 0.432 um
-Row pitch                185.760 um       180.630 + 5, on 0.54 um
-Strip height             89.1 um          stack SRAMs (84 um) and margins,
-                                          and 14.16 um of gap between the
-                                          stack SRAMs (run top-7)
-Top die                  523.584 x        4 pitches and a channel; strip,
-                         837.540 um       4 row pitches and a channel
-Aspect                   1.600            target 1.6
+Column pitch             131.328 um       126.090 + 5, on 0.432 um
+Row pitch                188.460 um       183.330 + 5, on 0.54 um
+Strip height             82.08 um         82 um (``strip_height``), on 0.54 um
+Top die                  530.496 x        4 column pitches and a channel;
+                         841.320 um       strip, 4 row pitches and a channel
+Die area                 446,317 um2      goal 428,000 to 452,000 um2
+Aspect                   1.586            target 1.6
 =======================  ===============  ===================================
 
-The strip height is set by the two stacked stack SRAMs (2 x 42.0 um), the
-2.16 um core margin and the channel above it. Top utilization is the area of
-the top's own cells and SRAMs over the core less the array of tiles and
-channels, which a soft blockage closes to placement but for buffers. With a
-strip of 519.3 x 86.9 um (45,145 um2) and 11,842 um2 of SRAMs, the strip
-reaches the specification's 52% with 11,633 um2 of the top's own cells after
-growth. ``make check-floorplan-top`` measures the placed top: 8,579 um2 of
-cells with taps and the SRAMs fill 45.2% (run top-3), before the clock tree
-and hold buffers.
+The strip height follows from the top's utilization. Top utilization is the
+area of the top's own cells and SRAMs over the placeable area, which is the
+core less the array of tiles and channels (a soft blockage closes them to
+placement but for buffers) and less the 2 um halo around each of the twelve
+SRAMs. With the strip's core W = 526.176 um wide, SRAMs of
+A_s = 11,842 um2, halos of A_h = 3,352 um2 and A_c of the top's own cells, a
+strip at utilization u needs a core height of
+
+.. math::
+
+   S_{core} = \frac{A_c + A_s}{u \, W} + \frac{A_h}{W}
+
+The placed top holds 8,128 um2 of cells in the strip, which at u = 0.52
+gives 79.4 um, or 81.5 um with the 2.16 um core margin. The strip is set at
+82 um (``strip_height``), 82.08 um on the row grid, and its core of 79.92 um
+gives 38,700 um2 of placeable area. The floorplan stage prints the die size,
+its area and aspect, and the utilization that the scan netlist alone would
+give.
+
+``make check-floorplan-top`` and ``make check-layout`` hold the strip to 52%
+within 3 points (``top_utilization_band``). The band is about 1,160 um2 of
+cells or 4.5 um of strip height. Both checks count every standard cell of the
+top, including the 822 um2 of well taps in the channels between tiles, so the
+placed top reads 8,979 um2 of cells, and with the SRAMs it fills 53.8% of the
+placeable area. ``make check-layout-strip-fault`` raises the array's blockage
+by 20 um in memory and must see the check fail (42.3% on the placed top).
 
 The 4,880 nets that join only tile pins are marked do-not-touch in the
 floorplan, so that placement and repair leave them unbuffered. Each crosses a
@@ -178,48 +195,88 @@ stops on them otherwise (RSZ-2008).
 SRAM placement
 --------------
 
-Every fakeram pin is on the macro's left edge, on M4. In each column the
-record SRAM is mirrored (MY) so that its pin edge faces east, and the two stack
-SRAMs stand one above the other at the east side of the column, unmirrored, so
-that their pin edge faces west. The work-list manager is placed in the channel
-between the two pin edges.
+Every fakeram pin is on the macro's left edge, on M4. Each column's three
+SRAMs stand in one row near the bottom of the strip. From west to east the
+row holds the record SRAM, mirrored (MY) so that its pin edge faces east, the
+manager channel, the even stack SRAM, unmirrored so that its pin edge faces
+west across the channel, a passage, and the odd stack SRAM, also unmirrored,
+whose pin edge faces the logic in the passage. No pin edge faces another
+macro. The channel between the two pin edges that face each other is kept
+for the work-list manager, and placement puts each manager's registers
+within about 11 um of it.
 
-================================  ===========  ======================================
-SRAM                              Orientation  Position in column k (tile at x_k)
-================================  ===========  ======================================
-Record, ``fakeram7_64x256``       MY           left edge at x_k, top edge 8 rows
-                                               below the strip's top, bottom edge
-                                               on a multiple of 2.16 um
-Stack even, ``fakeram_256x64``    R0           right edge at the tile's right edge,
-                                               on the core's bottom edge
-Stack odd, ``fakeram_256x64``     R0           14.16 um above the even stack SRAM
-================================  ===========  ======================================
+================================  ===========  ====================================
+SRAM                              Orientation  West edge in column k (tile at x_k)
+================================  ===========  ====================================
+Record, ``fakeram7_64x256``       MY           x_k + 34.416 um
+Stack even, ``fakeram_256x64``    R0           x_k + 83.712 um
+Stack odd, ``fakeram_256x64``     R0           x_k + 110.448 um
+================================  ===========  ====================================
 
-The gap between the stack SRAMs is the strip's only passage across
-a column's east edge below M6. The SRAMs block M1 to M4, and stacked flush
-they formed a wall over the strip's whole height. Run top-5's global route
-overflowed over that wall (5,694 in all, nearly all of it over column 2's
-pair), and run top-6, with the gap, routed globally without overflow. The
-gap raises the array by as much. Run top-6 had a gap of 14.04 um, which
-left the odd stack SRAM's pins half an M4 track off (its bottom edge at
-58.20 um), and run top-7's detailed route stopped on them (DRT-0418 and
-DRT-0255). Every SRAM's bottom edge now stands on a multiple of 2.16 um,
-the least common multiple of the row height (0.27 um) and the M4 pitch
-(0.048 um), which a gap of 14.16 um gives, and the floorplan stage stops on
-any SRAM pin off its tracks. The die is then 530.496 x 862.920 um (1.627
-tall per wide) with the tile outline of run tile-6 (126.090 x 183.330 um).
+Every SRAM's bottom edge is at y = 8.64 um (``sram_row_bottom``). The
+macros' x positions lie on the 0.048 um grid, and the row is derived as
+follows.
 
-With the tile width above, the manager channel between the pin edges is
-124.416 - 33.25 - 16.72 = 74.45 um wide, far above the 15 um that the
-record SRAM's 521 pins need. The eight rows above the record SRAM hold the
-dispatcher's output register, under tile 0's chain band. Rows are cut 2 um
-around every macro.
+=============================  ==========  ===========================================
+Part of the row                Width (um)  Derivation
+=============================  ==========  ===========================================
+Record SRAM                    33.250      521 signal pins along 46.6 um
+Manager channel                16.046      ``manager_channel`` (16 um), on 0.048 um
+Stack even SRAM                16.720      139 signal pins along 41.6 um
+Passage                        10.016      ``sram_passage`` (10 um), on 0.048 um
+Stack odd SRAM                 16.720
+Row                            92.752      96.752 with the halos, of a 131.328 pitch
+Space between columns' rows    38.576      34.576 of it outside the halos
+=============================  ==========  ===========================================
+
+The record SRAM's 521 pins need about 15 um of routable channel, which the
+16 um channel gives with its halos, and 12 um of rows between the halos hold
+the manager. The passage holds the odd stack SRAM's pin logic. Its 6 um of
+rows are wider than the 5.4 um pitch of the strip's M5 straps, so that one
+strap always lands on its rails. The SRAMs block M1 to M4 only. Routes on M5
+and above cross over them, and routes on M1 to M4 cross the row through the
+manager channel, the passage and the space between columns, or pass along
+the strip in the 24.64 um between the record SRAMs' halos and the array, or
+in the 16 rows under the halos.
+
+The record SRAM would start under the west end of the tile's work chain band,
+42.384 um from the tile's west edge, so that the dispatcher's output register
+in the rows above it stands directly under tile 0's chain pins. Column 3's
+row would then pass the core's east edge, so every row starts 7.968 um further
+west, which is as far east as column 3 allows. The work band (x_k + 42.4 to
+75.3 um) then lies over the record SRAM and the west end of the manager
+channel, and the result band (x_k + 75.4 to 84.3 um) over the manager channel.
+
+The spaces between the rows hold the rest of the strip. At the west end,
+35.44 um of rows beside the clock pin hold the AXI4-Lite slave. The
+``job_in_*`` and ``hit_out_*`` pins run from x 267.0 to 299.0 um, near the
+centre of the south edge in the space between column 1's and column 2's rows
+(x 263.680 to 302.256 um), clear of the SRAM halos. Centred on the die, 150 of
+them stood under column 1's odd stack SRAM, and the hit return's cells spread
+from x 110 to 345 um round it, with 74 of its endpoints failing setup in a
+global route estimate.
+
+Every SRAM's bottom edge stands on a multiple of 2.16 um, the least common
+multiple of the row height (0.27 um) and the M4 pitch (0.048 um), so that
+its pins sit on the M4 tracks. In run top-6 the odd stack SRAM's bottom edge
+stood at 58.20 um, which left its pins half a track off, and run top-7's
+detailed route stopped on them (DRT-0418 and DRT-0255). The floorplan stage
+stops on any SRAM pin off its tracks. Rows are cut 2 um around every macro.
+
+The first full pass stood the two stack SRAMs one above the other, with a
+14.16 um gap between them as the only passage across the column below M6
+(run top-5's global route overflowed without it). That strip was 103.68 um
+tall and filled 40.2% in run top-8. The present check, with the halos left
+out, reads 41.6% on a placed top of that floorplan. The one-row strip is 21.6 um
+lower, and a global route estimate of the placed top
+(``make top-route-estimate``) ends without overflow on every layer.
 
 Top pins and the M7 reservation
 -------------------------------
 
-``job_in_*`` and ``hit_out_*`` (332 pins) sit at the centre of the south edge on
-M5, every second track. ``clk``, ``axi_clk_en``, ``rst_n``, ``scan_en``, the
+``job_in_*`` and ``hit_out_*`` (332 pins) sit near the centre of the south edge,
+in the gap between column 1's and column 2's SRAM rows, on M5, every second
+track. ``clk``, ``axi_clk_en``, ``rst_n``, ``scan_en``, the
 ``s_axi_*`` port and the scan ports sit low on the west edge on M4, beside the
 strip's AXI4-Lite slave.
 

@@ -9,7 +9,7 @@ DEVELOPMENT ?= 0
 FLAT_TIMING = TOP_NETLIST=$(TOP_FINAL).v TILE_NETLIST=$(TILE_FINAL).v REPORTS=$(CHECKS) \
     sta -no_splash -threads $(NUM_CORES) -exit scripts/flat_timing.tcl
 
-.PHONY: check-layout check-layout-fault flat-timing flat-timing-fault
+.PHONY: check-layout check-layout-fault check-layout-strip-fault flat-timing flat-timing-fault
 
 check-layout:
 	@mkdir -p $(CHECKS)
@@ -28,6 +28,17 @@ check-layout-fault:
 	    grep -q 'FAIL  every routed chain net within 2 um' $(CHECKS)/layout_$(LEVEL)_fault.log || { echo "Layout fault: the long chain net was not caught"; exit 1; }; \
 	fi
 	@echo "Layout fault: caught"
+
+# The top's copy with the array's blockage raised 20 um must fail on the
+# strip's utilization, as a strip drawn too tall for its cells would
+STRIP_INPUT = $(if $(INPUT),$(INPUT),$(BUILD)/ciu_top/6_final.odb)
+check-layout-strip-fault:
+	@mkdir -p $(CHECKS)
+	@if LEVEL=top INPUT=$(STRIP_INPUT) FAULT=strip $(OPENROAD) scripts/check_layout.tcl 2>&1 | tee $(CHECKS)/layout_top_strip_fault.log; then \
+	    echo "Strip fault: the check passed a sparse strip"; exit 1; \
+	fi
+	@grep -q 'FAIL  cells .* fill .* outside the array and the SRAM halos' $(CHECKS)/layout_top_strip_fault.log || { echo "Strip fault: the sparse strip was not caught"; exit 1; }
+	@echo "Strip fault: caught"
 
 # One corner and one column a session: setup at SS, hold at FF. The skew
 # over every register is taken from the four columns' ranges together.

@@ -1,21 +1,26 @@
 # Settings of ciu_top alone: floorplan, grid, scan, routing and clock tree
 
-# Gap between each column's two stack SRAMs at the top, which raises the
-# array by as much. Stacked flush, the pair is a wall over the strip's whole
-# height that only M6 crosses, and the top's global route overflowed over it
-# (run top-5). The odd SRAM's y must stay on a multiple of 2.16 um, on both
-# the rows and the M4 tracks of its pins: a gap of 14.04 um left every pin
-# half a track off, and the detailed route stopped on them (run top-7).
-set top_stack_gap 14.16
-
 # Top floorplan
 set top_utilization 0.52
+# Hold the strip within 3 points of 52%, about 1,160 um2 of cells or 4.5 um
+# of strip height, so that the checks pass the strip as drawn and fail one
+# drawn 5 um too tall or too low.
+set top_utilization_band 0.03
 set top_core_margin 2.16
 set sram_halo 2.0
 set tile_halo 0.54
 set clock_node_rows 4
-set manager_channel 20.0
 set m7_reserved_step 3
+
+# SRAM row, one a column. The manager channel between the facing pin edges
+# routes the record SRAM's 521 pins. The passage behind the even stack SRAM
+# takes the odd one's pin logic and the routes that cross the row below M5,
+# and is wide enough that an M5 strap always lands on its rails. The row's
+# bottom edge stays on a multiple of 2.16 um, so that the SRAM pins sit on
+# the rows and on M4 tracks alike, with 16 rows left under the halos.
+set manager_channel 16.0
+set sram_passage 10.0
+set sram_row_bottom 8.64
 
 # Top power grid
 set top_m5_width 0.12

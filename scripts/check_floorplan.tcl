@@ -17,6 +17,55 @@ set die_height [um [$die dy]]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 puts [format "Checking %s (%s), die %.3f x %.3f um" $level [file tail $::env(INPUT)] $die_width $die_height]
 
+# Return the area of the SRAM halos inside the core and outside the
+# blockages. The plane is cut at every box edge and each piece is counted
+# once, so halos that meet are not counted twice.
+proc halo_area {srams halo} {
+    set core [$::block getCoreArea]
+    set margin [expr {round($halo * $::dbu)}]
+    set halos {}
+    set macros {}
+    foreach inst $srams {
+        set box [$inst getBBox]
+        lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        lappend halos [list [expr {max([$box xMin] - $margin, [$core xMin])}] [expr {max([$box yMin] - $margin, [$core yMin])}] \
+            [expr {min([$box xMax] + $margin, [$core xMax])}] [expr {min([$box yMax] + $margin, [$core yMax])}]]
+    }
+    set blocked $macros
+    foreach blockage [$::block getBlockages] {
+        set box [$blockage getBBox]
+        lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set xs {}
+    set ys {}
+    foreach box [concat $halos $blocked] {
+        lassign $box x0 y0 x1 y1
+        lappend xs $x0 $x1
+        lappend ys $y0 $y1
+    }
+    set xs [lsort -integer -unique $xs]
+    set ys [lsort -integer -unique $ys]
+    set area 0.0
+    foreach x0 [lrange $xs 0 end-1] x1 [lrange $xs 1 end] {
+        foreach y0 [lrange $ys 0 end-1] y1 [lrange $ys 1 end] {
+            set x [expr {($x0 + $x1) / 2.0}]
+            set y [expr {($y0 + $y1) / 2.0}]
+            set in_halo 0
+            foreach box $halos {
+                lassign $box bx0 by0 bx1 by1
+                if {$x > $bx0 && $x < $bx1 && $y > $by0 && $y < $by1} { set in_halo 1; break }
+            }
+            if {!$in_halo} continue
+            foreach box $blocked {
+                lassign $box bx0 by0 bx1 by1
+                if {$x > $bx0 && $x < $bx1 && $y > $by0 && $y < $by1} { set in_halo 0; break }
+            }
+            if {$in_halo} { set area [expr {$area + [um [expr {$x1 - $x0}]] * [um [expr {$y1 - $y0}]]}] }
+        }
+    }
+    return $area
+}
+
 # Measure cells and macros
 set census [cell_census]
 set cell_area [dict get $census area]
@@ -295,14 +344,16 @@ if {$level eq "top"} {
     verdict [expr {[llength $tiles] == 16 && [llength $records] == 4 && [llength $stacks] == 8}] \
         "16 tiles, 4 record SRAMs and 8 stack SRAMs ([llength $tiles], [llength $records], [llength $stacks])"
 
-    # Utilization as the specification defines it
-    set usage [top_utilization $cell_area [concat $records $stacks]]
-    set utilization [dict get $usage utilization]
+    # Utilization as the specification defines it, the SRAM halos left out
+    set srams [concat $records $stacks]
+    set usage [top_utilization $cell_area $srams]
     set sram_area [dict get $usage sram_area]
-    set placeable [dict get $usage placeable]
-    verdict [expr {$utilization <= $top_utilization}] \
-        [format "cells %.0f um2 and SRAMs %.0f um2 fill %.1f%% of the %.0f um2 outside the array (at most %.0f%%)" \
-            $cell_area $sram_area [expr {100 * $utilization}] $placeable [expr {100 * $top_utilization}]]
+    set placeable [expr {[dict get $usage placeable] - [halo_area $srams $sram_halo]}]
+    set utilization [expr {($cell_area + $sram_area) / $placeable}]
+    verdict [expr {abs($utilization - $top_utilization) <= $top_utilization_band}] \
+        [format "cells %.0f um2 and SRAMs %.0f um2 fill %.1f%% of the %.0f um2 outside the array and the SRAM halos (%.0f%% to %.0f%%)" \
+            $cell_area $sram_area [expr {100 * $utilization}] $placeable \
+            [expr {100 * ($top_utilization - $top_utilization_band)}] [expr {100 * ($top_utilization + $top_utilization_band)}]]
 
     # Channels between tiles
     lassign [tile_channels $tiles] xs ys channels

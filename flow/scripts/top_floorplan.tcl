@@ -44,11 +44,12 @@ set row_height 0.27
 set row_pitch [expr {ceil(($tile_height + $channel_width) / (2 * $row_height)) * 2 * $row_height}]
 set die_width [expr {4 * $column_pitch + $channel_width}]
 set die_width [expr {ceil($die_width / $column_pitch_grid) * $column_pitch_grid}]
-set array_bottom [expr {ceil(($strip_height + $top_stack_gap) / (2 * $row_height)) * 2 * $row_height}]
+set array_bottom [expr {ceil($strip_height / (2 * $row_height)) * 2 * $row_height}]
 set die_height [expr {$array_bottom + 4 * $row_pitch + $channel_width}]
 set die_height [expr {ceil($die_height / (2 * $row_height)) * 2 * $row_height}]
-puts [format "Floorplan: die %.3f x %.3f um (%.3f tall per wide), column pitch %.3f um, row pitch %.3f um" \
-    $die_width $die_height [expr {$die_height / $die_width}] $column_pitch $row_pitch]
+puts [format "Floorplan: die %.3f x %.3f um, area %.0f um2, aspect %.3f tall per wide" \
+    $die_width $die_height [expr {$die_width * $die_height}] [expr {$die_height / $die_width}]]
+puts [format "Floorplan: column pitch %.3f um, row pitch %.3f um, array from y %.3f um" $column_pitch $row_pitch $array_bottom]
 
 set margin $top_core_margin
 initialize_floorplan -site asap7sc7p5t \
@@ -68,11 +69,6 @@ for {set column 0} {$column < 4} {incr column} {
     }
 }
 
-# Place each column's SRAMs: the record SRAM mirrored at the west side under
-# the tile, its pin edge facing east, and the two stack SRAMs one above the
-# other at the east side, their pin edge facing west, with the manager
-# between them. A gap of top_stack_gap between the stack SRAMs lets the
-# routes across the strip pass on M2 and M4 too.
 set dbu [$block getDefUnits]
 
 # Stop on an SRAM signal pin whose centre is off its layer's routing tracks
@@ -127,25 +123,63 @@ proc place_sram {column name x y orientation} {
     }
     error "Floorplan: no SRAM $name in column $column"
 }
+
 set record_master [$db findMaster fakeram7_64x256]
 set stack_master [$db findMaster fakeram_256x64]
 set record_width [expr {[$record_master getWidth] / 1000.0}]
 set record_height [expr {[$record_master getHeight] / 1000.0}]
 set stack_width [expr {[$stack_master getWidth] / 1000.0}]
 set stack_height [expr {[$stack_master getHeight] / 1000.0}]
-foreach x $column_x column {0 1 2 3} {
-    set record_x [expr {round($x / 0.048) * 0.048}]
-    set record_y [expr {$array_bottom - $record_height - 8 * $row_height}]
-    # On both the rows and the M4 tracks of the SRAM's pins: 2.16 um is the
-    # least common multiple of the row height and the M4 pitch
-    set record_y [expr {floor($record_y / 2.16) * 2.16}]
-    place_sram $column record_sram $record_x $record_y MY
-    set stack_x [expr {$x + $tile_width - $stack_width}]
-    set stack_x [expr {floor($stack_x / 0.048) * 0.048}]
-    place_sram $column stack_even_sram $stack_x $margin R0
-    place_sram $column stack_odd_sram $stack_x [expr {$margin + $stack_height + $top_stack_gap}] R0
-    puts [format "Floorplan: column %d at x %.3f um, manager channel %.2f um" $column $x [expr {$stack_x - $record_x - $record_width}]]
+
+# Find the west end of the tile's work chain band
+set band_start 1e9
+foreach mterm [$tile_master getMTerms] {
+    if {![string match work_in* [$mterm getName]]} continue
+    set band_start [expr {min($band_start, [[$mterm getBBox] xMin] / 1000.0)}]
 }
+
+# Place each column's SRAMs in one row: the record SRAM mirrored so that its
+# pin edge faces east across the manager channel, the even stack SRAM facing
+# it, and the odd stack SRAM east of a passage behind the even one. The
+# record SRAM starts under the west end of the chain band, so that the
+# dispatcher's output register stands above it, or as far east as column 3's
+# row still fits in the core.
+set even_step [expr {ceil(($record_width + $manager_channel) / 0.048) * 0.048}]
+set odd_step [expr {ceil(($stack_width + $sram_passage) / 0.048) * 0.048}]
+set core_right [expr {$die_width - $margin}]
+set row_offset [expr {min($band_start, $core_right - $sram_halo - $even_step - $odd_step - $stack_width - [lindex $column_x 3])}]
+set row_offset [expr {floor($row_offset / 0.048) * 0.048}]
+if {round($sram_row_bottom * $dbu) % round(2.16 * $dbu) != 0} {
+    error "Floorplan: the SRAM row's bottom edge $sram_row_bottom um is not on a multiple of 2.16 um"
+}
+foreach x $column_x column {0 1 2 3} {
+    set record_x [expr {$x + $row_offset}]
+    set even_x [expr {$record_x + $even_step}]
+    set odd_x [expr {$even_x + $odd_step}]
+    if {$odd_x + $stack_width + $sram_halo > $core_right + 1e-6} {
+        error [format "Floorplan: column %d's SRAM row ends at x %.3f um, past the core" $column [expr {$odd_x + $stack_width}]]
+    }
+    dict set sram_span $column [list $record_x [expr {$odd_x + $stack_width}]]
+    place_sram $column record_sram $record_x $sram_row_bottom MY
+    place_sram $column stack_even_sram $even_x $sram_row_bottom R0
+    place_sram $column stack_odd_sram $odd_x $sram_row_bottom R0
+    puts [format "Floorplan: column %d at x %.3f um, SRAMs from x %.3f to %.3f um, manager channel %.2f um, passage %.2f um" \
+        $column $x $record_x [expr {$odd_x + $stack_width}] [expr {$even_x - $record_x - $record_width}] \
+        [expr {$odd_x - $even_x - $stack_width}]]
+}
+puts [format "Floorplan: SRAM row at y %.3f um, record SRAMs start %.3f um west of the chain band, %.2f um of rows above them" \
+    $sram_row_bottom [expr {$band_start - $row_offset}] [expr {$array_bottom - $sram_row_bottom - $record_height - $sram_halo}]]
+
+# Estimate the strip's utilization from the scan netlist, with the SRAM
+# halos out of the placeable area
+set strip_area [expr {($die_width - 2 * $margin) * ($array_bottom - $margin)}]
+set halo_area [expr {4 * (($record_width + 2 * $sram_halo) * ($record_height + 2 * $sram_halo) - $record_width * $record_height) +
+    8 * (($stack_width + 2 * $sram_halo) * ($stack_height + 2 * $sram_halo) - $stack_width * $stack_height)}]
+set placeable [expr {$strip_area - $halo_area}]
+puts [format "Floorplan: strip %.0f um2, %.0f um2 placeable outside the SRAM halos, scan netlist cells and SRAMs fill %.1f%%" \
+    $strip_area $placeable [expr {100 * ($cell_area + $sram_area) / $placeable}]]
+
+# Fix the macros and check the SRAM pins
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} { $inst setPlacementStatus FIRM }
 }
@@ -220,9 +254,13 @@ proc port_names {pattern} {
     return [lsort -dictionary $names]
 }
 
-# Job input and hit output at the centre of the south edge
+# Job input and hit output at the centre of the south edge, in the gap
+# between column 1's and column 2's SRAM rows. Centred on the die, 150 of
+# the 332 pins stood under column 1's odd stack SRAM, and the hit return's
+# output paths spread round it.
 set south [concat [port_names job_in_*] [port_names hit_out_*]]
-set south_start [expr {$die_width / 2 - [llength $south] * 0.048}]
+set gap_centre [expr {([lindex [dict get $sram_span 1] 1] + [lindex [dict get $sram_span 2] 0]) / 2}]
+set south_start [expr {floor(($gap_centre - [llength $south] * 0.048) / 0.048) * 0.048}]
 set south_end [place_band $south south M5 $south_start]
 puts [format "Floorplan: %d south pins from x %.3f to %.3f um" [llength $south] $south_start $south_end]
 
