@@ -349,11 +349,14 @@ if {$level eq "top"} {
     set usage [top_utilization $cell_area $srams]
     set sram_area [dict get $usage sram_area]
     set placeable [expr {[dict get $usage placeable] - [halo_area $srams $sram_halo]}]
-    set utilization [expr {($cell_area + $sram_area) / $placeable}]
+    # Count the strip's own cells alone: the taps and tree buffers in the
+    # channels between the tiles stand outside the placeable area
+    lassign [strip_cell_area] strip_area channel_area
+    set utilization [expr {($strip_area + $sram_area) / $placeable}]
     verdict [expr {abs($utilization - $top_utilization) <= $top_utilization_band}] \
-        [format "cells %.0f um2 and SRAMs %.0f um2 fill %.1f%% of the %.0f um2 outside the array and the SRAM halos (%.0f%% to %.0f%%)" \
-            $cell_area $sram_area [expr {100 * $utilization}] $placeable \
-            [expr {100 * ($top_utilization - $top_utilization_band)}] [expr {100 * ($top_utilization + $top_utilization_band)}]]
+        [format "strip cells %.0f um2 and SRAMs %.0f um2 fill %.1f%% of the %.0f um2 outside the array and the SRAM halos (%.0f%% to %.0f%%), %.0f um2 of cells in the channels" \
+            $strip_area $sram_area [expr {100 * $utilization}] $placeable \
+            [expr {100 * ($top_utilization - $top_utilization_band)}] [expr {100 * ($top_utilization + $top_utilization_band)}] $channel_area]
 
     # Channels between tiles
     lassign [tile_channels $tiles] xs ys channels

@@ -96,6 +96,31 @@ proc top_utilization {cell_area srams} {
     return [dict create utilization [expr {($cell_area + $sram_area) / $placeable}] sram_area $sram_area placeable $placeable]
 }
 
+# Split the standard cell area into the strip's and the channels' between
+# the tiles, by each cell's centre against the array's blockage
+proc strip_cell_area {} {
+    set array_bottom ""
+    foreach blockage [$::block getBlockages] {
+        set bottom [[$blockage getBBox] yMin]
+        if {$array_bottom eq "" || $bottom < $array_bottom} { set array_bottom $bottom }
+    }
+    if {$array_bottom eq ""} { error "no blockage over the array" }
+    set strip 0.0
+    set channels 0.0
+    foreach inst [$::block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master isFiller]} continue
+        set box [$inst getBBox]
+        set area [box_area $box]
+        if {([$box yMin] + [$box yMax]) / 2 < $array_bottom} {
+            set strip [expr {$strip + $area}]
+        } else {
+            set channels [expr {$channels + $area}]
+        }
+    }
+    return [list $strip $channels]
+}
+
 # Return the column and row extents of the tiles and the channels between them
 proc tile_channels {tiles} {
     set xs {}

@@ -205,6 +205,7 @@ set first_orient [$first_row getOrient]
 set node_sites [expr {int(($node_right - $node_left) * $dbu) / $site_width}]
 set node_x [expr {int(ceil($node_left * $dbu / $site_width)) * $site_width}]
 set node_rows 0
+set node_row_ys {}
 foreach {lower upper} {0 1 1 2 2 3} {
     set centre [expr {([lindex $row_y $lower] + [lindex $row_y $upper]) / 2}]
     set first [expr {int(round(($centre * $dbu - $core_y) / 270.0)) - $clock_node_rows / 2}]
@@ -219,6 +220,7 @@ foreach {lower upper} {0 1 1 2 2 3} {
         }
         odb::dbRow_create $block CLOCK_NODE_ROW_$node_rows $site $node_x [expr {$core_y + $index * 270}] \
             $orient HORIZONTAL $node_sites $site_width
+        lappend node_row_ys [expr {$core_y + $index * 270}]
         incr node_rows
     }
 }
@@ -233,7 +235,7 @@ $blockage setSoft
 # Place a band of pins on one edge, every second track
 proc place_band {ports edge layer start} {
     global die_width die_height
-    set pitch [expr {$layer eq "M4" ? 0.048 : 0.048}]
+    set pitch 0.048
     set offset 0.012
     set step [expr {2 * $pitch}]
     set position [expr {$offset + ceil(($start - $offset) / $step) * $step}]
@@ -300,8 +302,25 @@ foreach net [$block getNets] {
 puts "Floorplan: $held nets between tiles kept unbuffered"
 
 # Insert well taps and end caps
+# The rows are cut round the macros already. With its own default halo of
+# 2 um, tapcell cut the widened clock node rows back to 1.134 um.
 tapcell -distance $tap_distance \
     -tapcell_master TAPCELL_ASAP7_75t_L \
-    -endcap_master TAPCELL_ASAP7_75t_L
+    -endcap_master TAPCELL_ASAP7_75t_L \
+    -halo_width_x 0 -halo_width_y 0
+
+# Stop on a clock node row that lost its width
+set narrow 0
+foreach y $node_row_ys {
+    set width 0
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] != $y || [$box xMax] <= $node_x || [$box xMin] >= $node_x + $node_sites * $site_width} continue
+        set width [expr {max($width, [$box xMax] - [$box xMin])}]
+    }
+    if {$width < $node_sites * $site_width} { incr narrow }
+}
+if {$narrow} { error "Floorplan: $narrow clock node rows are narrower than [expr {$node_sites * $site_width / 1000.0}] um after the taps" }
+puts "Floorplan: every clock node row keeps its width after the taps"
 
 write_db $::env(OUTPUT)
