@@ -193,12 +193,13 @@ TOP_EXTRA_LIBS := $(PLATFORM_LIB)/fakeram7_64x256.lib $(PLATFORM_LIB)/fakeram_25
 .PHONY: top-route-estimate top-picture
 
 # The netlist alone, without ORFS's database step, so that the top's
-# synthesis needs no tile views and can run beside the tile
+# synthesis needs no tile views and can run beside the tile. The command
+# names no views folder, so that early and routed views share one netlist.
 top-synth:
 	$(call run_stage,$(TOP)/1_synth.stamp,$(TOP_RTL) $(TILE_RTL) $(TOP_SDC) flow/top/config.mk,\
 	    rm -rf $(TOP_ORFS) && mkdir -p $(TOP)/reports $(TOP)/logs && \
 	    $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/top/config.mk) \
-	        WORK_HOME=$(TOP_ORFS) FLOW_VARIANT=base NUM_CORES=$(NUM_CORES) TILE_VIEWS=$(abspath $(TILE_VIEWS_DIR)) \
+	        WORK_HOME=$(TOP_ORFS) FLOW_VARIANT=base NUM_CORES=$(NUM_CORES) \
 	        DONT_USE_CELLS='$(SYNTH_DONT_USE)' $(TOP_ORFS_RESULTS)/1_2_yosys.v 2>&1 | tee $(TOP)/logs/1_synth.log && \
 	    cp $(TOP_ORFS_RESULTS)/1_2_yosys.v $(TOP)/1_synth.v && \
 	    cp $(TOP_ORFS)/reports/asap7/ciu_top/base/synth_stat.txt $(TOP)/reports/1_synth_stat.txt)
