@@ -56,9 +56,9 @@ if {[lsearch -exact {design setup full} $repair_mode] < 0} {
 puts "Global route: repair $repair_mode"
 if {$repair_mode ne "design"} {
     estimate_parasitics -global_routing
-    repair_timing -setup -repair_tns 100
+    repair_timing -setup -repair_tns 100 -verbose
     if {$repair_mode eq "full"} {
-        repair_timing -hold -hold_margin $top_hold_margin -allow_setup_violations
+        repair_timing -hold -hold_margin $top_hold_margin -allow_setup_violations -verbose
     }
     global_route -start_incremental
     detailed_placement
