@@ -154,29 +154,38 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Feed the trunk from the port: east along the strip's foot, then north up
-# the middle channel to the trunk's centre, with a repeater at every step
+# Feed the trunk from the port: east along the strip's foot under the SRAM
+# row, north at the middle channel, and up to the trunk's centre. The
+# repeaters in the array stand on the widened rows of the lower node, since
+# the channel's rows elsewhere hold no buffer: at equal steps up the
+# channel two repeaters found no legal site (DPL-0036, run top-11).
 set array_bottom [expr {[lindex $channel_y 0] - $gap / 2}]
 set trunk_y [expr {([lindex $channel_y 1] + [lindex $channel_y 2]) / 2}]
 set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set port_x [expr {[$port_box xMax] / 1000.0 + 2}]
 set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2000.0}]
-set feed_length [expr {($middle_x - $port_x) + ($trunk_y - $port_y)}]
-set feed_count [expr {int(ceil($feed_length / $top_trunk_repeater_distance))}]
-set feed_step [expr {$feed_length / $feed_count}]
-set net $clock_net
-for {set index 0} {$index < $feed_count} {incr index} {
-    set travelled [expr {$index * $feed_step}]
-    if {$travelled < $middle_x - $port_x} {
-        set x [expr {$port_x + $travelled}]
-        set y $port_y
-    } else {
-        set x $middle_x
-        set y [expr {$port_y + $travelled - ($middle_x - $port_x)}]
-    }
-    set buffer [add_buffer clock_trunk_feed_$index $top_trunk_buffer $x $y $net]
-    set net [add_clock_net clk_trunk_feed_$index $buffer]
+set foot_y [expr {[[$block getCoreArea] yMin] / 1000.0 + 1.35}]
+set feed_points {}
+set foot_count [expr {int(ceil(($middle_x - $port_x) / $top_trunk_repeater_distance)) + 1}]
+for {set index 0} {$index < $foot_count} {incr index} {
+    set x [expr {$port_x + $index * ($middle_x - $port_x) / $foot_count}]
+    lappend feed_points [list $x [expr {$index == 0 ? $port_y : $foot_y}]]
 }
+lappend feed_points [list $middle_x [expr {$array_bottom - 2}]]
+lappend feed_points [list $middle_x [expr {([lindex $channel_y 0] + [lindex $channel_y 1]) / 2}]]
+set net $clock_net
+set feed_length 0.0
+set previous [list $port_x $port_y]
+set feed_count 0
+foreach point $feed_points {
+    lassign $point x y
+    set feed_length [expr {$feed_length + abs($x - [lindex $previous 0]) + abs($y - [lindex $previous 1])}]
+    set buffer [add_buffer clock_trunk_feed_$feed_count $top_trunk_buffer $x $y $net]
+    set net [add_clock_net clk_trunk_feed_$feed_count $buffer]
+    set previous $point
+    incr feed_count
+}
+set feed_length [expr {$feed_length + abs($trunk_y - [lindex $previous 1])}]
 puts [format "Clock: %d feed repeaters over %.1f um" $feed_count $feed_length]
 
 # Build the trunk as a tree of equal branches. Each node has one buffer
