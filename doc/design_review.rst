@@ -4,7 +4,9 @@ Design review
 The plan was reviewed before design work, by working concrete cases through
 it. R1 to R13 come from the first review of the plan, S1 to S3 from a second
 review, V1 to V4 from the review of the plan's revision after the first full
-pass, and F1 onwards from the project's own work. Each row gives the failing
+pass, W1 to W12 from a review of the one-row strip by a reviewer who read only
+the requirements and the new floorplan, and F1 onwards from the project's own
+work. Each row gives the failing
 case, its severity, the fix or the reason for none, and the test or run that
 covers it. The status column says what has been run on the design as it
 stands. "Open" means that the covering test or run does not exist yet or has
@@ -204,3 +206,86 @@ not passed.
        an early tile abstract while the tile routes, converge each route and
        cap its passes, and keep jobs within 15 cores and 47 GB.
      - The release run's wall time by stage (not yet run).
+   * - W1
+     - The strip's utilization band (49% to 55%) left 464 um2 of growth on
+       a placed strip at 53.8%, less than the 8% of hold buffers allowed.
+     - serious
+     - The check counts the strip's own cells alone (51.6% on the same
+       placement, with 850 um2 of taps and buffers in the channels reported
+       apart), which leaves room for the hold buffers' 8%. A taller strip
+       (86.4 um) would also answer it, at the cost of the tile's shape.
+     - The layout check after the tree and hold repair (not yet run on a
+       repaired top).
+   * - W2
+     - The utilization counted the taps in the channels between the tiles,
+       outside the area that it divided by.
+     - minor
+     - Counted by cell location since commit 5f794ad.
+     - The layout and floorplan checks (run on the trial placement).
+   * - W3
+     - tapcell cut the rows round the macros again with its 2 um halo and
+       took the twelve widened clock node rows back to 1.134 um.
+     - serious
+     - tapcell runs with no halo of its own, and the floorplan stops on a
+       node row that lost its width (commit 5f794ad).
+     - The floorplan stage's own check (passes on run top-11).
+   * - W4
+     - The placed database behind the trial's figures held about 25,800
+       more end caps than the script then wrote.
+     - serious
+     - The trial figures are replaced by run top-11's, placed from the
+       committed script (34,411 taps and end caps).
+     - Run top-11's placement and checks.
+   * - W5
+     - With the job and hit pins at the die's centre, under column 1's odd
+       stack SRAM, a global route estimate read -283.4 ps in the hit
+       return's output paths.
+     - serious
+     - The pins stand in the gap between column 1's and column 2's SRAM rows
+       (commit 34d9302).
+     - Run top-11's global route.
+   * - W6
+     - ``scan_out[6]`` and ``scan_out[7]`` end in column 3 but have their
+       pins on the west edge, and fail functional-mode output budgets at
+       placement (-54.5 ps).
+     - minor
+     - None yet.
+     - Placement and global route slack on the scan output ports.
+   * - W7
+     - The status read path from the hit return to the AXI4-Lite read data
+       crosses the strip through four wire buffers (-13.1 ps in the trial).
+     - minor
+     - None yet; a status register beside the slave would end it.
+     - Global route slack on the aclk group.
+   * - W8
+     - The middle channel's line runs through column 1's odd stack SRAM and
+       its halo in the strip, where a trunk buffer has no site.
+     - minor
+     - The feed runs under the SRAM row and turns north with its repeater
+       above the SRAMs (commit 45dda49).
+     - Run top-11's clock tree stage, which placed every trunk buffer.
+   * - W9
+     - The power grid removes 27 VDD via stacks from M2 to M5 on the row
+       above every record SRAM (PDN-0195), where the dispatcher's output
+       registers stand.
+     - minor
+     - None yet.
+     - The top's static IR drop on a routed top.
+   * - W10
+     - The M7 reservation lines up only with the top placed unmirrored in x.
+     - minor
+     - The integration notes state the placement.
+     - The abstract's M7 obstruction, written with the GPU's tracks open.
+   * - W11
+     - The nets between tiles are held from buffering, so that the top
+       cannot repair hold on a chain hop.
+     - minor
+     - Hold on the hops rests on the tile pins' 10 ps spread and the
+       tiles' own delay.
+     - Flat timing's hold at FF on every chain path (not yet run).
+   * - W12
+     - Small errors in the floorplan notes and a dead conditional in the
+       pin placement.
+     - minor
+     - The conditional is gone (commit 5f794ad); the notes follow this run.
+     - Reading.

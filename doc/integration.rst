@@ -69,9 +69,10 @@ fail.
 Pins
 ----
 
-The outline of ``ciu_top`` is 530.496 um wide, a width that follows the tile
-columns. Its height follows the strip (862.920 um in run top-8), and the LEF
-abstract gives the exact size of each build. Signal pins are 0.024 um wide and
+The outline of ``ciu_top`` is 527.040 x 845.640 um on the tile of run
+tile-12 (run top-11's floorplan), a size that follows the tile's columns and
+rows and the 82 um strip; the LEF abstract gives the exact size of each
+build. Signal pins are 0.024 um wide and
 0.192 um deep, every second track (0.096 um apart), with bits in ascending
 order from west to east and from south to north. The floorplan places them from
 the width and the core margin, so a change of height leaves them in place.
@@ -230,12 +231,17 @@ M7 reservation
 
 You own every third M7 track over the whole outline of ``ciu_top``, from its
 south edge to its north edge. M7 runs vertically with a 0.064 um pitch, and the reserved
-tracks are those at x = 0.016 + 0.192 k um (k = 0 to 2,762, so 2,763 tracks).
+tracks are those at x = 0.016 + 0.192 k um (2,745 tracks on the 527.040 um
+outline of run top-11).
 The block's router is kept off them, its M7 power straps stand on free tracks
 only, and the tiles use only M1 to M6. The layout check of run top-8 found no
 shape of the block on a reserved track. Note that the block's own M7 wires run
 on the two free tracks between each pair of yours, so each of your wires has
 a neighbour of the block's at one track pitch on either side.
+
+The reserved tracks line up with your grid only if you place the block
+unmirrored in x (R0 or MX) with its lower left corner on a multiple of
+0.192 um in x. Mirrored in x, its tracks fall half a pitch off yours.
 
 The LEF abstract obstructs M1 to M9 over the whole outline, except on M7,
 where it obstructs the tracks between yours and leaves each of your tracks
