@@ -249,8 +249,10 @@ not passed.
        pins on the west edge, and fail functional-mode output budgets at
        placement (-54.5 ps).
      - minor
-     - None yet.
-     - Placement and global route slack on the scan output ports.
+     - Each column's scan ports stand on the south edge under the column's
+       east end (commit after run top-11's floorplan).
+     - Placement and global route slack on the scan output ports (not yet
+       run with the ports moved).
    * - W7
      - The status read path from the hit return to the AXI4-Lite read data
        crosses the strip through four wire buffers (-13.1 ps in the trial).

@@ -276,9 +276,12 @@ Top pins and the M7 reservation
 
 ``job_in_*`` and ``hit_out_*`` (332 pins) sit near the centre of the south edge,
 in the gap between column 1's and column 2's SRAM rows, on M5, every second
-track. ``clk``, ``axi_clk_en``, ``rst_n``, ``scan_en``, the
-``s_axi_*`` port and the scan ports sit low on the west edge on M4, beside the
-strip's AXI4-Lite slave.
+track. Each column's two scan inputs and two scan outputs sit on the south
+edge on M5 under the column's east end, where its chains enter and leave the
+strip; on the west edge, column 3's scan outputs crossed the whole strip and
+missed their functional budgets at placement (-54.5 ps, design review W6).
+``clk``, ``axi_clk_en``, ``rst_n``, ``scan_en`` and the ``s_axi_*`` port sit
+low on the west edge on M4, beside the strip's AXI4-Lite slave.
 
 The GPU owns every third M7 track over the whole outline. The floorplan puts a
 routing obstruction on each of them (M7 tracks at 0.016 + 0.192 k um), and the
@@ -319,10 +322,8 @@ The share's wiring, summed from one flip-flop to the next, is 1.9 to 3.5 mm
 (run top-3). The stage stops if a
 strip flip-flop is left out of a chain, or if its SE does not lead back to
 ``scan_en`` through buffers, and ``make check-floorplan-top`` walks each chain
-from its port to the tile's pin. Each chain's first flip-flop is far from the
-west edge for the eastern columns, so the scan input's net is long. It is
-timed as a port path in both modes, and in ``func`` it is among the worst
-paths of the placed top (5.5 ps of slack from ``scan_in[5]`` in run top-3).
+from its port to the tile's pin. The scan ports are timed as port paths in
+both modes.
 
 Top power grid
 --------------

@@ -80,15 +80,17 @@ the width and the core margin, so a change of height leaves them in place.
 =====  =====  =======================================  ======================
 Edge   Layer  Pins                                     Centres along the edge
 =====  =====  =======================================  ======================
-south  M5     ``job_in_data[255:0]``                   x 249.324 to 273.804
-south  M5     ``job_in_ready``, ``job_in_valid``       x 273.900, 273.996
-south  M5     ``hit_out_data[71:0]``                   x 274.092 to 280.908
-south  M5     ``hit_out_ready``, ``hit_out_valid``     x 281.004, 281.100
+south  M5     ``job_in_data[255:0]``                   x 264.876 to 289.356
+south  M5     ``job_in_ready``, ``job_in_valid``       x 289.452, 289.548
+south  M5     ``hit_out_data[71:0]``                   x 289.644 to 296.460
+south  M5     ``hit_out_ready``, ``hit_out_valid``     x 296.556, 296.652
+south  M5     ``scan_in[2k]``, ``scan_in[2k+1]``,      under column k's east end,
+              ``scan_out[2k]``, ``scan_out[2k+1]``     x 129.324 to 129.612
+                                                       (k = 0), about
+                                                       130.464 k um further
 west   M4     ``clk``, ``axi_clk_en``, ``rst_n``,      y 6.252 to 6.540
               ``scan_en``
 west   M4     ``s_axi_*``, by name                     y 6.636 to 16.044
-west   M4     ``scan_in[7:0]``                         y 16.140 to 16.812
-west   M4     ``scan_out[7:0]``                        y 16.908 to 17.580
 top    M9     ``VDD``, ``VSS``                         see Power
 =====  =====  =======================================  ======================
 

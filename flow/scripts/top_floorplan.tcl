@@ -266,8 +266,21 @@ set south_start [expr {floor(($gap_centre - [llength $south] * 0.048) / 0.048) *
 set south_end [place_band $south south M5 $south_start]
 puts [format "Floorplan: %d south pins from x %.3f to %.3f um" [llength $south] $south_start $south_end]
 
-# Clock, resets, scan and AXI4-Lite on the west edge, low in the strip
-set west [concat {clk axi_clk_en rst_n scan_en} [port_names s_axi_*] [port_names scan_in*] [port_names scan_out*]]
+# Each column's two scan inputs and outputs on the south edge under the
+# column's east end, where its chains enter and leave. On the west edge,
+# column 3's scan outputs crossed the whole strip and missed their
+# functional budgets at placement (-54.5 ps).
+for {set column 0} {$column < 4} {incr column} {
+    set ports [list scan_in\[[expr {2 * $column}]\] scan_in\[[expr {2 * $column + 1}]\] \
+        scan_out\[[expr {2 * $column}]\] scan_out\[[expr {2 * $column + 1}]\]]
+    set start [expr {[lindex $column_x $column] + $tile_width - 1.0 - [llength $ports] * 0.096}]
+    set end [place_band $ports south M5 $start]
+    if {$end > $south_start && $start < $south_end} { error "Floorplan: column $column's scan pins overlap the job and hit pins" }
+    puts [format "Floorplan: column %d scan pins on the south edge from x %.3f to %.3f um" $column $start $end]
+}
+
+# Clock, resets, scan enable and AXI4-Lite on the west edge, low in the strip
+set west [concat {clk axi_clk_en rst_n scan_en} [port_names s_axi_*]]
 set west_end [place_band $west west M4 [expr {$margin + 4}]]
 puts [format "Floorplan: %d west pins up to y %.3f um" [llength $west] $west_end]
 
