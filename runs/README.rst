@@ -68,9 +68,13 @@ top-8          sign-off [24]    -72.3     -1.44        -98.5    0          111  
 top-9          detailed route,  -159.2    -0.77        -70.1    0          not run  not run     not run   ``top-9.rst``
                stopped [25]     [26]      [26]         [26]
 tile-11        global route,    not run   not run      not run  not run    not run  not run     95,231    ``tile-11.rst``
-               running [27]                                                                     [3]
+               stopped [27]                                                                     [3]
 top-10         clock tree,      not run   not run      not run  not run    not run  not run     not run   ``top-10.rst``
-               running [28]
+               stopped [28]
+tile-12        clock tree,      -0.4      -0.0004      -9.6     not run    not run  11,515.9    94,716    ``tile-12.rst``
+               running [29]                                                         [3]         [3]
+top-11         global route,    -73.6     -0.25        +12.5    not run    not run  9,107.6     87,547    ``top-11.rst``
+               running [30]                                                         [3]         [3]
 =============  ===============  ========  ===========  =======  =========  =======  ==========  ========  ==========================
 
 [1] With ideal wires on the power grid database; placement stopped before its
@@ -110,7 +114,11 @@ not repaired.
 [27] Run tile-10 rebuilt on a replaced machine; the same figures to the
 clock tree; the session ended in its global route. [28] On early views of
 run tile-11's clock tree, with the strip's chains ordered by clock arrival;
-the session ended in its clock tree stage.
+the session ended in its clock tree stage. [29] Per-lane select registers
+and the balanced tile tree; figures at placement; in its clock tree stage's
+setup repair when this table was written. [30] The one-row strip and the
+balanced strip tree, on early views of run tile-12's tree; figures at
+placement; in its global route when this table was written.
 
 ``signoff.csv`` holds the main figures of the last whole ``signoff`` run
 and is written by ``signoff run --record`` (run tile-10 for the tile, run
@@ -121,16 +129,16 @@ top-8 for the top; ``top-8-signoff.txt`` is the top's verdicts).
 Open items
 ----------
 
+- Runs tile-12 and top-11 carry this pass's changes (per-lane select
+  registers, balanced clock trees, the one-row strip) and had reached the
+  tile's clock tree and the top's global route.
 - The tile's sign-off (run tile-10) is open on slack (-19.5 ps inside and
   -29.0 ps at the outputs at SS) and on 14 scan-enable pins over the slew
   limit at FF.
 - The tile's ECO routes the tile again in full (89 minutes), since a route
   of the changed nets alone diverged on wires it had kept; the cause is not
   known.
-- The tile is about 97,000 cells placed, against the plan's 26,000 and the
-  locked limit of 52,000 cells. Its outline follows the netlist.
 - The top (run top-8) is routed with 111 markers at the row-1 tiles' south
   edge; its sign-off misses setup by 72.3 ps and hold by 98.5 ps, static
   drop by 2.3 points, and the clocks' port skew and slew limits.
-- The top is about 49,000 cells against the plan's 15,000 and the size
-  check's 45,000.
+
