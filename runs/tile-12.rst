@@ -76,9 +76,26 @@ trial with ``-no_insertion_delay`` built one tree, but put the gates'
 groups 134 ps apart (227.2 to 360.9 ps), with the ungated registers first
 and no head at which to delay them; it was not taken.
 
+Two trials on this run's placement, with larger sink clusters
+(``-sink_clustering_size 30 -sink_clustering_max_diameter 80``, and the same
+with BUFx12 leaf buffers), kept the latency at about 332 ps but spread the
+registers over 83.5 and 79.9 ps at SS after the same balancing, and began
+the repair at -86.7 and -84.6 ps; they were not taken.
+
 The setup repair after the tree printed its progress every ten iterations.
 It ran for over 80 minutes, from -68.5 ps to -23.0 ps (TNS -16.7 ns) after
 1,760 iterations, at about 20 iterations a minute.
+
+Wall time by stage
+------------------
+
+::
+
+    synthesis      8 min     (20:43 to 20:51)
+    floorplan      0.5 min
+    power grid     2.7 min
+    placement      55 min    (repair from -109.1 ps)
+    clock tree     over 150 min, still in its setup repair at 00:20
 
 Not yet run
 -----------
