@@ -61,7 +61,30 @@ tiles share the feed alone, as before. All figures are placement estimates.
 Global route
 ------------
 
-The global route needed extra passes to clear its overflow (12 of at most
-50 by 00:11, at about 2.5 minutes a pass). Its repair, with hold repair on
-the balanced tree for the first time, had not started when this record was
-written.
+The global route cleared its overflow in 20 extra passes (25 minutes)::
+
+    Layer   Usage     Overflow
+    M2      25.08%    0
+    M4      27.91%    0
+    M7       6.46%    0
+    Total   24.08%    0       wire 1,300,397 um
+
+Before repair it read setup -672.3 ps and hold -179.3 ps. Slew repair
+inserted 768 buffers on 438 nets, and the setup repair then started from::
+
+    0* | ... | -398.944 | -87244.2 | -289049.5 | 3220 | hit_return/hit_out_data[4]$_DFF_P_/D
+    100* | ... | -348.259 | -86810.3 | -287505.4 | 3220 | tile_c3_r0/rst_n_in
+
+Run top-8 on the stacked strip started its repair at -134.2 ps. The worst
+endpoints are the hit return's input registers, which gather every
+column's results at the strip's centre, and the reset into column 3's
+row-0 tile, which leaves the strip's reset register near the west end:
+with each column's SRAMs in one row, paths from the outer columns to the
+centre cross up to 260 um of the strip, between the SRAM rows. The repair
+was still running, at about 10 iterations a minute, when this record was
+written; the hold repair on the balanced strip tree had not started.
+
+Next: place the hit return and the reset's copy for the east columns by
+region toward their loads, or register the outer columns' results once on
+their way to the centre, and judge it at placement and global route before
+the route.

@@ -56,8 +56,14 @@ lead is measured against the strip's registers.
   checks the hand-off views (tried on clock tree databases only).
 
 Runs at the time of writing (records in `runs/`): run tile-12 was in its
-clock tree stage's setup repair, and run top-11 in its global route, on
-early views written from run tile-12's clock tree before repair. The tile's
+clock tree stage's setup repair (-21.8 ps after 3,150 iterations), and run
+top-11, on early views written from run tile-12's clock tree before repair,
+in its global route's setup repair. That route has no overflow, but its
+setup starts at -398.9 ps over 3,220 endpoints (TNS -289 ns), in the hit
+return's input registers and on the reset into the row-0 tiles of column 3:
+with each column's SRAMs in one row, the strip's paths from the outer
+columns to its centre are the longest, and this floorplan does not yet
+close them. The tile's
 detailed route, the top's detailed route, flat timing over all four
 columns, the ECO stage's incremental form and the release run have not run.
 
@@ -65,9 +71,9 @@ RTL freeze was declared on commit 25364af's RTL. Two RTL changes since, the
 per-lane select registers and the registered AXI clock enable, each have
 their run report as the reason. The figures below were measured on the
 commits and runs named beside them. The bench, mutant and coverage figures
-come from `.ci/run` (`make test`) on a clean checkout of commit dc64b92 with
-an empty HOME (9 steps pass in 1,270 s, on a machine loaded with two flow
-runs).
+come from `.ci/run` (`make test`) on clean checkouts of commits dc64b92 and
+3ee1fb3 with an empty HOME (9 steps pass, in 1,270 s and 1,093 s, on a
+machine loaded with two flow runs).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -75,7 +81,7 @@ runs).
 | Work chain, dispatcher to row 3 | at most 6 cycles | 5 | top bench, `workload` (derived, see the verification plan) |
 | Result chain, row 3 to strip | at most 6 cycles | 5 | top bench, `workload` (derived) |
 | Bit-exact against the model | every record | all top and tile runs pass | `make test` |
-| Mutants caught | 26 of 30, 14 of 20 | top 27 of 30 and 18 of 20, tile 30 of 30 and 18 of 20; survivors and their reasons in the verification plan | `make test` on dc64b92 |
+| Mutants caught | 26 of 30, 14 of 20 | top 27 of 30 and 18 of 20, tile 30 of 30 and 18 of 20; survivors and their reasons in the verification plan | `make test` on dc64b92 and 3ee1fb3 |
 | Coverage | 90% lines and branches | 100% and 100% at both levels | `make test` |
 | Reset to known outputs (R12) | no control output unknown | pass on the RTL of both levels | `make check-reset-x` |
 | Scan chains | every chain shifts | top 8 chains of 105,828 flip-flops in all through the routed top and tiles, all pass; tile 4 chains (run tile-4) | `make check-scan-shift` on run top-8 |
