@@ -78,9 +78,10 @@ inserted 768 buffers on 438 nets, and the setup repair then started from::
 Run top-8 on the stacked strip started its repair at -134.2 ps. The worst
 endpoints are the hit return's input registers, which gather every
 column's results at the strip's centre, and the reset into column 3's
-row-0 tile, which leaves the strip's reset register near the west end:
-with each column's SRAMs in one row, paths from the outer columns to the
-centre cross up to 260 um of the strip, between the SRAM rows. The repair
+row-0 tile at the strip's east end; where the reset's registers were
+placed has not been read yet. With each column's SRAMs in one row, paths
+from the outer columns to the centre cross up to 260 um of the strip,
+between the SRAM rows. The repair
 was still running, at about 10 iterations a minute, when this record was
 written; the hold repair on the balanced strip tree had not started.
 
