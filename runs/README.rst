@@ -73,7 +73,7 @@ top-10         clock tree,      not run   not run      not run  not run    not r
                stopped [28]
 tile-12        clock tree,      -0.4      -0.0004      -9.6     not run    not run  11,515.9    94,716    ``tile-12.rst``
                running [29]                                                         [3]         [3]
-top-11         global route,    -73.6     -0.25        +12.5    not run    not run  9,107.6     87,547    ``top-11.rst``
+top-11         global route,    -73.6     -0.25        +12.5    0          not run  9,107.6     87,547    ``top-11.rst``
                running [30]                                                         [3]         [3]
 =============  ===============  ========  ===========  =======  =========  =======  ==========  ========  ==========================
 
@@ -118,7 +118,8 @@ the session ended in its clock tree stage. [29] Per-lane select registers
 and the balanced tile tree; figures at placement; in its clock tree stage's
 setup repair when this table was written. [30] The one-row strip and the
 balanced strip tree, on early views of run tile-12's tree; figures at
-placement; in its global route when this table was written.
+placement but the overflow; in its global route's setup repair, from
+-398.9 ps over 3,220 endpoints, when this table was written.
 
 ``signoff.csv`` holds the main figures of the last whole ``signoff`` run
 and is written by ``signoff run --record`` (run tile-10 for the tile, run
