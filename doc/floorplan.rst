@@ -45,17 +45,18 @@ whole sites (0.054 um) and rows (0.27 um).
 ========================  ==================  =========================
 Quantity                  Value               Source
 ========================  ==================  =========================
-Scan flip-flops           5,760               scan netlist
-Scan netlist cells        81,279              scan netlist
-Scan netlist area         10,507.8 um2        scan netlist
-Core                      122.256 x 178.470   A_core and the shape rule
-Die                       124.416 x 180.630   core and margins
+Scan netlist cells        86,197              scan netlist, run tile-12
+Scan netlist area         10,805.6 um2        scan netlist, run tile-12
+Core                      123.282 x 181.980   A_core and the shape rule
+Die                       125.442 x 184.140   core and margins
+                          (23,099 um2)
 Scan netlist fill         48.2%               of the core
 ========================  ==================  =========================
 
-The strip height S = 89.1 um and the channel c = 5 um are settings of the top
-(see below). With them the array of tiles measures 522.7 x 836.6 um, 1.601
-times as tall as wide.
+The strip height S = 82 um and the channel c = 5 um are settings shared with
+the top (see below). The tile's die lies inside the specification's window
+of 22,150 to 23,300 um2, and the top built on it (run top-11's floorplan)
+measures 527.040 x 845.640 um, 1.605 times as tall as wide.
 
 Tile pins
 ---------
