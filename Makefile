@@ -41,9 +41,9 @@ endef
 
 .PHONY: help
 help:
-	@echo "Tile:  make tile-synth tile-floorplan tile-pdn tile-place tile-cts tile-grt tile-ports tile-route tile-eco tile-final tile-gds tile-views"
+	@echo "Tile:  make tile-synth tile-floorplan tile-pdn tile-place tile-cts tile-grt tile-ports tile-route tile-eco-grt tile-eco tile-final tile-gds tile-views"
 	@echo "       make tile-route-estimate tile-picture tile-picture-routed tile-views-early"
-	@echo "Top:   make top-synth top-floorplan top-pdn top-place top-cts top-ports top-grt top-route top-final top-gds top-views"
+	@echo "Top:   make top-synth top-floorplan top-pdn top-place top-cts top-ports top-grt top-hold top-route top-final top-gds top-views"
 	@echo "       make top-power-sources top-route-estimate top-picture"
 	@echo "CI:    make ci-flow check-floorplan"
 
@@ -56,7 +56,7 @@ TILE_ORFS := $(abspath $(TILE))/orfs
 TILE_ORFS_RESULTS := $(TILE_ORFS)/results/asap7/ciu_tile/base
 TILE_ROUTE_SCRIPTS := $(STAGE_SCRIPTS) flow/scripts/figures.tcl
 
-.PHONY: tile-synth tile-floorplan tile-pdn tile-place tile-cts tile-grt tile-ports tile-route tile-eco tile-final tile-gds tile-views
+.PHONY: tile-synth tile-floorplan tile-pdn tile-place tile-cts tile-grt tile-ports tile-route tile-eco-grt tile-eco tile-final tile-gds tile-views
 .PHONY: tile-route-estimate tile-picture tile-picture-routed tile-views-early
 
 tile-synth:
@@ -114,15 +114,23 @@ tile-route: tile-ports
 	    $(OPENROAD) flow/scripts/route.tcl 2>&1 | tee $(TILE)/logs/6_route.log)
 
 # Timing, hold and tie fan-out ECO on the routed tile, with the extracted
-# wires of both corners. Its detailed route takes every signal wire off and
-# routes again on the guides (eco_reroute in settings.tcl): a route of the
-# changed nets alone diverged twice (run tile-9).
-tile-eco: tile-route
-	$(call run_stage,$(TILE)/6_eco.stamp,$(TILE)/6_route.odb flow/scripts/eco.tcl flow/scripts/eco_route.tcl flow/scripts/route_common.tcl $(STAGE_SCRIPTS) $(TILE_SDC),\
-	    LEVEL=tile INPUT=$(TILE)/6_route.odb SDC=constraints/ciu_tile.func.sdc OUTPUT_GRT=$(TILE)/6_eco_grt.odb \
-	    OUTPUT=$(TILE)/6_eco.odb REPORTS=$(TILE)/reports \
-	    $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(TILE)/logs/6_eco.log)
-	$(call check_sdc_log,$(TILE)/logs/6_eco.log)
+# wires of both corners, in two stages: the repair and its global route
+# (6_eco_grt.odb), then the detailed route. The route takes every signal
+# wire off and routes again on the guides (eco_reroute in settings.tcl): a
+# route of the changed nets alone diverged in run tile-9 and again in run
+# tile-16 (925,682 markers at 30% of its first pass, with every kept wire
+# in the database).
+tile-eco-grt: tile-route
+	$(call run_stage,$(TILE)/6_eco_grt.stamp,$(TILE)/6_route.odb flow/scripts/eco.tcl $(STAGE_SCRIPTS) $(TILE_SDC),\
+	    LEVEL=tile ECO_STOP=grt INPUT=$(TILE)/6_route.odb SDC=constraints/ciu_tile.func.sdc OUTPUT_GRT=$(TILE)/6_eco_grt.odb \
+	    REPORTS=$(TILE)/reports \
+	    $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(TILE)/logs/6_eco_grt.log)
+	$(call check_sdc_log,$(TILE)/logs/6_eco_grt.log)
+
+tile-eco: tile-eco-grt
+	$(call run_stage,$(TILE)/6_eco.stamp,$(TILE)/6_eco_grt.odb flow/scripts/eco_route.tcl flow/scripts/route_common.tcl $(STAGE_SCRIPTS),\
+	    LEVEL=tile INPUT=$(TILE)/6_eco_grt.odb OUTPUT=$(TILE)/6_eco.odb REPORTS=$(TILE)/reports \
+	    $(OPENROAD) flow/scripts/eco_route.tcl 2>&1 | tee $(TILE)/logs/6_eco.log)
 
 # The final stage takes the first route's database, or with
 # TILE_FINAL_FROM=eco the ECO's, after 90 minutes or more: in run tile-9 the
@@ -189,7 +197,7 @@ TILE_VIEWS := $(TILE_VIEWS_DIR)/ciu_tile.lef $(TILE_VIEWS_DIR)/ciu_tile_slow.lib
 PLATFORM_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 TOP_EXTRA_LIBS := $(PLATFORM_LIB)/fakeram7_64x256.lib $(PLATFORM_LIB)/fakeram_256x64.lib $(TILE_VIEWS_DIR)/ciu_tile_slow.lib
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-ports top-grt top-route top-final top-gds top-power-sources
+.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-ports top-grt top-hold top-route top-final top-gds top-power-sources
 .PHONY: top-route-estimate top-picture
 
 # The netlist alone, without ORFS's database step, so that the top's
@@ -243,18 +251,26 @@ top-ports: top-cts
 	    $(OPENROAD) flow/scripts/port_buffers.tcl 2>&1 | tee $(TOP)/logs/5_ports.log)
 
 top-grt: top-ports
-	$(call run_stage,$(TOP)/6_grt.stamp,$(TOP)/5_ports.odb flow/scripts/top_grt.tcl flow/scripts/port_hold.tcl $(TOP_ROUTE_SCRIPTS) $(TOP_SDC) $(TILE_TIMING_VIEWS),\
+	$(call run_stage,$(TOP)/6_grt.stamp,$(TOP)/5_ports.odb flow/scripts/top_grt.tcl $(TOP_ROUTE_SCRIPTS) $(TOP_SDC) $(TILE_TIMING_VIEWS),\
 	    INPUT=$(TOP)/5_ports.odb SDC=constraints/ciu_top.func.sdc OUTPUT=$(TOP)/6_grt.odb REPORTS=$(TOP)/reports $(TOP_LIBS_ENV) \
 	    $(OPENROAD) flow/scripts/top_grt.tcl 2>&1 | tee $(TOP)/logs/6_grt.log)
 	$(call check_sdc_log,$(TOP)/logs/6_grt.log)
+
+# Hold on the global routes: delay chains at the input ports, then every
+# other endpoint, from the database that the global route stage writes
+top-hold: top-grt
+	$(call run_stage,$(TOP)/6_hold.stamp,$(TOP)/6_grt.odb flow/scripts/top_hold.tcl flow/scripts/port_hold.tcl $(TOP_ROUTE_SCRIPTS) $(TOP_SDC) $(TILE_TIMING_VIEWS),\
+	    INPUT=$(TOP)/6_grt.odb SDC=constraints/ciu_top.func.sdc OUTPUT=$(TOP)/6_hold.odb REPORTS=$(TOP)/reports $(TOP_LIBS_ENV) \
+	    $(OPENROAD) flow/scripts/top_hold.tcl 2>&1 | tee $(TOP)/logs/6_hold.log)
+	$(call check_sdc_log,$(TOP)/logs/6_hold.log)
 
 # The router sets its own thread count (top_route_threads). The route runs
 # in one call: a second call on a partial database redid pin access, which
 # left 1,054 markers at the pins and stopped on a pin without access
 # (DRT-1231, run tile-8).
-top-route: top-grt
-	$(call run_stage,$(TOP)/6_route.stamp,$(TOP)/6_grt.odb flow/scripts/top_route.tcl flow/scripts/route_common.tcl $(TOP_STAGE_SCRIPTS),\
-	    INPUT=$(TOP)/6_grt.odb OUTPUT=$(TOP)/6_route.odb REPORTS=$(TOP)/reports \
+top-route: top-hold
+	$(call run_stage,$(TOP)/6_route.stamp,$(TOP)/6_hold.odb flow/scripts/top_route.tcl flow/scripts/route_common.tcl $(TOP_STAGE_SCRIPTS),\
+	    INPUT=$(TOP)/6_hold.odb OUTPUT=$(TOP)/6_route.odb REPORTS=$(TOP)/reports \
 	    $(OPENROAD) flow/scripts/top_route.tcl 2>&1 | tee $(TOP)/logs/6_route.log)
 
 top-final: top-route

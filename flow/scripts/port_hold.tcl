@@ -1,5 +1,5 @@
-# Hold delay chains at the top's input ports, sourced by top_grt.tcl after
-# its setup repair.
+# Hold delay chains at the top's input ports, sourced by top_hold.tcl on
+# the global route stage's database.
 #
 # The port budgets put every input's launch at the clock arrival of the
 # strip register nearest the mean (at_mean_arrival, with a minimum input

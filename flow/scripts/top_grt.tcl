@@ -132,17 +132,15 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS)/6_grt_cong
 
 # Repair after the global route. TOP_GRT_REPAIR chooses how far:
 #   design  slew repair alone
-#   setup   and setup repair
-#   full    and hold repair, with the scan enable held at 0 as sign-off
-#           holds it, at the cost of setup where it must (the default)
-# In runs top-6 and top-7 the hold repair had made no step after 55
-# minutes, on over 3,000 endpoints behind the strip's register tree. That
-# tree's spread on the global routes came from the layer assignment above
-# (300 ps at SS on run top-12's database, 52 ps with the resistance-aware
-# assignment), so the repair is made again.
-set repair_mode [expr {[info exists ::env(TOP_GRT_REPAIR)] ? $::env(TOP_GRT_REPAIR) : "full"}]
-if {[lsearch -exact {design setup full} $repair_mode] < 0} {
-    error "Global route: TOP_GRT_REPAIR is $repair_mode, not design, setup or full"
+#   setup   and setup repair (the default)
+# Hold is repaired in a stage of its own (top_hold.tcl), on the database
+# that this stage writes. Run top-14 had the hold step in this session: its
+# port chains' first round printed its plan and then made no further line
+# for over 50 minutes, where the same script on a database read from disk
+# had taken 937 s for all three rounds.
+set repair_mode [expr {[info exists ::env(TOP_GRT_REPAIR)] ? $::env(TOP_GRT_REPAIR) : "setup"}]
+if {[lsearch -exact {design setup} $repair_mode] < 0} {
+    error "Global route: TOP_GRT_REPAIR is $repair_mode, not design or setup"
 }
 puts "Global route: repair $repair_mode"
 if {$repair_mode ne "design"} {
@@ -151,14 +149,6 @@ if {$repair_mode ne "design"} {
     # uncapped repair had run for over an hour when it was stopped. The cap
     # counts each phase of the repair apart.
     repair_timing -setup -repair_tns 100 -max_iterations 400 -verbose
-    if {$repair_mode eq "full"} {
-        # The input ports first, by delay chains (port_hold.tcl), then
-        # every other endpoint
-        set db [ord::get_db]
-        source flow/scripts/port_hold.tcl
-        estimate_parasitics -global_routing
-        repair_timing -hold -hold_margin $top_hold_margin -allow_setup_violations -verbose
-    }
     global_route -start_incremental
     detailed_placement
     global_route -end_incremental -congestion_report_file $::env(REPORTS)/6_grt_congestion_timing.rpt
