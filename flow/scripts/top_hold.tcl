@@ -1,9 +1,14 @@
-# Control top hold repair on the global routes
+# Control top hold repair on the global routes, in two sessions
 #
-# Reads the database that the global route stage writes (top_grt.tcl, setup
-# repaired), puts delay chains at the input ports (port_hold.tcl), repairs
-# hold at every other endpoint, routes the changes globally and writes the
-# database that the detailed route starts from.
+# HOLD_STEP=ports reads the database that the global route stage writes
+# (top_grt.tcl, setup repaired), puts delay chains at the input ports
+# (port_hold.tcl) and writes its database. HOLD_STEP=repair reads that,
+# repairs hold at every other endpoint, routes the changes globally and
+# writes the database that the detailed route starts from. In one session
+# the repair stopped at once with EST-0104 (inconsistent parasitics state):
+# the chains' cells and nets are made by odb after estimate_parasitics, and
+# a later estimate_parasitics does not clear the nets that those edits
+# marked, which repair_timing refuses.
 #
 # In runs top-6 and top-7 the hold repair had made no step after 55
 # minutes, on over 3,000 endpoints behind the strip's register tree; that
@@ -34,17 +39,22 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-set start [clock seconds]
-source flow/scripts/port_hold.tcl
-puts "Hold: port chains took [expr {[clock seconds] - $start}] s"
+set step $::env(HOLD_STEP)
+if {$step eq "ports"} {
+    set start [clock seconds]
+    source flow/scripts/port_hold.tcl
+    puts "Hold: port chains took [expr {[clock seconds] - $start}] s"
+    check_placement -verbose
+    write_db $::env(OUTPUT)
+    exit
+} elseif {$step ne "repair"} {
+    error "Hold: HOLD_STEP is $step, not ports or repair"
+}
 
 # Every other endpoint, with the scan enable held at 0 as sign-off holds
 # it. Setup is kept: hit_out_ready, for one, has no setup slack for its
 # hold delay (port_hold.tcl prints such ports). Capped, so that a repair
 # that stands still ends.
-estimate_parasitics -global_routing
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
 set start [clock seconds]
 repair_timing -hold -hold_margin $top_hold_margin -max_iterations 400 -verbose
 global_route -start_incremental
