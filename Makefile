@@ -41,7 +41,7 @@ endef
 
 .PHONY: help
 help:
-	@echo "Tile:  make tile-synth tile-floorplan tile-pdn tile-place tile-cts tile-grt tile-ports tile-route tile-eco-grt tile-eco tile-final tile-gds tile-views"
+	@echo "Tile:  make tile-synth tile-floorplan tile-pdn tile-place tile-cts tile-grt tile-ports tile-route tile-eco-grt tile-eco tile-eco-vt tile-final tile-gds tile-views"
 	@echo "       make tile-route-estimate tile-picture tile-picture-routed tile-views-early"
 	@echo "Top:   make top-synth top-floorplan top-pdn top-place top-cts top-ports top-grt top-hold top-route top-final top-gds top-views"
 	@echo "       make top-power-sources top-route-estimate top-picture"
@@ -56,7 +56,7 @@ TILE_ORFS := $(abspath $(TILE))/orfs
 TILE_ORFS_RESULTS := $(TILE_ORFS)/results/asap7/ciu_tile/base
 TILE_ROUTE_SCRIPTS := $(STAGE_SCRIPTS) flow/scripts/figures.tcl
 
-.PHONY: tile-synth tile-floorplan tile-pdn tile-place tile-cts tile-grt tile-ports tile-route tile-eco-grt tile-eco tile-final tile-gds tile-views
+.PHONY: tile-synth tile-floorplan tile-pdn tile-place tile-cts tile-grt tile-ports tile-route tile-eco-grt tile-eco tile-eco-vt tile-final tile-gds tile-views
 .PHONY: tile-route-estimate tile-picture tile-picture-routed tile-views-early
 
 tile-synth:
@@ -131,6 +131,16 @@ tile-eco: tile-eco-grt
 	$(call run_stage,$(TILE)/6_eco.stamp,$(TILE)/6_eco_grt.odb flow/scripts/eco_route.tcl flow/scripts/route_common.tcl $(STAGE_SCRIPTS),\
 	    LEVEL=tile INPUT=$(TILE)/6_eco_grt.odb OUTPUT=$(TILE)/6_eco.odb REPORTS=$(TILE)/reports \
 	    $(OPENROAD) flow/scripts/eco_route.tcl 2>&1 | tee $(TILE)/logs/6_eco.log)
+
+# Threshold swaps on the ECO's routed tile, which keep every wire: setup
+# repaired by swaps alone on the extracted wires (eco_vt.tcl, two sessions)
+tile-eco-vt: tile-eco
+	$(call run_stage,$(TILE)/6_eco-vt.stamp,$(TILE)/6_eco.odb flow/scripts/eco_vt.tcl $(STAGE_SCRIPTS) $(TILE_SDC),\
+	    ECO_VT_STEP=plan LEVEL=tile INPUT=$(TILE)/6_eco.odb SDC=constraints/ciu_tile.func.sdc SWAPS=$(TILE)/reports/6_eco_vt_swaps.txt \
+	    REPORTS=$(TILE)/reports $(OPENROAD) flow/scripts/eco_vt.tcl 2>&1 | tee $(TILE)/logs/6_eco_vt_plan.log && \
+	    ECO_VT_STEP=apply LEVEL=tile INPUT=$(TILE)/6_eco.odb SWAPS=$(TILE)/reports/6_eco_vt_swaps.txt OUTPUT=$(TILE)/6_eco-vt.odb \
+	    $(OPENROAD) flow/scripts/eco_vt.tcl 2>&1 | tee $(TILE)/logs/6_eco_vt_apply.log)
+	$(call check_sdc_log,$(TILE)/logs/6_eco_vt_plan.log)
 
 # The final stage takes the first route's database, or with
 # TILE_FINAL_FROM=eco the ECO's, after 90 minutes or more: in run tile-9 the
