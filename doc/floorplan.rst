@@ -161,6 +161,24 @@ worse when the top is timed flat. A second hold repair runs with the case
 analysis on ``scan_en_in`` removed, so that the enable's fan-out is
 repaired too. The chains' SI pins are timed in both passes.
 
+At the top, hold is repaired in a stage of its own after the global route
+stage (``top-hold``). The port budgets launch each input at the clock of
+the strip register nearest the mean, with the early derate on that clock
+path and the late derate on the capturing register's, and no common path
+between them. An input that runs straight into a register then misses hold
+by about 100 ps. The stage first puts a chain of BUFx2 ahead of each such
+port's loads, sized from the port's own hold slack at SS and FF and bounded
+by its setup slack at SS (``port_hold.tcl``), and then repairs every other
+endpoint in a second session. ``hit_out_ready`` has 2.8 ps of setup slack
+for 19 ps of hold delay (run top-15) and stays short.
+
+The routed tile goes through two ECO stages. ``tile-eco-grt`` and
+``tile-eco`` repair on the extracted wires and route the tile again in full
+on the guides. ``tile-eco-vt`` then repairs the last setup misses by
+swapping cells to their SLVT flavour, which keeps every wire, so no route
+follows. A route of the changed nets alone, with every other wire kept,
+diverged three times in the router's first pass (runs tile-9 and tile-16).
+
 Signals route on M2 to M6 and the clock on M4 to M6. Global routing reserves
 30% of every layer, and 50% of M2. The first global route of the tile, at 30%
 on every layer, used 37% of M2 and 52% of M3 but only 9% of M4, so the larger

@@ -1,0 +1,83 @@
+Top run 15: the top on run tile-15's routed views
+=================================================
+
+Run top-14, the global route stage with the port hold chains on run
+tile-13's early views (started by ``make top-grt`` on run top-13's clock
+tree database), printed its chains' first plan (257 ports, worst port hold
+slack -131.6 ps) and then no further line for over 50 minutes, until the
+session ended. The same script on a database read from disk had taken
+937 s for all three rounds. No database was written.
+
+Run top-15 builds the top again from its floorplan on run tile-15's routed
+views (a copy in ``build/ciu_tile/views_t15``, so that the tile's ECO could
+write its own views beside it), with ``make top-route NUM_CORES=4
+TOP_TILE_DEP= TILE_VIEWS_DIR=build/ciu_tile/views_t15``. Its hold repair
+runs in the new stage ``top-hold`` (commits 8bcd51c, 0ed86f2), in two
+sessions: the port chains, then the repair of every other endpoint. The
+stages run beside the tile's ECO (run tile-16, 12 router threads).
+
+Stage times
+-----------
+
+From the stamps and logs, 25 December::
+
+    stage        start   end     minutes
+    floorplan    12:26   12:27    1
+    power grid   12:27   12:31    4
+    placement    12:31   12:47   15
+    clock tree   12:47   13:09   23
+    port buffers 13:09   13:10    1
+    global route 13:10   13:52   42  (global_route itself 19 minutes)
+    hold         13:54   14:14   20  (chains 503 s, repair 144 s; started
+                                      again at 13:54 after the running make
+                                      had read the Makefile before the
+                                      hold stage's second session was in)
+
+Placement and clock tree
+------------------------
+
+At placement (``4_place.figures``): setup -10.2 ps (TNS -17.5 ps), 86,784
+cells with taps, SLVT 8.4%.
+
+The clock tree stage (``5_cts.log``), at SS on placement estimates::
+
+    tile clock pins       703.9 ps, spread 5.9 ps (FF 492.9 ps, 5.1 ps)
+    tile registers        950.2 ps (FF 648.2 ps), from the views' latency
+    strip registers       968.7 ps (FF 640.9 ps), 954 balance buffers,
+                          leaf means 973.9 to 1003.1 ps
+    SRAMs                 912.3 ps, 901.3 to 924.1 ps (FF 613.4 ps),
+                          about 51 to 58 ps ahead of the strip registers
+    clock gates           534 cloned into 774
+
+Global route stage
+------------------
+
+No overflow; 17.52% of the resource, 1,060,196 um of wire::
+
+    before repair        setup -134.9 ps, hold -131.0 ps
+    slew repair          422 buffers on 279 nets, 21 resized
+    setup repair         431 endpoints, ended at +1.036 ps
+    stage figures        setup +1.0 ps, hold -133.7 ps (TNS -30.68 ns),
+                         latency 959.9 ps at SS and 628.4 ps at FF,
+                         register spread 51.1 ps at SS and 38.2 ps at FF,
+                         54,859 cells without taps, SLVT 13.5%
+
+Hold stage
+----------
+
+Port chains (``6_hold_ports.log``): 2,454 BUFx2 on 257 ports in three
+rounds; the worst port's hold went from -131.0 to -46.9 ps. hit_out_ready
+needs 6 buffers, and its setup slack of 2.8 ps allows none.
+
+Repair (``6_hold.log``): 607 endpoints, 66 hold buffers; it ended at
+-19.3 ps (TNS -0.08 ns), with setup at +1.0 ps. The misses left are the
+paths from hit_out_ready::
+
+    hit_out_ready to hit_return/hit_out_valid D              -19.3 ps at FF
+    hit_out_ready to hit_return/output_gate/gate_clone_3 ENA -10.7 ps at FF
+
+The port's input is launched at the clock of the strip register nearest
+the mean with the early derate (584.2 ps at FF) and captured at 670.6 ps
+with the late derate: 86 ps between two clock paths with nothing in
+common, which the 5 ps of logic between them cannot cover, while a long
+path from the same port leaves 2.8 ps of setup slack.
