@@ -142,11 +142,10 @@ tile-eco-vt: tile-eco
 	    $(OPENROAD) flow/scripts/eco_vt.tcl 2>&1 | tee $(TILE)/logs/6_eco_vt_apply.log)
 	$(call check_sdc_log,$(TILE)/logs/6_eco_vt_plan.log)
 
-# The final stage takes the first route's database, or with
-# TILE_FINAL_FROM=eco the ECO's, after 90 minutes or more: in run tile-9 the
-# ECO's full reroute ended 32 ps worse in setup than the route before it,
-# and run tile-10 went to sign-off from its route.
-TILE_FINAL_FROM ?= route
+# The final stage takes the threshold-swap ECO's database (run tile-16),
+# or with TILE_FINAL_FROM=route the first route's, or with eco the full
+# ECO's before its swaps.
+TILE_FINAL_FROM ?= eco-vt
 tile-final: tile-$(TILE_FINAL_FROM)
 	$(call run_stage,$(TILE)/6_final.stamp,$(TILE)/6_$(TILE_FINAL_FROM).odb flow/scripts/final.tcl $(STAGE_SCRIPTS),\
 	    INPUT=$(TILE)/6_$(TILE_FINAL_FROM).odb FINAL=$(TILE)/6_final \

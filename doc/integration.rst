@@ -7,8 +7,8 @@ with twelve SRAMs. These notes tell you what you receive, how to place, clock,
 reset, power and test the block, and which figures are still estimates. The
 ports, records and registers are in the interface specification.
 
-Neither level is signed off yet. The section on known limits lists what is
-still open.
+The tile is signed off (run tile-16); the top is not yet. The section on
+known limits lists what is still open.
 
 Hand-off views
 --------------
@@ -349,27 +349,23 @@ the record SRAM's chip enable in       proof was completed.
 column 1
 =====================================  =============================================
 
-Neither level passes sign-off yet. The open items, with their figures, are:
+The tile passes sign-off (run tile-16: setup +5.7 ps at SS, hold +5.4 ps
+at FF). The top does not yet. Its open items, with their figures, are:
 
 ===========================  ===================================================
 Item                         State
 ===========================  ===================================================
-Tile slack                   Setup -19.5 ps inside and -29.0 ps at the outputs
-                             at SS (run tile-10). Hold passes.
-Tile slew                    14 scan-enable pins over 0.32 ns at FF (run
-                             tile-10)
-Cell counts                  46,040 cells in the top against 45,000 allowed
-                             (run top-8), and 86,616 in the tile's synthesis
-                             against the plan's 26,000
 Top scan wiring              The eight row-0 tile scan inputs are fed from the
                              strip's chains in the layout and from ``scan_in``
                              in the RTL (equivalence and RTL checks, run
                              top-8). The layout now follows the RTL, and no
                              top has reached sign-off since.
 Top abstract of the tile     Run top-8 was built on the tile's early abstract
-Top routing, DRC and LVS     111 router markers, 34 DRC markers and one VDD
-                             short to three chain nets, all at the row-1
-                             tiles' south edge (run top-8)
+Top routing, DRC and LVS     The redrawn strip is not routed: run top-15
+                             stood at 6,321 router markers after six passes.
+                             Run top-8 (the old strip) had 111 router
+                             markers, 34 DRC markers and one VDD short, all
+                             at the row-1 tiles' south edge
 Top IR drop                  Over its share on both rails (see Power)
 Top slack                    Setup -72.3 ps at SS, hold -98.5 ps at SS and
                              -88.4 ps at FF, hold not repaired (run top-8)
@@ -378,6 +374,12 @@ Top clocks                   Port registers too far from the mean at every
                              at TT against 60 ps (run top-8)
 Top slew                     65 pins over 0.32 ns at SS, 29 at TT and 52 at
                              FF (run top-8)
-Top levels                   The tile's sign-off does not pass
+Top levels                   The tile passes since run tile-16; no top has
+                             been through sign-off since
+Top hold at hit_out_ready    -19.3 ps at FF on the global routes (run top-15):
+                             the port budget leaves 2.8 ps of setup slack for
+                             19 ps of hold delay. Until this is closed, hold
+                             at this input rests on your driver launching it
+                             at least 19 ps later than the budget assumes.
 Flat timing                  Not yet run on all four columns of routed levels
 ===========================  ===================================================

@@ -85,6 +85,12 @@ tile-15        sign-off [34]    -8.6      -0.05        +2.6     0          0    
                                 [15]      [15]         [15]                         [7]
 top-13         global route,    not run   not run      not run  0          not run  not run     not run   ``top-12.rst``
                stopped [35]
+top-14         global route,    not run   not run      not run  0          not run  not run     not run   ``top-15.rst``
+               ended [36]
+tile-16        sign-off [37]    +5.7      0            +5.4     0          0        11,871      95,864    ``tile-16.rst``
+                                [15]      [15]         [15]                         [7]         [16]
+top-15         detailed route,  +1.0      0            -19.3    0          6,321    8,664.0     57,931    ``top-15.rst``
+               stopped [38]     [6]       [6]          [6]                 [39]     [7]         [7]
 =============  ===============  ========  ===========  =======  =========  =======  ==========  ========  ==========================
 
 [1] With ideal wires on the power grid database; placement stopped before its
@@ -148,27 +154,34 @@ outputs, electrical within its limits. [35] Resistance-aware global route
 on run top-12's clock tree database (commits a5d2726, 3d15fab): the setup
 repair reached +0.06 ps on the global routes and the hold repair stood at
 -80.7 ps on the job inputs, where the run was stopped for the port hold
-chains (commit 849f2ac); its successor, run top-14, was in its global
-route stage when this table was written.
+chains (commit 849f2ac). [36] The global route stage with the port hold
+chains on run top-13's clock tree database; its chains' first round
+printed its plan and then nothing for over 50 minutes, until the session
+ended; no database. [37] Run tile-15's route through the ECO (repair,
+full route on the guides, 0 markers) and the threshold-swap stage, final,
+GDS, views and a whole ``signoff`` run: every check passes. [38] On run
+tile-15's routed views, from the floorplan; setup at the global route
+stage, hold after the hold stage; the detailed route was stopped in its
+seventh pass. [39] Router markers after the sixth pass.
 
 ``signoff.csv`` holds the main figures of the last whole ``signoff`` run
-and is written by ``signoff run --record`` (run tile-15 for the tile, run
+and is written by ``signoff run --record`` (run tile-16 for the tile, run
 top-8 for the top; ``top-8-signoff.txt`` is the top's verdicts).
-``tile-15-signoff.txt`` is that run's one-line verdict for each check
-(``tile-10-signoff.txt``, ``tile-9-signoff.txt`` and ``tile-8-signoff.txt``
-for the earlier runs).
+``tile-16-signoff.txt`` is that run's one-line verdict for each check
+(``tile-15-signoff.txt``, ``tile-10-signoff.txt``, ``tile-9-signoff.txt``
+and ``tile-8-signoff.txt`` for the earlier runs).
 
 Open items
 ----------
 
-- The tile's sign-off (run tile-15) is open on slack alone: -0.3 ps
-  inside (one endpoint) and -8.6 ps at the outputs at SS, without the ECO.
-- The top has not been routed on this pass's trees; its global route stage
-  with the resistance-aware layers and the port hold chains (run top-14)
-  was running when this list was written.
-- The tile's ECO routes the tile again in full (89 minutes), since a route
-  of the changed nets alone diverged on wires it had kept; the cause is not
-  known.
+- The tile is signed off (run tile-16, SIGNOFF PASS).
+- The top is not routed: run top-15's detailed route stood at 6,321
+  markers after six passes and was stopped; a route capped at four passes
+  (``ROUTE_PART=first``) was started to read where the markers lie.
+- Top hold after the hold stage: -19.3 ps at FF on the paths from
+  ``hit_out_ready`` (run top-15), with 2.8 ps of setup slack at that port.
+- A route of the ECO's changed nets alone diverged a third time (run
+  tile-16), so the ECO routes the tile again in full (114 minutes).
 - The top (run top-8) is routed with 111 markers at the row-1 tiles' south
   edge; its sign-off misses setup by 72.3 ps and hold by 98.5 ps, static
   drop by 2.3 points, and the clocks' port skew and slew limits.

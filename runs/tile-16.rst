@@ -84,3 +84,36 @@ the longest arc on each path under the 8 ps margin to its SLVT flavour: 21
 swaps in the first round and 5 in the second, after which setup read
 +8.1 ps and hold was unchanged at +5.4 ps. The swaps keep every cell's
 footprint, pins and wires, so no route followed.
+
+Sign-off
+--------
+
+``signoff run signoff/ciu_tile.toml -j 6 --record`` on the swapped layout
+(16:12 to about 16:50, beside run top-15's route and CI) passed every check and
+read setup +5.7 ps at SS and hold +5.4 ps at FF; slack failed only on the
+pending row that the misses had left (``nothing fails under the pending row
+ciu_tile:slack``). With the row removed (commit 107e0b2), a second whole
+run (17:05 to 17:44, ``--out build/signoff/ciu_tile``, the folder that the
+top's sign-off reads) gave::
+
+    SIGNOFF PASS ciu_tile: 28 passed; not applicable: frozen, macros,
+    antenna, rebuilt, levels, record
+
+Its figures: setup +5.7 ps at SS, hold +5.4 ps at FF, 95,864 placed cells,
+53.3% utilization, 0 router and 0 DRC markers, static drop 0.41%, power
+34.9 mW in the workload, clock slew 59.0 ps, port skew 7.9 ps.
+``tile-16-signoff.txt`` holds its verdict lines, and ``signoff.csv`` its
+recorded figures. The tile's picture (``doc/figures/ciu_tile_routed.png``)
+is still run tile-15's; the ECO moved 559 cells and routed the tile again.
+
+Stage times
+-----------
+
+From the logs and stamps, on 25 December (12 router threads, 8 for the
+rest, beside run top-15's stages)::
+
+    ECO repair and global route    11 minutes (12:52 to 13:03)
+    ECO detailed route            114 minutes
+    threshold swaps                10 minutes
+    final, GDS, views               8 minutes
+    signoff                        39 to 44 minutes at -j 6

@@ -81,3 +81,27 @@ the mean with the early derate (584.2 ps at FF) and captured at 670.6 ps
 with the late derate: 86 ps between two clock paths with nothing in
 common, which the 5 ps of logic between them cannot cover, while a long
 path from the same port leaves 2.8 ps of setup slack.
+
+Detailed route
+--------------
+
+``make top-route`` on the hold stage's database, 14:17 to 17:02, on ten
+threads (``top_route_threads``) beside run tile-16's route, sign-off runs
+and CI; peak 9.0 GB::
+
+    pass    markers   minutes
+    0        24,339    26.6
+    1        11,636    39.6
+    2        10,850    22.0
+    3         6,850    25.8
+    4         6,515    18.9
+    5         6,321    15.7
+
+Run top-8's route (the old strip, no hold repair) stood at 30,555, 8,329,
+7,934 and 821 after its first four passes. This one fell by 3% a pass
+from its fourth on, so it was stopped in its seventh pass. The router
+writes its marker report only when it ends, so where the markers lie is
+not known from it. The top's route stage now writes a report after every
+pass (``-drc_report_iter_step 1``), and a route of the same database
+capped at four passes (``ROUTE_PART=first``) was started at 17:02 to
+read the markers.

@@ -17,7 +17,10 @@ if {$part eq "first"} {
     set report $::env(REPORTS)/6_route_first_drc.rpt
     detailed_route -output_drc $report -verbose 1 -droute_end_iter $route_first_passes
 } else {
-    detailed_route -output_drc $report -verbose 1
+    # A marker report after every pass, so that a route that is stopped
+    # still shows where it stood (run top-15 was stopped after six passes
+    # at 6,321 markers with no report)
+    detailed_route -output_drc $report -drc_report_iter_step 1 -verbose 1
 }
 set markers [count_markers $report]
 summarize_markers $report

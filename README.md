@@ -16,35 +16,32 @@ three SRAMs in one row, 527.0 x 845.6 um.
 
 ## Status
 
-Nothing is signed off. The tile of run tile-15 (commit a5d2726's flow) is
-routed to 0 markers and through a whole `signoff` run: every check passes
-but slack, which misses by 0.3 ps inside the tile (one endpoint) and by
-8.6 ps at the outputs (11 of 405 endpoints), without the ECO stage. The
-electrical miss of run tile-10 (14 scan-enable pins over the slew limit)
-is gone. The top's last whole `signoff` run is still run top-8 (SIGNOFF
-FAIL).
+The tile is signed off: run tile-16 (commit 4db0ae7's flow, make-built from
+run tile-15's routed tile through the ECO stages) gives SIGNOFF PASS in a
+whole `signoff` run, with setup +5.7 ps at SS and hold +5.4 ps at FF. The
+top is not signed off. Its last whole `signoff` run is still run top-8
+(SIGNOFF FAIL), and the top of this pass (run top-15, on run tile-15's
+routed views) was stopped in its detailed route.
 
-This pass found why both levels lost time between placement and the
-global routes. The global router's default layer assignment fills the
-lowest layers that have room, and clock nets that reach registers take the
-signal layers, so leaf clock nets and long signal nets ran on M2 and M3,
-while placement estimates put clock wires on M5. On run top-12's database
-the strip's register arrivals spread over 300 ps at SS on the global
-routes (52 ps on estimates). The global route stages of both levels now
-assign layers by resistance (commit a5d2726):
-
-- Tile (run tile-15, on run tile-14's tree): the global route stage ends at
-  -6.2 ps (TNS -0.11 ns) where it ended at -22.2 ps, with a register spread
-  of 23.0 ps at SS and 20.4 ps at FF. Routed, the first pass leaves 20,954
-  markers and the seventh none.
-- Top (run top-12's database, before repair): strip spread 52 ps at SS
-  instead of 300 ps, setup -142.3 ps instead of -659.0 ps, hold -131.6 ps
-  instead of -251.8 ps. In run top-13's global route stage the setup repair
-  then reached +0.06 ps on the global routes, and the hold repair stood at
-  -80.7 ps on the job inputs for 700 iterations; that run was stopped, and
-  the inputs now get hold delay chains sized from their own slack (commit
-  849f2ac) before the hold repair. Run top-14, with the chains, was in its global
-  route stage when this README was written.
+- Tile ECO (run tile-16): the ECO's repair and full route on the guides
+  met the outputs (-8.6 ps in run tile-15) and left -5.1 ps inside on 4
+  endpoints; a new stage then swapped 26 cells to their SLVT flavour,
+  which keeps every wire (commit 4db0ae7). A route of the changed nets
+  alone, keeping every other wire, diverged once more (925,682 markers at
+  30% of its first pass) although the kept wires match the netlist and the
+  placement; its cause inside the router is not found.
+- Top (run top-15): floorplan to the end of the global route stage in 85
+  minutes, with no overflow and setup +1.0 ps on the global routes. The
+  hold repair now runs in a stage of its own (commits 8bcd51c, 0ed86f2):
+  delay chains at 257 input ports (2,454 BUFx2) and 66 hold buffers took
+  hold from -133.7 ps to -19.3 ps. What is left are the paths from
+  `hit_out_ready`, whose 2.8 ps of setup slack leaves no room for the
+  19 ps of hold delay that the port budget asks for.
+- The top's detailed route fell from 24,339 markers after its first pass
+  to 6,850 after its fourth and 6,321 after its sixth, and was stopped.
+  Run top-8 (the old strip) had 821 after its fourth. The router writes
+  its marker report only at its end, so the stage now writes one after
+  every pass; a route capped at four passes was started to locate them.
 
 RTL freeze was declared on commit 25364af's RTL. Two RTL changes since, the
 per-lane select registers and the registered AXI clock enable, each have
@@ -69,23 +66,23 @@ top's global route); later commits change only records and documents.
 | Tile setup WNS at SS, placed | about -44 ps for the trial | -0.4 ps (TNS -0.0004 ns) | run tile-12 |
 | Tile setup WNS at SS, clock tree | 0 | -9.2 ps (TNS -0.13 ns), hold +3.5 ps, placement estimates | run tile-14 |
 | Tile setup WNS at SS, global route | 0 | -6.2 ps (TNS -0.11 ns), hold +6.0 ps, no overflow, resistance-aware layers; -22.2 ps on the default layers (run tile-14) | run tile-15 |
-| Tile setup WNS at SS, routed | 0 | -0.3 ps inside (1 of 12,441 endpoints) and -8.6 ps at the outputs (11 of 405, TNS -0.050 ns), without the ECO; run tile-10 read -19.5 and -29.0 ps | run tile-15, `signoff` |
-| Tile static IR drop and power | | 0.47% (run tile-8); 32.79 mW in the workload | runs tile-8, tile-10, `signoff` |
+| Tile setup WNS at SS, routed | 0 | +5.7 ps, hold +5.4 ps at FF, after the ECO stages; run tile-15 without them read -0.3 ps inside and -8.6 ps at the outputs | run tile-16, `signoff` |
+| Tile static IR drop and power | | 0.41%; 34.9 mW in the workload | run tile-16, `signoff` |
 | Tile register clock spread | at most 50 ps at SS and FF | 16.4 ps at SS and 15.3 ps at FF after the tree (placement estimates), 23.0 and 20.4 ps on the global routes | run tile-15 |
 | Hold-buffer area | under 8% | 1.79% (tile, after the tree) | `make check-layout`, run tile-6 |
-| Top setup WNS at SS, placed | about -44 ps for the trial | -5.6 ps (TNS -7.3 ps), placed by wire length on run tile-13's early views | run top-12 |
-| Tile clock pin spread, top trunk | at most 10 ps | 6.0 ps at SS, 5.2 ps at FF, placement estimates | run top-12 |
-| Tile detailed route | no router marker | 0 markers after seven passes (20,954 after the first), 112 minutes on 12 threads beside other runs; routing and DRC checks pass | run tile-15, `signoff` |
+| Top setup WNS at SS, placed | about -44 ps for the trial | -10.2 ps (TNS -17.5 ps), on run tile-15's routed views | run top-15 |
+| Tile clock pin spread, top trunk | at most 10 ps | 5.9 ps at SS, 5.1 ps at FF, placement estimates | run top-15 |
+| Tile detailed route | no router marker | 0 markers after seven passes (20,954 after the first), 112 minutes on 12 threads beside other runs; the ECO's full route also 0 after seven (15,028 after the first), 114 minutes; routing and DRC checks pass | runs tile-15, tile-16, `signoff` |
 | Tile outline | 22,150 to 23,300 um2 | 125.442 x 184.140 um (23,099 um2), from the netlist | run tile-12 |
 | Top outline | 428,000 to 452,000 um2, about 1.6 tall per wide | 527.040 x 845.640 um (445,686 um2, 1.605) | run top-11, floorplan |
-| Top global route | no overflow | no overflow (5,694 before the stack SRAMs were parted); setup -134.2 ps after repair, hold -109.8 ps not repaired | runs top-5, top-8 |
-| Top detailed route | no router marker | 111 markers after 64 passes (107 minutes), all on M5 at the row-1 tiles' south edge | run top-8 |
+| Top global route | no overflow | no overflow; setup +1.0 ps after repair; hold -133.7 ps, -19.3 ps after the hold stage (the paths from `hit_out_ready`) | run top-15 |
+| Top detailed route | no router marker | 6,321 markers after six passes, stopped (run top-15); 111 after 64 passes on the old strip (run top-8) | runs top-15, top-8 |
 | Top setup and hold at sign-off | 0 | setup -72.3 ps at SS (82 endpoints), hold -98.5 ps at SS and -88.4 ps at FF (over 1,200 endpoints each), hold not repaired | run top-8, `signoff` |
 | Top static IR drop | 2% | 4.30% VDD, 3.25% VSS; power 620.6 mW | run top-8, `signoff` |
 | Tile utilization | 54% routed | 53.5% routed | run tile-8, `signoff` |
 | Top utilization | 52% within 3 points | 52.3% of the strip by its own cells, placed, with 846 um2 of cells in the channels apart | run top-11, `make check-layout` |
-| SLVT share | at most 28% | tile 11.2% after the tree (run tile-14), top 13.4% after the tree (run top-12) | stage reports |
-| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF FAIL, 26 checks pass, slack open, electrical failed only on its stale pending row (removed since); top: SIGNOFF FAIL, 6 pass, 12 failed on stale pending rows, 13 open | runs tile-15, top-8 |
+| SLVT share | at most 28% | tile 11.2% after the tree (run tile-14), top 12.8% after the hold stage (run top-15) | stage reports |
+| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS; top: SIGNOFF FAIL, 6 pass, 12 failed on stale pending rows, 13 open (run top-8, the last top through sign-off) | runs tile-16, top-8 |
 
 ## What is closed and what is open
 
@@ -101,11 +98,10 @@ Closed:
 - Size at both levels against the revised planned sizes (86,197 and 49,889
   cells), and the die-area windows: the tile of run tile-12 and the top of
   run top-11's floorplan lie inside their goals.
-- The tile through detailed route, GDS, views and a whole `signoff` run
-  (run tile-15): every check but slack passes, among them equivalence,
-  structure, gate-level simulation, crossings, placement, grid, routing
-  (0 markers), electrical, IR drop, power, DRC, LVS, parasitics, clocks and
-  the constraint checks.
+- The tile: SIGNOFF PASS in a whole `signoff` run (run tile-16), through
+  detailed route, the ECO stages (a full route on the guides, then
+  threshold swaps that keep every wire), GDS and views; setup +5.7 ps at
+  SS, hold +5.4 ps at FF, 0 router and DRC markers, static drop 0.41%.
 - The own sign-off scripts: the four-state reset simulation, the scan shift
   simulation, the layout check (with the strip utilization's new fault
   case), flat timing across the hierarchy and the hand-off check, each with
@@ -114,29 +110,33 @@ Closed:
 Open (each stands in `signoff/pending` with its figure, or in the review
 table):
 
-- The tile's slack: -0.3 ps inside (one endpoint) and -8.6 ps at the
-  outputs at SS (run tile-15), where the ECO stage has not run; in the
-  worst output path an INVx1 after 33.6 fF of wire takes 180 ps.
-- The top has not been routed since run top-8 (111 markers; setup, hold,
-  4.30% static drop, port skew and clock pin slew missed at sign-off). Run
-  top-14, its global route stage with the resistance-aware layers and the
-  input ports' hold chains on run tile-13's early views, was running when
-  this README was written; the top is then to be built again on run
-  tile-15's routed views.
+- The top is not routed: run top-15's detailed route, on run tile-15's
+  routed views, stood at 6,321 markers after six passes and was stopped;
+  where they lie is not yet read (a route capped at four passes was
+  started for its marker report). The last routed top is run top-8
+  (111 markers; setup, hold, 4.30% static drop, port skew and clock pin
+  slew missed at sign-off).
+- Top hold: -19.3 ps at FF on the global routes after the hold stage, on
+  the paths from `hit_out_ready`, whose port budget leaves 2.8 ps of setup
+  slack for 19 ps of hold delay. The fix is in the RTL or the budget, not
+  in the layout.
+- The tile was signed off with views that the top of run top-15 did not
+  use: that top was built on run tile-15's views (the abstract is the same
+  line for line; the Liberty views differ by the ECO).
 - The clock tree stage's setup repair runs about 40 minutes and its hold
   repair about 25; `-max_iterations` caps each phase of the repair, not
   the whole repair.
-- The tile's ECO stage routes the tile again in full. A route of the
-  changed nets alone diverged in run tile-9 (over 900,000 markers on wires
-  it had kept), and its cause has not been found. A trial on run tile-14's
-  routed tile stood at 0 markers at 10% of its first pass when it was
-  stopped for memory, and the database that the stage writes after its
-  global route reads back without its signal wires (run tile-15's record).
-- The top's clock: on the resistance-aware global routes the strip's
-  registers spread over 52 ps at SS (run top-12's database); the balance
-  of the strip's tree against the tile registers, the SRAM lead and the
-  port registers' spread (review V3) are to be measured again on the
-  routed tile's views. The hit return's move at the clock tree stage would
+- The tile's ECO routes the tile again in full (114 minutes in run
+  tile-16). A route of the changed nets alone diverged for the third time
+  (run tile-16: 0 markers at 20% of its first pass, 925,682 at 30%), with
+  every kept wire in the database and matching the netlist and the
+  placement; the cause inside the router is not found.
+- The top's clock, on run tile-15's routed views (run top-15's clock tree
+  stage, placement estimates): strip registers at 968.7 ps against the
+  tile registers' 950.2 ps at SS (640.9 and 648.2 ps at FF), the SRAMs 51
+  to 58 ps ahead of the strip registers at SS; 51.1 ps of skew at SS and
+  38.2 ps at FF on the global routes. The port registers' spread (review
+  V3) needs a routed top. The hit return's move at the clock tree stage would
   be better as a region or an RTL register stage, and the reset lines as
   per-column reset registers kept through synthesis.
 - Flat timing over all four columns at SS and FF, with its fault cases in
@@ -165,8 +165,8 @@ OpenROAD-flow-scripts at `$FLOW_HOME`, Verilator and Python 3.
 | Command | What it does |
 |---|---|
 | `make test` | The test run that CI makes (`.ci/run` calls it); about 15 minutes on 15 cores |
-| `make tile-gds`, `make tile-views` | The tile through clock tree, routing and GDS, and its views for the top |
-| `make tile-gds TILE_FINAL_FROM=route` | The same without the tile's ECO stage: the final stage takes the first route |
+| `make tile-gds`, `make tile-views` | The tile through clock tree, routing, the ECO stages and GDS, and its views for the top |
+| `make tile-gds TILE_FINAL_FROM=route` | The same without the tile's ECO stages: the final stage takes the first route |
 | `make tile-views-early` | Views from the tile's clock tree database on placement estimates, for a first pass at the top |
 | `make top-gds` | The top through clock tree, routing and GDS, with the tile's GDS merged |
 | `make top-grt TILE_VIEWS_DIR=build/ciu_tile/views_early TOP_TILE_DEP=` | The top on the tile's early views, before the tile is routed |
