@@ -47,9 +47,9 @@ RTL freeze was declared on commit 25364af's RTL. Two RTL changes since, the
 per-lane select registers and the registered AXI clock enable, each have
 their run report as the reason. The figures below were measured on the
 commits and runs named beside them. The bench, mutant and coverage figures
-come from `.ci/run` (`make test`) on a clean checkout of commit 72b439f
-with an empty HOME (9 steps pass in 1,226 s, on a machine loaded with the
-top's global route); later commits change only records and documents.
+come from `.ci/run` (`make test`) on a clean checkout of commit 65fdf14
+with an empty HOME (9 steps pass in 1,387 s, on a machine loaded with a
+top route); later commits change only records and documents.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -57,7 +57,7 @@ top's global route); later commits change only records and documents.
 | Work chain, dispatcher to row 3 | at most 6 cycles | 5 | top bench, `workload` (derived, see the verification plan) |
 | Result chain, row 3 to strip | at most 6 cycles | 5 | top bench, `workload` (derived) |
 | Bit-exact against the model | every record | all top and tile runs pass | `make test` |
-| Mutants caught | 26 of 30, 14 of 20 | top 27 of 30 and 18 of 20, tile 30 of 30 and 18 of 20; survivors and their reasons in the verification plan | `make test` on 72b439f |
+| Mutants caught | 26 of 30, 14 of 20 | top 27 of 30 and 18 of 20, tile 30 of 30 and 18 of 20; survivors and their reasons in the verification plan | `make test` on 65fdf14 |
 | Coverage | 90% lines and branches | 100% and 100% at both levels | `make test` |
 | Reset to known outputs (R12) | no control output unknown | pass on the RTL of both levels | `make check-reset-x` |
 | Scan chains | every chain shifts | top 8 chains of 105,828 flip-flops in all through the routed top and tiles, all pass; tile 4 chains (run tile-4) | `make check-scan-shift` on run top-8 |
