@@ -176,8 +176,9 @@ Open items
 
 - The tile is signed off (run tile-16, SIGNOFF PASS).
 - The top is not routed: run top-15's detailed route stood at 6,321
-  markers after six passes and was stopped; a route capped at four passes
-  (``ROUTE_PART=first``) was started to read where the markers lie.
+  markers after six passes and was stopped; in a capped route of the same
+  database, 6,480 of 6,515 markers lie in one 20 um square at the south
+  pin band, where 1,116 of the 2,454 port hold buffers stack.
 - Top hold after the hold stage: -19.3 ps at FF on the paths from
   ``hit_out_ready`` (run top-15), with 2.8 ps of setup slack at that port.
 - A route of the ECO's changed nets alone diverged a third time (run

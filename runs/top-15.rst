@@ -103,5 +103,24 @@ from its fourth on, so it was stopped in its seventh pass. The router
 writes its marker report only when it ends, so where the markers lie is
 not known from it. The top's route stage now writes a report after every
 pass (``-drc_report_iter_step 1``), and a route of the same database
-capped at four passes (``ROUTE_PART=first``) was started at 17:02 to
-read the markers.
+capped at ``route_first_passes`` (``ROUTE_PART=first``, outside make,
+17:02 to 19:31 beside CI and the tile's sign-off runs) was run to read the
+markers. It repeated the whole route's counts exactly (24,339, 11,636,
+10,850, 6,850) and ended after its fifth pass at 6,515. Its session then
+stopped with a Tcl error after the report, because the script had been
+edited while it ran (the edit above).
+
+Where the markers lie (``6_route_first_drc.rpt``, counted in 20 um
+squares): 6,480 of the 6,515 are in the one square at x 280 to 300 um,
+y 0 to 20 um, at the south pin band (332 pins from x 264.9 to 296.7 um),
+on M2 to M5 (end-of-line keep-out 2,648, shorts 1,932, spacing, cut
+spacing on V3 and V4). In that square, the hold stage's database holds
+1,116 of the 2,454 port hold buffers beside 327 flip-flops, 240 buffers
+and the rest of the port logic; before the hold stage it held none of
+them. The chains are placed at the centroid of each port's loads, and the
+loads of the job and AXI inputs are the registers by the pin band, so the
+chains of most ports stack in the same place.
+
+The fix for the next run is in ``port_hold.tcl``: fewer cells for the
+same delay, and the chain spread along the way from the pin to its loads
+instead of at their centroid.

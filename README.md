@@ -39,9 +39,11 @@ routed views) was stopped in its detailed route.
   19 ps of hold delay that the port budget asks for.
 - The top's detailed route fell from 24,339 markers after its first pass
   to 6,850 after its fourth and 6,321 after its sixth, and was stopped.
-  Run top-8 (the old strip) had 821 after its fourth. The router writes
-  its marker report only at its end, so the stage now writes one after
-  every pass; a route capped at four passes was started to locate them.
+  Run top-8 (the old strip) had 821 after its fourth. A capped route of
+  the same database put 6,480 of its 6,515 markers in one 20 um square at
+  the south pin band, where 1,116 of the hold stage's 2,454 port hold
+  buffers stack at their loads' centroid; the chains are to be spread and
+  shortened. The stage now writes a marker report after every pass.
 
 RTL freeze was declared on commit 25364af's RTL. Two RTL changes since, the
 per-lane select registers and the registered AXI clock enable, each have
@@ -112,8 +114,9 @@ table):
 
 - The top is not routed: run top-15's detailed route, on run tile-15's
   routed views, stood at 6,321 markers after six passes and was stopped;
-  where they lie is not yet read (a route capped at four passes was
-  started for its marker report). The last routed top is run top-8
+  6,480 of the 6,515 markers of a capped route of the same database lie in
+  one 20 um square at the south pin band, where 1,116 port hold buffers
+  stack. The last routed top is run top-8
   (111 markers; setup, hold, 4.30% static drop, port skew and clock pin
   slew missed at sign-off).
 - Top hold: -19.3 ps at FF on the global routes after the hold stage, on
