@@ -268,7 +268,7 @@ top-grt: top-ports
 # Hold on the global routes: delay chains at the input ports, then every
 # other endpoint, from the database that the global route stage writes
 top-hold: top-grt
-	$(call run_stage,$(TOP)/6_hold.stamp,$(TOP)/6_grt.odb flow/scripts/top_hold.tcl flow/scripts/port_hold.tcl $(TOP_ROUTE_SCRIPTS) $(TOP_SDC) $(TILE_TIMING_VIEWS),\
+	$(call run_stage,$(TOP)/6_hold.stamp,$(TOP)/6_grt.odb flow/scripts/top_hold.tcl flow/scripts/port_hold.tcl flow/scripts/hold_mend.tcl $(TOP_ROUTE_SCRIPTS) $(TOP_SDC) $(TILE_TIMING_VIEWS),\
 	    HOLD_STEP=ports INPUT=$(TOP)/6_grt.odb SDC=constraints/ciu_top.func.sdc OUTPUT=$(TOP)/6_hold_ports.odb REPORTS=$(TOP)/reports $(TOP_LIBS_ENV) \
 	    $(OPENROAD) flow/scripts/top_hold.tcl 2>&1 | tee $(TOP)/logs/6_hold_ports.log && \
 	    HOLD_STEP=repair INPUT=$(TOP)/6_hold_ports.odb SDC=constraints/ciu_top.func.sdc OUTPUT=$(TOP)/6_hold.odb REPORTS=$(TOP)/reports $(TOP_LIBS_ENV) \

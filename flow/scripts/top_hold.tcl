@@ -54,13 +54,21 @@ if {$step eq "ports"} {
 # Every other endpoint, with the scan enable held at 0 as sign-off holds
 # it. Setup is kept: hit_out_ready, for one, has no setup slack for its
 # hold delay (port_hold.tcl prints such ports). Capped, so that a repair
-# that stands still ends.
+# that stands still ends: in run top-16 it stood at -19.2 ps from its tenth
+# iteration on. hold_mend.tcl then delays the branches that the repair
+# leaves.
 set start [clock seconds]
 repair_timing -hold -hold_margin $top_hold_margin -max_iterations 400 -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS)/6_hold_congestion.rpt
 puts "Hold: repair took [expr {[clock seconds] - $start}] s"
+
+# What the repair leaves, on the branches that have setup room
+set start [clock seconds]
+source flow/scripts/hold_mend.tcl
+hold_mend $top_hold_margin
+puts "Hold: mend took [expr {[clock seconds] - $start}] s"
 check_placement -verbose
 
 write_db $::env(OUTPUT)

@@ -1,0 +1,110 @@
+# Hold mend after repair_timing -hold, sourced by top_hold.tcl
+#
+# In run top-15 the hold repair stood at -19.3 ps on
+# hit_return/hit_out_valid D for 390 of its 400 iterations, and left the
+# clock gates' ENA pins of hit_return/output_gate at -10.7 ps, all on paths
+# from hit_out_ready. That port has 2.8 ps of setup slack to held_q[2], so
+# no delay fits at the port, while its branches to the missed endpoints
+# have 80 ps of setup slack or more (the ENA pins 81.6 ps, the OR4 input of
+# the path to hit_out_valid 80.4 ps). hit_out_valid's D pin itself has
+# 7.0 ps, from rst_n.
+#
+# For each endpoint still under the hold margin, this walks its worst hold
+# path back from the endpoint and puts one buffer ahead of the first input
+# pin whose worst setup slack, over every path through it and both
+# corners, leaves room for the buffer's late delay at SS. A round mends
+# each such pin once, and the rounds repeat until no endpoint is under the
+# margin or no path has a pin with room. Endpoints left are printed.
+
+set hold_mend_cell BUFx2_ASAP7_75t_L
+# BUFx2's late delay at SS (about 26 ps into 1.5 fF with the derate) and
+# the ECO's setup margin (eco_setup_margin, 8 ps)
+set hold_mend_setup_room 34.0
+set hold_mend_rounds 6
+
+# The input pins of a path from its endpoint back, without ports and
+# without the path's first point (a launching register's clock pin). The
+# path ends that find_timing_paths returns are freed by the next timing
+# query, so a round reads every path before it asks for a slack.
+proc hold_mend_path_pins {end} {
+    set pins {}
+    foreach point [lreverse [lrange [get_property $end points] 1 end]] {
+        set pin [get_property $point pin]
+        if {[llength [get_ports -quiet [get_full_name $pin]]]} continue
+        if {[get_property $pin direction] ne "input"} continue
+        lappend pins $pin
+    }
+    return $pins
+}
+
+proc hold_mend_pin {pins room} {
+    foreach pin $pins {
+        if {[get_property $pin slack_max] >= $room} { return $pin }
+    }
+    return ""
+}
+
+# One buffer ahead of a load pin, made in odb and set at the load's cell
+# for the legaliser. insert_buffer stopped with signal 8 inside the
+# legaliser's macro test (pointOffMacro) on run top-16's hold database.
+proc hold_mend_buffer {pin index} {
+    global hold_mend_cell
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $hold_mend_cell]
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    lassign [[$iterm getInst] getLocation] x y
+    set inst [odb::dbInst_create $block $master hold_mend_$index]
+    $inst setLocation [expr {$x / 54 * 54}] [expr {$y / 270 * 270}]
+    $inst setPlacementStatus PLACED
+    $inst setSourceType TIMING
+    [$inst findITerm A] connect $net
+    set feed [odb::dbNet_create $block hold_mend_${index}_net]
+    [$inst findITerm Y] connect $feed
+    $iterm disconnect
+    $iterm connect $feed
+}
+
+proc hold_mend {margin} {
+    global hold_mend_cell hold_mend_setup_room hold_mend_rounds
+    set index 0
+    for {set round 0} {$round < $hold_mend_rounds} {incr round} {
+        estimate_parasitics -global_routing
+        set ends [find_timing_paths -path_delay min -slack_max $margin -group_path_count 200 -endpoint_path_count 1]
+        if {![llength $ends]} break
+        set paths {}
+        foreach end $ends {
+            lappend paths [get_full_name [get_property $end endpoint]] [get_property $end slack] [hold_mend_path_pins $end]
+        }
+        set pins {}
+        set names {}
+        set stuck {}
+        foreach {endpoint slack path_pins} $paths {
+            set pin [hold_mend_pin $path_pins $hold_mend_setup_room]
+            if {$pin eq ""} {
+                lappend stuck [format "%s %.1f" $endpoint $slack]
+                continue
+            }
+            set name [get_full_name $pin]
+            if {$name ni $names} {
+                lappend names $name
+                lappend pins $pin
+            }
+        }
+        puts [format "Hold mend: round %d, %d endpoints under %.1f ps, %d pins to delay, %d without room" \
+            $round [llength $ends] $margin [llength $pins] [llength $stuck]]
+        foreach line $stuck { puts "Hold mend: no pin with setup room on the path to $line ps" }
+        set paths {}
+        if {![llength $pins]} break
+        global_route -start_incremental
+        foreach pin $pins name $names {
+            hold_mend_buffer $pin $index
+            puts "Hold mend: hold_mend_$index ahead of $name"
+            incr index
+        }
+        detailed_placement
+        global_route -end_incremental
+    }
+    puts "Hold mend: $index buffers"
+    return $index
+}
