@@ -166,11 +166,21 @@ stage (``top-hold``). The port budgets launch each input at the clock of
 the strip register nearest the mean, with the early derate on that clock
 path and the late derate on the capturing register's, and no common path
 between them. An input that runs straight into a register then misses hold
-by about 100 ps. The stage first puts a chain of BUFx2 ahead of each such
-port's loads, sized from the port's own hold slack at SS and FF and bounded
-by its setup slack at SS (``port_hold.tcl``), and then repairs every other
-endpoint in a second session. ``hit_out_ready`` has 2.8 ps of setup slack
-for 19 ps of hold delay (run top-15) and stays short.
+by about 100 ps. The stage first puts a chain ahead of each such port's
+loads, sized from the port's own hold slack at SS and FF and bounded by its
+setup slack at SS (``port_hold.tcl``): the kit's hold buffer HB4xp67 (50 ps
+at FF) for the bulk, then BUFx2 (13 ps) for the rest, with the cells set
+along the way from the pin to the loads. Chains of BUFx2 alone, set at the
+loads' centroid, took 2,454 cells and stacked 1,116 of them behind the south
+pin band, where run top-15's detailed route kept 6,480 markers; the mixed
+chains take 846 cells, 345 of them in that square (run top-16). A second
+session repairs every other endpoint, and then ``hold_mend.tcl`` puts a
+buffer ahead of the first pin on each remaining hold path, walking back
+from the endpoint, that has setup room for it. ``hit_out_ready`` has 2.7 ps
+of setup slack at the port, so its hold delay goes on its branches: the
+mend took its endpoints from -19.2 to -6.6 ps at FF on the global routes,
+and ``hit_return/last_q[1]`` and ``held_q[1]`` are left with no pin that
+has room (run top-16).
 
 The routed tile goes through two ECO stages. ``tile-eco-grt`` and
 ``tile-eco`` repair on the extracted wires and route the tile again in full
@@ -323,7 +333,10 @@ Top pins and the M7 reservation
 
 ``job_in_*`` and ``hit_out_*`` (332 pins) sit near the centre of the south edge,
 in the gap between column 1's and column 2's SRAM rows, on M5, every second
-track. Each column's two scan inputs and two scan outputs sit on the south
+track. No south pin stands within one track of the strip grid's M5 strap
+pairs, which start at the core's edge and would leave such a pin no way
+north on its own track; run top-16's route kept its last markers below the
+core edge there. The band is 34.9 um wide with those gaps. Each column's two scan inputs and two scan outputs sit on the south
 edge on M5 under the column's east end, where its chains enter and leave the
 strip; on the west edge, column 3's scan outputs crossed the whole strip and
 missed their functional budgets at placement (-54.5 ps, design review W6).

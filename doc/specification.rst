@@ -419,7 +419,12 @@ Hit return
   forms records from the four columns, taken round robin, into
   ``hit_out_data``. A hit waits in its job's stack word, and its job is not
   dispatched until it has left. Backpressure on ``hit_out_ready`` holds only
-  such jobs, never a chain.
+  such jobs, never a chain. A record that is taken goes to the output
+  register, or to a skid register behind it while the port is stalled, and
+  the columns' records wait while the skid register is full. The round robin
+  therefore never depends on ``hit_out_ready``, which reaches only the two
+  registers' enables and valid bits. With the round robin on the port, its
+  port budget left no room for the port's hold delay (run top-16).
 
 Registers
   the AXI4-Lite slave on ``aclk`` holds the control and settings registers.

@@ -18,11 +18,15 @@
 # of them stood in the 20 um square behind the south pin band, where its
 # detailed route kept 6,480 of its 6,515 markers after five passes. The
 # first round therefore takes the kit's hold buffer HB4xp67 (50 ps at FF,
-# 112 ps at SS into 1.5 fF, against 13 and 25 ps for BUFx2), as many as the
-# larger of the two corners' needs takes with at most a quarter of a cell
-# to spare, and later rounds make up the rest with BUFx2. Each chain's
-# cells are set along the line from its driver to its loads, and the hold
-# buffers are legalised with a site of padding at each side.
+# 112 ps at SS into 1.5 fF, against 13 and 25 ps for BUFx2), and later
+# rounds make up the rest with BUFx2. Each chain's cells are set along the
+# line from its driver to its loads, and the hold buffers are legalised
+# with a site of padding at each side. In run top-16 the first round took as
+# many hold buffers as the larger need took with at most a quarter of a cell
+# to spare (457), and BUFx2 made up the rest (389): 203 of the 846 stood in
+# the 10 um square at x 286 to 296 um behind the pin band, where its
+# detailed route kept its markers. The first round now takes enough hold
+# buffers for the larger need, where the port's setup slack allows.
 
 set port_hold_cell HB4xp67_ASAP7_75t_R
 set port_hold_buffer BUFx2_ASAP7_75t_L
@@ -154,8 +158,8 @@ for {set round 0} {$round < $port_hold_rounds} {incr round} {
             set need [expr {$::top_hold_margin - [dict get $slacks $corner]}]
             if {$need <= 0} continue
             if {$coarse} {
-                # A quarter of a hold buffer over the need at most
-                set count [expr {max($count, int(floor($need / [dict get $coarse_step $corner] + 0.25)))}]
+                # Enough hold buffers for the need, where setup allows
+                set count [expr {max($count, int(ceil($need / [dict get $coarse_step $corner])))}]
             } else {
                 set step [expr {[dict exists $chains $name step $corner] ? [dict get $chains $name step $corner] : [dict get $step_guess $corner]}]
                 set count [expr {max($count, int(ceil($need / $step)))}]

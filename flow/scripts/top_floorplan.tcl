@@ -232,7 +232,55 @@ set blockage [odb::dbBlockage_create $block [expr {int($margin * $dbu)}] [expr {
     [expr {int(($die_width - $margin) * $dbu)}] [expr {int(($die_height - $margin) * $dbu)}]]
 $blockage setSoft
 
-# Place a band of pins on one edge, every second track
+# The x spans on the south edge where the strip grid's M5 strap pairs
+# stand, each widened by one M5 track at both sides. The pairs start at the
+# core's bottom edge, 2.16 um above the pins, so a pin under one cannot
+# leave northwards on its own track. In run top-16's detailed route all 722
+# markers left after eight passes lay behind the south pin band, at
+# y 0 to 2 um, most of them at the pair at x 291.0 um and beside it.
+proc m5_strap_spans {} {
+    global margin top_m5_width top_m5_spacing top_m5_pitch top_m5_offset die_width
+    set spans {}
+    set pair [expr {2 * $top_m5_width + $top_m5_spacing}]
+    for {set centre [expr {$margin + $top_m5_offset}]} {$centre < $die_width} {set centre [expr {$centre + $top_m5_pitch}]} {
+        set low [expr {$centre - $top_m5_width / 2 - 0.048}]
+        lappend spans [list $low [expr {$low + $pair + 2 * 0.048}]]
+    }
+    return $spans
+}
+
+# The first pin position at or after a position that stands clear of the
+# M5 strap pairs
+proc past_straps {position step} {
+    set moved 1
+    while {$moved} {
+        set moved 0
+        foreach span [m5_strap_spans] {
+            lassign $span low high
+            if {$position + 0.012 > $low && $position - 0.012 < $high} {
+                set position [expr {$position + $step}]
+                set moved 1
+            }
+        }
+    }
+    return $position
+}
+
+# The width of a band of a number of south pins from a start
+proc south_band_width {start count} {
+    set step 0.096
+    set position [expr {0.012 + ceil(($start - 0.012) / $step) * $step}]
+    set first ""
+    for {set index 0} {$index < $count} {incr index} {
+        set position [past_straps $position $step]
+        if {$first eq ""} { set first $position }
+        set position [expr {$position + $step}]
+    }
+    return [expr {$position - $first}]
+}
+
+# Place a band of pins on one edge, every second track, and on the south
+# edge past the M5 strap pairs
 proc place_band {ports edge layer start} {
     global die_width die_height
     set pitch 0.048
@@ -241,6 +289,7 @@ proc place_band {ports edge layer start} {
     set position [expr {$offset + ceil(($start - $offset) / $step) * $step}]
     set size [list 0.024 0.192]
     foreach port $ports {
+        if {$edge eq "south"} { set position [past_straps $position $step] }
         switch $edge {
             south { place_pin -pin_name $port -layer $layer -location [list $position 0.096] -pin_size $size }
             west { place_pin -pin_name $port -layer $layer -location [list 0.096 $position] -pin_size [lreverse $size] }
@@ -263,6 +312,8 @@ proc port_names {pattern} {
 set south [concat [port_names job_in_*] [port_names hit_out_*]]
 set gap_centre [expr {([lindex [dict get $sram_span 1] 1] + [lindex [dict get $sram_span 2] 0]) / 2}]
 set south_start [expr {floor(($gap_centre - [llength $south] * 0.048) / 0.048) * 0.048}]
+# Centre the band again once the strap pairs have widened it
+set south_start [expr {floor(($gap_centre - [south_band_width $south_start [llength $south]] / 2) / 0.048) * 0.048}]
 set south_end [place_band $south south M5 $south_start]
 puts [format "Floorplan: %d south pins from x %.3f to %.3f um" [llength $south] $south_start $south_end]
 

@@ -80,7 +80,7 @@ proc m6_offset {block} {
 define_pdn_grid -name top -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width $top_m5_width -spacing 0.072 -pitch $top_m5_pitch -offset 2.7
+add_pdn_stripe -grid top -layer M5 -width $top_m5_width -spacing $top_m5_spacing -pitch $top_m5_pitch -offset $top_m5_offset
 add_pdn_stripe -grid top -layer M6 -width $top_m6_width -spacing 0.096 -pitch $top_m6_pitch -offset [m6_offset $block]
 
 # Put the M7 straps on free tracks, VDD and VSS each on the first free

@@ -29,7 +29,14 @@ module ciu_hit_return (
     reg  [1:0]  last_q;
     reg  [1:0]  column_q;
     wire        transfer;
-    wire        load;
+    wire        port_free;
+    wire        accept;
+    wire        output_load;
+    wire        skid_load;
+    reg         skid_valid;
+    reg  [71:0] skid_data;
+    reg  [1:0]  skid_column;
+    wire        skid_clk;
     wire [3:0]  after_last;
     wire [3:0]  upper_held;
     wire [3:0]  candidates;
@@ -73,38 +80,61 @@ module ciu_hit_return (
     assign candidates = (|upper_held) ? upper_held : held_q;
     assign chosen = candidates[0] ? 2'd0 : candidates[1] ? 2'd1 : candidates[2] ? 2'd2 : 2'd3;
 
+    // A held record leaves for the output register when the port is free at
+    // this edge, else for the skid register, and the held records wait while
+    // the skid register is full. The choice among the held records therefore
+    // does not depend on hit_out_ready, which reaches only the output and skid
+    // registers' enables and valid bits.
     assign transfer = hit_out_valid && hit_out_ready;
-    assign load = (|held_q) && (!hit_out_valid || transfer);
-    assign taken = {4{load}} & (4'd1 << chosen);
+    assign port_free = !hit_out_valid || hit_out_ready;
+    assign accept = (|held_q) && !skid_valid;
+    assign output_load = port_free && (skid_valid || (|held_q));
+    assign skid_load = accept && !port_free;
+    assign taken = {4{accept}} & (4'd1 << chosen);
     assign chosen_data = held_data[72*chosen +: 72];
 
     always @(posedge clk) begin
         if (!rst_n) begin
             last_q <= 2'd3;
-        end else if (load) begin
+        end else if (accept) begin
             last_q <= chosen;
         end
     end
 
-    // output register
+    // skid register
+    ciu_clock_gate skid_gate (
+        .clk        (clk),
+        .enable     (skid_load),
+        .test_enable(scan_en),
+        .gated_clk  (skid_clk)
+    );
+
+    always @(posedge skid_clk) begin
+        skid_data <= chosen_data;
+        skid_column <= chosen;
+    end
+
+    // output register, from the skid register first
     ciu_clock_gate output_gate (
         .clk        (clk),
-        .enable     (load),
+        .enable     (output_load),
         .test_enable(scan_en),
         .gated_clk  (output_clk)
     );
 
     always @(posedge output_clk) begin
-        hit_out_data <= chosen_data;
-        column_q <= chosen;
+        hit_out_data <= skid_valid ? skid_data : chosen_data;
+        column_q <= skid_valid ? skid_column : chosen;
     end
 
     // valid falls at the first edge that samples the core reset
     always @(posedge clk) begin
         if (!rst_n) begin
             hit_out_valid <= 1'b0;
+            skid_valid <= 1'b0;
         end else begin
-            hit_out_valid <= rst_n_port && rst_n_pin && (load || (hit_out_valid && !transfer));
+            hit_out_valid <= rst_n_port && rst_n_pin && (output_load || (hit_out_valid && !hit_out_ready));
+            skid_valid <= rst_n_port && rst_n_pin && (skid_load || (skid_valid && !port_free));
         end
     end
 
