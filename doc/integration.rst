@@ -74,18 +74,20 @@ tile-12 (run top-11's floorplan), a size that follows the tile's columns and
 rows and the 82 um strip; the LEF abstract gives the exact size of each
 build. Signal pins are 0.024 um wide and
 0.192 um deep, every second track (0.096 um apart), with bits in ascending
-order from west to east and from south to north. The floorplan places them from
+order from west to east and from south to north. On the south edge the
+sequence skips the slots within one track of the strip grid's M5 strap
+pairs (x 4.86 + 5.4 k um), so a group can hold gaps. The floorplan places them from
 the width and the core margin, so a change of height leaves them in place.
 
 =====  =====  =======================================  ======================
 Edge   Layer  Pins                                     Centres along the edge
 =====  =====  =======================================  ======================
-south  M5     ``job_in_data[255:0]``                   x 264.876 to 289.356
-south  M5     ``job_in_ready``, ``job_in_valid``       x 289.452, 289.548
-south  M5     ``hit_out_data[71:0]``                   x 289.644 to 296.460
-south  M5     ``hit_out_ready``, ``hit_out_valid``     x 296.556, 296.652
+south  M5     ``job_in_data[255:0]``                   x 263.628 to 290.220
+south  M5     ``job_in_ready``, ``job_in_valid``       x 290.316, 290.412
+south  M5     ``hit_out_data[71:0]``                   x 290.508 to 298.188
+south  M5     ``hit_out_ready``, ``hit_out_valid``     x 298.284, 298.380
 south  M5     ``scan_in[2k]``, ``scan_in[2k+1]``,      under column k's east end,
-              ``scan_out[2k]``, ``scan_out[2k+1]``     x 129.324 to 129.612
+              ``scan_out[2k]``, ``scan_out[2k+1]``     x 129.420 to 129.708
                                                        (k = 0), about
                                                        130.464 k um further
 west   M4     ``clk``, ``axi_clk_en``, ``rst_n``,      y 6.252 to 6.540
@@ -361,8 +363,12 @@ Top scan wiring              The eight row-0 tile scan inputs are fed from the
                              top-8). The layout now follows the RTL, and no
                              top has reached sign-off since.
 Top abstract of the tile     Run top-8 was built on the tile's early abstract
-Top routing, DRC and LVS     The redrawn strip is not routed: run top-15
-                             stood at 6,321 router markers after six passes.
+Top routing, DRC and LVS     The redrawn strip is not routed: run top-16
+                             stood at 692 router markers after nine passes,
+                             all behind the south pin band (run top-15:
+                             6,321 after six). The south pins stand clear of
+                             the strip grid's M5 straps from commit e8e561c,
+                             which the table under Pins gives.
                              Run top-8 (the old strip) had 111 router
                              markers, 34 DRC markers and one VDD short, all
                              at the row-1 tiles' south edge
@@ -376,10 +382,13 @@ Top slew                     65 pins over 0.32 ns at SS, 29 at TT and 52 at
                              FF (run top-8)
 Top levels                   The tile passes since run tile-16; no top has
                              been through sign-off since
-Top hold at hit_out_ready    -19.3 ps at FF on the global routes (run top-15):
-                             the port budget leaves 2.8 ps of setup slack for
-                             19 ps of hold delay. Until this is closed, hold
-                             at this input rests on your driver launching it
-                             at least 19 ps later than the budget assumes.
+Top hold at hit_out_ready    -6.6 ps at FF on the global routes (run top-16):
+                             the port fed the round robin, whose setup slack
+                             left no room for the hold delay. From commit
+                             e8e561c it reaches only the output and skid
+                             registers; not yet through layout. Until this
+                             is closed, hold at this input rests on your
+                             driver launching it at least 7 ps later than
+                             the budget assumes.
 Flat timing                  Not yet run on all four columns of routed levels
 ===========================  ===================================================

@@ -216,13 +216,21 @@ as 1 once every job has closed. OVERFLOW is raised by the all-zero job at T = 0
 and a step limit of 12, and LIMIT by a job whose only step is a split, at a step
 limit of 1.
 
-For the round robin, the run sends one single-step job into each column with
-``hit_out_ready`` low and waits 400 to 423 cycles, so that every column has a
-record waiting and one of them is already in the output register. It then
-holds ``hit_out_ready`` high. Once the first record has left, the other three
-columns still hold a record each, so the next three records must come from the
-columns that follow the first one in turn, in rising or falling order. Which
-column goes first, and the order between jobs of one column, are not checked.
+For the round robin, the run programs T = 0 and a step limit of 12 and sends
+one job of one record into each column with ``hit_out_ready`` low. The jobs
+are picked by step count (1, 3 to 5, 6 to 8 and 10 to 12 steps, about 72
+cycles a step) so that they close in turn from a chosen first column k, and
+the run waits 1,200 to 1,223 cycles. The first record taken then stands in
+the output register and the second in the skid register, and the other two
+wait in their columns. The run then holds ``hit_out_ready`` high. The first
+record must come from column k, and the next three from the columns that
+follow it in turn, in rising or falling order. The eight trials start from
+columns 0, 1, 2, 3, 0, 1, 2 and 3, so that the round-robin pointer stands on
+each column when the two waiting records are picked. The order between jobs
+of one column is not checked. Because the first two records leave in the
+order their jobs closed, only a rising round robin can pass this check,
+which is what the RTL implements. The check on the first column has not
+been seen to fail.
 
 Measured figures
 ~~~~~~~~~~~~~~~~
@@ -405,8 +413,10 @@ schedule for these banks, which follow the frame phase and are clocked while
 the tile is idle as well. A count of their clock edges would test the RTL
 against itself, so no run counts them.
 
-The reasons were checked once, outside the repository, by driving the mutated
-design and the unmutated RTL side by side from every bench run, with the same
+The reasons were checked once, outside the repository, on the RTL before the
+hit return's skid register and the kept reset stages (commit 5534caa), by
+driving the mutated design and the unmutated RTL side by side from every
+bench run, with the same
 inputs, and comparing every valid and ready output in every cycle and the data
 while it is valid. Top mutants 13, 27, 28 and 90 and tile mutants 90 and 109
 changed no output in any cycle of the ten top or the eight tile runs. Top
@@ -430,7 +440,11 @@ The rounding-tie steps and the ``columns`` run were added for mutants that the
 other runs missed. The ``steps +set=ties`` tile run catches a fault in the tie
 of X_3 for r. The ``columns`` run catches a column whose overflow events no
 longer reach STATUS.OVERFLOW, and a round-robin pointer in the hit return that
-served the columns as 0, 2, 1, 3. A fault that classifies a coefficient as
+served the columns as 0, 2, 1, 3. Its trials start from every column since
+the hit return gained its skid register: with every trial starting from
+column 0, a pointer whose low bit was read inverted left the two picks after
+the output and skid registers unchanged and survived; from columns 1 and 3
+it gives 1, 2, 0, 3 and 3, 0, 2, 1 and is caught. A fault that classifies a coefficient as
 positive at G_k = +2^16 can show only for k = 2 or 4, where the coefficient-tie
 steps expose it. For the other coefficients it cannot show, since their G_k
 never ties.

@@ -91,6 +91,8 @@ tile-16        sign-off [37]    +5.7      0            +5.4     0          0    
                                 [15]      [15]         [15]                         [7]         [16]
 top-15         detailed route,  +1.0      0            -19.3    0          6,321    8,664.0     57,931    ``top-15.rst``
                stopped [38]     [6]       [6]          [6]                 [39]     [7]         [7]
+top-16         detailed route,  +1.0      0            -6.6     0          692      8,562.6     56,357    ``top-16.rst``
+               stopped [40]     [6]       [6]          [6]                 [41]     [7]         [7]
 =============  ===============  ========  ===========  =======  =========  =======  ==========  ========  ==========================
 
 [1] With ideal wires on the power grid database; placement stopped before its
@@ -162,7 +164,11 @@ full route on the guides, 0 markers) and the threshold-swap stage, final,
 GDS, views and a whole ``signoff`` run: every check passes. [38] On run
 tile-15's routed views, from the floorplan; setup at the global route
 stage, hold after the hold stage; the detailed route was stopped in its
-seventh pass. [39] Router markers after the sixth pass.
+seventh pass. [39] Router markers after the sixth pass. [40] Run top-15's
+global route stage database through the hold stage with hold-buffer
+chains and the mend (commit 5534caa); the detailed route was stopped in
+its tenth pass. [41] Router markers after the ninth pass, all behind the
+south pin band.
 
 ``signoff.csv`` holds the main figures of the last whole ``signoff`` run
 and is written by ``signoff run --record`` (run tile-16 for the tile, run
@@ -175,12 +181,16 @@ Open items
 ----------
 
 - The tile is signed off (run tile-16, SIGNOFF PASS).
-- The top is not routed: run top-15's detailed route stood at 6,321
-  markers after six passes and was stopped; in a capped route of the same
-  database, 6,480 of 6,515 markers lie in one 20 um square at the south
-  pin band, where 1,116 of the 2,454 port hold buffers stack.
-- Top hold after the hold stage: -19.3 ps at FF on the paths from
-  ``hit_out_ready`` (run top-15), with 2.8 ps of setup slack at that port.
+- The top is not routed: run top-16's detailed route stood at 692 markers
+  after nine passes (run top-15: 6,321 after six), every one behind the
+  south pin band at x 288 to 294 um, where the rows are full and the port
+  chains stand, and below the core edge beside the M5 strap pairs. Commit
+  e8e561c keeps the south pins clear of the strap pairs and sizes the
+  chains with fewer cells; run top-17 builds it.
+- Top hold after the hold stage: -6.6 ps at FF on the paths from
+  ``hit_out_ready`` to the hit return's round robin (run top-16). From
+  commit e8e561c the hit return has a skid register, so the port reaches
+  only the output and skid registers; not yet through layout.
 - A route of the ECO's changed nets alone diverged a third time (run
   tile-16), so the ECO routes the tile again in full (114 minutes).
 - The top (run top-8) is routed with 111 markers at the row-1 tiles' south

@@ -1140,13 +1140,36 @@ module ciu_top_tb;
       $display("edge %0d: STATUS bit %0d set by a job in column %0d", edges, status_bit, column);
   endtask
 
+  // a job of one record whose step count at the setting lies in the given range
+  function automatic integer job_of_steps(input integer setting, input integer least, input integer most);
+    integer found;
+    integer candidates;
+    integer steps;
+    found = -1;
+    candidates = 0;
+    for (int job = 0; job < job_total; job++) begin
+      steps = case_steps[job * setting_total + setting][15:0];
+      if (case_index[job * setting_total + setting][15:0] == 1 && steps >= least && steps <= most) begin
+        candidates = candidates + 1;
+        if (random_below(candidates) == 0)
+          found = job;
+      end
+    end
+    if (found < 0) begin
+      $display("BENCH FAIL: case set %s has no one-record job of %0d to %0d steps at setting %0d", case_set, least, most, setting);
+      $finish;
+    end
+    return found;
+  endfunction
+
   // one record waiting in each column, then hit_out opened
   integer order_checks = 0;
 
-  task automatic round_robin_trial();
+  task automatic round_robin_trial(input integer setting, input integer first);
     integer waited;
     integer rising;
     integer falling;
+    integer rank;
     integer order [0:3];
     wait_jobs(20000);
 
@@ -1154,9 +1177,21 @@ module ciu_top_tb;
     cycles(20);
     ready_percent = 0;
     probe_tags.delete();
-    for (int column = 0; column < 4; column++)
-      one_job(random_below(job_total));
-    cycles(400 + random_below(24));
+
+    // From idle, admission fills columns 0 to 3 in turn, so the jobs are picked by step count to close in turn from the
+    // first column. Two steps more than the previous rank outweigh the three admissions between them.
+    for (int column = 0; column < 4; column++) begin
+      rank = (column + 4 - first) % 4;
+      case (rank)
+        0: one_job(job_of_steps(setting, 1, 1));
+        1: one_job(job_of_steps(setting, 3, 5));
+        2: one_job(job_of_steps(setting, 6, 8));
+        default: one_job(job_of_steps(setting, 10, 12));
+      endcase
+    end
+
+    // A step takes about 72 cycles here, so a twelve-step job closes well inside the wait.
+    cycles(1200 + random_below(24));
     sent_tags.delete();
     log_sent = 1;
     ready_percent = 100;
@@ -1171,13 +1206,15 @@ module ciu_top_tb;
       return;
     end
 
-    // columns after the first must follow in turn, in either direction
+    // first from the job that closed first, then the columns in turn, in either direction
     for (int index = 0; index < 4; index++) begin
       order[index] = -1;
       for (int column = 0; column < 4; column++)
         if (probe_tags[column] == sent_tags[index])
           order[index] = column;
     end
+    if (order[0] != first)
+      fail($sformatf("first record from column %0d, not from column %0d, whose job closed first", order[0], first));
     rising = 1;
     falling = 1;
     for (int index = 1; index < 4; index++) begin
@@ -1188,6 +1225,8 @@ module ciu_top_tb;
     end
     if (rising == 0 && falling == 0)
       fail($sformatf("records left from columns %0d %0d %0d %0d, not in round robin", order[0], order[1], order[2], order[3]));
+    else
+      $display("edge %0d: records left from columns %0d %0d %0d %0d", edges, order[0], order[1], order[2], order[3]);
     order_checks = order_checks + 1;
   endtask
 
@@ -1526,9 +1565,10 @@ module ciu_top_tb;
         flag_in_column(column, setting, job_with(setting, 0, 0), job_with(setting, 0, 1), 9);
 
       // round robin over the four columns at hit_out
-      program_setting(setting_with(0, 1));
+      setting = setting_with(0, 12);
+      program_setting(setting);
       for (int trial = 0; trial < 8; trial++)
-        round_robin_trial();
+        round_robin_trial(setting, trial % 4);
       $display("%0d round-robin orders checked", order_checks);
     end else if (test_name == "fill") begin
       // Fill every slot with hit_out stalled, then drain, at each setting in turn. A lightly loaded

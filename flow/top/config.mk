@@ -36,6 +36,10 @@ export ASAP7_USE_VT = LVT RVT SLVT
 # synth gave slower logic at this clock. The separator keeps the instance
 # paths that the constraints name (aclk_gate/gate).
 export SYNTH_HIERARCHICAL = 0
+# Each column's base reset register stays its own flip-flop. Flat, the four
+# and the strip's merged into one, which drove all four columns (-91.5 ps
+# from column 2's copy to column 3's manager at placement, run top-17).
+export SYNTH_KEEP_MODULES = ciu_reset_stage
 export SYNTH_HIER_SEPARATOR = /
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc -nofsm

@@ -30,12 +30,16 @@ module ciu_column (
     output wire         busy
 );
 
-    // column base reset register
-    reg rst_n_base;
+    // Column base reset register. Synthesis keeps it as a module of its own,
+    // because the flat netlist merged the four columns' registers and the
+    // strip's into one flip-flop that drove the whole strip.
+    wire rst_n_base;
 
-    always @(posedge clk) begin
-        rst_n_base <= rst_n_pin;
-    end
+    ciu_reset_stage base_reset (
+        .clk      (clk),
+        .rst_n_in (rst_n_pin),
+        .rst_n_out(rst_n_base)
+    );
 
     assign tile_rst_n = rst_n_base;
 

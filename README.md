@@ -20,34 +20,29 @@ The tile is signed off: run tile-16 (commit 4db0ae7's flow, make-built from
 run tile-15's routed tile through the ECO stages) gives SIGNOFF PASS in a
 whole `signoff` run, with setup +5.7 ps at SS and hold +5.4 ps at FF. The
 top is not signed off. Its last whole `signoff` run is still run top-8
-(SIGNOFF FAIL), and the top of this pass (run top-15, on run tile-15's
-routed views) was stopped in its detailed route.
+(SIGNOFF FAIL), and no top of the redrawn strip has finished its detailed
+route.
 
-- Tile ECO (run tile-16): the ECO's repair and full route on the guides
-  met the outputs (-8.6 ps in run tile-15) and left -5.1 ps inside on 4
-  endpoints; a new stage then swapped 26 cells to their SLVT flavour,
-  which keeps every wire (commit 4db0ae7). A route of the changed nets
-  alone, keeping every other wire, diverged once more (925,682 markers at
-  30% of its first pass) although the kept wires match the netlist and the
-  placement; its cause inside the router is not found.
-- Top (run top-15): floorplan to the end of the global route stage in 85
-  minutes, with no overflow and setup +1.0 ps on the global routes. The
-  hold repair now runs in a stage of its own (commits 8bcd51c, 0ed86f2):
-  delay chains at 257 input ports (2,454 BUFx2) and 66 hold buffers took
-  hold from -133.7 ps to -19.3 ps. What is left are the paths from
-  `hit_out_ready`, whose 2.8 ps of setup slack leaves no room for the
-  19 ps of hold delay that the port budget asks for.
-- The top's detailed route fell from 24,339 markers after its first pass
-  to 6,850 after its fourth and 6,321 after its sixth, and was stopped.
-  Run top-8 (the old strip) had 821 after its fourth. A capped route of
-  the same database put 6,480 of its 6,515 markers in one 20 um square at
-  the south pin band, where 1,116 of the hold stage's 2,454 port hold
-  buffers stack at their loads' centroid; the chains are to be spread and
-  shortened. The stage now writes a marker report after every pass.
+- Top hold stage (run top-16, commit 5534caa): the port chains now start
+  with the kit's hold buffer, 846 cells on 257 ports where run top-15 used
+  2,454, and a mend after the repair delays the branches that have setup
+  room. Hold went from -19.2 ps to -6.6 ps at FF on the global routes.
+- Top detailed route (run top-16): 692 markers after nine passes, against
+  6,321 after six in run top-15, and every one behind the south pin band
+  at x 288 to 294 um. There the rows are full, the port chains stand, and
+  the pins under the strip grid's M5 strap pairs have no straight way
+  north. It was stopped as not converging.
+- Commit e8e561c takes the next step at the causes: the south pins stand
+  clear of the strap pairs, the chains take fewer cells, and the hit
+  return gets a skid register so that `hit_out_ready` no longer feeds its
+  round robin (the setup path that left no room for that port's hold
+  delay). The top bench, coverage and mutants pass on it. Run top-17
+  builds it from synthesis and had not reached its detailed route when
+  this was written.
 
-RTL freeze was declared on commit 25364af's RTL. Two RTL changes since, the
-per-lane select registers and the registered AXI clock enable, each have
-their run report as the reason. The figures below were measured on the
+RTL freeze was declared on commit 25364af's RTL. Three RTL changes since,
+the per-lane select registers, the registered AXI clock enable and the hit
+return's skid register, each have their run report as the reason. The figures below were measured on the
 commits and runs named beside them. The bench, mutant and coverage figures
 come from `.ci/run` (`make test`) on a clean checkout of commit 65fdf14
 with an empty HOME (9 steps pass in 1,387 s, on a machine loaded with a
@@ -77,8 +72,8 @@ top route); later commits change only records and documents.
 | Tile detailed route | no router marker | 0 markers after seven passes (20,954 after the first), 112 minutes on 12 threads beside other runs; the ECO's full route also 0 after seven (15,028 after the first), 114 minutes; routing and DRC checks pass | runs tile-15, tile-16, `signoff` |
 | Tile outline | 22,150 to 23,300 um2 | 125.442 x 184.140 um (23,099 um2), from the netlist | run tile-12 |
 | Top outline | 428,000 to 452,000 um2, about 1.6 tall per wide | 527.040 x 845.640 um (445,686 um2, 1.605) | run top-11, floorplan |
-| Top global route | no overflow | no overflow; setup +1.0 ps after repair; hold -133.7 ps, -19.3 ps after the hold stage (the paths from `hit_out_ready`) | run top-15 |
-| Top detailed route | no router marker | 6,321 markers after six passes, stopped (run top-15); 111 after 64 passes on the old strip (run top-8) | runs top-15, top-8 |
+| Top global route | no overflow | no overflow; setup +1.0 ps after repair; hold -133.7 ps, -6.6 ps after the hold stage (the paths from `hit_out_ready`; -19.3 ps in run top-15) | runs top-15, top-16 |
+| Top detailed route | no router marker | 692 markers after nine passes, stopped, all behind the south pin band (run top-16); 6,321 after six (run top-15); 111 after 64 passes on the old strip (run top-8) | runs top-16, top-15, top-8 |
 | Top setup and hold at sign-off | 0 | setup -72.3 ps at SS (82 endpoints), hold -98.5 ps at SS and -88.4 ps at FF (over 1,200 endpoints each), hold not repaired | run top-8, `signoff` |
 | Top static IR drop | 2% | 4.30% VDD, 3.25% VSS; power 620.6 mW | run top-8, `signoff` |
 | Tile utilization | 54% routed | 53.5% routed | run tile-8, `signoff` |
@@ -112,20 +107,20 @@ Closed:
 Open (each stands in `signoff/pending` with its figure, or in the review
 table):
 
-- The top is not routed: run top-15's detailed route, on run tile-15's
-  routed views, stood at 6,321 markers after six passes and was stopped;
-  6,480 of the 6,515 markers of a capped route of the same database lie in
-  one 20 um square at the south pin band, where 1,116 port hold buffers
-  stack. The last routed top is run top-8
-  (111 markers; setup, hold, 4.30% static drop, port skew and clock pin
-  slew missed at sign-off).
-- Top hold: -19.3 ps at FF on the global routes after the hold stage, on
-  the paths from `hit_out_ready`, whose port budget leaves 2.8 ps of setup
-  slack for 19 ps of hold delay. The fix is in the RTL or the budget, not
-  in the layout.
-- The tile was signed off with views that the top of run top-15 did not
-  use: that top was built on run tile-15's views (the abstract is the same
-  line for line; the Liberty views differ by the ECO).
+- The top is not routed: run top-16's detailed route stood at 692
+  markers after nine passes and was stopped, every one behind the south
+  pin band. Commit e8e561c's pin band and chains are built by run top-17,
+  not yet routed. The last routed top is run top-8 (111 markers; setup,
+  hold, 4.30% static drop, port skew and clock pin slew missed at
+  sign-off).
+- Top hold: -6.6 ps at FF on the global routes after the hold stage (run
+  top-16), on the paths from `hit_out_ready` into the hit return's round
+  robin. The skid register of commit e8e561c takes the port off those
+  paths; no layout of it has been timed yet.
+- Runs top-15 and top-16 were built on run tile-15's views, not on the
+  signed-off tile's (the abstract is the same line for line; the Liberty
+  views differ by the ECO). Run top-17 is built on the signed-off tile's
+  views.
 - The clock tree stage's setup repair runs about 40 minutes and its hold
   repair about 25; `-max_iterations` caps each phase of the repair, not
   the whole repair.
