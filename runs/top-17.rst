@@ -38,3 +38,28 @@ Started at 23:28. Synthesis keeps ``column0/base_reset`` to
 ``column3/base_reset`` and ``rst_n_strip`` as five flip-flops. The
 floorplan puts the 332 south pins from x 263.6 to 298.5 um, clear of the
 M5 strap pairs.
+Placement (``4_place.figures``): setup -28.5 ps (TNS -97.4 ps), on the
+status counters' read paths into ``registers/s_axi_rdata`` (clk to aclk),
+and -12.8 ps inside admission.
+
+The clock tree stage (``5_cts.log``) cloned the 535 clock gates into
+1,134 (run top-15: 774) and balanced the strip's leaf nets to 1,013.1 ps
+at SS::
+
+    slow tile pins 703.6 ps (spread 6.3 ps), tile registers 949.9 ps,
+         strip registers 1009.3 ps, SRAMs 944.3 ps (929.1 to 966.3 ps)
+    fast tile pins 492.6 ps (spread 5.5 ps), tile registers 647.9 ps,
+         strip registers 675.4 ps, SRAMs 640.8 ps (627.8 to 655.7 ps)
+
+Its figures read setup -440.2 ps and hold -474.1 ps, all between clk and
+aclk (``5_cts_setup.rpt``)::
+
+    status/hit_event_q (clk, 1082.7 ps) to registers/s_axi_rdata[29]
+    (aclk, 703.8 ps)                                  -440.2 ps at SS
+
+The balance stops at the AXI4-Lite clock gate, so the 56 registers below
+it kept the tree builder's latency, 300 ps short of the strip's. The stage
+now measures their mean after the balance and puts a chain of delay
+buffers ahead of the gate's clock pin (``top_cts.tcl``). The run was
+stopped in its global route stage and started again from the clock tree
+at 00:09.
