@@ -57,9 +57,13 @@ aclk (``5_cts_setup.rpt``)::
     status/hit_event_q (clk, 1082.7 ps) to registers/s_axi_rdata[29]
     (aclk, 703.8 ps)                                  -440.2 ps at SS
 
-The balance stops at the AXI4-Lite clock gate, so the 56 registers below
-it kept the tree builder's latency, 300 ps short of the strip's. The stage
-now measures their mean after the balance and puts a chain of delay
-buffers ahead of the gate's clock pin (``top_cts.tcl``). The run was
-stopped in its global route stage and started again from the clock tree
-at 00:09.
+With both corners loaded in one session, the generated clock aclk takes
+one corner's latency up to its gate at the other corner too, so these
+crossings read hundreds of ps worse than with one corner alone; the flow
+already leaves them out of its two-corner repair and repairs them with one
+corner alone (``exclude_mixed_corner_crossings`` in ``libraries.tcl``).
+The clock tree stage does not apply that exclusion, so its figures hold these crossings; the global route stage and the hold stage do. A chain ahead of the
+AXI4-Lite gate, written on the figure's word, was taken out again before
+its stage finished, and the clock tree stage was started again from the
+unchanged script at 00:11 (the stage had been stopped once in the global
+route, at 00:09, to take that chain).
