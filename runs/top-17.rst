@@ -40,7 +40,12 @@ floorplan puts the 332 south pins from x 263.6 to 298.5 um, clear of the
 M5 strap pairs.
 Placement (``4_place.figures``): setup -28.5 ps (TNS -97.4 ps), on the
 status counters' read paths into ``registers/s_axi_rdata`` (clk to aclk),
-and -12.8 ps inside admission.
+and -12.8 ps inside admission. On the placed database, ``make
+check-floorplan-top`` passes (strip cells 8,300 um2 and SRAMs fill 52.4%
+of the strip outside the array and the halos, SLVT 6.7%), and ``signoff
+run signoff/ciu_top.toml --early build/ciu_top/4_place.odb`` passes its
+placement, exceptions, constrained and sdc checks (57,434 timed
+endpoints).
 
 The clock tree stage (``5_cts.log``) cloned the 535 clock gates into
 1,134 (run top-15: 774) and balanced the strip's leaf nets to 1,013.1 ps
