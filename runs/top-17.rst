@@ -72,3 +72,18 @@ AXI4-Lite gate, written on the figure's word, was taken out again before
 its stage finished, and the clock tree stage was started again from the
 unchanged script at 00:11 (the stage had been stopped once in the global
 route, at 00:09, to take that chain).
+
+The restarted stage repeated the first one's figures exactly. Its tap
+step could not bring the strip to the tile registers::
+
+    Clock: round 0, 1435 leaf nets at 900.5 to 1013.1 ps at SS against 1013.1 ps
+    Clock: 1346 balance buffers, strip leaf means 998.5 to 1025.4 ps at slow
+    Clock: strip tree 472.1 ps below its tap; tapped at clk_trunk_centre_0 (426.4 ps) for tile registers at 953.4 ps
+    Clock: 0 delay buffers take the strip registers to 1006.8 ps, 56.9 ps from the tile registers
+
+Run top-15 balanced to 1003.1 ps with 954 buffers and put the strip
+registers 18.5 ps after the tile registers at SS. Here the gates were
+cloned into 1,134 (774 in run top-15), and the latest leaf net, which
+sets the balance target, stands 10 ps later; the strip's tree from the
+trunk's centre is then too deep to meet the tile registers' mean. Which
+leaf sets the target, and why the clone count rose, are not yet read.
