@@ -93,6 +93,8 @@ top-15         detailed route,  +1.0      0            -19.3    0          6,321
                stopped [38]     [6]       [6]          [6]                 [39]     [7]         [7]
 top-16         detailed route,  +1.0      0            -6.6     0          692      8,562.6     56,357    ``top-16.rst``
                stopped [40]     [6]       [6]          [6]                 [41]     [7]         [7]
+top-17         global route,    -116.7    -19.35       -135.4   0          not run  8,685.2     56,452    ``top-17.rst``
+               ended [42]       [44]      [44]         [44]                         [43]        [43]
 =============  ===============  ========  ===========  =======  =========  =======  ==========  ========  ==========================
 
 [1] With ideal wires on the power grid database; placement stopped before its
@@ -168,7 +170,13 @@ seventh pass. [39] Router markers after the sixth pass. [40] Run top-15's
 global route stage database through the hold stage with hold-buffer
 chains and the mend (commit 5534caa); the detailed route was stopped in
 its tenth pass. [41] Router markers after the ninth pass, all behind the
-south pin band.
+south pin band. [42] From synthesis with the hit return's skid register,
+the kept reset stages and the south pins clear of the M5 straps, on the
+signed-off tile's views; the session ended in its global route stage's
+setup repair (-76.1 ps after 170 iterations). [43] At the clock tree
+stage. [44] On global-route parasitics with both corners loaded and the
+clk-aclk crossings left out, before repair; TNS is the repair's endpoint
+sum.
 
 ``signoff.csv`` holds the main figures of the last whole ``signoff`` run
 and is written by ``signoff run --record`` (run tile-16 for the tile, run
@@ -186,11 +194,16 @@ Open items
   south pin band at x 288 to 294 um, where the rows are full and the port
   chains stand, and below the core edge beside the M5 strap pairs. Commit
   e8e561c keeps the south pins clear of the strap pairs and sizes the
-  chains with fewer cells; run top-17 builds it.
+  chains with fewer cells; run top-17 builds it and ended in its global
+  route stage's setup repair, so none of it is routed yet.
 - Top hold after the hold stage: -6.6 ps at FF on the paths from
   ``hit_out_ready`` to the hit return's round robin (run top-16). From
   commit e8e561c the hit return has a skid register, so the port reaches
   only the output and skid registers; not yet through layout.
+- Run top-17's clock tree stage left the strip registers 56.9 ps after the
+  tile registers at SS (run top-15: 18.5 ps), with 1,134 gate clones
+  (run top-15: 774), and its global route stage's setup repair started
+  from -116.7 ps on 589 endpoints, worst at column 0's gate clones.
 - A route of the ECO's changed nets alone diverged a third time (run
   tile-16), so the ECO routes the tile again in full (114 minutes).
 - The top (run top-8) is routed with 111 markers at the row-1 tiles' south

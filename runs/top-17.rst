@@ -87,3 +87,23 @@ cloned into 1,134 (774 in run top-15), and the latest leaf net, which
 sets the balance target, stands 10 ps later; the strip's tree from the
 trunk's centre is then too deep to meet the tile registers' mean. Which
 leaf sets the target, and why the clone count rose, are not yet read.
+
+Global route stage
+------------------
+
+From 00:32, on the restarted clock tree stage's database. No overflow
+after the router's extra iterations, 20.20% of the resource, 1,203,976 um
+of wire (run top-15: 17.52%, 1,060,196 um). Before repair, setup
+-116.7 ps and hold -135.4 ps (run top-15: -134.9 and -131.0 ps). Slew
+repair: 328 buffers on 223 nets, 20 resized. The setup repair started on
+589 endpoints (run top-15: 431) with -19.35 ns of endpoint TNS, worst at
+the clock gate clones of column 0's slot entries (admission to
+``column0/slots/entry[50].progress_gate``), and stood at -76.1 ps after
+170 iterations (01:05). The session ended the run there, in that repair;
+no global route stage database was written.
+
+Column 0's leaf nets are the strip's earliest and column 2's its latest
+in a one-corner reading of the clock tree stage's database (placement
+estimates), so the setup misses into column 0's gates follow the strip
+tree's spread. That, the 1,134 gate clones and the strip's offset from
+the tile registers are the first things to read in the next run.

@@ -36,9 +36,15 @@ route.
   clear of the strap pairs, the chains take fewer cells, and the hit
   return gets a skid register so that `hit_out_ready` no longer feeds its
   round robin (the setup path that left no room for that port's hold
-  delay). The top bench, coverage and mutants pass on it. Run top-17
-  builds it from synthesis and had not reached its detailed route when
-  this was written.
+  delay). Commit 868febc keeps the column base reset registers apart,
+  which flat synthesis had merged into one flip-flop for the whole strip.
+  The top bench, coverage and mutants pass on both.
+- Run top-17 builds them from synthesis on the signed-off tile's views.
+  Its placement reads -28.5 ps, and its floorplan check and an early
+  `signoff` run pass. Its clock tree stage leaves the strip registers
+  56.9 ps after the tile registers at SS (18.5 ps in run top-15), and its
+  global route stage's setup repair, which started from -116.7 ps on 589
+  endpoints, was still running when the session ended.
 
 RTL freeze was declared on commit 25364af's RTL. Three RTL changes since,
 the per-lane select registers, the registered AXI clock enable and the hit
