@@ -173,7 +173,7 @@ its tenth pass. [41] Router markers after the ninth pass, all behind the
 south pin band. [42] From synthesis with the hit return's skid register,
 the kept reset stages and the south pins clear of the M5 straps, on the
 signed-off tile's views; the session ended in its global route stage's
-setup repair (-76.1 ps after 170 iterations). [43] At the clock tree
+setup repair (-39.5 ps after 625 iterations). [43] At the clock tree
 stage. [44] On global-route parasitics with both corners loaded and the
 clk-aclk crossings left out, before repair; TNS is the repair's endpoint
 sum.

@@ -98,9 +98,10 @@ of wire (run top-15: 17.52%, 1,060,196 um). Before repair, setup
 repair: 328 buffers on 223 nets, 20 resized. The setup repair started on
 589 endpoints (run top-15: 431) with -19.35 ns of endpoint TNS, worst at
 the clock gate clones of column 0's slot entries (admission to
-``column0/slots/entry[50].progress_gate``), and stood at -76.1 ps after
-170 iterations (01:05). The session ended the run there, in that repair;
-no global route stage database was written.
+``column0/slots/entry[50].progress_gate``). It stood at -76.1 ps after
+170 iterations (01:05) and at -39.5 ps, endpoint TNS -2.1 ns, after 625
+(01:12, worst at ``column3/dispatcher/pop_level``). The session ended the
+run in that repair; no global route stage database was written.
 
 Column 0's leaf nets are the strip's earliest and column 2's its latest
 in a one-corner reading of the clock tree stage's database (placement
