@@ -447,14 +447,31 @@ own mean register arrival, which the tile's view stage writes for each corner.
 The tree builder balances the AXI4-Lite clock gate ``aclk_gate`` as one more
 clock gate of ``clk`` and puts a chain of delay buffers ahead of it, which
 clocked the aclk registers about 300 ps after the clk registers that feed
-them at FF (run top-4). The stage takes that chain out. The strip
-branches off the trunk's feed at its last repeater in the strip, so that it
-shares the first part of the feed with the tiles. Each column's three SRAMs
+them at FF (run top-4). The stage takes that chain out.
+
+The strip's head is first hung on the net into the row-0 node, the last
+trunk net that the strip shares with the row-0 tiles. After the balance the
+strip's tree is 472.1 ps deep at SS (run top-17), and the row-0 node leaves
+it 56.9 ps after the tile registers. The stage then walks up the trunk
+toward the port and takes the first net from which the strip's registers
+can meet the tile registers' mean, among the nets that have a pin at the
+strip's top or below, and stands the head beside that pin. That is the riser
+out of the feed's last repeater in the strip (``clk_trunk_feed_3``, 255.4 ps
+at SS), and ten delay buffers then take the strip's registers to 953.7 ps
+against the tile registers' 949.7 ps (run top-19's clock tree stage,
+placement estimates). The nets further up the trunk with no pin that low
+are passed over: the head stood under the trunk's centre in run top-17 and
+drove 232 um of wire down to the strip's root, which cost all that the
+earlier tap gained. The strip and the tiles then share the feed from the
+port to the strip's top; the rest of each clock path carries the 5%
+derate. Each column's three SRAMs
 hang on one BUFx12 fed from the strip's own tree: the stage walks the clock
 path of the column manager's address register up towards the root, above
 any clock gate, and takes the latest node from which the SRAMs arrive no
-later than 60 ps ahead of the strip's mean register arrival at FF
-(``top_sram_lead``), where the SRAM inputs' 50 ps hold is judged, with
+later than 60 ps ahead of the strip's mean register arrival at SS
+(``top_sram_lead``; the SRAM pins count in the skew budget at both corners,
+and what remains of the SRAM inputs' 50 ps hold at FF is left to the hold
+stage's buffers), with
 BUFx4 delay buffers ahead of the column's buffer where they would arrive
 more than half a buffer early. A delay chain of the SRAMs' own from the
 feed, with 15 buffers, led by 49 ps at SS but lagged the manager's

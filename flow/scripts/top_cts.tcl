@@ -683,34 +683,47 @@ set target [expr {$pin_mean + [dict get $tile_latency slow]}]
 set strip_input [$strip_head findITerm A]
 set tap_arrival [arrival_ps [[[$tap_net getFirstOutput] getInst] getName]/Y slow]
 set strip_latency [expr {$strip_mean - $tap_arrival}]
-set chosen $tap_net
-set net $tap_net
-while 1 {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-        set chosen $net
-        set arrival 0.0
-        break
-    }
-    set arrival [arrival_ps [[$driver getInst] getName]/Y slow]
-    set chosen $net
-    if {$arrival + $strip_latency <= $target} break
-    set net [[[$driver getInst] findITerm A] getNet]
-}
-# Stand the head beside the tapped net's lowest load, so that the trunk
-# carries no branch down to the strip. Hung at the strip's top on the net
-# into the lower node, the head's 100 um of wire spread the tile pins over
-# 57 ps at SS.
-if {$chosen ne $tap_net} {
-    $strip_input disconnect
-    $strip_input connect $chosen
+# The lowest pin of a trunk net other than the head's input: its driver's
+# output or one of its loads, as {x y} in um
+proc lowest_pin {net} {
+    global strip_head
     set lowest ""
-    foreach iterm [$chosen getITerms] {
-        if {![$iterm isInputSignal] || [$iterm getInst] eq $strip_head} continue
+    foreach iterm [$net getITerms] {
+        if {[$iterm getInst] eq $strip_head} continue
         lassign [pin_centre $iterm] x y
         if {$lowest eq "" || $y < [lindex $lowest 1]} { set lowest [list $x $y] }
     }
-    lassign $lowest x y
+    return $lowest
+}
+# Walk up the trunk from the row-0 node. A net is a candidate only where one
+# of its pins stands at the strip's top or below, so that the head stands
+# beside that pin and carries no wire down to the strip. Hung 3 um under
+# the lowest load of the net out of the trunk's centre (y 273 um), the head
+# drove 232 um of wire down to the strip's root, and the strip registers
+# stayed at 1006.8 ps at SS against 898.5 ps foreseen (run top-17).
+set chosen $tap_net
+set chosen_pin ""
+set arrival [arrival_ps [[[$tap_net getFirstOutput] getInst] getName]/Y slow]
+set net $tap_net
+while {$tap_arrival + $strip_latency > $target} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+    set net [$input getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set pin [lowest_pin $net]
+    if {[lindex $pin 1] > $array_bottom} continue
+    set chosen $net
+    set chosen_pin $pin
+    set arrival [arrival_ps [[$driver getInst] getName]/Y slow]
+    if {$arrival + $strip_latency <= $target} break
+}
+if {$chosen ne $tap_net} {
+    $strip_input disconnect
+    $strip_input connect $chosen
+    lassign $chosen_pin x y
     $strip_head setLocation [expr {round($x / 0.054) * 54}] [expr {round(($y - 3.0) / 0.27) * 270}]
     detailed_placement
 }
