@@ -449,22 +449,25 @@ clock gate of ``clk`` and puts a chain of delay buffers ahead of it, which
 clocked the aclk registers about 300 ps after the clk registers that feed
 them at FF (run top-4). The stage takes that chain out.
 
-The strip's head is first hung on the net into the row-0 node, the last
-trunk net that the strip shares with the row-0 tiles. After the balance the
-strip's tree is 472.1 ps deep at SS (run top-17), and the row-0 node leaves
-it 56.9 ps after the tile registers. The stage then walks up the trunk
-toward the port and takes the first net from which the strip's registers
-can meet the tile registers' mean, among the nets that have a pin at the
-strip's top or below, and stands the head beside that pin. That is the riser
-out of the feed's last repeater in the strip (``clk_trunk_feed_3``, 255.4 ps
-at SS), and ten delay buffers then take the strip's registers to 953.7 ps
-against the tile registers' 949.7 ps (run top-19's clock tree stage,
-placement estimates). The nets further up the trunk with no pin that low
-are passed over: the head stood under the trunk's centre in run top-17 and
-drove 232 um of wire down to the strip's root, which cost all that the
-earlier tap gained. The strip and the tiles then share the feed from the
-port to the strip's top; the rest of each clock path carries the 5%
-derate. Each column's three SRAMs
+The strip's head is the third buffer of the trunk's lower node, the node in
+the middle channel that feeds the channel under row 0, beside the two node
+buffers that drive rows 0 and 1. The paths between the strip and the row-0
+tiles share the clock path down to that node's input, and the head's own
+wire runs from the node down to the strip's root. The strip's tree is
+balanced to the 95th percentile of its leaf nets' mean arrivals at SS, not
+to the latest leaf: the latest 25 of 1,435 leaf nets (column 0's west end)
+stood 45 to 58 ps after the mean before the balance (run top-17), and they
+keep that lag. Two other taps were tried. Hung on the row-0 node's input
+net at the strip's top, behind the node's buffer and its 100 um of wire,
+and balanced to the latest leaf, the strip registers came 56.9 ps after
+the tile registers at SS and 27.5 ps at FF (run top-17). Hung on the
+trunk's riser at the strip's top with ten BUFx4 delay buffers, they came
+6.6 ps after at SS but 67.3 ps ahead at FF (run top-19): a delay buffer
+takes 24.4 ps at SS and 14.2 ps at FF, while the trunk and the tile scale
+by about 0.70 from SS to FF. At the lower node, the strip registers come
+27.1 ps after the tile registers at SS and 1.7 ps ahead at FF, with the
+tile pins within 5.9 ps (run top-20's clock tree stage, placement
+estimates). Each column's three SRAMs
 hang on one BUFx12 fed from the strip's own tree: the stage walks the clock
 path of the column manager's address register up towards the root, above
 any clock gate, and takes the latest node from which the SRAMs arrive no

@@ -389,12 +389,19 @@ for {set row 0} {$row < 4} {incr row} {
 }
 puts "Clock: trunk reaches $pin_count tile clock pins"
 
-# Tap the strip's tree and the SRAMs at the row-0 node of the trunk, the
-# last node that they share with the row-0 tiles, so that the paths between
-# the strip and those tiles have most of their clock path in common and the
-# derate falls on the last levels alone. The tap moves up the trunk below
-# where the strip's tree is too deep for it.
-set tap_net [lindex $row_nets 0]
+# Tap the strip's tree at the lower node of the trunk, the node that feeds
+# the channel under row 0, with the head as a third buffer of that node
+# beside the two that drive rows 0 and 1. The paths between the strip and
+# the row-0 tiles share the clock path down to the node's input, and the
+# head's own wire runs from the node down to the strip's root. Hung on the
+# row-0 node's input net at the strip's top, behind the node's buffer and
+# its 100 um of wire, the strip registers came 56.9 ps after the tile
+# registers at SS and 27.5 ps at FF (run top-17). Hung on the trunk's riser
+# at the strip's top with ten BUFx4 delay buffers, they came 6.6 ps after
+# at SS but 67.3 ps ahead at FF (run top-19), since a delay buffer takes
+# 24.4 ps at SS and 14.2 ps at FF while the trunk and the tile scale as
+# 0.70 from SS to FF.
+set tap_net $lower_net
 
 # Legalize the new buffers and measure the tree with propagated clocks
 detailed_placement
@@ -475,9 +482,10 @@ proc strip_arrival {} {
     return [lindex [measure_tree slow] 2]
 }
 
-# Hang the strip's head on the tap
+# Hang the strip's head on the tap, at the lower node
 [$strip_head findITerm A] disconnect
 [$strip_head findITerm A] connect $tap_net
+$strip_head setLocation [expr {round($middle_x / 0.054) * 54}] [expr {round($lower_y / 0.27) * 270}]
 detailed_placement
 
 # Balance the strip's tree. A gated cluster is later than an ungated one by
@@ -648,10 +656,19 @@ set balance_rounds 4
 set balance_index 0
 set step 25.0
 set balance_target ""
+set balance_quantile 0.95
 for {set round 0} {$round < $balance_rounds} {incr round} {
     set means [net_means]
     set values [corner_values $means slow]
-    if {$balance_target eq ""} { set balance_target [tcl::mathfunc::max {*}$values] }
+    # Balance to the 95th percentile of the leaf means, not to the latest
+    # leaf. Before the balance of run top-17 the latest 25 of 1,435 leaf
+    # nets (column 0's west end) stood at 1000 to 1013 ps against a mean of
+    # 955 ps at SS, and a balance to the latest put the strip's mean at
+    # 1009 ps. The leaves above the target keep their lag.
+    if {$balance_target eq ""} {
+        set sorted [lsort -real $values]
+        set balance_target [lindex $sorted [expr {int(floor($balance_quantile * ([llength $sorted] - 1)))}]]
+    }
     puts [format "Clock: round %d, %d leaf nets at %.1f to %.1f ps at SS against %.1f ps, one buffer %.1f ps" \
         $round [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $balance_target $step]
     if {$balance_target - [tcl::mathfunc::min {*}$values] < $step / 2} break
@@ -674,61 +691,6 @@ foreach corner {slow fast} {
     puts [format "Clock: %d balance buffers, strip leaf means %.1f to %.1f ps at %s" $balance_index \
         [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $corner]
 }
-
-# Move the tap up the trunk, from the row-0 node toward the port, to the
-# first node from which the strip's registers can still meet the tile
-# registers' mean
-lassign [measure_tree slow] pin_mean pin_spread strip_mean
-set target [expr {$pin_mean + [dict get $tile_latency slow]}]
-set strip_input [$strip_head findITerm A]
-set tap_arrival [arrival_ps [[[$tap_net getFirstOutput] getInst] getName]/Y slow]
-set strip_latency [expr {$strip_mean - $tap_arrival}]
-# The lowest pin of a trunk net other than the head's input: its driver's
-# output or one of its loads, as {x y} in um
-proc lowest_pin {net} {
-    global strip_head
-    set lowest ""
-    foreach iterm [$net getITerms] {
-        if {[$iterm getInst] eq $strip_head} continue
-        lassign [pin_centre $iterm] x y
-        if {$lowest eq "" || $y < [lindex $lowest 1]} { set lowest [list $x $y] }
-    }
-    return $lowest
-}
-# Walk up the trunk from the row-0 node. A net is a candidate only where one
-# of its pins stands at the strip's top or below, so that the head stands
-# beside that pin and carries no wire down to the strip. Hung 3 um under
-# the lowest load of the net out of the trunk's centre (y 273 um), the head
-# drove 232 um of wire down to the strip's root, and the strip registers
-# stayed at 1006.8 ps at SS against 898.5 ps foreseen (run top-17).
-set chosen $tap_net
-set chosen_pin ""
-set arrival [arrival_ps [[[$tap_net getFirstOutput] getInst] getName]/Y slow]
-set net $tap_net
-while {$tap_arrival + $strip_latency > $target} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} break
-    set input [[$driver getInst] findITerm A]
-    if {$input eq "NULL" || [$input getNet] eq "NULL"} break
-    set net [$input getNet]
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} break
-    set pin [lowest_pin $net]
-    if {[lindex $pin 1] > $array_bottom} continue
-    set chosen $net
-    set chosen_pin $pin
-    set arrival [arrival_ps [[$driver getInst] getName]/Y slow]
-    if {$arrival + $strip_latency <= $target} break
-}
-if {$chosen ne $tap_net} {
-    $strip_input disconnect
-    $strip_input connect $chosen
-    lassign $chosen_pin x y
-    $strip_head setLocation [expr {round($x / 0.054) * 54}] [expr {round(($y - 3.0) / 0.27) * 270}]
-    detailed_placement
-}
-puts [format "Clock: strip tree %.1f ps below its tap; tapped at %s (%.1f ps) for tile registers at %.1f ps" \
-    $strip_latency [$chosen getName] $arrival $target]
 
 lassign [measure_tree slow] pin_mean pin_spread strip_mean
 set target [expr {$pin_mean + [dict get $tile_latency slow]}]
