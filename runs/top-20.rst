@@ -43,3 +43,41 @@ corners loaded, which the later stages leave out.
 The strip's mean at SS still stands 27.1 ps after the tile registers'
 mean, and its latest leaves at 993.8 ps, about 19 ps past the band of the
 tile registers (mean 949.7 ps, at most 50 ps wide).
+
+Global route and hold stages
+----------------------------
+
+Global route 02:50 to 03:28: no overflow, 20.13% of the resource,
+1,199,366 um of wire (run top-18: 20.20%, 1,203,976 um). Before repair,
+setup -115.5 ps and hold -118.5 ps (run top-18: -116.7 and -135.4 ps).
+Slew repair: 321 buffers on 217 nets, 15 resized. The setup repair
+started on 585 endpoints and ended at -15.5 ps, endpoint TNS -60.2 ps on
+11 endpoints, worst at ``tile_c0_r0/scan_in[0]`` (run top-18: -27.4 ps).
+Stage figures (``6_grt.figures``): setup -20.8 ps (TNS -0.10 ns), hold
+-118.5 ps, register skew 57.2 ps at SS and 35.9 ps at FF (run top-18:
+68.7 and 51.2 ps), clock latency 973.6 ps at SS and 638.6 ps at FF.
+
+The worst setup path after the stage lies inside the strip, between two
+of its latest and earliest leaves::
+
+    Startpoint: column2/slots/ready_q[42]$_SDFF_PN0_
+    Endpoint: column2/dispatcher/pop_tolerance[1]$_DFFE_PP_
+                     1048.4 1048.4   clock network delay (propagated)
+                      903.5 1792.4   clock network delay (propagated)
+                       85.3 1850.7   clock reconvergence pessimism
+                             -20.8   slack (VIOLATED)
+
+The launch register's clock (998.5 ps before the 5% late derate) is one
+of the leaves that the 95th percentile target leaves late; the capture
+register's (951.1 ps before the early derate) is near the target's low
+side. The scan input port path into ``tile_c0_r0`` reads -15.5 ps: its
+budget counts from the strip's mean arrival, still 27 ps after the tile
+registers.
+
+Hold 03:28 to 03:48: port chains 513 HB4xp67 and 116 BUFx2, 629 cells on
+257 ports (run top-18: 830); repair 881 buffers on 892 endpoints (run
+top-18: 1,016 on 1,049); mend 13 buffers (run top-18: 123). Stage figures
+(``6_hold.figures``): setup -20.8 ps (TNS -0.15 ns), hold +6.0 ps at FF.
+
+Detailed route from 03:57, at the lowest priority beside run top-18's
+route, on ten threads.
