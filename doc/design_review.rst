@@ -105,7 +105,9 @@ not passed.
      - ``aclk`` in shift mode was timed as divided by two.
      - minor
      - The shift constraints give ``aclk`` edges 1, 2 and 3.
-     - Shift-mode SDC, sign-off timing in shift (not yet run).
+     - Shift-mode SDC, sign-off timing in shift: run top-18's sign-off
+       times ``aclk`` in shift with these edges (its shift-mode misses are
+       the same hold paths as in ``func``).
    * - R12
      - A synchronous reset does not reach a clock-gated bank.
      - minor
@@ -119,7 +121,9 @@ not passed.
      - The clock trunk on M7 cannot keep double spacing.
      - minor
      - The trunk runs on M5 and M6 in the channels.
-     - Top clock tree and the M7 reservation script (not yet run).
+     - Top clock tree and the layout check's M7 items: run top-18 is routed
+       with no top-level wire on a reserved M7 track (2,745 of 2,745 free),
+       its clock nets held to M5 and M6 by the route's layer setting.
    * - S1
      - The top's IR analysis loads only the SRAMs, so the sixteen tiles'
        current through the M8 and M9 grid is missed.
@@ -140,8 +144,10 @@ not passed.
        (``at_mean_arrival``). The integration notes give that arrival at
        each corner once the tree is built, and the GPU's registers must be
        clocked to it.
-     - Constraints (``at_mean_arrival`` in every port delay); arrival figures
-       from the top clock tree run (not built yet).
+     - Constraints (``at_mean_arrival`` in every port delay). Arrival of
+       the reference register at the routed top of run top-18, extracted:
+       ``clk`` 916.9 ps at SS, 719.4 ps at TT and 604.2 ps at FF; ``aclk``
+       1019.9, 804.0 and 678.7 ps. The integration notes give them.
    * - S3
      - At a stack overflow or the step limit, what happens to the remaining
        intervals was open, and at the step limit a job could hold its slot
@@ -189,15 +195,18 @@ not passed.
        strip's tree with its lead set at SS, and the SRAM inputs' remaining
        hold at FF is met with buffers.
      - Flat timing's skew over all four columns at SS and FF, with the SRAM
-       pins (not yet run on a routed top).
+       pins: run top-18 (run top-17's tree) reads 246.4 ps at SS and
+       150.4 ps at FF over all registers, from the earliest tile register
+       to the AXI4-Lite registers behind the ``aclk`` gate, which are the
+       latest (open).
    * - V3
      - Port registers could sit anywhere in a band of up to 60 ps, which put
        them 51.6 ps from their mean against sign-off's 44.4 ps (run top-8).
      - serious
      - Each clock's port registers within 35 ps of their mean at SS, TT and
        FF; the strip's clock gate subtrees are balanced to one mean.
-     - The sign-off clocks check's port-skew items (not yet run on the
-       balanced strip tree).
+     - The sign-off clocks check's port-skew items: pass at SS, TT and FF
+       in run top-18's sign-off on the balanced strip tree.
    * - V4
      - The recorded stage times of the first pass did not fit a five-hour
        sign-off run.
@@ -214,8 +223,9 @@ not passed.
        placement, with 850 um2 of taps and buffers in the channels reported
        apart), which leaves room for the hold buffers' 8%. A taller strip
        (86.4 um) would also answer it, at the cost of the tile's shape.
-     - The layout check after the tree and hold repair (not yet run on a
-       repaired top).
+     - The layout check after the tree and hold repair: run top-18's routed
+       top passes, the strip at 54.5% and hold buffers at 0.77% of the cell
+       area.
    * - W2
      - The utilization counted the taps in the channels between the tiles,
        outside the area that it divided by.
@@ -258,7 +268,10 @@ not passed.
        crosses the strip through four wire buffers (-13.1 ps in the trial).
      - minor
      - None yet; a status register beside the slave would end it.
-     - Global route slack on the aclk group.
+     - Sign-off setup on the aclk group: the worst path, from
+       ``status/hit_event_q`` to ``registers/s_axi_rdata[29]``, meets with
+       +55.8 ps at SS in run top-18 (the finding's path is met there; the
+       status register beside the slave was not built).
    * - W8
      - The middle channel's line runs through column 1's odd stack SRAM and
        its halo in the strip, where a trunk buffer has no site.
@@ -284,7 +297,8 @@ not passed.
      - minor
      - Hold on the hops rests on the tile pins' 10 ps spread and the
        tiles' own delay.
-     - Flat timing's hold at FF on every chain path (not yet run).
+     - Flat timing's hold at FF on every chain path: every tile-to-tile
+       path meets hold in run top-18 (worst +20.4 ps, all four columns).
    * - W12
      - Small errors in the floorplan notes and a dead conditional in the
        pin placement.

@@ -95,6 +95,12 @@ top-16         detailed route,  +1.0      0            -6.6     0          692  
                stopped [40]     [6]       [6]          [6]                 [41]     [7]         [7]
 top-17         global route,    -116.7    -19.35       -135.4   0          not run  8,685.2     56,452    ``top-17.rst``
                ended [42]       [44]      [44]         [44]                         [43]        [43]
+top-18         sign-off [45]    -95.1     -9.07        -75.1    0          0        8,939.1     58,951    ``top-18.rst``
+                                [15]      [15]         [15]                 [46]    [47]        [47]
+top-19         clock tree,      not run   not run      not run  not run    not run  not run     not run   ``top-19.rst``
+               trial [48]
+top-20         detailed route,  -20.8     -0.15        +6.0     0          not run  not run     not run   ``top-20.rst``
+               running [49]     [47]      [47]         [47]
 =============  ===============  ========  ===========  =======  =========  =======  ==========  ========  ==========================
 
 [1] With ideal wires on the power grid database; placement stopped before its
@@ -177,6 +183,16 @@ setup repair (-39.5 ps after 625 iterations). [43] At the clock tree
 stage. [44] On global-route parasitics with both corners loaded and the
 clk-aclk crossings left out, before repair; TNS is the repair's endpoint
 sum.
+[45] Run top-17's database from its port buffers through global route,
+hold (+5.6 ps at FF on the global routes), detailed route, final, GDS,
+views and a whole ``signoff`` run; the layout check and flat timing over
+all four columns ran on it as well. [46] Router markers after the ninth
+pass; the routing check passes. [47] After the hold stage, on
+global-route parasitics (``6_hold.figures``). [48] The clock tree stage
+alone, outside ``make``, with the strip hung on the trunk's riser; strip
+registers 6.6 ps after the tile registers at SS and 67.3 ps ahead at FF.
+[49] Commit d27aaa1's clock tree on run top-17's placement, from a second
+checkout; its detailed route was running when the session ended.
 
 ``signoff.csv`` holds the main figures of the last whole ``signoff`` run
 and is written by ``signoff run --record`` (run tile-16 for the tile, run
@@ -189,24 +205,15 @@ Open items
 ----------
 
 - The tile is signed off (run tile-16, SIGNOFF PASS).
-- The top is not routed: run top-16's detailed route stood at 692 markers
-  after nine passes (run top-15: 6,321 after six), every one behind the
-  south pin band at x 288 to 294 um, where the rows are full and the port
-  chains stand, and below the core edge beside the M5 strap pairs. Commit
-  e8e561c keeps the south pins clear of the strap pairs and sizes the
-  chains with fewer cells; run top-17 builds it and ended in its global
-  route stage's setup repair, so none of it is routed yet.
-- Top hold after the hold stage: -6.6 ps at FF on the paths from
-  ``hit_out_ready`` to the hit return's round robin (run top-16). From
-  commit e8e561c the hit return has a skid register, so the port reaches
-  only the output and skid registers; not yet through layout.
-- Run top-17's clock tree stage left the strip registers 56.9 ps after the
-  tile registers at SS (run top-15: 18.5 ps), with 1,134 gate clones
-  (run top-15: 774), and its global route stage's setup repair started
-  from -116.7 ps on 589 endpoints, worst at column 0's gate clones.
+- The top is routed (run top-18, 0 markers after nine passes) and through a
+  whole ``signoff`` run that misses setup (-95.1 ps at SS), hold (-75.1 ps
+  at SS, -57.1 ps at FF), slew on 270 pins at SS, one clock pin's slew at
+  TT and static drop (4.93% on VDD) (``top-18.rst``). Its global route
+  stage's estimate of the clock tree is 12% slower than the extraction.
+- Run top-20 (the strip's head at the trunk's lower node, commit d27aaa1)
+  puts the strip registers 27.1 ps after the tile registers at SS and
+  1.7 ps ahead at FF (run top-17: 59.4 and 27.5 ps after); its detailed
+  route was running when the session ended.
 - A route of the ECO's changed nets alone diverged a third time (run
   tile-16), so the ECO routes the tile again in full (114 minutes).
-- The top (run top-8) is routed with 111 markers at the row-1 tiles' south
-  edge; its sign-off misses setup by 72.3 ps and hold by 98.5 ps, static
-  drop by 2.3 points, and the clocks' port skew and slew limits.
 

@@ -19,32 +19,36 @@ three SRAMs in one row, 527.0 x 845.6 um.
 The tile is signed off: run tile-16 (commit 4db0ae7's flow, make-built from
 run tile-15's routed tile through the ECO stages) gives SIGNOFF PASS in a
 whole `signoff` run, with setup +5.7 ps at SS and hold +5.4 ps at FF. The
-top is not signed off. Its last whole `signoff` run is still run top-8
-(SIGNOFF FAIL), and no top of the redrawn strip has finished its detailed
-route.
+top is routed but not signed off.
 
-- Top hold stage (run top-16, commit 5534caa): the port chains now start
-  with the kit's hold buffer, 846 cells on 257 ports where run top-15 used
-  2,454, and a mend after the repair delays the branches that have setup
-  room. Hold went from -19.2 ps to -6.6 ps at FF on the global routes.
-- Top detailed route (run top-16): 692 markers after nine passes, against
-  6,321 after six in run top-15, and every one behind the south pin band
-  at x 288 to 294 um. There the rows are full, the port chains stand, and
-  the pins under the strip grid's M5 strap pairs have no straight way
-  north. It was stopped as not converging.
-- Commit e8e561c takes the next step at the causes: the south pins stand
-  clear of the strap pairs, the chains take fewer cells, and the hit
-  return gets a skid register so that `hit_out_ready` no longer feeds its
-  round robin (the setup path that left no room for that port's hold
-  delay). Commit 868febc keeps the column base reset registers apart,
-  which flat synthesis had merged into one flip-flop for the whole strip.
-  The top bench, coverage and mutants pass on both.
-- Run top-17 builds them from synthesis on the signed-off tile's views.
-  Its placement reads -28.5 ps, and its floorplan check and an early
-  `signoff` run pass. Its clock tree stage leaves the strip registers
-  56.9 ps after the tile registers at SS (18.5 ps in run top-15), and its
-  global route stage's setup repair, which started from -116.7 ps on 589
-  endpoints, was still running when the session ended.
+- Run top-18 (commit 868febc's flow, run top-17's database from its port
+  buffers on) routed the top to 0 markers in nine passes, 91 minutes on
+  ten threads; run top-16 had stood at 692 behind the old pin band. The
+  south pins clear of the M5 strap pairs and the shorter port chains of
+  commit e8e561c took the markers away. Hold after the hold stage was
+  +5.6 ps at FF on the global routes.
+- Its whole `signoff` run (from 04:36 on 26 December): equivalence, RTL,
+  LVS, macros, routing, size, bench, mutants, coverage, gatesim, grid,
+  power and the constraint checks pass; the port-register spread passes at
+  every corner. Open: setup -95.1 ps at SS into the column 0 slots' gate
+  clones, hold -75.1 ps at SS and -57.1 ps at FF on a scan hop into an
+  AXI4-Lite register, slew on 270 pins at SS, one clock pin at 62.1 ps of
+  slew at TT, and a static drop of 4.93% on VDD. The extracted clock tree
+  is 12% faster than the global route stage's estimate (881.3 against
+  1004.8 ps at SS), and not in proportion across the tree, so the stage's
+  -27.4 ps and +5.6 ps did not hold.
+- Flat timing ran over all four columns at SS and FF for the first time:
+  every crossing meets setup, every tile-to-tile and strip-to-tile path
+  meets hold, tile-to-strip hold misses by up to 26.6 ps at FF, and the
+  skew over all registers is 246.4 ps at SS against 100 ps, from the tile
+  registers to the AXI4-Lite registers behind the `aclk` gate.
+- Clock tree (commit d27aaa1, run top-20): the strip's head is a third
+  buffer of the trunk's lower node and the strip balances to the 95th
+  percentile of its leaves, which puts the strip registers 27.1 ps after
+  the tile registers at SS and 1.7 ps ahead at FF (run top-17: 59.4 and
+  27.5 ps after). Its global route stage reads setup -20.8 ps and its hold
+  stage hold +6.0 ps; its detailed route was running when this was
+  written, and it has not been through sign-off.
 
 RTL freeze was declared on commit 25364af's RTL. Three RTL changes since,
 the per-lane select registers, the registered AXI clock enable and the hit
@@ -52,7 +56,8 @@ return's skid register, each have their run report as the reason. The figures be
 commits and runs named beside them. The bench, mutant and coverage figures
 come from `.ci/run` (`make test`) on a clean checkout of commit 868febc
 with an empty HOME (9 steps pass in 809 s, beside a top clock tree stage);
-later commits change only records and documents.
+the same run on commit c4527ea passed its 9 steps in 1,001 s, beside the
+top's sign-off run and a detailed route.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -78,10 +83,10 @@ later commits change only records and documents.
 | Tile detailed route | no router marker | 0 markers after seven passes (20,954 after the first), 112 minutes on 12 threads beside other runs; the ECO's full route also 0 after seven (15,028 after the first), 114 minutes; routing and DRC checks pass | runs tile-15, tile-16, `signoff` |
 | Tile outline | 22,150 to 23,300 um2 | 125.442 x 184.140 um (23,099 um2), from the netlist | run tile-12 |
 | Top outline | 428,000 to 452,000 um2, about 1.6 tall per wide | 527.040 x 845.640 um (445,686 um2, 1.605) | run top-11, floorplan |
-| Top global route | no overflow | no overflow; setup +1.0 ps after repair; hold -133.7 ps, -6.6 ps after the hold stage (the paths from `hit_out_ready`; -19.3 ps in run top-15) | runs top-15, top-16 |
-| Top detailed route | no router marker | 692 markers after nine passes, stopped, all behind the south pin band (run top-16); 6,321 after six (run top-15); 111 after 64 passes on the old strip (run top-8) | runs top-16, top-15, top-8 |
-| Top setup and hold at sign-off | 0 | setup -72.3 ps at SS (82 endpoints), hold -98.5 ps at SS and -88.4 ps at FF (over 1,200 endpoints each), hold not repaired | run top-8, `signoff` |
-| Top static IR drop | 2% | 4.30% VDD, 3.25% VSS; power 620.6 mW | run top-8, `signoff` |
+| Top global route | no overflow | no overflow (20.20%); setup -27.4 ps after repair, at the scan input ports into the row-0 tiles; hold -135.4 ps, +5.6 ps after the hold stage (run top-18); setup -20.8 ps and hold +6.0 ps with the lower-node tap (run top-20) | runs top-18, top-20 |
+| Top detailed route | no router marker | 0 markers after nine passes (24,243 after the first), 91 minutes on ten threads; the routing check passes | run top-18, `signoff` |
+| Top setup and hold at sign-off | 0 | setup -95.1 ps at SS (421 endpoints), hold -75.1 ps at SS, -64.3 ps at TT and -57.1 ps at FF (10, 47 and 186 endpoints) | run top-18, `signoff` |
+| Top static IR drop | 2% | 4.93% VDD; VSS not computed (bump sources past the die's edge, written again since); 4.30% VDD and 3.25% VSS in run top-8 | run top-18, `signoff` |
 | Tile utilization | 54% routed | 53.5% routed | run tile-8, `signoff` |
 | Top utilization | 52% within 3 points | 52.3% of the strip by its own cells, placed, with 846 um2 of cells in the channels apart | run top-11, `make check-layout` |
 | SLVT share | at most 28% | tile 11.2% after the tree (run tile-14), top 12.8% after the hold stage (run top-15) | stage reports |
@@ -113,16 +118,12 @@ Closed:
 Open (each stands in `signoff/pending` with its figure, or in the review
 table):
 
-- The top is not routed: run top-16's detailed route stood at 692
-  markers after nine passes and was stopped, every one behind the south
-  pin band. Commit e8e561c's pin band and chains are built by run top-17,
-  not yet routed. The last routed top is run top-8 (111 markers; setup,
-  hold, 4.30% static drop, port skew and clock pin slew missed at
-  sign-off).
-- Top hold: -6.6 ps at FF on the global routes after the hold stage (run
-  top-16), on the paths from `hit_out_ready` into the hit return's round
-  robin. The skid register of commit e8e561c takes the port off those
-  paths; no layout of it has been timed yet.
+- The top is routed (run top-18, 0 markers) but not signed off: setup
+  -95.1 ps at SS, hold -75.1 ps at SS and -57.1 ps at FF, slew on 270 pins
+  at SS, one clock pin over the slew limit at TT, and 4.93% static drop on
+  VDD. The extracted clock tree departs from the global route stage's
+  estimate, so the stage's timing did not hold; the estimate's wire
+  parasitics against the extraction are the next thing to read.
 - Runs top-15 and top-16 were built on run tile-15's views, not on the
   signed-off tile's (the abstract is the same line for line; the Liberty
   views differ by the ECO). Run top-17 is built on the signed-off tile's
@@ -135,20 +136,27 @@ table):
   (run tile-16: 0 markers at 20% of its first pass, 925,682 at 30%), with
   every kept wire in the database and matching the netlist and the
   placement; the cause inside the router is not found.
-- The top's clock, on run tile-15's routed views (run top-15's clock tree
-  stage, placement estimates): strip registers at 968.7 ps against the
-  tile registers' 950.2 ps at SS (640.9 and 648.2 ps at FF), the SRAMs 51
-  to 58 ps ahead of the strip registers at SS; 51.1 ps of skew at SS and
-  38.2 ps at FF on the global routes. The port registers' spread (review
-  V3) needs a routed top. The hit return's move at the clock tree stage would
-  be better as a region or an RTL register stage, and the reset lines as
-  per-column reset registers kept through synthesis.
-- Flat timing over all four columns at SS and FF, with its fault cases in
-  the present form, needs a routed top.
-- The top's IR map (where the 4.30% builds up) needs a routed top's
-  sign-off run; W9's missing vias above the record SRAMs are not fixed.
-- Review findings W7 (a status read path across the strip) and W11 (no hold
-  repair on the held nets between tiles) are open.
+- The top's clock (run top-20's clock tree stage, placement estimates):
+  strip registers 27.1 ps after the tile registers at SS and 1.7 ps ahead
+  at FF, with the latest leaf nets up to 19.9 ps past the balance target
+  and about 19 ps past the tile registers' band at SS. The port registers'
+  spread (review V3) passed at every corner in run top-18's sign-off. The
+  hit return's move at the clock tree stage would be better as a region or
+  an RTL register stage.
+- Flat timing (run top-18): tile-to-strip hold misses by up to 26.6 ps at
+  FF, and the skew over all registers is 246.4 ps at SS and 150.4 ps at FF
+  against 100 ps, from the tile registers to the AXI4-Lite registers
+  behind the `aclk` gate.
+- The top's IR map (where the 4.93% builds up) is not drawn; W9's missing
+  vias above the record SRAMs are not fixed, and the VSS drop waits for a
+  run on the rewritten bump sources.
+- Run top-20 (the lower-node tap) is routed only in part: its detailed
+  route was running at the end of the session, in the second checkout's
+  build folder.
+- Review findings W7 and W11 are measured on run top-18: the status read
+  path meets setup at sign-off (+55.8 ps at SS, the aclk group's worst),
+  and every tile-to-tile hop meets hold at FF in flat timing (+20.4 ps at
+  worst). Both rest on a top that is not signed off.
 - The whole-run wall time of `make signoff` (review V4) has not been
   measured in one clean serial run.
 - Surviving mutants: top 13, 27, 28, 90, 96 and tile 90, 109 in the present
