@@ -144,10 +144,11 @@ not passed.
        (``at_mean_arrival``). The integration notes give that arrival at
        each corner once the tree is built, and the GPU's registers must be
        clocked to it.
-     - Constraints (``at_mean_arrival`` in every port delay). Arrival of
-       the reference register at the routed top of run top-18, extracted:
-       ``clk`` 916.9 ps at SS, 719.4 ps at TT and 604.2 ps at FF; ``aclk``
-       1019.9, 804.0 and 678.7 ps. The integration notes give them.
+     - Constraints (``at_mean_arrival`` in every port delay). Mean arrival
+       at the port registers on the routed top of run top-18, from
+       sign-off's clock check: ``clk`` 916.9 ps at SS, 719.4 ps at TT and
+       604.2 ps at FF; ``aclk`` 1020, 804.1 and 678.6 ps. The integration
+       notes give them.
    * - S3
      - At a stack overflow or the step limit, what happens to the remaining
        intervals was open, and at the step limit a job could hold its slot

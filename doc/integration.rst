@@ -119,28 +119,30 @@ Clocks
 Drive ``clk`` at 1.125 GHz (888.888 ps) on the west edge. Every port budget
 counts from the mean clock arrival at the block's own registers, and your
 registers that drive or receive a port must be clocked at that arrival. The
-figures below come from sign-off's clock check on the routed top of run top-8,
-counted from the ``clk`` pin.
+figures below come from sign-off's clock check on the routed top of run
+top-18, with extracted parasitics, counted from the ``clk`` pin.
 
-======  ==========================  ================================
-Corner  Mean arrival of ``clk``     Farthest port register from the
-        at the port registers       mean (limit 44.4 ps)
-======  ==========================  ================================
-SS      859.1 ps                    66.8 ps
-TT      652.6 ps                    47.0 ps
-FF      535.1 ps                    46.7 ps
-======  ==========================  ================================
+======  ============================  ================  =============================  ================
+Corner  Mean arrival of ``clk`` at    Farthest from     Mean arrival of ``aclk`` at    Farthest from
+        its port registers            the mean (limit   its port registers             the mean (limit
+                                      44.4 ps)                                         88.9 ps)
+======  ============================  ================  =============================  ================
+SS      916.9 ps                      23.9 ps           1020 ps                        1.8 ps
+TT      719.4 ps                      26.6 ps           804.1 ps                       1.7 ps
+FF      604.2 ps                      28.4 ps           678.6 ps                       1.6 ps
+======  ============================  ================  =============================  ================
 
-Your clock tree must therefore reach your registers on every port of the block
+The farthest ``clk`` port register is ``aclk_phase`` at every corner; the
+351 ``clk`` and 56 ``aclk`` port registers all lie within the limit. Your
+clock tree must therefore reach your registers on every port of the block
 at these latencies after the edge that it delivers to the ``clk`` pin. If your
 registers are clocked later than this, the difference is lost from the setup
 budget of the inputs and from the hold margin of the outputs. If they are
 clocked earlier, it is lost from the hold margin of the inputs and from the
-setup budget of the outputs. Run top-8 was built on the tile's early views and
-misses its port-register spread limit at every corner, so these figures will
-change. They are to be measured again on the next routed top, and the arrival
-of ``aclk`` at the AXI4-Lite port registers was not recorded in run top-8 and
-is also to be measured there.
+setup budget of the outputs. Run top-18 is not signed off (its setup, hold,
+slew and static drop miss), and its clock tree is not the one that the
+present flow builds (commit d27aaa1 moves the strip's tap), so these
+figures will change with the next routed top.
 
 ``aclk`` is ``clk`` through the clock gate ``aclk_gate``, whose enable is
 ``axi_clk_en``. Drive ``axi_clk_en`` from a register on ``clk`` that is high in

@@ -196,7 +196,8 @@ checkout; its detailed route was running when the session ended.
 
 ``signoff.csv`` holds the main figures of the last whole ``signoff`` run
 and is written by ``signoff run --record`` (run tile-16 for the tile, run
-top-8 for the top; ``top-8-signoff.txt`` is the top's verdicts).
+top-18 for the top; ``top-18-signoff.txt`` is the top's verdicts, and
+``top-8-signoff.txt`` those of the run before).
 ``tile-16-signoff.txt`` is that run's one-line verdict for each check
 (``tile-15-signoff.txt``, ``tile-10-signoff.txt``, ``tile-9-signoff.txt``
 and ``tile-8-signoff.txt`` for the earlier runs).

@@ -21,15 +21,15 @@ ciu_top,bench_result_chain_cycles,5
 ciu_top,bench_row_spread_cycles,6
 ciu_top,bench_stalled_clip_steps_per_12_cycles,16
 ciu_top,bench_work_chain_cycles,5
-ciu_top,cell_area_um2,8593.73
-ciu_top,core_area_um2,451775
-ciu_top,die_area_um2,457776
+ciu_top,cell_area_um2,8939.07
+ciu_top,core_area_um2,439775
+ciu_top,die_area_um2,445686
 ciu_top,excepted_endpoints,0
 ciu_top,exceptions,2
-ciu_top,hold_slack_ns,-0.098493
+ciu_top,hold_slack_ns,-0.075122
 ciu_top,period_ns,0.888888
-ciu_top,power_mw,620.596
-ciu_top,setup_slack_ns,-0.072269
-ciu_top,synth_cells,49777
-ciu_top,timed_endpoints,57112
-ciu_top,wire_length_um,855138
+ciu_top,power_mw,660.735
+ciu_top,setup_slack_ns,-0.095081
+ciu_top,synth_cells,50413
+ciu_top,timed_endpoints,58632
+ciu_top,wire_length_um,1.0475e+06

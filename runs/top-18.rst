@@ -114,11 +114,20 @@ build/signoff/ciu_top`` from 04:36, on the signed-off tile's report, beside
 run top-20's detailed route at the lowest priority (excerpt in
 ``top-18-signoff.txt``).
 
+The verdict, 04:36 to 06:44 (7,580 s, the DRC check the longest)::
+
+    SIGNOFF FAIL ciu_top (not signed off): 18 passed; failed: equiv, rtl,
+    macros, routing, drc, lvs, levels; open: ir, slack, clocks, electrical
+
 Passed: size, design, structure, crossings, bench, coverage, placement,
 gatesim, grid, mutants, power, parasitics, corners, exceptions,
-constrained, sdc. Equivalence, RTL, LVS, macros and routing pass every
-item; they fail only on their pending rows (``ciu_top:equiv``, ``:rtl``,
-``:lvs``, ``:macros``, ``:routing``), which are removed since. Misses:
+constrained, sdc and goals. Equivalence, RTL, LVS, macros, routing, DRC
+(901 of the die's 4,505 windows) and levels pass every item; they fail
+only on their pending rows (``ciu_top:equiv``, ``:rtl``, ``:lvs``,
+``:macros``, ``:routing``, ``:drc``, ``:levels``), which are removed since,
+so the same run on the present pending list would read SIGNOFF OPEN. The
+port-register spread passes at every corner (``clk`` within 28.4 ps of
+its mean, ``aclk`` within 1.8 ps). Misses:
 
 * Slack: setup -95.1 ps at SS (``admission/alloc_request_q[0]`` to
   ``column0/slots/entry[6].progress_gate/gate_clone_4/ENA``; 421 of 29,195

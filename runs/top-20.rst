@@ -81,3 +81,24 @@ top-18: 1,016 on 1,049); mend 13 buffers (run top-18: 123). Stage figures
 
 Detailed route from 03:57, at the lowest priority beside run top-18's
 route, on ten threads.
+
+Detailed route
+--------------
+
+From 03:57 on ten threads at the lowest priority, beside run top-18's
+route, its sign-off run, flat timing and CI. Markers after each pass (the
+router's log)::
+
+    pass  markers  minutes
+    0      23,086   28.8
+    1       4,638   42.9
+    2       3,518   40.0
+    3         106   33.7
+    4           0    1.9
+
+The route reached 0 markers in five passes (run top-18: nine) and 147
+minutes of detailed route, slowed by the jobs beside it; peak 10.8 GB.
+The stage, with fill and the supply check (every supply pin connected),
+ended at 06:36, too late in the session for a sign-off run; its final,
+GDS and view stages were started at 06:37, and its build folder is kept
+outside the main checkout.

@@ -27,10 +27,11 @@ top is routed but not signed off.
   south pins clear of the M5 strap pairs and the shorter port chains of
   commit e8e561c took the markers away. Hold after the hold stage was
   +5.6 ps at FF on the global routes.
-- Its whole `signoff` run (from 04:36 on 26 December): equivalence, RTL,
-  LVS, macros, routing, size, bench, mutants, coverage, gatesim, grid,
-  power and the constraint checks pass; the port-register spread passes at
-  every corner. Open: setup -95.1 ps at SS into the column 0 slots' gate
+- Its whole `signoff` run reads SIGNOFF FAIL only on pending rows that
+  its own checks show stale (equivalence, RTL, LVS, macros, routing, DRC
+  and levels pass every item, and the rows are removed since); size,
+  bench, mutants, coverage, gatesim, grid, power and the constraint checks
+  pass, and the port-register spread passes at every corner. Open: setup -95.1 ps at SS into the column 0 slots' gate
   clones, hold -75.1 ps at SS and -57.1 ps at FF on a scan hop into an
   AXI4-Lite register, slew on 270 pins at SS, one clock pin at 62.1 ps of
   slew at TT, and a static drop of 4.93% on VDD. The extracted clock tree
@@ -90,7 +91,7 @@ top's sign-off run and a detailed route.
 | Tile utilization | 54% routed | 53.5% routed | run tile-8, `signoff` |
 | Top utilization | 52% within 3 points | 52.3% of the strip by its own cells, placed, with 846 um2 of cells in the channels apart | run top-11, `make check-layout` |
 | SLVT share | at most 28% | tile 11.2% after the tree (run tile-14), top 12.8% after the hold stage (run top-15) | stage reports |
-| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS; top: SIGNOFF FAIL, 6 pass, 12 failed on stale pending rows, 13 open (run top-8, the last top through sign-off) | runs tile-16, top-8 |
+| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS; top: SIGNOFF FAIL, 18 pass, 7 failed only on stale pending rows (removed since), 4 open: ir, slack, clocks, electrical | runs tile-16, top-18 |
 
 ## What is closed and what is open
 
