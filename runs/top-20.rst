@@ -100,10 +100,10 @@ The route reached 0 markers in five passes (run top-18: nine) and 147
 minutes of detailed route, slowed by the jobs beside it; peak 10.8 GB.
 The stage, with fill and the supply check (every supply pin connected),
 ended at 06:36, too late in the session for a sign-off run. Its final,
-GDS and view stages ran from 06:37 to 06:48 (``make -o top-place -o
+GDS and view stages ran from 06:37 to 06:46 (``make -o top-place -o
 tile-gds -o tile-views top-gds top-views NUM_CORES=4 TOP_TILE_DEP=``). The
-views' mean register clock arrival on the extracted parasitics is 863.0 ps
-at SS, 684.1 ps at TT and 580.2 ps at FF (run top-18: 881.3, 698.3 and
+views' mean register clock arrival on the extracted parasitics is 835.7 ps
+at SS, 657.9 ps at TT and 553.9 ps at FF (run top-18: 881.3, 698.3 and
 591.0 ps). Its build folder is kept outside the main checkout, with stage
 commands that match the main build's, so that its stamps can be taken
 over.
