@@ -152,7 +152,7 @@ its mean, ``aclk`` within 1.8 ps). Misses:
 Flat timing
 -----------
 
-``make flat-timing NUM_CORES=2`` from 04:52, the first run over all four
+``make flat-timing NUM_CORES=2`` from 04:42, the first run over all four
 columns at both corners (``build/checks/flat_timing_*.log``; each column
 flat on the tile netlist, the other twelve tiles on their views, with the
 extracted parasitics of both levels):
@@ -180,7 +180,10 @@ Every tile-to-tile path meets setup and hold (review W11). The skew check
 fails at both corners: the earliest registers are tile registers (840.3 ps
 at SS, 486.5 ps at FF) and the latest the AXI4-Lite registers behind the
 ``aclk`` gate (``registers/step_limit[8]``, 1086.7 ps at SS and 636.9 ps at
-FF). The tile-to-strip hold misses end at the column managers' result
+FF). ``make flat-timing-fault`` then passed: a run without parasitics and the
+injected setup and hold faults each fail as they must (the setup fault
+read -622.5 ps on a tile-to-tile path). The tile-to-strip hold misses end
+at the column managers' result
 registers, whose clocks come late on this tree (the strip's mean 59.4 ps
 after the tile registers at SS and 27.5 ps at FF in its clock tree stage,
 on placement estimates).
