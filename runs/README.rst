@@ -99,8 +99,8 @@ top-18         sign-off [45]    -95.1     -9.07        -75.1    0          0    
                                 [15]      [15]         [15]                 [46]    [47]        [47]
 top-19         clock tree,      not run   not run      not run  not run    not run  not run     not run   ``top-19.rst``
                trial [48]
-top-20         detailed route,  -20.8     -0.15        +6.0     0          not run  not run     not run   ``top-20.rst``
-               running [49]     [47]      [47]         [47]
+top-20         views [49]       -20.8     -0.15        +6.0     0          0        not run     not run   ``top-20.rst``
+                                [47]      [47]         [47]
 =============  ===============  ========  ===========  =======  =========  =======  ==========  ========  ==========================
 
 [1] With ideal wires on the power grid database; placement stopped before its
@@ -192,7 +192,8 @@ global-route parasitics (``6_hold.figures``). [48] The clock tree stage
 alone, outside ``make``, with the strip hung on the trunk's riser; strip
 registers 6.6 ps after the tile registers at SS and 67.3 ps ahead at FF.
 [49] Commit d27aaa1's clock tree on run top-17's placement, from a second
-checkout; its detailed route was running when the session ended.
+checkout, through detailed route (0 markers after five passes), final,
+GDS and views; not through sign-off.
 
 ``signoff.csv`` holds the main figures of the last whole ``signoff`` run
 and is written by ``signoff run --record`` (run tile-16 for the tile, run
@@ -213,8 +214,8 @@ Open items
   stage's estimate of the clock tree is 12% slower than the extraction.
 - Run top-20 (the strip's head at the trunk's lower node, commit d27aaa1)
   puts the strip registers 27.1 ps after the tile registers at SS and
-  1.7 ps ahead at FF (run top-17: 59.4 and 27.5 ps after); its detailed
-  route was running when the session ended.
+  1.7 ps ahead at FF (run top-17: 59.4 and 27.5 ps after); it is routed
+  to 0 markers with its views, and not through sign-off.
 - A route of the ECO's changed nets alone diverged a third time (run
   tile-16), so the ECO routes the tile again in full (114 minutes).
 

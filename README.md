@@ -48,8 +48,8 @@ top is routed but not signed off.
   percentile of its leaves, which puts the strip registers 27.1 ps after
   the tile registers at SS and 1.7 ps ahead at FF (run top-17: 59.4 and
   27.5 ps after). Its global route stage reads setup -20.8 ps and its hold
-  stage hold +6.0 ps; its detailed route was running when this was
-  written, and it has not been through sign-off.
+  stage hold +6.0 ps; it routed to 0 markers in five passes and has its
+  final, GDS and views, but has not been through sign-off.
 
 RTL freeze was declared on commit 25364af's RTL. Three RTL changes since,
 the per-lane select registers, the registered AXI clock enable and the hit
@@ -107,6 +107,10 @@ Closed:
 - Size at both levels against the revised planned sizes (86,197 and 49,889
   cells), and the die-area windows: the tile of run tile-12 and the top of
   run top-11's floorplan lie inside their goals.
+- The top's detailed route: 0 markers in nine passes (run top-18) and in
+  five (run top-20); routing, DRC, LVS, equivalence, RTL and macro checks
+  pass at sign-off (run top-18), as do the layout check and the
+  port-register spread.
 - The tile: SIGNOFF PASS in a whole `signoff` run (run tile-16), through
   detailed route, the ECO stages (a full route on the guides, then
   threshold swaps that keep every wire), GDS and views; setup +5.7 ps at
@@ -151,9 +155,9 @@ table):
 - The top's IR map (where the 4.93% builds up) is not drawn; W9's missing
   vias above the record SRAMs are not fixed, and the VSS drop waits for a
   run on the rewritten bump sources.
-- Run top-20 (the lower-node tap) is routed only in part: its detailed
-  route was running at the end of the session, in the second checkout's
-  build folder.
+- Run top-20 (the lower-node tap) is routed to 0 markers with its final,
+  GDS and views, in a build folder outside the checkout; it has not been
+  through sign-off.
 - Review findings W7 and W11 are measured on run top-18: the status read
   path meets setup at sign-off (+55.8 ps at SS, the aclk group's worst),
   and every tile-to-tile hop meets hold at FF in flat timing (+20.4 ps at
