@@ -187,3 +187,21 @@ at the column managers' result
 registers, whose clocks come late on this tree (the strip's mean 59.4 ps
 after the tile registers at SS and 27.5 ps at FF in its clock tree stage,
 on placement estimates).
+
+Hand-off
+--------
+
+``make -o tile-gds -o tile-views -o top-gds -o top-views handoff
+NUM_CORES=2`` from 06:20 to 06:58: ``Handoff check: PASS, ciu_tile
+ciu_top``. The check times each level's plain SDC on its views at every
+mode and corner and requires a report with setup and hold paths; it does
+not judge the slack. The top's ``func`` figures agree with the sign-off
+run (SS setup -95.1 ps, hold -75.1 ps; TT hold -64.3 ps; FF hold
+-57.1 ps), but its ``shift`` hold does not: -679.5 ps at SS, -552.0 ps at
+TT and -476.8 ps at FF, against -75.1, -64.3 and -57.1 ps in sign-off. The
+worst path (``build/handoff_check/ciu_top_shift_SS.log``) runs from
+``registers/enable``, clocked by ``aclk`` with a clock network delay of
+57.5 ps, to ``admission/job_in_ready`` on ``clk`` at 981.2 ps: the plain
+``shift`` SDC times ``aclk`` from the gate's output without the latency of
+``clk`` up to the gate. The plain shift SDC is therefore wrong for the
+top, and the hand-off check does not see it; both are open.
