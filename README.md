@@ -162,6 +162,11 @@ table):
   path meets setup at sign-off (+55.8 ps at SS, the aclk group's worst),
   and every tile-to-tile hop meets hold at FF in flat timing (+20.4 ps at
   worst). Both rest on a top that is not signed off.
+- The hand-off views (run top-18, `make handoff`): the check passes at
+  both levels, but the top's plain `shift` SDC times `aclk` from the gate's
+  output without the latency of `clk` up to it, so its shift hold reads
+  -679.5 ps at SS against -75.1 ps in sign-off; the check does not compare
+  slack and did not see it.
 - The whole-run wall time of `make signoff` (review V4) has not been
   measured in one clean serial run.
 - Surviving mutants: top 13, 27, 28, 90, 96 and tile 90, 109 in the present
