@@ -147,7 +147,9 @@ its mean, ``aclk`` within 1.8 ps). Misses:
 * IR: VDD static drop 4.93% (34.5 mV, at ``column3/stack_odd_sram``,
   514.5, 29.8 um) against 2%; VSS not computed, because the committed bump
   sources held a row of VSS bumps past the die's top edge (fixed in commit
-  c4527ea; not yet run again).
+  c4527ea). ``signoff run signoff/ciu_top.toml --only ir -j 8`` on the
+  rewritten sources, 06:51 to 07:13, reads 4.93% on VDD again and 3.59%
+  on VSS (25.1 mV at ``column3/stack_even_sram``, 487.8, 29.4 um).
 
 Flat timing
 -----------

@@ -34,7 +34,7 @@ top is routed but not signed off.
   pass, and the port-register spread passes at every corner. Open: setup -95.1 ps at SS into the column 0 slots' gate
   clones, hold -75.1 ps at SS and -57.1 ps at FF on a scan hop into an
   AXI4-Lite register, slew on 270 pins at SS, one clock pin at 62.1 ps of
-  slew at TT, and a static drop of 4.93% on VDD. The extracted clock tree
+  slew at TT, and a static drop of 4.93% on VDD and 3.59% on VSS. The extracted clock tree
   is 12% faster than the global route stage's estimate (881.3 against
   1004.8 ps at SS), and not in proportion across the tree, so the stage's
   -27.4 ps and +5.6 ps did not hold.
@@ -87,7 +87,7 @@ top's sign-off run and a detailed route.
 | Top global route | no overflow | no overflow (20.20%); setup -27.4 ps after repair, at the scan input ports into the row-0 tiles; hold -135.4 ps, +5.6 ps after the hold stage (run top-18); setup -20.8 ps and hold +6.0 ps with the lower-node tap (run top-20) | runs top-18, top-20 |
 | Top detailed route | no router marker | 0 markers after nine passes (24,243 after the first), 91 minutes on ten threads; the routing check passes | run top-18, `signoff` |
 | Top setup and hold at sign-off | 0 | setup -95.1 ps at SS (421 endpoints), hold -75.1 ps at SS, -64.3 ps at TT and -57.1 ps at FF (10, 47 and 186 endpoints) | run top-18, `signoff` |
-| Top static IR drop | 2% | 4.93% VDD; VSS not computed (bump sources past the die's edge, written again since); 4.30% VDD and 3.25% VSS in run top-8 | run top-18, `signoff` |
+| Top static IR drop | 2% | 4.93% VDD, 3.59% VSS (VSS from the IR check alone, on the rewritten bump sources), both at column 3's stack SRAMs in the south-east corner; 4.30% and 3.25% in run top-8 | run top-18, `signoff` |
 | Tile utilization | 54% routed | 53.5% routed | run tile-8, `signoff` |
 | Top utilization | 52% within 3 points | 52.3% of the strip by its own cells, placed, with 846 um2 of cells in the channels apart | run top-11, `make check-layout` |
 | SLVT share | at most 28% | tile 11.2% after the tree (run tile-14), top 12.8% after the hold stage (run top-15) | stage reports |
@@ -126,7 +126,7 @@ table):
 - The top is routed (run top-18, 0 markers) but not signed off: setup
   -95.1 ps at SS, hold -75.1 ps at SS and -57.1 ps at FF, slew on 270 pins
   at SS, one clock pin over the slew limit at TT, and 4.93% static drop on
-  VDD. The extracted clock tree departs from the global route stage's
+  VDD and 3.59% on VSS. The extracted clock tree departs from the global route stage's
   estimate, so the stage's timing did not hold; the estimate's wire
   parasitics against the extraction are the next thing to read.
 - Runs top-15 and top-16 were built on run tile-15's views, not on the
@@ -153,8 +153,7 @@ table):
   against 100 ps, from the tile registers to the AXI4-Lite registers
   behind the `aclk` gate.
 - The top's IR map (where the 4.93% builds up) is not drawn; W9's missing
-  vias above the record SRAMs are not fixed, and the VSS drop waits for a
-  run on the rewritten bump sources.
+  vias above the record SRAMs are not fixed.
 - Run top-20 (the lower-node tap) is routed to 0 markers with its final,
   GDS and views, in a build folder outside the checkout; it has not been
   through sign-off.
