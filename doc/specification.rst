@@ -5,7 +5,8 @@ stishovite-ciu is the curve intersection unit of the ray-tracing core. It finds
 where a ray meets a cubic Bezier hair segment of varying radius, by Bezier
 clipping on the squared distance between the ray and the curve. One unit sits in
 each ray-tracing core. It runs at 1.125 GHz (``clk``, 888.888 ps) on ASAP7 and
-starts 16 clip steps every 12 cycles.
+starts 16 clip steps every 12 cycles while its jobs keep the tiles supplied
+(interface specification, Rates).
 
 The unit has two levels. ``ciu_tile`` is a hardened clip tile that performs one
 clip step every 12 cycles. ``ciu_top`` holds sixteen tiles in four columns of
@@ -49,9 +50,9 @@ continue  The clip kept at most half of the interval. The clipped interval
           replaces it.
 split     The clip kept more than half. The clipped interval is halved and
           both halves are pushed, the lower half on top.
-hit       The clipped interval is no wider than the job's tolerance. The
-          hit carries t (the clipped interval's lower end) and the depth
-          z(t).
+hit       The clipped interval is no wider than the job's tolerance, or D
+          cannot be told from zero across it. The hit carries t (the
+          clipped interval's lower end) and the depth z(t).
 ========  ==================================================================
 
 Number formats
@@ -66,11 +67,14 @@ Quantity               Format                       Range
 x, y, z                16-bit two's complement      -32768 to 32767
 r                      12-bit unsigned              0 to 4095
 Shared exponent        8-bit, carried unchanged     any
+Normalizing shift s    4-bit unsigned               0 to 15
 Parameter (a, b, t)    25-bit unsigned, scale 2^24  0 to 2^24 (1.0 inclusive)
 Tolerance exponent T   5-bit unsigned               0 to 24
 Restricted power       27-bit two's complement,     below 2^26 in magnitude
 coefficients           scale 2^7
 D coefficients c_k     36-bit two's complement      below 2^34 in magnitude
+Error factor K         6-bit unsigned               6 to 32
+Error bound e          23-bit unsigned              3 to below 2^23
 Local clip parameter   17-bit unsigned, scale 2^16  0 to 65536
 Depth                  27-bit two's complement,     below 2^26 in magnitude
                        scale 2^10
@@ -92,6 +96,16 @@ Clip step arithmetic
 This section is the bit-exact definition of a step. The reference model
 (``model/ciu_model.py``) follows it line by line. A step has the control points,
 the interval [A, B] (0 <= A <= B <= 2^24) and the tolerance exponent T.
+
+Normalizing
+~~~~~~~~~~~
+
+x, y and r are shifted left by s, the largest shift from 0 to 15 that keeps
+every x and y value in the 16-bit two's complement range and every r value
+below 2^15. D is multiplied by 4^s, which changes no sign and no decision of
+the clip, and the rounding below then costs 2^s times less against the
+segment's own size. z is not shifted. Everything from here to the hull clip
+works on the shifted values.
 
 Power basis
 ~~~~~~~~~~~
@@ -182,33 +196,81 @@ i     weights on E_0 .. E_i
 ====  ==========================
 
 The factor 60 clears the denominators and changes no sign or ratio. c_i is 7.5
-times the Bernstein coefficient of D in coordinate units. Each Bernstein
-coefficient of x^2 is a weighted mean of products of restricted control values,
-so it lies below 2^30, and abs(c_i) < 7.5 (2^30 + 2^30 + 2^24) < 2^34. The
-coefficients are held in 36 bits with margin, and no step saturates them.
+times the Bernstein coefficient of D in shifted coordinate units. Each
+Bernstein coefficient of x^2 is a weighted mean of products of restricted
+control values, so it lies below 2^30, and abs(c_i) < 7.5 (2^30 + 2^30 + 2^30)
+< 2^34. The coefficients are held in 36 bits with margin, and no step
+saturates them.
+
+Error bound
+~~~~~~~~~~~
+
+The rounding of the parameter powers, of q_k and of X_k leaves each
+restricted coefficient within K 2^-8 coordinate units of its exact value,
+with
+
+.. code-block:: text
+
+   K = 6 + ceil((P2 + 5 P3) / 2^16)
+   e = floor(M K / 2^11) + 3
+
+where P2 and P3 are the largest magnitudes of p2 and p3 over x, y and r, and M
+is the sum of the magnitudes of the twelve coefficients X_k, Y_k and R_k. Each
+c_i lies within e of 7.5 times the exact Bernstein coefficient of D on [A, B].
+
+The six roundings at scale 2^7 give 6 2^-8. A2 and W2 are within 2^-25 of the
+exact squares and A3 and W3 within 2^-24 of the cubes. Through the Taylor
+shift and the scaling, these reach X0 with p2 2^-25 + p3 2^-24, X1 with 3 p3
+2^-25, X2 with (p2 + 3 p3) 2^-25 and X3 with p3 2^-24, which add up to
+(P2 + 5 P3) 2^-24. Since the Bernstein weights are at most 1, an error of at
+most D_x in the sum of a coordinate's coefficients, whose magnitudes add up to
+S_x, moves each Bernstein coefficient of x^2 by at most 2 S_x D_x + 3 D_x^2.
+Over x, y and r, and with the final rounding, this is below 15 M K 2^-15 +
+67.5 K^2 2^-16 + 0.5, which e covers. ``model/test_model.py`` checks the bound
+against exact rational arithmetic on random steps. M K is formed with shifts
+and adds, so the step still takes 66 products.
 
 Hull clip
 ~~~~~~~~~
 
-The control points of D are (k/6, c_k). Let P, N and Z be the indices with
-c_k > 0, c_k < 0 and c_k = 0.
+The control points of D are (k/6, c_k), and each may lie anywhere within e of
+its computed height. The clip keeps every point where the hull of any such
+points crosses zero. Let P, N and L be the indices with c_k > e, c_k < -e and
+abs(c_k) <= e, and let f_k = floor(65536 k / 6) and g_k = ceil(65536 k / 6).
 
-* If all seven are zero, the clip keeps the whole interval: lo = 0, hi = 65536.
-* Otherwise each zero index k is a candidate crossing k/6, and each pair of
-  i in P and j in N is a candidate crossing
+* With L empty and P or N empty, no hull can reach zero and the result is
+  drop.
+* Each index z in L is a candidate, f_z below and g_z above.
+* Each pair of i in P and j in N is a candidate crossing
 
   .. math::
 
      u_{ij} = \frac{j c_i - i c_j}{6 (c_i - c_j)}
 
-  With p positive, n negative and z zero coefficients there are p n + z
-  candidates, at most 12.
-* Each candidate u gives floor(65536 u) and ceil(65536 u).
-* lo is the least floor and hi the greatest ceil over all candidates.
-* With no candidate the result is drop.
+  It gives floor(65536 u) - m below and ceil(65536 u) + m above, held within
+  f_min(i,j) and g_max(i,j). The margin m covers the crossing's move when
+  both points move by e, which is e abs(j - i) / (6 (c_i - c_j)).
+* Each index z in L with each k in P or N gives f_z - m below, held at or
+  above f_k, when k < z, and g_z + m above, held at or below g_k, when k > z.
+  The margin covers a segment from k to a point within 2e below or above
+  zero at z.
+* lo is the least candidate below and hi the greatest above.
 
-The numerator is below 2^38 and the denominator below 2^39. Candidates are
-rounded outward, so the clip never loses a crossing of the hull.
+Each margin is the span g_d, with d the distance between the two indices,
+divided by a power of two and rounded up:
+
+.. code-block:: text
+
+   m = ceil(g_d / 2^(n - E))     (n > E)
+   m = g_d                       (n <= E)
+
+E is the least integer with 2^E >= e. For a pair of P and N, 2^n <= c_i - c_j
+< 2^(n+1). For an index of L with k, 2^(n+1) <= abs(c_k) - e < 2^(n+2).
+
+With p, n and l indices in P, N and L there are p n + l candidates through the
+divider, at most 12, and at most 12 margins of the second kind. The numerator
+is below 2^38 and the denominator below 2^39. Candidates are rounded outward,
+so the clip never loses a crossing of D.
 
 Decide
 ~~~~~~
@@ -222,12 +284,15 @@ Decide
 The rules are taken in this order:
 
 #. no candidate: drop;
-#. W' <= 2^T: hit at t = A';
+#. every abs(c_k) <= 2 e, or W' <= 2^T: hit at t = A';
 #. 2 W' > W: split into [A', M] and [M, B'], with M = A' + floor(W' / 2);
 #. otherwise: continue with [A', B'].
 
-Since T >= 0, an interval of one ulp or less is always a hit and is never
-halved. A continue at least halves the width, and each half of a split is
+The crossing lies in [A', B'] of its hit. Either B' - A' <= 2^T, or every
+true Bernstein coefficient lies within 3e of zero, so that abs(D) <= 3e / (7.5
+4^s) in coordinate units squared across the interval, and the unit cannot
+tell D from zero there. Since T >= 0, an interval of one ulp or less is always
+a hit and is never halved. A continue at least halves the width, and each half of a split is
 narrower than the interval that was popped, so every job ends.
 
 The depth of a hit is z at t = A', by Horner's rule on the power coefficients
@@ -300,11 +365,13 @@ tile works on up to four steps at once and starts one every 12 cycles.
 ==================  =========================================================
 Stage               Work
 ==================  =========================================================
-Subdivision         power basis, parameter powers, Taylor shift and scaling
-                    for x, y and r (31 products)
-Distance            pair products, power to Bernstein, rounding to 36 bits
-polynomial          (30 products)
-Hull clip           candidates, divider, least floor and greatest ceil
+Subdivision         normalizing shift, power basis, parameter powers, Taylor
+                    shift and scaling for x, y and r, error factor K (31
+                    products)
+Distance            pair products, power to Bernstein, rounding to 36 bits,
+polynomial          error bound e (30 products)
+Hull clip           classes against e, candidates, divider, margins, least
+                    floor and greatest ceil
 Decide              map back, decision, halving, depth (5 products)
 ==================  =========================================================
 
@@ -569,61 +636,51 @@ each of its 64 slots (state, depth, steps left, T and two flags) in 1,600
 flip-flops behind 128 clock gates, and reads them on three ports (dispatch,
 results and hit return).
 
-Limitations
------------
+Accuracy
+--------
 
-A simple root can be lost at small tolerances (finding F1 of the design
-review). The restricted power coefficients X_k are rounded at a scale of 2^7,
-so D on every interval carries an error of the order of 2^-7 (\|x\| + \|y\| +
-r) in coordinate units squared. That error moves the apparent root by about
-2^-8 / \|x'\|, with x' in coordinate units per unit of t. When a clip keeps an
-interval that holds the apparent root but not the true one, the next step on
-it finds coefficients of one sign and drops it. A larger T reports the hit
-before the interval is that narrow, with t off by up to the same amount.
+Every crossing of the tube lies in the interval of one of the job's hits, as
+Decide states, so no crossing is lost to rounding. Where the hit comes from the
+tolerance, t lies at most 2^T ulp below the crossing. Where D cannot be told
+from zero, the hit can lie further from it, and a job can report a second or
+third hit on either side of one crossing, inside the stretch where abs(D) is
+within 3e / (7.5 4^s). A segment on which D stays that close to zero
+throughout, such as a ray that runs along the tube's wall, gives a single hit
+at the start of the first interval that is wholly inside the stretch.
 
-``model/f1_rate.py`` measures the rate on random segments. It draws jobs as
-the case generator does, with the spread of the control points chosen from
-60, 400, 3000 and 20000 coordinate units, and runs each in the reference model
+``model/f1_rate.py`` measures this on random segments. It draws jobs as the
+case generator does, with the spread of the control points chosen from 60,
+400, 3000 and 20000 coordinate units, and runs each in the reference model
 with a step limit of 1023. A floating-point root finder, independent of the
 model, takes the roots of D from its power form. A root counts as simple when
 it lies in (2^-12, 1 - 2^-12) and every other root of D, complex roots
 included, is at least 2^-6 away, so tangent and grazing rays are left out. A
-root is found when a hit lies within 2^-7 of it. Jobs that end incomplete are
-left out. Before it draws, the script checks that ``root_on_half`` is found at
-T = 10 and missed at T = 0, and it fails if either is not so.
+root is found when a hit lies within 2^-7 of it. Before it draws, the script
+checks that the root of ``root_on_half`` is found at T = 0 and T = 10, and
+that a hit moved out of the window counts as a miss.
 
-With seed 20261222 and 20,000 jobs drawn, it gives these rates.
+With seed 20261222 and 20,000 jobs drawn, 7,966 jobs hold 12,174 simple roots,
+and every job ends complete.
 
-======  ===============  ================  ===============  ================
-Spread  Jobs at T = 0    Missed at T = 0   Jobs at T = 10   Missed at T = 10
-======  ===============  ================  ===============  ================
-60      2,229            1,953 (87.6%)     2,444            594 (24.3%)
-400     2,552            2,315 (90.7%)     2,552            223 (8.7%)
-3000    2,479            1,458 (58.8%)     2,479            64 (2.6%)
-20000   491              171 (34.8%)       491              3 (0.6%)
-All     7,751            5,897 (76.1%)     7,966            884 (11.1%)
-======  ===============  ================  ===============  ================
+===========================  ==========  ==========
+Figure                       T = 0       T = 10
+===========================  ==========  ==========
+Simple roots missed          0           0
+Farthest hit from its root   3,159 ulp   3,159 ulp
+Hits near a root, average    1.97        1.08
+Hits near a root, most       4           3
+===========================  ==========  ==========
 
-The F1 rate is 76.1% at T = 0 and 11.1% at T = 10, with 95% intervals of 0.95
-and 0.69 points. Note that at T = 0 most jobs with a simple root lose it, and
-that even at the reset value T = 10 about one job in nine does. The rates
-hardly depend on the isolation bound. With ``--isolation 3`` (2^-3) and the
-same seed they are 77.4% of 7,046 jobs and 10.5% of 7,245 jobs. The largest
-offset of a found root was 9,205 ulp at T = 0 and 13,232 ulp at T = 10, far
-inside the 2^-7 window.
+The four jobs below each lost their root in an earlier revision of this
+arithmetic, which rounded the coefficients without a bound. Each now returns a
+hit within 2^-7 of it at T = 0 and at T = 10, which ``model/f1_rate.py
+--record WORD --tolerance T`` shows alone.
 
-The first failing job of the draw (tag 7) has x (365, 492, 586, 68), y (42,
-573, 448, 53), z (-21347, -6262, 20934, -11953), r (33, 367, 165, 370) and
-exponent 161. D has one simple root, at t = 0.869591695 (14,589,327.69 ulp).
-At T = 0 the third step clips [14464315, 14603152] to [14589328, 14589365],
-whose lower end lies 0.3 ulp above the root. On that interval all seven
-coefficients are 40, so the fourth step drops it and the job closes with a
-miss. At T = 10 the third step reports a hit at t = 14589328. You can repeat
-the job alone with ``--record`` and its ``job_in_data``
-(``07a1172d14f003500440a551c601c0024a16fe78a023d01ec021ac9d002a016d``), which
-reports one miss in one job and exits with status 1.
-
-No setting avoids the loss. It falls as T grows and as the coordinates fill
-the 16-bit range, but the widest spread drawn still loses 0.6% of its jobs at
-T = 10. The loss comes from the arithmetic that this specification defines,
-so a fix changes the specification, the model and the RTL together.
+====================================================================  =============
+``job_in_data``                                                       Root
+====================================================================  =============
+``884082f99c40678018d59764910a8c08501705391fc63f7ff116666f07700586``  0.926133405
+``3a401dee118f76006fa85265e40a5004ed0294a210725fbf4abd1aa8ff68f8b7``  0.262539813
+``7e40b354c4a018a09042f3bbb309ec097d57307850784fb8b5ed56d10d43f5e6``  0.922312235
+``07a1172d14f003500440a551c601c0024a16fe78a023d01ec021ac9d002a016d``  0.869591695
+====================================================================  =============

@@ -131,10 +131,27 @@ class Step:
     t: int = 0
     depth: int = 0
     coefficients: list = field(default_factory=list)
+    bound: int = 0
     clip: tuple = None
 
 
+def normal_shift(record):
+    """Left shift that brings the widest of x, y and r to the 16-bit range."""
+    width = 1
+    for value in record.x + record.y + record.r:
+        width = max(width, (value if value >= 0 else ~value).bit_length() + 1)
+    return 16 - width
+
+
+def error_factor(bases):
+    """K: each restricted coefficient is within K 2^-8 of its exact value."""
+    largest_p2 = max(abs(p[2]) for p in bases)
+    largest_p3 = max(abs(p[3]) for p in bases)
+    return 6 + ceil_div(largest_p2 + 5 * largest_p3, 1 << 16)
+
+
 def distance_coefficients(record, a, b):
+    """The coefficients c_0 .. c_6 and their error bound e."""
     width = b - a
     a2 = rne(a * a, 24)
     a3 = rne(a2 * a, 24)
@@ -142,9 +159,10 @@ def distance_coefficients(record, a, b):
     w3 = rne(w2 * width, 24)
     widths = [width, w2, w3]
 
-    polynomials = []
-    for coordinate in (record.x, record.y, record.r):
-        polynomials.append(restrict(power_basis(coordinate), a, a2, a3, widths))
+    shift = normal_shift(record)
+    bases = [power_basis([value << shift for value in coordinate])
+             for coordinate in (record.x, record.y, record.r)]
+    polynomials = [restrict(p, a, a2, a3, widths) for p in bases]
 
     signs = (1, 1, -1)
     power = [0] * 7
@@ -158,29 +176,51 @@ def distance_coefficients(record, a, b):
     for i in range(7):
         total = sum(w * power[k] for k, w in enumerate(BERNSTEIN_WEIGHTS[i]))
         coefficients.append(check_width(rne(total, 17), 36, "c"))
-    return coefficients
+
+    magnitude = sum(abs(value) for values in polynomials for value in values)
+    bound = ((magnitude * error_factor(bases)) >> 11) + 3
+    return coefficients, bound
 
 
-def hull_clip(coefficients):
-    """Returns (lo, hi) at scale 2^16, or None when the hull misses zero."""
-    if all(c == 0 for c in coefficients):
-        return 0, LOCAL_ONE
-    candidates = []
-    for k, c in enumerate(coefficients):
-        if c == 0:
-            candidates.append((k, 6))
-    for i, ci in enumerate(coefficients):
-        if ci <= 0:
-            continue
-        for j, cj in enumerate(coefficients):
-            if cj >= 0:
-                continue
-            candidates.append((j * ci - i * cj, 6 * (ci - cj)))
-    if not candidates:
+# floor and ceil of 65536 k / 6
+SIXTH_FLOOR = [floor_div(LOCAL_ONE * k, 6) for k in range(7)]
+SIXTH_CEIL = [ceil_div(LOCAL_ONE * k, 6) for k in range(7)]
+
+
+def margin(span, shift):
+    """ceil(SIXTH_CEIL[span] / 2^shift), or SIXTH_CEIL[span] when shift <= 0."""
+    if shift <= 0:
+        return SIXTH_CEIL[span]
+    return ceil_div(SIXTH_CEIL[span], 1 << shift)
+
+
+def hull_clip(coefficients, bound):
+    """Returns (lo, hi) at scale 2^16, or None when no coefficient can reach zero."""
+    positive = [k for k, c in enumerate(coefficients) if c > bound]
+    negative = [k for k, c in enumerate(coefficients) if c < -bound]
+    level = [k for k, c in enumerate(coefficients) if -bound <= c <= bound]
+    if not level and not (positive and negative):
         return None
-    lo = min(floor_div(LOCAL_ONE * n, d) for n, d in candidates)
-    hi = max(ceil_div(LOCAL_ONE * n, d) for n, d in candidates)
-    return lo, hi
+    scale = (bound - 1).bit_length()
+    lows = []
+    highs = []
+    for z in level:
+        lows.append(SIXTH_FLOOR[z])
+        highs.append(SIXTH_CEIL[z])
+        for k in positive + negative:
+            reach = margin(abs(z - k), (abs(coefficients[k]) - bound).bit_length() - 2 - scale)
+            if k < z:
+                lows.append(max(SIXTH_FLOOR[z] - reach, SIXTH_FLOOR[k]))
+            else:
+                highs.append(min(SIXTH_CEIL[z] + reach, SIXTH_CEIL[k]))
+    for i in positive:
+        for j in negative:
+            numerator = j * coefficients[i] - i * coefficients[j]
+            denominator = 6 * (coefficients[i] - coefficients[j])
+            reach = margin(abs(j - i), (coefficients[i] - coefficients[j]).bit_length() - 1 - scale)
+            lows.append(max(floor_div(LOCAL_ONE * numerator, denominator) - reach, SIXTH_FLOOR[min(i, j)]))
+            highs.append(min(ceil_div(LOCAL_ONE * numerator, denominator) + reach, SIXTH_CEIL[max(i, j)]))
+    return min(lows), max(highs)
 
 
 def depth_at(record, t):
@@ -195,23 +235,24 @@ def clip_step(record, a, b, tol):
     if isinstance(record, int):
         record = Record.from_bits(record)
     assert 0 <= a <= b <= ONE and 0 <= tol <= 24
-    coefficients = distance_coefficients(record, a, b)
-    clip = hull_clip(coefficients)
+    coefficients, bound = distance_coefficients(record, a, b)
+    clip = hull_clip(coefficients, bound)
     if clip is None:
-        return Step(KIND_DROP, coefficients=coefficients)
+        return Step(KIND_DROP, coefficients=coefficients, bound=bound)
     lo, hi = clip
     width = b - a
     lower = a + floor_div(width * lo, LOCAL_ONE)
     upper = a + ceil_div(width * hi, LOCAL_ONE)
     clipped = upper - lower
-    if clipped <= (1 << tol):
+    flat = all(abs(c) <= 2 * bound for c in coefficients)
+    if flat or clipped <= (1 << tol):
         return Step(KIND_HIT, t=lower, depth=depth_at(record, lower),
-                    coefficients=coefficients, clip=clip)
+                    coefficients=coefficients, bound=bound, clip=clip)
     if 2 * clipped > width:
         middle = lower + clipped // 2
         return Step(KIND_SPLIT, a=lower, middle=middle, b=upper,
-                    coefficients=coefficients, clip=clip)
-    return Step(KIND_CONTINUE, a=lower, b=upper, coefficients=coefficients, clip=clip)
+                    coefficients=coefficients, bound=bound, clip=clip)
+    return Step(KIND_CONTINUE, a=lower, b=upper, coefficients=coefficients, bound=bound, clip=clip)
 
 
 def result_payload(step):

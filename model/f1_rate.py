@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Lost simple roots at the smallest tolerance"""
+"""Simple roots lost or found, and the offset of their hits"""
 
 import argparse
 import os
@@ -79,12 +79,19 @@ def check_job(record, tolerance):
     missed = []
     worst = 0
     for root in roots:
-        offsets = [abs(hit - root) for hit in hits]
-        if not offsets or min(offsets) > WINDOW:
+        near = [hit for hit in hits if abs(hit - root) <= WINDOW]
+        if not near:
             missed.append(root)
-        else:
-            worst = max(worst, min(offsets) * ONE)
+            continue
+        worst = max(worst, min(abs(hit - root) for hit in near) * ONE)
+        hit_counts.append(len(near))
+        above.extend(hit for hit in near if (hit - root) * ONE > 1)
     return roots, missed, worst, incomplete
+
+
+# Hits near each found root, and hits more than one ulp above their root
+hit_counts = []
+above = []
 
 
 def describe(record):
@@ -105,16 +112,27 @@ def show_case(record, tolerance):
 
 
 def self_check():
-    """The known F1 case must be found at T = 10 and reported missed at T = 0."""
+    """The root of root_on_half must be found, and a hit moved past the window must count as a miss."""
+    global model_hits
     record = dict(review_records())["root_on_half"]
     wide = check_job(record, 10)
     narrow = check_job(record, 0)
     one_root = len(wide[0]) == 1 and abs(wide[0][0] - 0.5) < 1e-9
-    found_wide = one_root and not wide[1]
-    missed_narrow = one_root and len(narrow[1]) == 1
-    ok = found_wide and missed_narrow
-    print(f"self-check root_on_half: root at 0.5 {one_root}, found at T = 10 {found_wide}, "
-          f"missed at T = 0 {missed_narrow}: {'pass' if ok else 'FAIL'}")
+    found = one_root and not wide[1] and not narrow[1]
+    plain_hits = model_hits
+
+    def moved_hits(record, tolerance):
+        hits, incomplete, steps = plain_hits(record, tolerance)
+        return [hit + 2 * WINDOW for hit in hits], incomplete, steps
+
+    model_hits = moved_hits
+    try:
+        moved_missed = len(check_job(record, 10)[1]) == 1
+    finally:
+        model_hits = plain_hits
+    ok = found and moved_missed
+    print(f"self-check root_on_half: root at 0.5 {one_root}, found at T = 0 and 10 {found}, "
+          f"counted missed with its hit moved {moved_missed}: {'pass' if ok else 'FAIL'}")
     return ok
 
 
@@ -179,6 +197,9 @@ def main():
         print(f"  spread {spread:5d}: {failed} of {jobs} jobs miss a simple root ({100 * rate:.2f}%)")
     print(f"simple roots missed: {roots_missed} of {roots_total}")
     print(f"largest offset of a found root: {worst:.0f} ulp")
+    if hit_counts:
+        print(f"hits near a found root: {sum(hit_counts) / len(hit_counts):.2f} on average, at most {max(hit_counts)}; "
+              f"more than one ulp above the root: {len(above)}")
     rate = failing / max(rooted, 1)
     margin = 1.96 * (rate * (1 - rate) / max(rooted, 1)) ** 0.5
     print(f"F1 rate: {failing} of {rooted} jobs, {100 * rate:.2f}% +- {100 * margin:.2f}% (95%)")
