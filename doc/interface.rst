@@ -68,8 +68,11 @@ Bits            Field
 
 A transfer happens at a ``clk`` edge at which ``job_in_valid`` and
 ``job_in_ready`` are both high. ``job_in_valid`` and the data may change in any
-cycle. The unit never looks at the tag: it returns it in each of the job's
-records. To tell records apart, give jobs in flight different tags.
+cycle. The unit holds at most 256 jobs, 64 in each column, and
+``job_in_ready`` stays low while every slot is taken. A job's slot is freed
+after its closing record has left. The unit never looks at the tag: it returns
+it in each of the job's records. To tell records apart, give jobs in flight
+different tags, which the 256 tag values always allow.
 
 Hit-out record
 --------------
@@ -98,6 +101,22 @@ when a split overflows its eight-level stack or when it reaches its step limit
 with intervals left. The records of one job leave in the order found. Records of
 different jobs interleave in any order.
 
+Rates
+-----
+
+``job_in`` takes at most one job every second cycle, because ``job_in_ready``
+is low for at least one cycle after each transfer.
+
+Each tile starts a clip step every 12 cycles while its input buffer holds
+work, so the unit starts 16 steps every 12 cycles while every column holds
+enough jobs with a step ready to keep its four tiles supplied. That is so
+whenever all 256 slots hold jobs that are not waiting for ``hit_out``. To keep
+the slots filled at that rate, jobs must be offered whenever ``job_in_ready``
+is high and average about 2.7 steps or more, since 16 steps every 12 cycles at
+one job every second cycle is 8/3 steps a job. A job is not dispatched while
+its hit record waits for ``hit_out``, so ``hit_out`` must take records as fast
+as the jobs produce them.
+
 Registers
 ---------
 
@@ -110,15 +129,32 @@ nothing. Every other access is answered with OKAY.
 =======  ==========  ======  =====  ===========  ==================================
 Address  Name        Access  Bits   Reset        Function
 =======  ==========  ======  =====  ===========  ==================================
-0x00     CTRL        RW      0      1            ENABLE: admission takes jobs
+0x00     CTRL        RW      0      1            ENABLE: admission takes jobs.
+                                                 After a write of 0, no job is
+                                                 taken from the third ``clk``
+                                                 edge after the edge that
+                                                 takes the write.
 0x04     HIT_TOL     RW      4:0    10           T: a hit is reported when the
                                                  clipped interval is at most 2^T
-                                                 ulp wide; a write above 24
-                                                 stores 24
-0x08     STEP_LIMIT  RW      9:0    256          steps allowed a job; a write of
-                                                 0 stores 1
+                                                 ulp wide. Bits 4:0 of the
+                                                 write are stored, and a value
+                                                 above 24 stores 24 (a write
+                                                 of 42 stores 10).
+0x08     STEP_LIMIT  RW      9:0    256          steps allowed a job. When bits
+                                                 9:0 are 0 after ``s_axi_wstrb``
+                                                 has merged the written bytes
+                                                 with the old value, 1 is
+                                                 stored (a write of 0x400
+                                                 stores 1).
 0x0C     STATUS      RO      0      0            BUSY: a job is held anywhere
-                                                 in the unit
+                                                 in the unit, from the edge
+                                                 that accepts it to the
+                                                 transfer of its closing
+                                                 record. A read returns 1 when
+                                                 jobs have been held for the
+                                                 six ``clk`` cycles before the
+                                                 edge that takes it, and 0
+                                                 when none have.
                      W1C     8      0            OVERFLOW: a split overflowed
                      W1C     9      0            LIMIT: a job reached its step
                                                  limit with intervals left
@@ -142,7 +178,8 @@ edge that ends it. A read is taken the same way, one edge after
 ``s_axi_arvalid`` is sampled high with no read response waiting. A master must
 therefore hold its valid signals until the transfer, as AXI requires. Each
 response is raised at the edge that takes its request and holds until its
-ready.
+ready. A response counts as waiting up to and including the edge that takes
+it, so the ready for a request held behind it rises one ``aclk`` edge later.
 
 Where requests meet
 -------------------
@@ -186,18 +223,24 @@ Reset              Minimum      What it does
 =================  ===========  ==============================================
 ``rst_n`` alone    8 ``clk``    Discards every job, including one accepted at
                    cycles       the edge at which ``rst_n`` is first sampled
-                                low, without records. Clears STATUS and the
+                                low. A record that ``hit_out`` offers at that
+                                edge is transferred if ``hit_out_ready`` is
+                                high, and no record of a discarded job
+                                follows. Clears STATUS and the
                                 counters. ``job_in_ready`` and
                                 ``hit_out_valid`` stay low while the reset
                                 lasts. The settings keep their values and the
                                 AXI4-Lite port keeps working.
 ``s_axi_aresetn``  2 ``aclk``   Returns CTRL, HIT_TOL and STEP_LIMIT to their
-alone              cycles       reset values and drops any pending response.
-                                The AXI4-Lite ready and valid outputs stay
-                                low while the reset lasts. Jobs in flight
-                                keep the T and step limit that they took.
-                                Jobs accepted during and after the reset take
-                                the reset values.
+alone              cycles       reset values, and drops any pending response,
+                                at the first ``aclk`` edge that samples it
+                                low. The AXI4-Lite ready and valid outputs
+                                stay low while the reset lasts. Jobs in
+                                flight keep the T and step limit that they
+                                took. A job accepted at or before that edge
+                                takes the values that held before it, as
+                                with a write at that edge, and later jobs
+                                take the reset values.
 Both               8 ``clk``    Both of the above.
                    cycles
 =================  ===========  ==============================================

@@ -106,7 +106,8 @@ cycle of every run the bench checks the following.
 * ``job_in_ready`` and ``hit_out_valid`` are low from the edge after ``rst_n``
   is first sampled low up to and including the first edge that samples it high.
   A job taken at the first edge of the reset counts as discarded.
-* No job is taken from three edges after a write of CTRL.ENABLE = 0.
+* After a write of CTRL.ENABLE = 0, no job is taken from the edge that the
+  interface specification gives (section Registers).
 * The AXI4-Lite outputs change only at ``aclk`` edges. A write is taken at
   every ``aclk`` edge with ``s_axi_awvalid`` and ``s_axi_wvalid`` high and no
   write response waiting, and at no other, with ``s_axi_awready`` equal to
@@ -122,10 +123,10 @@ cycle of every run the bench checks the following.
   jobs accepted, which pins it exactly once the unit is idle. Unused bits read
   as 0. Addresses that are not one of the eight registers answer SLVERR and
   read as 0.
-* STATUS.BUSY is checked when jobs have been held, or none, for six cycles
-  before the read. OVERFLOW and LIMIT must read 1 once a job with that event,
-  accepted after the last clear, has closed, and 0 when no such job has been
-  in flight since the clear. Between these, and within six cycles of a core
+* STATUS.BUSY is checked wherever the interface specification defines the
+  value that a read returns (section Registers). OVERFLOW and LIMIT must read
+  1 once a job with that event, accepted after the last clear, has closed, and
+  0 when no such job has been in flight since the clear. Between these, and within six cycles of a core
   reset, the bits are not checked.
 
 The tile bench checks in every cycle that ``rst_n_out`` is ``rst_n_in``
@@ -466,10 +467,6 @@ Open items
   from the ports, since the event's cycle is internal. The runs clear the bits
   repeatedly while flagged jobs are in flight and check the outcome before
   and after.
-* The bench does not write bits above bit 4 of HIT_TOL, nor write 0 to the low
-  ten bits of STEP_LIMIT with other bits set, because the interface
-  specification does not say whether the clamp applies to the written word or
-  to the stored field.
 * The order of dispatch within a column and the order of records between jobs
   are free, so they are not checked. Only the turn of the four columns at
   ``hit_out`` is checked, in the ``columns`` run.
