@@ -320,18 +320,15 @@ therefore estimates:
 Inputs
 ------
 
-The clip works on integer mantissas. Choose the shared exponent so that the
-largest coordinate magnitude of a segment lies near the top of the 16-bit
-range. Parameter precision near a simple root is about 2^-8 / \|x'\| of the
-interval, where x' is the segment's speed in mantissa units, so a poorly
-normalized segment loses precision and, at the smallest tolerances, can lose a
-root (finding F1 of the design review). In the review's case of a root on a
-halving point, the hit is found 71 ulp from it at T = 10 and missed at T = 0.
+The clip works on integer mantissas and shifts each segment's x, y and r to
+the top of the 16-bit range itself, so a segment gives the same hits whatever
+power of two its mantissas are scaled by. A crossing lies within 2^T ulp above the hit that reports
+it, or, where the rounding of the arithmetic cannot tell D from zero, within
+the stretch around it that the specification's Accuracy section describes.
+Near such a crossing a job can report two or three hits.
 
 Known limits
 ------------
-
-Finding F1 of the design review has no fix yet. A simple root is lost in 11.1% of random jobs at the reset tolerance T = 10, and in 76.1% at T = 0 (the specification's Limitations).
 
 The mutants that the verification plan lists as survivors change nothing that
 you can see at the ports, except in cases whose outcome the interface
