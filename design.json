@@ -45,7 +45,9 @@
       "+test=backpressure +seed=5",
       "+test=review +seed=6",
       "+test=columns +seed=7",
-      "+test=fill +seed=8"
+      "+test=fill +seed=8",
+      "+test=record_rate",
+      "+test=crossings"
     ]
   },
   "spec": "doc/specification.rst",

@@ -22,15 +22,42 @@ order of register writes leaves every accepted job with a setting that the set
 holds. For each job and setting, ``<set>_steps.hex`` gives the model's step
 count and whether the job overflowed or reached its step limit.
 
-==================  =====  ============================  ==================================
-Set                 Jobs   Settings (T x step limit)     Use
-==================  =====  ============================  ==================================
-``bench_traffic``   384    {0, 4, 10, 24} x              random jobs of at most 40 steps,
-                           {1, 3, 8, 256, 1023}          for traffic, resets and registers
-``bench_review``    21     {0, 4, 10, 24} x {1, 12, 64}  the design review's directed jobs
-                                                         and six rounding-tie jobs
-``bench_workload``  384    {2} x {1, 48}                 jobs of 10 to 48 steps
-==================  =====  ============================  ==================================
+===================  =====  ============================  ==================================
+Set                  Jobs   Settings (T x step limit)     Use
+===================  =====  ============================  ==================================
+``bench_traffic``    384    {0, 4, 10, 24} x              random jobs of at most 40 steps,
+                            {1, 3, 8, 256, 1023}          for traffic, resets and registers
+``bench_review``     21     {0, 4, 10, 24} x {1, 12, 64}  the design review's directed jobs
+                                                          and six rounding-tie jobs
+``bench_workload``   384    {2} x {1, 48}                 jobs of 10 to 48 steps
+``bench_sustained``  1,024  {10} x {256}                  512 random jobs, then 512 jobs
+                                                          centred near the ray, for the
+                                                          sustained workloads
+``bench_crossings``  256    {0, 10} x {256}               four jobs that lost their
+                                                          crossing, then 252 random jobs,
+                                                          for the crossing check
+===================  =====  ============================  ==================================
+
+Random jobs are drawn as for ``bench_traffic``, with the spread of the control
+points chosen from 60, 400, 3000 and 20000 coordinate units. The centred jobs
+of ``bench_sustained`` have a centre within 750 units of the ray in x and y,
+control points within 3000 units of it, z anywhere in the 16-bit range and r
+from 0 to 3000. They hit more often than the random jobs and take more steps.
+
+Beside ``bench_crossings`` the generator writes ``bench_crossings_crossings.hex``,
+the crossings of the tube, which it finds without the model. It forms D from
+the control points in exact integers, finds all of its roots, complex ones
+included, by the Aberth method in floating point, and keeps each root in
+(2^-12, 1 - 2^-12) whose other roots lie at least 2^-6 away. D must change sign
+there, which bisection on exact values of D confirms while it places the root
+to 2^-40. Each crossing is written as floor(t * 2^32), with the start of the
+stretch below it in which the clip may take D for zero. That start is the
+highest t below the crossing at which 5 4^s abs(D) reaches 2e, with e bounded
+over every interval of the job. The bound uses the specification's error bound
+with each restricted coefficient at most its Taylor term's largest Bernstein
+coefficient on [0, 1], plus K 2^-8. The set holds 123 crossings in 85 jobs.
+The method uses no library function other than exact scaling, so the file is
+the same on every machine.
 
 The tile bench reads ``tile_steps_work.hex`` and ``tile_steps_result.hex``
 from the model's own generator: 2,400 steps from job traces and random
@@ -66,9 +93,10 @@ that one rounding goes the other way. The patch is used only in the search, and
 every expected record comes from the model as it stands.
 
 Two further sets come from a random stream of their own, so that adding
-them leaves the earlier sets unchanged. The hull unit classifies c_0 and c_6
-from the sums G_k + 2^16 and G_k - 2^16 - 1, so a fault in either sum shows
-only when G_k lies within about 2^15 of the threshold. The tile set
+them leaves the earlier sets unchanged, and so do ``bench_crossings`` and
+``bench_sustained``. The hull unit classifies c_0 and c_6 from the sums
+G_k + 2^16 and G_k - 2^16 - 1, so a fault in either sum shows only when G_k
+lies within about 2^15 of the threshold. The tile set
 ``tile_boundaries_work.hex`` and ``tile_boundaries_result.hex`` holds, for
 c_0 and c_6 and each of four 2^15-wide windows on either side of +2^16 and
 -2^16, six steps whose G_k falls in the window and whose result changes when
@@ -151,11 +179,18 @@ Top bench runs
 Run                              What it adds                                          Covers
 ===============================  ====================================================  ==================
 ``+test=workload``               Jobs of 10 to 48 steps from ``bench_workload`` fill   R2, R10, the
-                                 all 256 slots. STEPS is read twice, 3,120 cycles      throughput and
-                                 apart, first with ``hit_out_ready`` high, then again  chain targets
-                                 with it high in 85% of cycles. Then lone single-step
-                                 jobs, and pairs of probes for the chain figures (see
-                                 below).
+                                 all 256 slots at T = 2. STEPS is read twice, 3,120    throughput and
+                                 cycles apart, first with ``hit_out_ready`` high,      chain targets,
+                                 then again with it high in 85% of cycles. Then lone   power activity
+                                 single-step jobs, and pairs of probes for the chain
+                                 figures (see below). Last, each half of
+                                 ``bench_sustained`` at T = 10 and a step limit of
+                                 256, with ``hit_out_ready`` high in every cycle and
+                                 a job offered whenever fewer than 256 are held.
+                                 STEPS is read 6,000 cycles after the first job and
+                                 again 12,120 cycles later. The run fails when the
+                                 lowest of the four rates is below 16 steps per 12
+                                 cycles.
 ``+test=reset_core +seed=1``     Four core resets of 8 or 9 cycles in random traffic   Resets, R12
                                  with register traffic, first sampled at an ``aclk``
                                  edge and between two. A job is offered and an
@@ -199,6 +234,16 @@ Run                              What it adds                                   
                                  spreads first steps over all sixteen tiles, since
                                  a lightly loaded column keeps its steps in its
                                  lowest rows.
+``+test=record_rate``            The jobs of ``bench_traffic`` whose only step at      ``hit_out`` rate
+                                 T = 24 is a hit fill all 256 slots with
+                                 ``hit_out_ready`` low, so that every slot holds a
+                                 waiting record. ``hit_out_ready`` then stays high
+                                 while jobs are still offered, and the run fails
+                                 when fewer than 0.9 records a cycle leave in the
+                                 next 400 cycles.
+``+test=crossings``              ``bench_crossings`` at T = 0 and at T = 10, each      accuracy, F1
+                                 crossing held against the hits of its job (see
+                                 below).
 ===============================  ====================================================  ==================
 
 Each column has its own overflow and limit events and its own place in the
@@ -233,33 +278,80 @@ order their jobs closed, only a rising round robin can pass this check,
 which is what the RTL implements. The check on the first column has not
 been seen to fail.
 
+Crossing check
+~~~~~~~~~~~~~~
+
+In the ``crossings`` run, every crossing of a job that ends complete needs a hit
+near it. A hit is the lower end of a clipped interval that holds the crossing
+(specification, Decide). That interval is at most 2^T ulp wide, or else the clip
+cannot tell D from zero across it, and the hit then lies no lower than the
+start of that stretch. A hit at t therefore finds a crossing at t* when
+
+.. code-block:: text
+
+   t* - max(2^T ulp, t* - start) - 1 ulp  <=  t  <=  t* + 1 ulp
+
+The extra ulp on either side allows for rounding. ``near_crossing`` in the bench
+holds this rule, and the start comes with each crossing from the case file. The
+run prints every crossing without such a hit with the distance to the nearest
+hit, and fails if there is one, or if no crossing was judged at a setting. Jobs
+that end incomplete are counted by T and printed with the number of crossings
+that they hold, and those crossings are not judged. The four named jobs each
+lose their one crossing when the coefficients are rounded without a bound
+(specification, Accuracy). The records of every job are checked against the
+model as in every run.
+
 Measured figures
 ~~~~~~~~~~~~~~~~
 
 The figures below were measured on the RTL with the run lists as they stand.
+The ``workload``, ``record_rate`` and ``crossings`` runs fail on it.
 
-=====================================  ======  ===========================================
-Figure                                 Value   How it is measured
-=====================================  ======  ===========================================
-``clip_steps_per_12_cycles``           16.000  STEPS difference over 260 windows of 12
-                                               cycles, ``hit_out_ready`` high
-``stalled_clip_steps_per_12_cycles``   16.000  the same with ``hit_out_ready`` at 85%
-``lone_job_cycles``                    77      least ``job_in`` to ``hit_out`` latency of
-                                               a single-step job in an idle unit
-``row_spread_cycles``                  6       derived from probe pairs, see below
-``work_chain_cycles``                  5       2 + half the row spread
-``result_chain_cycles``                5       2 + half the row spread, rounded up
-``tile_steps_per_12_cycles``           1.000   credits of one tile with a full buffer
-``tile_step_latency_cycles``           83      longest ``work_in`` to ``result_out``
-                                               with a full buffer
-=====================================  ======  ===========================================
+===========================================  ======  =====================================
+Figure                                       Value   How it is measured
+===========================================  ======  =====================================
+``short_job_clip_steps_per_12_cycles``       16.000  STEPS difference over 260 windows of
+                                                     12 cycles on ``bench_workload``,
+                                                     ``hit_out_ready`` high
+``stalled_clip_steps_per_12_cycles``         16.000  the same with ``hit_out_ready`` at
+                                                     85%
+``mixed_spread_clip_steps_per_12_cycles``    13.363  STEPS over 1,010 windows on the
+                                                     random half of ``bench_sustained``
+``centred_clip_steps_per_12_cycles``         15.050  the same on the centred half
+``clip_steps_per_12_cycles``                 13.363  the lowest of the four, which the
+                                                     goal reads
+``hit_out_records_per_cycle``                0.667   267 records in 400 cycles from a
+                                                     full unit
+``lost_crossings_t0``                        96      of 116 crossings judged, 3 jobs
+                                                     incomplete with 7 crossings
+``lost_crossings_t10``                       55      of 123 crossings judged
+``lone_job_cycles``                          77      least ``job_in`` to ``hit_out``
+                                                     latency of a single-step job in an
+                                                     idle unit
+``row_spread_cycles``                        6       derived from probe pairs, see below
+``work_chain_cycles``                        5       2 + half the row spread
+``result_chain_cycles``                      5       2 + half the row spread, rounded up
+``tile_steps_per_12_cycles``                 1.000   credits of one tile with a full
+                                                     buffer
+``tile_step_latency_cycles``                 83      longest ``work_in`` to
+                                                     ``result_out`` with a full buffer
+===========================================  ======  =====================================
 
-On the current RTL the ten top runs take 34 s together, of which the workload
-run takes 7.7 s, the ``fill`` and ``registers`` runs 5.1 s each and the
-``columns`` run 3.3 s, and the eight tile runs take 2 s. These times were
-measured by ``signoff`` with three runs at a time. With other jobs loading the
-machine, the top runs took up to 56 s, over the 40 s that ``signoff`` allows
-before it warns that gate simulation and mutants will be slow.
+In the sustained workloads, 6,602 and 6,407 records left in the 12,120 cycles,
+about 0.54 a cycle, while all 256 slots held jobs. The two draws average 3.2
+and 5.5 steps and 1.6 and 2.3 records a job.
+
+The power check takes its activity from the whole ``workload`` run (``[power]``
+in ``signoff/ciu_top.toml``). About two thirds of its 54,700 cycles belong to
+the sustained workloads at T = 10.
+
+On the current RTL the twelve top runs take 24 s of simulation together, of
+which the workload run takes 10.6 s, the ``crossings`` run 3.9 s, the
+``columns`` run 2.6 s, the ``registers`` run 2.0 s and the ``record_rate`` run
+0.6 s, and the eight tile runs take 2 s. These times were measured by
+``signoff`` with four runs at a time. The 40 s that ``signoff`` allows before
+it warns that gate simulation and mutants will be slow leaves little room on a
+loaded machine.
 
 The STEPS counter is read at two ``aclk`` edges whose distance is a multiple of
 12 cycles. A read returns the count up to the edge before the one at which it is

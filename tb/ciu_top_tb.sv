@@ -9,6 +9,12 @@ module ciu_top_tb;
   localparam integer TAGS = 256;
   localparam integer SLOTS = 256;
   localparam integer STATUS_SLACK = 6;
+  localparam integer CROSSING_SLOTS = 6;
+
+  // sustained rates that the runs must reach
+  localparam integer STEPS_PER_12_CYCLES = 16;
+  localparam real RECORDS_PER_CYCLE = 0.9;
+  localparam integer RECORD_WINDOW = 400;
 
   localparam [7:0] ADDRESS_CTRL = 8'h00;
   localparam [7:0] ADDRESS_HIT_TOL = 8'h04;
@@ -100,6 +106,7 @@ module ciu_top_tb;
   reg [31:0] case_index [0:RUN_LIMIT-1];
   reg [71:0] case_records [0:RECORD_LIMIT-1];
   reg [23:0] case_steps [0:RUN_LIMIT-1];
+  reg [387:0] case_crossings [0:JOB_LIMIT-1];
   integer job_total = 0;
   integer setting_total = 0;
   string case_set = "bench_traffic";
@@ -158,7 +165,15 @@ module ciu_top_tb;
   integer job_steps [0:TAGS-1];
   integer job_overflow [0:TAGS-1];
   integer job_limited [0:TAGS-1];
+  reg [24:0] job_hits [0:TAGS-1][$];
   int tag_pool [$];
+
+  // crossings of the tube, by T
+  integer crossing_check = 0;
+  integer crossings_judged [0:24];
+  integer crossings_lost [0:24];
+  integer crossings_unjudged [0:24];
+  integer incomplete_jobs [0:24];
 
   // job source knobs
   integer offer_on = 0;
@@ -169,6 +184,8 @@ module ciu_top_tb;
   integer job_last = 0;
   integer job_random = 0;
   integer job_cursor = 0;
+  int job_choices [$];
+  integer choice_cursor = 0;
   integer ready_percent = 100;
   integer offer_active = 0;
   integer offer_tag = 0;
@@ -436,6 +453,7 @@ module ciu_top_tb;
     job_steps[tag] = case_steps[run][15:0];
     job_overflow[tag] = case_steps[run][23:20];
     job_limited[tag] = case_steps[run][19:16];
+    job_hits[tag].delete();
     if (in_flight == 0)
       busy_since = edge_now;
     in_flight = in_flight + 1;
@@ -451,6 +469,63 @@ module ciu_top_tb;
     if (job_limited[tag] != 0) begin
       flagged_in_flight[1] = flagged_in_flight[1] + 1;
       sticky_dirty[1] = 1;
+    end
+  endtask
+
+  // Crossings are floor(t * 2^32), 256 units to an ulp. A hit is the lower end of a clipped interval that holds
+  // the crossing. The interval is at most 2^T ulp wide, or else the clip could not tell D from zero across it, so
+  // the hit lies no lower than the start of that stretch. Either end may lie one ulp off by rounding.
+  function automatic integer near_crossing(input longint hit, input longint crossing, input longint flat_start,
+                                           input integer tol);
+    longint position;
+    longint lowest;
+    position = hit << 8;
+    lowest = crossing - ((64'd1 << tol) << 8);
+    if (flat_start << 8 < lowest)
+      lowest = flat_start << 8;
+    return (position >= lowest - (64'd1 << 8) && position <= crossing + (64'd1 << 8)) ? 1 : 0;
+  endfunction
+
+  // every crossing of a complete job needs a hit near it
+  task automatic judge_crossings(input integer tag, input integer incomplete);
+    reg [387:0] entry;
+    longint crossing;
+    longint flat_start;
+    longint offset;
+    longint nearest;
+    integer tol;
+    integer count;
+    integer found;
+    entry = case_crossings[job_number[tag]];
+    count = entry[387:384];
+    tol = case_settings[job_setting[tag]][20:16];
+    if (incomplete != 0) begin
+      incomplete_jobs[tol] = incomplete_jobs[tol] + 1;
+      crossings_unjudged[tol] = crossings_unjudged[tol] + count;
+      return;
+    end
+    for (int slot = 0; slot < count; slot++) begin
+      crossing = longint'(entry[slot * 64 + 28 +: 36]);
+      flat_start = longint'(entry[slot * 64 +: 28]);
+      found = 0;
+      nearest = 0;
+      foreach (job_hits[tag][index]) begin
+        if (near_crossing(longint'(job_hits[tag][index]), crossing, flat_start, tol) != 0)
+          found = 1;
+        offset = (longint'(job_hits[tag][index]) << 8) - crossing;
+        if (index == 0 || (offset < 0 ? -offset : offset) < (nearest < 0 ? -nearest : nearest))
+          nearest = offset;
+      end
+      crossings_judged[tol] = crossings_judged[tol] + 1;
+      if (found == 0) begin
+        crossings_lost[tol] = crossings_lost[tol] + 1;
+        if (job_hits[tag].size() == 0)
+          $display("lost crossing: job %0d at T %0d, crossing at %0.9f, no hit", job_number[tag], tol,
+                   real'(crossing) / 4294967296.0);
+        else
+          $display("lost crossing: job %0d at T %0d, crossing at %0.9f, nearest hit %0.1f ulp from it", job_number[tag],
+                   tol, real'(crossing) / 4294967296.0, real'(nearest) / 256.0);
+      end
     end
   endtask
 
@@ -473,13 +548,17 @@ module ciu_top_tb;
       sent_tags.push_back(tag);
     job_received[tag] = job_received[tag] + 1;
     total_records = total_records + 1;
-    if (hit_out_data[9:8] == 2'd0)
+    if (hit_out_data[9:8] == 2'd0) begin
       count_hits = count_hits + 1;
+      job_hits[tag].push_back(hit_out_data[36:12]);
+    end
     if (hit_out_data[10])
       count_closed = count_closed + 1;
     if (hit_out_data[10] != (job_received[tag] == job_count[tag]))
       fail($sformatf("tag %0d: last flag %b on record %0d of %0d", tag, hit_out_data[10], job_received[tag], job_count[tag]));
     if (job_received[tag] == job_count[tag]) begin
+      if (crossing_check != 0)
+        judge_crossings(tag, hit_out_data[11]);
       job_active[tag] = 0;
       tag_pool.push_back(tag);
       in_flight = in_flight - 1;
@@ -676,7 +755,10 @@ module ciu_top_tb;
     if (offer_on == 0 || offers_left <= 0 || tag_pool.size() == 0 || chance(offer_gap_percent) != 0)
       return;
     tag = tag_pool.pop_front();
-    if (job_random != 0) begin
+    if (job_choices.size() > 0) begin
+      offer_job = job_choices[choice_cursor % job_choices.size()];
+      choice_cursor = choice_cursor + 1;
+    end else if (job_random != 0) begin
       offer_job = job_first + random_below(job_last - job_first + 1);
     end else begin
       offer_job = job_cursor;
@@ -798,6 +880,12 @@ module ciu_top_tb;
       job_limited[tag] = 0;
       tag_pool.push_back(tag);
     end
+    for (int tol = 0; tol <= 24; tol++) begin
+      crossings_judged[tol] = 0;
+      crossings_lost[tol] = 0;
+      crossings_unjudged[tol] = 0;
+      incomplete_jobs[tol] = 0;
+    end
     for (int bit_index = 0; bit_index < 2; bit_index++) begin
       sticky_dirty[bit_index] = 0;
       sticky_owed[bit_index] = 0;
@@ -820,7 +908,10 @@ module ciu_top_tb;
   // watchdog
   initial begin
     integer limit_cycles;
-    limit_cycles = 40000;
+    string name;
+    name = "workload";
+    void'($value$plusargs("test=%s", name));
+    limit_cycles = (name == "workload") ? 90000 : (name == "crossings") ? 60000 : 40000;
     void'($value$plusargs("cycles=%d", limit_cycles));
     #(period_ns * limit_cycles);
     $display("ERROR: watchdog expired after %0d cycles: %0d jobs in flight, %0d of %0d jobs closed",
@@ -969,6 +1060,12 @@ module ciu_top_tb;
     $readmemh(path, case_records);
     path = {"tests/cases/", case_set, "_steps.hex"};
     $readmemh(path, case_steps);
+    if (crossing_check != 0) begin
+      path = {"tests/cases/", case_set, "_crossings.hex"};
+      $readmemh(path, case_crossings);
+    end
+    job_total = 0;
+    setting_total = 0;
     while (job_total < JOB_LIMIT && case_jobs[job_total] !== {256{1'b1}})
       job_total = job_total + 1;
     while (setting_total < SETTING_LIMIT && case_settings[setting_total] !== {24{1'b1}})
@@ -1270,12 +1367,45 @@ module ciu_top_tb;
     stop_offers();
   endtask
 
+  // STEPS counted over a whole number of 12-cycle windows
+  task automatic measure_steps(input integer windows, input string name, inout real lowest);
+    integer first_steps;
+    integer first_edge;
+    integer first_in_flight;
+    integer first_accepted;
+    integer first_records;
+    integer target;
+    real rate;
+    axi_read(ADDRESS_STEPS);
+    first_steps = read_value;
+    first_edge = read_value_edge;
+    first_in_flight = in_flight;
+    first_accepted = total_accepted;
+    first_records = total_records;
+    target = first_edge + 12 * windows;
+    for (int attempt = 0; attempt < 3; attempt++) begin
+      while (edges < target - 2)
+        step();
+      axi_read(ADDRESS_STEPS);
+      if ((read_value_edge - first_edge) % 12 == 0)
+        break;
+      target = target + 12 * 10 - (read_value_edge - target);
+    end
+    if ((read_value_edge - first_edge) % 12 != 0)
+      fail($sformatf("STEPS reads at edges %0d and %0d do not span whole 12-cycle windows", first_edge, read_value_edge));
+    rate = real'(read_value - first_steps) * 12.0 / real'(read_value_edge - first_edge);
+    $display("%0d steps between edges %0d and %0d with hit_out_ready high %0d%% of cycles, %0d and %0d jobs in flight",
+             read_value - first_steps, first_edge, read_value_edge, ready_percent, first_in_flight, in_flight);
+    $display("%0d jobs accepted and %0d records sent meanwhile", total_accepted - first_accepted, total_records - first_records);
+    $display("FIGURE %s %0.3f", name, rate);
+    if (rate < lowest)
+      lowest = rate;
+  endtask
+
   initial begin : test_sequence
     integer seed;
     integer setting;
-    integer first_steps;
-    integer first_edge;
-    integer target;
+    integer tol;
     integer latency;
     integer long_setting;
     integer long_job;
@@ -1284,10 +1414,13 @@ module ciu_top_tb;
     integer common_difference [2:3];
     integer probe_latency [0:3];
     integer rounds;
+    integer first_records;
     real rate;
+    real lowest;
 
     void'($value$plusargs("test=%s", test_name));
-    case_set = (test_name == "workload") ? "bench_workload" : (test_name == "review" || test_name == "registers" || test_name == "columns") ? "bench_review" : (test_name == "fill") ? "bench_boundaries" : "bench_traffic";
+    crossing_check = (test_name == "crossings") ? 1 : 0;
+    case_set = (test_name == "crossings") ? "bench_crossings" : (test_name == "workload") ? "bench_workload" : (test_name == "review" || test_name == "registers" || test_name == "columns") ? "bench_review" : (test_name == "fill") ? "bench_boundaries" : "bench_traffic";
     void'($value$plusargs("set=%s", case_set));
     seed = 1;
     if ($value$plusargs("seed=%d", seed))
@@ -1305,37 +1438,14 @@ module ciu_top_tb;
     cycles(2);
 
     if (test_name == "workload") begin
-      // all tiles busy, steps counted over whole 12-cycle windows
+      // short jobs at T = 2 keep every tile busy, with hit_out_ready high and then at 85%
+      lowest = 1.0e9;
       program_setting(setting_with(2, 48));
       send_jobs(0, job_total - 1, 100000, 0);
       cycles(1500);
-      for (int window = 0; window < 2; window++) begin
-        axi_read(ADDRESS_STEPS);
-        first_steps = read_value;
-        first_edge = read_value_edge;
-        target = first_edge + 12 * 250;
-        for (int attempt = 0; attempt < 3; attempt++) begin
-          while (edges < target - 2)
-            step();
-          axi_read(ADDRESS_STEPS);
-          if ((read_value_edge - first_edge) % 12 == 0)
-            break;
-          target = target + 12 * 10 - (read_value_edge - target);
-        end
-        if ((read_value_edge - first_edge) % 12 != 0)
-          fail($sformatf("STEPS reads at edges %0d and %0d do not span whole 12-cycle windows", first_edge, read_value_edge));
-        rate = real'(read_value - first_steps) * 12.0 / real'(read_value_edge - first_edge);
-        $display("%0d steps between edges %0d and %0d with hit_out_ready high %0d%% of cycles, %0d jobs in flight at most",
-                 read_value - first_steps, first_edge, read_value_edge, ready_percent, most_in_flight);
-
-        // the second window with hit_out stalled at random
-        if (window == 0) begin
-          $display("FIGURE clip_steps_per_12_cycles %0.3f", rate);
-          ready_percent = 85;
-        end else begin
-          $display("FIGURE stalled_clip_steps_per_12_cycles %0.3f", rate);
-        end
-      end
+      measure_steps(250, "short_job_clip_steps_per_12_cycles", lowest);
+      ready_percent = 85;
+      measure_steps(250, "stalled_clip_steps_per_12_cycles", lowest);
       stop_offers();
       ready_percent = 100;
       wait_jobs(20000);
@@ -1404,6 +1514,76 @@ module ciu_top_tb;
       $display("FIGURE row_spread_cycles %0d", row_spread);
       $display("FIGURE work_chain_cycles %0d", 2 + row_spread / 2);
       $display("FIGURE result_chain_cycles %0d", 2 + (row_spread + 1) / 2);
+
+      // sustained jobs at the reset settings, first the mixed spreads, then segments centred near the ray
+      wait_jobs(20000);
+      case_set = "bench_sustained";
+      load_cases();
+      program_setting(setting_with(10, 256));
+      for (int draw = 0; draw < 2; draw++) begin
+        send_jobs(draw * job_total / 2, (draw + 1) * job_total / 2 - 1, 1000000, 0);
+        cycles(6000);
+        measure_steps(1000, (draw == 0) ? "mixed_spread_clip_steps_per_12_cycles" : "centred_clip_steps_per_12_cycles", lowest);
+        stop_offers();
+        wait_jobs(20000);
+      end
+
+      // the goal is the lowest of the workloads
+      $display("FIGURE clip_steps_per_12_cycles %0.3f", lowest);
+      if (lowest < real'(STEPS_PER_12_CYCLES))
+        fail($sformatf("%0.3f clip steps per 12 cycles in the slowest workload, below %0d", lowest, STEPS_PER_12_CYCLES));
+    end else if (test_name == "record_rate") begin
+      // jobs whose first record is a hit fill every slot while hit_out is stalled
+      setting = setting_with(24, 256);
+      program_setting(setting);
+      for (int job = 0; job < job_total; job++)
+        if (case_records[case_index[job * setting_total + setting][31:16]][9:8] == 2'd0)
+          job_choices.push_back(job);
+      $display("%0d jobs of %0d hit in their first step at T 24", job_choices.size(), job_total);
+      if (job_choices.size() == 0)
+        fail("no job of the set hits in its first step");
+      ready_percent = 0;
+      send_jobs(0, job_total - 1, 1000000, 0);
+      while (total_accepted < SLOTS && edges < 6000)
+        step();
+
+      // 256 single steps take about 200 cycles at the full rate, and each about 80 more to return
+      cycles(1000);
+      $display("edge %0d: %0d jobs held, each with its hit waiting", edges, in_flight);
+      if (in_flight != SLOTS)
+        fail($sformatf("%0d jobs held, expected all %0d slots", in_flight, SLOTS));
+
+      // records that leave while hit_out_ready is high and jobs keep coming
+      first_records = total_records;
+      ready_percent = 100;
+      cycles(RECORD_WINDOW);
+      rate = real'(total_records - first_records) / real'(RECORD_WINDOW);
+      $display("%0d records in %0d cycles after hit_out_ready rose", total_records - first_records, RECORD_WINDOW);
+      $display("FIGURE hit_out_records_per_cycle %0.3f", rate);
+      if (rate < RECORDS_PER_CYCLE)
+        fail($sformatf("%0.3f records per cycle with records waiting, below %0.2f", rate, RECORDS_PER_CYCLE));
+      stop_offers();
+      job_choices.delete();
+    end else if (test_name == "crossings") begin
+      // named jobs and a random draw at T of 0 and 10, each crossing of the tube held against the hits
+      ready_percent = 100;
+      for (int index = 0; index < setting_total; index++) begin
+        program_setting(index);
+        send_jobs(0, job_total - 1, job_total, 0);
+        while (offers_left > 0)
+          step();
+      end
+      wait_jobs(50000);
+      for (int index = 0; index < setting_total; index++) begin
+        tol = case_settings[index][20:16];
+        $display("T %0d: %0d crossings judged, %0d lost; %0d jobs ended incomplete, holding %0d crossings not judged",
+                 tol, crossings_judged[tol], crossings_lost[tol], incomplete_jobs[tol], crossings_unjudged[tol]);
+        $display("FIGURE lost_crossings_t%0d %0d", tol, crossings_lost[tol]);
+        if (crossings_judged[tol] == 0)
+          fail($sformatf("no crossing judged at T %0d", tol));
+        if (crossings_lost[tol] != 0)
+          fail($sformatf("%0d of %0d crossings without a hit at T %0d", crossings_lost[tol], crossings_judged[tol], tol));
+      end
     end else if (test_name == "reset_core" || test_name == "reset_axi" || test_name == "reset_both") begin
       // resets from a random state, at both phases of axi_clk_en
       aw_early_percent = 30;
