@@ -785,9 +785,14 @@ Chain nets                  every net between two neighbouring tiles of a    top
                             the straight distance between its pin centres
 ==========================  ===============================================  ======
 
-Hold buffers are found by name. ``repair_timing -hold`` names every buffer
-that it inserts ``hold`` followed by a number, and later stages keep the name.
-A buffer inserted by hand must follow the same rule to be counted.
+Hold buffers are found by the names that the flow's hold steps give them,
+which later stages keep. ``repair_timing -hold`` names its buffers ``hold``
+followed by a number, in every stage and ECO of both levels. At the top, the
+port chains of the hold stage (``port_hold.tcl``) are named ``port_hold_``
+and the buffers of the hold mend (``hold_mend.tcl``) ``hold_mend_``, each
+followed by a number. The check's line gives the count of each kind. A hold
+buffer inserted by any other step, or by hand, must take one of these names
+to be counted.
 
 The routed length of a chain net is the sum of its wire segments between
 their end points, vias left out. On a placed database no chain net has wires,
@@ -800,11 +805,16 @@ are counted, but not held to the rule.
    make check-layout LEVEL=tile INPUT=build/ciu_tile/6_final.odb
    make check-layout LEVEL=top INPUT=build/ciu_top/6_final.odb
    make check-layout-fault LEVEL=top INPUT=build/ciu_top/6_final.odb
+   make check-layout-hold-fault LEVEL=top INPUT=build/ciu_top/6_final.odb
 
 Without ``INPUT`` the level's ``6_final.odb`` is read. The fault run adds, in
 memory only, buffers named as hold repair names them to 12% of the cell area,
 and at the top a VSS strap on a reserved M7 track. It passes only when the
-check fails on exactly these.
+check fails on exactly these. The hold-name fault run adds HB4xp67 cells
+named as the port chains name them and BUFx2 cells named as the hold mend
+names them, 5% of the cell area each. Either kind alone stays under the
+limit and both together exceed it, so the run passes only when the check
+fails on the hold buffers and counts both kinds.
 
 Flat timing
 ~~~~~~~~~~~
@@ -878,6 +888,11 @@ Layout check, top         fails: no net routed, chain nets not routed.  68 s
                           to 5.18 um, 2,727 tracks reserved, nothing
                           on them
 Layout fault, both        caught                                        6 s, 65 s
+Hold-name fault, tile     caught on the floorplan database of the       4 s
+                          present flow: 5,333 port chain cells and
+                          7,466 mend buffers, 9.09% of the cell area.
+                          With ``hold`` names alone counted, the check
+                          read 0 hold buffers, and the run failed
 Flat timing, SS and FF    fails: with no clock tree, one clock net      10 min a
                           drives 23,931 pins, so slacks reach -12.9 ns  session,
                           and skew 2.6 ns (SS) and 537 ps (FF)          16 GB

@@ -9,7 +9,7 @@ DEVELOPMENT ?= 0
 FLAT_TIMING = TOP_NETLIST=$(TOP_FINAL).v TILE_NETLIST=$(TILE_FINAL).v REPORTS=$(CHECKS) \
     sta -no_splash -threads $(NUM_CORES) -exit scripts/flat_timing.tcl
 
-.PHONY: check-layout check-layout-fault check-layout-strip-fault flat-timing flat-timing-fault
+.PHONY: check-layout check-layout-fault check-layout-hold-fault check-layout-strip-fault flat-timing flat-timing-fault
 
 check-layout:
 	@mkdir -p $(CHECKS)
@@ -28,6 +28,18 @@ check-layout-fault:
 	    grep -q 'FAIL  every routed chain net within 2 um' $(CHECKS)/layout_$(LEVEL)_fault.log || { echo "Layout fault: the long chain net was not caught"; exit 1; }; \
 	fi
 	@echo "Layout fault: caught"
+
+# The copy with cells named as port_hold.tcl and hold_mend.tcl name theirs,
+# 5% of the cell area each, must fail on the hold buffers, with both kinds
+# counted
+check-layout-hold-fault:
+	@mkdir -p $(CHECKS)
+	@if LEVEL=$(LEVEL) INPUT=$(LAYOUT_INPUT) FAULT=hold_names $(OPENROAD) scripts/check_layout.tcl 2>&1 | tee $(CHECKS)/layout_$(LEVEL)_hold_fault.log; then \
+	    echo "Hold fault: the check passed a damaged database"; exit 1; \
+	fi
+	@grep -q 'FAIL .* hold buffers take' $(CHECKS)/layout_$(LEVEL)_hold_fault.log || { echo "Hold fault: the port chain and mend cells were not caught"; exit 1; }
+	@grep -q 'FAIL .* hold buffers take .*, [1-9][0-9]* in port chains, [1-9][0-9]* from the mend' $(CHECKS)/layout_$(LEVEL)_hold_fault.log || { echo "Hold fault: the port chain and mend cells were not both counted"; exit 1; }
+	@echo "Hold fault: caught"
 
 # The top's copy with the array's blockage raised 20 um must fail on the
 # strip's utilization, as a strip drawn too tall for its cells would

@@ -70,6 +70,23 @@ if {$fault} {
     }
 }
 
+# Damage the copy for the hold-name fault: cells named as port_hold.tcl and
+# hold_mend.tcl name theirs, each kind to 5% of the cell area, under the
+# limit alone and over it together, so that the check fails only where it
+# counts both kinds.
+if {[info exists ::env(FAULT)] && $::env(FAULT) eq "hold_names"} {
+    set area [dict get [cell_census] area]
+    foreach {prefix master_name} {port_hold_ HB4xp67_ASAP7_75t_R hold_mend_ BUFx2_ASAP7_75t_L} {
+        set master [[ord::get_db] findMaster $master_name]
+        set master_area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+        set count [expr {int(ceil(0.05 * $area / $master_area))}]
+        for {set index 0} {$index < $count} {incr index} {
+            odb::dbInst_create $block $master $prefix[expr {900000 + $index}]
+        }
+        puts "Fault: added $count $master_name named $prefix<n>"
+    }
+}
+
 # Iterate over the routed shapes of a net's wire as {kind layer x0 y0 x1 y1 length},
 # vias once for each of their layers
 set wire_iterator [odb::dbWirePathItr]
@@ -219,18 +236,27 @@ puts "Cells"
 set slvt_pct [expr {100.0 * [dict get $census slvt] / $cells}]
 verdict [expr {$slvt_pct <= 28.0}] [format "SLVT is %.1f%% of %d cells (at most 28%%)" $slvt_pct $cells]
 
-# Hold buffers. repair_timing -hold names each buffer that it inserts
-# hold<n> (hold1, hold2, ...), so the name finds them after any later stage.
+# Hold buffers, found by the names that the flow's hold steps give them
+# and that later stages keep: repair_timing -hold names its buffers
+# hold<n> (in every stage and ECO of both levels), port_hold.tcl its port
+# chains' cells port_hold_<n> and hold_mend.tcl its buffers hold_mend_<n>.
+set hold_kinds {repair {hold[0-9]+} port {port_hold_[0-9]+} mend {hold_mend_[0-9]+}}
+set hold_counts [dict create repair 0 port 0 mend 0]
 set hold_area 0.0
-set hold_count 0
 foreach inst [$block getInsts] {
-    if {![regexp {(^|/)hold[0-9]+$} [$inst getName]]} continue
-    set master [$inst getMaster]
-    set hold_area [expr {$hold_area + [um [$master getWidth]] * [um [$master getHeight]]}]
-    incr hold_count
+    set name [$inst getName]
+    foreach {kind pattern} $hold_kinds {
+        if {![regexp "(^|/)$pattern\$" $name]} continue
+        set master [$inst getMaster]
+        set hold_area [expr {$hold_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+        dict incr hold_counts $kind
+        break
+    }
 }
+set hold_count [tcl::mathop::+ {*}[dict values $hold_counts]]
 set hold_pct [expr {100.0 * $hold_area / $cell_area}]
-verdict [expr {$hold_pct < 8.0}] [format "%d hold buffers take %.1f um2, %.2f%% of the cell area (under 8%%)" $hold_count $hold_area $hold_pct]
+verdict [expr {$hold_pct < 8.0}] [format "%d hold buffers take %.1f um2, %.2f%% of the cell area (under 8%%): %d from repair_timing, %d in port chains, %d from the mend" \
+    $hold_count $hold_area $hold_pct [dict get $hold_counts repair] [dict get $hold_counts port] [dict get $hold_counts mend]]
 
 # Pin edges
 puts "Pins and macros"
