@@ -2,9 +2,6 @@
 
 create_clock -name clk -period 5000 [get_ports clk]
 
-# Hold scan shift on
-set_case_analysis 1 [get_ports scan_en_in]
-
 set chain_delay 1500
 set control_delay 1500
 source constraints/ciu_tile.common.sdc

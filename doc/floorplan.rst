@@ -158,8 +158,13 @@ Setup and hold are repaired with the SS and FF libraries loaded together,
 after the tree and again on the global routes. Hold is repaired to a margin
 of 6 ps (``tile_hold_margin``), because hold inside a tile reads 4 to 6 ps
 worse when the top is timed flat. A second hold repair runs with the case
-analysis on ``scan_en_in`` removed, so that the enable's fan-out is
-repaired too. The chains' SI pins are timed in both passes.
+analysis on ``scan_en_in`` removed, as the shift mode times the enable, so
+that the enable's fan-out and its path to ``scan_en_out`` are repaired too.
+The chains' SI pins are timed in both passes. With the enable free, the flow
+times its setup over three cycles of ``clk`` (``release_scan_enable`` in
+``flow/scripts/libraries.tcl``), which is less than the shift mode's 3.5 ns
+and 2 ns across the tile. The functional budget would allow it 40% of a
+cycle, which no mode asks of it, and would keep the repair off its paths.
 
 At the top, hold is repaired in a stage of its own after the global route
 stage (``top-hold``). The port budgets launch each input at the clock of
@@ -174,9 +179,16 @@ along the way from the pin to the loads. Chains of BUFx2 alone, set at the
 loads' centroid, took 2,454 cells and stacked 1,116 of them behind the south
 pin band, where run top-15's detailed route kept 6,480 markers; the mixed
 chains take 846 cells, 345 of them in that square (run top-16). A second
-session repairs every other endpoint, and then ``hold_mend.tcl`` puts a
-buffer ahead of the first pin on each remaining hold path, walking back
-from the endpoint, that has setup room for it. ``hit_out_ready`` has 2.7 ps
+session repairs every other endpoint, with ``scan_en`` free and its setup
+timed over three cycles, as in the tile. The enable drives a port buffer
+and a repair tree to every strip SE pin and clock gate and to the four row-0
+tiles, so a hold miss on it is shared by the whole fan-out. The repair then
+puts most of its delay on the first driver of the path, the port, ahead of
+the port buffer, where a few buffers delay every load at once. ``hold_mend.tcl``
+then puts a buffer ahead of the first pin on each remaining hold path,
+walking back from the endpoint, that has setup room for it. The mend runs
+with the enable held at 0, because on the enable's fan-out its first such
+pin is the SE pin of each flip-flop. ``hit_out_ready`` has 2.7 ps
 of setup slack at the port, so its hold delay goes on its branches: the
 mend took its endpoints from -19.2 to -6.6 ps at FF on the global routes,
 and ``hit_return/last_q[1]`` and ``held_q[1]`` are left with no pin that
@@ -502,8 +514,14 @@ aclk     shift   5000 ps      generated on ``aclk_gate/gate/GCLK``,
 =======  ======  ===========  ==========================================
 
 The scan enable (``scan_en`` at the top, ``scan_en_in`` in the tile) is held at
-0 in ``func`` and at 1 in ``shift`` by case analysis. These are the only
-exceptions. Every path between ``clk`` and ``aclk`` is timed.
+0 in ``func`` by case analysis, the only exception. In ``shift`` it is free
+and timed like the other inputs, from its port to every SE pin and clock
+gate test enable, and at the top up each column through the tiles'
+``scan_en_in`` to ``scan_en_out``. The tile's Liberty views are written with
+``scan_en_in`` free, so that the top sees those paths inside the tiles. With
+the gate's SE free, the timer passes ``clk`` through ``aclk_gate``, so
+``aclk`` keeps the latency of ``clk`` up to the gate in both modes. Every
+path between ``clk`` and ``aclk`` is timed.
 
 Uncertainty is 27 ps for setup and 8 ps for hold. Cells and nets carry a 5%
 derate, early and late, and the SRAMs, whose Liberty is typical only, carry

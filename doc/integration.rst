@@ -174,6 +174,14 @@ Ports                              Clock       Time outside the block
 Every port, scan shift mode        ``clk``     1.5 ns
 =================================  ==========  ===========================
 
+In the scan shift mode ``scan_en`` is timed like the other inputs, against
+the 5 ns shift clock, from the pin to every SE pin and clock gate test enable
+of the strip and, through each tile's ``scan_en_in`` to ``scan_en_out``, up
+all four tiles of each column. Your tester must therefore change it no
+earlier than the mean arrival of ``clk`` (minimum delay 0) and no later than
+1.5 ns after it, both where it rises before shifting and where it falls
+before capture. In the functional mode the constraints hold it low.
+
 Resets
 ------
 

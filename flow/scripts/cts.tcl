@@ -384,8 +384,9 @@ repair_timing -hold -hold_margin $tile_hold_margin -verbose
 detailed_placement
 
 # Repair hold on the shift paths and on scan_en_in. With the enable free,
-# the chains and the enable's fan-out are timed in the same session.
-unset_case_analysis [get_ports scan_en_in]
+# as the shift mode times it, the chains and the enable's fan-out are timed
+# in the same session (release_scan_enable).
+release_scan_enable scan_en_in
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $tile_hold_margin -verbose
 set_case_analysis 0 [get_ports scan_en_in]

@@ -84,12 +84,16 @@ repair_design
 if {$eco_corner ne "fast"} {
     repair_timing -setup -repair_tns 100 -setup_margin $eco_setup_margin
 }
-# Hold is repaired with the scan enable held at 0, as sign-off holds it in
-# both modes: the enable's own pins are not timed there. Repairing them
-# with the enable free buffered the enable's tree, whose nets are among the
-# largest in the tile (run tile-8's ECO)
+# Hold is repaired with the scan enable free, as the shift mode times it
+# (release_scan_enable). The buffers that this puts on the enable's tree,
+# whose nets are among the largest in the tile, route again with every
+# other net (eco_reroute all): the changed-net route of run tile-8's ECO
+# diverged on that tree.
 if {$eco_corner ne "slow"} {
+    set enable [expr {$level eq "top" ? "scan_en" : "scan_en_in"}]
+    release_scan_enable $enable
     repair_timing -hold -hold_margin [set ${level}_hold_margin]
+    set_case_analysis 0 [get_ports $enable]
 }
 # Legalize the new and resized cells alone: every other placed cell is
 # locked, so that its wires stay. Unlocked, the legalizer moved neighbours

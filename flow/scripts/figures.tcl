@@ -73,3 +73,13 @@ proc clock_arrival_spread {pins} {
         expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}
     }]
 }
+
+# Worst hold slack from the scan enable, freed as the shift mode frees it,
+# in ps; the enable is held at 0 again afterwards
+proc scan_enable_hold_slack {port} {
+    release_scan_enable $port
+    set paths [find_timing_paths -from [get_ports $port] -path_delay min -group_path_count 1]
+    set slack [expr {[llength $paths] ? [format %.1f [get_property [lindex $paths 0] slack]] : "none"}]
+    set_case_analysis 0 [get_ports $port]
+    return $slack
+}

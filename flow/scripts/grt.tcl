@@ -47,7 +47,7 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS)/6_grt_cong
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100 -max_iterations 300 -verbose
 repair_timing -hold -hold_margin $tile_hold_margin -verbose
-unset_case_analysis [get_ports scan_en_in]
+release_scan_enable scan_en_in
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $tile_hold_margin -verbose
 set_case_analysis 0 [get_ports scan_en_in]

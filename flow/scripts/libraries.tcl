@@ -118,6 +118,21 @@ proc exclude_mixed_corner_crossings {} {
     set_false_path -from [get_clocks aclk] -to [get_clocks clk]
 }
 
+# Free the scan enable for hold repair, as the shift mode times it, and
+# time its setup over three cycles of clk, counted at the launch so that aclk
+# registers get three clk cycles too. With the functional budgets the enable
+# would have half a cycle at the top and 40% of one in the tile, which its
+# path up a column of four tiles can miss and which no mode asks of it.
+# Three cycles leave 2,222 ps after the top's 444 ps outside (tile: 2,133 ps
+# to its registers and 1,600 ps from scan_en_in to scan_en_out), less than
+# the shift mode's 3,500 ps (2,000 ps across the tile), so shift setup stays
+# met wherever a repair keeps this setup. Hold stays on the launching edge.
+proc release_scan_enable {port} {
+    unset_case_analysis [get_ports $port]
+    set_multicycle_path -setup -start 3 -from [get_ports $port]
+    set_multicycle_path -hold -start 2 -from [get_ports $port]
+}
+
 # Read one corner alone, as sign-off times each, with the top's SRAM and
 # tile views at the top
 proc read_one_corner_libraries {level role} {

@@ -51,20 +51,27 @@ if {$step eq "ports"} {
     error "Hold: HOLD_STEP is $step, not ports or repair"
 }
 
-# Every other endpoint, with the scan enable held at 0 as sign-off holds
-# it. Setup is kept: hit_out_ready, for one, has no setup slack for its
-# hold delay (port_hold.tcl prints such ports). Capped, so that a repair
-# that stands still ends: in run top-16 it stood at -19.2 ps from its tenth
-# iteration on. hold_mend.tcl then delays the branches that the repair
-# leaves.
+# Every other endpoint, with the scan enable free as the shift mode times
+# it (release_scan_enable). A hold miss that the enable's whole fan-out
+# shares is repaired at the first driver of the path, the scan_en port,
+# so one short chain ahead of the port buffer delays every SE pin, clock
+# gate test enable and row-0 tile pin at once. Setup is kept: hit_out_ready,
+# for one, has no setup slack for its hold delay (port_hold.tcl prints such
+# ports). Capped, so that a repair that stands still ends: in run top-16 it
+# stood at -19.2 ps from its tenth iteration on. hold_mend.tcl then delays
+# the branches that the repair leaves.
 set start [clock seconds]
+release_scan_enable scan_en
 repair_timing -hold -hold_margin $top_hold_margin -max_iterations 400 -verbose
+set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS)/6_hold_congestion.rpt
 puts "Hold: repair took [expr {[clock seconds] - $start}] s"
 
-# What the repair leaves, on the branches that have setup room
+# What the repair leaves, on the branches that have setup room. The scan
+# enable is held again, because the mend puts its buffer on the branch
+# nearest the endpoint, which on the enable's fan-out is one for each SE pin.
 set start [clock seconds]
 source flow/scripts/hold_mend.tcl
 hold_mend $top_hold_margin
@@ -77,6 +84,7 @@ write_db $::env(OUTPUT)
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+puts "Hold: from the scan enable, freed, [scan_enable_hold_slack scan_en] ps"
 report_checks -path_delay max -fields {fanout cap slew} -digits 1 -group_path_count 5 > $::env(REPORTS)/6_hold_setup.rpt
 report_checks -path_delay min -digits 1 -group_path_count 5 > $::env(REPORTS)/6_hold_hold.rpt
 report_clock_skew -setup -digits 1 > $::env(REPORTS)/6_hold_skew.rpt

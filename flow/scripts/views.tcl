@@ -42,7 +42,13 @@ puts $file $latency
 close $file
 puts "Views: mean register clock arrival $latency ps at $corner"
 
-# Write the Liberty view
+# Write the Liberty view. The tile's is written with scan_en_in free, so
+# that it holds the enable's setup and hold at the SE pins and clock gates
+# and its path to scan_en_out, which the top times in its shift mode. The
+# top's functional mode holds scan_en at 0, which turns those arcs off.
+if {$design eq "ciu_tile"} {
+    unset_case_analysis [get_ports scan_en_in]
+}
 write_timing_model -library_name ${design}_$role -cell_name $design $::env(VIEWS)/${design}_$role.lib
 puts "Views: wrote ${design}_$role.lib at $corner"
 
