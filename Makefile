@@ -43,7 +43,8 @@ endef
 help:
 	@echo "Tile:  make tile-synth tile-floorplan tile-pdn tile-place tile-cts tile-grt tile-ports tile-route tile-eco-grt tile-eco tile-eco-vt tile-final tile-gds tile-views"
 	@echo "       make tile-route-estimate tile-picture tile-picture-routed tile-views-early"
-	@echo "Top:   make top-synth top-floorplan top-pdn top-place top-cts top-ports top-grt top-hold top-route top-final top-gds top-views"
+	@echo "Top:   make top-synth top-floorplan top-pdn top-place top-cts top-ports top-grt top-hold top-cross top-route top-final top-gds top-views"
+	@echo "       make top-eco-fast top-eco (TOP_FINAL_FROM=eco)"
 	@echo "       make top-power-sources top-route-estimate top-picture"
 	@echo "CI:    make ci-flow check-floorplan"
 
@@ -206,7 +207,8 @@ TILE_VIEWS := $(TILE_VIEWS_DIR)/ciu_tile.lef $(TILE_VIEWS_DIR)/ciu_tile_slow.lib
 PLATFORM_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 TOP_EXTRA_LIBS := $(PLATFORM_LIB)/fakeram7_64x256.lib $(PLATFORM_LIB)/fakeram_256x64.lib $(TILE_VIEWS_DIR)/ciu_tile_slow.lib
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-ports top-grt top-hold top-route top-final top-gds top-power-sources
+.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-ports top-grt top-hold top-cross top-route top-eco-fast top-eco
+.PHONY: top-final top-gds top-power-sources
 .PHONY: top-route-estimate top-picture
 
 # The netlist alone, without ORFS's database step, so that the top's
@@ -247,10 +249,19 @@ SRAM_LIBS := $(PLATFORM_LIB)/fakeram7_64x256.lib $(PLATFORM_LIB)/fakeram_256x64.
 TOP_LIBS_ENV := SRAM_LIBS='$(SRAM_LIBS)' TILE_VIEWS=$(TILE_VIEWS_DIR)
 SRAM_LEFS := $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
 
+# The two-corner stages leave out the paths between clk and aclk
+# (exclude_mixed_corner_crossings in libraries.tcl). Each stage from the
+# tree on therefore times its database again with one corner loaded at a
+# time, and appends those figures to its log ($(1) stage, $(2) parasitics).
+TOP_CORNER_ENV := SDC=constraints/ciu_top.func.sdc REPORTS=$(TOP)/reports $(TOP_LIBS_ENV)
+top_corner_figures = for role in slow fast; do ROLE=$$role STAGE=$(1) INPUT=$(TOP)/$(1).odb PARASITICS=$(2) $(TOP_CORNER_ENV) \
+    $(OPENROAD) flow/scripts/top_corner.tcl 2>&1 | tee -a $(TOP)/logs/$(1).log || exit 1; done
+
 top-cts: top-place $(TOP_TILE_DEP)
-	$(call run_stage,$(TOP)/5_cts.stamp,$(TOP)/4_place.odb flow/scripts/top_cts.tcl $(TOP_ROUTE_SCRIPTS) $(TOP_SDC) $(TILE_TIMING_VIEWS),\
+	$(call run_stage,$(TOP)/5_cts.stamp,$(TOP)/4_place.odb flow/scripts/top_cts.tcl flow/scripts/top_corner.tcl $(TOP_ROUTE_SCRIPTS) $(TOP_SDC) $(TILE_TIMING_VIEWS),\
 	    INPUT=$(TOP)/4_place.odb SDC=constraints/ciu_top.func.sdc OUTPUT=$(TOP)/5_cts.odb REPORTS=$(TOP)/reports $(TOP_LIBS_ENV) \
-	    $(OPENROAD) flow/scripts/top_cts.tcl 2>&1 | tee $(TOP)/logs/5_cts.log)
+	    $(OPENROAD) flow/scripts/top_cts.tcl 2>&1 | tee $(TOP)/logs/5_cts.log && \
+	    $(call top_corner_figures,5_cts,placement))
 	$(call check_sdc_log,$(TOP)/logs/5_cts.log)
 
 # Buffers for the input ports under case analysis (see tile-ports)
@@ -260,34 +271,71 @@ top-ports: top-cts
 	    $(OPENROAD) flow/scripts/port_buffers.tcl 2>&1 | tee $(TOP)/logs/5_ports.log)
 
 top-grt: top-ports
-	$(call run_stage,$(TOP)/6_grt.stamp,$(TOP)/5_ports.odb flow/scripts/top_grt.tcl $(TOP_ROUTE_SCRIPTS) $(TOP_SDC) $(TILE_TIMING_VIEWS),\
+	$(call run_stage,$(TOP)/6_grt.stamp,$(TOP)/5_ports.odb flow/scripts/top_grt.tcl flow/scripts/top_corner.tcl $(TOP_ROUTE_SCRIPTS) $(TOP_SDC) $(TILE_TIMING_VIEWS),\
 	    INPUT=$(TOP)/5_ports.odb SDC=constraints/ciu_top.func.sdc OUTPUT=$(TOP)/6_grt.odb REPORTS=$(TOP)/reports $(TOP_LIBS_ENV) \
-	    $(OPENROAD) flow/scripts/top_grt.tcl 2>&1 | tee $(TOP)/logs/6_grt.log)
+	    $(OPENROAD) flow/scripts/top_grt.tcl 2>&1 | tee $(TOP)/logs/6_grt.log && \
+	    $(call top_corner_figures,6_grt,global_routing))
 	$(call check_sdc_log,$(TOP)/logs/6_grt.log)
 
 # Hold on the global routes: delay chains at the input ports, then every
 # other endpoint, from the database that the global route stage writes
 top-hold: top-grt
-	$(call run_stage,$(TOP)/6_hold.stamp,$(TOP)/6_grt.odb flow/scripts/top_hold.tcl flow/scripts/port_hold.tcl flow/scripts/hold_mend.tcl $(TOP_ROUTE_SCRIPTS) $(TOP_SDC) $(TILE_TIMING_VIEWS),\
+	$(call run_stage,$(TOP)/6_hold.stamp,$(TOP)/6_grt.odb flow/scripts/top_hold.tcl flow/scripts/port_hold.tcl flow/scripts/hold_mend.tcl flow/scripts/top_corner.tcl $(TOP_ROUTE_SCRIPTS) $(TOP_SDC) $(TILE_TIMING_VIEWS),\
 	    HOLD_STEP=ports INPUT=$(TOP)/6_grt.odb SDC=constraints/ciu_top.func.sdc OUTPUT=$(TOP)/6_hold_ports.odb REPORTS=$(TOP)/reports $(TOP_LIBS_ENV) \
 	    $(OPENROAD) flow/scripts/top_hold.tcl 2>&1 | tee $(TOP)/logs/6_hold_ports.log && \
 	    HOLD_STEP=repair INPUT=$(TOP)/6_hold_ports.odb SDC=constraints/ciu_top.func.sdc OUTPUT=$(TOP)/6_hold.odb REPORTS=$(TOP)/reports $(TOP_LIBS_ENV) \
-	    $(OPENROAD) flow/scripts/top_hold.tcl 2>&1 | tee $(TOP)/logs/6_hold.log)
+	    $(OPENROAD) flow/scripts/top_hold.tcl 2>&1 | tee $(TOP)/logs/6_hold.log && \
+	    $(call top_corner_figures,6_hold,global_routing))
 	$(call check_sdc_log,$(TOP)/logs/6_hold_ports.log)
 	$(call check_sdc_log,$(TOP)/logs/6_hold.log)
+
+# The paths between clk and aclk, repaired on the global routes with one
+# corner loaded at a time (top_corner.tcl): hold at FF, keeping a setup
+# margin for SS, then setup and hold at SS, keeping the FF hold buffers,
+# then FF timed again on the result
+top-cross: top-hold
+	$(call run_stage,$(TOP)/6_cross.stamp,$(TOP)/6_hold.odb flow/scripts/top_corner.tcl flow/scripts/hold_mend.tcl $(TOP_ROUTE_SCRIPTS) $(TOP_SDC) $(TILE_TIMING_VIEWS),\
+	    ROLE=fast REPAIR=hold STAGE=6_cross INPUT=$(TOP)/6_hold.odb OUTPUT=$(TOP)/6_cross_fast.odb $(TOP_CORNER_ENV) \
+	    $(OPENROAD) flow/scripts/top_corner.tcl 2>&1 | tee $(TOP)/logs/6_cross_fast.log && \
+	    ROLE=slow REPAIR=setup_hold STAGE=6_cross INPUT=$(TOP)/6_cross_fast.odb OUTPUT=$(TOP)/6_cross.odb $(TOP_CORNER_ENV) \
+	    $(OPENROAD) flow/scripts/top_corner.tcl 2>&1 | tee $(TOP)/logs/6_cross.log && \
+	    ROLE=fast STAGE=6_cross INPUT=$(TOP)/6_cross.odb $(TOP_CORNER_ENV) \
+	    $(OPENROAD) flow/scripts/top_corner.tcl 2>&1 | tee -a $(TOP)/logs/6_cross.log)
+	$(call check_sdc_log,$(TOP)/logs/6_cross_fast.log)
+	$(call check_sdc_log,$(TOP)/logs/6_cross.log)
 
 # The router sets its own thread count (top_route_threads). The route runs
 # in one call: a second call on a partial database redid pin access, which
 # left 1,054 markers at the pins and stopped on a pin without access
 # (DRT-1231, run tile-8).
-top-route: top-hold
-	$(call run_stage,$(TOP)/6_route.stamp,$(TOP)/6_hold.odb flow/scripts/top_route.tcl flow/scripts/route_common.tcl $(TOP_STAGE_SCRIPTS),\
-	    INPUT=$(TOP)/6_hold.odb OUTPUT=$(TOP)/6_route.odb REPORTS=$(TOP)/reports \
+top-route: top-cross
+	$(call run_stage,$(TOP)/6_route.stamp,$(TOP)/6_cross.odb flow/scripts/top_route.tcl flow/scripts/route_common.tcl $(TOP_STAGE_SCRIPTS),\
+	    INPUT=$(TOP)/6_cross.odb OUTPUT=$(TOP)/6_route.odb REPORTS=$(TOP)/reports \
 	    $(OPENROAD) flow/scripts/top_route.tcl 2>&1 | tee $(TOP)/logs/6_route.log)
 
-top-final: top-route
-	$(call run_stage,$(TOP)/6_final.stamp,$(TOP)/6_route.odb flow/scripts/final.tcl $(TOP_STAGE_SCRIPTS),\
-	    INPUT=$(TOP)/6_route.odb FINAL=$(TOP)/6_final \
+# One-corner ECOs on the routed top, for paths between clk and aclk that
+# still miss on the extracted wires: hold at FF, then setup and hold at
+# SS (eco.tcl with ECO_CORNER), each routed again in full on its guides
+top-eco-fast: top-route
+	$(call run_stage,$(TOP)/6_eco_fast.stamp,$(TOP)/6_route.odb flow/scripts/eco.tcl flow/scripts/eco_route.tcl $(TOP_ROUTE_SCRIPTS) $(TOP_SDC) $(TILE_TIMING_VIEWS),\
+	    mkdir -p $(TOP)/reports/6_eco_fast && \
+	    LEVEL=top ECO_CORNER=fast INPUT=$(TOP)/6_route.odb SDC=constraints/ciu_top.func.sdc OUTPUT=$(TOP)/6_eco_fast.odb \
+	    REPORTS=$(TOP)/reports/6_eco_fast $(TOP_LIBS_ENV) $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(TOP)/logs/6_eco_fast.log)
+	$(call check_sdc_log,$(TOP)/logs/6_eco_fast.log)
+
+top-eco: top-eco-fast
+	$(call run_stage,$(TOP)/6_eco.stamp,$(TOP)/6_eco_fast.odb flow/scripts/eco.tcl flow/scripts/eco_route.tcl $(TOP_ROUTE_SCRIPTS) $(TOP_SDC) $(TILE_TIMING_VIEWS),\
+	    mkdir -p $(TOP)/reports/6_eco && \
+	    LEVEL=top ECO_CORNER=slow INPUT=$(TOP)/6_eco_fast.odb SDC=constraints/ciu_top.func.sdc OUTPUT=$(TOP)/6_eco.odb \
+	    REPORTS=$(TOP)/reports/6_eco $(TOP_LIBS_ENV) $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(TOP)/logs/6_eco.log)
+	$(call check_sdc_log,$(TOP)/logs/6_eco.log)
+
+# The final stage takes the routed top, or with TOP_FINAL_FROM=eco the
+# one-corner ECOs' database
+TOP_FINAL_FROM ?= route
+top-final: top-$(TOP_FINAL_FROM)
+	$(call run_stage,$(TOP)/6_final.stamp,$(TOP)/6_$(TOP_FINAL_FROM).odb flow/scripts/final.tcl $(TOP_STAGE_SCRIPTS),\
+	    INPUT=$(TOP)/6_$(TOP_FINAL_FROM).odb FINAL=$(TOP)/6_final \
 	    $(OPENROAD) flow/scripts/final.tcl 2>&1 | tee $(TOP)/logs/6_final.log)
 
 # The SRAMs are black boxes in the GDS, as their kit gives no layout

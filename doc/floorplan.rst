@@ -155,16 +155,18 @@ top strip's register arrivals spread over 300 ps instead of 52 ps (run
 top-12's database).
 
 Setup and hold are repaired with the SS and FF libraries loaded together,
-after the tree and again on the global routes. Hold is repaired to a margin
-of 6 ps (``tile_hold_margin``), because hold inside a tile reads 4 to 6 ps
-worse when the top is timed flat. A second hold repair runs with the case
-analysis on ``scan_en_in`` removed, as the shift mode times the enable, so
-that the enable's fan-out and its path to ``scan_en_out`` are repaired too.
-The chains' SI pins are timed in both passes. With the enable free, the flow
-times its setup over three cycles of ``clk`` (``release_scan_enable`` in
-``flow/scripts/libraries.tcl``), which is less than the shift mode's 3.5 ns
-and 2 ns across the tile. The functional budget would allow it 40% of a
-cycle, which no mode asks of it, and would keep the repair off its paths.
+after the tree and again on the global routes (at the top, with the paths
+between ``clk`` and ``aclk`` left to the one-corner stage below). Hold is
+repaired to a margin of 6 ps (``tile_hold_margin``), because hold inside a
+tile reads 4 to 6 ps worse when the top is timed flat. A second hold repair
+runs with the case analysis on ``scan_en_in`` removed, as the shift mode times
+the enable, so that the enable's fan-out and its path to ``scan_en_out`` are
+repaired too. The chains' SI pins are timed in both passes. With the enable
+free, the flow times its setup over three cycles of ``clk``
+(``release_scan_enable`` in ``flow/scripts/libraries.tcl``), which is less
+than the shift mode's 3.5 ns and 2 ns across the tile. The functional budget
+would allow it 40% of a cycle, which no mode asks of it, and would keep the
+repair off its paths.
 
 At the top, hold is repaired in a stage of its own after the global route
 stage (``top-hold``). The port budgets launch each input at the clock of
@@ -193,6 +195,34 @@ of setup slack at the port, so its hold delay goes on its branches: the
 mend took its endpoints from -19.2 to -6.6 ps at FF on the global routes,
 and ``hit_return/last_q[1]`` and ``held_q[1]`` are left with no pin that
 has room (run top-16).
+
+With both corners loaded in one session, the timer gives the generated clock
+``aclk`` the latency up to its gate from whichever corner is the more
+pessimistic for each check, at both corners. Setup between ``clk`` and
+``aclk`` read -326.7 ps at global route where SS alone read -59.0 ps on
+placement estimates, and hold about 300 ps worse at FF. The top's two-corner
+stages therefore leave every path between the two clocks out, and the stage
+``top-cross`` repairs them on the global routes with one corner loaded at a
+time (``flow/scripts/top_corner.tcl``), as sign-off times them. It first
+repairs hold at FF, where a path keeps 400 ps of setup slack
+(``top_fast_hold_setup_margin``), because a path that just meets setup at SS
+has about that much free at FF. It then repairs setup at SS without removing
+buffers, so that the FF hold buffers stay, and hold at SS with the mend, and
+finally times FF again on the result. Without this stage the last routed top
+(run top-18) had its worst hold in both modes on such a path,
+``column0/dispatcher/work_data_q[46]`` to the SI pin of
+``registers/clear_limit``, at -75.1 ps at SS and -57.1 ps at FF, where the
+hold stage had reported +5.6 ps.
+
+Every top stage from the tree on times its database again with each corner
+alone and appends those figures to its log. They stand in
+``<stage>_slow.figures`` and ``<stage>_fast.figures`` beside the two-corner
+``<stage>.figures``: the worst setup and hold over every path and over the
+paths between ``clk`` and ``aclk``, and the worst hold from the scan enable
+with the enable free. Where the routed top still misses on those paths,
+``make top-eco-fast top-eco`` repairs them once more on the extracted wires
+in the same order, each ECO routing the top again in full, and
+``make top-final TOP_FINAL_FROM=eco`` takes its database.
 
 The routed tile goes through two ECO stages. ``tile-eco-grt`` and
 ``tile-eco`` repair on the extracted wires and route the tile again in full

@@ -67,6 +67,11 @@ set top_delay_buffer BUFx4_ASAP7_75t_L
 set top_max_delay_buffers 60
 set top_sram_lead 60.0
 set top_hold_margin 6
+# Setup slack that hold repair with FF alone keeps, for SS's sake
+# (top_corner.tcl, eco.tcl). The kit's cells take about half as long at FF
+# as at SS (BUFx2 13 against 25 ps, HB4xp67 50 against 112 ps), so a path
+# that just meets setup at SS still has some 400 ps of the period free at FF.
+set top_fast_hold_setup_margin 400
 
 # Top routing
 set top_layer_adjustments {M2 0.5 M3 0.3 M4 0.3 M5 0.3 M6 0.3 M7 0.3}

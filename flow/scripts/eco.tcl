@@ -4,8 +4,10 @@ source flow/settings.tcl
 source flow/scripts/libraries.tcl
 
 set level $::env(LEVEL)
-# ECO_CORNER=slow or fast loads that corner alone and repairs setup or hold
-# only, which times the top's clk-to-aclk crossings as sign-off does
+# ECO_CORNER=slow or fast loads that corner alone, which times the top's
+# paths between clk and aclk as sign-off does: fast repairs hold at FF with
+# a setup margin kept for SS (top_fast_hold_setup_margin), and slow then
+# repairs setup, keeping those hold buffers, and hold at SS
 set eco_corner [expr {[info exists ::env(ECO_CORNER)] ? $::env(ECO_CORNER) : "both"}]
 if {$eco_corner ne "both"} {
     read_one_corner_libraries $level $eco_corner
@@ -52,6 +54,10 @@ if {[info exists ::env(SPEF_SLOW)]} {
 }
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+if {$eco_corner ne "both"} {
+    source flow/scripts/figures.tcl
+    puts "ECO: between clk and aclk at $eco_corner, setup [crossing_slack max] ps, hold [crossing_slack min] ps"
+}
 
 # Note every cell's footprint and place, so that the nets of changed cells
 # can be rerouted. A cell's flavours (L, R, SL) share one footprint and
@@ -81,19 +87,25 @@ split_tie_fanout
 repair_design
 # Setup is repaired with a margin, since the changed nets route again and
 # slack moved by several ps between the global and the detailed route
-if {$eco_corner ne "fast"} {
+if {$eco_corner eq "both"} {
     repair_timing -setup -repair_tns 100 -setup_margin $eco_setup_margin
+} elseif {$eco_corner eq "slow"} {
+    repair_timing -setup -repair_tns 100 -setup_margin $eco_setup_margin -skip_buffer_removal
 }
 # Hold is repaired with the scan enable free, as the shift mode times it
 # (release_scan_enable). The buffers that this puts on the enable's tree,
 # whose nets are among the largest in the tile, route again with every
 # other net (eco_reroute all): the changed-net route of run tile-8's ECO
 # diverged on that tree.
-if {$eco_corner ne "slow"} {
-    set enable [expr {$level eq "top" ? "scan_en" : "scan_en_in"}]
-    release_scan_enable $enable
-    repair_timing -hold -hold_margin [set ${level}_hold_margin]
-    set_case_analysis 0 [get_ports $enable]
+set enable [expr {$level eq "top" ? "scan_en" : "scan_en_in"}]
+release_scan_enable $enable
+repair_timing -hold -hold_margin [set ${level}_hold_margin] \
+    -setup_margin [expr {$eco_corner eq "fast" ? $top_fast_hold_setup_margin : 0}]
+set_case_analysis 0 [get_ports $enable]
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+if {$eco_corner ne "both"} {
+    puts "ECO: between clk and aclk at $eco_corner after repair, setup [crossing_slack max] ps, hold [crossing_slack min] ps"
 }
 # Legalize the new and resized cells alone: every other placed cell is
 # locked, so that its wires stay. Unlocked, the legalizer moved neighbours

@@ -74,6 +74,21 @@ proc clock_arrival_spread {pins} {
     }]
 }
 
+# Worst slack of the paths between clk and aclk, both ways, in ps ("none"
+# where no path is timed). Only a session with one corner loaded times
+# them as sign-off does (exclude_mixed_corner_crossings).
+proc crossing_slack {type} {
+    set worst ""
+    foreach {from to} {clk aclk aclk clk} {
+        set paths [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $type -group_path_count 1]
+        foreach path $paths {
+            set slack [get_property $path slack]
+            if {$worst eq "" || $slack < $worst} { set worst $slack }
+        }
+    }
+    return [expr {$worst eq "" ? "none" : [format %.1f $worst]}]
+}
+
 # Worst hold slack from the scan enable, freed as the shift mode frees it,
 # in ps; the enable is held at 0 again afterwards
 proc scan_enable_hold_slack {port} {
@@ -82,4 +97,23 @@ proc scan_enable_hold_slack {port} {
     set slack [expr {[llength $paths] ? [format %.1f [get_property [lindex $paths 0] slack]] : "none"}]
     set_case_analysis 0 [get_ports $port]
     return $slack
+}
+
+# Write and print the figures of a top stage at the one corner loaded:
+# every path, the paths between clk and aclk, and the scan enable's hold
+proc write_corner_figures {stage role} {
+    set figures [list \
+        setup_wns_ps [format %.1f [sta::worst_slack -max]] \
+        setup_tns_ns [format %.2f [expr {[sta::total_negative_slack -max] / 1000.0}]] \
+        hold_wns_ps [format %.1f [sta::worst_slack -min]] \
+        hold_tns_ns [format %.2f [expr {[sta::total_negative_slack -min] / 1000.0}]] \
+        crossing_setup_wns_ps [crossing_slack max] \
+        crossing_hold_wns_ps [crossing_slack min] \
+        enable_hold_wns_ps [scan_enable_hold_slack scan_en]]
+    set file [open $::env(REPORTS)/${stage}_$role.figures w]
+    foreach {key value} $figures {
+        puts $file "$key $value"
+        puts "Figures: $stage $role $key $value"
+    }
+    close $file
 }

@@ -1,4 +1,5 @@
-# Hold mend after repair_timing -hold, sourced by top_hold.tcl
+# Hold mend after repair_timing -hold, sourced by top_hold.tcl and, at SS
+# alone, by top_corner.tcl
 #
 # In run top-15 the hold repair stood at -19.3 ps on
 # hit_return/hit_out_valid D for 390 of its 400 iterations, and left the
@@ -11,8 +12,8 @@
 #
 # For each endpoint still under the hold margin, this walks its worst hold
 # path back from the endpoint and puts one buffer ahead of the first input
-# pin whose worst setup slack, over every path through it and both
-# corners, leaves room for the buffer's late delay at SS. A round mends
+# pin whose worst setup slack, over every path through it and every loaded
+# corner, leaves room for the buffer's late delay at SS. A round mends
 # each such pin once, and the rounds repeat until no endpoint is under the
 # margin or no path has a pin with room. Endpoints left are printed.
 
@@ -65,9 +66,21 @@ proc hold_mend_buffer {pin index} {
     $iterm connect $feed
 }
 
+# The first free buffer number, after the buffers of an earlier mend
+proc hold_mend_first_index {} {
+    set first 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp {^hold_mend_([0-9]+)$} [$inst getName] -> number]} {
+            set first [expr {max($first, $number + 1)}]
+        }
+    }
+    return $first
+}
+
 proc hold_mend {margin} {
     global hold_mend_cell hold_mend_setup_room hold_mend_rounds
-    set index 0
+    set first [hold_mend_first_index]
+    set index $first
     for {set round 0} {$round < $hold_mend_rounds} {incr round} {
         estimate_parasitics -global_routing
         set ends [find_timing_paths -path_delay min -slack_max $margin -group_path_count 200 -endpoint_path_count 1]
@@ -105,6 +118,6 @@ proc hold_mend {margin} {
         detailed_placement
         global_route -end_incremental
     }
-    puts "Hold mend: $index buffers"
-    return $index
+    puts "Hold mend: [expr {$index - $first}] buffers"
+    return [expr {$index - $first}]
 }

@@ -104,12 +104,15 @@ proc read_top_corner_libraries {} {
 }
 
 # With both corners loaded in one session, the generated clock aclk takes
-# one corner's latency up to its gate at the other corner too, so setup
-# between clk and aclk read -326.7 ps at global route where SS alone read
-# -59.0 ps on placement estimates, and hold some 300 ps worse at FF. The
-# flow's two-corner repair leaves those crossings out (a flow-only
-# exception: the sign-off constraints keep them), and they are repaired in a
-# session with one corner alone (eco.tcl, ECO_CORNER=slow or fast).
+# its latency up to the gate from whichever corner is the more pessimistic
+# for the check, at both corners, so setup between clk and aclk read
+# -326.7 ps at global route where SS alone read -59.0 ps on placement
+# estimates, and hold some 300 ps worse at FF. The flow's two-corner
+# sessions leave those crossings out (a flow-only exception: the sign-off
+# constraints keep them). The stage top-cross repairs them with one corner
+# loaded at a time (top_corner.tcl), as do the routed top's ECO stages
+# (eco.tcl with ECO_CORNER), and every top stage from the clock tree on
+# reports them with each corner alone.
 proc exclude_mixed_corner_crossings {} {
     if {[llength [get_clocks -quiet aclk]] == 0} {
         error "Flow: no clock aclk to leave out of two-corner repair"
