@@ -73,6 +73,10 @@ def review_records():
         (-32768, 32767, 32767, -32768), (4095, 0, 4095, 0))
     add("extreme_tube", (-32768, -32768, 32767, 32767), (0, 0, 0, 0),
         (32767, 0, 0, -32768), (4095, 4095, 4095, 4095))
+
+    # a curve that winds past the ray, whose splits at T = 0 reach level 7
+    add("winding_overflow", (3267, -8265, 11634, -3296), (299, 1727, 1790, -2260),
+        (-500, 200, 900, 1600), (497, 1117, 2978, 113))
     return jobs
 
 

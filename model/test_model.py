@@ -8,6 +8,7 @@ from fractions import Fraction
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
+from gen_cases import review_records  # noqa: E402
 from ciu_model import (  # noqa: E402
     BERNSTEIN_WEIGHTS, KIND_DROP, KIND_HIT, KIND_SPLIT, ONE, RECORD_END, RECORD_HIT, RECORD_MISS,
     Record, clip_step, distance_coefficients, hull_clip, normal_shift, power_basis, rne, run_job,
@@ -87,6 +88,15 @@ flat = Record([3072] * 4, [0] * 4, [0] * 4, [3072] * 4, 0, 4)
 result = run_job(flat.bits(), 10, 256)
 expect("flat hits at t = 0 in one step", ([(fields(r)["kind"], fields(r)["t"]) for r in result.records], result.steps),
        ([(RECORD_HIT, 0), (RECORD_END, 0)], 1))
+
+# Check a split from level 7: the upper half is dropped and the job is flagged
+winding = dict(review_records())["winding_overflow"]
+result = run_job(winding.bits(), 0, 1023)
+closing = fields(result.records[-1])
+expect("winding segment overflows within 64 steps", (result.overflow, result.limited, result.steps <= 64),
+       (True, False, True))
+expect("winding segment never passes eight levels", result.max_depth, 8)
+expect("winding closing record", (closing["kind"], closing["last"], closing["incomplete"]), (RECORD_END, 1, 1))
 
 # Check the step limit at exactly the steps that a job takes
 steps = run_job(middle.bits(), 10, 1023).steps
