@@ -486,12 +486,24 @@ Hit return
   forms records from the four columns, taken round robin, into
   ``hit_out_data``. A hit waits in its job's stack word, and its job is not
   dispatched until it has left. Backpressure on ``hit_out_ready`` holds only
-  such jobs, never a chain. A record that is taken goes to the output
-  register, or to a skid register behind it while the port is stalled, and
-  the columns' records wait while the skid register is full. The round robin
-  therefore never depends on ``hit_out_ready``, which reaches only the two
-  registers' enables and valid bits. With the round robin on the port, its
-  port budget left no room for the port's hold delay (run top-16).
+  such jobs, never a chain. Each column picks its waiting jobs in turn and
+  reads their records into two holding registers that the hit return keeps
+  for it. A record that is taken goes to the output register, or to a skid
+  register behind it while the port is stalled, and the holding registers
+  wait while the skid register is full. The round robin therefore never
+  depends on ``hit_out_ready``, which reaches only the two registers' enables
+  and valid bits. With the round robin on the port, its port budget left no
+  room for the port's hold delay (run top-16).
+
+  A column can have up to five records in flight: one picked, two read, and
+  one each in the skid and output registers. Each record carries its column,
+  its slot and the slot's next state. The slot stays taken, and its job is
+  not dispatched, until the cycle after the record leaves. The slot then
+  becomes free after a closing record, waits for its closing record when the
+  hit left the stack empty, and is otherwise ready again. A holding register
+  returns to its column one cycle after its record is taken, so a column
+  reads at most one record every two cycles. With records waiting in every
+  column and ``hit_out_ready`` high, ``hit_out`` carries one record a cycle.
 
 Registers
   the AXI4-Lite slave on ``aclk`` holds the control and settings registers.

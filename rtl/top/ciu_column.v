@@ -21,7 +21,12 @@ module ciu_column (
     // hit return
     output wire         record_valid,
     output wire [71:0]  record_data,
+    output wire [5:0]   record_slot,
+    output wire [1:0]   record_state,
+    input  wire         record_taken,
     input  wire         record_release,
+    input  wire [5:0]   release_slot,
+    input  wire [1:0]   release_state,
 
     // status
     output wire         step_event,
@@ -59,14 +64,12 @@ module ciu_column (
     wire [9:0]   update_steps;
     wire         update_incomplete;
     wire         update_hit_found;
+    wire         record_pick;
     wire [63:0]  record_select;
     wire [2:0]   record_level;
     wire         record_incomplete;
     wire         record_hit_found;
     wire         record_closing;
-    wire         release_valid;
-    wire [5:0]   release_slot;
-    wire [1:0]   release_state;
     wire [63:0]  free_slots;
     wire [63:0]  ready_slots;
     wire [63:0]  waiting_slots;
@@ -112,12 +115,13 @@ module ciu_column (
         .update_steps     (update_steps),
         .update_incomplete(update_incomplete),
         .update_hit_found (update_hit_found),
+        .record_pick      (record_pick),
         .record_select    (record_select),
         .record_level     (record_level),
         .record_incomplete(record_incomplete),
         .record_hit_found (record_hit_found),
         .record_closing   (record_closing),
-        .release_valid    (release_valid),
+        .release_valid    (record_release),
         .release_slot     (release_slot),
         .release_state    (release_state),
         .free_slots       (free_slots),
@@ -145,14 +149,12 @@ module ciu_column (
         .waiting_slots    (waiting_slots),
         .alloc_valid      (alloc_valid),
         .alloc_slot       (alloc_slot),
+        .record_pick      (record_pick),
         .record_select    (record_select),
         .record_level     (record_level),
         .record_incomplete(record_incomplete),
         .record_hit_found (record_hit_found),
         .record_closing   (record_closing),
-        .release_valid    (release_valid),
-        .release_slot     (release_slot),
-        .release_state    (release_state),
         .alloc_request    (alloc_request),
         .free_count       (free_count),
         .pop_valid        (pop_valid),
@@ -161,7 +163,11 @@ module ciu_column (
         .pop_issue        (pop_issue),
         .record_valid     (record_valid),
         .record_data      (record_data),
+        .record_slot      (record_slot),
+        .record_state     (record_state),
+        .record_taken     (record_taken),
         .record_release   (record_release),
+        .release_state    (release_state),
         .overflow_event   (overflow_event),
         .limit_event      (limit_event),
         .busy             (busy),

@@ -24,14 +24,12 @@ module ciu_manager (
     input  wire [63:0]  waiting_slots,
     output wire         alloc_valid,
     output reg  [5:0]   alloc_slot,
+    output wire         record_pick,
     output wire [63:0]  record_select,
     input  wire [2:0]   record_level,
     input  wire         record_incomplete,
     input  wire         record_hit_found,
     input  wire         record_closing,
-    output wire         release_valid,
-    output wire [5:0]   release_slot,
-    output wire [1:0]   release_state,
 
     // admission
     input  wire         alloc_request,
@@ -46,7 +44,11 @@ module ciu_manager (
     // hit return
     output wire         record_valid,
     output wire [71:0]  record_data,
+    output wire [5:0]   record_slot,
+    output wire [1:0]   record_state,
+    input  wire         record_taken,
     input  wire         record_release,
+    input  wire [1:0]   release_state,
 
     // status
     output reg          overflow_event,
@@ -79,11 +81,6 @@ module ciu_manager (
     localparam [1:0] KIND_CONTINUE = 2'd1;
     localparam [1:0] KIND_SPLIT    = 2'd2;
     localparam [1:0] KIND_HIT      = 2'd3;
-
-    localparam [1:0] RETURN_IDLE  = 2'd0;
-    localparam [1:0] RETURN_ISSUE = 2'd1;
-    localparam [1:0] RETURN_FETCH = 2'd2;
-    localparam [1:0] RETURN_WAIT  = 2'd3;
 
     // level 0 of a new job holds [0, 1.0]
     localparam [63:0] FIRST_INTERVAL = {14'd0, 25'h1000000, 25'd0};
@@ -260,14 +257,14 @@ module ciu_manager (
 
     assign alloc_valid = alloc_request && !even_write_q;
 
-    // hit return engine
-    reg  [1:0] return_state_q;
+    // hit return pick stage
+    reg        return_valid_q;
     reg  [5:0] return_slot_q;
     reg  [2:0] return_level_q;
     reg        return_closing_q;
     reg        return_incomplete_q;
     reg        return_hit_found_q;
-    wire       return_pick;
+    reg  [1:0] return_credit_q;
     wire       any_waiting;
     wire [5:0] waiting_index;
     wire       hit_issue;
@@ -278,16 +275,24 @@ module ciu_manager (
         .clk        (clk),
         .rst_n      (rst_n),
         .request    (waiting_slots),
-        .advance    (return_pick),
+        .advance    (record_pick),
         .any_request(any_waiting),
         .grant      (record_select),
         .grant_index(waiting_index)
     );
 
-    assign return_pick = (return_state_q == RETURN_IDLE) && any_waiting;
+    assign record_pick = any_waiting && (!return_valid_q || hit_issue);
 
     always @(posedge clk) begin
-        if (return_pick) begin
+        if (!rst_n) begin
+            return_valid_q <= 1'b0;
+        end else begin
+            return_valid_q <= record_pick || (return_valid_q && !hit_issue);
+        end
+    end
+
+    always @(posedge clk) begin
+        if (record_pick) begin
             return_slot_q <= waiting_index;
             return_level_q <= record_level;
             return_closing_q <= record_closing;
@@ -296,52 +301,60 @@ module ciu_manager (
         end
     end
 
+    // The hit return holds two records of the column, and SRAM data cannot
+    // wait, so a read is issued only while one of them is free. The hit
+    // return hands an entry back one cycle after it takes the record.
     always @(posedge clk) begin
         if (!rst_n) begin
-            return_state_q <= RETURN_IDLE;
+            return_credit_q <= 2'd2;
         end else begin
-            case (return_state_q)
-                RETURN_IDLE: begin
-                    if (any_waiting) begin
-                        return_state_q <= RETURN_ISSUE;
-                    end
-                end
-                RETURN_ISSUE: begin
-                    if (hit_issue) begin
-                        return_state_q <= RETURN_FETCH;
-                    end
-                end
-                RETURN_FETCH: begin
-                    return_state_q <= RETURN_WAIT;
-                end
-                default: begin
-                    if (record_release) begin
-                        return_state_q <= RETURN_IDLE;
-                    end
-                end
-            endcase
+            return_credit_q <= return_credit_q - {1'b0, hit_issue} + {1'b0, record_taken};
         end
     end
 
-    assign release_valid = (return_state_q == RETURN_WAIT) && record_release;
-    assign release_slot = return_slot_q;
-    assign release_state = return_closing_q ? TO_FREE : (return_level_q == 3'd0) ? TO_CLOSE : TO_READY;
+    // fetch stage, SRAM data arrives in this cycle
+    reg        fetch_valid_q;
+    reg  [5:0] fetch_slot_q;
+    reg  [1:0] fetch_state_q;
+    reg        fetch_odd_q;
+    reg        fetch_closing_q;
+    reg        fetch_incomplete_q;
+    reg  [1:0] fetch_kind_q;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            fetch_valid_q <= 1'b0;
+        end else begin
+            fetch_valid_q <= hit_issue;
+        end
+    end
+
+    // the slot's next state, applied when the record leaves hit_out
+    always @(posedge clk) begin
+        fetch_slot_q <= return_slot_q;
+        fetch_state_q <= return_closing_q ? TO_FREE : (return_level_q == 3'd0) ? TO_CLOSE : TO_READY;
+        fetch_odd_q <= return_level_q[0];
+        fetch_closing_q <= return_closing_q;
+        fetch_incomplete_q <= return_closing_q && return_incomplete_q;
+        fetch_kind_q <= !return_closing_q ? 2'd0 : return_hit_found_q ? 2'd2 : 2'd1;
+    end
 
     // form the hit-out record from the SRAM outputs
-    wire [63:0] return_word = return_level_q[0] ? odd_rd : even_rd;
-    wire [24:0] record_t = return_closing_q ? 25'd0 : return_word[24:0];
-    wire [26:0] record_depth = return_closing_q ? 27'd0 : return_word[51:25];
-    wire [1:0]  record_kind = !return_closing_q ? 2'd0 : return_hit_found_q ? 2'd2 : 2'd1;
+    wire [63:0] return_word = fetch_odd_q ? odd_rd : even_rd;
+    wire [24:0] record_t = fetch_closing_q ? 25'd0 : return_word[24:0];
+    wire [26:0] record_depth = fetch_closing_q ? 27'd0 : return_word[51:25];
 
-    assign record_valid = return_state_q == RETURN_FETCH;
-    assign record_data = {record_rd[247:240], record_depth, record_t, return_closing_q && return_incomplete_q, return_closing_q, record_kind, record_rd[255:248]};
+    assign record_valid = fetch_valid_q;
+    assign record_data = {record_rd[247:240], record_depth, record_t, fetch_incomplete_q, fetch_closing_q, fetch_kind_q, record_rd[255:248]};
+    assign record_slot = fetch_slot_q;
+    assign record_state = fetch_state_q;
 
     // free slot count
     always @(posedge clk) begin
         if (!rst_n) begin
             free_count <= 7'd64;
         end else begin
-            free_count <= free_count - {6'd0, alloc_valid} + {6'd0, release_valid && return_closing_q};
+            free_count <= free_count - {6'd0, alloc_valid} + {6'd0, record_release && (release_state == TO_FREE)};
         end
     end
 
@@ -359,7 +372,7 @@ module ciu_manager (
     assign pop_stack_busy = pop_level[0] ? odd_write_q : (even_write_q || alloc_valid);
     assign pop_issue = pop_valid && !alloc_valid && !pop_stack_busy;
     assign hit_stack_busy = return_level_q[0] ? odd_write_q : (even_write_q || alloc_valid);
-    assign hit_issue = (return_state_q == RETURN_ISSUE) && !alloc_valid && !pop_issue && (return_closing_q || !hit_stack_busy);
+    assign hit_issue = return_valid_q && (return_credit_q != 2'd0) && !alloc_valid && !pop_issue && (return_closing_q || !hit_stack_busy);
 
     wire even_pop = pop_issue && !pop_level[0];
     wire odd_pop = pop_issue && pop_level[0];

@@ -30,6 +30,7 @@ module ciu_slot_table (
     input  wire        update_hit_found,
 
     // hit return
+    input  wire        record_pick,
     input  wire [63:0] record_select,
     output reg  [2:0]  record_level,
     output reg         record_incomplete,
@@ -53,9 +54,11 @@ module ciu_slot_table (
     reg  [63:0]  flight_q;
     reg  [63:0]  wait_hit_q;
     reg  [63:0]  wait_close_q;
+    reg  [63:0]  returning_q;
     wire [63:0]  alloc_hits;
     wire [63:0]  pick_hits;
     wire [63:0]  update_hits;
+    wire [63:0]  record_hits;
     wire [63:0]  release_hits;
     wire [255:0] depth_all;
     wire [319:0] tolerance_all;
@@ -68,24 +71,28 @@ module ciu_slot_table (
     assign alloc_hits = {64{alloc_valid}} & (64'd1 << alloc_slot);
     assign pick_hits = {64{pick_valid}} & pick_select;
     assign update_hits = {64{update_valid}} & (64'd1 << update_slot);
+    assign record_hits = {64{record_pick}} & record_select;
     assign release_hits = {64{release_valid}} & (64'd1 << release_slot);
 
-    // slot states
+    // Move a slot from waiting to returning when the hit return picks its
+    // record, and on to its next state only when the record has left hit_out.
     always @(posedge clk) begin
         if (!rst_n) begin
             ready_q <= 64'd0;
             flight_q <= 64'd0;
             wait_hit_q <= 64'd0;
             wait_close_q <= 64'd0;
+            returning_q <= 64'd0;
         end else begin
             ready_q <= (ready_q & ~pick_hits) | alloc_hits | (update_hits & {64{update_state == TO_READY}}) | (release_hits & {64{release_state == TO_READY}});
             flight_q <= (flight_q & ~update_hits) | pick_hits;
-            wait_hit_q <= (wait_hit_q & ~release_hits) | (update_hits & {64{update_state == TO_HIT}});
-            wait_close_q <= (wait_close_q & ~release_hits) | (update_hits & {64{update_state == TO_CLOSE}}) | (release_hits & {64{release_state == TO_CLOSE}});
+            wait_hit_q <= (wait_hit_q & ~record_hits) | (update_hits & {64{update_state == TO_HIT}});
+            wait_close_q <= (wait_close_q & ~record_hits) | (update_hits & {64{update_state == TO_CLOSE}}) | (release_hits & {64{release_state == TO_CLOSE}});
+            returning_q <= (returning_q & ~release_hits) | record_hits;
         end
     end
 
-    assign free_slots = ~(ready_q | flight_q | wait_hit_q | wait_close_q);
+    assign free_slots = ~(ready_q | flight_q | wait_hit_q | wait_close_q | returning_q);
     assign ready_slots = ready_q;
     assign waiting_slots = wait_hit_q | wait_close_q;
 

@@ -65,7 +65,12 @@ module ciu_top (
     wire [9:0]   job_steps;
     wire [3:0]   record_valid;
     wire [287:0] record_data;
+    wire [23:0]  record_slot;
+    wire [7:0]   record_state;
+    wire [3:0]   record_taken;
     wire [3:0]   record_release;
+    wire [5:0]   release_slot;
+    wire [1:0]   release_state;
     wire         slot_freed;
     wire         hit_sent;
     wire         close_sent;
@@ -183,7 +188,12 @@ module ciu_top (
         .scan_en       (scan_en),
         .record_valid  (record_valid),
         .record_data   (record_data),
+        .record_slot   (record_slot),
+        .record_state  (record_state),
+        .record_taken  (record_taken),
         .record_release(record_release),
+        .release_slot  (release_slot),
+        .release_state (release_state),
         .slot_freed    (slot_freed),
         .hit_out_valid (hit_out_valid),
         .hit_out_ready (hit_out_ready),
@@ -231,7 +241,12 @@ module ciu_top (
         .free_count    (free_counts[6:0]),
         .record_valid  (record_valid[0]),
         .record_data   (record_data[71:0]),
+        .record_slot   (record_slot[5:0]),
+        .record_state  (record_state[1:0]),
+        .record_taken  (record_taken[0]),
         .record_release(record_release[0]),
+        .release_slot  (release_slot),
+        .release_state (release_state),
         .step_event    (step_events[0]),
         .overflow_event(overflow_events[0]),
         .limit_event   (limit_events[0]),
@@ -333,7 +348,12 @@ module ciu_top (
         .free_count    (free_counts[13:7]),
         .record_valid  (record_valid[1]),
         .record_data   (record_data[143:72]),
+        .record_slot   (record_slot[11:6]),
+        .record_state  (record_state[3:2]),
+        .record_taken  (record_taken[1]),
         .record_release(record_release[1]),
+        .release_slot  (release_slot),
+        .release_state (release_state),
         .step_event    (step_events[1]),
         .overflow_event(overflow_events[1]),
         .limit_event   (limit_events[1]),
@@ -435,7 +455,12 @@ module ciu_top (
         .free_count    (free_counts[20:14]),
         .record_valid  (record_valid[2]),
         .record_data   (record_data[215:144]),
+        .record_slot   (record_slot[17:12]),
+        .record_state  (record_state[5:4]),
+        .record_taken  (record_taken[2]),
         .record_release(record_release[2]),
+        .release_slot  (release_slot),
+        .release_state (release_state),
         .step_event    (step_events[2]),
         .overflow_event(overflow_events[2]),
         .limit_event   (limit_events[2]),
@@ -537,7 +562,12 @@ module ciu_top (
         .free_count    (free_counts[27:21]),
         .record_valid  (record_valid[3]),
         .record_data   (record_data[287:216]),
+        .record_slot   (record_slot[23:18]),
+        .record_state  (record_state[7:6]),
+        .record_taken  (record_taken[3]),
         .record_release(record_release[3]),
+        .release_slot  (release_slot),
+        .release_state (release_state),
         .step_event    (step_events[3]),
         .overflow_event(overflow_events[3]),
         .limit_event   (limit_events[3]),
