@@ -115,7 +115,9 @@ the slots filled at that rate, jobs must be offered whenever ``job_in_ready``
 is high and average about 2.7 steps or more, since 16 steps every 12 cycles at
 one job every second cycle is 8/3 steps a job. A job is not dispatched while
 its hit record waits for ``hit_out``, so ``hit_out`` must take records as fast
-as the jobs produce them.
+as the jobs produce them. While records wait in every column and
+``hit_out_ready`` is high, ``hit_out`` carries one record a cycle. A column
+alone delivers at most one record every two cycles.
 
 Registers
 ---------
