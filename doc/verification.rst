@@ -27,8 +27,9 @@ Set                  Jobs   Settings (T x step limit)     Use
 ===================  =====  ============================  ==================================
 ``bench_traffic``    384    {0, 4, 10, 24} x              random jobs of at most 40 steps,
                             {1, 3, 8, 256, 1023}          for traffic, resets and registers
-``bench_review``     21     {0, 4, 10, 24} x {1, 12, 64}  the design review's directed jobs
-                                                          and six rounding-tie jobs
+``bench_review``     28     {0, 4, 10, 24} x {1, 12, 64}  the design review's directed jobs,
+                                                          ten rounding-tie jobs and three
+                                                          jobs that overflow
 ``bench_workload``   384    {2} x {1, 48}                 jobs of 10 to 48 steps
 ``bench_sustained``  1,024  {10} x {256}                  512 random jobs, then 512 jobs
                                                           centred near the ray, for the
@@ -63,51 +64,141 @@ The tile bench reads ``tile_steps_work.hex`` and ``tile_steps_result.hex``
 from the model's own generator: 2,400 steps from job traces and random
 intervals at T of 0, 4, 10 and 24.
 
-Random steps almost never meet an exact rounding tie, so
-``tests/gen_bench_cases.py`` also writes ``tile_ties_work.hex`` and
-``tile_ties_result.hex``, 118 steps in which a tie decides the result. In the
-first 108, one scaled coefficient X_k = rne(q_k W_k, 24) of x, y or r lies
-exactly halfway between two integers, and rounding it to the other integer
-would change the step's result. There are six such steps for each coordinate,
-each k from 1 to 3 and each parity of the lower integer, so that ties are
-rounded both down and up. Because q_3 = p_3 at scale 2^7 for every interval,
-and q_1 and q_2 are p_1 and p_2 at scale 2^7 when A = 0, the generator builds
-the ties from the power of two in p_k. It picks W_k as an odd multiple of the
-matching power of two, then finds the width W that gives it.
+Random steps almost never meet the boundaries of the clip arithmetic
+(specification, Clip step arithmetic), where an error of one in a rounding or a
+comparison of the RTL would change a result. ``tests/gen_bench_cases.py``
+therefore searches for steps and jobs that meet them. It runs the model with
+hooks on its roundings, its shift, its error factor and its hull clip, so that
+it sees which boundaries each step meets, and it can move one step across one
+boundary, for example round one tie to the other integer or put c_k on the
+other side of e. A tile case is kept when moving its boundary changes the
+step's result, and a top case when it changes the job's records at one of the
+set's settings. A few boundaries cannot be moved, or are moved by no step that
+the searches find, and their cases only reach the boundary (see below). The
+hooks are used only in the searches, and every expected result comes from the
+model as it stands.
 
-In the last 10 steps, G_2 or G_4 is exactly +2^16 or -2^16, so the coefficient
-rounds to 0 and k/6 becomes a zero candidate. Most of them have no coefficient
-of the opposite sign, so the zero candidate alone sets the clip. Only G_2 and
-G_4 can tie, because the weights make G_0, G_1, G_3, G_5 and G_6 multiples of 3
-or 5. These steps were found once by a random search over small coordinates
-and intervals and are listed in the generator, which checks that each one
-still ties and that the tie still decides the result.
+The generator stops with an error when a search falls short of its count, and
+it checks each tile case again as it writes it, so a change to the generator or
+the model that loses a boundary fails at once. As it runs it prints, for each
+set and group of boundaries, the number of cases, how many of them the boundary
+decides, and how many different boundaries they reach. It takes about 20 s.
 
-The six rounding-tie jobs at the end of ``bench_review`` carry the same case
-to the top. For each coordinate and each parity, the generator draws random
-jobs whose p_3 in that coordinate is a multiple of 2^12, so that X_3 ties on
-about one interval in 32. It keeps the first job whose records at a step limit
-of 64, with T of 0, 4 or 10, change when those ties are rounded the other way.
-The changed records are found with the model, temporarily patched so that only
-that one rounding goes the other way. The patch is used only in the search, and
-every expected record comes from the model as it stands.
+The tile set ``tile_ties_work.hex`` and ``tile_ties_result.hex`` holds 200
+steps at exact ties of rne(), all on normalized coordinates. Each rounding,
+coordinate, k and parity of the lower integer has four steps, so that ties are
+rounded both down and up.
 
-Two further sets come from a random stream of their own, so that adding
-them leaves the earlier sets unchanged, and so do ``bench_crossings`` and
-``bench_sustained``. The hull unit classifies c_0 and c_6 from the sums
-G_k + 2^16 and G_k - 2^16 - 1, so a fault in either sum shows only when G_k
-lies within about 2^15 of the threshold. The tile set
-``tile_boundaries_work.hex`` and ``tile_boundaries_result.hex`` holds, for
-c_0 and c_6 and each of four 2^15-wide windows on either side of +2^16 and
--2^16, six steps whose G_k falls in the window and whose result changes when
-the coefficient is classified the other way. The generator finds each step by
-bisecting the moving end of the interval. The top set ``bench_boundaries``
-holds 56 jobs whose first step, on [0, 1], rounds an exact tie in one of the
-seven coefficients, four for each k and each parity of the lower integer. On
-[0, 1] every G_k is a multiple of 2^14, so such ties are common. A job is kept
-only if its records change at every setting of the set (T of 0, 4 and 10 at a
-step limit of 12) when that one rounding goes the other way. The same 56
-first steps close the tile set.
+======================  =====  =======  ==============================================
+Rounding                Steps  Decided  How the ties are found
+======================  =====  =======  ==============================================
+X_k = rne(q_k W_k, 24)  72     72       W_k is an odd multiple of 2^(23 - v), with 2^v
+k = 1 to 3                              the power of two in q_k, and the width W that
+                                        gives it is then found
+q_k = rne(Q_k, 17)      72     72       for q_2, A is an odd multiple of 2^(16 - v),
+k = 0 to 2                              with 2^v the power of two in p_3. For q_0 and
+                                        q_1, 4,096 starts are searched on segments of
+                                        small spread, whose normalized p_k carry a
+                                        large power of two
+c_k = rne(G_k, 17)      56     0        [0, 1], its halves and its quarters, on
+k = 0 to 6                              segments of shift 0 or 1, where nothing is
+                                        rounded before G_k
+======================  =====  =======  ==============================================
+
+Q_3 = p_3 2^24 never ties, and neither do A2 and W2. A tie of G_k moves c_k by
+one, which changes a result only where c_k also stands at another boundary,
+such as e, 2e or a candidate's rounding, so these steps only reach their ties.
+A wrong comparison of c_k with e is caught by the classes below instead.
+
+The tile set ``tile_boundaries_work.hex`` and ``tile_boundaries_result.hex``
+holds 206 steps, and the top set ``bench_boundaries`` holds 49 jobs at T of 0,
+4 and 10 and a step limit of 12. Of the tile steps, 157 come from the tile's own
+searches, and the other 49 are the steps at which the top jobs meet their
+boundaries.
+
+====================================================  ==========  ==========
+Boundary                                              Tile steps  Top jobs
+                                                      (decided)   (decided)
+====================================================  ==========  ==========
+Shift: a value of x, y or r at either end of the      55 (54)     7 (7)
+range of its shift (16383 and 16384, -16384 and
+-16385, r at 2^(15-s) - 1 and 2^(14-s)), for every
+s from 0 to 15, and all values zero
+Error factor: P2 + 5 P3 = j 2^16 and j 2^16 + 1,      12 (12)     4 (4)
+j = 1, 2, 3, 5, 8 and 11 (2 and 5 at the top)
+Classes: c_k = e, e + 1, -e and -e - 1, every k       56 (56)     8 (8)
+(c_0 and c_6 at the top)
+Flat rule: max abs(c_k) = 2e and 2e + 1               4 (4)       1 (1)
+Bound: e = 2^E and 2^E + 1                            4 (4)       2 (2)
+Margins: n - E = 0 and 1, for a pair of P and N and   8 (6)       4 (3)
+for an index of L with one of P or N
+Clamped margins: low and high, for both kinds         8 (8)       4 (4)
+Cases: drop with L empty and only P or only N, all    10          5
+seven in L, 12 pair candidates, 12 margins of an
+index of L
+Ties of c_k in the first step, on [0, 1]                          14
+====================================================  ==========  ==========
+
+The tile steps are found as follows.
+
+* Shift: segments are drawn around one edge value, with the other values inside
+  the same shift, and intervals are drawn until a shift of one more or one less
+  changes the result. All zero keeps D at zero at any shift.
+* Error factor: x is built so that it sets P2 and P3 at the wanted sum, and the
+  steps come from the segment's own job and from random intervals.
+* Classes of c_0 and c_6: c_0 depends on A alone, and c_6 on B alone but for
+  rounding, while e grows by one at a time with the width. The generator places that end where
+  the coefficient lies between the bounds of the narrowest and the widest
+  interval from it, and then moves the other end until e reaches the
+  coefficient. The bound at a power of two is found the same way.
+* Classes of c_1 to c_5, and the flat rule: these move by hundreds of units or
+  more for one ulp of either end, except next to a point where x, y and r all
+  vanish.
+  The generator draws segments that start or end on the ray with radius 0 and
+  bisects the far end until c_k - e, c_k + e or max abs(c_k) - 2e reaches its
+  target.
+* Margins, clamps and cases: from steps within 4e of zero of random jobs and
+  of segments that run along the tube's wall, which meet them often.
+
+A pair's margin at n - E = 0 is always held by its clamp, at f and g of its
+two indices, so a step shows it only where that pair alone sets lo or hi with
+its crossing past the middle. The searches found no such step, so those cases
+only reach the boundary. A value of n - E that is one too small is still caught
+at n - E = 1.
+
+The top jobs meet the shift and the error factor in every step, and the other
+boundaries in one step, which their records depend on. The classes of c_0 and
+c_6, the flat rule and the bound are met in the first step, on [0, 1]. For the
+classes, the segment starts or ends next to the wall of a wide tube and leaves
+it so fast that the first clip keeps only a few ulp next to that end while the
+coefficient lies within e, and the job's records then depend on its class. The
+bound is moved onto a power of two by x_3, and the flat rule by x_3 and r_3
+together on a segment with x = r, where D = y^2. On [0, 1] a D that close to
+zero needs shift 3 or more, and every c_k is then exact and even, so the flat
+rule's 2e + 1 is left to the tile set. Margins, clamps and cases are taken from
+where random jobs meet them.
+
+The ten rounding-tie jobs at the end of ``bench_review`` carry ties to the
+top, one for each rounding, coordinate and parity. X_3 ties on about one
+interval in 32 when the coordinate's normalized p_3 is an odd multiple of
+2^12, for x, y and r. q_0 ties at every A with 4 as its power of two when x or
+y is a straight line with normalized p_1 = 3 2^14. A job is kept when its
+records at a step limit of 64, with T of 0, 4 or 10, change when those ties
+round the other way.
+
+The three jobs that follow them overflow their eight stack levels within 12
+steps at T of 0, 4 and 10, and keep stepping at the limit of 12, so the
+``columns`` run takes the first of them for OVERFLOW. With the error bound,
+the all-zero job hits at once, and none of the random jobs of the other sets
+overflows. These jobs come from a local search, a few minutes long, from curves
+that wind round the ray, x = (A, -3A + d, 3A + d, -A), which reach eight levels
+but do not split there. It perturbed the control points and kept a change when
+the steps at level 7 came no further from a split. The generator lists the three
+jobs and stops if one no longer overflows at T = 0 within 12 steps.
+
+``bench_boundaries`` and ``tile_boundaries`` come from a random stream of their
+own, so that changing them leaves the earlier sets unchanged, and so do
+``bench_crossings`` and ``bench_sustained``.
 
 Regenerate the sets after any change to the model:
 
@@ -218,18 +309,19 @@ Run                              What it adds                                   
 ``+test=backpressure +seed=5``   ``hit_out_ready`` held low until all 256 slots hold   R1, R2
                                  a job, then random at 25% while 1,200 more jobs
                                  reuse slots under full occupancy.
-``+test=review +seed=6``         All 21 jobs of ``bench_review`` at all 12 settings,   R1, R3, R4,
+``+test=review +seed=6``         All 28 jobs of ``bench_review`` at all 12 settings,   R1, R3, R4,
                                  with ``hit_out_ready`` random at 50%: the three       overflow and step
                                  straight-strand segments, all-zero coefficients,      limit, rounding
                                  roots at t = 0, 1 - 2^-24 and 1.0, a root on the      ties
                                  halving point, split jobs with hits first and last,
-                                 T = 0, stack overflow at eight levels, and the six
-                                 rounding-tie jobs.
+                                 T = 0, the ten rounding-tie jobs and the three
+                                 jobs that overflow their eight levels.
 ``+test=columns +seed=7``        OVERFLOW and LIMIT raised from each column in turn,   STATUS, hit-out
                                  then eight trials of the round robin at ``hit_out``   round robin
                                  (see below).
-``+test=fill +seed=8``           The 56 ``bench_boundaries`` jobs fill every slot      rounding ties
-                                 with ``hit_out_ready`` low, then drain, once at each  on every tile
+``+test=fill +seed=8``           The 49 ``bench_boundaries`` jobs fill every slot      boundaries of
+                                 with ``hit_out_ready`` low, then drain, once at each  the arithmetic
+                                                                                       on every tile
                                  of the set's three settings. Only a full array
                                  spreads first steps over all sixteen tiles, since
                                  a lightly loaded column keeps its steps in its
@@ -258,9 +350,9 @@ reaches admission's count a few cycles after the closing record has left.
 For each column in turn, the run clears the bit with a W1C write and reads it
 as 0. It then holds one short job in each lower column and sends a flagged job,
 which lands in the chosen column. It raises ``hit_out_ready`` and reads the bit
-as 1 once every job has closed. OVERFLOW is raised by the all-zero job at T = 0
-and a step limit of 12, and LIMIT by a job whose only step is a split, at a step
-limit of 1.
+as 1 once every job has closed. OVERFLOW is raised by the first overflow job of
+``bench_review`` at T = 0 and a step limit of 12, and LIMIT by a job whose only
+step is a split, at a step limit of 1.
 
 For the round robin, the run programs T = 0 and a step limit of 12 and sends
 one job of one record into each column with ``hit_out_ready`` low. The jobs
@@ -393,9 +485,8 @@ Run                                   What it adds                              
 ``+test=steps``                       All 2,400 vectors with the buffer kept full.      0.35 s
                                       Credits and results must come exactly 12
                                       cycles apart.
-``+test=steps +set=ties``             The same with the 118 rounding-tie steps.         0.02 s
-``+test=steps +set=boundaries``       The same with the 104 sign-window and             0.03 s
-                                      first-step tie steps.
+``+test=steps +set=ties``             The same with the 200 rounding-tie steps.         0.02 s
+``+test=steps +set=boundaries``       The same with the 206 boundary steps.             0.03 s
 ``+test=latency +count=48``           Lone steps into an idle tile. Prints the least    0.05 s
                                       and greatest latency (63 and 74 cycles).
 ``+test=forward +count=1200``         Items for the tiles above in 40% of cycles,       0.23 s
