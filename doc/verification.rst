@@ -273,8 +273,9 @@ Run                              What it adds                                   
                                  all 256 slots at T = 2. STEPS is read twice, 3,120    throughput and
                                  cycles apart, first with ``hit_out_ready`` high,      chain targets,
                                  then again with it high in 85% of cycles. Then lone   power activity
-                                 single-step jobs, and pairs of probes for the chain
-                                 figures (see below). Last, each half of
+                                 single-step jobs at each offset of the tiles'
+                                 12-cycle frame, and bursts of four jobs for the
+                                 chain figures (see below). Last, each half of
                                  ``bench_sustained`` at T = 10 and a step limit of
                                  256, with ``hit_out_ready`` high in every cycle and
                                  a job offered whenever fewer than 256 are held.
@@ -393,11 +394,80 @@ lose their one crossing when the coefficients are rounded without a bound
 (specification, Accuracy). The records of every job are checked against the
 model as in every run.
 
+Chain latencies
+~~~~~~~~~~~~~~~
+
+The work and result chains cannot be seen at the ports, and the bench does not
+reach inside the design, so the ``workload`` run measures them from the ports
+alone, and the measurement runs unchanged on the netlists. It compares
+single-step jobs that run in rows 0 and 3 of column 0 and are otherwise alike, so
+that admission, the tile and the hit return cancel out.
+
+A tile starts a step only in phase 0 of its 12-cycle frame (multiplier schedule,
+Tile latency), so a lone job waits 0 to 11 cycles for the frame, depending on the
+cycle in which it is accepted. The run first sends lone single-step jobs into the
+idle unit, one accepted at each of the 12 offsets within the frame. Each of them
+runs in column 0 and row 0, and its latency from ``job_in`` to ``hit_out`` is the
+least of the 12 plus its row-0 wait. The run fails unless the 12 latencies hold
+each wait from 0 to 11 once.
+
+To reach row 3, the run holds one single-step job in column 0 and three of the
+longest one-record jobs (11 to 18 steps at T = 2 and a step limit of 48) in each
+other column, and then lets the column-0 jobs leave. Column 0 then has three more free slots than any other column, so
+four jobs accepted two cycles apart all land in it. The dispatcher sends an item
+to the row with the most credits, the lowest on a tie, and no credit can return
+before the fourth pick, so the four jobs run in rows 0, 1, 2 and 3. The long jobs
+send no record until they end, and a burst counts only if all nine are still held
+after its last record. The run repeats the burst until the fourth job has met
+each of the 12 row-0 waits, and prints each burst's latencies less those of lone
+jobs accepted at the same offsets.
+
+Two facts from the multiplier schedule relate these differences to the chains.
+The frame of row 3 runs 3 cycles behind that of row 0, because the core reset is
+registered once in each tile (Result holding). The parts of the chains that a
+row-0 job also uses take 2 cycles each way, from the dispatcher's output
+register to the input buffer of row 0 and from the holding register of row 0 to
+the strip's register (Tile latency). With Dn and Ds the cycles that the work and
+result chains add from row 0 to row 3, a job in row 3 takes
+
+.. code-block:: text
+
+   extra(w) = 3 + Ds + (12 if w < Dn - 3, else 0)
+
+cycles more than a lone job in row 0 with the wait w at the same offset. The
+frame lag absorbs the first 3 cycles of Dn, and each further cycle costs a whole
+frame at one more of the smallest waits. Ds adds at every wait. The run fails
+unless the 12 differences take this form, and it then prints the figures below.
+
+=========================  ===========  ==========================================
+Figure                     Formula      Source
+=========================  ===========  ==========================================
+``row_spread_cycles``      Dn + Ds      measured
+``work_chain_cycles``      2 + Dn       the split of the row spread rests on the
+                                        3-cycle frame lag, and the 2 cycles at
+                                        row 0 are taken from the schedule
+``result_chain_cycles``    2 + Ds       as for the work chain
+=========================  ===========  ==========================================
+
+The run fails unless both chain figures are five cycles, as the specification
+states (Chains). The requirement allows six, and the goals in
+``signoff/ciu_top.limits.toml`` hold that limit. Contention on the way can only
+add cycles, so it cannot hide a long chain, and a fourth job that ran in a lower
+row would read too few cycles and fail. A work chain longer by a whole frame
+would be charged to the result chain, and the run would still fail.
+
+On the RTL, row 3 takes 6 cycles more than row 0 at every wait, so each chain
+takes five cycles. In a copy of the design with one more register on the work
+chain of column 0, between rows 1 and 2, the run read 18 cycles at wait 0 and 6
+at the other waits, gave a work chain of six cycles and failed. With the extra
+register on the result chain instead, it read 7 cycles at every wait, gave a
+result chain of six cycles and failed.
+
 Measured figures
 ~~~~~~~~~~~~~~~~
 
 The figures below were measured on the RTL with the run lists as they stand.
-The ``workload``, ``record_rate`` and ``crossings`` runs fail on it.
+The ``crossings`` run fails on it.
 
 ===========================================  ======  =====================================
 Figure                                       Value   How it is measured
@@ -407,10 +477,10 @@ Figure                                       Value   How it is measured
                                                      ``hit_out_ready`` high
 ``stalled_clip_steps_per_12_cycles``         16.000  the same with ``hit_out_ready`` at
                                                      85%
-``mixed_spread_clip_steps_per_12_cycles``    13.363  STEPS over 1,010 windows on the
+``mixed_spread_clip_steps_per_12_cycles``    16.000  STEPS over 1,010 windows on the
                                                      random half of ``bench_sustained``
-``centred_clip_steps_per_12_cycles``         15.050  the same on the centred half
-``clip_steps_per_12_cycles``                 13.363  the lowest of the four, which the
+``centred_clip_steps_per_12_cycles``         16.000  the same on the centred half
+``clip_steps_per_12_cycles``                 16.000  the lowest of the four, which the
                                                      goal reads
 ``hit_out_records_per_cycle``                0.667   267 records in 400 cycles from a
                                                      full unit
@@ -419,28 +489,32 @@ Figure                                       Value   How it is measured
 ``lost_crossings_t10``                       55      of 123 crossings judged
 ``lone_job_cycles``                          77      least ``job_in`` to ``hit_out``
                                                      latency of a single-step job in an
-                                                     idle unit
-``row_spread_cycles``                        6       derived from probe pairs, see below
-``work_chain_cycles``                        5       2 + half the row spread
-``result_chain_cycles``                      5       2 + half the row spread, rounded up
+                                                     idle unit, over the 12 frame
+                                                     offsets
+``row_spread_cycles``                        6       row 3's latency less row 0's, both
+                                                     chains (see Chain latencies)
+``work_chain_cycles``                        5       the work chain's part, with the 2
+                                                     cycles at row 0
+``result_chain_cycles``                      5       the result chain's part, with the 2
+                                                     cycles at row 0
 ``tile_steps_per_12_cycles``                 1.000   credits of one tile with a full
                                                      buffer
 ``tile_step_latency_cycles``                 83      longest ``work_in`` to
                                                      ``result_out`` with a full buffer
 ===========================================  ======  =====================================
 
-In the sustained workloads, 6,602 and 6,407 records left in the 12,120 cycles,
-about 0.54 a cycle, while all 256 slots held jobs. The two draws average 3.2
-and 5.5 steps and 1.6 and 2.3 records a job.
+In the sustained workloads, 7,910 and 6,817 records left in the 12,120 cycles,
+about 0.61 a cycle, with 253 to 256 jobs held at each read of STEPS. The two
+draws average 3.2 and 5.5 steps and 1.6 and 2.3 records a job.
 
 The power check takes its activity from the whole ``workload`` run (``[power]``
-in ``signoff/ciu_top.toml``). About two thirds of its 54,700 cycles belong to
+in ``signoff/ciu_top.toml``). About two thirds of its 55,000 cycles belong to
 the sustained workloads at T = 10.
 
-On the current RTL the twelve top runs take 24 s of simulation together, of
-which the workload run takes 10.6 s, the ``crossings`` run 3.9 s, the
-``columns`` run 2.6 s, the ``registers`` run 2.0 s and the ``record_rate`` run
-0.6 s, and the eight tile runs take 2 s. These times were measured by
+On the current RTL the twelve top runs take 22 s of simulation together, of
+which the workload run takes 9.4 s, the ``crossings`` run 3.7 s, the
+``columns`` run 2.3 s, the ``registers`` run 1.3 s and the ``record_rate`` run
+0.3 s, and the eight tile runs take 2 s. These times were measured by
 ``signoff`` with four runs at a time. The 40 s that ``signoff`` allows before
 it warns that gate simulation and mutants will be slow leaves little room on a
 loaded machine.
@@ -450,31 +524,6 @@ The STEPS counter is read at two ``aclk`` edges whose distance is a multiple of
 taken, so the difference covers exactly the cycles between the two takes. If a
 read is not taken at the planned edge, the bench plans a later one and fails
 unless the distance is a whole number of windows.
-
-The chain latencies cannot be seen at the ports, so the two chain figures rest
-on one measurement and two stated facts. Admission puts a job in the column with
-the most free slots and the dispatcher sends it to the row with the most
-credits, the lowest on a tie. The bench holds one job in column 0 and three long
-jobs in each other column, frees column 0, and then sends pairs of single-step
-probes into it. The second probe of a pair is dispatched before the first one's
-credit can return, so it goes to row 1 while the first goes to row 0. A lone
-step in a tile waits 0 to 11 cycles for the tile's 12-cycle schedule, which
-hides the row difference in any single latency. The difference between the two
-probes' latencies is, however, the same in most trials (4 cycles at a spacing of
-2 cycles, 3 at a spacing of 3), because both probes meet the same schedule. The
-bench takes that common difference at both spacings and requires it to fall by
-exactly one cycle when the spacing grows by one, which shows that the second
-probe queues behind the first. The bench then takes the dispatcher as issuing at
-most one new job every four cycles, so that a spacing of 3 carries one cycle of
-queueing, and the row step is the difference at spacing 3 less one (2 cycles,
-one register in each direction). The tile bench checks that each tile adds
-exactly one cycle in each direction, so rows 2 and 3 add the same step, and
-the row spread to row 3 is three steps. Each chain figure adds 2 cycles below
-row 3's three hops: the column base register and the work register of the tile
-in row 0 on the way north, and the result register of the tile in row 0 and the
-strip's capture on the way south, which is how the specification's chain
-section arrives at five cycles. These 2 cycles are taken from the
-specification, not measured.
 
 Tile bench runs
 ---------------

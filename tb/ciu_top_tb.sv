@@ -16,6 +16,11 @@ module ciu_top_tb;
   localparam real RECORDS_PER_CYCLE = 0.9;
   localparam integer RECORD_WINDOW = 400;
 
+  // chain latencies to and from row 3, their part at row 0, and the lag of row 3's frame behind row 0's
+  localparam integer CHAIN_CYCLES = 5;
+  localparam integer ROW0_CHAIN_CYCLES = 2;
+  localparam integer ROW3_FRAME_LAG = 3;
+
   localparam [7:0] ADDRESS_CTRL = 8'h00;
   localparam [7:0] ADDRESS_HIT_TOL = 8'h04;
   localparam [7:0] ADDRESS_STEP_LIMIT = 8'h08;
@@ -1169,27 +1174,223 @@ module ciu_top_tb;
       step();
   endtask
 
-  // lone single-step jobs, one at a time
+  // lone single-step jobs, one at a time, accepted at each offset within the tiles' 12-cycle frame
   integer lone_min = 1 << 30;
   integer lone_max = 0;
   integer lone_count = 0;
+  integer lone_latency [0:11];
 
-  task automatic lone_jobs(input integer count);
+  task automatic lone_jobs(input integer job, output integer complete);
     integer tag;
     integer latency;
-    for (int round = 0; round < count; round++) begin
-      send_jobs(round % job_total, round % job_total, 1, 0);
+    integer offset;
+    integer missing;
+    integer seen [0:11];
+    for (int index = 0; index < 12; index++) begin
+      lone_latency[index] = -1;
+      seen[index] = 0;
+    end
+    missing = 12;
+    for (int round = 0; round < 24 && missing > 0; round++) begin
+      wait_jobs(2000);
+      cycles(20);
+      while ((edges + 1) % 12 != round % 12)
+        step();
+      send_jobs(job, job, 1, 0);
       wait_offers(500);
       tag = last_accepted_tag;
       wait_jobs(2000);
       latency = job_first_record_edge[tag] - job_accept_edge[tag];
+      offset = job_accept_edge[tag] % 12;
+      if (lone_latency[offset] < 0)
+        missing = missing - 1;
+      else if (lone_latency[offset] != latency)
+        fail($sformatf("lone jobs accepted at frame offset %0d took %0d and %0d cycles", offset, lone_latency[offset], latency));
+      lone_latency[offset] = latency;
       if (latency < lone_min)
         lone_min = latency;
       if (latency > lone_max)
         lone_max = latency;
       lone_count = lone_count + 1;
-      cycles(1 + random_below(12));
     end
+
+    // each offset waits a different number of cycles, 0 to 11, for the frame
+    complete = (missing == 0) ? 1 : 0;
+    for (int index = 0; index < 12 && complete != 0; index++) begin
+      if (lone_latency[index] - lone_min > 11 || seen[lone_latency[index] - lone_min] != 0)
+        complete = 0;
+      else
+        seen[lone_latency[index] - lone_min] = 1;
+    end
+    if (complete == 0)
+      fail($sformatf("lone jobs at the 12 frame offsets do not wait 0 to 11 cycles for the frame (%0d offsets reached)",
+                     12 - missing));
+  endtask
+
+  // three single-step jobs held in column 0 and three long jobs in each other column, then column 0 freed
+  int long_jobs [$];
+  int held_tags [$];
+  integer long_cursor = 0;
+
+  task automatic hold_columns(input integer single_setting, input integer long_setting, input integer job);
+    int anchors [$];
+    held_tags.delete();
+    ready_percent = 0;
+    for (int round = 0; round < 3; round++) begin
+      program_setting(single_setting);
+      one_job(job);
+      anchors.push_back(last_accepted_tag);
+      program_setting(long_setting);
+      for (int column = 1; column < 4; column++) begin
+        one_job(long_jobs[long_cursor % long_jobs.size()]);
+        long_cursor = long_cursor + 1;
+        held_tags.push_back(last_accepted_tag);
+      end
+    end
+    program_setting(single_setting);
+    ready_percent = 100;
+    while (job_active[anchors[0]] + job_active[anchors[1]] + job_active[anchors[2]] != 0)
+      step();
+  endtask
+
+  // Four jobs two cycles apart into the freed column 0, each with its latency less that of a lone job at its
+  // frame offset. The last pick comes before the first credit can return, so the dispatcher sends the jobs to
+  // rows 0, 1, 2 and 3. A burst counts only while every long job is held, since their records would compete.
+  integer burst_extra [0:3];
+  integer burst_wait = 0;
+
+  task automatic chain_burst(input integer job, input integer offset, output integer valid, output integer held);
+    integer tag;
+
+    // send four from the given frame offset
+    cycles(20);
+    while ((edges + 1) % 12 != offset)
+      step();
+    probe_tags.delete();
+    send_jobs(job, job, 4, 0);
+    wait_offers(200);
+    stop_offers();
+    if (probe_tags.size() != 4) begin
+      fail($sformatf("%0d jobs of a burst of four accepted", probe_tags.size()));
+      valid = 0;
+      held = 0;
+      return;
+    end
+
+    // wait for their records, then drop the burst if a long job has closed
+    for (int waited = 0; waited < 1000 && job_active[probe_tags[0]] + job_active[probe_tags[1]] + job_active[probe_tags[2]]
+                                      + job_active[probe_tags[3]] != 0; waited++)
+      step();
+    held = 1;
+    foreach (held_tags[index])
+      if (job_active[held_tags[index]] == 0)
+        held = 0;
+    valid = held;
+    if (valid == 0)
+      return;
+
+    // latencies against lone jobs
+    for (int row = 0; row < 4; row++) begin
+      tag = probe_tags[row];
+      if (job_active[tag] != 0)
+        fail("a job of a burst still in flight after 1000 cycles");
+      if (job_active[tag] != 0 || job_accept_edge[tag] - job_accept_edge[probe_tags[0]] != 2 * row)
+        valid = 0;
+      burst_extra[row] = job_first_record_edge[tag] - job_accept_edge[tag] - lone_latency[job_accept_edge[tag] % 12];
+    end
+    burst_wait = lone_latency[job_accept_edge[probe_tags[3]] % 12] - lone_min;
+    $display("edge %0d: burst from frame offset %0d, rows 0 to 3 take %0d %0d %0d %0d cycles more than lone jobs",
+             edges, job_accept_edge[probe_tags[0]] % 12, burst_extra[0], burst_extra[1], burst_extra[2], burst_extra[3]);
+  endtask
+
+  // Chain latencies to and from row 3. Row 3's frame runs ROW3_FRAME_LAG cycles behind row 0's, which absorbs as
+  // many work chain cycles above row 0. Each further work chain cycle costs a whole frame at one more of the
+  // smallest row-0 waits, while result chain cycles add at every wait. Contention can only add cycles, so it
+  // cannot hide a long chain.
+  task automatic measure_chains(input integer single_setting, input integer long_setting);
+    integer row3_extra [0:11];
+    integer least;
+    integer late_waits;
+    integer missing;
+    integer trials;
+    integer offset;
+    integer valid;
+    integer held;
+    integer fixed;
+    integer work_chain;
+    integer result_chain;
+    string extras;
+
+    // one-record jobs of the most steps hold the other columns without records of their own
+    for (int steps = 48; steps > 0; steps--)
+      for (int job = 0; job < job_total; job++)
+        if (case_index[job * setting_total + long_setting][15:0] == 1 && case_steps[job * setting_total + long_setting][15:0] == steps)
+          long_jobs.push_back(job);
+    if (long_jobs.size() < 9) begin
+      fail($sformatf("case set %s has %0d one-record jobs at the long setting, fewer than 9", case_set, long_jobs.size()));
+      return;
+    end
+
+    // a burst whose fourth job meets each row-0 wait
+    for (int wait_cycles = 0; wait_cycles < 12; wait_cycles++)
+      row3_extra[wait_cycles] = -1;
+    missing = 12;
+    trials = 0;
+    held = 0;
+    while (missing > 0 && trials < 48) begin
+      if (held == 0) begin
+        wait_jobs(20000);
+        cycles(20);
+        hold_columns(single_setting, long_setting, 0);
+      end
+      offset = 0;
+      while (row3_extra[lone_latency[offset] - lone_min] >= 0)
+        offset = offset + 1;
+      chain_burst(0, (offset + 6) % 12, valid, held);
+      trials = trials + 1;
+      if (valid != 0 && row3_extra[burst_wait] < 0) begin
+        row3_extra[burst_wait] = burst_extra[3];
+        missing = missing - 1;
+      end
+    end
+    if (missing > 0) begin
+      fail($sformatf("%0d bursts reached row 3 at only %0d of the 12 row-0 waits", trials, 12 - missing));
+      return;
+    end
+
+    // a fixed chain gives one extra latency, and a frame more at the smallest waits
+    least = row3_extra[0];
+    for (int wait_cycles = 1; wait_cycles < 12; wait_cycles++)
+      if (row3_extra[wait_cycles] < least)
+        least = row3_extra[wait_cycles];
+    late_waits = 0;
+    while (late_waits < 12 && row3_extra[late_waits] == least + 12)
+      late_waits = late_waits + 1;
+    extras = "";
+    for (int wait_cycles = 0; wait_cycles < 12; wait_cycles++)
+      extras = {extras, $sformatf(" %0d", row3_extra[wait_cycles])};
+    $display("%0d bursts: row 3 takes%s cycles more than row 0 at row-0 waits 0 to 11", trials, extras);
+    fixed = 1;
+    for (int wait_cycles = 0; wait_cycles < 12; wait_cycles++) begin
+      if (row3_extra[wait_cycles] != least + ((wait_cycles < late_waits) ? 12 : 0)) begin
+        fail($sformatf("row 3 takes %0d cycles more than row 0 at a row-0 wait of %0d, which no fixed chain gives",
+                       row3_extra[wait_cycles], wait_cycles));
+        fixed = 0;
+      end
+    end
+    if (fixed == 0)
+      return;
+
+    // figures from the two stated facts
+    work_chain = ROW0_CHAIN_CYCLES + ROW3_FRAME_LAG + late_waits;
+    result_chain = ROW0_CHAIN_CYCLES + least - ROW3_FRAME_LAG;
+    $display("FIGURE row_spread_cycles %0d", least + late_waits);
+    $display("FIGURE work_chain_cycles %0d", work_chain);
+    $display("FIGURE result_chain_cycles %0d", result_chain);
+    if (work_chain != CHAIN_CYCLES)
+      fail($sformatf("the work chain to row 3 takes %0d cycles, the specification gives %0d", work_chain, CHAIN_CYCLES));
+    if (result_chain != CHAIN_CYCLES)
+      fail($sformatf("the result chain from row 3 takes %0d cycles, the specification gives %0d", result_chain, CHAIN_CYCLES));
   endtask
 
   // first job of the set with the given flags at one setting
@@ -1407,12 +1608,8 @@ module ciu_top_tb;
     integer setting;
     integer tol;
     integer latency;
-    integer long_setting;
-    integer long_job;
-    integer row_spread;
-    integer difference_count [0:63];
-    integer common_difference [2:3];
-    integer probe_latency [0:3];
+    integer single_setting;
+    integer complete;
     integer rounds;
     integer first_records;
     real rate;
@@ -1450,70 +1647,14 @@ module ciu_top_tb;
       ready_percent = 100;
       wait_jobs(20000);
 
-      // lone single-step jobs into an idle unit
-      program_setting(setting_with(2, 1));
-      lone_jobs(16);
+      // lone single-step jobs into an idle unit, then bursts of four for the chain latencies
+      single_setting = setting_with(2, 1);
+      program_setting(single_setting);
+      lone_jobs(0, complete);
       $display("%0d lone single-step jobs, %0d to %0d cycles from job_in to hit_out", lone_count, lone_min, lone_max);
       $display("FIGURE lone_job_cycles %0d", lone_min);
-
-      // hold one job in column 0 and three long jobs in each other column, three times over
-      long_setting = setting_with(2, 48);
-      long_job = 0;
-      ready_percent = 0;
-      for (int round = 0; round < 3; round++) begin
-        program_setting(setting_with(2, 1));
-        send_jobs(round, round, 1, 0);
-        wait_offers(200);
-        cycles(10);
-        program_setting(long_setting);
-        for (int column = 1; column < 4; column++) begin
-          while (long_job < job_total - 1 && case_steps[long_job * setting_total + long_setting][15:0] < 30)
-            long_job = long_job + 1;
-          send_jobs(long_job, long_job, 1, 0);
-          long_job = long_job + 1;
-          wait_offers(200);
-          cycles(10);
-        end
-      end
-
-      // free column 0, then pairs of probes into it, the first to row 0 and the second to row 1
-      ready_percent = 100;
-      program_setting(setting_with(2, 1));
-      cycles(100);
-      for (int spacing = 2; spacing <= 3; spacing++) begin
-        for (int value = 0; value < 64; value++)
-          difference_count[value] = 0;
-        for (int trial = 0; trial < 16; trial++) begin
-          cycles(random_below(12));
-          probe_tags.delete();
-          for (int probe = 0; probe < 2; probe++) begin
-            send_jobs(40 + probe, 40 + probe, 1, 0);
-            wait_offers(200);
-            if (probe == 0)
-              cycles(spacing - 2);
-          end
-          while (job_active[probe_tags[0]] + job_active[probe_tags[1]] != 0)
-            step();
-          for (int probe = 0; probe < 2; probe++)
-            probe_latency[probe] = job_first_record_edge[probe_tags[probe]] - job_accept_edge[probe_tags[probe]];
-          if (job_accept_edge[probe_tags[1]] - job_accept_edge[probe_tags[0]] != spacing)
-            fail($sformatf("probes accepted %0d cycles apart, not %0d", job_accept_edge[probe_tags[1]] - job_accept_edge[probe_tags[0]], spacing));
-          else if (probe_latency[1] - probe_latency[0] >= 0 && probe_latency[1] - probe_latency[0] < 64)
-            difference_count[probe_latency[1] - probe_latency[0]] += 1;
-        end
-        common_difference[spacing] = 0;
-        for (int value = 0; value < 64; value++)
-          if (difference_count[value] > difference_count[common_difference[spacing]])
-            common_difference[spacing] = value;
-        $display("probes %0d cycles apart: the second takes %0d cycles longer in %0d of 16 trials", spacing,
-                 common_difference[spacing], difference_count[common_difference[spacing]]);
-      end
-      if (common_difference[2] - common_difference[3] != 1)
-        fail("the second probe does not wait one cycle less for each cycle of spacing");
-      row_spread = 3 * (common_difference[3] - 1);
-      $display("FIGURE row_spread_cycles %0d", row_spread);
-      $display("FIGURE work_chain_cycles %0d", 2 + row_spread / 2);
-      $display("FIGURE result_chain_cycles %0d", 2 + (row_spread + 1) / 2);
+      if (complete != 0)
+        measure_chains(single_setting, setting_with(2, 48));
 
       // sustained jobs at the reset settings, first the mixed spreads, then segments centred near the ray
       wait_jobs(20000);
