@@ -1300,6 +1300,23 @@ def write_crossings(folder, name, records):
     print(f"{name}_crossings: {total} crossings in {sum(line[0] != '0' for line in lines)} of {len(records)} jobs")
 
 
+def near_miss_jobs():
+    """Straight segments that pass a gap g outside a tube of radius R, each closing with one record after 5 to 8
+    steps at T = 0 and T = 2, for the benches that hold a column with a job of a known length."""
+    jobs = []
+    for half, radius, gap in [(3000, 500, 1), (3000, 500, 4), (12000, 2000, 4), (12000, 500, 4), (12000, 500, 7),
+                              (30000, 2000, 4), (12000, 500, 1), (30000, 500, 4), (30000, 2000, 1), (30000, 500, 1)]:
+        record = Record([-half, -half // 3, half // 3, half], [radius + gap] * 4, [0] * 4, [radius] * 4, 0, 0)
+        for tol, limit in [(0, 12), (2, 48)]:
+            result = run_job(record.bits(), tol, limit)
+            if len(result.records) != 1 or not 5 <= result.steps <= 8:
+                raise SystemExit(f"near miss {half} {radius} {gap}: {len(result.records)} records in {result.steps} "
+                                 f"steps at T = {tol}, no longer a one-record job of 5 to 8 steps")
+        jobs.append(record)
+    print(f"near misses: {len(jobs)} one-record jobs of 5 to 8 steps")
+    return jobs
+
+
 def most_steps(record, tolerances, limit):
     return max(run_job(record.bits(), tol, limit).steps for tol in tolerances)
 
@@ -1329,6 +1346,7 @@ def main():
         steps = run_job(record.bits(), 2, 1023).steps
         if 10 <= steps <= 48:
             workload.append(record)
+    workload += near_miss_jobs()
     write_set(folder, "bench_workload", workload, [2], [1, 48])
 
     # tile steps at exact rounding ties, and directed jobs from the design review with jobs that
@@ -1337,7 +1355,7 @@ def main():
     review = [record for _, record in review_records()]
     ties = tie_jobs(rng, [0, 4, 10], 64)
     ties.report()
-    review += [record for record, *_ in ties.items] + overflow_jobs()
+    review += [record for record, *_ in ties.items] + overflow_jobs() + near_miss_jobs()
     write_set(folder, "bench_review", review, tolerances, [1, 12, 64])
 
     # jobs and tile steps at the boundaries of the clip arithmetic, from a stream of their own
