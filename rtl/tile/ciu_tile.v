@@ -64,7 +64,7 @@ module ciu_tile #(
 
     // Buffer two items
     wire         start;
-    wire [300:0] head_item;
+    wire [312:0] head_item;
 
     ciu_tile_buffer buffer (
         .clk        (clk),
@@ -147,6 +147,7 @@ module ciu_tile #(
     wire [80:0] local_1;
     wire [80:0] local_2;
     wire [80:0] local_3;
+    wire [5:0]  error_factor;
 
     ciu_tile_subdivision subdivision (
         .clk          (clk),
@@ -172,11 +173,13 @@ module ciu_tile #(
         .local_0      (local_0),
         .local_1      (local_1),
         .local_2      (local_2),
-        .local_3      (local_3)
+        .local_3      (local_3),
+        .error_factor (error_factor)
     );
 
-    // Form the Bernstein coefficients of the distance
+    // Form the Bernstein coefficients of the distance and their error bound
     wire [741:0] sums;
+    wire [22:0]  bound;
 
     ciu_tile_distance distance (
         .clk         (clk),
@@ -189,22 +192,31 @@ module ciu_tile #(
         .product_3   (product[3]),
         .product_4   (product[4]),
         .product_5   (product[5]),
-        .sums        (sums)
+        .local_0     (local_0),
+        .local_1     (local_1),
+        .local_2     (local_2),
+        .local_3     (local_3),
+        .error_factor(error_factor),
+        .sums        (sums),
+        .bound       (bound)
     );
 
     // Clip the interval to the hull
     wire [16:0] lower_clip;
     wire [16:0] upper_clip;
     wire        found;
+    wire        flat;
 
     ciu_tile_hull hull (
         .clk         (clk),
         .test_enable (scan_en_in),
         .phase       (phase),
         .sums        (sums),
+        .bound       (bound),
         .lower_clip  (lower_clip),
         .upper_clip  (upper_clip),
-        .found       (found)
+        .found       (found),
+        .flat        (flat)
     );
 
     // Decide and hold the result
@@ -220,6 +232,7 @@ module ciu_tile #(
         .test_enable    (scan_en_in),
         .phase          (phase),
         .found          (found),
+        .flat           (flat),
         .fourth_lower   (fourth_lower),
         .fifth_width    (fifth_width),
         .fifth_tolerance(fifth_tolerance),

@@ -8,7 +8,7 @@ module ciu_tile_buffer (
     input  wire [300:0] item,
     input  wire         frame_end,
     output wire         start,
-    output reg  [300:0] head_item
+    output reg  [312:0] head_item
 );
 
     // The older item is always in the head register, so that the step
@@ -16,6 +16,7 @@ module ciu_tile_buffer (
     reg          head_valid;
     reg          tail_valid;
     reg  [300:0] tail_item;
+    reg  [3:0]   tail_shift;
     wire         clk_head;
     wire         clk_tail;
 
@@ -37,7 +38,36 @@ module ciu_tile_buffer (
         end
     end
 
-    // Hold the entries
+    // Find the normalizing shift of an arriving item from the bits that
+    // its widest x, y or r value leaves unused
+    wire [14:0] spread [0:4];
+
+    assign spread[0] = 15'd0;
+
+    genvar p;
+    generate
+        for (p = 0; p < 4; p = p + 1) begin : point
+            wire [15:0] x = item[60*p+15:60*p];
+            wire [15:0] y = item[60*p+31:60*p+16];
+            wire [11:0] r = item[60*p+59:60*p+48];
+
+            assign spread[p+1] = spread[p] | (x[14:0] ^ {15{x[15]}}) | (y[14:0] ^ {15{y[15]}}) | {3'd0, r};
+        end
+    endgenerate
+
+    // Count leading zeros in four halving steps, with a one below the
+    // spread so that a spread of zero gives a shift of 15
+    wire [15:0] count_16 = {spread[4], 1'b1};
+    wire        zero_8 = ~(|count_16[15:8]);
+    wire [7:0]  count_8 = zero_8 ? count_16[7:0] : count_16[15:8];
+    wire        zero_4 = ~(|count_8[7:4]);
+    wire [3:0]  count_4 = zero_4 ? count_8[3:0] : count_8[7:4];
+    wire        zero_2 = ~(|count_4[3:2]);
+    wire [1:0]  count_2 = zero_2 ? count_4[1:0] : count_4[3:2];
+    wire [3:0]  item_shift = {zero_8, zero_4, zero_2, ~count_2[1]};
+
+    // Hold the entries. The tail keeps the item as it came with its shift,
+    // and the head takes the shifted coordinates and radii.
     ciu_clock_gate gate_head (
         .clk        (clk),
         .enable     (head_from_item | head_from_tail),
@@ -52,12 +82,30 @@ module ciu_tile_buffer (
         .gated_clk  (clk_tail)
     );
 
-    always @(posedge clk_head) begin
-        head_item <= head_from_tail ? tail_item : item;
-    end
-
     always @(posedge clk_tail) begin
         tail_item <= item;
+        tail_shift <= item_shift;
+    end
+
+    wire [300:0] entering = head_from_tail ? tail_item : item;
+    wire [3:0]   entering_shift = head_from_tail ? tail_shift : item_shift;
+    wire [312:0] normalized;
+
+    generate
+        for (p = 0; p < 4; p = p + 1) begin : entry
+            wire [15:0] x = entering[60*p+15:60*p];
+            wire [15:0] y = entering[60*p+31:60*p+16];
+            wire [15:0] z = entering[60*p+47:60*p+32];
+            wire [14:0] r = {3'd0, entering[60*p+59:60*p+48]};
+
+            assign normalized[63*p+62:63*p] = {r << entering_shift, z, y << entering_shift, x << entering_shift};
+        end
+    endgenerate
+
+    assign normalized[312:252] = entering[300:240];
+
+    always @(posedge clk_head) begin
+        head_item <= normalized;
     end
 
 endmodule

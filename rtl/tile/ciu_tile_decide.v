@@ -6,6 +6,7 @@ module ciu_tile_decide (
     input  wire        test_enable,
     input  wire [11:0] phase,
     input  wire        found,
+    input  wire        flat,
     input  wire [24:0] fourth_lower,
     input  wire [24:0] fifth_width,
     input  wire [4:0]  fifth_tolerance,
@@ -26,6 +27,7 @@ module ciu_tile_decide (
 );
 
     reg        found_kept;
+    reg        flat_kept;
     reg [24:0] clipped_upper;
     reg [24:0] middle;
     reg [1:0]  kind;
@@ -46,6 +48,7 @@ module ciu_tile_decide (
 
     always @(posedge clk_found) begin
         found_kept <= found;
+        flat_kept <= flat;
     end
 
     // Map the clip back to the interval
@@ -63,7 +66,8 @@ module ciu_tile_decide (
         clipped_upper <= fourth_lower + product_4[40:16] + {24'd0, inexact_upper};
     end
 
-    // Apply the rules in order: drop, hit, split, continue
+    // Apply the rules in order: drop, hit where D is flat or the clip is
+    // narrow, split, continue
     wire [24:0] clipped_width = clipped_upper - clipped_lower;
     wire [25:0] middle_sum = {1'b0, clipped_lower} + {1'b0, clipped_upper};
     wire [25:0] tolerance = 26'd1 << fifth_tolerance;
@@ -81,7 +85,7 @@ module ciu_tile_decide (
         middle <= middle_sum[25:1];
         if (!found_kept) begin
             kind <= 2'd0;
-        end else if (narrow) begin
+        end else if (flat_kept | narrow) begin
             kind <= 2'd3;
         end else if (wide) begin
             kind <= 2'd2;

@@ -11,7 +11,13 @@ module ciu_tile_distance (
     input  wire [53:0]  product_3,
     input  wire [53:0]  product_4,
     input  wire [53:0]  product_5,
-    output wire [741:0] sums
+    input  wire [80:0]  local_0,
+    input  wire [80:0]  local_1,
+    input  wire [80:0]  local_2,
+    input  wire [80:0]  local_3,
+    input  wire [5:0]   error_factor,
+    output wire [741:0] sums,
+    output wire [22:0]  bound
 );
 
     // Every pair product adds C(i, k) (60 / C(6, k)) m_ij to each G_i with
@@ -380,5 +386,58 @@ module ciu_tile_distance (
     end
     assign sums = {carry_6, sum_6, carry_5, sum_5, carry_4, sum_4, carry_3, sum_3,
                    carry_2, sum_2, carry_1, sum_1, carry_0, sum_0};
+
+    // Sum the magnitudes M of the restricted coefficients, one power of x,
+    // y and r a cycle: X2 in phase 8, X3 in 9, X0 in 10 and X1 in 11. Each
+    // magnitude enters as its ones' complement, and the sign bits ride in
+    // the free carry bits.
+    reg  [29:0] magnitude;
+    wire        clk_magnitude;
+
+    wire [80:0] chosen = ({81{phase[8]}} & local_2) | ({81{phase[9]}} & local_3) |
+                         ({81{phase[10]}} & local_0) | ({81{phase[11]}} & local_1);
+    wire [29:0] term_x = {4'd0, chosen[25:0] ^ {26{chosen[26]}}};
+    wire [29:0] term_y = {4'd0, chosen[52:27] ^ {26{chosen[53]}}};
+    wire [29:0] term_r = {4'd0, chosen[79:54] ^ {26{chosen[80]}}};
+    wire [29:0] base_magnitude = phase[8] ? 30'd0 : magnitude;
+    wire [29:0] terms_sum = term_x ^ term_y ^ term_r;
+    wire [29:0] terms_carry = {(term_x[28:0] & term_y[28:0]) | (term_r[28:0] & (term_x[28:0] | term_y[28:0])), chosen[26]};
+    wire [29:0] partial_sum = terms_sum ^ terms_carry ^ base_magnitude;
+    wire [29:0] partial_carry = {(terms_sum[28:0] & terms_carry[28:0]) | (base_magnitude[28:0] & (terms_sum[28:0] | terms_carry[28:0])), chosen[53]};
+
+    ciu_clock_gate gate_magnitude (
+        .clk        (clk),
+        .enable     (phase[8] | phase[9] | phase[10] | phase[11]),
+        .test_enable(test_enable),
+        .gated_clk  (clk_magnitude)
+    );
+
+    always @(posedge clk_magnitude) begin
+        magnitude <= partial_sum + partial_carry + {29'd0, chosen[80]};
+    end
+
+    // Multiply by K with shifts and adds, its top bit first in phases 0 to
+    // 5, and add 3 2^11 in the last, so that e is the sum over 2^11
+    reg  [34:0] scaled;
+    wire        clk_scaled;
+
+    wire        factor_bit = |(phase[5:0] & {error_factor[0], error_factor[1], error_factor[2],
+                                             error_factor[3], error_factor[4], error_factor[5]});
+    wire [34:0] base_scaled = phase[0] ? 35'd0 : {scaled[33:0], 1'b0};
+    wire [34:0] addend = {5'd0, {30{factor_bit}} & magnitude};
+    wire [34:0] offset = {22'd0, phase[5], phase[5], 11'd0};
+
+    ciu_clock_gate gate_scaled (
+        .clk        (clk),
+        .enable     (|phase[5:0]),
+        .test_enable(test_enable),
+        .gated_clk  (clk_scaled)
+    );
+
+    always @(posedge clk_scaled) begin
+        scaled <= base_scaled + addend + offset;
+    end
+
+    assign bound = scaled[33:11];
 
 endmodule

@@ -1,7 +1,8 @@
 // Two restoring division steps
 
 module ciu_tile_divider_stage #(
-    parameter QUOTIENT_IN = 2
+    parameter QUOTIENT_IN = 3,
+    parameter TAG = 11
 ) (
     input  wire                     clk,
     input  wire                     test_enable,
@@ -9,10 +10,12 @@ module ciu_tile_divider_stage #(
     input  wire [37:0]              in_remainder,
     input  wire [37:0]              in_divisor,
     input  wire [QUOTIENT_IN-1:0]   in_quotient,
+    input  wire [TAG-1:0]           in_tag,
     output reg                      out_valid,
     output reg  [37:0]              out_remainder,
     output reg  [37:0]              out_divisor,
-    output reg  [QUOTIENT_IN+1:0]   out_quotient
+    output reg  [QUOTIENT_IN+1:0]   out_quotient,
+    output reg  [TAG-1:0]           out_tag
 );
 
     wire clk_data;
@@ -44,6 +47,7 @@ module ciu_tile_divider_stage #(
         out_remainder <= next_2[37:0];
         out_divisor <= in_divisor;
         out_quotient <= {in_quotient, bit_1, bit_2};
+        out_tag <= in_tag;
     end
 
 endmodule

@@ -5,9 +5,11 @@ module ciu_tile_hull (
     input  wire         test_enable,
     input  wire [11:0]  phase,
     input  wire [741:0] sums,
+    input  wire [22:0]  bound,
     output reg  [16:0]  lower_clip,
     output reg  [16:0]  upper_clip,
-    output reg          found
+    output reg          found,
+    output reg          flat
 );
 
     // Pairs (a, b) with a < b are numbered in order: (0,1) is 0, (5,6) is 20
@@ -24,9 +26,15 @@ module ciu_tile_hull (
     localparam [20:0] SECOND_IS_5 = 21'h052210;
     localparam [20:0] SECOND_IS_6 = 21'h1A4420;
 
+    localparam [135:0] SIXTH_FLOOR = {17'd0, 17'd65536, 17'd54613, 17'd43690,
+                                      17'd32768, 17'd21845, 17'd10922, 17'd0};
+    localparam [135:0] SIXTH_CEIL = {17'd0, 17'd65536, 17'd54614, 17'd43691,
+                                     17'd32768, 17'd21846, 17'd10923, 17'd0};
+
     reg  [20:0] pending;
     reg  [20:0] first_positive;
-    reg  [6:0]  zero;
+    reg  [22:0] error;
+    reg         flat_partial;
     reg         candidate_valid;
     reg  [2:0]  candidate_positive;
     reg  [2:0]  candidate_negative;
@@ -35,6 +43,9 @@ module ciu_tile_hull (
     reg         division_valid;
     reg  [37:0] numerator;
     reg  [37:0] denominator;
+    reg  [4:0]  division_scale;
+    reg  [2:0]  division_lower;
+    reg  [2:0]  division_upper;
     wire        clk_candidate;
     wire        clk_division;
     wire        clk_coefficient;
@@ -42,13 +53,17 @@ module ciu_tile_hull (
     wire [35:0] value [0:6];
     wire [6:0]  positive;
     wire [6:0]  negative;
+    wire [6:0]  level_now;
+    wire [6:0]  signs;
 
-    // Round G to 36 bits, ties to even, and classify the coefficients. Both
-    // take G + 2^16 and G - 2^16 - 1 from the sum and carry words through one
-    // carry-save layer, so that no increment follows the add and the signs need
-    // only a carry out. Since rne(G, 17) is floor((G + 2^16) / 2^17) with the
-    // last bit cleared on a tie, c > 0 exactly when G > 2^16 and c < 0 exactly
-    // when G < -2^16.
+    // Round G to 36 bits, ties to even, and take the signs of c for the pair
+    // list. Both take G + 2^16 and G - 2^16 - 1 from the sum and carry words
+    // through one carry-save layer, so that no increment follows the add and
+    // the signs need only a carry out. Since rne(G, 17) is
+    // floor((G + 2^16) / 2^17) with the last bit cleared on a tie, c > 0
+    // exactly when G > 2^16 and c < 0 exactly when G < -2^16. Every pair of
+    // P and N has opposite signs, so the pair list holds them all, and the
+    // classes against e, a cycle later, keep only those.
     ciu_clock_gate gate_coefficient (
         .clk        (clk),
         .enable     (phase[9]),
@@ -104,6 +119,15 @@ module ciu_tile_hull (
             always @(posedge clk_coefficient) begin
                 rounded <= {up[52:18], up[17] & ~tie};
             end
+
+            // Take c as level when abs(c) <= e, with abs(c) - 1 taken as the
+            // ones' complement of a negative c: the carry of
+            // e + ~abs(c) + 1, or of e + ~(abs(c) - 1) for a negative c
+            wire        sign = rounded[35];
+            wire [23:0] level_sum = {1'b0, error} + {1'b0, rounded[22:0] ^ {23{~sign}}} + {23'd0, ~sign};
+
+            assign level_now[k] = (rounded[35:23] == {13{sign}}) & level_sum[23];
+            assign signs[k] = sign;
 
             assign value[k] = rounded;
 
@@ -166,17 +190,213 @@ module ciu_tile_hull (
                                  ({36{negative_select[4]}} & value[4]) | ({36{negative_select[5]}} & value[5]) |
                                  ({36{negative_select[6]}} & value[6]);
 
-    // Reload the pairs and zeros of the next step in the frame's last issue cycle
+    // Reload the pairs of the next step in the frame's last issue cycle
     always @(posedge clk) begin
         if (phase[9]) begin
             pending <= opposite;
             first_positive <= first_is_positive;
-            zero <= ~(positive | negative);
         end else begin
             pending <= pending & ~lowest;
         end
     end
 
+    always @(posedge clk_coefficient) begin
+        error <= bound;
+        flat <= flat_partial;
+    end
+
+    // Classify the coefficients against e, and take E, the least with
+    // 2^E >= e, in the cycle after the rounding
+    reg  [6:0]  level;
+    reg  [4:0]  scale;
+    reg         found_start;
+    wire        clk_class;
+    wire [5:0]  error_zeros;
+
+    ciu_tile_leading #(
+        .WIDTH(34)
+    ) error_leading (
+        .value({11'd0, error - 23'd1}),
+        .zeros(error_zeros),
+        .below()
+    );
+
+    wire [5:0]  scale_wide = 6'd34 - error_zeros;
+    wire [6:0]  positive_now = ~level_now & ~signs;
+    wire [6:0]  negative_now = ~level_now & signs;
+
+    ciu_clock_gate gate_class (
+        .clk        (clk),
+        .enable     (phase[10]),
+        .test_enable(test_enable),
+        .gated_clk  (clk_class)
+    );
+
+    always @(posedge clk_class) begin
+        level <= level_now;
+        scale <= scale_wide[4:0];
+        found_start <= (|level_now) | ((|positive_now) & (|negative_now));
+    end
+
+    // Take the first and last level index, z0 and z1. Only an index below z0
+    // can lower lo through a margin, and only one above z1 can raise hi,
+    // because f_k > f_z0 for k > z0 and g_k < g_z1 for k < z1. Each such k
+    // takes its margin to z0 or z1 alone, which is the nearest level index
+    // and gives the extreme bound.
+    wire        any_level = |level;
+    wire [6:0]  first_level = level & (~level + 7'd1);
+    wire [6:0]  below_first = (first_level - 7'd1) & {7{any_level}};
+    wire [6:0]  last_level = {level[6], level[5] & ~level[6], level[4] & ~(|level[6:5]), level[3] & ~(|level[6:4]),
+                              level[2] & ~(|level[6:3]), level[1] & ~(|level[6:2]), level[0] & ~(|level[6:1])};
+    wire [6:0]  above_last = ~(last_level | (last_level - 7'd1)) & {7{any_level}};
+    wire [2:0]  first_index = {|first_level[6:4], first_level[2] | first_level[3] | first_level[6],
+                               first_level[1] | first_level[3] | first_level[5]};
+    wire [2:0]  last_index = {|last_level[6:4], last_level[2] | last_level[3] | last_level[6],
+                              last_level[1] | last_level[3] | last_level[5]};
+    wire [16:0] first_floor = SIXTH_FLOOR[17*first_index +: 17];
+    wire [16:0] last_ceil = SIXTH_CEIL[17*last_index +: 17];
+
+    // Take each coefficient's margin against e in turn, k = 0 to 6, over
+    // five stages that start in phases 10, 11, 0 to 4. Stage 1 forms
+    // abs(c_k) - e, stage 2 its shift and the flat test, stage 3 the margin,
+    // stage 4 the bound and stage 5 the least lo and greatest hi.
+    reg  [33:0] excess;
+    reg  [4:0]  excess_shift;
+    reg  [16:0] level_margin;
+    reg  [16:0] level_bound;
+    reg  [16:0] lower_start;
+    reg  [16:0] upper_start;
+    wire        clk_excess;
+    wire        clk_excess_shift;
+    wire        clk_level_margin;
+    wire        clk_level_bound;
+    wire        clk_start;
+
+    wire [6:0]  select_1 = {phase[4:0], phase[11:10]};
+    wire [6:0]  select_2 = {phase[5:0], phase[11]};
+    wire [6:0]  select_3 = phase[6:0];
+    wire [6:0]  select_4 = phase[7:1];
+    wire [6:0]  select_5 = phase[8:2];
+    wire [2:0]  index_3 = {|select_3[6:4], select_3[2] | select_3[3] | select_3[6], select_3[1] | select_3[3] | select_3[5]};
+    wire [2:0]  index_4 = {|select_4[6:4], select_4[2] | select_4[3] | select_4[6], select_4[1] | select_4[3] | select_4[5]};
+
+    // Stage 1: abs(c_k) - e
+    wire [35:0] chosen = ({36{select_1[0]}} & value[0]) | ({36{select_1[1]}} & value[1]) |
+                         ({36{select_1[2]}} & value[2]) | ({36{select_1[3]}} & value[3]) |
+                         ({36{select_1[4]}} & value[4]) | ({36{select_1[5]}} & value[5]) |
+                         ({36{select_1[6]}} & value[6]);
+    wire [35:0] chosen_magnitude = chosen ^ {36{chosen[35]}};
+
+    ciu_clock_gate gate_excess (
+        .clk        (clk),
+        .enable     (|select_1),
+        .test_enable(test_enable),
+        .gated_clk  (clk_excess)
+    );
+
+    always @(posedge clk_excess) begin
+        excess <= chosen_magnitude[33:0] - {11'd0, error} + {33'd0, chosen[35]};
+    end
+
+    // Stage 2: the shift n - E, with 2^(n+1) <= abs(c_k) - e < 2^(n+2),
+    // held to 0 to 16, and abs(c_k) <= 2e unless c_k is level
+    wire [5:0]  excess_zeros;
+
+    ciu_tile_leading #(
+        .WIDTH(34)
+    ) excess_leading (
+        .value(excess),
+        .zeros(excess_zeros),
+        .below()
+    );
+
+    wire [7:0]  excess_signed = 8'd32 - {2'd0, excess_zeros} - {3'd0, scale};
+    wire        excess_near = (excess[33:23] == 11'd0) & (excess[22:0] <= error);
+    wire        flat_term = |(select_2 & level) | excess_near;
+
+    ciu_clock_gate gate_excess_shift (
+        .clk        (clk),
+        .enable     (|select_2),
+        .test_enable(test_enable),
+        .gated_clk  (clk_excess_shift)
+    );
+
+    always @(posedge clk_excess_shift) begin
+        excess_shift <= excess_signed[7] ? 5'd0 : (excess_signed[6:4] != 3'd0) ? 5'd16 : excess_signed[4:0];
+        flat_partial <= flat_term & (select_2[0] | flat_partial);
+    end
+
+    // Stage 3: the margin over the span to z0 or z1
+    wire        lower_3 = |(select_3 & below_first);
+    wire [16:0] margin;
+
+    ciu_tile_margin level_span (
+        .span  (lower_3 ? first_index - index_3 : index_3 - last_index),
+        .shift (excess_shift),
+        .margin(margin)
+    );
+
+    ciu_clock_gate gate_level_margin (
+        .clk        (clk),
+        .enable     (|select_3),
+        .test_enable(test_enable),
+        .gated_clk  (clk_level_margin)
+    );
+
+    always @(posedge clk_level_margin) begin
+        level_margin <= margin;
+    end
+
+    // Stage 4: f_z0 - m held at or above f_k, or g_z1 + m held at or below g_k
+    wire        lower_4 = |(select_4 & below_first);
+    wire [16:0] own_floor = SIXTH_FLOOR[17*index_4 +: 17];
+    wire [16:0] own_ceil = SIXTH_CEIL[17*index_4 +: 17];
+    wire [17:0] widened_lower = {1'b0, first_floor} - {1'b0, level_margin};
+    wire [17:0] widened_upper = {1'b0, last_ceil} + {1'b0, level_margin};
+    wire        lower_held = widened_lower[17] | (widened_lower[16:0] < own_floor);
+    wire        upper_held = widened_upper > {1'b0, own_ceil};
+    wire [16:0] lower_candidate = lower_held ? own_floor : widened_lower[16:0];
+    wire [16:0] upper_candidate = upper_held ? own_ceil : widened_upper[16:0];
+
+    ciu_clock_gate gate_level_bound (
+        .clk        (clk),
+        .enable     (|select_4),
+        .test_enable(test_enable),
+        .gated_clk  (clk_level_bound)
+    );
+
+    always @(posedge clk_level_bound) begin
+        level_bound <= lower_4 ? lower_candidate : upper_candidate;
+    end
+
+    // Stage 5: start lo at f_z0 and hi at g_z1 in phase 11, then take the
+    // least and greatest bound. With no level index, lo starts above any
+    // bound and hi at zero, and the pairs alone set them.
+    wire        lower_5 = |(select_5 & below_first);
+    wire        upper_5 = |(select_5 & above_last);
+
+    ciu_clock_gate gate_start (
+        .clk        (clk),
+        .enable     (phase[11] | (|select_5)),
+        .test_enable(test_enable),
+        .gated_clk  (clk_start)
+    );
+
+    always @(posedge clk_start) begin
+        if (phase[11]) begin
+            lower_start <= any_level ? first_floor : 17'h1FFFF;
+            upper_start <= any_level ? last_ceil : 17'd0;
+        end else begin
+            if (lower_5 & (level_bound < lower_start)) begin
+                lower_start <= level_bound;
+            end
+            if (upper_5 & (level_bound > upper_start)) begin
+                upper_start <= level_bound;
+            end
+        end
+    end
+
+    // Register the pair in issue order
     always @(posedge clk) begin
         candidate_valid <= |pending;
     end
@@ -229,13 +449,17 @@ module ciu_tile_hull (
     wire [37:0] span_carry = {(span_partial_sum[36:0] & span_partial_carry[36:0]) | (span_fourth[36:0] & (span_partial_sum[36:0] | span_partial_carry[36:0])), 1'b1};
     wire [52:0] span_six = prefix_add({15'd0, span_sum}, {15'd0, span_carry});
 
+    // Divide only pairs of P and N, that is pairs with no level index
+    wire        kept = ~(|(level & ((7'd1 << index_i) | (7'd1 << index_j))));
+    wire        division_load = candidate_valid & kept;
+
     always @(posedge clk) begin
-        division_valid <= candidate_valid;
+        division_valid <= division_load;
     end
 
     ciu_clock_gate gate_division (
         .clk        (clk),
-        .enable     (candidate_valid),
+        .enable     (division_load),
         .test_enable(test_enable),
         .gated_clk  (clk_division)
     );
@@ -243,58 +467,44 @@ module ciu_tile_hull (
     always @(posedge clk_division) begin
         numerator <= crossing[37:0];
         denominator <= span_six[37:0];
+        division_scale <= scale;
+        division_lower <= (index_i < index_j) ? index_i : index_j;
+        division_upper <= (index_i < index_j) ? index_j : index_i;
     end
 
-    // Divide one candidate a cycle
+    // Divide one candidate a cycle, and widen it by its margin
     wire        result_valid;
-    wire [16:0] result_floor;
-    wire [16:0] result_ceil;
+    wire [16:0] result_lower;
+    wire [16:0] result_upper;
 
     ciu_tile_divider divider (
-        .clk           (clk),
-        .test_enable   (test_enable),
-        .in_valid      (division_valid),
-        .numerator     (numerator),
-        .denominator   (denominator),
-        .out_valid     (result_valid),
-        .quotient_floor(result_floor),
-        .quotient_ceil (result_ceil)
+        .clk        (clk),
+        .test_enable(test_enable),
+        .in_valid   (division_valid),
+        .numerator  (numerator),
+        .denominator(denominator),
+        .scale      (division_scale),
+        .lower_index(division_lower),
+        .upper_index(division_upper),
+        .out_valid  (result_valid),
+        .lower_bound(result_lower),
+        .upper_bound(result_upper)
     );
 
-    // Zero coefficients give k/6 rounded outward. The bounds are registered
-    // in the cycle after the zeros, so that the merge starts from a register.
-    wire [16:0] zero_floor = zero[0] ? 17'd0 : zero[1] ? 17'd10922 : zero[2] ? 17'd21845 :
-                             zero[3] ? 17'd32768 : zero[4] ? 17'd43690 : zero[5] ? 17'd54613 : 17'd65536;
-    wire [16:0] zero_ceil = zero[6] ? 17'd65536 : zero[5] ? 17'd54614 : zero[4] ? 17'd43691 :
-                            zero[3] ? 17'd32768 : zero[2] ? 17'd21846 : zero[1] ? 17'd10923 : 17'd0;
-    wire        any_zero = |zero;
-    reg  [16:0] lower_start;
-    reg  [16:0] upper_start;
-    reg         found_start;
-
-    always @(posedge clk) begin
-        if (phase[10]) begin
-            lower_start <= any_zero ? zero_floor : 17'h1FFFF;
-            upper_start <= any_zero ? zero_ceil : 17'd0;
-            found_start <= any_zero;
-        end
-    end
-
-    // Keep the least floor and greatest ceiling of the step, starting in its first result cycle
-    wire        below_start = result_floor < lower_start;
-    wire        below_clip = result_floor < lower_clip;
-    wire        above_start = result_ceil > upper_start;
-    wire        above_clip = result_ceil > upper_clip;
+    // Keep the least lo and greatest hi of the step, starting in its first result cycle
+    wire        below_start = result_lower < lower_start;
+    wire        below_clip = result_lower < lower_clip;
+    wire        above_start = result_upper > upper_start;
+    wire        above_clip = result_upper > upper_clip;
     wire [16:0] lower_base = phase[9] ? lower_start : lower_clip;
     wire [16:0] upper_base = phase[9] ? upper_start : upper_clip;
     wire        lower_take = result_valid & (phase[9] ? below_start : below_clip);
     wire        upper_take = result_valid & (phase[9] ? above_start : above_clip);
-    wire        found_base = phase[9] ? found_start : found;
 
     always @(posedge clk) begin
-        lower_clip <= lower_take ? result_floor : lower_base;
-        upper_clip <= upper_take ? result_ceil : upper_base;
-        found <= found_base | result_valid;
+        lower_clip <= lower_take ? result_lower : lower_base;
+        upper_clip <= upper_take ? result_upper : upper_base;
+        found <= phase[9] ? found_start : found;
     end
 
 endmodule

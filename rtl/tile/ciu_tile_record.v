@@ -6,7 +6,7 @@ module ciu_tile_record (
     input  wire         test_enable,
     input  wire         frame_end,
     input  wire         start,
-    input  wire [300:0] head_item,
+    input  wire [312:0] head_item,
     output reg  [24:0]  first_lower,
     output reg  [24:0]  first_width,
     output reg  [24:0]  fourth_lower,
@@ -47,9 +47,9 @@ module ciu_tile_record (
     wire clk_fifth;
 
     // Unpack the buffer entry
-    wire [24:0] item_lower = head_item[264:240];
-    wire [24:0] item_upper = head_item[289:265];
-    wire [63:0] item_z = {head_item[227:212], head_item[167:152], head_item[107:92], head_item[47:32]};
+    wire [24:0] item_lower = head_item[276:252];
+    wire [24:0] item_upper = head_item[301:277];
+    wire [63:0] item_z = {head_item[236:221], head_item[173:158], head_item[110:95], head_item[47:32]};
 
     // Shift the valid bits once a frame
     always @(posedge clk) begin
@@ -73,8 +73,8 @@ module ciu_tile_record (
     always @(posedge clk_first) begin
         first_lower <= item_lower;
         first_width <= item_upper - item_lower;
-        first_tolerance <= head_item[294:290];
-        first_slot <= head_item[300:295];
+        first_tolerance <= head_item[306:302];
+        first_slot <= head_item[312:307];
         first_z <= item_z;
     end
 

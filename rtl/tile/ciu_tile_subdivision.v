@@ -5,7 +5,7 @@ module ciu_tile_subdivision (
     input  wire         test_enable,
     input  wire [11:0]  phase,
     input  wire         start,
-    input  wire [300:0] head_item,
+    input  wire [312:0] head_item,
     input  wire [53:0]  product_0,
     input  wire [53:0]  product_1,
     input  wire [53:0]  product_2,
@@ -24,7 +24,8 @@ module ciu_tile_subdivision (
     output wire [80:0]  local_0,
     output wire [80:0]  local_1,
     output wire [80:0]  local_2,
-    output wire [80:0]  local_3
+    output wire [80:0]  local_3,
+    output reg  [5:0]   error_factor
 );
 
     wire clk_powers_2;
@@ -99,17 +100,17 @@ module ciu_tile_subdivision (
             wire clk_local_0;
             wire clk_local_1;
 
-            // Take the control values, r unsigned
+            // Take the normalized control values, r unsigned
             if (c == 2) begin : radius
-                assign value_0 = {8'd0, head_item[59:48]};
-                assign value_1 = {8'd0, head_item[119:108]};
-                assign value_2 = {8'd0, head_item[179:168]};
-                assign value_3 = {8'd0, head_item[239:228]};
+                assign value_0 = {5'd0, head_item[62:48]};
+                assign value_1 = {5'd0, head_item[125:111]};
+                assign value_2 = {5'd0, head_item[188:174]};
+                assign value_3 = {5'd0, head_item[251:237]};
             end else begin : position
                 assign value_0 = {{4{head_item[16*c+15]}}, head_item[16*c+15:16*c]};
-                assign value_1 = {{4{head_item[16*c+75]}}, head_item[16*c+75:16*c+60]};
-                assign value_2 = {{4{head_item[16*c+135]}}, head_item[16*c+135:16*c+120]};
-                assign value_3 = {{4{head_item[16*c+195]}}, head_item[16*c+195:16*c+180]};
+                assign value_1 = {{4{head_item[16*c+78]}}, head_item[16*c+78:16*c+63]};
+                assign value_2 = {{4{head_item[16*c+141]}}, head_item[16*c+141:16*c+126]};
+                assign value_3 = {{4{head_item[16*c+204]}}, head_item[16*c+204:16*c+189]};
             end
 
             // Form the power basis at the start, each as one sum of shifted values
@@ -251,5 +252,51 @@ module ciu_tile_subdivision (
             assign local_3[27*c+26:27*c] = local_3_q;
         end
     endgenerate
+
+    // Take the largest magnitudes of p2 and p3, one coordinate a cycle
+    reg  [18:0] largest_2;
+    reg  [17:0] largest_3;
+    wire        clk_largest;
+    wire        clk_factor;
+
+    wire [19:0] chosen_2 = ({20{phase[8]}} & power_2[19:0]) | ({20{phase[9]}} & power_2[39:20]) |
+                           ({20{phase[10]}} & power_2[59:40]);
+    wire [19:0] chosen_3 = ({20{phase[8]}} & power_3[19:0]) | ({20{phase[9]}} & power_3[39:20]) |
+                           ({20{phase[10]}} & power_3[59:40]);
+    wire [19:0] magnitude_2 = chosen_2[19] ? -chosen_2 : chosen_2;
+    wire [19:0] magnitude_3 = chosen_3[19] ? -chosen_3 : chosen_3;
+    wire        larger_2 = phase[8] | (magnitude_2[18:0] > largest_2);
+    wire        larger_3 = phase[8] | (magnitude_3[17:0] > largest_3);
+
+    ciu_clock_gate gate_largest (
+        .clk        (clk),
+        .enable     (phase[8] | phase[9] | phase[10]),
+        .test_enable(test_enable),
+        .gated_clk  (clk_largest)
+    );
+
+    always @(posedge clk_largest) begin
+        if (larger_2) begin
+            largest_2 <= magnitude_2[18:0];
+        end
+        if (larger_3) begin
+            largest_3 <= magnitude_3[17:0];
+        end
+    end
+
+    // Form K = 6 + ceil((P2 + 5 P3) / 2^16)
+    wire [20:0] weighted = {2'd0, largest_2} + {1'b0, largest_3, 2'b00} + {3'd0, largest_3};
+    wire [4:0]  weighted_ceil = weighted[20:16] + {4'd0, |weighted[15:0]};
+
+    ciu_clock_gate gate_factor (
+        .clk        (clk),
+        .enable     (phase[11]),
+        .test_enable(test_enable),
+        .gated_clk  (clk_factor)
+    );
+
+    always @(posedge clk_factor) begin
+        error_factor <= {1'b0, weighted_ceil} + 6'd6;
+    end
 
 endmodule
