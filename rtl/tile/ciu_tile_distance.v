@@ -405,37 +405,42 @@ module ciu_tile_distance (
     wire [29:0] partial_sum = terms_sum ^ terms_carry ^ base_magnitude;
     wire [29:0] partial_carry = {(terms_sum[28:0] & terms_carry[28:0]) | (base_magnitude[28:0] & (terms_sum[28:0] | terms_carry[28:0])), chosen[53]};
 
+    // Multiply by K with shifts and adds in phases 1 to 6, its top bit
+    // first. The sum starts at 3 2^6, which the five doublings that follow
+    // make 3 2^11, so that e is the sum with its 11 low bits dropped.
+    reg  [34:0] scaled;
+    wire        clk_scaled;
+
+    wire        factor_bit = |(phase[6:1] & {error_factor[0], error_factor[1], error_factor[2],
+                                             error_factor[3], error_factor[4], error_factor[5]});
+    wire [34:0] base_scaled = phase[1] ? 35'd192 : {scaled[33:0], 1'b0};
+    wire [34:0] addend = {5'd0, {30{factor_bit}} & magnitude};
+
+    // Share one adder between the two sums
+    wire        summing = |phase[11:8];
+    wire [34:0] total = (summing ? {5'd0, partial_sum} : base_scaled) +
+                        (summing ? {5'd0, partial_carry} : addend) + {34'd0, summing & chosen[80]};
+
     ciu_clock_gate gate_magnitude (
         .clk        (clk),
-        .enable     (phase[8] | phase[9] | phase[10] | phase[11]),
+        .enable     (summing),
         .test_enable(test_enable),
         .gated_clk  (clk_magnitude)
     );
 
     always @(posedge clk_magnitude) begin
-        magnitude <= partial_sum + partial_carry + {29'd0, chosen[80]};
+        magnitude <= total[29:0];
     end
-
-    // Multiply by K with shifts and adds, its top bit first in phases 0 to
-    // 5, and add 3 2^11 in the last, so that e is the sum over 2^11
-    reg  [34:0] scaled;
-    wire        clk_scaled;
-
-    wire        factor_bit = |(phase[5:0] & {error_factor[0], error_factor[1], error_factor[2],
-                                             error_factor[3], error_factor[4], error_factor[5]});
-    wire [34:0] base_scaled = phase[0] ? 35'd0 : {scaled[33:0], 1'b0};
-    wire [34:0] addend = {5'd0, {30{factor_bit}} & magnitude};
-    wire [34:0] offset = {22'd0, phase[5], phase[5], 11'd0};
 
     ciu_clock_gate gate_scaled (
         .clk        (clk),
-        .enable     (|phase[5:0]),
+        .enable     (|phase[6:1]),
         .test_enable(test_enable),
         .gated_clk  (clk_scaled)
     );
 
     always @(posedge clk_scaled) begin
-        scaled <= base_scaled + addend + offset;
+        scaled <= total;
     end
 
     assign bound = scaled[33:11];

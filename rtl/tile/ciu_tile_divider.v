@@ -14,26 +14,9 @@ module ciu_tile_divider (
     output reg  [16:0] upper_bound
 );
 
-    // The quotient is floor(65536 numerator / denominator) in 17 steps. The
-    // numerator never exceeds the denominator, so the first step is a compare
-    // for equality, taken beside the next two steps.
-    reg         first_valid;
-    reg  [37:0] first_remainder;
-    reg  [37:0] first_divisor;
-    reg  [2:0]  first_quotient;
-    reg  [10:0] first_tag;
-    wire        clk_first;
-
-    wire        whole = numerator == denominator;
-    wire [40:0] scaled = {1'b0, numerator, 2'b00};
-    wire [40:0] trial_1 = scaled - {3'd0, denominator};
-    wire [40:0] trial_2 = scaled - {2'd0, denominator, 1'b0};
-    wire [40:0] trial_3 = scaled - {1'b0, denominator, 2'b00} + {3'd0, denominator};
-    wire        bit_1 = ~trial_2[40];
-    wire        bit_2 = bit_1 ? ~trial_3[40] : ~trial_1[40];
-    wire [40:0] next_2 = ~trial_3[40] ? trial_3 :
-                         ~trial_2[40] ? trial_2 :
-                         ~trial_1[40] ? trial_1 : scaled;
+    // The quotient is floor(65536 numerator / denominator), taken two bits a
+    // stage. For c_i > 0 > c_j the crossing lies strictly inside [0, 1), so
+    // the numerator is below the denominator and the quotient below 65536.
 
     // The margin shifts g_d right by n - E, where 2^n <= c_i - c_j < 2^(n+1).
     // The denominator is 6 (c_i - c_j), so n is three less than the place
@@ -52,40 +35,22 @@ module ciu_tile_divider (
     wire [7:0]  shift_signed = 8'd34 + {7'd0, lead_below} - {2'd0, lead_zeros} - {3'd0, scale};
     wire [4:0]  shift = shift_signed[7] ? 5'd0 : (shift_signed[6:4] != 3'd0) ? 5'd16 : shift_signed[4:0];
 
-    always @(posedge clk) begin
-        first_valid <= in_valid;
-    end
+    // Chain eight double steps, and form the margin before the last
+    wire        stage_valid [0:8];
+    wire [37:0] stage_remainder [0:8];
+    wire [37:0] stage_divisor [0:8];
+    wire [16:0] stage_quotient [0:8];
+    wire [10:0] stage_tag [0:7];
 
-    ciu_clock_gate gate_first (
-        .clk        (clk),
-        .enable     (in_valid),
-        .test_enable(test_enable),
-        .gated_clk  (clk_first)
-    );
-
-    always @(posedge clk_first) begin
-        first_remainder <= whole ? 38'd0 : next_2[37:0];
-        first_divisor <= denominator;
-        first_quotient <= {whole, bit_1 & ~whole, bit_2 & ~whole};
-        first_tag <= {lower_index, upper_index, shift};
-    end
-
-    // Chain seven double steps, and form the margin in the last
-    wire        stage_valid [1:8];
-    wire [37:0] stage_remainder [1:8];
-    wire [37:0] stage_divisor [1:8];
-    wire [16:0] stage_quotient [1:8];
-    wire [10:0] stage_tag [1:7];
-
-    assign stage_valid[1] = first_valid;
-    assign stage_remainder[1] = first_remainder;
-    assign stage_divisor[1] = first_divisor;
-    assign stage_quotient[1] = {14'd0, first_quotient};
-    assign stage_tag[1] = first_tag;
+    assign stage_valid[0] = in_valid;
+    assign stage_remainder[0] = numerator;
+    assign stage_divisor[0] = denominator;
+    assign stage_quotient[0] = 17'd0;
+    assign stage_tag[0] = {lower_index, upper_index, shift};
 
     genvar s;
     generate
-        for (s = 2; s <= 7; s = s + 1) begin : stage
+        for (s = 1; s <= 7; s = s + 1) begin : stage
             ciu_tile_divider_stage #(
                 .QUOTIENT_IN(2 * s - 1),
                 .TAG        (11)

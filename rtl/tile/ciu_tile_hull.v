@@ -56,14 +56,13 @@ module ciu_tile_hull (
     wire [6:0]  level_now;
     wire [6:0]  signs;
 
-    // Round G to 36 bits, ties to even, and take the signs of c for the pair
-    // list. Both take G + 2^16 and G - 2^16 - 1 from the sum and carry words
-    // through one carry-save layer, so that no increment follows the add and
-    // the signs need only a carry out. Since rne(G, 17) is
-    // floor((G + 2^16) / 2^17) with the last bit cleared on a tie, c > 0
-    // exactly when G > 2^16 and c < 0 exactly when G < -2^16. Every pair of
-    // P and N has opposite signs, so the pair list holds them all, and the
-    // classes against e, a cycle later, keep only those.
+    // Round G to 36 bits, ties to even, from G + 2^16, which one carry-save
+    // layer forms from the sum and carry words so that no increment follows
+    // the add. rne(G, 17) is floor((G + 2^16) / 2^17) with the last bit
+    // cleared on a tie. The pair list splits the coefficients by the sign of
+    // G + 2^16 alone: every c_k > e >= 3 falls on one side and every
+    // c_k < -e on the other, so the list holds every pair of P and N, and the
+    // classes a cycle later keep only those.
     ciu_clock_gate gate_coefficient (
         .clk        (clk),
         .enable     (phase[9]),
@@ -97,7 +96,6 @@ module ciu_tile_hull (
     endfunction
 
     localparam [52:0] HALF = 53'h0_0000_0001_0000;
-    localparam [52:0] LESS_HALF = 53'h1F_FFFF_FFFE_FFFF;
 
     genvar k;
     generate
@@ -105,14 +103,11 @@ module ciu_tile_hull (
             wire [52:0] sum_word = sums[106*k+52:106*k];
             wire [52:0] carry_word = sums[106*k+105:106*k+53];
 
-            // Fold in the constants
+            // Fold in the constant
             wire [52:0] up_sum = sum_word ^ carry_word ^ HALF;
             wire [52:0] up_carry = (sum_word & carry_word) | ((sum_word | carry_word) & HALF);
-            wire [52:0] down_sum = sum_word ^ carry_word ^ LESS_HALF;
-            wire [52:0] down_carry = (sum_word & carry_word) | ((sum_word | carry_word) & LESS_HALF);
 
             wire [52:0] up = prefix_add(up_sum, {up_carry[51:0], 1'b0});
-            wire [52:0] down = prefix_add(down_sum, {down_carry[51:0], 1'b0});
             wire        tie = ~(|up[16:0]);
             reg  [35:0] rounded;
 
@@ -131,7 +126,7 @@ module ciu_tile_hull (
 
             assign value[k] = rounded;
 
-            assign positive[k] = ~down[52];
+            assign positive[k] = ~up[52];
             assign negative[k] = up[52];
         end
     endgenerate

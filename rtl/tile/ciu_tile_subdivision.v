@@ -253,44 +253,51 @@ module ciu_tile_subdivision (
         end
     endgenerate
 
-    // Take the largest magnitudes of p2 and p3, one coordinate a cycle
+    // Take the largest magnitude of p2 over x, y and r in phases 6 to 8, and
+    // of p3 in phases 9 to 11, one value a cycle
+    reg  [18:0] largest;
     reg  [18:0] largest_2;
-    reg  [17:0] largest_3;
     wire        clk_largest;
+    wire        clk_largest_2;
     wire        clk_factor;
 
-    wire [19:0] chosen_2 = ({20{phase[8]}} & power_2[19:0]) | ({20{phase[9]}} & power_2[39:20]) |
-                           ({20{phase[10]}} & power_2[59:40]);
-    wire [19:0] chosen_3 = ({20{phase[8]}} & power_3[19:0]) | ({20{phase[9]}} & power_3[39:20]) |
-                           ({20{phase[10]}} & power_3[59:40]);
-    wire [19:0] magnitude_2 = chosen_2[19] ? -chosen_2 : chosen_2;
-    wire [19:0] magnitude_3 = chosen_3[19] ? -chosen_3 : chosen_3;
-    wire        larger_2 = phase[8] | (magnitude_2[18:0] > largest_2);
-    wire        larger_3 = phase[8] | (magnitude_3[17:0] > largest_3);
+    wire [19:0] chosen = ({20{phase[6]}} & power_2[19:0]) | ({20{phase[7]}} & power_2[39:20]) |
+                         ({20{phase[8]}} & power_2[59:40]) | ({20{phase[9]}} & power_3[19:0]) |
+                         ({20{phase[10]}} & power_3[39:20]) | ({20{phase[11]}} & power_3[59:40]);
+    wire [19:0] magnitude = chosen[19] ? -chosen : chosen;
+    wire        first = phase[6] | phase[9];
 
     ciu_clock_gate gate_largest (
         .clk        (clk),
-        .enable     (phase[8] | phase[9] | phase[10]),
+        .enable     (|phase[11:6]),
         .test_enable(test_enable),
         .gated_clk  (clk_largest)
     );
 
     always @(posedge clk_largest) begin
-        if (larger_2) begin
-            largest_2 <= magnitude_2[18:0];
-        end
-        if (larger_3) begin
-            largest_3 <= magnitude_3[17:0];
+        if (first | (magnitude[18:0] > largest)) begin
+            largest <= magnitude[18:0];
         end
     end
 
-    // Form K = 6 + ceil((P2 + 5 P3) / 2^16)
-    wire [20:0] weighted = {2'd0, largest_2} + {1'b0, largest_3, 2'b00} + {3'd0, largest_3};
+    ciu_clock_gate gate_largest_2 (
+        .clk        (clk),
+        .enable     (phase[9]),
+        .test_enable(test_enable),
+        .gated_clk  (clk_largest_2)
+    );
+
+    always @(posedge clk_largest_2) begin
+        largest_2 <= largest;
+    end
+
+    // Form K = 6 + ceil((P2 + 5 P3) / 2^16) in the next frame's phase 0
+    wire [20:0] weighted = {2'd0, largest_2} + {largest, 2'b00} + {2'd0, largest};
     wire [4:0]  weighted_ceil = weighted[20:16] + {4'd0, |weighted[15:0]};
 
     ciu_clock_gate gate_factor (
         .clk        (clk),
-        .enable     (phase[11]),
+        .enable     (phase[0]),
         .test_enable(test_enable),
         .gated_clk  (clk_factor)
     );
