@@ -99,31 +99,43 @@ When you trace a step in simulation, you find every intermediate value written
 in the cycle given here and read before the same register is written for the
 next step, 12 cycles later.
 
-==========================  =============  ======  =============================
-Value                       Written in     Phase   Read in cycles
-==========================  =============  ======  =============================
-p0..p3 of x, y, r; A, W     cycle -1       11      0 to 8
-A2, W2                      2              2       3 to 5
-Taylor sum Q0               2, 5, 8        2,5,8   9
-Taylor sum Q1               3, 6           3, 6    7
-Taylor sum Q2, then q2      3, then 4      3, 4    4, then 5
-A3, W3                      5              5       6
-q1, X2                      7              7       8, and X2 to 11
-X3                          8              8       9 to 17
-X0                          9              9       10 to 17
-X1                          10             10      11 to 14
-Pair sums, lane 0           11 to 16       11..4   the next cycle
-Pair sums, lane 1           10 to 19       10..7   the next cycle
-G0..G6, sum and carry       11 to 20       11..8   21
-c0..c6, signs, pair list    21             9       22 to 33
-Zero bounds of lo and hi    22             10      33
-lo, hi, found               33 to 44       9..8    45
-A', B'                      47             11      48 to 59
-kind, M                     48             0       59
-h2                          50             2       51
-h1                          53             5       57
-Holding register            59             11      from 60
-==========================  =============  ======  =============================
+==========================  =============  ========  =============================
+Value                       Written in     Phase     Read in cycles
+==========================  =============  ========  =============================
+p0..p3 of x, y, r; A, W     cycle -1       11        0 to 11
+A2, W2                      2              2         3 to 5
+Taylor sum Q0               2, 5, 8        2,5,8     9
+Taylor sum Q1               3, 6           3, 6      7
+Taylor sum Q2, then q2      3, then 4      3, 4      4, then 5
+A3, W3                      5              5         6
+q1, X2                      7              7         8, and X2 to 11
+X3                          8              8         9 to 17
+X0                          9              9         10 to 17
+X1                          10             10        11 to 14
+Largest magnitude           6 to 11        6..11     the next cycle
+P2                          9              9         12
+K                           12             0         13 to 18
+Magnitude sum M             8 to 11        8..11     the next cycle, M to 18
+Pair sums, lane 0           11 to 16       11..4     the next cycle
+Pair sums, lane 1           10 to 19       10..7     the next cycle
+M K                         13 to 18       1..6      the next cycle, e in 21
+G0..G6, sum and carry       11 to 20       11..8     21
+c0..c6, signs, pair list    21             9         22 to 33
+e                           21             9         22 to 33
+Classes, E, found           22             10        23 to 34
+abs(c_k) - e                22 to 28       10..4     the next cycle
+Margin shift, flat test     23 to 29       11..5     the next cycle, flat in 33
+Level margin                24 to 30       0..6      the next cycle
+Level bound                 25 to 31       1..7      the next cycle
+Start bounds of lo and hi   23, 26 to 32   11, 2..8  33
+lo, hi, found               33 to 44       9..8      45
+flat                        33             9         45
+A', B'                      47             11        48 to 59
+kind, M                     48             0         59
+h2                          50             2         51
+h1                          53             5         57
+Holding register            59             11        from 60
+==========================  =============  ========  =============================
 
 The distance stage first adds the x and y products of a lane and subtracts the
 r product into a pair sum, in the cycle after the product register is written.
@@ -138,6 +150,17 @@ below 2^22 for q0, 2^25 for q1, 2^26 for q2 and 2^51 for G) put every true
 value inside these ranges, so the wrap never shows in a rounded result. The
 depth terms h2, h1 and the depth are kept modulo 2^27 for the same reason.
 
+The error bound takes no multiplier. Subdivision takes the largest magnitude
+of p2 over x, y and r in cycles 6 to 8 and of p3 in cycles 9 to 11, one value
+a cycle through one negator and one compare, and forms K in cycle 12. The
+distance stage adds the magnitudes of X2, X3, X0 and X1 of x, y and r into M in
+the cycle after each is written, each as its ones' complement with the sign in
+a free carry bit. It then forms M K in cycles 13 to 18 over the six bits of K,
+the top bit first, by doubling and adding M. The sum starts at 3 2^6, which the
+five doublings make 3 2^11, so that e is the sum with its 11 low bits dropped.
+M and M K share one adder. The sum is kept until cycle 25, and the hull takes e
+with the coefficients in cycle 21.
+
 The fields that the decide stage needs (A, W, T, the slot and z) ride through
 five frame registers, one for each 12-cycle frame of a step's life. The fifth
 holds the power coefficients of z in place of the control values.
@@ -149,12 +172,22 @@ Stages
 Stage         Step cycles    Latency     Steps    Notes
                                          held
 ============  =============  ==========  =======  ================================
-Subdivision   0 to 10        11          1        X2, X3, X0, X1 ready at 8 to 11
-Distance      8 to 21        14          2        products 8 to 17, c at 22
-Hull clip     22 to 44       23          2        12 issue cycles, 9-cycle divider
+Subdivision   0 to 12        13          1        X2, X3, X0, X1 ready at 8 to 11,
+                                                  K at 13
+Distance      8 to 21        14          2        products 8 to 17, e at 19,
+                                                  c at 22
+Hull clip     22 to 44       23          2        classes at 22, level margins 22
+                                                  to 32, 12 issue cycles,
+                                                  9-cycle divider
 Decide        45 to 59       15          2        result in the holding register
                                                   at 60
 ============  =============  ==========  =======  ================================
+
+The normalizing shift is taken before the step. When the input buffer takes an
+item, it finds the shift from the redundant sign bits of the twelve x, y and r
+values and keeps it with the item, and the head entry holds x, y and r shifted,
+with r widened to 15 bits. Subdivision therefore starts from registers, as
+before.
 
 A step takes 60 cycles from its start to the holding register, and the tile
 holds up to six steps at once: one in each of the first five frames and one in
@@ -163,50 +196,66 @@ its result path.
 Hull clip
 ---------
 
-Every pair of a positive coefficient c_i and a negative coefficient c_j is a
-candidate, and so is every zero coefficient k on its own. With p positive, n
-negative and z zero coefficients there are p n + z candidates, and since p + n
-is at most 7, p n is at most 12.
+The pair list splits the coefficients in two by the sign of G + 2^16, taken
+in cycle 21. Every coefficient of P (c_k > e >= 3) falls on one side and every
+coefficient of N (c_k < -e) on the other, so the list holds every pair of P and
+N. Any split of seven coefficients in two gives at most 12 pairs, so the list
+is never longer than the issue cycles.
 
-The signs are taken from G in cycle 21: c is positive when G > 2^16, negative
-when G < -2^16 and zero otherwise, which agrees with the rounding of G to c.
-To keep the add, the rounding and the signs within the cycle, the sum and carry
-words are each added to a constant in one carry-save layer, giving G + 2^16 and
-G - 2^16 - 1, and both go through a prefix carry tree. Then c is bits 52 to 17
-of G + 2^16, with its last bit cleared when bits 16 to 0 are zero (a tie), so
-no increment follows the add. The negative sign is bit 52 of G + 2^16 and the
-positive sign is the inverse of bit 52 of G - 2^16 - 1, of which only the carry
-is formed.
+To keep the add and the rounding within the cycle, the sum and carry words are
+added to 2^16 in one carry-save layer and go through a prefix carry tree. Then
+c is bits 52 to 17 of G + 2^16, with its last bit cleared when bits 16 to 0 are
+zero (a tie), so no increment follows the add, and the sign of the split is
+bit 52.
+
+The classes against e follow in cycle 22, from the registered c and e. A
+coefficient is in L when its bits 35 to 23 repeat its sign and the carry of
+e + ~abs(c) + 1 is set (for a negative c, abs(c) - 1 is its ones' complement).
+The same cycle registers E and the found flag, which is set when L is not empty
+or when P and N both are not.
 
 The 21 pairs (a, b) with a < b are numbered from (0, 1) to (5, 6), and a pair
-list holds those of opposite sign, together with the sign of c_a, so that the
-issue cycle can register c_i and c_j in order. From cycle 22 to cycle 33 the
+list holds those split apart, together with the side of c_a, so that the issue
+cycle can register c_i and c_j in order. From cycle 22 to cycle 33 the
 lowest listed pair is issued, one a cycle. The next cycle forms the numerator
 j c_i - i c_j (38 bits) and the denominator 6 (c_i - c_j) (38 bits), each
-from its partial products in carry-save layers and one prefix add, and the
-divider takes the pair in the cycle after.
+from its partial products in carry-save layers and one prefix add. It drops a
+pair with a level index, and the divider takes the others in the cycle after.
 
-The zero candidates need no division. Their bounds are floor and ceil of
-65536 k/6, so the least floor comes from the lowest zero index and the greatest
-ceiling from the highest. A step whose seven coefficients are all zero has
-candidates at 0 and 6, which gives lo = 0 and hi = 65536, the whole interval.
-The two bounds are registered in cycle 22, so that the merge of the step's
-first result in cycle 33 starts from a register and not from the zero flags.
+The level candidates need no division. Every other candidate of an index z in
+L lies above f_z0 or below g_z1, where z0 and z1 are the first and last level
+index, so only f_z0 and g_z1 are kept. A coefficient k in P or N raises hi only
+when k > z1 and lowers lo only when k < z0, since its bound is held at g_k or
+f_k. Of the level indices, z1 or z0 gives k its extreme bound, because f_z - m
+and g_z + m move with z by more than the margin does. The margins are therefore
+formed for one k a cycle in five stages, which start in cycles 22 to 28:
+abs(c_k) - e, its leading one and the shift n - E held to 0 to 16, the margin,
+the held bound, and the least lo and greatest hi. The second stage also takes
+the flat test, abs(c_k) - e <= e, for every k not in L. lo starts at f_z0 and
+hi at g_z1 in cycle 23 (or at 2^17 - 1 and 0 with L empty), and both are final
+in cycle 32, so that the merge of the step's first result in cycle 33 starts
+from a register.
 
 The divider is a restoring divider with one pipeline for the hull clip. It
-computes floor(65536 num / den) in 17 quotient steps. Since num <= den, the
-first step is a compare for equality, and then each of nine registered stages
-takes up to two quotient bits. A stage that takes two forms 4r - d, 4r - 2d
-and 4r - 3d side by side (the last as 4r - 4d + d) and keeps the largest that
-is not negative, so that no subtraction waits for another. The ceiling is
-the floor plus one when the final remainder is not zero. A pair issued in cycle
-t leaves the divider in cycle t + 11, so the results of a step arrive in cycles
-33 to 44 and lo, hi and the found flag are complete in cycle 45. The hull stage
-holds two steps: the second step's pairs issue while the first step's
-divisions drain.
+computes floor(65536 num / den) in eight stages of two quotient bits. For
+c_i > 0 > c_j the crossing lies strictly between 0 and 1, so num < den and the
+quotient is below 65536. A stage forms 4r - d, 4r - 2d and 4r - 3d side by side
+(the last as 4r - 4d + d) and keeps the largest that is not negative, so that
+no subtraction waits for another.
 
-One divider is enough for 6 multipliers because a step has at most 12
-candidates and the divider takes one a cycle in a 12-cycle frame.
+Each pair carries its indices and its margin shift. The first stage finds n
+from the denominator, since 6 (c_i - c_j) has its leading one three places
+above that of c_i - c_j, or two when the bit below the leading one is set. The
+eighth stage turns the shift into the margin m, and a last stage forms
+floor - m held at or above f_min(i,j) and ceil + m held at or below
+g_max(i,j), where the ceiling is the quotient plus one when the final
+remainder is not zero. A pair issued in cycle t leaves the divider in cycle
+t + 11, so the results of a step arrive in cycles 33 to 44 and lo and hi are
+complete in cycle 45. The hull stage holds two steps: the second step's pairs
+issue while the first step's divisions drain.
+
+One divider is enough for 6 multipliers because a step has at most 12 pairs
+and the divider takes one a cycle in a 12-cycle frame.
 
 Tile latency
 ------------
