@@ -56,8 +56,9 @@ not passed.
      - serious
      - Parameters are 1.24 values. A clipped interval no wider than 2^T ulp,
        and so every one-ulp interval, is a hit and is never halved.
-     - ``root_at_zero``, ``root_below_one`` (hit at 1 - 2^-24 with T = 0),
-       ``root_at_one``, and every job set at T = 0, in run ``review``. Pass.
+     - ``root_at_zero``, ``root_below_one`` (at T = 0 a hit 81 ulp below 1,
+       whose interval holds the root), ``root_at_one``, and every job set at
+       T = 0, in run ``review``. Pass.
    * - R5
      - Register writes or an AXI reset change the tolerance and step limit
        under jobs in flight, and tiles had no tolerance.
@@ -158,24 +159,85 @@ not passed.
        the job goes on. At the step limit the remaining intervals are
        discarded, a waiting hit is sent, and the incomplete closing record
        follows.
-     - Model and top bench: ``all_zero`` at T = 10 (overflow, then step
-       limit) and step limits down to 1, in runs ``review`` and ``columns``
-       (OVERFLOW and LIMIT in every column). Pass.
+     - Model and top bench: ``winding_overflow`` and three found jobs at
+       T = 0 (overflow, then step limit) and step limits down to 1, in runs
+       ``review`` and ``columns`` (OVERFLOW and LIMIT in every column).
+       Pass.
    * - F1
      - Near a simple root the computed coefficients carry a rounding error of
-       about 2^-8 coordinate units, so t is known only to about
-       2^-8 / \|x'\| (x' in mantissa units). ``root_on_half`` (x from 512 to
-       3584) finds its hit 71 ulp from 0.5 at T = 10 and returns a miss at
-       T = 0.
+       about 2^-8 coordinate units, and the hull clip classified their exact
+       signs. A clip could keep the apparent root and drop the true one:
+       ``root_on_half`` (x from 512 to 3584) returned a miss at T = 0, and on
+       random segments 76.1% of the jobs with a simple root lost one at T = 0
+       and 11.1% at T = 10.
      - serious
-     - None yet. The expected records follow the specification bit for bit.
-       A conservative hull (coefficients within their error bound taken as
-       zero) or wider operands would keep the root. The rate on random
-       segments is given under Limitations in the stishovite-ciu
-       specification. Of the jobs with a simple root, 76.1% lose one at
-       T = 0 and 11.1% at T = 10.
-     - ``root_on_half`` in the review set (model figures above), and
-       ``model/f1_rate.py`` on 20,000 random jobs (seed 20261222).
+     - The clip arithmetic carries an error bound (specification, Clip step
+       arithmetic): x, y and r are normalized to the 16-bit range, every
+       coefficient is known within e, the hull clip classifies against +-e
+       and widens its candidates by margins that cover e, and a step whose
+       coefficients all lie within 2e is a hit. The specification's Accuracy
+       section states where a hit can lie.
+     - ``model/test_model.py`` holds the bound against exact arithmetic;
+       ``model/f1_rate.py`` (20,000 jobs, seed 20261222) misses none of
+       12,174 simple roots at T = 0 or T = 10; top bench run ``crossings``
+       judges the four named jobs and a random draw against a root finder
+       that does not use the model.
+   * - F2
+     - The hit return let each column work on one record at a time, from
+       its pick to the record's transfer at ``hit_out``, so a column passed
+       at most about one record every six cycles. Jobs waiting for the hit
+       return filled all 256 slots and the tiles went idle: 267 records in
+       400 cycles from a full unit, and 13.4 to 15.1 clip steps per 12
+       cycles at T = 10 with ``hit_out_ready`` always high.
+     - serious
+     - A column picks and reads its next waiting record while earlier ones
+       wait at the port (specification, Top, Hit return). Each record
+       carries its slot and the slot's next state, and the slot changes
+       state in the cycle after the record leaves.
+     - Top bench runs ``record_rate`` (1.000 records a cycle) and
+       ``workload`` (16.000 clip steps per 12 cycles on both T = 10 draws).
+       Pass on the RTL of this revision.
+   * - F3
+     - The top's two-corner repair sessions set false paths between ``clk``
+       and ``aclk``, and no stage repaired those paths with one corner
+       loaded. Sign-off of run top-18 read hold -75.1 ps at SS on
+       ``column0/dispatcher/work_data_q[46]`` to the SI pin of
+       ``registers/clear_limit``, where the hold stage had read +5.6 ps.
+     - serious
+     - Stage ``top-cross`` repairs hold at FF and setup and hold at SS with
+       one corner loaded, and the clock tree, global route and hold stages
+       report each corner alone, crossings included. ``top-eco-fast`` and
+       ``top-eco`` do the same on the routed top.
+     - Open: the next top layout run and its sign-off.
+   * - F4
+     - The scan enable was held by case analysis in both modes at both
+       levels, so no mode timed it from its port to the SE pins, the clock
+       gates' test enables and the chain through the tiles' ``scan_en_in``
+       and ``scan_en_out``.
+     - serious
+     - The shift mode times the enable against the shift clock within its
+       1.5 ns budget. The tile's views carry its arcs, and the flow's hold
+       repair sees it.
+     - ``signoff run --early`` on both levels' synthesized netlists times
+       1,104 more endpoints from ``scan_en`` at the top. Open: sign-off of
+       the next layout run.
+   * - F5
+     - The layout check counted only cells named ``hold<n>``, so the top's
+       port chain cells (830 in run top-18) and mend buffers (123) fell
+       outside its 8% hold-buffer share, which read 0.77%.
+     - minor
+     - The check counts every hold step's cells (``hold<n>``,
+       ``port_hold_<n>``, ``hold_mend_<n>``) at both levels.
+     - ``make check-layout-hold-fault`` fails the check with the two new
+       kinds at 5% each. Open: the share on the next routed top.
+   * - F6
+     - The rate goal was measured only on jobs of 10 to 48 steps at T = 2,
+       where a job yields few records a step, so it read 16.000 while
+       ordinary segments at the reset tolerance read less.
+     - serious
+     - The goal reads the lowest of four workloads, two of them at the reset
+       tolerance T = 10 with the step limit 256 and ``hit_out_ready`` high.
+     - Top bench run ``workload``: 16.000 on all four. Pass.
    * - V1
      - The tile's and the top's die-area windows did not follow from one
        calculation: a tile at the top of its window gave a top over its
