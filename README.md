@@ -16,69 +16,78 @@ three SRAMs in one row, 527.0 x 845.6 um.
 
 ## Status
 
-The tile is signed off: run tile-16 (commit 4db0ae7's flow, make-built from
-run tile-15's routed tile through the ECO stages) gives SIGNOFF PASS in a
-whole `signoff` run, with setup +5.7 ps at SS and hold +5.4 ps at FF. The
-top is routed but not signed off.
+This revision changes the RTL, the constraints and the flow, and neither
+level has been laid out with them yet, so neither is signed off. The layout
+figures below come from runs on the RTL before commit 3f29c4a, where the
+tile was signed off (run tile-16) and the top routed but not signed off
+(runs top-18 and top-20).
 
-- Run top-18 (commit 868febc's flow, run top-17's database from its port
-  buffers on) routed the top to 0 markers in nine passes, 91 minutes on
-  ten threads; run top-16 had stood at 692 behind the old pin band. The
-  south pins clear of the M5 strap pairs and the shorter port chains of
-  commit e8e561c took the markers away. Hold after the hold stage was
-  +5.6 ps at FF on the global routes.
-- Its whole `signoff` run reads SIGNOFF FAIL only on pending rows that
-  its own checks show stale (equivalence, RTL, LVS, macros, routing, DRC
-  and levels pass every item, and the rows are removed since); size,
-  bench, mutants, coverage, gatesim, grid, power and the constraint checks
-  pass, and the port-register spread passes at every corner. Open: setup -95.1 ps at SS into the column 0 slots' gate
-  clones, hold -75.1 ps at SS and -57.1 ps at FF on a scan hop into an
-  AXI4-Lite register, slew on 270 pins at SS, one clock pin at 62.1 ps of
-  slew at TT, and a static drop of 4.93% on VDD and 3.59% on VSS. The extracted clock tree
-  is 12% faster than the global route stage's estimate (881.3 against
-  1004.8 ps at SS), and not in proportion across the tree, so the stage's
-  -27.4 ps and +5.6 ps did not hold.
-- Flat timing ran over all four columns at SS and FF for the first time:
-  every crossing meets setup, every tile-to-tile and strip-to-tile path
-  meets hold, tile-to-strip hold misses by up to 26.6 ps at FF, and the
-  skew over all registers is 246.4 ps at SS against 100 ps, from the tile
-  registers to the AXI4-Lite registers behind the `aclk` gate.
-- Clock tree (commit d27aaa1, run top-20): the strip's head is a third
-  buffer of the trunk's lower node and the strip balances to the 95th
-  percentile of its leaves, which puts the strip registers 27.1 ps after
-  the tile registers at SS and 1.7 ps ahead at FF (run top-17: 59.4 and
-  27.5 ps after). Its global route stage reads setup -20.8 ps and its hold
-  stage hold +6.0 ps; it routed to 0 markers in five passes and has its
-  final, GDS and views, but has not been through sign-off.
+- Clip arithmetic with an error bound (commit 3f29c4a, tile RTL from commit
+  54cd2f9): x, y and r are normalized to the 16-bit range, each
+  coefficient carries a bound e, and the hull clip keeps every crossing
+  within it. Design review finding F1 is mended: `model/f1_rate.py` misses
+  none of 12,174 simple roots at T = 0 or T = 10 (20,000 jobs, seed
+  20261222), where 76.1% and 11.1% of the jobs lost one before, and the top
+  bench's `crossings` run loses none of 123 crossings at either tolerance.
+  The tile grows to 92,099 cells in synthesis (86,197 before).
+- Hit return (commit abe20b3): a column reads its next record while earlier
+  ones wait at `hit_out`. A full unit now sends 1.000 records a cycle (0.667
+  before), and both sustained workloads at T = 10 read 16.000 clip steps
+  per 12 cycles (13.363 and 15.050 before). The top grows to 52,810 cells
+  in synthesis.
+- The rate goal reads the lowest of four workloads, two of them at the
+  reset tolerance with ordinary segments (finding F6).
+- The scan enable is timed in the shift mode at both levels (F4), the top's
+  flow repairs the paths between `clk` and `aclk` with one corner loaded
+  (stage `top-cross`, F3), and the layout check counts every hold step's
+  cells (F5). None of these has run on a layout yet.
 
-RTL freeze was declared on commit 25364af's RTL. Three RTL changes since,
+The last layout results, on the previous RTL:
+
+- Tile: SIGNOFF PASS in a whole `signoff` run (run tile-16), setup +5.7 ps
+  at SS and hold +5.4 ps at FF.
+- Top: routed to 0 markers (run top-18, and run top-20 with the lower-node
+  clock tap). Sign-off of run top-18 left open setup -95.1 ps at SS, hold
+  -75.1 ps at SS and -57.1 ps at FF on a scan hop from `clk` into an
+  `aclk` register (a path that the flow's repair had left out, F3), slew on
+  270 pins at SS, one clock pin at 62.1 ps of slew at TT, and a static drop
+  of 4.93% on VDD and 3.59% on VSS.
+- Flat timing (run top-18): every crossing meets setup, tile-to-strip hold
+  misses by up to 26.6 ps at FF, and the skew over all registers is
+  246.4 ps at SS against 100 ps.
+
+RTL freeze was declared on commit 25364af's RTL. The RTL changes since are
 the per-lane select registers, the registered AXI clock enable and the hit
-return's skid register, each have their run report as the reason. The figures below were measured on the
-commits and runs named beside them. The bench, mutant and coverage figures
-come from `.ci/run` (`make test`) on a clean checkout of commit 868febc
-with an empty HOME (9 steps pass in 809 s, beside a top clock tree stage);
-the same run on commit c4527ea passed its 9 steps in 1,001 s, beside the
-top's sign-off run and a detailed route.
+return's skid register, each with its run report as the reason, and the
+clip arithmetic with an error bound and the hit return's read-ahead, with
+findings F1 and F2 of the review table as the reason.
+
+The function figures below come from `signoff run --only
+lock,design,bench,mutants,coverage` at both levels on the RTL of this
+revision, and from `.ci/run` on a clean checkout (see the end of this
+section). The layout figures name their runs, all on the previous RTL.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clip steps per 12 cycles | at least 16 | 16.000 | top bench, `workload` |
-| Work chain, dispatcher to row 3 | at most 6 cycles | 5 | top bench, `workload` (derived, see the verification plan) |
-| Result chain, row 3 to strip | at most 6 cycles | 5 | top bench, `workload` (derived) |
+| Clip steps per 12 cycles | at least 16 | 16.000, the lowest of four workloads: two at T = 2 and two at T = 10 with step limit 256 and `hit_out_ready` high | top bench, `workload` |
+| `hit_out` records per cycle, full unit | one a cycle (interface specification, Rates) | 1.000 (400 in 400 cycles) | top bench, `record_rate` |
+| Crossings lost | none | 0 of 123 at T = 0 and 0 of 123 at T = 10 (four named jobs and a random draw, judged by a root finder outside the model); `model/f1_rate.py`: 0 of 12,174 | top bench, `crossings` |
+| Work chain, dispatcher to row 3 | at most 6 cycles | 5 | top bench, `workload` (lone jobs and bursts at every frame offset; 2 cycles at row 0 from the schedule, see the verification plan) |
+| Result chain, row 3 to strip | at most 6 cycles | 5 | top bench, `workload` (as above) |
 | Bit-exact against the model | every record | all top and tile runs pass | `make test` |
-| Mutants caught | 26 of 30, 14 of 20 | top 27 of 30 and 18 of 20, tile 30 of 30 and 19 of 20 with one set aside (survivor 109); survivors and their reasons in the verification plan | `make test` on 868febc |
-| Coverage | 90% lines and branches | 100% and 100% at both levels | `make test` |
+| Mutants caught | 26 of 30, 14 of 20 | top 26 of 30 and 17 of 20 (survivors 8, 16, 26, 29, 90, 96, 97), tile 30 of 30 and 20 of 20 with one set aside (90) | `signoff --only mutants` on this revision |
+| Coverage | 90% lines and branches | 100% and 100% at both levels (top 740 lines and 331 branches, tile 355 and 137) | `signoff --only coverage` on this revision |
 | Reset to known outputs (R12) | no control output unknown | pass on the RTL of both levels | `make check-reset-x` |
 | Scan chains | every chain shifts | top 8 chains of 105,828 flip-flops in all through the routed top and tiles, all pass; tile 4 chains (run tile-4) | `make check-scan-shift` on run top-8 |
-| Tile cells | planned 87,000, at most 1.5 times | 86,197 in synthesis; size check passes | run tile-12, `signoff --only size` |
-| Top cells | planned 49,000, at most 1.5 times | 50,441 in synthesis with the skid register and kept reset stages (run top-17); 49,889 in run top-11, where the size check passed | runs top-17, top-11 (`signoff --only size`) |
+| Tile cells | planned 87,000, at most 1.5 times | 92,099 in synthesis with the error bound; 86,197 before (run tile-12, where the size check passed) | `make tile-synth` on this revision |
+| Top cells | planned 49,000, at most 1.5 times | 52,810 in synthesis with the hit return's holding registers; 50,441 in run top-17, 49,889 in run top-11, where the size check passed | `make top-synth` on this revision |
 | Tile setup WNS at SS, placed | about -44 ps for the trial | -0.4 ps (TNS -0.0004 ns) | run tile-12 |
 | Tile setup WNS at SS, clock tree | 0 | -9.2 ps (TNS -0.13 ns), hold +3.5 ps, placement estimates | run tile-14 |
 | Tile setup WNS at SS, global route | 0 | -6.2 ps (TNS -0.11 ns), hold +6.0 ps, no overflow, resistance-aware layers; -22.2 ps on the default layers (run tile-14) | run tile-15 |
 | Tile setup WNS at SS, routed | 0 | +5.7 ps, hold +5.4 ps at FF, after the ECO stages; run tile-15 without them read -0.3 ps inside and -8.6 ps at the outputs | run tile-16, `signoff` |
 | Tile static IR drop and power | | 0.41%; 34.9 mW in the workload | run tile-16, `signoff` |
 | Tile register clock spread | at most 50 ps at SS and FF | 16.4 ps at SS and 15.3 ps at FF after the tree (placement estimates), 23.0 and 20.4 ps on the global routes | run tile-15 |
-| Hold-buffer area | under 8% | 1.79% (tile, after the tree) | `make check-layout`, run tile-6 |
+| Hold-buffer area | under 8% | 1.79% (tile, after the tree, counted before the check took the port chain and mend cells) | `make check-layout`, run tile-6 |
 | Top setup WNS at SS, placed | about -44 ps for the trial | -10.2 ps (TNS -17.5 ps), on run tile-15's routed views | run top-15 |
 | Tile clock pin spread, top trunk | at most 10 ps | 5.9 ps at SS, 5.1 ps at FF, placement estimates | run top-15 |
 | Tile detailed route | no router marker | 0 markers after seven passes (20,954 after the first), 112 minutes on 12 threads beside other runs; the ECO's full route also 0 after seven (15,028 after the first), 114 minutes; routing and DRC checks pass | runs tile-15, tile-16, `signoff` |
@@ -91,94 +100,63 @@ top's sign-off run and a detailed route.
 | Tile utilization | 54% routed | 53.5% routed | run tile-8, `signoff` |
 | Top utilization | 52% within 3 points | 52.3% of the strip by its own cells, placed, with 846 um2 of cells in the channels apart | run top-11, `make check-layout` |
 | SLVT share | at most 28% | tile 11.2% after the tree (run tile-14), top 12.8% after the hold stage (run top-15) | stage reports |
-| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS; top: SIGNOFF FAIL, 18 pass, 7 failed only on stale pending rows (removed since), 4 open: ir, slack, clocks, electrical | runs tile-16, top-18 |
+| Sign-off | SIGNOFF PASS at both levels | not laid out on this revision; on the previous RTL tile SIGNOFF PASS, top SIGNOFF FAIL with 4 open (ir, slack, clocks, electrical) | runs tile-16, top-18 |
 
 ## What is closed and what is open
 
 Closed:
 
-- Specification (with its size split, clock skew budget and limitations),
-  interface specification, multiplier schedule, floorplan derivation and
-  the design review table with R1 to R13, S1 to S3, V1 to V4, W1 to W12 and
-  F1.
+- Specification (with its size split, clock skew budget, clip arithmetic
+  with its error bound, and accuracy), interface specification (with the
+  rates), multiplier schedule, floorplan derivation and the design review
+  table with R1 to R13, S1 to S3, V1 to V4, W1 to W12 and F1 to F6.
 - Bit-exact reference model and generated cases, RTL of both levels at full
   size with `MULTIPLIERS` = 6, both self-checking testbenches, mutants and
   coverage in CI, SDC for both levels and both modes.
-- Size at both levels against the revised planned sizes (86,197 and 49,889
-  cells), and the die-area windows: the tile of run tile-12 and the top of
-  run top-11's floorplan lie inside their goals.
-- The top's detailed route: 0 markers in nine passes (run top-18) and in
-  five (run top-20); routing, DRC, LVS, equivalence, RTL and macro checks
-  pass at sign-off (run top-18), as do the layout check and the
-  port-register spread.
-- The tile: SIGNOFF PASS in a whole `signoff` run (run tile-16), through
-  detailed route, the ECO stages (a full route on the guides, then
-  threshold swaps that keep every wire), GDS and views; setup +5.7 ps at
-  SS, hold +5.4 ps at FF, 0 router and DRC markers, static drop 0.41%.
+- Finding F1: no simple root is lost to rounding (model, tile and top
+  bench), and the specification states where a hit can lie.
+- The rate: 16 clip steps per 12 cycles on every workload of the top bench,
+  including two at the reset tolerance, and one `hit_out` record a cycle
+  from a full unit (RTL simulation).
+- Both chain latencies measured at five cycles in the sustained workload.
 - The own sign-off scripts: the four-state reset simulation, the scan shift
-  simulation, the layout check (with the strip utilization's new fault
-  case), flat timing across the hierarchy and the hand-off check, each with
-  fault cases that fail as required.
+  simulation, the layout check (now with the hold-cell fault case), flat
+  timing across the hierarchy and the hand-off check, each with fault cases
+  that fail as required.
 
 Open (each stands in `signoff/pending` with its figure, or in the review
 table):
 
-- The top is routed (run top-18, 0 markers) but not signed off: setup
-  -95.1 ps at SS, hold -75.1 ps at SS and -57.1 ps at FF, slew on 270 pins
-  at SS, one clock pin over the slew limit at TT, and 4.93% static drop on
-  VDD and 3.59% on VSS. The extracted clock tree departs from the global route stage's
-  estimate, so the stage's timing did not hold; the estimate's wire
-  parasitics against the extraction are the next thing to read.
-- Runs top-15 and top-16 were built on run tile-15's views, not on the
-  signed-off tile's (the abstract is the same line for line; the Liberty
-  views differ by the ECO). Run top-17 is built on the signed-off tile's
-  views.
-- The clock tree stage's setup repair runs about 40 minutes and its hold
-  repair about 25; `-max_iterations` caps each phase of the repair, not
-  the whole repair.
+- Layout of this revision at both levels, and with it sign-off, flat
+  timing, the IR map and the hold-buffer share from a routed top. The
+  tile's timing with the error bound is not yet known from the flow; the
+  new logic adds 6.8% to its cells, inside the die area that the
+  specification fixes.
+- The constraint and flow changes of findings F3 and F4 (one-corner repair
+  of the paths between `clk` and `aclk`, the scan enable timed in the
+  shift mode) have run on synthesized netlists and small test cases only.
+- On the previous RTL's top: setup -95.1 ps at SS, hold -75.1 ps at SS
+  and -57.1 ps at FF, slew on 270 pins at SS, one clock pin over the slew
+  limit at TT, and 4.93% static drop on VDD and 3.59% on VSS; flat timing's
+  tile-to-strip hold (-26.6 ps at FF) and skew (246.4 ps at SS). The
+  extracted clock tree departed from the global route stage's estimate.
+- The hand-off check passed on run top-18 although the top's plain shift
+  SDC timed `aclk` without the latency of `clk` up to its gate (shift hold
+  -679.5 ps at SS against -75.1 ps in sign-off); the check does not compare
+  slack. The shift SDC of this revision no longer holds the gate's enable
+  by case analysis, which the next hand-off check must show.
 - The tile's ECO routes the tile again in full (114 minutes in run
-  tile-16). A route of the changed nets alone diverged for the third time
-  (run tile-16: 0 markers at 20% of its first pass, 925,682 at 30%), with
-  every kept wire in the database and matching the netlist and the
-  placement; the cause inside the router is not found.
-- The top's clock (run top-20's clock tree stage, placement estimates):
-  strip registers 27.1 ps after the tile registers at SS and 1.7 ps ahead
-  at FF, with the latest leaf nets up to 19.9 ps past the balance target
-  and about 19 ps past the tile registers' band at SS. The port registers'
-  spread (review V3) passed at every corner in run top-18's sign-off. The
-  hit return's move at the clock tree stage would be better as a region or
-  an RTL register stage.
-- Flat timing (run top-18): tile-to-strip hold misses by up to 26.6 ps at
-  FF, and the skew over all registers is 246.4 ps at SS and 150.4 ps at FF
-  against 100 ps, from the tile registers to the AXI4-Lite registers
-  behind the `aclk` gate.
-- The top's IR map (where the 4.93% builds up) is not drawn; W9's missing
-  vias above the record SRAMs are not fixed.
-- Run top-20 (the lower-node tap) is routed to 0 markers with its final,
-  GDS and views, in a build folder outside the checkout; it has not been
-  through sign-off.
-- Review findings W7 and W11 are measured on run top-18: the status read
-  path meets setup at sign-off (+55.8 ps at SS, the aclk group's worst),
-  and every tile-to-tile hop meets hold at FF in flat timing (+20.4 ps at
-  worst). Both rest on a top that is not signed off.
-- The hand-off views (run top-18, `make handoff`): the check passes at
-  both levels, but the top's plain `shift` SDC times `aclk` from the gate's
-  output without the latency of `clk` up to it, so its shift hold reads
-  -679.5 ps at SS against -75.1 ps in sign-off; the check does not compare
-  slack and did not see it.
+  tile-16); a route of the changed nets alone diverged three times.
 - The whole-run wall time of `make signoff` (review V4) has not been
   measured in one clean serial run.
-- Surviving mutants: top 13, 27, 28, 90, 96 and tile 90, 109 in the present
-  draw (tile 90 was set aside in the run on 868febc). None changes
-  anything that the specifications define, so no test written from them
-  can catch one; the verification plan gives each reason from its diff
-  and a side-by-side comparison with the unmutated RTL over every bench
-  run, made on the RTL before the skid register. The skid register's own
-  survivor, a misread round-robin pointer bit (top 14), is caught since
-  the round-robin trials start from every column.
-- Finding F1: a simple root is lost in 11.1% of random jobs at the reset
-  tolerance T = 10 and in 76.1% at T = 0 (`model/f1_rate.py`, 20,000 jobs,
-  seed 20261222; the specification's Limitations). It has no fix.
+- Surviving mutants in this revision's top draw: 8 (`record_ce` stuck at 1,
+  which only adds unused reads), 16 (a constant bit of the dispatcher's
+  picker), 26 and 29 (carry terms of prefix adders in the tile's distance
+  and hull stages), 90 (`s_axi_arvalid` stuck at 1 in the read take), 96
+  (the hull's held `found` bit inverted) and 97 (`!discard` stuck at 1 in a
+  split's second stack write). The tile's own draw catches all of its
+  mutants. 26, 29, 96 and 97 are new with this revision and have no
+  better test yet.
 
 ## Using the repository
 
@@ -188,15 +166,16 @@ OpenROAD-flow-scripts at `$FLOW_HOME`, Verilator and Python 3.
 
 | Command | What it does |
 |---|---|
-| `make test` | The test run that CI makes (`.ci/run` calls it); about 15 minutes on 15 cores |
+| `make test` | The test run that CI makes (`.ci/run` calls it); about 10 to 15 minutes on 15 cores |
 | `make tile-gds`, `make tile-views` | The tile through clock tree, routing, the ECO stages and GDS, and its views for the top |
 | `make tile-gds TILE_FINAL_FROM=route` | The same without the tile's ECO stages: the final stage takes the first route |
 | `make tile-views-early` | Views from the tile's clock tree database on placement estimates, for a first pass at the top |
-| `make top-gds` | The top through clock tree, routing and GDS, with the tile's GDS merged |
+| `make top-gds` | The top through clock tree, the one-corner repair stage `top-cross`, routing and GDS, with the tile's GDS merged |
+| `make top-eco-fast top-eco`, then `make top-gds TOP_FINAL_FROM=eco` | One-corner repair of the routed top (hold at FF, then setup and hold at SS), each with a full route |
 | `make top-grt TILE_VIEWS_DIR=build/ciu_tile/views_early TOP_TILE_DEP=` | The top on the tile's early views, before the tile is routed |
 | `make handoff`, `make handoff-fault` | The hand-off views of both levels and their check, and the check's fault cases |
 | `make signoff` | Every level to GDS, `signoff` at each level and the project's own scripts |
-| `make check-reset-x`, `make check-scan-shift`, `make check-layout`, `make flat-timing` | The project's own sign-off scripts, each with a `-fault` target |
+| `make check-reset-x`, `make check-scan-shift`, `make check-layout`, `make flat-timing` | The project's own sign-off scripts, each with a `-fault` target (the layout check also `check-layout-hold-fault`) |
 | `make check-floorplan`, `make check-floorplan-top` | Hold the placed levels to the floorplan and scan targets |
 | `python3 model/gen_cases.py`, then `python3 tests/gen_bench_cases.py` | Regenerate the committed test cases from the reference model |
 
