@@ -584,6 +584,11 @@ The tile's figures come from the flow's tile synthesis of 24 December 2026
 synthesis keeps the module boundaries. Each unit's count includes its clock
 gates and the buffers that synthesis put inside it.
 
+The error bound of the clip arithmetic (normalizing, K, M K and the hull's
+classes and margins) brings the tile to 92,099 cells in the flow's flat
+synthesis of 26 December 2026, on the tile RTL of commit ced8bec. The split
+below is from before it.
+
 =======================================  =========  ======  ==========
 Tile unit                                Instances  Cells   Flip-flops
 =======================================  =========  ======  ==========
@@ -623,7 +628,9 @@ cycles, which the rate does not need, and the tile gains two multipliers and
 a second divider, about 21,500 cells.
 
 The top is synthesized flat by its flow. That synthesis on commit 6450e08
-gives 49,889 standard cells, beside the 16 tiles and the 12 SRAMs. The split
+gives 49,889 standard cells, beside the 16 tiles and the 12 SRAMs. On commit
+abe20b3, whose hit return holds two records for each column and whose slots
+have a returning state, it gives 52,810. The split
 below comes from a second synthesis with the same settings on the same commit,
 in which the top's modules are kept as hierarchy (``SYNTH_KEEP_MODULES``). The
 kept boundaries cost 1,945 cells, so its total is 51,834.
