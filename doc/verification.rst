@@ -558,9 +558,10 @@ or hangs catches its mutant. With the default seed, the current RTL gives:
 =====  ========================  ===================  =======================
 Level  All modules               Control logic        Time of the run
 =====  ========================  ===================  =======================
-Top    27 of 30                  18 of 20             20 min with ``-j 3``
-Tile   30 of 30, and 2 more      18 of 20             5 min with ``-j 3``
-       proved equivalent
+Top    26 of 30                  17 of 20             8 min with ``-j 12``
+Tile   30 of 30, and 1 more      20 of 20, 1 more     3 min with ``-j 5``
+       proved equivalent         proved equivalent
+                                 and 1 set aside
 =====  ========================  ===================  =======================
 
 The two runs ran side by side, on a machine shared with other jobs. You can
@@ -569,14 +570,21 @@ lock,design,bench,mutants --out <folder>``, and the same with
 ``signoff/ciu_tile.toml``. ``mutants/mutants.csv`` in the output folder gives
 each mutant's number, place, change and verdict.
 
-The seven survivors below change no behaviour that the specification or the
-interface specification defines, so no bench check can catch them. Each reason
-follows from the mutant's change to the RTL.
+Seven top mutants survive. Four of them make the same change as a survivor
+of an earlier draw, whose reason below follows from the change to the RTL and
+was checked by simulation side by side with the unmutated RTL. Three are new
+with the clip arithmetic's error bound, and no reason or better test has been
+found for them yet: 26 (``ciu_tile_distance.v`` line 56, bit 2 of a generate
+term of the ``next_5`` prefix add stuck at 1, in ``tile_c1_r2``), 29
+(``ciu_tile_hull.v``, a carry term of the ``span_six`` prefix add stuck at 0,
+in ``tile_c3_r3``) and 96 (``ciu_tile_hull.v``, the held ``found`` bit
+inverted in ``tile_c0_r0``). The tile's own draw catches every mutant that it
+draws.
 
 ==========  =========================================  ==========================================
 Survivor    Change                                     Why no port check can catch it
 ==========  =========================================  ==========================================
-Top 13      ``ciu_slot_picker.v`` line 27, in column   After slot 33 or 34 is dispatched, a ready
+Top 16      ``ciu_slot_picker.v`` line 27, in column   After slot 33 or 34 is dispatched, a ready
             1's dispatcher: the compare for slot 33    slot 33 goes ahead of slots 35 to 63. A
             is made against 35 (bit 1 of the           job has one step in flight, so slot 33 is
             constant inverted).                        never ready again at the pick after its
@@ -584,16 +592,7 @@ Top 13      ``ciu_slot_picker.v`` line 27, in column   After slot 33 or 34 is di
                                                        still served. Only the order of dispatch
                                                        within column 1 changes, which the
                                                        interface specification leaves free.
-Top 27      ``ciu_tile_hull.v`` line 74, in tile       Level k of the prefix tree reads only the
-            ``tile_c0_r1``: bit 22 of the propagate    group carries one below a multiple of 2^k.
-            word stuck at 0 in the level-1 carry of    Since 23 is odd, only level 0 reads
-            position 22, in the ``down`` sum of c_6.   position 22, before the mutated level. The
-                                                       mutant therefore changes bit 23 of the
-                                                       53-bit ``down`` sum alone, and the hull
-                                                       reads only bit 52, the sign of c_6. In the
-                                                       tile's own draw, ``signoff`` proves the
-                                                       same kind of mutant on c_5 equivalent.
-Top 28      ``ciu_manager.v`` line 369, column 1:      The record SRAM also reads in cycles
+Top 8       ``ciu_manager.v``, column 1:               The record SRAM also reads in cycles
             ``record_ce`` stuck at 1.                  without an access. The dispatcher and the
                                                        hit return take its output only in the
                                                        cycle after their own read, which the
@@ -611,7 +610,7 @@ Top 90      ``ciu_axi_regs.v`` line 112:               The slave raises ``s_axi_
                                                        takes the same reads. It differs only for
                                                        a master that withdraws a read, for which
                                                        no outcome is defined.
-Top 96      ``ciu_manager.v`` line 176, column 2:      When the step limit ends a job on a
+Top 97      ``ciu_manager.v`` line 173, column 2:      When the step limit ends a job on a
             ``!discard`` stuck at 1 in the second      split, the mutant still writes the lower
             stack write.                               half into the job's own stack at the next
                                                        level. The job closes at that result, its
@@ -626,21 +625,15 @@ Top 96      ``ciu_manager.v`` line 176, column 2:      When the step limit ends 
                                                        The ``columns`` run puts such a job (a
                                                        split as its only step, at a step limit
                                                        of 1) into column 2.
-Tile 90     ``ciu_tile_distance.v`` line 74:           The accumulators read ``pair_1`` only in
+Tile 90     ``ciu_tile_distance.v``:                   The accumulators read ``pair_1`` only in
             ``phase[0]`` stuck at 1 in the enable of   frame phases 11, 1, 2, 5, 7 and 8, each
             ``gate_pair_1``, so the lane-1 pair        time the value loaded at the edge before,
-            register is clocked in every cycle.        which the mutant loads as well. The extra
-                                                       loads are overwritten before any read.
-Tile 109    ``ciu_tile_distance.v`` line 315: the      In the five phases added (3, 4, 6, 9 and
-            enable of ``gate_sum_5`` stuck at 1, so    10) every term of G_5 is zero, so the
-            the G_5 accumulator is clocked in every    carry-save layer only rewrites the sum
-            cycle.                                     and carry words, without changing their
-                                                       sum modulo 2^53. The hull reads G_5 only
-                                                       through that sum, so c_5 and its sign are
-                                                       unchanged.
+            register is clocked in every cycle (set    which the mutant loads as well. The extra
+            aside by ``signoff`` in this draw).        loads are overwritten before any read.
 ==========  =========================================  ==========================================
 
-The two tile survivors change only how often a gated bank is clocked. The
+Tile 90, and tile 109 of earlier draws (the enable of ``gate_sum_5`` stuck at
+1), change only how often a gated bank is clocked. The
 specification states that register banks are clock gated, but it gives no
 schedule for these banks, which follow the frame phase and are clocked while
 the tile is idle as well. A count of their clock edges would test the RTL
@@ -651,7 +644,8 @@ hit return's skid register and the kept reset stages (commit 5534caa), by
 driving the mutated design and the unmutated RTL side by side from every
 bench run, with the same
 inputs, and comparing every valid and ready output in every cycle and the data
-while it is valid. Top mutants 13, 27, 28 and 90 and tile mutants 90 and 109
+while it is valid, with the mutants numbered as in that draw, where this
+draw's 16, 8 and 97 were 13, 28 and 96. Top mutants 13, 27, 28 and 90 and tile mutants 90 and 109
 changed no output in any cycle of the ten top or the eight tile runs. Top
 mutant 96 changed the order and timing of ``hit_out`` records between jobs in
 the ``settings`` and ``reset_both`` runs, and every record still matched the
@@ -690,7 +684,8 @@ distance unit's ``next_5`` carry-save word stuck at 1 in one tile
 accumulation cycles and moves c_5 only when G_5 sits just below a rounding
 point. The bench cannot choose the tile that takes a step, so this catch
 rests on the draw of seed 8. The mutant failed at 10 of the 11 seeds tried,
-and passed at seed 4.
+and passed at seed 4. On the RTL with the error bound, mutant 26 of the top's draw, a
+stuck generate term of the same ``next_5`` add, survives every run.
 
 Open items
 ----------
