@@ -122,9 +122,10 @@ M K                         13 to 18       1..6      the next cycle, e in 21
 G0..G6, sum and carry       11 to 20       11..8     21
 c0..c6, signs, pair list    21             9         22 to 33
 e                           21             9         22 to 33
-Classes, E, found           22             10        23 to 34
+Classes, E                  22             10        23 to 34
+Found flag, z0 and z1       23             11        25 to 33
 abs(c_k) - e                22 to 28       10..4     the next cycle
-Margin shift, flat test     23 to 29       11..5     the next cycle, flat in 33
+Shift, span, flat test      23 to 29       11..5     the next cycle, flat in 33
 Level margin                24 to 30       0..6      the next cycle
 Level bound                 25 to 31       1..7      the next cycle
 Start bounds of lo and hi   23, 26 to 32   11, 2..8  33
@@ -211,8 +212,8 @@ bit 52.
 The classes against e follow in cycle 22, from the registered c and e. A
 coefficient is in L when its bits 35 to 23 repeat its sign and the carry of
 e + ~abs(c) + 1 is set (for a negative c, abs(c) - 1 is its ones' complement).
-The same cycle registers E and the found flag, which is set when L is not empty
-or when P and N both are not.
+The same cycle registers E, and the next registers z0, z1 and the found flag,
+which is set when L is not empty or when P and N both are not.
 
 The 21 pairs (a, b) with a < b are numbered from (0, 1) to (5, 6), and a pair
 list holds those split apart, together with the side of c_a, so that the issue
@@ -229,8 +230,10 @@ when k > z1 and lowers lo only when k < z0, since its bound is held at g_k or
 f_k. Of the level indices, z1 or z0 gives k its extreme bound, because f_z - m
 and g_z + m move with z by more than the margin does. The margins are therefore
 formed for one k a cycle in five stages, which start in cycles 22 to 28:
-abs(c_k) - e, its leading one and the shift n - E held to 0 to 16, the margin,
-the held bound, and the least lo and greatest hi. The second stage also takes
+abs(c_k) - e, its leading one with the shift n - E held to 0 to 16 and the
+span to z0 or z1, the margin, the held bound, and the least lo and greatest hi.
+Each stage starts from registers: stage 1 takes its selects from a copy of the
+frame phase made a cycle ahead. The second stage also takes
 the flat test, abs(c_k) - e <= e, for every k not in L. lo starts at f_z0 and
 hi at g_z1 in cycle 23 (or at 2^17 - 1 and 0 with L empty), and both are final
 in cycle 32, so that the merge of the step's first result in cycle 33 starts

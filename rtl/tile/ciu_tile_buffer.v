@@ -91,14 +91,17 @@ module ciu_tile_buffer (
     wire [3:0]   entering_shift = head_from_tail ? tail_shift : item_shift;
     wire [312:0] normalized;
 
+    // Shift by 8 first and by 1 last, in the order in which the count's bits
+    // settle
     generate
         for (p = 0; p < 4; p = p + 1) begin : entry
-            wire [15:0] x = entering[60*p+15:60*p];
-            wire [15:0] y = entering[60*p+31:60*p+16];
-            wire [15:0] z = entering[60*p+47:60*p+32];
-            wire [14:0] r = {3'd0, entering[60*p+59:60*p+48]};
+            wire [46:0] value_0 = {{3'd0, entering[60*p+59:60*p+48]}, entering[60*p+31:60*p]};
+            wire [46:0] value_8 = entering_shift[3] ? {value_0[38:32], 8'd0, value_0[23:16], 8'd0, value_0[7:0], 8'd0} : value_0;
+            wire [46:0] value_4 = entering_shift[2] ? {value_8[42:32], 4'd0, value_8[27:16], 4'd0, value_8[11:0], 4'd0} : value_8;
+            wire [46:0] value_2 = entering_shift[1] ? {value_4[44:32], 2'd0, value_4[29:16], 2'd0, value_4[13:0], 2'd0} : value_4;
+            wire [46:0] value_1 = entering_shift[0] ? {value_2[45:32], 1'd0, value_2[30:16], 1'd0, value_2[14:0], 1'd0} : value_2;
 
-            assign normalized[63*p+62:63*p] = {r << entering_shift, z, y << entering_shift, x << entering_shift};
+            assign normalized[63*p+62:63*p] = {value_1[46:32], entering[60*p+47:60*p+32], value_1[31:0]};
         end
     endgenerate
 

@@ -416,10 +416,38 @@ module ciu_tile_distance (
     wire [34:0] base_scaled = phase[1] ? 35'd192 : {scaled[33:0], 1'b0};
     wire [34:0] addend = {5'd0, {30{factor_bit}} & magnitude};
 
-    // Share one adder between the two sums
+    // Add with a prefix carry tree, since the mapped adders rippled
+    function [52:0] prefix_add;
+        input [52:0] left;
+        input [52:0] right;
+        reg   [52:0] carry_generate;
+        reg   [52:0] carry_propagate;
+        integer      level;
+        integer      position;
+        begin
+            carry_generate = left & right;
+            carry_propagate = left ^ right;
+            for (level = 0; level < 6; level = level + 1) begin
+                for (position = 0; position < 53; position = position + 1) begin
+                    if ((position >> level) % 2 == 1) begin
+                        carry_generate[position] = carry_generate[position] |
+                            (carry_propagate[position] & carry_generate[((position >> level) << level) - 1]);
+                        carry_propagate[position] = carry_propagate[position] &
+                            carry_propagate[((position >> level) << level) - 1];
+                    end
+                end
+            end
+            prefix_add = left ^ right ^ {carry_generate[51:0], 1'b0};
+        end
+    endfunction
+
+    // Share one adder between the two sums, with the last sign bit of M as
+    // its carry in
     wire        summing = |phase[11:8];
-    wire [34:0] total = (summing ? {5'd0, partial_sum} : base_scaled) +
-                        (summing ? {5'd0, partial_carry} : addend) + {34'd0, summing & chosen[80]};
+    wire [34:0] total_left = summing ? {5'd0, partial_sum} : base_scaled;
+    wire [34:0] total_right = summing ? {5'd0, partial_carry} : addend;
+    wire [52:0] total_wide = prefix_add({17'd0, total_left, 1'b1}, {17'd0, total_right, summing & chosen[80]});
+    wire [34:0] total = total_wide[35:1];
 
     ciu_clock_gate gate_magnitude (
         .clk        (clk),

@@ -6,7 +6,7 @@ module ciu_tile_divider (
     input  wire        in_valid,
     input  wire [37:0] numerator,
     input  wire [37:0] denominator,
-    input  wire [4:0]  scale,
+    input  wire [5:0]  scale,
     input  wire [2:0]  lower_index,
     input  wire [2:0]  upper_index,
     output reg         out_valid,
@@ -21,6 +21,7 @@ module ciu_tile_divider (
     // The margin shifts g_d right by n - E, where 2^n <= c_i - c_j < 2^(n+1).
     // The denominator is 6 (c_i - c_j), so n is three less than the place
     // of its leading one, or two less when the bit below that one is set.
+    // The scale is 34 - E.
     wire [5:0]  lead_zeros;
     wire        lead_below;
 
@@ -32,7 +33,7 @@ module ciu_tile_divider (
         .below(lead_below)
     );
 
-    wire [7:0]  shift_signed = 8'd34 + {7'd0, lead_below} - {2'd0, lead_zeros} - {3'd0, scale};
+    wire [7:0]  shift_signed = {2'd0, scale} + {7'd0, lead_below} - {2'd0, lead_zeros};
     wire [4:0]  shift = shift_signed[7] ? 5'd0 : (shift_signed[6:4] != 3'd0) ? 5'd16 : shift_signed[4:0];
 
     // Chain eight double steps, and form the margin before the last

@@ -43,7 +43,7 @@ module ciu_tile_hull (
     reg         division_valid;
     reg  [37:0] numerator;
     reg  [37:0] denominator;
-    reg  [4:0]  division_scale;
+    reg  [5:0]  division_scale;
     reg  [2:0]  division_lower;
     reg  [2:0]  division_upper;
     wire        clk_candidate;
@@ -95,6 +95,17 @@ module ciu_tile_hull (
         end
     endfunction
 
+    // Compare unsigned values by the carry of left + ~right + 1
+    function not_below;
+        input [39:0] left;
+        input [39:0] right;
+        reg   [52:0] total;
+        begin
+            total = prefix_add({12'd0, left, 1'b1}, {12'd0, ~right, 1'b1});
+            not_below = total[41];
+        end
+    endfunction
+
     localparam [52:0] HALF = 53'h0_0000_0001_0000;
 
     genvar k;
@@ -119,9 +130,9 @@ module ciu_tile_hull (
             // ones' complement of a negative c: the carry of
             // e + ~abs(c) + 1, or of e + ~(abs(c) - 1) for a negative c
             wire        sign = rounded[35];
-            wire [23:0] level_sum = {1'b0, error} + {1'b0, rounded[22:0] ^ {23{~sign}}} + {23'd0, ~sign};
+            wire [52:0] level_total = prefix_add({29'd0, error, 1'b1}, {29'd0, rounded[22:0] ^ {23{~sign}}, ~sign});
 
-            assign level_now[k] = (rounded[35:23] == {13{sign}}) & level_sum[23];
+            assign level_now[k] = (rounded[35:23] == {13{sign}}) & level_total[24];
             assign signs[k] = sign;
 
             assign value[k] = rounded;
@@ -201,24 +212,25 @@ module ciu_tile_hull (
     end
 
     // Classify the coefficients against e, and take E, the least with
-    // 2^E >= e, in the cycle after the rounding
+    // 2^E >= e, in the cycle after the rounding. E is kept as the leading
+    // zeros of e - 1 in 34 bits, which is 34 - E, and as 32 - E, so that each
+    // margin shift takes one subtraction.
     reg  [6:0]  level;
-    reg  [4:0]  scale;
+    reg  [5:0]  scale;
+    reg  [5:0]  reach;
     reg         found_start;
     wire        clk_class;
     wire [5:0]  error_zeros;
 
+    wire [52:0] error_less = prefix_add({30'd0, error}, {30'd0, {23{1'b1}}});
+
     ciu_tile_leading #(
         .WIDTH(34)
     ) error_leading (
-        .value({11'd0, error - 23'd1}),
+        .value({11'd0, error_less[22:0]}),
         .zeros(error_zeros),
         .below()
     );
-
-    wire [5:0]  scale_wide = 6'd34 - error_zeros;
-    wire [6:0]  positive_now = ~level_now & ~signs;
-    wire [6:0]  negative_now = ~level_now & signs;
 
     ciu_clock_gate gate_class (
         .clk        (clk),
@@ -229,8 +241,8 @@ module ciu_tile_hull (
 
     always @(posedge clk_class) begin
         level <= level_now;
-        scale <= scale_wide[4:0];
-        found_start <= (|level_now) | ((|positive_now) & (|negative_now));
+        scale <= error_zeros;
+        reach <= error_zeros - 6'd2;
     end
 
     // Take the first and last level index, z0 and z1. Only an index below z0
@@ -239,11 +251,29 @@ module ciu_tile_hull (
     // takes its margin to z0 or z1 alone, which is the nearest level index
     // and gives the extreme bound.
     wire        any_level = |level;
-    wire [6:0]  first_level = level & (~level + 7'd1);
-    wire [6:0]  below_first = (first_level - 7'd1) & {7{any_level}};
-    wire [6:0]  last_level = {level[6], level[5] & ~level[6], level[4] & ~(|level[6:5]), level[3] & ~(|level[6:4]),
-                              level[2] & ~(|level[6:3]), level[1] & ~(|level[6:2]), level[0] & ~(|level[6:1])};
-    wire [6:0]  above_last = ~(last_level | (last_level - 7'd1)) & {7{any_level}};
+    wire [6:0]  below_first;
+    wire [6:0]  above_last;
+    wire [6:0]  first_level;
+    wire [6:0]  last_level;
+
+    genvar z;
+    generate
+        for (z = 0; z < 7; z = z + 1) begin : bounds
+            assign below_first[z] = any_level & ~(|level[z:0]);
+            assign above_last[z] = any_level & ~(|level[6:z]);
+            if (z == 0) begin : lowest
+                assign first_level[z] = level[z];
+                assign last_level[z] = level[z] & ~(|level[6:1]);
+            end else if (z == 6) begin : highest
+                assign first_level[z] = level[z] & ~(|level[5:0]);
+                assign last_level[z] = level[z];
+            end else begin : middle
+                assign first_level[z] = level[z] & ~(|level[z-1:0]);
+                assign last_level[z] = level[z] & ~(|level[6:z+1]);
+            end
+        end
+    endgenerate
+
     wire [2:0]  first_index = {|first_level[6:4], first_level[2] | first_level[3] | first_level[6],
                                first_level[1] | first_level[3] | first_level[5]};
     wire [2:0]  last_index = {|last_level[6:4], last_level[2] | last_level[3] | last_level[6],
@@ -253,11 +283,17 @@ module ciu_tile_hull (
 
     // Take each coefficient's margin against e in turn, k = 0 to 6, over
     // five stages that start in phases 10, 11, 0 to 4. Stage 1 forms
-    // abs(c_k) - e, stage 2 its shift and the flat test, stage 3 the margin,
-    // stage 4 the bound and stage 5 the least lo and greatest hi.
+    // abs(c_k) - e, stage 2 its shift, span and the flat test, stage 3 the
+    // margin, stage 4 the bound and stage 5 the least lo and greatest hi.
+    reg  [6:0]  select_1;
+    reg  [2:0]  first_kept;
+    reg  [2:0]  last_kept;
     reg  [33:0] excess;
     reg  [4:0]  excess_shift;
+    reg  [2:0]  excess_span;
+    reg         excess_lower;
     reg  [16:0] level_margin;
+    reg         margin_lower;
     reg  [16:0] level_bound;
     reg  [16:0] lower_start;
     reg  [16:0] upper_start;
@@ -267,20 +303,36 @@ module ciu_tile_hull (
     wire        clk_level_bound;
     wire        clk_start;
 
-    wire [6:0]  select_1 = {phase[4:0], phase[11:10]};
     wire [6:0]  select_2 = {phase[5:0], phase[11]};
-    wire [6:0]  select_3 = phase[6:0];
     wire [6:0]  select_4 = phase[7:1];
     wire [6:0]  select_5 = phase[8:2];
-    wire [2:0]  index_3 = {|select_3[6:4], select_3[2] | select_3[3] | select_3[6], select_3[1] | select_3[3] | select_3[5]};
+    wire [2:0]  index_2 = {|select_2[6:4], select_2[2] | select_2[3] | select_2[6], select_2[1] | select_2[3] | select_2[5]};
     wire [2:0]  index_4 = {|select_4[6:4], select_4[2] | select_4[3] | select_4[6], select_4[1] | select_4[3] | select_4[5]};
+
+    // Copy the stage 1 selects a cycle ahead, and the first and last level
+    // index once the classes stand, so that the stages start from flip-flops
+    always @(posedge clk) begin
+        select_1 <= {phase[3:0], phase[11:9]};
+    end
+
+    always @(posedge clk_start) begin
+        if (phase[11]) begin
+            first_kept <= first_index;
+            last_kept <= last_index;
+        end
+    end
 
     // Stage 1: abs(c_k) - e
     wire [35:0] chosen = ({36{select_1[0]}} & value[0]) | ({36{select_1[1]}} & value[1]) |
                          ({36{select_1[2]}} & value[2]) | ({36{select_1[3]}} & value[3]) |
                          ({36{select_1[4]}} & value[4]) | ({36{select_1[5]}} & value[5]) |
                          ({36{select_1[6]}} & value[6]);
-    wire [35:0] chosen_magnitude = chosen ^ {36{chosen[35]}};
+    wire [33:0] chosen_magnitude = chosen[33:0] ^ {34{chosen[35]}};
+    wire [33:0] error_inverse = ~{11'd0, error};
+    wire [33:0] excess_sum = chosen_magnitude ^ error_inverse ^ {33'd0, chosen[35]};
+    wire [33:0] excess_carry = {(chosen_magnitude[32:0] & error_inverse[32:0]) |
+                                ({32'd0, chosen[35]} & (chosen_magnitude[32:0] | error_inverse[32:0])), 1'b1};
+    wire [52:0] excess_total = prefix_add({19'd0, excess_sum}, {19'd0, excess_carry});
 
     ciu_clock_gate gate_excess (
         .clk        (clk),
@@ -290,11 +342,12 @@ module ciu_tile_hull (
     );
 
     always @(posedge clk_excess) begin
-        excess <= chosen_magnitude[33:0] - {11'd0, error} + {33'd0, chosen[35]};
+        excess <= excess_total[33:0];
     end
 
     // Stage 2: the shift n - E, with 2^(n+1) <= abs(c_k) - e < 2^(n+2),
-    // held to 0 to 16, and abs(c_k) <= 2e unless c_k is level
+    // held to 0 to 16, the span to z0 or z1, and abs(c_k) <= 2e unless c_k
+    // is level
     wire [5:0]  excess_zeros;
 
     ciu_tile_leading #(
@@ -305,9 +358,10 @@ module ciu_tile_hull (
         .below()
     );
 
-    wire [7:0]  excess_signed = 8'd32 - {2'd0, excess_zeros} - {3'd0, scale};
-    wire        excess_near = (excess[33:23] == 11'd0) & (excess[22:0] <= error);
+    wire [6:0]  excess_signed = {1'b0, reach} - {1'b0, excess_zeros};
+    wire        excess_near = (excess[33:23] == 11'd0) & not_below({17'd0, error}, {17'd0, excess[22:0]});
     wire        flat_term = |(select_2 & level) | excess_near;
+    wire        lower_2 = |(select_2 & below_first);
 
     ciu_clock_gate gate_excess_shift (
         .clk        (clk),
@@ -317,40 +371,43 @@ module ciu_tile_hull (
     );
 
     always @(posedge clk_excess_shift) begin
-        excess_shift <= excess_signed[7] ? 5'd0 : (excess_signed[6:4] != 3'd0) ? 5'd16 : excess_signed[4:0];
+        excess_shift <= excess_signed[6] ? 5'd0 : (excess_signed[5:4] != 2'd0) ? 5'd16 : excess_signed[4:0];
+        excess_span <= lower_2 ? first_index - index_2 : index_2 - last_index;
+        excess_lower <= lower_2;
         flat_partial <= flat_term & (select_2[0] | flat_partial);
     end
 
-    // Stage 3: the margin over the span to z0 or z1
-    wire        lower_3 = |(select_3 & below_first);
+    // Stage 3: the margin
     wire [16:0] margin;
 
     ciu_tile_margin level_span (
-        .span  (lower_3 ? first_index - index_3 : index_3 - last_index),
+        .span  (excess_span),
         .shift (excess_shift),
         .margin(margin)
     );
 
     ciu_clock_gate gate_level_margin (
         .clk        (clk),
-        .enable     (|select_3),
+        .enable     (|phase[6:0]),
         .test_enable(test_enable),
         .gated_clk  (clk_level_margin)
     );
 
     always @(posedge clk_level_margin) begin
         level_margin <= margin;
+        margin_lower <= excess_lower;
     end
 
     // Stage 4: f_z0 - m held at or above f_k, or g_z1 + m held at or below g_k
-    wire        lower_4 = |(select_4 & below_first);
+    wire [16:0] kept_floor = SIXTH_FLOOR[17*first_kept +: 17];
+    wire [16:0] kept_ceil = SIXTH_CEIL[17*last_kept +: 17];
     wire [16:0] own_floor = SIXTH_FLOOR[17*index_4 +: 17];
     wire [16:0] own_ceil = SIXTH_CEIL[17*index_4 +: 17];
-    wire [17:0] widened_lower = {1'b0, first_floor} - {1'b0, level_margin};
-    wire [17:0] widened_upper = {1'b0, last_ceil} + {1'b0, level_margin};
-    wire        lower_held = widened_lower[17] | (widened_lower[16:0] < own_floor);
-    wire        upper_held = widened_upper > {1'b0, own_ceil};
-    wire [16:0] lower_candidate = lower_held ? own_floor : widened_lower[16:0];
+    wire [52:0] widened_lower = prefix_add({35'd0, kept_floor, 1'b1}, {35'h7FFFFFFFF, ~level_margin, 1'b1});
+    wire [52:0] widened_upper = prefix_add({36'd0, kept_ceil}, {36'd0, level_margin});
+    wire        lower_held = widened_lower[18] | ~not_below({23'd0, widened_lower[17:1]}, {23'd0, own_floor});
+    wire        upper_held = ~not_below({23'd0, own_ceil}, {22'd0, widened_upper[17:0]});
+    wire [16:0] lower_candidate = lower_held ? own_floor : widened_lower[17:1];
     wire [16:0] upper_candidate = upper_held ? own_ceil : widened_upper[16:0];
 
     ciu_clock_gate gate_level_bound (
@@ -361,7 +418,7 @@ module ciu_tile_hull (
     );
 
     always @(posedge clk_level_bound) begin
-        level_bound <= lower_4 ? lower_candidate : upper_candidate;
+        level_bound <= margin_lower ? lower_candidate : upper_candidate;
     end
 
     // Stage 5: start lo at f_z0 and hi at g_z1 in phase 11, then take the
@@ -382,12 +439,22 @@ module ciu_tile_hull (
             lower_start <= any_level ? first_floor : 17'h1FFFF;
             upper_start <= any_level ? last_ceil : 17'd0;
         end else begin
-            if (lower_5 & (level_bound < lower_start)) begin
+            if (lower_5 & ~not_below({23'd0, level_bound}, {23'd0, lower_start})) begin
                 lower_start <= level_bound;
             end
-            if (upper_5 & (level_bound > upper_start)) begin
+            if (upper_5 & ~not_below({23'd0, upper_start}, {23'd0, level_bound})) begin
                 upper_start <= level_bound;
             end
+        end
+    end
+
+    // Take the found flag from the classes and the signs
+    wire [6:0]  positive_kept = ~level & ~signs;
+    wire [6:0]  negative_kept = ~level & signs;
+
+    always @(posedge clk_start) begin
+        if (phase[11]) begin
+            found_start <= any_level | ((|positive_kept) & (|negative_kept));
         end
     end
 

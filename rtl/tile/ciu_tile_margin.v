@@ -13,9 +13,22 @@ module ciu_tile_margin (
 
     wire [16:0] reduced = REDUCED[17*span +: 17];
 
-    // Shift by up to 16 places and round up
+    // Shift by up to 16 places and round up, each carry an AND of the bits
+    // below it
     wire [16:0] shifted = reduced >> shift;
+    wire [16:0] carry;
 
-    assign margin = shifted + 17'd1;
+    genvar b;
+    generate
+        for (b = 0; b < 17; b = b + 1) begin : bits
+            if (b == 0) begin : first
+                assign carry[b] = 1'b1;
+            end else begin : above
+                assign carry[b] = &shifted[b-1:0];
+            end
+        end
+    endgenerate
+
+    assign margin = shifted ^ carry;
 
 endmodule

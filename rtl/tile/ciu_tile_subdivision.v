@@ -253,6 +253,31 @@ module ciu_tile_subdivision (
         end
     endgenerate
 
+    // Add with a prefix carry tree
+    function [52:0] prefix_add;
+        input [52:0] left;
+        input [52:0] right;
+        reg   [52:0] carry_generate;
+        reg   [52:0] carry_propagate;
+        integer      level;
+        integer      position;
+        begin
+            carry_generate = left & right;
+            carry_propagate = left ^ right;
+            for (level = 0; level < 6; level = level + 1) begin
+                for (position = 0; position < 53; position = position + 1) begin
+                    if ((position >> level) % 2 == 1) begin
+                        carry_generate[position] = carry_generate[position] |
+                            (carry_propagate[position] & carry_generate[((position >> level) << level) - 1]);
+                        carry_propagate[position] = carry_propagate[position] &
+                            carry_propagate[((position >> level) << level) - 1];
+                    end
+                end
+            end
+            prefix_add = left ^ right ^ {carry_generate[51:0], 1'b0};
+        end
+    endfunction
+
     // Take the largest magnitude of p2 over x, y and r in phases 6 to 8, and
     // of p3 in phases 9 to 11, one value a cycle
     reg  [18:0] largest;
@@ -264,8 +289,15 @@ module ciu_tile_subdivision (
     wire [19:0] chosen = ({20{phase[6]}} & power_2[19:0]) | ({20{phase[7]}} & power_2[39:20]) |
                          ({20{phase[8]}} & power_2[59:40]) | ({20{phase[9]}} & power_3[19:0]) |
                          ({20{phase[10]}} & power_3[39:20]) | ({20{phase[11]}} & power_3[59:40]);
-    wire [19:0] magnitude = chosen[19] ? -chosen : chosen;
     wire        first = phase[6] | phase[9];
+
+    // Compare and store abs(p) as its ones' complement plus the sign, each
+    // through a prefix carry tree, since the mapped adders rippled
+    wire [18:0] flipped = chosen[18:0] ^ {19{chosen[19]}};
+    wire [52:0] magnitude_wide = prefix_add({33'd0, flipped, 1'b1}, {33'd0, 19'd0, chosen[19]});
+    wire [52:0] larger_wide = prefix_add({33'd0, flipped, 1'b1}, {33'd0, ~largest, chosen[19]});
+    wire [18:0] magnitude = magnitude_wide[19:1];
+    wire        larger = larger_wide[20];
 
     ciu_clock_gate gate_largest (
         .clk        (clk),
@@ -275,8 +307,8 @@ module ciu_tile_subdivision (
     );
 
     always @(posedge clk_largest) begin
-        if (first | (magnitude[18:0] > largest)) begin
-            largest <= magnitude[18:0];
+        if (first | larger) begin
+            largest <= magnitude;
         end
     end
 
