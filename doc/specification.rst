@@ -585,9 +585,10 @@ synthesis keeps the module boundaries. Each unit's count includes its clock
 gates and the buffers that synthesis put inside it.
 
 The error bound of the clip arithmetic (normalizing, K, M K and the hull's
-classes and margins) brings the tile to 92,099 cells in the flow's flat
-synthesis of 26 December 2026, on the tile RTL of commit ced8bec. The split
-below is from before it.
+classes and margins) brings the tile to 91,598 cells in the flow's flat
+synthesis of 26 December 2026, on the tile RTL of commit 6526301. The split
+below is from before it. At the routed utilization of 54%, that count gives a
+die of 24,684 um2, over the tile's die-area window (Floorplan and clocking).
 
 =======================================  =========  ======  ==========
 Tile unit                                Instances  Cells   Flip-flops

@@ -29,7 +29,9 @@ tile was signed off (run tile-16) and the top routed but not signed off
   none of 12,174 simple roots at T = 0 or T = 10 (20,000 jobs, seed
   20261222), where 76.1% and 11.1% of the jobs lost one before, and the top
   bench's `crossings` run loses none of 123 crossings at either tolerance.
-  The tile grows to 92,099 cells in synthesis (86,197 before).
+  The tile grows to 91,598 cells in synthesis (86,197 before), which at
+  54% utilization gives a die of 24,684 um2, over the die-area goal of
+  23,300 um2.
 - Hit return (commit abe20b3): a column reads its next record while earlier
   ones wait at `hit_out`. A full unit now sends 1.000 records a cycle (0.667
   before), and both sustained workloads at T = 10 read 16.000 clip steps
@@ -79,7 +81,7 @@ section). The layout figures name their runs, all on the previous RTL.
 | Coverage | 90% lines and branches | 100% and 100% at both levels (top 740 lines and 331 branches, tile 355 and 137) | `signoff --only coverage` on this revision |
 | Reset to known outputs (R12) | no control output unknown | pass on the RTL of both levels | `make check-reset-x` |
 | Scan chains | every chain shifts | top 8 chains of 105,828 flip-flops in all through the routed top and tiles, all pass; tile 4 chains (run tile-4) | `make check-scan-shift` on run top-8 |
-| Tile cells | planned 87,000, at most 1.5 times | 92,099 in synthesis with the error bound; 86,197 before (run tile-12, where the size check passed) | `make tile-synth` on this revision |
+| Tile cells | planned 87,000, at most 1.5 times | 91,598 in synthesis with the error bound; 86,197 before (run tile-12, where the size check passed) | `make tile-synth` on this revision |
 | Top cells | planned 49,000, at most 1.5 times | 52,810 in synthesis with the hit return's holding registers; 50,441 in run top-17, 49,889 in run top-11, where the size check passed | `make top-synth` on this revision |
 | Tile setup WNS at SS, placed | about -44 ps for the trial | -0.4 ps (TNS -0.0004 ns) | run tile-12 |
 | Tile setup WNS at SS, clock tree | 0 | -9.2 ps (TNS -0.13 ns), hold +3.5 ps, placement estimates | run tile-14 |
@@ -129,9 +131,11 @@ table):
 
 - Layout of this revision at both levels, and with it sign-off, flat
   timing, the IR map and the hold-buffer share from a routed top. The
-  tile's timing with the error bound is not yet known from the flow; the
-  new logic adds 6.8% to its cells, inside the die area that the
-  specification fixes.
+  tile's placement with the error bound reads setup -11.6 ps at SS in a
+  trial outside the checkout; the new logic adds 6.3% to its cells, so at
+  54% utilization the die (24,684 um2) exceeds the die-area goal
+  (23,300 um2), and either the utilization must rise to about 57% or the
+  cells must shrink.
 - The constraint and flow changes of findings F3 and F4 (one-corner repair
   of the paths between `clk` and `aclk`, the scan enable timed in the
   shift mode) have run on synthesized netlists and small test cases only.
