@@ -466,8 +466,8 @@ result chain of six cycles and failed.
 Measured figures
 ~~~~~~~~~~~~~~~~
 
-The figures below were measured on the RTL with the run lists as they stand.
-The ``crossings`` run fails on it.
+The figures below were measured on the RTL of this revision with the run
+lists as they stand, and every run passes.
 
 ===========================================  ======  =====================================
 Figure                                       Value   How it is measured
@@ -482,11 +482,12 @@ Figure                                       Value   How it is measured
 ``centred_clip_steps_per_12_cycles``         16.000  the same on the centred half
 ``clip_steps_per_12_cycles``                 16.000  the lowest of the four, which the
                                                      goal reads
-``hit_out_records_per_cycle``                0.667   267 records in 400 cycles from a
+``hit_out_records_per_cycle``                1.000   400 records in 400 cycles from a
                                                      full unit
-``lost_crossings_t0``                        96      of 116 crossings judged, 3 jobs
-                                                     incomplete with 7 crossings
-``lost_crossings_t10``                       55      of 123 crossings judged
+``lost_crossings_t0``                        0       of 123 crossings judged, no job
+                                                     incomplete
+``lost_crossings_t10``                       0       of 123 crossings judged, no job
+                                                     incomplete
 ``lone_job_cycles``                          77      least ``job_in`` to ``hit_out``
                                                      latency of a single-step job in an
                                                      idle unit, over the 12 frame
@@ -503,9 +504,9 @@ Figure                                       Value   How it is measured
                                                      ``result_out`` with a full buffer
 ===========================================  ======  =====================================
 
-In the sustained workloads, 7,910 and 6,817 records left in the 12,120 cycles,
-about 0.61 a cycle, with 253 to 256 jobs held at each read of STEPS. The two
-draws average 3.2 and 5.5 steps and 1.6 and 2.3 records a job.
+In the sustained workloads, 7,758 and 6,392 records left in the 12,120 cycles,
+about 0.58 a cycle. The two draws average 3.4 and 6.2 steps and 1.6 and 2.5
+records a job.
 
 The power check takes its activity from the whole ``workload`` run (``[power]``
 in ``signoff/ciu_top.toml``). About two thirds of its 55,000 cycles belong to
@@ -558,10 +559,9 @@ or hangs catches its mutant. With the default seed, the current RTL gives:
 =====  ========================  ===================  =======================
 Level  All modules               Control logic        Time of the run
 =====  ========================  ===================  =======================
-Top    26 of 30                  17 of 20             8 min with ``-j 12``
-Tile   30 of 30, and 1 more      20 of 20, 1 more     3 min with ``-j 5``
-       proved equivalent         proved equivalent
-                                 and 1 set aside
+Top    26 of 30                  17 of 20             9 min with ``-j 10``
+Tile   30 of 30, and 4 more      20 of 20, and 1      2 min with ``-j 5``
+       proved equivalent         set aside
 =====  ========================  ===================  =======================
 
 The two runs ran side by side, on a machine shared with other jobs. You can
@@ -574,11 +574,11 @@ Seven top mutants survive. Four of them make the same change as a survivor
 of an earlier draw, whose reason below follows from the change to the RTL and
 was checked by simulation side by side with the unmutated RTL. Three are new
 with the clip arithmetic's error bound, and no reason or better test has been
-found for them yet: 26 (``ciu_tile_distance.v`` line 56, bit 2 of a generate
-term of the ``next_5`` prefix add stuck at 1, in ``tile_c1_r2``), 29
-(``ciu_tile_hull.v``, a carry term of the ``span_six`` prefix add stuck at 0,
-in ``tile_c3_r3``) and 96 (``ciu_tile_hull.v``, the held ``found`` bit
-inverted in ``tile_c0_r0``). The tile's own draw catches every mutant that it
+found for them yet: 0 (``ciu_tile_hull.v`` line 88, a carry term of the prefix
+add stuck at 1 in the compare of ``upper_start``, in ``tile_c1_r2``), 26 (line
+87 of the same file, a generate term inverted in the add that forms
+``upper_candidate``, in ``tile_c3_r1``) and 96 (line 566, the held ``found``
+bit inverted in ``tile_c0_r0``). The tile's own draw catches every mutant that it
 draws.
 
 ==========  =========================================  ==========================================
@@ -592,7 +592,7 @@ Top 16      ``ciu_slot_picker.v`` line 27, in column   After slot 33 or 34 is di
                                                        still served. Only the order of dispatch
                                                        within column 1 changes, which the
                                                        interface specification leaves free.
-Top 8       ``ciu_manager.v``, column 1:               The record SRAM also reads in cycles
+Top 7       ``ciu_manager.v``, column 1:               The record SRAM also reads in cycles
             ``record_ce`` stuck at 1.                  without an access. The dispatcher and the
                                                        hit return take its output only in the
                                                        cycle after their own read, which the
@@ -645,7 +645,7 @@ driving the mutated design and the unmutated RTL side by side from every
 bench run, with the same
 inputs, and comparing every valid and ready output in every cycle and the data
 while it is valid, with the mutants numbered as in that draw, where this
-draw's 16, 8 and 97 were 13, 28 and 96. Top mutants 13, 27, 28 and 90 and tile mutants 90 and 109
+draw's 16, 7 and 97 were 13, 28 and 96. Top mutants 13, 27, 28 and 90 and tile mutants 90 and 109
 changed no output in any cycle of the ten top or the eight tile runs. Top
 mutant 96 changed the order and timing of ``hit_out`` records between jobs in
 the ``settings`` and ``reset_both`` runs, and every record still matched the
@@ -684,8 +684,7 @@ distance unit's ``next_5`` carry-save word stuck at 1 in one tile
 accumulation cycles and moves c_5 only when G_5 sits just below a rounding
 point. The bench cannot choose the tile that takes a step, so this catch
 rests on the draw of seed 8. The mutant failed at 10 of the 11 seeds tried,
-and passed at seed 4. On the RTL with the error bound, mutant 26 of the top's draw, a
-stuck generate term of the same ``next_5`` add, survives every run.
+and passed at seed 4.
 
 Open items
 ----------

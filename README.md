@@ -77,8 +77,8 @@ section). The layout figures name their runs, all on the previous RTL.
 | Work chain, dispatcher to row 3 | at most 6 cycles | 5 | top bench, `workload` (lone jobs and bursts at every frame offset; 2 cycles at row 0 from the schedule, see the verification plan) |
 | Result chain, row 3 to strip | at most 6 cycles | 5 | top bench, `workload` (as above) |
 | Bit-exact against the model | every record | all top and tile runs pass | `make test` |
-| Mutants caught | 26 of 30, 14 of 20 | top 26 of 30 and 17 of 20 (survivors 8, 16, 26, 29, 90, 96, 97), tile 30 of 30 and 20 of 20 with one set aside (90) | `signoff --only mutants` on this revision |
-| Coverage | 90% lines and branches | 100% and 100% at both levels (top 740 lines and 331 branches, tile 355 and 137) | `signoff --only coverage` on this revision |
+| Mutants caught | 26 of 30, 14 of 20 | top 26 of 30 and 17 of 20 (survivors 0, 7, 16, 26, 90, 96, 97), tile 30 of 30 and 20 of 20 with one set aside (90) | `signoff --only mutants` on this revision |
+| Coverage | 90% lines and branches | 100% and 100% at both levels (top 790 lines and 351 branches, tile 405 and 157) | `signoff --only coverage` on this revision |
 | Reset to known outputs (R12) | no control output unknown | pass on the RTL of both levels | `make check-reset-x` |
 | Scan chains | every chain shifts | top 8 chains of 105,828 flip-flops in all through the routed top and tiles, all pass; tile 4 chains (run tile-4) | `make check-scan-shift` on run top-8 |
 | Tile cells | planned 87,000, at most 1.5 times | 91,598 in synthesis with the error bound; 86,197 before (run tile-12, where the size check passed) | `make tile-synth` on this revision |
@@ -153,14 +153,15 @@ table):
   tile-16); a route of the changed nets alone diverged three times.
 - The whole-run wall time of `make signoff` (review V4) has not been
   measured in one clean serial run.
-- Surviving mutants in this revision's top draw: 8 (`record_ce` stuck at 1,
+- Surviving mutants in this revision's top draw: 7 (`record_ce` stuck at 1,
   which only adds unused reads), 16 (a constant bit of the dispatcher's
-  picker), 26 and 29 (carry terms of prefix adders in the tile's distance
-  and hull stages), 90 (`s_axi_arvalid` stuck at 1 in the read take), 96
-  (the hull's held `found` bit inverted) and 97 (`!discard` stuck at 1 in a
-  split's second stack write). The tile's own draw catches all of its
-  mutants. 26, 29, 96 and 97 are new with this revision and have no
-  better test yet.
+  picker), 90 (`s_axi_arvalid` stuck at 1 in the read take) and 97
+  (`!discard` stuck at 1 in a split's second stack write), whose reasons
+  the verification plan gives, and 0, 26 and 96 in the tile's hull (two
+  carry terms of prefix adds in the clip's bounds, and the held `found`
+  bit inverted), which are new with the error bound and have no reason or
+  better test yet. The count of 26 of 30 sits at the check's bar. The
+  tile's own draw catches every mutant that it draws.
 
 ## Using the repository
 
