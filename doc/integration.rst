@@ -281,12 +281,14 @@ its M6 pins, and 2.0% in the top.
 =====================  ==================  ===========  ====================
 Level                  Static drop         Limit        Run
 =====================  ==================  ===========  ====================
-Tile                   0.47%               1.0%         tile-8
-Top, VDD               4.30%               2.0%         top-8
-Top, VSS               3.25%               2.0%         top-8
+Tile                   0.41%               1.0%         tile-16
+Top, VDD               4.93%               2.0%         top-18
+Top, VSS               3.59%               2.0%         top-18
 =====================  ==================  ===========  ====================
 
-The tile's drop also passed sign-off in run tile-10. By sign-off's default
+These runs, and the power figures below, were made on the RTL before this
+revision's clip arithmetic and hit return. The tile's drop also passed
+sign-off in run tile-10. By sign-off's default
 for a hardened block, the top's analysis loads each tile instance with the
 tile's own workload power. The top's drop is worst at column 3's even stack
 SRAM, in the south-east corner, and the top does not meet its share yet.
@@ -338,9 +340,10 @@ Near such a crossing a job can report two or three hits.
 Known limits
 ------------
 
-The mutants that the verification plan lists as survivors change nothing that
-you can see at the ports, except in cases whose outcome the interface
-specification leaves free:
+The mutants that the verification plan lists as survivors with a reason
+change nothing that you can see at the ports, except in cases whose outcome
+the interface specification leaves free. Three more, in the tile's hull, have
+no reason shown yet.
 
 =====================================  =============================================
 Survivor                               What it could change for you
@@ -349,53 +352,36 @@ AXI read take                          Only a read whose ``s_axi_arvalid`` is
                                        withdrawn before its transfer, which AXI
                                        forbids
 Second stack write (column 2)          The timing and order of jobs, which are free
-Hit-return and dispatcher slot         The order between jobs of column 1, which
-pickers (column 1)                     is free
-``c_6`` sum carry (tile, in column 0)  Nothing: the hull reads only the sum's sign,
-                                       and the mutated bit reaches no higher bit
-Two clock-gate enables in the tile,    Power only, as far as the tests show. No
-the record SRAM's chip enable in       proof was completed.
-column 1
+Dispatcher slot picker (column 1)      The order between jobs of column 1, which
+                                       is free
+Record SRAM chip enable (column 1)     Power only, as far as the tests show
+Two prefix-add carry terms and the     Not known. No bench run shows a difference
+held ``found`` bit in the hull         in any record.
+(three tiles)
 =====================================  =============================================
 
-The tile passes sign-off (run tile-16: setup +5.7 ps at SS, hold +5.4 ps
-at FF). The top does not yet. Its open items, with their figures, are:
+Neither level has been laid out with the RTL of this revision. On the RTL
+before it, the tile passed sign-off (run tile-16: setup +5.7 ps at SS, hold
++5.4 ps at FF), and the top was routed but not signed off (run top-18).
 
 ===========================  ===================================================
 Item                         State
 ===========================  ===================================================
-Top scan wiring              The eight row-0 tile scan inputs are fed from the
-                             strip's chains in the layout and from ``scan_in``
-                             in the RTL (equivalence and RTL checks, run
-                             top-8). The layout now follows the RTL, and no
-                             top has reached sign-off since.
-Top abstract of the tile     Run top-8 was built on the tile's early abstract
-Top routing, DRC and LVS     The redrawn strip is not routed: run top-16
-                             stood at 692 router markers after nine passes,
-                             all behind the south pin band (run top-15:
-                             6,321 after six). The south pins stand clear of
-                             the strip grid's M5 straps from commit e8e561c,
-                             which the table under Pins gives.
-                             Run top-8 (the old strip) had 111 router
-                             markers, 34 DRC markers and one VDD short, all
-                             at the row-1 tiles' south edge
-Top IR drop                  Over its share on both rails (see Power)
-Top slack                    Setup -72.3 ps at SS, hold -98.5 ps at SS and
-                             -88.4 ps at FF, hold not repaired (run top-8)
-Top clocks                   Port registers too far from the mean at every
-                             corner (see Clocks), and clock pin slew 211.7 ps
-                             at TT against 60 ps (run top-8)
-Top slew                     65 pins over 0.32 ns at SS, 29 at TT and 52 at
-                             FF (run top-8)
-Top levels                   The tile passes since run tile-16; no top has
-                             been through sign-off since
-Top hold at hit_out_ready    -6.6 ps at FF on the global routes (run top-16):
-                             the port fed the round robin, whose setup slack
-                             left no room for the hold delay. From commit
-                             e8e561c it reaches only the output and skid
-                             registers; not yet through layout. Until this
-                             is closed, hold at this input rests on your
-                             driver launching it at least 7 ps later than
-                             the budget assumes.
-Flat timing                  Not yet run on all four columns of routed levels
+Tile die area                The error bound brings the tile to 91,598 cells,
+                             which at 54% utilization gives a die of
+                             24,684 um2, over the window of 22,150 to
+                             23,300 um2
+Top slack                    Setup -95.1 ps at SS, hold -75.1 ps at SS and
+                             -57.1 ps at FF on a path from ``clk`` into an
+                             ``aclk`` register, which the flow did not repair
+                             (run top-18)
+Top clocks                   One clock pin at 62.1 ps of slew at TT against
+                             60 ps (run top-18); the port registers' spread
+                             passes at every corner
+Top slew                     270 pins over 0.32 ns at SS (run top-18)
+Top IR drop                  4.93% on VDD and 3.59% on VSS against 2% (see
+                             Power)
+Flat timing                  Tile-to-strip hold -26.6 ps at FF, and a skew
+                             of 246.4 ps at SS over all registers (run
+                             top-18)
 ===========================  ===================================================
