@@ -98,7 +98,9 @@ Every accepted job yields zero or more hit records and then exactly one closing
 record. The closing record is ``miss`` when the job found no hit and ``end``
 when it did. A hit record is never flagged last or incomplete. A job is cut short
 when a split overflows its eight-level stack or when it reaches its step limit
-with intervals left. The records of one job leave in the order found. Records of
+with intervals left. Each crossing lies at or above the t of one of the job's
+hits, and near a crossing a job can report more than one hit (specification,
+Accuracy). The records of one job leave in the order found. Records of
 different jobs interleave in any order.
 
 Rates
@@ -138,7 +140,10 @@ Address  Name        Access  Bits   Reset        Function
                                                  takes the write.
 0x04     HIT_TOL     RW      4:0    10           T: a hit is reported when the
                                                  clipped interval is at most 2^T
-                                                 ulp wide. Bits 4:0 of the
+                                                 ulp wide, or when the clip
+                                                 cannot tell D from zero on it
+                                                 (specification, Accuracy).
+                                                 Bits 4:0 of the
                                                  write are stored, and a value
                                                  above 24 stores 24 (a write
                                                  of 42 stores 10).
