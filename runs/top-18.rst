@@ -207,3 +207,15 @@ worst path (``build/handoff_check/ciu_top_shift_SS.log``) runs from
 ``shift`` SDC times ``aclk`` from the gate's output without the latency of
 ``clk`` up to the gate. The plain shift SDC is therefore wrong for the
 top, and the hand-off check does not see it; both are open.
+
+Later reading
+-------------
+
+The worst hold path of this sign-off, ``column0/dispatcher/work_data_q[46]``
+(``clk``) to the SI pin of ``registers/clear_limit`` (``aclk``), crosses the
+two clocks. The global route and hold stages had set false paths between
+``clk`` and ``aclk`` (``exclude_mixed_corner_crossings``), and no stage
+repaired those paths with one corner loaded, so the hold stage's +5.6 ps
+never counted this path. The clock tree's departure from its estimate is not
+the cause of this miss. Commit 1bd8d14 adds the one-corner stage
+``top-cross`` and per-corner figures to every stage (review finding F3).
