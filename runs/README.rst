@@ -101,6 +101,8 @@ top-19         clock tree,      not run   not run      not run  not run    not r
                trial [48]
 top-20         views [49]       -20.8     -0.15        +6.0     0          0        not run     not run   ``top-20.rst``
                                 [47]      [47]         [47]
+tile-17        place [50]       -11.6     -0.88        -10.6    not run    not run  12,509.3    103,217   ``tile-17.rst``
+                                                                                    [3]         [3]
 =============  ===============  ========  ===========  =======  =========  =======  ==========  ========  ==========================
 
 [1] With ideal wires on the power grid database; placement stopped before its
@@ -194,6 +196,9 @@ registers 6.6 ps after the tile registers at SS and 67.3 ps ahead at FF.
 [49] Commit d27aaa1's clock tree on run top-17's placement, from a second
 checkout, through detailed route (0 markers after five passes), final,
 GDS and views; not through sign-off.
+
+[50] The tile RTL with the clip arithmetic's error bound (commit 6526301),
+from a build folder begun empty; its clock tree stage was started after it.
 
 ``signoff.csv`` holds the main figures of the last whole ``signoff`` run
 and is written by ``signoff run --record`` (run tile-16 for the tile, run
