@@ -2,7 +2,7 @@ Tile run 17: the tile with the clip arithmetic's error bound, placed
 ====================================================================
 
 The first flow run of the tile RTL that follows the clip arithmetic with an
-error bound (commit 6526301), from an empty build folder:
+error bound (commit 6526301), in a build folder begun empty this session:
 ``make tile-place NUM_CORES=8``, 18:07 to 18:47, then ``make tile-cts``.
 The flow, settings and constraints are those of this revision, with the
 scan enable free in the shift mode.

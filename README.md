@@ -83,7 +83,7 @@ section). The layout figures name their runs, all on the previous RTL.
 | Scan chains | every chain shifts | top 8 chains of 105,828 flip-flops in all through the routed top and tiles, all pass; tile 4 chains (run tile-4) | `make check-scan-shift` on run top-8 |
 | Tile cells | planned 87,000, at most 1.5 times | 91,598 in synthesis with the error bound; 86,197 before (run tile-12, where the size check passed) | `make tile-synth` on this revision |
 | Top cells | planned 49,000, at most 1.5 times | 52,810 in synthesis with the hit return's holding registers; 50,441 in run top-17, 49,889 in run top-11, where the size check passed | `make top-synth` on this revision |
-| Tile setup WNS at SS, placed | about -44 ps for the trial | -0.4 ps (TNS -0.0004 ns) | run tile-12 |
+| Tile setup WNS at SS, placed | about -44 ps for the trial | -11.6 ps (TNS -0.88 ns) with the error bound (run tile-17); -0.4 ps (TNS -0.0004 ns) before it (run tile-12) | runs tile-17, tile-12 |
 | Tile setup WNS at SS, clock tree | 0 | -9.2 ps (TNS -0.13 ns), hold +3.5 ps, placement estimates | run tile-14 |
 | Tile setup WNS at SS, global route | 0 | -6.2 ps (TNS -0.11 ns), hold +6.0 ps, no overflow, resistance-aware layers; -22.2 ps on the default layers (run tile-14) | run tile-15 |
 | Tile setup WNS at SS, routed | 0 | +5.7 ps, hold +5.4 ps at FF, after the ECO stages; run tile-15 without them read -0.3 ps inside and -8.6 ps at the outputs | run tile-16, `signoff` |
@@ -131,8 +131,9 @@ table):
 
 - Layout of this revision at both levels, and with it sign-off, flat
   timing, the IR map and the hold-buffer share from a routed top. The
-  tile's placement with the error bound reads setup -11.6 ps at SS in a
-  trial outside the checkout; the new logic adds 6.3% to its cells, so at
+  tile's placement with the error bound reads setup -11.6 ps at SS (run
+  tile-17, against -0.4 ps in run tile-12); the new logic adds 6.3% to its
+  cells, so at
   54% utilization the die (24,684 um2) exceeds the die-area goal
   (23,300 um2), and either the utilization must rise to about 57% or the
   cells must shrink.
