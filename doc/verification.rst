@@ -332,8 +332,9 @@ Run                              What it adds                                   
                                  ``hit_out_ready`` low, so that every slot holds a
                                  waiting record. ``hit_out_ready`` then stays high
                                  while jobs are still offered, and the run fails
-                                 when fewer than 0.9 records a cycle leave in the
-                                 next 400 cycles.
+                                 when fewer than one record a cycle (the rate of
+                                 the interface specification, Rates) leaves in
+                                 the next 400 cycles.
 ``+test=crossings``              ``bench_crossings`` at T = 0 and at T = 10, each      accuracy, F1
                                  crossing held against the hits of its job (see
                                  below).

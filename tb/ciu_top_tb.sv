@@ -13,7 +13,7 @@ module ciu_top_tb;
 
   // sustained rates that the runs must reach
   localparam integer STEPS_PER_12_CYCLES = 16;
-  localparam real RECORDS_PER_CYCLE = 0.9;
+  localparam real RECORDS_PER_CYCLE = 1.0;
   localparam integer RECORD_WINDOW = 400;
 
   // chain latencies to and from row 3, their part at row 0, and the lag of row 3's frame behind row 0's
