@@ -104,6 +104,10 @@ section). The layout figures name their runs, all on the previous RTL.
 | SLVT share | at most 28% | tile 11.2% after the tree (run tile-14), top 12.8% after the hold stage (run top-15) | stage reports |
 | Sign-off | SIGNOFF PASS at both levels | not laid out on this revision; on the previous RTL tile SIGNOFF PASS, top SIGNOFF FAIL with 4 open (ir, slack, clocks, electrical) | runs tile-16, top-18 |
 
+`.ci/run` on a clean clone of commit 0812859 with an empty HOME passed its 9
+steps in 703 s, beside the tile's clock tree stage of run tile-17. Its
+mutant draw is the one given above.
+
 ## What is closed and what is open
 
 Closed:
