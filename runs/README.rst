@@ -101,8 +101,9 @@ top-19         clock tree,      not run   not run      not run  not run    not r
                trial [48]
 top-20         views [49]       -20.8     -0.15        +6.0     0          0        not run     not run   ``top-20.rst``
                                 [47]      [47]         [47]
-tile-17        place [50]       -11.6     -0.88        -10.6    not run    not run  12,509.3    103,217   ``tile-17.rst``
-                                                                                    [3]         [3]
+tile-17        place, clock     -11.6     -0.88        -10.6    not run    not run  12,509.3    103,217   ``tile-17.rst``
+               tree partial                                                         [3]         [3]
+               [50]
 =============  ===============  ========  ===========  =======  =========  =======  ==========  ========  ==========================
 
 [1] With ideal wires on the power grid database; placement stopped before its
@@ -198,7 +199,8 @@ checkout, through detailed route (0 markers after five passes), final,
 GDS and views; not through sign-off.
 
 [50] The tile RTL with the clip arithmetic's error bound (commit 6526301),
-from a build folder begun empty; its clock tree stage was started after it.
+from a build folder begun empty. The figures are the placement's; the clock
+tree stage was still in its hold repair when the record was written.
 
 ``signoff.csv`` holds the main figures of the last whole ``signoff`` run
 and is written by ``signoff run --record`` (run tile-16 for the tile, run

@@ -64,8 +64,29 @@ The same figures came from a placement trial of the same RTL and flow
 outside the build folder at 6 threads. Hold before the clock tree is shown
 for completeness only.
 
+Clock tree (partial)
+--------------------
+
+``make tile-cts NUM_CORES=8`` from 18:48. When this record was written at
+19:13 the stage was in its hold repair, so it has no database or final
+figures yet. Its log reads:
+
+::
+
+   Clock: 71 clock gates cloned into 348, at most 20 registers each
+   Clock: 6486 registers on 632 leaf nets
+   Clock: register arrivals 301.1 to 319.7 ps at slow (18.6 ps)
+   Clock: register arrivals 176.1 to 190.1 ps at fast (14.0 ps)
+   worst slack max -53.1
+   worst slack min -60.7
+
+The setup repair ended at -8.4 ps (TNS -2.11 ns over 66 endpoints, all in
+the multipliers), against -9.2 ps in run tile-14. The hold repair started
+from 924 endpoints. The register spread stays well inside the 50 ps of the
+specification at both corners.
+
 Not run
 -------
 
-The clock tree stage was started after this record was written, and the
-global route, route, ECO, views and sign-off have not run on this RTL.
+The end of the clock tree stage, global route, route, ECO, views and
+sign-off have not run on this RTL.
