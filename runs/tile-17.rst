@@ -80,8 +80,8 @@ figures yet. Its log reads:
    worst slack max -53.1
    worst slack min -60.7
 
-The setup repair ended at -8.4 ps (TNS -2.11 ns over 66 endpoints, all in
-the multipliers), against -9.2 ps in run tile-14. The hold repair started
+The setup repair ended at -8.4 ps (TNS -2.11 ns over 66 endpoints, the worst
+in ``multiplier[2]``), against -9.2 ps in run tile-14. The hold repair started
 from 924 endpoints. The register spread stays well inside the 50 ps of the
 specification at both corners.
 
