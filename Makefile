@@ -224,13 +224,13 @@ top-synth:
 	    cp $(TOP_ORFS)/reports/asap7/ciu_top/base/synth_stat.txt $(TOP)/reports/1_synth_stat.txt)
 
 top-floorplan: top-synth $(TOP_TILE_DEP)
-	$(call run_stage,$(TOP)/2_floorplan.stamp,$(TOP)/1_synth.v $(TILE_VIEWS) flow/scripts/top_floorplan.tcl $(TOP_STAGE_SCRIPTS),\
+	$(call run_stage,$(TOP)/2_floorplan.stamp,$(TOP)/1_synth.v $(TILE_VIEWS) flow/scripts/top_floorplan.tcl flow/scripts/top_straps.tcl $(TOP_STAGE_SCRIPTS),\
 	    NETLIST=$(TOP)/1_synth.v TILE_LEF=$(TILE_VIEWS_DIR)/ciu_tile.lef OUTPUT=$(TOP)/2_floorplan.odb \
 	    EXTRA_LIBS='$(TOP_EXTRA_LIBS)' \
 	    $(OPENROAD) flow/scripts/top_floorplan.tcl 2>&1 | tee $(TOP)/logs/2_floorplan.log)
 
 top-pdn: top-floorplan
-	$(call run_stage,$(TOP)/3_pdn.stamp,$(TOP)/2_floorplan.odb flow/scripts/top_pdn.tcl $(TOP_STAGE_SCRIPTS),\
+	$(call run_stage,$(TOP)/3_pdn.stamp,$(TOP)/2_floorplan.odb flow/scripts/top_pdn.tcl flow/scripts/top_straps.tcl $(TOP_STAGE_SCRIPTS),\
 	    INPUT=$(TOP)/2_floorplan.odb OUTPUT=$(TOP)/3_pdn.odb \
 	    $(OPENROAD) flow/scripts/top_pdn.tcl 2>&1 | tee $(TOP)/logs/3_pdn.log)
 

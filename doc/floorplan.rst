@@ -243,7 +243,13 @@ The columns stand on a pitch of the tile width plus one channel, rounded up to
 0.432 um, the least common multiple of the M5 track pitch (0.048 um) and the
 site width (0.054 um). The tiles' pins then land on the top's M5 tracks. Rows
 of tiles stand on a pitch of the tile height plus one channel, rounded up to
-two rows (0.54 um). The array starts at the strip height, also rounded up to
+two rows (0.54 um). The pitch then grows by two rows at a time until one
+offset of the strip's M6 strap pairs (5.4 um pitch) stands at least 1 um
+clear of every tile row's south and north edge. A strap pair closer to a row
+edge ends the channel's M5 straps where the chain nets enter the tiles on M5.
+A tile 190.620 um tall needs a pitch of 197.100 um for this, against the
+shortest 196.020 um, at which no offset cleared the edges by more than
+0.744 um. The array starts at the strip height, also rounded up to
 two rows. The figures below are for a tile of 126.090 x 183.330 um.
 
 =======================  ===============  ===================================
@@ -442,7 +448,12 @@ M9     vertical     1.6       20        mesh and pins
 =====  ===========  ========  ========  =======================================
 
 M7 joins the mesh to the tiles' M6 pins and to the strip's M6 straps. The
-SRAMs get M5 straps over the macro on their M4 pins.
+SRAMs get M5 straps over the macro on their M4 pins. The M5 strap pairs are
+placed so that one pair runs down the middle of the channel between columns 1
+and 2, where the clock node rows stand. Those rows are cut off from the rows
+around them by the tile halos, and they reach the grid only through that
+pair. The M6 pairs take the offset that keeps them furthest from the tile
+rows' edges (see Top outline).
 
 The M7 straps are single tracks, because the 0.144 um between two reserved
 tracks cannot hold the next legal M7 width (0.16 um). The VDD strap is on the

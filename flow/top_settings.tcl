@@ -26,8 +26,6 @@ set sram_row_bottom 8.64
 set top_m5_width 0.12
 set top_m5_spacing 0.072
 set top_m5_pitch 5.4
-# From the core's west edge to the first M5 strap pair's centre line
-set top_m5_offset 2.7
 set top_m6_width 0.288
 set top_m6_pitch 5.4
 set top_m7_width 0.032

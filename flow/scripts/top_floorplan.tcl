@@ -3,6 +3,7 @@
 source flow/settings.tcl
 source flow/scripts/libraries.tcl
 source flow/scripts/scan.tcl
+source flow/scripts/top_straps.tcl
 
 # Read the synthesized netlist with the SRAM and tile abstracts
 read_cell_lefs
@@ -42,11 +43,30 @@ set tile_height [expr {[$tile_master getHeight] / 1000.0}]
 set column_pitch [expr {ceil(($tile_width + $channel_width) / $column_pitch_grid) * $column_pitch_grid}]
 set row_height 0.27
 set row_pitch [expr {ceil(($tile_height + $channel_width) / (2 * $row_height)) * 2 * $row_height}]
+
 set die_width [expr {4 * $column_pitch + $channel_width}]
 set die_width [expr {ceil($die_width / $column_pitch_grid) * $column_pitch_grid}]
 set array_bottom [expr {ceil($strip_height / (2 * $row_height)) * 2 * $row_height}]
-set die_height [expr {$array_bottom + 4 * $row_pitch + $channel_width}]
-set die_height [expr {ceil($die_height / (2 * $row_height)) * 2 * $row_height}]
+
+# Lengthen the row pitch by row pairs until one M6 strap offset clears every
+# row edge by 1 um (top_straps.tcl). A tile 190.62 um tall at the shortest
+# pitch moved each channel 1.62 um along the straps, and no offset cleared
+# the edges by more than 0.744 um.
+while {true} {
+    set die_height [expr {$array_bottom + 4 * $row_pitch + $channel_width}]
+    set die_height [expr {ceil($die_height / (2 * $row_height)) * 2 * $row_height}]
+    set rows {}
+    for {set row 0} {$row < 4} {incr row} {
+        set y [expr {$array_bottom + $channel_width + $row * $row_pitch}]
+        lappend rows [list $y [expr {$y + $tile_height}]]
+    }
+    lassign [strap_offset $rows $top_core_margin [expr {$die_height - $top_core_margin}]] offset clearance
+    if {$clearance >= 1.0} break
+    set row_pitch [expr {$row_pitch + 2 * $row_height}]
+    if {$row_pitch - $tile_height > 10.0} {
+        error "Floorplan: no row pitch with channels of at most 10 um clears the M6 straps"
+    }
+}
 puts [format "Floorplan: die %.3f x %.3f um, area %.0f um2, aspect %.3f tall per wide" \
     $die_width $die_height [expr {$die_width * $die_height}] [expr {$die_height / $die_width}]]
 puts [format "Floorplan: column pitch %.3f um, row pitch %.3f um, array from y %.3f um" $column_pitch $row_pitch $array_bottom]
@@ -68,6 +88,10 @@ for {set column 0} {$column < 4} {incr column} {
         place_macro -macro_name tile_c${column}_r$row -location [list $x $y] -orientation R0 -exact
     }
 }
+
+# Put an M5 strap pair in the trunk's channel (top_straps.tcl)
+set top_m5_offset [strap_m5_offset [expr {[lindex $column_x 1] + $tile_width}] [lindex $column_x 2] $margin]
+puts [format "Floorplan: M5 strap pairs from %.3f um east of the core's edge" $top_m5_offset]
 
 set dbu [$block getDefUnits]
 

@@ -2,6 +2,7 @@
 
 source flow/settings.tcl
 source flow/scripts/libraries.tcl
+source flow/scripts/top_straps.tcl
 
 read_db $::env(INPUT)
 set block [ord::get_db_block]
@@ -12,68 +13,25 @@ add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Choose the offset of the strip grid's M6 strap pairs so that each pair
-# near a tile row stands as far as it can from the tiles' south and north
-# edges. The M5 straps in a channel run from the rails up to the M6 pair
-# there, and end where it ends. With the pairs at the tile's own offset
-# (2.7 um) the pair under row 1 ended 0.15 um below the tiles, and the chain
-# nets that enter the row-1 tiles' south pins on M5 met the M5 straps' ends
-# there: 111 router markers, 34 DRC markers and one LVS short (run top-8).
-# The rows lie 0.54 um off the strap pitch from one to the next, so no one
-# offset centres every channel; this one keeps the least clearance at its
-# largest. The offset is to the centre line of the pair's first strap.
-proc m6_offset {block} {
-    global top_m6_width top_m6_pitch
-    set core_y [expr {[[$block getCoreArea] yMin] / 1000.0}]
-    set core_top [expr {[[$block getCoreArea] yMax] / 1000.0}]
-    set rows {}
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] ne "ciu_tile"} continue
-        set box [$inst getBBox]
-        lappend rows [list [expr {[$box yMin] / 1000.0}] [expr {[$box yMax] / 1000.0}]]
-    }
-    set rows [lsort -unique -real -index 0 $rows]
-    if {[llength $rows] != 4} { error "Power: found [llength $rows] tile rows, not 4" }
-    # The pair spans from below its first strap's centre to above its second
-    set below [expr {$top_m6_width / 2}]
-    set above [expr {$top_m6_width / 2 + 0.096 + $top_m6_width}]
-    set best_offset ""
-    set best_clearance -1e9
-    for {set step 0} {$step * 0.004 < $top_m6_pitch} {incr step} {
-        set offset [expr {$step * 0.004}]
-        set clearance 1e9
-        foreach row $rows {
-            lassign $row bottom top
-            # The nearest pair below the row's south edge, and above its north edge
-            set k [expr {int(floor(($bottom - $above - $core_y - $offset) / $top_m6_pitch))}]
-            set south [expr {$bottom - ($core_y + $offset + $k * $top_m6_pitch + $above)}]
-            set k [expr {int(ceil(($top + $below - $core_y - $offset) / $top_m6_pitch))}]
-            set pair_low [expr {$core_y + $offset + $k * $top_m6_pitch - $below}]
-            set north [expr {$pair_low - $top}]
-            # A pair that crosses the row's edge is cut short at the tiles
-            set k [expr {int(ceil(($bottom - $above - $core_y - $offset) / $top_m6_pitch))}]
-            while {$core_y + $offset + $k * $top_m6_pitch - $below < $top} {
-                set low [expr {$core_y + $offset + $k * $top_m6_pitch - $below}]
-                set high [expr {$low + $below + $above}]
-                if {$high > $bottom && $low < $bottom || $high > $top && $low < $top} { set south -1.0 }
-                incr k
-            }
-            set clearance [expr {min($clearance, $south)}]
-            if {$pair_low + $below + $above <= $core_top} {
-                set clearance [expr {min($clearance, $north)}]
-            }
-        }
-        if {$clearance > $best_clearance + 1e-9} {
-            set best_clearance $clearance
-            set best_offset $offset
-        }
-    }
-    if {$best_clearance < 1.0} {
-        error [format "Power: the M6 pairs come within %.3f um of a tile row at best" $best_clearance]
-    }
-    puts [format "Power: M6 pairs at offset %.3f um, at least %.3f um from the tile rows' edges" $best_offset $best_clearance]
-    return $best_offset
+# Place the M6 strap pairs clear of the tile rows (top_straps.tcl)
+set rows {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "ciu_tile"} continue
+    set box [$inst getBBox]
+    lappend rows [list [expr {[$box yMin] / 1000.0}] [expr {[$box yMax] / 1000.0}]]
 }
+lassign [strap_offset $rows [expr {[[$block getCoreArea] yMin] / 1000.0}] [expr {[[$block getCoreArea] yMax] / 1000.0}]] \
+    m6_offset m6_clearance
+if {$m6_clearance < 1.0} {
+    error [format "Power: the M6 pairs come within %.3f um of a tile row at best" $m6_clearance]
+}
+puts [format "Power: M6 pairs at offset %.3f um, at least %.3f um from the tile rows' edges" $m6_offset $m6_clearance]
+
+# Centre an M5 strap pair in the channel between columns 1 and 2
+set west [[[$block findInst tile_c1_r0] getBBox] xMax]
+set east [[[$block findInst tile_c2_r0] getBBox] xMin]
+set top_m5_offset [strap_m5_offset [expr {$west / 1000.0}] [expr {$east / 1000.0}] [expr {[[$block getCoreArea] xMin] / 1000.0}]]
+puts [format "Power: M5 strap pairs from %.3f um east of the core's edge" $top_m5_offset]
 
 # Strip grid: rails, M5 and M6 straps as in the tile, M7 on free tracks,
 # and the M8 and M9 mesh that stands for the GPU's supply
@@ -81,7 +39,7 @@ define_pdn_grid -name top -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width $top_m5_width -spacing $top_m5_spacing -pitch $top_m5_pitch -offset $top_m5_offset
-add_pdn_stripe -grid top -layer M6 -width $top_m6_width -spacing 0.096 -pitch $top_m6_pitch -offset [m6_offset $block]
+add_pdn_stripe -grid top -layer M6 -width $top_m6_width -spacing 0.096 -pitch $top_m6_pitch -offset $m6_offset
 
 # Put the M7 straps on free tracks, VDD and VSS each on the first free
 # track after a reserved one. The offset is to the strap's centre line.
