@@ -49,9 +49,11 @@ if {$repair ne "none"} {
     # At FF the repair keeps a setup margin for SS's sake
     # (top_fast_hold_setup_margin). Capped, as in top_hold.tcl.
     release_scan_enable scan_en
+    unset_case_analysis [get_pins tile_c*_r*/scan_en_in]
     set setup_margin [expr {$role eq "fast" ? $top_fast_hold_setup_margin : 0}]
     repair_timing -hold -hold_margin $top_hold_margin -setup_margin $setup_margin -max_iterations 400 -verbose
     set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_pins tile_c*_r*/scan_en_in]
     global_route -start_incremental
     detailed_placement
     global_route -end_incremental -congestion_report_file $::env(REPORTS)/${stage}_${role}_congestion.rpt

@@ -62,8 +62,10 @@ if {$step eq "ports"} {
 # the branches that the repair leaves.
 set start [clock seconds]
 release_scan_enable scan_en
+unset_case_analysis [get_pins tile_c*_r*/scan_en_in]
 repair_timing -hold -hold_margin $top_hold_margin -max_iterations 400 -verbose
 set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_pins tile_c*_r*/scan_en_in]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS)/6_hold_congestion.rpt
