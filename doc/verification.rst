@@ -573,14 +573,10 @@ each mutant's number, place, change and verdict.
 
 Seven top mutants survive. Four of them make the same change as a survivor
 of an earlier draw, whose reason below follows from the change to the RTL and
-was checked by simulation side by side with the unmutated RTL. Three are new
-with the clip arithmetic's error bound, and no reason or better test has been
-found for them yet: 0 (``ciu_tile_hull.v`` line 88, a carry term of the prefix
-add stuck at 1 in the compare of ``upper_start``, in ``tile_c1_r2``), 26 (line
-87 of the same file, a generate term inverted in the add that forms
-``upper_candidate``, in ``tile_c3_r1``) and 96 (line 566, the held ``found``
-bit inverted in ``tile_c0_r0``). The tile's own draw catches every mutant that it
-draws.
+was checked by simulation side by side with the unmutated RTL. The other three
+(0, 26 and 96) are in the hull stage and change nothing that leaves the tile in
+functional use. Their reasons were proved on the hull stage, as described below
+the table. The tile's own draw catches every mutant that it draws.
 
 ==========  =========================================  ==========================================
 Survivor    Change                                     Why no port check can catch it
@@ -626,6 +622,30 @@ Top 97      ``ciu_manager.v`` line 173, column 2:      When the step limit ends 
                                                        The ``columns`` run puts such a job (a
                                                        split as its only step, at a step limit
                                                        of 1) into column 2.
+Top 0       ``ciu_tile_hull.v`` line 88, in            The compare reads only the carry out of
+            ``tile_c1_r2``: the carry term of bit 36   the add, bit 41. In the prefix tree the
+            at level 2 of the prefix add stuck at 1,   generate of bit 36 feeds no other carry,
+            in the compare that updates                only sum bit 37, which nothing reads, so
+            ``upper_start``.                           the compare gives the same result for
+                                                       every input.
+Top 26      ``ciu_tile_hull.v`` line 87, in            As for top 0. The generate of bit 22
+            ``tile_c3_r1``: the generate of bit 22     feeds only sum bit 23, and the compare
+            after level 2 of the prefix add inverted,  reads only bit 41.
+            in the compare that chooses
+            ``upper_candidate``.
+Top 96      ``ciu_tile_hull.v`` line 566, in           The decide stage reads ``found`` only at
+            ``tile_c0_r0``: the output of the          phase-9 edges, eleven toggles after the
+            ``found`` register inverted, its hold      load, and an odd count cancels the
+            path included, so ``found`` toggles in     inversion. A reset restarts the frame
+            every cycle between its loads at phase 9.  count, so the first read after it can be
+                                                       wrong. That read reaches the holding
+                                                       register at the second frame end after
+                                                       the reset, and the step record allows no
+                                                       holding load before the sixth. With
+                                                       ``scan_en`` high every read is taken, but
+                                                       the interface specification requires it
+                                                       low in functional use and both resets
+                                                       after shifting.
 Tile 90     ``ciu_tile_distance.v``:                   The accumulators read ``pair_1`` only in
             ``phase[0]`` stuck at 1 in the enable of   frame phases 11, 1, 2, 5, 7 and 8, each
             ``gate_pair_1``, so the lane-1 pair        time the value loaded at the edge before,
@@ -648,9 +668,25 @@ inputs, and comparing every valid and ready output in every cycle and the data
 while it is valid, with the mutants numbered as in that draw, where this
 draw's 16, 7 and 97 were 13, 28 and 96. Top mutants 13, 27, 28 and 90 and tile mutants 90 and 109
 changed no output in any cycle of the ten top or the eight tile runs. Top
-mutant 96 changed the order and timing of ``hit_out`` records between jobs in
-the ``settings`` and ``reset_both`` runs, and every record still matched the
-model.
+mutant 96 of that draw changed the order and timing of ``hit_out`` records
+between jobs in the ``settings`` and ``reset_both`` runs, and every record
+still matched the model.
+
+The reasons for top mutants 0, 26 and 96 were checked outside the repository
+on the current RTL. For 0 and 26, a copy of ``ciu_tile_hull`` with the changed
+compare was proved equivalent to the RTL with Yosys (``equiv_make``,
+``equiv_simple`` and ``equiv_induct``), and the compare alone was proved
+equal for every pair of 40-bit inputs. The same kinds of change at bits 40 and
+39, which feed the carry out, fail both proofs. For 96, a SymbiYosys k-induction
+proof on the hull stage with the tile's frame counter shows that the mutated
+and the unmutated ``found`` agree at every phase-9 edge after the first one
+that follows a reset. A second proof, on the step record, shows that every
+holding load comes after at least three phase-9 edges since the last reset, so
+its decision was read at the second edge or later. The mutant build of this
+draw was also driven side by side with the unmutated RTL from all twelve top
+runs, 122,556 cycles each, and none of the three changed any output in any
+cycle. Mutants 106 and 29, which the runs catch, differed in the same
+comparison.
 
 ``signoff`` sets aside a mutant that changes only a RAM's idle pins or reads
 that no output uses, such as top mutant 28, but only when its analysis of the
