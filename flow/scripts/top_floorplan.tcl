@@ -256,6 +256,17 @@ set blockage [odb::dbBlockage_create $block [expr {int($margin * $dbu)}] [expr {
     [expr {int(($die_width - $margin) * $dbu)}] [expr {int(($die_height - $margin) * $dbu)}]]
 $blockage setSoft
 
+# Keep cells out of the rows under each column's SRAM row, so that the band
+# carries only the routes that pass along the strip below the SRAMs. With
+# the hit return's read-ahead placed into the band under column 2's record
+# SRAM, the global route overflowed at its west end (1,604 in all, run
+# top-21).
+foreach column {0 1 2 3} {
+    lassign [dict get $sram_span $column] west east
+    odb::dbBlockage_create $block [expr {int(($west - $sram_halo) * $dbu)}] [expr {int($margin * $dbu)}] \
+        [expr {int(($east + $sram_halo) * $dbu)}] [expr {int(($sram_row_bottom - $sram_halo) * $dbu)}]
+}
+
 # The x spans on the south edge where the strip grid's M5 strap pairs
 # stand, each widened by one M5 track at both sides. The pairs start at the
 # core's bottom edge, 2.16 um above the pins, so a pin under one cannot
