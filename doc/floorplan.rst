@@ -342,7 +342,9 @@ strap always lands on its rails. The SRAMs block M1 to M4 only. Routes on M5
 and above cross over them, and routes on M1 to M4 cross the row through the
 manager channel, the passage and the space between columns, or pass along
 the strip in the 24.64 um between the record SRAMs' halos and the array, or
-in the 16 rows under the halos.
+in the band of 16 rows' height under the halos. The floorplan removes the
+rows of that band under each column's SRAM row, so that the placer cannot
+fill it with cells whose nets then compete with the passing routes.
 
 The record SRAM would start under the west end of the tile's work chain band,
 42.384 um from the tile's west edge, so that the dispatcher's output register

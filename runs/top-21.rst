@@ -98,12 +98,13 @@ even stack SRAM (x = 226.9 um). The nets at the first place are the hit
 return's. Its logic, which grew with the read-ahead, was placed partly in
 that band (cells at x = 306 to 324 um, y = 2 to 8 um), so the band's
 horizontal routes between the south pins and the columns to the east met
-the nets of cells inside it. The commit that adds this record keeps cells
-out of the rows under every SRAM row with a placement blockage, so that
-the band carries only passing routes.
+the nets of cells inside it. The floorplan now cuts the rows under every
+SRAM row and its halo, so that the band carries only passing routes. A
+placement blockage there failed, because the taps already stood in those
+rows (``DPL-0004``, 176 taps in a blockage).
 
 Not run
 -------
 
 The hold, one-corner repair and later stages, on these views. The next top
-(run top-22) is built on the routed tile's views with the blockage.
+(run top-22) is built on the routed tile's views with those rows cut.

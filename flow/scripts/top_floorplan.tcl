@@ -212,6 +212,54 @@ check_sram_pins_on_tracks $block
 # Cut the rows under the macros and their halos
 cut_rows -halo_width_x $sram_halo -halo_width_y $sram_halo
 
+# Cut the rows under each column's SRAM row and its halo, so that the band
+# there carries only the routes that pass along the strip below the SRAMs.
+# With the hit return's read-ahead placed into the band under column 2's
+# record SRAM, the global route overflowed at its west end (1,604 in all,
+# run top-21).
+set band_top [expr {round(($sram_row_bottom - $sram_halo) * $dbu)}]
+set band_rows 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] > $band_top} continue
+    set site [$row getSite]
+    set site_width [$site getWidth]
+    set pieces [list [list [$box xMin] [$box xMax]]]
+    foreach column {0 1 2 3} {
+        lassign [dict get $sram_span $column] west east
+        set cut_low [expr {round(($west - $sram_halo) * $dbu)}]
+        set cut_high [expr {round(($east + $sram_halo) * $dbu)}]
+        set kept {}
+        foreach piece $pieces {
+            lassign $piece low high
+            if {$cut_high <= $low || $cut_low >= $high} {
+                lappend kept $piece
+                continue
+            }
+            if {$cut_low > $low} { lappend kept [list $low $cut_low] }
+            if {$cut_high < $high} { lappend kept [list $cut_high $high] }
+        }
+        set pieces $kept
+    }
+    set name [$row getName]
+    set orient [$row getOrient]
+    set y [$box yMin]
+    set origin [$box xMin]
+    odb::dbRow_destroy $row
+    set index 0
+    foreach piece $pieces {
+        lassign $piece low high
+        set first [expr {int(ceil(double($low - $origin) / $site_width))}]
+        set last [expr {int(floor(double($high - $origin) / $site_width))}]
+        if {$last - $first < 10} continue
+        odb::dbRow_create $block ${name}_$index $site [expr {$origin + $first * $site_width}] $y \
+            $orient HORIZONTAL [expr {$last - $first}] $site_width
+        incr index
+    }
+    incr band_rows
+}
+puts "Floorplan: $band_rows rows cut under the SRAM rows"
+
 # Widen the rows in the channel between columns 1 and 2 where the clock
 # trunk branches, half way between the channels under the tile rows. The
 # halos leave too little room there for its buffers otherwise.
@@ -255,17 +303,6 @@ puts [format "Floorplan: %d clock node rows of %.3f um between columns 1 and 2" 
 set blockage [odb::dbBlockage_create $block [expr {int($margin * $dbu)}] [expr {int($array_bottom * $dbu)}] \
     [expr {int(($die_width - $margin) * $dbu)}] [expr {int(($die_height - $margin) * $dbu)}]]
 $blockage setSoft
-
-# Keep cells out of the rows under each column's SRAM row, so that the band
-# carries only the routes that pass along the strip below the SRAMs. With
-# the hit return's read-ahead placed into the band under column 2's record
-# SRAM, the global route overflowed at its west end (1,604 in all, run
-# top-21).
-foreach column {0 1 2 3} {
-    lassign [dict get $sram_span $column] west east
-    odb::dbBlockage_create $block [expr {int(($west - $sram_halo) * $dbu)}] [expr {int($margin * $dbu)}] \
-        [expr {int(($east + $sram_halo) * $dbu)}] [expr {int(($sram_row_bottom - $sram_halo) * $dbu)}]
-}
 
 # The x spans on the south edge where the strip grid's M5 strap pairs
 # stand, each widened by one M5 track at both sides. The pairs start at the
