@@ -11,9 +11,8 @@ itself (``flow/scripts/tile_floorplan.tcl`` and
 ``flow/settings.tcl``, and ``scripts/check_floorplan.tcl`` holds the placed
 design to them.
 
-The figures in this document come from the tile run recorded in
-``runs/tile-3.rst``. Figures of the top are derived from that tile and are not
-yet measured on a placed top.
+The outline figures of the tile and the top come from runs tile-17 and
+top-22. Other figures name the run that they come from.
 
 Tile outline
 ------------
@@ -45,18 +44,21 @@ whole sites (0.054 um) and rows (0.27 um).
 ========================  ==================  =========================
 Quantity                  Value               Source
 ========================  ==================  =========================
-Scan netlist cells        86,197              scan netlist, run tile-12
-Scan netlist area         10,805.6 um2        scan netlist, run tile-12
-Core                      123.282 x 181.980   A_core and the shape rule
-Die                       125.442 x 184.140   core and margins
-                          (23,099 um2)
+Scan netlist cells        91,598              scan netlist, run tile-17
+Scan netlist area         11,554.7 um2        scan netlist, run tile-17
+Core                      127.332 x 188.460   A_core and the shape rule
+Die                       129.492 x 190.620   core and margins
+                          (24,684 um2)
 Scan netlist fill         48.2%               of the core
 ========================  ==================  =========================
 
 The strip height S = 82 um and the channel c = 5 um are settings shared with
-the top (see below). The tile's die lies inside the specification's window
-of 22,150 to 23,300 um2, and the top built on it (run top-11's floorplan)
-measures 527.040 x 845.640 um, 1.605 times as tall as wide.
+the top (see below). The tile's die is over the specification's window of
+22,150 to 23,300 um2. The error bound of the clip arithmetic added 5,401
+cells to the 86,197 of the tile before it, and at 54% routed utilization the
+die grows with them. Holding the window at this cell count would need about
+57% routed utilization. The top built on this tile (run top-22) measures
+544.320 x 875.880 um, 1.609 times as tall as wide.
 
 Tile pins
 ---------
@@ -250,19 +252,21 @@ edge ends the channel's M5 straps where the chain nets enter the tiles on M5.
 A tile 190.620 um tall needs a pitch of 197.100 um for this, against the
 shortest 196.020 um, at which no offset cleared the edges by more than
 0.744 um. The array starts at the strip height, also rounded up to
-two rows. The figures below are for a tile of 126.090 x 183.330 um.
+two rows. The figures below are for the tile of run tile-17 (129.492 x 190.620 um).
 
 =======================  ===============  ===================================
 Quantity                 Value            Derivation
 =======================  ===============  ===================================
 Channel                  5 um             at most 10 um by the specification
-Column pitch             131.328 um       126.090 + 5, on 0.432 um
-Row pitch                188.460 um       183.330 + 5, on 0.54 um
+Column pitch             134.784 um       129.492 + 5, on 0.432 um
+Row pitch                197.100 um       190.620 + 5, on 0.54 um, then
+                                          1.08 um more for the M6 straps
 Strip height             82.08 um         82 um (``strip_height``), on 0.54 um
-Top die                  530.496 x        4 column pitches and a channel;
-                         841.320 um       strip, 4 row pitches and a channel
-Die area                 446,317 um2      goal 428,000 to 452,000 um2
-Aspect                   1.586            target 1.6
+Top die                  544.320 x        4 column pitches and a channel;
+                         875.880 um       strip, 4 row pitches and a channel
+Die area                 476,759 um2      over the goal of 428,000 to
+                                          452,000 um2, as the tile is over its
+Aspect                   1.609            target 1.6
 =======================  ===============  ===================================
 
 The strip height follows from the top's utilization. Top utilization is the
