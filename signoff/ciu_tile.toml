@@ -51,6 +51,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement"
 
+# Synthesis moves the hull's sixth-point tables ahead of the kept indices:
+# the final netlist holds registers of the looked-up kept_floor and
+# kept_ceil bits beside first_kept and last_kept (run tile-17).
+[[retimed]]
+registers = ["hull.first_kept*", "hull.last_kept*"]
+reason = "synthesis registers the table lookups kept_floor and kept_ceil ahead of these indices"
+
 [[fault]]
 patch = "tests/faults/model_rounding.patch"
 command = "python3 model/test_model.py"
