@@ -219,8 +219,9 @@ not passed.
        1.5 ns budget. The tile's views carry its arcs, and the flow's hold
        repair sees it.
      - ``signoff run --early`` on both levels' synthesized netlists times
-       1,104 more endpoints from ``scan_en`` at the top. Open: sign-off of
-       the next layout run.
+       1,104 more endpoints from ``scan_en`` at the top. The routed tile of
+       run tile-17 passes sign-off's slack check in both modes with the
+       enable free in the shift mode. Open: the top's layout and sign-off.
    * - F5
      - The layout check counted only cells named ``hold<n>``, so the top's
        port chain cells (830 in run top-18) and mend buffers (123) fell
@@ -229,7 +230,8 @@ not passed.
      - The check counts every hold step's cells (``hold<n>``,
        ``port_hold_<n>``, ``hold_mend_<n>``) at both levels.
      - ``make check-layout-hold-fault`` fails the check with the two new
-       kinds at 5% each. Open: the share on the next routed top.
+       kinds at 5% each. The routed tile of run tile-17 reads 1.05% (1,864
+       buffers, 136.0 um2). Open: the share on the next routed top.
    * - F6
      - The rate goal was measured only on jobs of 10 to 48 steps at T = 2,
        where a job yields few records a step, so it read 16.000 while
@@ -247,8 +249,11 @@ not passed.
        rounding (tile 22,150 to 23,300 um2, top 428,000 to 452,000 um2), and
        a strip of about 82 um with each column's three SRAMs in one row.
      - The ``die_area_um2`` goals at both levels in sign-off, and the layout
-       check's strip utilization against 52%. The tile of run tile-12 is
-       125.442 x 184.140 um (23,099 um2); the top has not been built on it.
+       check's strip utilization against 52%. The tile of run tile-17, with
+       the error bound of F1, is 129.492 x 190.620 um (24,684 um2) at 54%
+       routed utilization, and the top on it 544.320 x 875.880 um
+       (476,759 um2): both are over their windows, which follow from the
+       tile's planned 87,000 cells. Open, in ``signoff/pending``.
    * - V2
      - The skew split left out the SRAM clock pins, whose lead was set at FF
        alone and reached 163 ps from the tile registers' mean at SS (run

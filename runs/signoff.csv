@@ -3,18 +3,18 @@ ciu_tile,bench_tile_lone_step_max_cycles,74
 ciu_tile,bench_tile_lone_step_min_cycles,63
 ciu_tile,bench_tile_step_latency_cycles,83
 ciu_tile,bench_tile_steps_per_12_cycles,1
-ciu_tile,cell_area_um2,11871.1
-ciu_tile,core_area_um2,22434.9
-ciu_tile,die_area_um2,23098.9
+ciu_tile,cell_area_um2,12863.3
+ciu_tile,core_area_um2,23997
+ciu_tile,die_area_um2,24683.8
 ciu_tile,excepted_endpoints,0
-ciu_tile,exceptions,2
-ciu_tile,hold_slack_ns,0.005408
+ciu_tile,exceptions,1
+ciu_tile,hold_slack_ns,0.004915
 ciu_tile,period_ns,0.888888
-ciu_tile,power_mw,34.9271
-ciu_tile,setup_slack_ns,0.005725
-ciu_tile,synth_cells,86197
-ciu_tile,timed_endpoints,25692
-ciu_tile,wire_length_um,502138
+ciu_tile,power_mw,37.4887
+ciu_tile,setup_slack_ns,0.008242
+ciu_tile,synth_cells,91598
+ciu_tile,timed_endpoints,34255
+ciu_tile,wire_length_um,557347
 ciu_top,bench_clip_steps_per_12_cycles,16
 ciu_top,bench_lone_job_cycles,77
 ciu_top,bench_result_chain_cycles,5

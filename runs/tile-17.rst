@@ -1,5 +1,5 @@
-Tile run 17: the tile with the clip arithmetic's error bound, placed
-====================================================================
+Tile run 17: the tile with the clip arithmetic's error bound
+============================================================
 
 The first flow run of the tile RTL that follows the clip arithmetic with an
 error bound (commit 6526301), in a build folder begun empty this session:
@@ -64,12 +64,10 @@ The same figures came from a placement trial of the same RTL and flow
 outside the build folder at 6 threads. Hold before the clock tree is shown
 for completeness only.
 
-Clock tree (partial)
---------------------
+Clock tree
+----------
 
-``make tile-cts NUM_CORES=8`` from 18:48. When this record was written at
-19:13 the stage was in its hold repair, so it has no database or final
-figures yet. Its log reads:
+``make tile-cts NUM_CORES=8``, 18:48 to 19:16. Its log reads:
 
 ::
 
@@ -81,12 +79,102 @@ figures yet. Its log reads:
    worst slack min -60.7
 
 The setup repair ended at -8.4 ps (TNS -2.11 ns over 66 endpoints, the worst
-in ``multiplier[2]``), against -9.2 ps in run tile-14. The hold repair started
-from 924 endpoints. The register spread stays well inside the 50 ps of the
-specification at both corners.
+in ``multiplier[2]``), against -9.2 ps in run tile-14, and the hold repair
+started from 924 endpoints. The stage's figures (``5_cts.figures``) read
+setup -8.5 ps (TNS -0.14 ns) and hold +4.4 ps, 103,674 cells, 53.9%
+utilization and 13.3% SLVT, with a register skew of 20.8 ps at SS and
+14.1 ps at FF.
 
-Not run
--------
+Global route and detailed route
+-------------------------------
 
-The end of the clock tree stage, global route, route, ECO, views and
-sign-off have not run on this RTL.
+``make tile-route NUM_CORES=8`` in a later session on the same build
+folder, whose stamps matched up to the clock tree. The global route stage
+(19:41 to 19:59) left no overflow (34.74% of the resource, 704,573 um of
+wire). Setup read -63.2 ps over 822 endpoints before its repair and
+-24.5 ps at the repair's end. The stage's figures:
+
+=====================  ===============  ================
+Figure                 Run tile-14      Run tile-17
+=====================  ===============  ================
+Setup WNS              -6.2 ps [1]      -18.2 ps
+Setup TNS              -0.11 ns         -0.49 ns
+Hold WNS               +6.0 ps          +6.0 ps
+Register skew SS / FF  23.0 / 20.4 ps   24.7 / 18.5 ps
+Utilization            not recorded     54.0%
+SLVT                   14.2%            16.5%
+=====================  ===============  ================
+
+[1] With resistance-aware layer assignment, as in this run.
+
+The detailed route (20:00 to 21:07) left 22,876 markers after its first
+pass and none after the eighth, in 63 minutes on 8 threads (run tile-15:
+20,954 after the first, 112 minutes on 12 threads beside other runs).
+
+ECO stages
+----------
+
+``make tile-gds tile-views NUM_CORES=8`` from 21:15. On the routed tile's
+extracted wires the ECO repair (``tile-eco-grt``) found setup -17.1 ps over
+170 endpoints and hold +3.7 ps with 60 endpoints under the margin, and
+ended at +8.0 ps and +6.0 ps on the global routes. It changed 592 cells and
+sent 682 nets to the route again. The ECO's full route (21:20 to 22:27)
+left 22,849 markers after its first pass and none at the end, in
+63 minutes. On its extracted wires setup read -4.6 ps, and 41 threshold
+swaps in two rounds (``tile-eco-vt``) took it to +8.4 ps, with hold at
++4.9 ps (``multiplier[2].unit/partial_sum[29]`` and ``record/first_z[44]``
+SI). The final stage, GDS and the three views followed by 22:35. The views'
+mean register clock arrival is 272.0 ps at SS and 169.9 ps at FF, against
+278.6 and 172.0 ps in the early views from the clock tree database.
+
+Sign-off and own checks
+-----------------------
+
+The first whole ``signoff`` run failed three checks: the die-area goal
+(``die_area_um2/max``, 24,684 against 23,300 um2, whose pending row did not
+yet name the item as sign-off reports it), the record (figures against run
+tile-16's), and rtl::
+
+    fail registers: 17 of 6554 registers' next states differ from the RTL: hull.level_bound[0], ...
+    note: 82 registers of the final netlist have no partner: hull.divider.last_steps.out_divisor[10], ...
+
+The fan-in of ``hull/level_bound[0]`` in the final netlist holds registers
+named ``hull/kept_floor`` and ``hull/kept_ceil``, which the RTL has only as
+lookups of the sixth-point tables on ``first_kept`` and ``last_kept``:
+synthesis registered the lookups ahead of the indices. The
+``out_divisor`` registers of the divider's last stage feed only the scan
+chain in the netlist, and the RTL has none, since nothing reads them. With
+``first_kept`` and ``last_kept`` listed as retimed in the tile's
+configuration, the rtl check alone passed, and a whole run with
+``--record`` (commit 11f3cd9) gave SIGNOFF OPEN, with the die-area goal as
+the one open item (``tile-17-signoff.txt``):
+
+======================  ===============  ================
+Figure                  Run tile-16      Run tile-17
+======================  ===============  ================
+Setup WNS at SS         +5.7 ps          +8.2 ps
+                                         (``work_out[221]``)
+Hold WNS at FF          +5.4 ps          +4.9 ps
+Die                     23,099 um2       24,684 um2
+Cell area               11,871 um2       12,863 um2
+Power, workload at TT   34.9 mW          37.5 mW
+Static drop VDD / VSS   0.41% VDD        0.41% / 0.42%
+DRC windows judged      50 of 247        52 of 260
+======================  ===============  ================
+
+In the shift mode, sign-off now times the enable: setup from
+``scan_en_in`` to the SE pins 1.514 ns at SS, hold +10.6 ps at TT
+(``scan_en_in`` to ``work_q[18]`` SE), and ``scan_en_in`` to
+``scan_en_out`` +331.4 ps against its output budget at SS.
+
+The layout check passes: 12,955.1 um2 of cells fill 54.0% of the core,
+1,864 hold buffers take 136.0 um2 (1.05%, none from port chains or the
+mend), SLVT is 16.1% of 107,102 cells. ``check-layout-fault`` and
+``check-layout-hold-fault`` are caught (11.65% and 10.05%). The scan shift
+simulation passes on all four chains (1,621 or 1,622 flip-flops each), and its two
+fault cases fail as required.
+
+Not run yet
+-----------
+
+The hand-off check on this tile, and flat timing with a top built on it.
