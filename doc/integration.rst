@@ -7,8 +7,9 @@ with twelve SRAMs. These notes tell you what you receive, how to place, clock,
 reset, power and test the block, and which figures are still estimates. The
 ports, records and registers are in the interface specification.
 
-The tile is signed off (run tile-16); the top is not yet. The section on
-known limits lists what is still open.
+The tile of this revision is through sign-off with its die area open (run
+tile-17); the top is not yet laid out with it. The section on known limits
+lists what is still open.
 
 Hand-off views
 --------------
@@ -281,14 +282,14 @@ its M6 pins, and 2.0% in the top.
 =====================  ==================  ===========  ====================
 Level                  Static drop         Limit        Run
 =====================  ==================  ===========  ====================
-Tile                   0.41%               1.0%         tile-16
+Tile                   0.42%               1.0%         tile-17
 Top, VDD               4.93%               2.0%         top-18
 Top, VSS               3.59%               2.0%         top-18
 =====================  ==================  ===========  ====================
 
-These runs, and the power figures below, were made on the RTL before this
-revision's clip arithmetic and hit return. The tile's drop also passed
-sign-off in run tile-10. By sign-off's default
+The tile's figures, here and in the power table below, are from this
+revision (run tile-17, the larger of its VDD and VSS drops); the top's are
+from the RTL before it. By sign-off's default
 for a hardened block, the top's analysis loads each tile instance with the
 tile's own workload power. The top's drop is worst at column 3's even stack
 SRAM, in the south-east corner, and the top does not meet its share yet.
@@ -302,7 +303,7 @@ cycles. Sign-off's power check on it, at TT, reads:
 =============================  ==========  ====================
 Level                          Power       Run
 =============================  ==========  ====================
-``ciu_tile``, one instance     32.79 mW    tile-10
+``ciu_tile``, one instance     37.49 mW    tile-17
 ``ciu_top``, whole block       620.6 mW    top-8
 =============================  ==========  ====================
 
@@ -342,8 +343,7 @@ Known limits
 
 The mutants that the verification plan lists as survivors with a reason
 change nothing that you can see at the ports, except in cases whose outcome
-the interface specification leaves free. Three more, in the tile's hull, have
-no reason shown yet.
+the interface specification leaves free.
 
 =====================================  =============================================
 Survivor                               What it could change for you
@@ -355,22 +355,29 @@ Second stack write (column 2)          The timing and order of jobs, which are f
 Dispatcher slot picker (column 1)      The order between jobs of column 1, which
                                        is free
 Record SRAM chip enable (column 1)     Power only, as far as the tests show
-Two prefix-add carry terms and the     Not known. No bench run shows a difference
-held ``found`` bit in the hull         in any record.
-(three tiles)
+Two prefix-add carry terms and the     Nothing in functional use: the carry terms
+held ``found`` bit in the hull         reach only sum bits that nothing reads, and
+(three tiles)                          ``found`` is read an odd number of toggles
+                                       after its load
 =====================================  =============================================
 
-Neither level has been laid out with the RTL of this revision. On the RTL
-before it, the tile passed sign-off (run tile-16: setup +5.7 ps at SS, hold
-+5.4 ps at FF), and the top was routed but not signed off (run top-18).
+The tile of this revision is routed and through sign-off (run tile-17:
+setup +8.2 ps at SS, hold +4.9 ps at FF), with the die-area goal open. The
+top of this revision does not route globally yet (runs top-21 and top-22).
+The top figures below are those of run top-18, on the RTL before it.
 
 ===========================  ===================================================
 Item                         State
 ===========================  ===================================================
 Tile die area                The error bound brings the tile to 91,598 cells,
                              which at 54% utilization gives a die of
-                             24,684 um2, over the window of 22,150 to
-                             23,300 um2
+                             129.492 x 190.620 um (24,684 um2), over the
+                             window of 22,150 to 23,300 um2 (run tile-17)
+Top die area                 544.320 x 875.880 um (476,759 um2) on that tile,
+                             over the window of 428,000 to 452,000 um2
+Top global route             Overflows at the south pin band, where the hit
+                             return's output multiplexer sits among the
+                             pins' routes (run top-22)
 Top slack                    Setup -95.1 ps at SS, hold -75.1 ps at SS and
                              -57.1 ps at FF on a path from ``clk`` into an
                              ``aclk`` register, which the flow did not repair

@@ -101,9 +101,12 @@ top-19         clock tree,      not run   not run      not run  not run    not r
                trial [48]
 top-20         views [49]       -20.8     -0.15        +6.0     0          0        not run     not run   ``top-20.rst``
                                 [47]      [47]         [47]
-tile-17        place, clock     -11.6     -0.88        -10.6    not run    not run  12,509.3    103,217   ``tile-17.rst``
-               tree partial                                                         [3]         [3]
-               [50]
+tile-17        sign-off [50]    +8.2      0            +4.9     0          0        12,863.3    107,102   ``tile-17.rst``
+                                                                                    [3]         [3]
+top-21         global route,    -100.2    -10.09       -134.7   1,604      not run  not run     not run   ``top-21.rst``
+               congested [51]   [52]      [52]         [52]
+top-22         global route,    -111.5    -12.05       -129.0   2,792      not run  not run     not run   ``top-22.rst``
+               congested [53]   [52]      [52]         [52]     [54]
 =============  ===============  ========  ===========  =======  =========  =======  ==========  ========  ==========================
 
 [1] With ideal wires on the power grid database; placement stopped before its
@@ -199,30 +202,36 @@ checkout, through detailed route (0 markers after five passes), final,
 GDS and views; not through sign-off.
 
 [50] The tile RTL with the clip arithmetic's error bound (commit 6526301),
-from a build folder begun empty. The figures are the placement's; the clock
-tree stage was still in its hold repair when the record was written.
+from a build folder begun empty: placement, clock tree, route, ECO, threshold
+swaps and a whole ``signoff`` run (SIGNOFF OPEN, the die-area goal open);
+WNS and hold from sign-off, area and cells from the layout check.
+[51] The top of this revision on run tile-17's early views. [52] The clock
+tree stage's figures at SS alone, before the hold repair. [53] On run
+tile-17's routed views, with the rows under the SRAM rows cut. [54] After
+three passes of a probe on the clock tree database; the stage itself was
+still in its extra passes when the record was written.
 
 ``signoff.csv`` holds the main figures of the last whole ``signoff`` run
-and is written by ``signoff run --record`` (run tile-16 for the tile, run
+and is written by ``signoff run --record`` (run tile-17 for the tile, run
 top-18 for the top; ``top-18-signoff.txt`` is the top's verdicts, and
 ``top-8-signoff.txt`` those of the run before).
-``tile-16-signoff.txt`` is that run's one-line verdict for each check
-(``tile-15-signoff.txt``, ``tile-10-signoff.txt``, ``tile-9-signoff.txt``
-and ``tile-8-signoff.txt`` for the earlier runs).
+``tile-17-signoff.txt`` is that run's one-line verdict for each check
+(``tile-16-signoff.txt``, ``tile-15-signoff.txt``, ``tile-10-signoff.txt``,
+``tile-9-signoff.txt`` and ``tile-8-signoff.txt`` for the earlier runs).
 
 Open items
 ----------
 
-- The tile is signed off (run tile-16, SIGNOFF PASS).
-- The top is routed (run top-18, 0 markers after nine passes) and through a
-  whole ``signoff`` run that misses setup (-95.1 ps at SS), hold (-75.1 ps
-  at SS, -57.1 ps at FF), slew on 270 pins at SS, one clock pin's slew at
-  TT and static drop (4.93% on VDD) (``top-18.rst``). Its global route
-  stage's estimate of the clock tree is 12% slower than the extraction.
-- Run top-20 (the strip's head at the trunk's lower node, commit d27aaa1)
-  puts the strip registers 27.1 ps after the tile registers at SS and
-  1.7 ps ahead at FF (run top-17: 59.4 and 27.5 ps after); it is routed
-  to 0 markers with its views, and not through sign-off.
+- The tile of this revision (run tile-17) is through sign-off, OPEN on the
+  die-area goal alone (24,684 um2 against 23,300 um2 at 54% utilization).
+- The top of this revision does not route globally: the south pin band,
+  where a wide multiplexer of the hit return's output sits among the pins'
+  routes, overflows (runs top-21 and top-22).
+- On the previous RTL, the top was routed (run top-18, 0 markers after nine
+  passes) and through a whole ``signoff`` run that missed setup (-95.1 ps
+  at SS), hold (-75.1 ps at SS, -57.1 ps at FF), slew on 270 pins at SS,
+  one clock pin's slew at TT and static drop (4.93% on VDD)
+  (``top-18.rst``).
 - A route of the ECO's changed nets alone diverged a third time (run
-  tile-16), so the ECO routes the tile again in full (114 minutes).
-
+  tile-16), so the ECO routes the tile again in full (63 minutes in run
+  tile-17).

@@ -1,0 +1,84 @@
+Top run 22: the top over the routed tile of run tile-17 (global route congested)
+=================================================================================
+
+The top of this revision on the routed views of run tile-17, with the
+floorplan of commit 6d94341 (the row pitch and M5 offset of run top-21, and
+the rows under each SRAM row cut): ``make top-cross NUM_CORES=4
+TOP_TILE_DEP=`` from 22:42, and again from 22:58 after the change below.
+Synthesis matched run top-21's stamp.
+
+Placement
+---------
+
+A first attempt, with a hard placement blockage over the band under the
+SRAM rows in place of the cut rows, stopped in the placement's legality
+check, because the taps already stood in the blocked rows::
+
+    [WARNING DPL-0004] Placed in rows check failed (176).
+    [ERROR DPL-0033] detailed placement checks failed.
+
+With the rows cut (16 rows under each SRAM row), the top places legally::
+
+    Place: setup_wns_ps 1.2
+    Place: hold_wns_ps 12.0
+    Place: cell_area_um2 9638.9
+    Place: cells 91677
+
+``scripts/check_floorplan.tcl`` on the placed top passes every item: strip
+cells of 8,760 um2 and the SRAMs fill 51.8% of the 39,805 um2 outside the
+array and the SRAM halos, with 879 um2 of cells in the channels, and the
+channels between tiles are 5.29 to 6.48 um. ``doc/figures/ciu_top_placed.png``
+is this placement.
+
+Clock tree
+----------
+
+::
+
+    Clock: tile insertion delay 272.0 ps at SS, 169.9 ps at FF
+    Clock: 1051 balance buffers, strip leaf means 961.6 to 992.8 ps at slow
+    Clock: slow tile pins 728.4 ps (spread 3.9 ps), tile registers 1000.4 ps, strip registers 1003.1 ps, SRAMs 933.5 ps (921.2 to 944.9 ps)
+    Clock: fast tile pins 512.6 ps (spread 3.6 ps), tile registers 682.5 ps, strip registers 656.5 ps, SRAMs 618.3 ps (607.1 to 628.9 ps)
+
+The strip registers stand 2.7 ps after the tile registers at SS and 26.0 ps
+before them at FF. The stage's one-corner figures, before any hold repair:
+
+=====================  ============  ============
+Figure                 SS alone      FF alone
+=====================  ============  ============
+Setup WNS              -111.5 ps     +88.3 ps
+Hold WNS               -129.0 ps     -79.7 ps
+clk-aclk setup         -6.5 ps       +191.4 ps
+clk-aclk hold          -7.6 ps       -16.3 ps
+Scan enable hold       -91.9 ps      -68.0 ps
+=====================  ============  ============
+
+Global route
+------------
+
+The global route stage (from 23:24) again ran its extra passes to clear
+overflow. A probe on the same clock tree database, with the stage's layer
+settings and three passes, read::
+
+    M2             1448312        286795           19.80%             5 /  0 / 567
+    M4             1786173        401491           22.48%             5 /  1 / 672
+    M6             1390598        325010           23.37%             4 /  0 / 1132
+    Total          9814753       1955036           19.92%            16 / 13 / 2792
+
+1,280 of the 2,231 overflows in its report lie at x = 300 to 320 um and
+y = 0 to 20 um, 270 more just west of them. That is the east end of the
+south pin band (x = 274.4 to 309.3 um), in the gap between column 1's and
+column 2's SRAM rows. The nets there are those of a wide AND-OR
+multiplexer of the top level (OA211 and AND4 cells whose select nets each
+reach a dozen cells spread over 30 um), with the hit return's, and the
+cells sit at y = 5 to 12 um among the pins' routes. The cells fill only
+24% of that area, so the demand is wiring, not cell density: the rows cut
+under the SRAMs removed the hot spot of run top-21 at x = 312 um, and the
+congestion moved into the gap.
+
+Not run
+-------
+
+The stage's result, the hold and one-corner repair stages, routing and
+sign-off. The next step is to spread the multiplexer's cells away from the
+pin band, or to widen the band's routing, and to judge it at global route.
