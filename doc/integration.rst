@@ -70,14 +70,15 @@ fail.
 Pins
 ----
 
-The outline of ``ciu_top`` is 527.040 x 845.640 um on the tile of run
-tile-12 (run top-11's floorplan), a size that follows the tile's columns and
+The outline of ``ciu_top`` is 544.320 x 875.880 um on the tile of run
+tile-17 (run top-22's floorplan), a size that follows the tile's columns and
 rows and the 82 um strip; the LEF abstract gives the exact size of each
 build. Signal pins are 0.024 um wide and
 0.192 um deep, every second track (0.096 um apart), with bits in ascending
 order from west to east and from south to north. On the south edge the
 sequence skips the slots within one track of the strip grid's M5 strap
-pairs (x 4.86 + 5.4 k um), so a group can hold gaps. The floorplan places them from
+pairs (x 7.41 + 5.4 k um in run top-22, placed so that one pair runs
+down the channel between columns 1 and 2), so a group can hold gaps. The floorplan places them from
 the width and the core margin, so a change of height leaves them in place.
 
 =====  =====  =======================================  ======================
@@ -246,8 +247,8 @@ M7 reservation
 
 You own every third M7 track over the whole outline of ``ciu_top``, from its
 south edge to its north edge. M7 runs vertically with a 0.064 um pitch, and the reserved
-tracks are those at x = 0.016 + 0.192 k um (2,745 tracks on the 527.040 um
-outline of run top-11).
+tracks are those at x = 0.016 + 0.192 k um (2,835 tracks on the 544.320 um
+outline of run top-22).
 The block's router is kept off them, its M7 power straps stand on free tracks
 only, and the tiles use only M1 to M6. The layout check of run top-8 found no
 shape of the block on a reserved track. Note that the block's own M7 wires run
