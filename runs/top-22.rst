@@ -76,9 +76,33 @@ cells sit at y = 5 to 12 um among the pins' routes. The cells fill only
 under the SRAMs removed the hot spot of run top-21 at x = 312 um, and the
 congestion moved into the gap.
 
+The stage itself (23:24 to 00:29) ran all 50 extra passes and stopped::
+
+    M4             1786173        439258           24.59%             1 /  0 / 14
+    M6             1390598        318530           23.09%             2 /  0 / 312
+    Total          9814124       2118865           21.59%             4 /  2 / 334
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+That is 334 overflows against run top-21's 1,604: cutting the rows under
+the SRAM rows took most of them away. 312 of the 334 are on M6, in 37
+gcells at x = 300 to 320 um from y = 0 to 60 um, where the buses from the
+strip's centre to the east columns pass over column 2's record SRAM. The
+SRAM blocks M1 to M4 there, so M6 is the only horizontal layer over it,
+and the stage's adjustment of 0.3 with the M6 strap pairs leaves it
+short. The commit that adds this part of the record gives M6 an
+adjustment of 0.15 in the global route stage alone, and the stage runs
+again on the same clock tree database.
+
+A trial in a second checkout also cut the rows of the gap's bottom 14 um
+(between columns 1 and 2, over the pins). Its placement left no cell
+below y = 12 um there, but a probe of three passes on its clock tree
+database read 2,554 overflows, now vertical, at y = 13 to 16 um just
+above the cut: the multiplexer's cells had moved up with the congestion.
+The trial was stopped and is not in the flow.
+
 Not run
 -------
 
-The stage's result, the hold and one-corner repair stages, routing and
-sign-off. The next step is to spread the multiplexer's cells away from the
-pin band, or to widen the band's routing, and to judge it at global route.
+The global route stage with the M6 adjustment was running when this record
+was written. The hold and one-corner repair stages, routing and sign-off
+follow it.
