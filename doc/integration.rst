@@ -376,9 +376,8 @@ Tile die area                The error bound brings the tile to 91,598 cells,
                              window of 22,150 to 23,300 um2 (run tile-17)
 Top die area                 544.320 x 875.880 um (476,759 um2) on that tile,
                              over the window of 428,000 to 452,000 um2
-Top global route             Overflows at the south pin band, where the hit
-                             return's output multiplexer sits among the
-                             pins' routes (run top-22)
+Top global route             334 overflows after 50 passes, 312 of them on
+                             M6 over column 2's record SRAM (run top-22)
 Top slack                    Setup -95.1 ps at SS, hold -75.1 ps at SS and
                              -57.1 ps at FF on a path from ``clk`` into an
                              ``aclk`` register, which the flow did not repair

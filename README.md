@@ -47,11 +47,13 @@ runs top-18 or top-20 come from the RTL before commit 3f29c4a.
   (24,684 um2, goal 22,150 to 23,300) and the top 544.320 x 875.880 um
   (476,759 um2, goal 428,000 to 452,000). Both misses stand in
   `signoff/pending`.
-- Top global route (run top-22, on the routed tile's views): a probe of its
-  first passes reads 2,792 overflows, most of them horizontal, at the
-  south pin band over x = 280 to 320 um, where the hit return's output
-  multiplexer (AND-OR cells of the top level) sits among the pins' routes.
-  Run top-21, on early views, stopped with 1,604 after 50 passes.
+- Top global route (run top-22, on the routed tile's views): the stage
+  stopped with 334 overflows after 50 passes, 312 of them on M6 where the
+  buses from the strip's centre to the east columns pass over column 2's
+  record SRAM (run top-21, on early views and before the rows under the
+  SRAMs were cut, stopped with 1,604). The stage runs again with more of
+  M6 left to the router (commit f9b952a); its result is not in this
+  revision.
 
 RTL freeze was declared on commit 25364af's RTL. The RTL changes since are
 the per-lane select registers, the registered AXI clock enable and the hit
@@ -91,7 +93,7 @@ top-22 on this revision, the others on the previous RTL.
 | Tile detailed route | no router marker | 0 markers after eight passes (22,876 after the first), 63 minutes on 8 threads; the ECO's full route also 0 (22,849 after the first), 63 minutes; routing and DRC checks pass | run tile-17, `signoff` |
 | Tile outline | 22,150 to 23,300 um2 | 129.492 x 190.620 um (24,684 um2) at 54% routed utilization: over, open | run tile-17, `signoff` |
 | Top outline | 428,000 to 452,000 um2, about 1.6 tall per wide | 544.320 x 875.880 um (476,759 um2, 1.609): over, open | run top-22, floorplan |
-| Top global route | no overflow | congested on this revision: 2,792 overflows after three passes of a probe on run top-22's clock tree database, 1,604 after 50 passes on early views (run top-21); on the previous RTL no overflow (run top-18) | runs top-21, top-22 |
+| Top global route | no overflow | congested on this revision: 334 overflows after 50 passes (312 on M6, over column 2's record SRAM); 1,604 on early views before the rows under the SRAMs were cut (run top-21); on the previous RTL no overflow (run top-18) | runs top-21, top-22 |
 | Top detailed route | no router marker | not reached on this revision; on the previous RTL 0 markers after nine passes, 91 minutes on ten threads | run top-18, `signoff` |
 | Top setup and hold at sign-off | 0 | not reached on this revision; on the previous RTL setup -95.1 ps at SS (421 endpoints), hold -75.1 ps at SS, -64.3 ps at TT and -57.1 ps at FF (10, 47 and 186 endpoints) | run top-18, `signoff` |
 | Top static IR drop | 2% | previous RTL: 4.93% VDD, 3.59% VSS (VSS from the IR check alone, on the rewritten bump sources), both at column 3's stack SRAMs in the south-east corner; 4.30% and 3.25% in run top-8 | run top-18, `signoff` |
@@ -139,9 +141,9 @@ table):
   are over their goals at the specification's 54% tile utilization,
   because the error bound that mends F1 adds 6.3% to the tile's cells.
   Holding the goals needs about 57% routed utilization or a smaller tile.
-- The top of this revision: its global route is congested at the south pin
-  band, where the hit return's output multiplexer sits among the pins'
-  routes (runs top-21 and top-22). Routing, sign-off, flat timing, the IR
+- The top of this revision: its global route is congested (334 overflows
+  after 50 passes, nearly all on M6 over column 2's record SRAM, run
+  top-22). Routing, sign-off, flat timing, the IR
   map, the hold-buffer share of a routed top, the hand-off check and the
   one-corner repair stage of F3 wait on it.
 - On the previous RTL's top: setup -95.1 ps at SS, hold -75.1 ps at SS
