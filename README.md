@@ -102,9 +102,10 @@ top-22 on this revision, the others on the previous RTL.
 | SLVT share | at most 28% | tile 16.1% routed (run tile-17), top 12.8% after the hold stage (run top-15) | `make check-layout`, stage reports |
 | Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF OPEN, the die-area goal open (run tile-17); top not laid out on this revision; on the previous RTL top SIGNOFF FAIL with 4 open (ir, slack, clocks, electrical) | runs tile-17, top-18 |
 
-`.ci/run` on a clean clone of commit cc34b9a with an empty HOME passed its 9
-steps in 704 s, beside run top-22's global route. Its mutant draw is the one
-given above. Later commits change only documents, run records and figures.
+`.ci/run` on a clean clone of commit 5ca8473 with an empty HOME passed its 9
+steps in 856 s, beside run top-22's second global route (commit cc34b9a:
+704 s). Its mutant draw is the one given above. Later commits change only
+documents.
 
 ## What is closed and what is open
 
