@@ -364,7 +364,7 @@ held ``found`` bit in the hull         reach only sum bits that nothing reads, a
 
 The tile of this revision is routed and through sign-off (run tile-17:
 setup +8.2 ps at SS, hold +4.9 ps at FF), with the die-area goal open. The
-top of this revision does not route globally yet (runs top-21 and top-22).
+top of this revision is routed globally but not yet in detail (run top-22).
 The top figures below are those of run top-18, on the RTL before it.
 
 ===========================  ===================================================
@@ -376,8 +376,8 @@ Tile die area                The error bound brings the tile to 91,598 cells,
                              window of 22,150 to 23,300 um2 (run tile-17)
 Top die area                 544.320 x 875.880 um (476,759 um2) on that tile,
                              over the window of 428,000 to 452,000 um2
-Top global route             334 overflows after 50 passes, 312 of them on
-                             M6 over column 2's record SRAM (run top-22)
+Top layout                   Routed globally without overflow, not yet in
+                             detail (run top-22)
 Top slack                    Setup -95.1 ps at SS, hold -75.1 ps at SS and
                              -57.1 ps at FF on a path from ``clk`` into an
                              ``aclk`` register, which the flow did not repair

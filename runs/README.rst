@@ -105,8 +105,8 @@ tile-17        sign-off [50]    +8.2      0            +4.9     0          0    
                                                                                     [3]         [3]
 top-21         global route,    -100.2    -10.09       -134.7   1,604      not run  not run     not run   ``top-21.rst``
                congested [51]   [52]      [52]         [52]
-top-22         global route,    -111.5    -12.05       -129.0   334 [54]   not run  not run     not run   ``top-22.rst``
-               congested [53]   [52]      [52]         [52]
+top-22         global route     -111.5    -12.05       -129.0   0 [54]     not run  not run     not run   ``top-22.rst``
+               [53]             [52]      [52]         [52]
 =============  ===============  ========  ===========  =======  =========  =======  ==========  ========  ==========================
 
 [1] With ideal wires on the power grid database; placement stopped before its
@@ -207,9 +207,9 @@ swaps and a whole ``signoff`` run (SIGNOFF OPEN, the die-area goal open);
 WNS and hold from sign-off, area and cells from the layout check.
 [51] The top of this revision on run tile-17's early views. [52] The clock
 tree stage's figures at SS alone, before the hold repair. [53] On run
-tile-17's routed views, with the rows under the SRAM rows cut. [54] After 50
-extra passes, 312 of them on M6; the stage runs again with M6 at an
-adjustment of 0.15.
+tile-17's routed views, with the rows under the SRAM rows cut. [54] With M6 at
+an adjustment of 0.15, after 23 extra passes; at 0.3 the stage ended with
+334 overflows after 50, 312 of them on M6.
 
 ``signoff.csv`` holds the main figures of the last whole ``signoff`` run
 and is written by ``signoff run --record`` (run tile-17 for the tile, run
@@ -224,9 +224,9 @@ Open items
 
 - The tile of this revision (run tile-17) is through sign-off, OPEN on the
   die-area goal alone (24,684 um2 against 23,300 um2 at 54% utilization).
-- The top of this revision does not route globally yet: run top-22's stage
-  ended with 334 overflows, 312 of them on M6 over column 2's record SRAM,
-  and runs again with more of M6 left to the router.
+- The top of this revision routes globally without overflow (run top-22,
+  M6 at an adjustment of 0.15); its repairs, detailed route and sign-off
+  have not run yet.
 - On the previous RTL, the top was routed (run top-18, 0 markers after nine
   passes) and through a whole ``signoff`` run that missed setup (-95.1 ps
   at SS), hold (-75.1 ps at SS, -57.1 ps at FF), slew on 270 pins at SS,

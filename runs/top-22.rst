@@ -1,5 +1,5 @@
-Top run 22: the top over the routed tile of run tile-17 (global route congested)
-=================================================================================
+Top run 22: the top over the routed tile of run tile-17
+=======================================================
 
 The top of this revision on the routed views of run tile-17, with the
 floorplan of commit 6d94341 (the row pitch and M5 offset of run top-21, and
@@ -100,9 +100,16 @@ database read 2,554 overflows, now vertical, at y = 13 to 16 um just
 above the cut: the multiplexer's cells had moved up with the congestion.
 The trial was stopped and is not in the flow.
 
-Not run
--------
+Not run yet
+-----------
 
-The global route stage with the M6 adjustment was running when this record
-was written. The hold and one-corner repair stages, routing and sign-off
-follow it.
+The stage again, with M6 at 0.15 (00:31 to 01:05 for the route), cleared
+its overflow after 23 extra passes::
+
+    M6             1638745        409634           25.00%             0 /  0 /  0
+    Total         10062271       1938037           19.26%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 1281859 um
+
+Before its repair, setup read -105.2 ps and hold -125.1 ps. The repair,
+the hold and one-corner repair stages, routing and sign-off were still to
+run when this record was written.

@@ -18,9 +18,9 @@ SRAMs in one row, 544.3 x 875.9 um.
 
 The tile of this revision is laid out and through sign-off (run tile-17),
 with one item open: its die of 24,684 um2 is over the die-area goal of
-23,300 um2. The top of this revision is placed, with its clock tree, on the
-routed tile's views (run top-22), but its global route is congested, so it
-is neither routed nor signed off. The top layout figures below that name
+23,300 um2. The top of this revision is placed, with its clock tree and global route,
+on the routed tile's views (run top-22), but it is neither routed in detail
+nor signed off. The top layout figures below that name
 runs top-18 or top-20 come from the RTL before commit 3f29c4a.
 
 - Clip arithmetic with an error bound (commit 3f29c4a, tile RTL from commit
@@ -47,13 +47,13 @@ runs top-18 or top-20 come from the RTL before commit 3f29c4a.
   (24,684 um2, goal 22,150 to 23,300) and the top 544.320 x 875.880 um
   (476,759 um2, goal 428,000 to 452,000). Both misses stand in
   `signoff/pending`.
-- Top global route (run top-22, on the routed tile's views): the stage
-  stopped with 334 overflows after 50 passes, 312 of them on M6 where the
-  buses from the strip's centre to the east columns pass over column 2's
-  record SRAM (run top-21, on early views and before the rows under the
-  SRAMs were cut, stopped with 1,604). The stage runs again with more of
-  M6 left to the router (commit f9b952a); its result is not in this
-  revision.
+- Top global route (run top-22, on the routed tile's views): with 0.3 of
+  M6 held back, the stage stopped with 334 overflows after 50 passes, 312
+  of them on M6 where the buses from the strip's centre to the east
+  columns pass over column 2's record SRAM. With 0.15 (commit f9b952a) it
+  routes without overflow after 23 passes (19.26% of the resource), setup
+  -105.2 ps and hold -125.1 ps before its repair. Run top-21, on early
+  views and before the rows under the SRAMs were cut, stopped with 1,604.
 
 RTL freeze was declared on commit 25364af's RTL. The RTL changes since are
 the per-lane select registers, the registered AXI clock enable and the hit
@@ -93,7 +93,7 @@ top-22 on this revision, the others on the previous RTL.
 | Tile detailed route | no router marker | 0 markers after eight passes (22,876 after the first), 63 minutes on 8 threads; the ECO's full route also 0 (22,849 after the first), 63 minutes; routing and DRC checks pass | run tile-17, `signoff` |
 | Tile outline | 22,150 to 23,300 um2 | 129.492 x 190.620 um (24,684 um2) at 54% routed utilization: over, open | run tile-17, `signoff` |
 | Top outline | 428,000 to 452,000 um2, about 1.6 tall per wide | 544.320 x 875.880 um (476,759 um2, 1.609): over, open | run top-22, floorplan |
-| Top global route | no overflow | congested on this revision: 334 overflows after 50 passes (312 on M6, over column 2's record SRAM); 1,604 on early views before the rows under the SRAMs were cut (run top-21); on the previous RTL no overflow (run top-18) | runs top-21, top-22 |
+| Top global route | no overflow | no overflow after 23 passes with M6 at an adjustment of 0.15 (334 after 50 at 0.3, nearly all on M6 over column 2's record SRAM); setup -105.2 ps and hold -125.1 ps before the stage's repair | run top-22 |
 | Top detailed route | no router marker | not reached on this revision; on the previous RTL 0 markers after nine passes, 91 minutes on ten threads | run top-18, `signoff` |
 | Top setup and hold at sign-off | 0 | not reached on this revision; on the previous RTL setup -95.1 ps at SS (421 endpoints), hold -75.1 ps at SS, -64.3 ps at TT and -57.1 ps at FF (10, 47 and 186 endpoints) | run top-18, `signoff` |
 | Top static IR drop | 2% | previous RTL: 4.93% VDD, 3.59% VSS (VSS from the IR check alone, on the rewritten bump sources), both at column 3's stack SRAMs in the south-east corner; 4.30% and 3.25% in run top-8 | run top-18, `signoff` |
@@ -105,7 +105,7 @@ top-22 on this revision, the others on the previous RTL.
 `.ci/run` on a clean clone of commit 5ca8473 with an empty HOME passed its 9
 steps in 856 s, beside run top-22's second global route (commit cc34b9a:
 704 s). Its mutant draw is the one given above. Later commits change only
-documents.
+documents and run records.
 
 ## What is closed and what is open
 
@@ -142,9 +142,9 @@ table):
   are over their goals at the specification's 54% tile utilization,
   because the error bound that mends F1 adds 6.3% to the tile's cells.
   Holding the goals needs about 57% routed utilization or a smaller tile.
-- The top of this revision: its global route is congested (334 overflows
-  after 50 passes, nearly all on M6 over column 2's record SRAM, run
-  top-22). Routing, sign-off, flat timing, the IR
+- The top of this revision: it routes globally without overflow (run
+  top-22), but its repairs, the one-corner repair stage, detailed route and
+  sign-off have not run yet. Routing, sign-off, flat timing, the IR
   map, the hold-buffer share of a routed top, the hand-off check and the
   one-corner repair stage of F3 wait on it.
 - On the previous RTL's top: setup -95.1 ps at SS, hold -75.1 ps at SS
