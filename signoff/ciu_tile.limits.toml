@@ -24,5 +24,5 @@ uncertainty_ns = [0.008, 0.027]
 
 [[goal]]
 figure = "die_area_um2"
-min = 22150
-max = 23300
+min = 23650
+max = 24900

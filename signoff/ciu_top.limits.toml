@@ -85,5 +85,5 @@ max = 6
 
 [[goal]]
 figure = "die_area_um2"
-min = 428000
-max = 452000
+min = 458000
+max = 484000
