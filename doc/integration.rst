@@ -337,7 +337,8 @@ the top of the 16-bit range itself, so a segment gives the same hits whatever
 power of two its mantissas are scaled by. A crossing lies within 2^T ulp above the hit that reports
 it, or, where the rounding of the arithmetic cannot tell D from zero, within
 the stretch around it that the specification's Accuracy section describes.
-Near such a crossing a job can report two or three hits.
+Near such a crossing a job can report more than one hit, as many as that
+section gives.
 
 Known limits
 ------------

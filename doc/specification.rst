@@ -662,9 +662,9 @@ Accuracy
 Every crossing of the tube lies in the interval of one of the job's hits, as
 Decide states, so no crossing is lost to rounding. Where the hit comes from the
 tolerance, t lies at most 2^T ulp below the crossing. Where D cannot be told
-from zero, the hit can lie further from it, and a job can report a second or
-third hit on either side of one crossing, inside the stretch where abs(D) is
-within 3e / (7.5 4^s). A segment on which D stays that close to zero
+from zero, the hit can lie further from it, and a job can report more than
+one hit near one crossing (at most four in the draw below), on either side of
+it, inside the stretch where abs(D) is within 3e / (7.5 4^s). A segment on which D stays that close to zero
 throughout, such as a ray that runs along the tube's wall, gives a single hit
 at the start of the first interval that is wholly inside the stretch.
 
