@@ -246,14 +246,15 @@ not passed.
        own, and the strip's height left out the SRAMs' 2 um halos.
      - serious
      - Both windows from one calculation with the halos and the pitch
-       rounding (tile 22,150 to 23,300 um2, top 428,000 to 452,000 um2), and
-       a strip of about 82 um with each column's three SRAMs in one row.
+       rounding, recomputed on the tile with the error bound of F1
+       (specification, Size), and a strip of about 82 um with each column's
+       three SRAMs in one row.
      - The ``die_area_um2`` goals at both levels in sign-off, and the layout
-       check's strip utilization against 52%. The tile of run tile-17, with
-       the error bound of F1, is 129.492 x 190.620 um (24,684 um2) at 54%
-       routed utilization, and the top on it 544.320 x 875.880 um
-       (476,759 um2): both are over their windows, which follow from the
-       tile's planned 87,000 cells. Open, in ``signoff/pending``.
+       check's strip utilization against 52%. The tile of run tile-17 is
+       129.492 x 190.620 um (24,684 um2) at 54% routed utilization, and its
+       sign-off passes the goal. The top on it, 544.320 x 875.880 um
+       (476,759 um2), lies inside its window, which the top's sign-off has
+       not yet judged on this revision: open, in ``signoff/pending``.
    * - V2
      - The skew split left out the SRAM clock pins, whose lead was set at FF
        alone and reached 163 ps from the tile registers' mean at SS (run

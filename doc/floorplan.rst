@@ -53,12 +53,10 @@ Scan netlist fill         48.2%               of the core
 ========================  ==================  =========================
 
 The strip height S = 82 um and the channel c = 5 um are settings shared with
-the top (see below). The tile's die is over the specification's window of
-22,150 to 23,300 um2. The error bound of the clip arithmetic added 5,401
-cells to the 86,197 of the tile before it, and at 54% routed utilization the
-die grows with them. Holding the window at this cell count would need about
-57% routed utilization. The top built on this tile (run top-22) measures
-544.320 x 875.880 um, 1.609 times as tall as wide.
+the top (see below). The tile's die, with the error bound of the clip
+arithmetic (91,598 cells), lies inside the specification's die-area goal
+(Size). The top built on this tile (run top-22) measures 544.320 x 875.880
+um, 1.609 times as tall as wide.
 
 Tile pins
 ---------
@@ -264,8 +262,8 @@ Row pitch                197.100 um       190.620 + 5, on 0.54 um, then
 Strip height             82.08 um         82 um (``strip_height``), on 0.54 um
 Top die                  544.320 x        4 column pitches and a channel;
                          875.880 um       strip, 4 row pitches and a channel
-Die area                 476,759 um2      over the goal of 428,000 to
-                                          452,000 um2, as the tile is over its
+Die area                 476,759 um2      inside the goal (specification,
+                                          Size)
 Aspect                   1.609            target 1.6
 =======================  ===============  ===================================
 

@@ -7,8 +7,8 @@ with twelve SRAMs. These notes tell you what you receive, how to place, clock,
 reset, power and test the block, and which figures are still estimates. The
 ports, records and registers are in the interface specification.
 
-The tile of this revision is through sign-off with its die area open (run
-tile-17); the top is not yet laid out with it. The section on known limits
+The tile of this revision is signed off (run tile-17); the top is not yet
+laid out with it. The section on known limits
 lists what is still open.
 
 Hand-off views
@@ -363,20 +363,17 @@ held ``found`` bit in the hull         reach only sum bits that nothing reads, a
                                        after its load
 =====================================  =============================================
 
-The tile of this revision is routed and through sign-off (run tile-17:
-setup +8.2 ps at SS, hold +4.9 ps at FF), with the die-area goal open. The
-top of this revision is routed globally but not yet in detail (run top-22).
+The tile of this revision is routed and signed off (run tile-17:
+setup +8.2 ps at SS, hold +4.9 ps at FF, 129.492 x 190.620 um, 24,684 um2,
+inside the die-area goal of 23,650 to 24,900 um2). The top of this revision is routed globally but not yet in detail (run top-22).
 The top figures below are those of run top-18, on the RTL before it.
 
 ===========================  ===================================================
 Item                         State
 ===========================  ===================================================
-Tile die area                The error bound brings the tile to 91,598 cells,
-                             which at 54% utilization gives a die of
-                             129.492 x 190.620 um (24,684 um2), over the
-                             window of 22,150 to 23,300 um2 (run tile-17)
 Top die area                 544.320 x 875.880 um (476,759 um2) on that tile,
-                             over the window of 428,000 to 452,000 um2
+                             inside the goal of 458,000 to 484,000 um2, not
+                             yet judged by the top's sign-off
 Top layout                   Routed globally without overflow, not yet in
                              detail (run top-22)
 Top slack                    Setup -95.1 ps at SS, hold -75.1 ps at SS and

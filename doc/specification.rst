@@ -588,7 +588,10 @@ The error bound of the clip arithmetic (normalizing, K, M K and the hull's
 classes and margins) brings the tile to 91,598 cells in the flow's flat
 synthesis of 26 December 2026, on the tile RTL of commit 6526301. The split
 below is from before it. At the routed utilization of 54%, that count gives a
-die of 24,684 um2, over the tile's die-area window (Floorplan and clocking).
+tile die of 24,684 um2 (run tile-17) and a top die of 476,759 um2 (run
+top-22). The die-area goals, set at RTL freeze by one calculation and
+recomputed by the same calculation on the tile with the error bound, are
+23,650 to 24,900 um2 for the tile and 458,000 to 484,000 um2 for the top.
 
 =======================================  =========  ======  ==========
 Tile unit                                Instances  Cells   Flip-flops

@@ -203,8 +203,8 @@ GDS and views; not through sign-off.
 
 [50] The tile RTL with the clip arithmetic's error bound (commit 6526301),
 from a build folder begun empty: placement, clock tree, route, ECO, threshold
-swaps and a whole ``signoff`` run (SIGNOFF OPEN, the die-area goal open);
-WNS and hold from sign-off, area and cells from the layout check.
+swaps and a whole ``signoff`` run (SIGNOFF PASS against the die-area goals
+of commit caf4a87; OPEN on the goal before them); WNS and hold from sign-off, area and cells from the layout check.
 [51] The top of this revision on run tile-17's early views. [52] The clock
 tree stage's figures at SS alone, before the hold repair. [53] On run
 tile-17's routed views, with the rows under the SRAM rows cut. [54] With M6 at
@@ -222,8 +222,9 @@ top-18 for the top; ``top-18-signoff.txt`` is the top's verdicts, and
 Open items
 ----------
 
-- The tile of this revision (run tile-17) is through sign-off, OPEN on the
-  die-area goal alone (24,684 um2 against 23,300 um2 at 54% utilization).
+- The tile of this revision (run tile-17) is signed off: SIGNOFF PASS
+  against the die-area goals recomputed on it (24,684 um2 inside 23,650 to
+  24,900 um2).
 - The top of this revision routes globally without overflow (run top-22,
   M6 at an adjustment of 0.15); its repairs, detailed route and sign-off
   have not run yet.

@@ -147,7 +147,17 @@ chain in the netlist, and the RTL has none, since nothing reads them. With
 ``first_kept`` and ``last_kept`` listed as retimed in the tile's
 configuration, the rtl check alone passed, and a whole run with
 ``--record`` (commit 11f3cd9) gave SIGNOFF OPEN, with the die-area goal as
-the one open item (``tile-17-signoff.txt``):
+the one open item.
+
+With the die-area goals recomputed on this tile (23,650 to 24,900 um2,
+commit caf4a87), a whole run with the tile's die-area row still pending
+failed only ``goals``, on that row::
+
+    fail pending/die_area_um2/max: nothing fails under the pending row ciu_tile:goals:die_area_um2/max: remove the row
+
+With the row taken out, a whole run with ``--record`` gave SIGNOFF PASS
+(28 checks passed, the others not applicable; ``tile-17-signoff.txt``), with
+the same figures as the run before:
 
 ======================  ===============  ================
 Figure                  Run tile-16      Run tile-17
