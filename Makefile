@@ -235,10 +235,10 @@ top-pdn: top-floorplan
 	    $(OPENROAD) flow/scripts/top_pdn.tcl 2>&1 | tee $(TOP)/logs/3_pdn.log)
 
 top-place: top-pdn
-	$(call run_stage,$(TOP)/4_place.stamp,$(TOP)/3_pdn.odb flow/scripts/place.tcl $(TOP_STAGE_SCRIPTS) $(TOP_SDC),\
+	$(call run_stage,$(TOP)/4_place.stamp,$(TOP)/3_pdn.odb flow/scripts/top_place.tcl flow/scripts/place.tcl $(TOP_STAGE_SCRIPTS) $(TOP_SDC),\
 	    LEVEL=top INPUT=$(TOP)/3_pdn.odb SDC=constraints/ciu_top.func.sdc OUTPUT=$(TOP)/4_place.odb REPORTS=$(TOP)/reports \
 	    EXTRA_LIBS='$(TOP_EXTRA_LIBS)' \
-	    $(OPENROAD) flow/scripts/place.tcl 2>&1 | tee $(TOP)/logs/4_place.log)
+	    $(OPENROAD) flow/scripts/top_place.tcl 2>&1 | tee $(TOP)/logs/4_place.log)
 	$(call check_sdc_log,$(TOP)/logs/4_place.log)
 
 # Top stages after placement, with both corners of the SRAMs and tiles

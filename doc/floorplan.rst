@@ -348,6 +348,17 @@ in the band of 16 rows' height under the halos. The floorplan removes the
 rows of that band under each column's SRAM row, so that the placer cannot
 fill it with cells whose nets then compete with the passing routes.
 
+It also removes the rows of the space between column 1's and column 2's SRAM
+rows, from the core's foot to the top of the halos (x 272.592 to 310.624 um,
+up to y 57.44 um). The job and hit pins stand at the foot of that space, and
+no SRAM pin faces it. Their wires rise through it on M3 and M5 to the cells
+that serve them in the full-width band above the SRAM row. With rows there,
+placement filled 52% of them with 6,942 cells of the hit return's output
+stage, the admission's input stage and column 2. Walled in by SRAMs that
+block M1 to M4, their nets could leave only northwards or on M6, and on the
+global routes 218 of them took detours of up to 773 um, for -784.1 ps of setup
+at SS (run top-22).
+
 The record SRAM would start under the west end of the tile's work chain band,
 42.384 um from the tile's west edge, so that the dispatcher's output register
 in the rows above it stands directly under tile 0's chain pins. Column 3's
@@ -358,9 +369,9 @@ channel, and the result band (x_k + 75.4 to 84.3 um) over the manager channel.
 
 The spaces between the rows hold the rest of the strip. At the west end,
 35.44 um of rows beside the clock pin hold the AXI4-Lite slave. The
-``job_in_*`` and ``hit_out_*`` pins run from x 267.0 to 299.0 um, near the
+``job_in_*`` and ``hit_out_*`` pins run from x 274.128 to 308.652 um, near the
 centre of the south edge in the space between column 1's and column 2's rows
-(x 263.680 to 302.256 um), clear of the SRAM halos. Centred on the die, 150 of
+(x 270.592 to 312.624 um), clear of the SRAM halos. Centred on the die, 150 of
 them stood under column 1's odd stack SRAM, and the hit return's cells spread
 from x 110 to 345 um round it, with 74 of its endpoints failing setup in a
 global route estimate.

@@ -77,3 +77,22 @@ set top_route_threads 10
 
 # Placement
 set top_timing_driven 0
+
+# Legalizer reach at the top, in um along and across the rows. The pin gap
+# between column 1's and column 2's SRAM rows has no rows up to y 57.44 um
+# (top_floorplan.tcl), so a cell that global placement or a repair leaves at
+# its foot must move up to about 210 rows, past the legalizer's default
+# reach of 100 rows (DPL-0036 on an admission register at the first
+# placement of run top-23). The top's stage scripts call use_top_legalizer
+# before their first legalization.
+set ::top_legalize_reach {27 70}
+proc use_top_legalizer {} {
+    if {[llength [info procs ::stock_detailed_placement]]} return
+    rename ::detailed_placement ::stock_detailed_placement
+    proc ::detailed_placement {args} {
+        if {[lsearch -exact $args -max_displacement] < 0} {
+            lappend args -max_displacement $::top_legalize_reach
+        }
+        uplevel 1 [list ::stock_detailed_placement {*}$args]
+    }
+}

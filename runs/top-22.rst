@@ -100,8 +100,8 @@ database read 2,554 overflows, now vertical, at y = 13 to 16 um just
 above the cut: the multiplexer's cells had moved up with the congestion.
 The trial was stopped and is not in the flow.
 
-Not run yet
------------
+Global route with M6 at 0.15
+----------------------------
 
 The stage again, with M6 at 0.15 (00:31 to 01:05 for the route), cleared
 its overflow after 23 extra passes::
@@ -110,6 +110,37 @@ its overflow after 23 extra passes::
     Total         10062271       1938037           19.26%             0 /  0 /  0
     [INFO GRT-0018] Total wirelength: 1281859 um
 
-Before its repair, setup read -105.2 ps and hold -125.1 ps. The repair,
-the hold and one-corner repair stages, routing and sign-off were still to
-run when this record was written.
+Before its repair, setup read -105.2 ps and hold -125.1 ps. The session
+stopped during the repair. The next session ran the stage once more on the
+same clock tree database with ``make top-cross NUM_CORES=4 TOP_TILE_DEP=``
+(from 02:27; route 20 minutes, the same result). Slew repair put 547
+buffers on 383 nets. After its incremental route, setup read -1,159.5 ps
+at the start of the timing repair, at ``hit_return/hit_out_data[22]``. The
+repair brought it to -264.0 ps (691 endpoints; it ended unable to repair
+them all), and after the incremental route that follows it, the stage's
+figures read::
+
+    setup_wns_ps -784.1
+    setup_tns_ns -39.69
+    hold_wns_ps -139.0
+
+The worst path (``6_grt_slow_setup.rpt``) runs from
+``hit_return/hold[3].full_q[1]`` through the hit return's column choice to
+``hit_return/hit_out_data[61]``. Two of its nets carry 60.0 and 82.1 fF
+(slews of 337.5 and 916.5 ps), although their pins lie within 30 um of each
+other. Their global route guides show why: ``hit_return/chosen_data[61]``,
+from (310.1, 3.0) to sinks at (302.6, 18.4) and (299.1, 2.7) um, has 519
+guides with 773 um of wire over M1 to M7. Of all signal nets, 218 have
+guides more than three times their half-perimeter plus 60 um, and all of
+them start at x = 280 to 310 um and y = 0 to 30 um: the gap between column
+1's and column 2's SRAM rows, over the job and hit pins. Its rows held
+6,942 cells (1,065.6 um2 in 2,053.5 um2 of rows, 52%): 538 named in the
+hit return, 516 in column 2 and 272 in the admission, the rest without a
+module in their names. The router cleared the overflow of the earlier
+passes by sending these nets out over the SRAMs and back, and each
+incremental route after a repair did the same again.
+
+The run was stopped in its hold stage. Unlike the trial above, which cut
+only the gap's lowest 14 um and left its cells walled in above the cut, the
+floorplan now removes the gap's rows up to the top of the SRAM halos
+(run top-23).

@@ -1,6 +1,7 @@
 # Control top timing with one corner loaded
 
 source flow/settings.tcl
+use_top_legalizer
 source flow/scripts/libraries.tcl
 source flow/scripts/figures.tcl
 

@@ -1,6 +1,7 @@
 # Control top clock tree
 
 source flow/settings.tcl
+use_top_legalizer
 source flow/scripts/libraries.tcl
 source flow/scripts/route_common.tcl
 source flow/scripts/figures.tcl

@@ -19,6 +19,7 @@
 # the port chains now take.
 
 source flow/settings.tcl
+use_top_legalizer
 source flow/scripts/libraries.tcl
 source flow/scripts/figures.tcl
 source flow/scripts/route_common.tcl
