@@ -105,8 +105,10 @@ tile-17        sign-off [50]    +8.2      0            +4.9     0          0    
                                                                                     [3]         [3]
 top-21         global route,    -100.2    -10.09       -134.7   1,604      not run  not run     not run   ``top-21.rst``
                congested [51]   [52]      [52]         [52]
-top-22         global route     -111.5    -12.05       -129.0   0 [54]     not run  not run     not run   ``top-22.rst``
-               [53]             [52]      [52]         [52]
+top-22         global route,    -784.1    -39.69       -139.0   0 [54]     not run  9,133.7     59,038    ``top-22.rst``
+               stopped [53]     [55]      [55]         [55]                         [7]         [7]
+top-23         global route     -94.6     -9.86        -130.6   140 [57]   not run  9,550.9     90,871    ``top-23.rst``
+               [56]             [52]      [52]         [52]                         [3]         [3]
 =============  ===============  ========  ===========  =======  =========  =======  ==========  ========  ==========================
 
 [1] With ideal wires on the power grid database; placement stopped before its
@@ -209,7 +211,12 @@ of commit caf4a87; OPEN on the goal before them); WNS and hold from sign-off, ar
 tree stage's figures at SS alone, before the hold repair. [53] On run
 tile-17's routed views, with the rows under the SRAM rows cut. [54] With M6 at
 an adjustment of 0.15, after 23 extra passes; at 0.3 the stage ended with
-334 overflows after 50, 312 of them on M6.
+334 overflows after 50, 312 of them on M6. [55] The global route stage's
+figures after its repair, on the global routes; 218 nets of the cells in
+the pin gap took detours of up to 773 um. [56] Run top-22's synthesis with
+the pin gap's rows cut and the top's legalizer reach. [57] With M6 at 0.15,
+after 50 extra passes; the stage ran again with M6 at 0.10. Area and cells
+at placement.
 
 ``signoff.csv`` holds the main figures of the last whole ``signoff`` run
 and is written by ``signoff run --record`` (run tile-17 for the tile, run

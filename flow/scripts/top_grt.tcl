@@ -106,11 +106,13 @@ detailed_placement
 foreach {layer adjustment} $top_layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-# Leave more of M6 to the router. The buses from the strip's centre to the
-# east columns pass over column 2's record SRAM, which blocks M1 to M4, and
-# with 0.3 the stage ended with 334 overflows, 312 of them on M6 there (run
-# top-22).
-set_global_routing_layer_adjustment M6 0.15
+# Leave more of M6 to the router. M6 is the only horizontal layer over the
+# SRAM row, which blocks M1 to M4, and the hit return's buses from the
+# columns meet above column 1's odd stack SRAM. With 0.3 the stage ended
+# with 334 overflows, 312 of them on M6 (run top-22); with 0.15 and the pin
+# gap without rows, with 140, 133 of them on M6 at x 250 to 270 um and
+# y 50 to 60 um, and the router asked for 0.12 (run top-23).
+set_global_routing_layer_adjustment M6 0.10
 # Assign layers by their resistance. With the router's default
 # assignment, 733 of the strip's 1,564 clock nets that reach registers or
 # gates had more guides on M2 or on M3 than they have pins (such nets take

@@ -1,0 +1,114 @@
+Top run 23: the pin gap without rows
+====================================
+
+Run top-23 repeats run top-22 on the same synthesis (its stamp matched)
+with the floorplan of commit d5ddc5b: the rows of the gap between column
+1's and column 2's SRAM rows are cut from the core's foot up to the top of
+the SRAM halos (205 rows, x 272.592 to 310.624 um, up to y 57.44 um), and
+the top's stages legalize with a reach of 27 um along the rows and 70 um
+across them. ``make top-cross NUM_CORES=4 TOP_TILE_DEP=`` from 03:59 on
+run tile-17's routed views.
+
+Placement
+---------
+
+The first attempt, with the cut alone, stopped in the placement
+stage's first legalization::
+
+    [INFO DPL-0034] Detailed placement failed on the following 1 instances:
+    [INFO DPL-0035]  admission\/job_record\[65\]$_DFF_P_
+    [ERROR DPL-0036] Detailed placement failed.
+
+Global placement had left that register at the gap's foot, more than the
+legalizer's default reach of 100 rows (27 um) below the nearest row. With
+the reach of 70 um (259 rows), the stage places legally, the largest move
+38.8 um::
+
+    Place: setup_wns_ps -46.5
+    Place: hold_wns_ps 26.7
+    Place: cell_area_um2 9550.9
+    Place: cells 90871
+
+The worst setup paths run from ``admission/job_steps[9]`` to column 3's
+slot table, about 250 um east through a chain of repair buffers; run
+top-22 read +1.2 ps here. ``make check-floorplan-top`` passes every item:
+strip cells of 8,668 um2 and the SRAMs fill 51.5% of the 39,805 um2
+outside the array and the SRAM halos, with 883 um2 of cells in the
+channels.
+
+Clock tree
+----------
+
+::
+
+    Clock: slow tile pins 728.5 ps (spread 3.9 ps), tile registers 1000.5 ps, strip registers 994.6 ps, SRAMs 929.6 ps (913.6 to 945.9 ps)
+    Clock: fast tile pins 512.7 ps (spread 3.6 ps), tile registers 682.6 ps, strip registers 651.7 ps, SRAMs 616.7 ps (603.2 to 631.3 ps)
+
+The stage's one-corner figures, before any hold repair:
+
+=====================  ============  ============
+Figure                 SS alone      FF alone
+=====================  ============  ============
+Setup WNS              -94.6 ps      +103.7 ps
+Hold WNS               -130.6 ps     -84.3 ps
+clk-aclk setup         +18.7 ps      +267.1 ps
+clk-aclk hold          +26.2 ps      +8.0 ps
+Scan enable hold       -161.3 ps     -101.8 ps
+=====================  ============  ============
+
+Global route
+------------
+
+With M6 at 0.15 (04:30 to 05:10), the router ran all 50 extra passes and
+stopped::
+
+    M2             1454596        262941           18.08%             1 /  0 /  3
+    M3             2428395        481479           19.83%             0 /  1 /  1
+    M4             1787059        351801           19.69%             1 /  0 /  3
+    M6             1638745        325452           19.86%             2 /  0 / 133
+    Total         10073163       1869036           18.55%             4 /  1 / 140
+    [WARNING GRT-0704] Try reduce the layer adjustment from 15.000001% to 12%
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+The gap no longer holds any overflow. Every gcell of the congestion report
+lies at x = 250 to 270 um and y = 30 to 72 um, most of them at y = 53 um,
+just above the halo of column 1's odd stack SRAM, west of the gap. The hit
+return now stands there: 486 of its cells at x = 240 to 275 um and
+y = 50 to 82 um, where the cells fill 38% of the rows, so the demand is
+the buses that meet there from the four columns, not cell density. The
+stage runs again on the same clock tree database with M6 at 0.10.
+
+With M6 at 0.10 (from 05:13), the route cleared its overflow after 14
+extra passes, in 9 minutes 23 seconds::
+
+    M6             1860000        380479           20.46%             0 /  0 /  0
+    Total         10294418       1774170           17.23%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 1184098 um
+
+That is 97,761 um less wire than run top-22's route. Before repair, setup
+read -78.1 ps and hold -126.1 ps. Slew repair put 379 buffers on 224 nets,
+and after its incremental route the timing repair started from -376.6 ps
+(744 endpoints, ``hit_return/hit_out_data[44]``) and ended at -20.8 ps (5
+endpoints). After the incremental route that follows, the stage's figures
+read (``6_grt_slow.figures``, ``6_grt_fast.figures``, each corner alone):
+
+=====================  ============  ============
+Figure                 SS alone      FF alone
+=====================  ============  ============
+Setup WNS              -102.9 ps     +147.2 ps
+Setup TNS              -0.48 ns      0
+Hold WNS               -136.3 ps     -89.4 ps
+clk-aclk setup         -5.8 ps       +277.0 ps
+clk-aclk hold          +33.6 ps      +12.3 ps
+Scan enable hold       -162.4 ps     -98.3 ps
+=====================  ============  ============
+
+The worst setup path runs from ``hit_return/last_q[1]`` through the round
+robin's choice, whose select nets each reach ten multiplexer cells (32.7 fF
+behind one BUFx2), to ``hit_return/hit_out_data[5]``. On the guides, 99
+signal nets have more than three times their half-perimeter plus 60 um
+(218 in run top-22), the longest 386 um (773 um). Most of them start at
+x = 243 to 250 um and y = 45 to 59 um: the passage between column 1's two
+stack SRAMs, 10 um wide and walled in like the gap, where part of the hit
+return now stands (``doc/figures/ciu_top_strip.png``, from
+``make top-picture-strip``).
