@@ -112,3 +112,68 @@ x = 243 to 250 um and y = 45 to 59 um: the passage between column 1's two
 stack SRAMs, 10 um wide and walled in like the gap, where part of the hit
 return now stands (``doc/figures/ciu_top_strip.png``, from
 ``make top-picture-strip``).
+
+Hold
+----
+
+The port chains (396 s) put 637 cells on 257 ports (510 HB4xp67, 127
+BUFx2). The repair, with the scan enable freed, started from -98.0 ps at
+``status/closed_total_q[27]`` SE (714 endpoints) and ended there at the
+same slack after 186 buffers::
+
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+
+The mend (137 s) then delayed the branches with setup room. The stage's
+figures, each corner alone:
+
+=====================  ============  ============
+Figure                 SS alone      FF alone
+=====================  ============  ============
+Setup WNS              -78.5 ps      +73.7 ps
+Setup TNS              -0.39 ns      0
+Hold WNS               +6.6 ps       +6.0 ps
+clk-aclk setup         -5.8 ps       +277.0 ps
+clk-aclk hold          +33.6 ps      +12.3 ps
+Scan enable hold       -162.4 ps     -98.3 ps
+=====================  ============  ============
+
+The repair runs in the functional constraints with the enable freed, so a
+delay on the enable's paths must also meet their setup at 1.125 GHz,
+whereas the shift mode, which alone times the enable, has a period of
+5 ns. That is the likely reason why the repair stood still on the enable;
+a repair with the shift mode's constraints has not been tried.
+
+A trial in a second checkout held the hit return's 852 named cells
+(registers and clock gates) in an inclusive region over the band above the
+SRAM row, x = 225 to 350 um, so that none would stand in the passage. Its
+global placement stopped at once::
+
+    [ERROR GPL-0304] RePlAce diverged at initial iteration with steplength being nan. Re-run with a smaller init_density_penalty value.
+
+It is not in the flow.
+
+One-corner repair (``top-cross``)
+---------------------------------
+
+The stage that F3 added ran here for the first time on a top layout. FF
+alone, hold repair with the scan enable freed (76 s): from -98.3 ps at
+``registers/s_axi_bvalid`` SE (58 endpoints). SS alone, setup and then hold
+repair (83 s): setup from -78.5 ps (16 endpoints, worst at
+``admission/job_in_ready``) to -0.2 ps with 44 cells resized and 10
+buffers, and its hold repair ended at -18.8 ps at
+``column0/dispatcher/work_data_q[67]`` SE (RSZ-0064). The stage's figures,
+each corner alone:
+
+=====================  ============  ============
+Figure                 SS alone      FF alone
+=====================  ============  ============
+Setup WNS              -0.2 ps       +127.5 ps
+Setup TNS              -0.00 ns      0
+Hold WNS               +6.6 ps       +3.5 ps
+clk-aclk setup         +1.6 ps       +277.0 ps
+clk-aclk hold          +33.6 ps      +12.3 ps
+Scan enable hold       +21.0 ps      -11.4 ps
+=====================  ============  ============
+
+The detailed route (``make top-route NUM_CORES=4 TOP_TILE_DEP=``) started
+at 06:03 on this database.

@@ -17,9 +17,10 @@ SRAMs in one row, 544.3 x 875.9 um.
 ## Status
 
 The tile of this revision is laid out and signed off (run tile-17, SIGNOFF
-PASS against the die-area goals recomputed on it). The top of this revision is placed, with its clock tree and global route,
-on the routed tile's views (run top-22), but it is neither routed in detail
-nor signed off. The top layout figures below that name
+PASS against the die-area goals recomputed on it). The top of this
+revision is placed, with its clock tree and global route, on the routed
+tile's views (run top-23), but it is neither routed in detail nor signed
+off. The top layout figures below that name
 runs top-18 or top-20 come from the RTL before commit 3f29c4a.
 
 - Clip arithmetic with an error bound (commit 3f29c4a, tile RTL from commit
@@ -47,13 +48,17 @@ runs top-18 or top-20 come from the RTL before commit 3f29c4a.
   (476,759 um2; goal 458,000 to 484,000 um2), the goals recomputed on the
   tile with the error bound. The top's goal waits for its sign-off in
   `signoff/pending`.
-- Top global route (run top-22, on the routed tile's views): with 0.3 of
-  M6 held back, the stage stopped with 334 overflows after 50 passes, 312
-  of them on M6 where the buses from the strip's centre to the east
-  columns pass over column 2's record SRAM. With 0.15 (commit f9b952a) it
-  routes without overflow after 23 passes (19.26% of the resource), setup
-  -105.2 ps and hold -125.1 ps before its repair. Run top-21, on early
-  views and before the rows under the SRAMs were cut, stopped with 1,604.
+- Top global route: in run top-22 (M6 at 0.15) the route cleared its
+  overflow, but 6,942 cells that placement had put into the pin gap between
+  column 1's and column 2's SRAM rows, walled in by SRAMs that block M1 to
+  M4, routed with detours of up to 773 um, and the stage ended at -784.1 ps
+  of setup. The floorplan of commit d5ddc5b cuts that gap's rows. Run
+  top-23 then routes without overflow with M6 at 0.10 (14 passes, 17.23%
+  of the resource, 1,184,098 um of wire), and its stage ends at -102.9 ps
+  of setup at SS (TNS -0.48 ns) and -136.3 ps of hold before the hold
+  stage. The worst paths are the hit return's column choice; part of the
+  hit return now stands in the 10 um passage between column 1's stack
+  SRAMs, where 99 nets still detour.
 
 RTL freeze was declared on commit 25364af's RTL. The RTL changes since are
 the per-lane select registers, the registered AXI clock enable and the hit
@@ -64,8 +69,8 @@ findings F1 and F2 of the review table as the reason.
 The function figures below come from `signoff run --only
 lock,design,bench,mutants,coverage` at both levels on the RTL of this
 revision, and from `.ci/run` on a clean checkout (see the end of this
-section). The layout figures name their runs: tile-17 and top-21 and
-top-22 on this revision, the others on the previous RTL.
+section). The layout figures name their runs: tile-17 and top-21 to
+top-23 on this revision, the others on the previous RTL.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -88,17 +93,17 @@ top-22 on this revision, the others on the previous RTL.
 | Tile static IR drop and power | 1% per rail (the tile's share) | 0.41% VDD, 0.42% VSS; 37.5 mW in the workload at TT | run tile-17, `signoff` |
 | Tile register clock spread | at most 50 ps at SS and FF | 20.8 ps at SS and 14.1 ps at FF after the tree, 24.7 and 18.5 ps on the global routes | run tile-17 |
 | Hold-buffer area | under 8% | tile 1.05% routed (1,864 buffers, 136.0 um2, with port chain and mend cells counted); the top not yet routed on this revision | `make check-layout`, run tile-17 |
-| Top setup WNS at SS, placed | about -44 ps for the trial | +1.2 ps, hold +12.0 ps, on run tile-17's routed views | run top-22 |
-| Tile clock pin spread, top trunk | at most 10 ps | 3.9 ps at SS, 3.6 ps at FF, placement estimates | run top-22 |
+| Top setup WNS at SS, placed | about -44 ps for the trial | -46.5 ps (TNS -0.35 ns), hold +26.7 ps, on run tile-17's routed views, with the pin gap's rows cut (run top-22 without the cut: +1.2 ps) | run top-23 |
+| Tile clock pin spread, top trunk | at most 10 ps | 3.9 ps at SS, 3.6 ps at FF, placement estimates | run top-23 |
 | Tile detailed route | no router marker | 0 markers after eight passes (22,876 after the first), 63 minutes on 8 threads; the ECO's full route also 0 (22,849 after the first), 63 minutes; routing and DRC checks pass | run tile-17, `signoff` |
 | Tile outline | 23,650 to 24,900 um2 | 129.492 x 190.620 um (24,684 um2) at 54% routed utilization: pass | run tile-17, `signoff` |
-| Top outline | 458,000 to 484,000 um2, about 1.6 tall per wide | 544.320 x 875.880 um (476,759 um2, 1.609): inside, not yet judged by sign-off | run top-22, floorplan |
-| Top global route | no overflow | no overflow after 23 passes with M6 at an adjustment of 0.15 (334 after 50 at 0.3, nearly all on M6 over column 2's record SRAM); setup -105.2 ps and hold -125.1 ps before the stage's repair | run top-22 |
+| Top outline | 458,000 to 484,000 um2, about 1.6 tall per wide | 544.320 x 875.880 um (476,759 um2, 1.609): inside, not yet judged by sign-off | run top-23, floorplan |
+| Top global route | no overflow | no overflow after 14 passes with M6 at an adjustment of 0.10 (140 after 50 at 0.15); setup -102.9 ps (TNS -0.48 ns) at SS after the stage's repair, before hold repair; 99 nets with detours, in the passage between column 1's stack SRAMs | run top-23 |
 | Top detailed route | no router marker | not reached on this revision; on the previous RTL 0 markers after nine passes, 91 minutes on ten threads | run top-18, `signoff` |
 | Top setup and hold at sign-off | 0 | not reached on this revision; on the previous RTL setup -95.1 ps at SS (421 endpoints), hold -75.1 ps at SS, -64.3 ps at TT and -57.1 ps at FF (10, 47 and 186 endpoints) | run top-18, `signoff` |
 | Top static IR drop | 2% | previous RTL: 4.93% VDD, 3.59% VSS (VSS from the IR check alone, on the rewritten bump sources), both at column 3's stack SRAMs in the south-east corner; 4.30% and 3.25% in run top-8 | run top-18, `signoff` |
 | Tile utilization | 54% routed | 54.0% routed | run tile-17, `make check-layout` |
-| Top utilization | 52% within 3 points | 51.8% of the strip with the SRAMs, placed, with 879 um2 of cells in the channels apart | run top-22, `make check-floorplan-top` |
+| Top utilization | 52% within 3 points | 51.5% of the strip with the SRAMs, placed, with 883 um2 of cells in the channels apart | run top-23, `make check-floorplan-top` |
 | SLVT share | at most 28% | tile 16.1% routed (run tile-17), top 12.8% after the hold stage (run top-15) | `make check-layout`, stage reports |
 | Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS (run tile-17); top not laid out on this revision; on the previous RTL top SIGNOFF FAIL with 4 open (ir, slack, clocks, electrical) | runs tile-17, top-18 |
 
