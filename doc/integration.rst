@@ -365,7 +365,8 @@ held ``found`` bit in the hull         reach only sum bits that nothing reads, a
 
 The tile of this revision is routed and signed off (run tile-17:
 setup +8.2 ps at SS, hold +4.9 ps at FF, 129.492 x 190.620 um, 24,684 um2,
-inside the die-area goal of 23,650 to 24,900 um2). The top of this revision is routed globally but not yet in detail (run top-22).
+inside the die-area goal of 23,650 to 24,900 um2). The top of this
+revision is routed globally but not yet in detail (run top-23).
 The top figures below are those of run top-18, on the RTL before it.
 
 ===========================  ===================================================
@@ -374,8 +375,9 @@ Item                         State
 Top die area                 544.320 x 875.880 um (476,759 um2) on that tile,
                              inside the goal of 458,000 to 484,000 um2, not
                              yet judged by the top's sign-off
-Top layout                   Routed globally without overflow, not yet in
-                             detail (run top-22)
+Top layout                   Routed globally without overflow, with setup
+                             -0.2 ps at SS and hold +3.5 ps at FF on the
+                             global routes, not yet in detail (run top-23)
 Top slack                    Setup -95.1 ps at SS, hold -75.1 ps at SS and
                              -57.1 ps at FF on a path from ``clk`` into an
                              ``aclk`` register, which the flow did not repair

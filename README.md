@@ -39,8 +39,9 @@ runs top-18 or top-20 come from the RTL before commit 3f29c4a.
 - The scan enable is timed in the shift mode at both levels (F4): the
   routed tile's sign-off times it to every SE pin (setup 1.514 ns at SS,
   hold +10.6 ps at TT). The top's flow repairs the paths between `clk` and
-  `aclk` with one corner loaded (stage `top-cross`, F3), which has not yet
-  run on a top layout. The layout check counts every hold step's cells
+  `aclk` with one corner loaded (stage `top-cross`, F3); on run top-23's
+  global routes those paths read +1.6 ps setup at SS and +12.3 ps hold at
+  FF after it. The layout check counts every hold step's cells
   (F5): 1.05% on the routed tile.
 - Die area: the error bound adds 5,401 cells (91,598 in synthesis). At
   the specification's 54% utilization the tile is 129.492 x 190.620 um
@@ -58,7 +59,10 @@ runs top-18 or top-20 come from the RTL before commit 3f29c4a.
   of setup at SS (TNS -0.48 ns) and -136.3 ps of hold before the hold
   stage. The worst paths are the hit return's column choice; part of the
   hit return now stands in the 10 um passage between column 1's stack
-  SRAMs, where 99 nets still detour.
+  SRAMs, where 99 nets still detour. After the hold stage and the
+  one-corner repair stage, the global routes read setup -0.2 ps at SS,
+  hold +6.6 ps at SS and +3.5 ps at FF, and the scan enable's hold +21.0
+  ps at SS and -11.4 ps at FF, each corner alone.
 
 RTL freeze was declared on commit 25364af's RTL. The RTL changes since are
 the per-lane select registers, the registered AXI clock enable and the hit
@@ -143,11 +147,13 @@ table):
 
 - The top's die-area goal: its floorplan (476,759 um2) lies inside the
   goal, which no top sign-off run has judged on this revision.
-- The top of this revision: it routes globally without overflow (run
-  top-22), but its repairs, the one-corner repair stage, detailed route and
-  sign-off have not run yet. Routing, sign-off, flat timing, the IR
-  map, the hold-buffer share of a routed top, the hand-off check and the
-  one-corner repair stage of F3 wait on it.
+- The top of this revision: run top-23 is through global route, hold
+  and the one-corner repair stage (setup -0.2 ps at SS on the global
+  routes), but it is not yet routed in detail or signed off. Sign-off,
+  flat timing, the IR map, the hold-buffer share of a routed top and the
+  hand-off check wait on it. The scan enable's hold at FF (-11.4 ps) is
+  not yet repaired: the hold repair runs in the functional constraints,
+  where the freed enable must also meet setup at 1.125 GHz.
 - On the previous RTL's top: setup -95.1 ps at SS, hold -75.1 ps at SS
   and -57.1 ps at FF, slew on 270 pins at SS, one clock pin over the slew
   limit at TT, and 4.93% static drop on VDD and 3.59% on VSS; flat timing's
