@@ -137,11 +137,7 @@ clk-aclk hold          +33.6 ps      +12.3 ps
 Scan enable hold       -162.4 ps     -98.3 ps
 =====================  ============  ============
 
-The repair runs in the functional constraints with the enable freed, so a
-delay on the enable's paths must also meet their setup at 1.125 GHz,
-whereas the shift mode, which alone times the enable, has a period of
-5 ns. That is the likely reason why the repair stood still on the enable;
-a repair with the shift mode's constraints has not been tried.
+Why the repair stood still on the enable is not known yet.
 
 A trial in a second checkout held the hit return's 852 named cells
 (registers and clock gates) in an inclusive region over the band above the
@@ -174,6 +170,13 @@ clk-aclk setup         +1.6 ps       +277.0 ps
 clk-aclk hold          +33.6 ps      +12.3 ps
 Scan enable hold       +21.0 ps      -11.4 ps
 =====================  ============  ============
+
+The scan enable's hold at FF is left at -11.4 ps. A probe on the stage's
+database at FF alone, with the enable freed as the stage frees it, reads the
+worst enable hold at ``registers/s_axi_rdata[9]`` SE (an ``aclk``
+register), -11.4 ps, where the setup through the same pin has +1,983.6 ps,
+far above the repair's setup margin of 400 ps at FF. So setup room does
+not hold that repair back; its cause is open.
 
 The detailed route (``make top-route NUM_CORES=4 TOP_TILE_DEP=``) started
 at 06:03 on this database.

@@ -151,9 +151,9 @@ table):
   and the one-corner repair stage (setup -0.2 ps at SS on the global
   routes), but it is not yet routed in detail or signed off. Sign-off,
   flat timing, the IR map, the hold-buffer share of a routed top and the
-  hand-off check wait on it. The scan enable's hold at FF (-11.4 ps) is
-  not yet repaired: the hold repair runs in the functional constraints,
-  where the freed enable must also meet setup at 1.125 GHz.
+  hand-off check wait on it. The scan enable's hold at FF (-11.4 ps, at
+  an `aclk` register's SE pin with +1,983.6 ps of setup) is left by the
+  hold repair, for a reason not yet found.
 - On the previous RTL's top: setup -95.1 ps at SS, hold -75.1 ps at SS
   and -57.1 ps at FF, slew on 270 pins at SS, one clock pin over the slew
   limit at TT, and 4.93% static drop on VDD and 3.59% on VSS; flat timing's
