@@ -377,7 +377,9 @@ Top die area                 544.320 x 875.880 um (476,759 um2) on that tile,
                              yet judged by the top's sign-off
 Top layout                   Routed globally without overflow, with setup
                              -0.2 ps at SS and hold +3.5 ps at FF on the
-                             global routes, not yet in detail (run top-23)
+                             global routes; the detailed route stopped at
+                             16,418 markers around the hit return (run
+                             top-23)
 Top slack                    Setup -95.1 ps at SS, hold -75.1 ps at SS and
                              -57.1 ps at FF on a path from ``clk`` into an
                              ``aclk`` register, which the flow did not repair

@@ -107,8 +107,8 @@ top-21         global route,    -100.2    -10.09       -134.7   1,604      not r
                congested [51]   [52]      [52]         [52]
 top-22         global route,    -784.1    -39.69       -139.0   0 [54]     not run  9,133.7     59,038    ``top-22.rst``
                stopped [53]     [55]      [55]         [55]                         [7]         [7]
-top-23         global route     -94.6     -9.86        -130.6   140 [57]   not run  9,550.9     90,871    ``top-23.rst``
-               [56]             [52]      [52]         [52]                         [3]         [3]
+top-23         detailed route,  -0.2      -0.00        +3.5     0 [57]     16,418   9,550.9     90,871    ``top-23.rst``
+               stopped [56]     [58]      [58]         [58]                 [59]    [3]         [3]
 =============  ===============  ========  ===========  =======  =========  =======  ==========  ========  ==========================
 
 [1] With ideal wires on the power grid database; placement stopped before its
@@ -214,9 +214,12 @@ an adjustment of 0.15, after 23 extra passes; at 0.3 the stage ended with
 334 overflows after 50, 312 of them on M6. [55] The global route stage's
 figures after its repair, on the global routes; 218 nets of the cells in
 the pin gap took detours of up to 773 um. [56] Run top-22's synthesis with
-the pin gap's rows cut and the top's legalizer reach. [57] With M6 at 0.15,
-after 50 extra passes; the stage ran again with M6 at 0.10. Area and cells
-at placement.
+the pin gap's rows cut and the top's legalizer reach. [57] With M6 at 0.10,
+after 14 extra passes; with 0.15 the stage ended with 140 overflows after
+50. Area and cells at placement. [58] After the one-corner repair stage,
+on global-route parasitics, setup at SS and hold at FF, each corner loaded
+alone. [59] Router markers after the fourth pass; the route was stopped in
+its fifth, and no routed database was written.
 
 ``signoff.csv`` holds the main figures of the last whole ``signoff`` run
 and is written by ``signoff run --record`` (run tile-17 for the tile, run
@@ -232,9 +235,11 @@ Open items
 - The tile of this revision (run tile-17) is signed off: SIGNOFF PASS
   against the die-area goals recomputed on it (24,684 um2 inside 23,650 to
   24,900 um2).
-- The top of this revision routes globally without overflow (run top-22,
-  M6 at an adjustment of 0.15); its repairs, detailed route and sign-off
-  have not run yet.
+- The top of this revision (run top-23, the pin gap without rows, M6 at
+  an adjustment of 0.10) routes globally without overflow and reads setup
+  -0.2 ps at SS and hold +3.5 ps at FF after the one-corner repair stage,
+  but its detailed route stood at 16,418 markers after four passes, nearly
+  all where the hit return stands, and was stopped; sign-off has not run.
 - On the previous RTL, the top was routed (run top-18, 0 markers after nine
   passes) and through a whole ``signoff`` run that missed setup (-95.1 ps
   at SS), hold (-75.1 ps at SS, -57.1 ps at FF), slew on 270 pins at SS,

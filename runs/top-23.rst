@@ -7,7 +7,8 @@ with the floorplan of commit d5ddc5b: the rows of the gap between column
 the SRAM halos (205 rows, x 272.592 to 310.624 um, up to y 57.44 um), and
 the top's stages legalize with a reach of 27 um along the rows and 70 um
 across them. ``make top-cross NUM_CORES=4 TOP_TILE_DEP=`` from 03:59 on
-run tile-17's routed views.
+run tile-17's routed views; from the second global route on (M6 at 0.10),
+the flow is that of commit 1820fce.
 
 Placement
 ---------
@@ -180,3 +181,35 @@ not hold that repair back; its cause is open.
 
 The detailed route (``make top-route NUM_CORES=4 TOP_TILE_DEP=``) started
 at 06:03 on this database.
+
+Detailed route, stopped
+-----------------------
+
+``make top-route`` from 06:03 on ten threads (peak 10.8 GB). Markers after
+each pass (the router's log; the share from its report after each pass,
+``6_route_drc.rpt-N.rpt``, counted in 20 um squares)::
+
+    pass  markers  minutes  in x 240-340 um, y 40-80 um
+    0      38,911   16.3
+    1      24,381   19.9     19,659 of 24,349
+    2      23,155   12.1     19,723 of 23,394
+    3      16,418   22.0     16,236 of 16,453
+
+Run top-18 stood at 260 after the same four passes. Nearly every marker
+lies in one block: the passage between column 1's stack SRAMs and the band
+above it and above the pin gap, where the hit return stands, the squares
+at x 260 to 280 um, y 40 to 60 um (7,093) and x 240 to 260 um, y 40 to 60
+um (3,243) the worst. Elsewhere in the top, 217 remain. Most are
+end-of-line keep-out and spacing markers and shorts on M2 to M4. The route
+was stopped during its fifth pass at 07:25, so no routed database was
+written; pass 3 ran beside a CI run.
+
+The cause is the same as in run top-22's global route, one step on: the
+cells that served the pins moved out of the gap, and the hit return's
+multiplexer with its select nets (each reaching ten cells behind one
+buffer) now packs into the passage and the band just above the SRAM row,
+where the SRAMs still block M1 to M4 on two sides. The next floorplan
+needs to keep the hit return in the full-width band above the SRAM row,
+for example with a fence that global placement accepts (the inclusive
+region of the trial above stopped it) or with fewer rows in the passage's
+upper part.

@@ -19,8 +19,8 @@ SRAMs in one row, 544.3 x 875.9 um.
 The tile of this revision is laid out and signed off (run tile-17, SIGNOFF
 PASS against the die-area goals recomputed on it). The top of this
 revision is placed, with its clock tree and global route, on the routed
-tile's views (run top-23), but it is neither routed in detail nor signed
-off. The top layout figures below that name
+tile's views (run top-23), but its detailed route did not converge and
+it is not signed off. The top layout figures below that name
 runs top-18 or top-20 come from the RTL before commit 3f29c4a.
 
 - Clip arithmetic with an error bound (commit 3f29c4a, tile RTL from commit
@@ -62,7 +62,11 @@ runs top-18 or top-20 come from the RTL before commit 3f29c4a.
   SRAMs, where 99 nets still detour. After the hold stage and the
   one-corner repair stage, the global routes read setup -0.2 ps at SS,
   hold +6.6 ps at SS and +3.5 ps at FF, and the scan enable's hold +21.0
-  ps at SS and -11.4 ps at FF, each corner alone.
+  ps at SS and -11.4 ps at FF, each corner alone. Its detailed route
+  stood at 16,418 markers after four passes (run top-18: 260), 98.7% of
+  them in the passage and the band above it where the hit return stands,
+  and was stopped; the hit return needs a place in the full-width band
+  above the SRAM row.
 
 RTL freeze was declared on commit 25364af's RTL. The RTL changes since are
 the per-lane select registers, the registered AXI clock enable and the hit
@@ -103,7 +107,7 @@ top-23 on this revision, the others on the previous RTL.
 | Tile outline | 23,650 to 24,900 um2 | 129.492 x 190.620 um (24,684 um2) at 54% routed utilization: pass | run tile-17, `signoff` |
 | Top outline | 458,000 to 484,000 um2, about 1.6 tall per wide | 544.320 x 875.880 um (476,759 um2, 1.609): inside, not yet judged by sign-off | run top-23, floorplan |
 | Top global route | no overflow | no overflow after 14 passes with M6 at an adjustment of 0.10 (140 after 50 at 0.15); setup -102.9 ps (TNS -0.48 ns) at SS after the stage's repair, before hold repair; 99 nets with detours, in the passage between column 1's stack SRAMs | run top-23 |
-| Top detailed route | no router marker | not reached on this revision; on the previous RTL 0 markers after nine passes, 91 minutes on ten threads | run top-18, `signoff` |
+| Top detailed route | no router marker | 16,418 markers after four passes, stopped, nearly all where the hit return stands (run top-23); on the previous RTL 0 markers after nine passes, 91 minutes on ten threads (run top-18) | runs top-23, top-18 |
 | Top setup and hold at sign-off | 0 | not reached on this revision; on the previous RTL setup -95.1 ps at SS (421 endpoints), hold -75.1 ps at SS, -64.3 ps at TT and -57.1 ps at FF (10, 47 and 186 endpoints) | run top-18, `signoff` |
 | Top static IR drop | 2% | previous RTL: 4.93% VDD, 3.59% VSS (VSS from the IR check alone, on the rewritten bump sources), both at column 3's stack SRAMs in the south-east corner; 4.30% and 3.25% in run top-8 | run top-18, `signoff` |
 | Tile utilization | 54% routed | 54.0% routed | run tile-17, `make check-layout` |
@@ -149,7 +153,10 @@ table):
   goal, which no top sign-off run has judged on this revision.
 - The top of this revision: run top-23 is through global route, hold
   and the one-corner repair stage (setup -0.2 ps at SS on the global
-  routes), but it is not yet routed in detail or signed off. Sign-off,
+  routes), but its detailed route did not converge (16,418 markers after
+  four passes, around the hit return in the passage between column 1's
+  stack SRAMs and the band above it) and was stopped; the floorplan must
+  keep the hit return out of the space that the SRAMs wall in. Sign-off,
   flat timing, the IR map, the hold-buffer share of a routed top and the
   hand-off check wait on it. The scan enable's hold at FF (-11.4 ps, at
   an `aclk` register's SE pin with +1,983.6 ps of setup) is left by the
