@@ -115,8 +115,10 @@ top-23 on this revision, the others on the previous RTL.
 | SLVT share | at most 28% | tile 16.1% routed (run tile-17), top 12.8% after the hold stage (run top-15) | `make check-layout`, stage reports |
 | Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS (run tile-17); top not laid out on this revision; on the previous RTL top SIGNOFF FAIL with 4 open (ir, slack, clocks, electrical) | runs tile-17, top-18 |
 
-`.ci/run` on a clean clone of commit d5ddc5b with an empty HOME passed its 9
-steps in 736 s, beside run top-23's clock tree stage. Its mutant draw is the one given above.
+`.ci/run` on a clean clone of commit 0705c46 with an empty HOME passed its 9
+steps in 709 s, beside run top-23's detailed route (commit d5ddc5b: 736 s).
+Its mutant draw is the one given above. Later commits change only
+documents and run records.
 
 ## What is closed and what is open
 
