@@ -213,3 +213,16 @@ needs to keep the hit return in the full-width band above the SRAM row,
 for example with a fence that global placement accepts (the inclusive
 region of the trial above stopped it) or with fewer rows in the passage's
 upper part.
+
+A trial in a second checkout, on the same floorplan, ran global placement
+in its routability-driven mode (07:25). It reverted to the iteration of
+least wire length at an overflow of 0.199 and inflated the cells by 2.46%.
+Placement then read setup +1.5 ps and hold +18.5 ps (-46.5 ps and +26.7 ps
+here), and a probe of three global route passes on its placed database
+(M6 at 0.10) read 5 overflows in the strip against 17 on this run's, with
+94 detouring nets against 115. After the clock tree (SS alone: setup
+-114.7 ps, hold -114.6 ps), its global route stage ran all 50 extra passes
+and stopped with 151 overflows (126 on M6), every one at x = 240 to 260 um,
+y = 20 to 60 um: the passage between column 1's stack SRAMs. It is not in
+the flow.
+
