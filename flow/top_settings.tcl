@@ -75,16 +75,21 @@ set top_fast_hold_setup_margin 400
 set top_layer_adjustments {M2 0.5 M3 0.3 M4 0.3 M5 0.3 M6 0.3 M7 0.3}
 set top_route_threads 10
 
-# Placement
+# Placement. Global placement's target density at the top is below the
+# tile's, so that the band above the SRAM rows, where the admission, the
+# hit return and the port logic meet, keeps room for the buffers that the
+# tree, repair and hold stages add: at 0.68, bins of 10 x 5.4 um there held
+# 61 to 81% of their rows in cells after placement and 91 to 101% after the
+# hold stage (run top-23).
 set top_timing_driven 0
+set top_place_density 0.60
 
-# Legalizer reach at the top, in um along and across the rows. The pin gap
-# between column 1's and column 2's SRAM rows has no rows up to y 57.44 um
-# (top_floorplan.tcl), so a cell that global placement or a repair leaves at
-# its foot must move up to about 210 rows, past the legalizer's default
-# reach of 100 rows (DPL-0036 on an admission register at the first
-# placement of run top-23). The top's stage scripts call use_top_legalizer
-# before their first legalization.
+# Legalizer reach at the top, in um along and across the rows. With the
+# pin gap's rows cut (run top-23), a cell left at the gap's foot had to move
+# up to about 210 rows, past the legalizer's default reach of 100 rows
+# (DPL-0036 on an admission register). The gap has rows again
+# (top_place.tcl), and the reach across the rows stays at 70 um. The top's
+# stage scripts call use_top_legalizer before their first legalization.
 set ::top_legalize_reach {27 70}
 proc use_top_legalizer {} {
     if {[llength [info procs ::stock_detailed_placement]]} return

@@ -4,6 +4,7 @@ source flow/settings.tcl
 use_top_legalizer
 source flow/scripts/libraries.tcl
 source flow/scripts/figures.tcl
+source flow/scripts/hold_mend.tcl
 
 # The two-corner stages leave out the paths between clk and aclk
 # (exclude_mixed_corner_crossings), so here the corner ROLE is loaded
@@ -63,8 +64,17 @@ if {$repair ne "none"} {
     # buffer goes on the branch nearest the endpoint, which on the enable's
     # fan-out would be one for each SE pin
     if {$role eq "slow"} {
-        source flow/scripts/hold_mend.tcl
         hold_mend $top_hold_margin
+    }
+
+    # What the repair leaves on the enable's fan-out at FF, with the enable
+    # freed again (enable_hold_mend, hold_mend.tcl)
+    if {$role eq "fast"} {
+        release_scan_enable scan_en
+        unset_case_analysis [get_pins tile_c*_r*/scan_en_in]
+        enable_hold_mend scan_en $top_hold_margin $setup_margin
+        set_case_analysis 0 [get_ports scan_en]
+        set_case_analysis 0 [get_pins tile_c*_r*/scan_en_in]
     }
     puts "Corner: repair took [expr {[clock seconds] - $start}] s"
     check_placement -verbose

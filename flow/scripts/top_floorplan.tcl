@@ -260,45 +260,9 @@ foreach row [$block getRows] {
 }
 puts "Floorplan: $band_rows rows cut under the SRAM rows"
 
-# Cut the rows of the gap between column 1's and column 2's SRAM rows, up
-# to the SRAM row's top and halo, so that the gap carries only the wires of
-# the job and hit pins at its foot and the cells that serve them stand in
-# the full-width band above. The SRAMs on both sides block M1 to M4, and no
-# SRAM pin faces this gap. With rows in it, placement put 6,942 cells there
-# (52% of its rows: the hit return's output stage, the admission's input
-# stage and part of column 2), and on the global routes 218 of their nets
-# took detours of up to 773 um, for -784.1 ps of setup at SS (run top-22).
-set gap_low [expr {round(([lindex [dict get $sram_span 1] 1] + $sram_halo) * $dbu)}]
-set gap_high [expr {round(([lindex [dict get $sram_span 2] 0] - $sram_halo) * $dbu)}]
-set gap_top [expr {round(($sram_row_bottom + max($record_height, $stack_height) + $sram_halo) * $dbu)}]
-set gap_rows 0
-foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {[$box yMin] >= $gap_top || [$box xMax] <= $gap_low || [$box xMin] >= $gap_high} continue
-    set site [$row getSite]
-    set site_width [$site getWidth]
-    set name [$row getName]
-    set orient [$row getOrient]
-    set y [$box yMin]
-    set origin [$box xMin]
-    set pieces {}
-    if {[$box xMin] < $gap_low} { lappend pieces [list [$box xMin] $gap_low] }
-    if {[$box xMax] > $gap_high} { lappend pieces [list $gap_high [$box xMax]] }
-    odb::dbRow_destroy $row
-    set index 0
-    foreach piece $pieces {
-        lassign $piece low high
-        set first [expr {int(ceil(double($low - $origin) / $site_width))}]
-        set last [expr {int(floor(double($high - $origin) / $site_width))}]
-        if {$last - $first < 10} continue
-        odb::dbRow_create $block ${name}_gap$index $site [expr {$origin + $first * $site_width}] $y \
-            $orient HORIZONTAL [expr {$last - $first}] $site_width
-        incr index
-    }
-    incr gap_rows
-}
-puts [format "Floorplan: %d rows cut in the pin gap from x %.3f to %.3f um, up to y %.3f um" \
-    $gap_rows [expr {$gap_low / 1000.0}] [expr {$gap_high / 1000.0}] [expr {$gap_top / 1000.0}]]
+# The pin gap between column 1's and column 2's SRAM rows keeps its rows
+# for the port buffers and the port hold chains. Global placement keeps
+# logic out of it (top_place.tcl).
 
 # Widen the rows in the channel between columns 1 and 2 where the clock
 # trunk branches, half way between the channels under the tile rows. The
