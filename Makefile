@@ -45,7 +45,7 @@ help:
 	@echo "       make tile-route-estimate tile-picture tile-picture-routed tile-views-early"
 	@echo "Top:   make top-synth top-floorplan top-pdn top-place top-cts top-ports top-grt top-hold top-cross top-route top-final top-gds top-views"
 	@echo "       make top-eco-fast top-eco (TOP_FINAL_FROM=eco)"
-	@echo "       make top-power-sources top-route-estimate top-picture top-picture-strip"
+	@echo "       make top-power-sources top-route-estimate top-picture top-picture-strip top-picture-strip-routed"
 	@echo "CI:    make ci-flow check-floorplan"
 
 # Tile
@@ -209,7 +209,7 @@ TOP_EXTRA_LIBS := $(PLATFORM_LIB)/fakeram7_64x256.lib $(PLATFORM_LIB)/fakeram_25
 
 .PHONY: top-synth top-floorplan top-pdn top-place top-cts top-ports top-grt top-hold top-cross top-route top-eco-fast top-eco
 .PHONY: top-final top-gds top-power-sources
-.PHONY: top-route-estimate top-picture top-picture-strip
+.PHONY: top-route-estimate top-picture top-picture-strip top-picture-strip-routed
 
 # The netlist alone, without ORFS's database step, so that the top's
 # synthesis needs no tile views and can run beside the tile. The command
@@ -363,6 +363,11 @@ top-picture: top-place
 top-picture-strip: top-place
 	INPUT=$(TOP)/4_place.odb IMAGE=doc/figures/ciu_top_strip.png AREA='200 0 380 90' WIDTH=700 XDG_RUNTIME_DIR=$(TMPDIR) \
 	    QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/scripts/picture.tcl 2>&1 | tee $(TOP)/logs/picture_strip.log
+
+# The same part of the routed top
+top-picture-strip-routed: top-final
+	INPUT=$(TOP)/6_final.odb IMAGE=doc/figures/ciu_top_strip_routed.png AREA='200 0 380 90' WIDTH=700 XDG_RUNTIME_DIR=$(TMPDIR) \
+	    QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/scripts/picture.tcl 2>&1 | tee $(TOP)/logs/picture_strip_routed.log
 
 # Checks
 

@@ -376,6 +376,19 @@ them stood under column 1's odd stack SRAM, and the hit return's cells spread
 from x 110 to 345 um round it, with 74 of its endpoints failing setup in a
 global route estimate.
 
+The gap's rows hold the port logic. Global placement sees a blockage over
+the gap (x 272.592 to 310.624 um, from the core's foot to y 57.44 um, the
+top of the SRAM halos); once it ends, the blockage is lifted and each of the
+332 pins' port buffers is set at its pin, so that the legalizer, the repair
+buffers on those nets and the port hold chains fill the gap from its foot.
+Open to global placement, the gap took 6,942 cells and 218 of their nets
+detoured round the SRAMs, which block M1 to M4 on both sides (run top-22).
+With its rows cut, the port buffers and port hold cells stood at its top
+edge among the admission's, the hit return's and column 2's cells, where
+bins of 10 x 5.4 um held 91 to 101% of their rows in cells after the hold
+stage, and the detailed route did not converge there (run top-23). The top
+places at a target density of 0.60, the tile at 0.68.
+
 Every SRAM's bottom edge stands on a multiple of 2.16 um, the least common
 multiple of the row height (0.27 um) and the M4 pitch (0.048 um), so that
 its pins sit on the M4 tracks. In run top-6 the odd stack SRAM's bottom edge

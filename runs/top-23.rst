@@ -179,6 +179,14 @@ register), -11.4 ps, where the setup through the same pin has +1,983.6 ps,
 far above the repair's setup margin of 400 ps at FF. So setup room does
 not hold that repair back; its cause is open.
 
+Correction, from a probe on the same database in the next session: the
+stage's enable figure read the first path group alone (``aclk``). With
+both groups, the enable's worst hold at FF is -15.8 ps, at ``aclk_gate``'s
+test enable (``clk`` group), on 57 endpoints. The repairer also stood
+still with a setup margin of 0 on the hold stage's database (-98.3 ps for
+40 of 50 iterations), so setup room is not its cause. Commit 96f9a55 reads
+both groups and adds a mend for the enable at FF (run top-24).
+
 The detailed route (``make top-route NUM_CORES=4 TOP_TILE_DEP=``) started
 at 06:03 on this database.
 
