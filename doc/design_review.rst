@@ -106,9 +106,10 @@ not passed.
      - ``aclk`` in shift mode was timed as divided by two.
      - minor
      - The shift constraints give ``aclk`` edges 1, 2 and 3.
-     - Shift-mode SDC, sign-off timing in shift: run top-18's sign-off
-       times ``aclk`` in shift with these edges (its shift-mode misses are
-       the same hold paths as in ``func``).
+     - Shift-mode SDC, sign-off timing in shift: run top-24's sign-off
+       times ``aclk`` in shift with these edges (its shift-mode hold misses
+       are the same paths as in ``func``; its setup misses are the scan
+       enable's, F7).
    * - R12
      - A synchronous reset does not reach a clock-gated bank.
      - minor
@@ -122,8 +123,8 @@ not passed.
      - The clock trunk on M7 cannot keep double spacing.
      - minor
      - The trunk runs on M5 and M6 in the channels.
-     - Top clock tree and the layout check's M7 items: run top-18 is routed
-       with no top-level wire on a reserved M7 track (2,745 of 2,745 free),
+     - Top clock tree and the layout check's M7 items: run top-24 is routed
+       with no top-level wire on a reserved M7 track (2,835 of 2,835 free),
        its clock nets held to M5 and M6 by the route's layer setting.
    * - S1
      - The top's IR analysis loads only the SRAMs, so the sixteen tiles'
@@ -146,9 +147,9 @@ not passed.
        each corner once the tree is built, and the GPU's registers must be
        clocked to it.
      - Constraints (``at_mean_arrival`` in every port delay). Mean arrival
-       at the port registers on the routed top of run top-18, from
-       sign-off's clock check: ``clk`` 916.9 ps at SS, 719.4 ps at TT and
-       604.2 ps at FF; ``aclk`` 1020, 804.1 and 678.6 ps. The integration
+       at the port registers on the routed top of run top-24, from
+       sign-off's clock check: ``clk`` 902.4 ps at SS, 697.5 ps at TT and
+       578.5 ps at FF; ``aclk`` 932.9, 720.4 and 597.1 ps. The integration
        notes give them.
    * - S3
      - At a stack overflow or the step limit, what happens to the remaining
@@ -208,7 +209,9 @@ not passed.
        one corner loaded, and the clock tree, global route and hold stages
        report each corner alone, crossings included. ``top-eco-fast`` and
        ``top-eco`` do the same on the routed top.
-     - Open: the next top layout run and its sign-off.
+     - Sign-off of run top-24's routed top reads no miss between the two
+       clocks: the ``aclk`` group's worst setup +0.3 ps at SS and worst
+       hold +6.9 ps at FF, both on paths from ``clk``. Pass.
    * - F4
      - The scan enable was held by case analysis in both modes at both
        levels, so no mode timed it from its port to the SE pins, the clock
@@ -221,7 +224,9 @@ not passed.
      - ``signoff run --early`` on both levels' synthesized netlists times
        1,104 more endpoints from ``scan_en`` at the top. The routed tile of
        run tile-17 passes sign-off's slack check in both modes with the
-       enable free in the shift mode. Open: the top's layout and sign-off.
+       enable free in the shift mode. Run top-24's top sign-off times it
+       and fails it in the shift mode, by -7.756 ns at SS (finding F7):
+       open.
    * - F5
      - The layout check counted only cells named ``hold<n>``, so the top's
        port chain cells (830 in run top-18) and mend buffers (123) fell
@@ -231,7 +236,9 @@ not passed.
        ``port_hold_<n>``, ``hold_mend_<n>``) at both levels.
      - ``make check-layout-hold-fault`` fails the check with the two new
        kinds at 5% each. The routed tile of run tile-17 reads 1.05% (1,864
-       buffers, 136.0 um2). Open: the share on the next routed top.
+       buffers, 136.0 um2), and the routed top of run top-24 1.02% (1,222
+       cells, 104.4 um2: 686 from the repair, 513 in port chains, 23 from
+       the mend).
    * - F6
      - The rate goal was measured only on jobs of 10 to 48 steps at T = 2,
        where a job yields few records a step, so it read 16.000 while
@@ -240,6 +247,24 @@ not passed.
      - The goal reads the lowest of four workloads, two of them at the reset
        tolerance T = 10 with the step limit 256 and ``hit_out_ready`` high.
      - Top bench run ``workload``: 16.000 on all four. Pass.
+   * - F7
+     - Timed in the shift mode (F4), the scan enable misses setup at the
+       top by 7.756 ns at SS, 5.877 ns at TT and 4.731 ns at FF (run
+       top-24's sign-off, ``scan_en`` to ``tile_c3_r3/scan_en_in``, 4,117
+       endpoints at SS). The top's enable fan-out is a line of 31 buffers
+       after the port buffer, most of them driving 48 to 105 loads, that
+       the slew repair built (4.2 ns at SS from the port buffer to column
+       3's row-0 tile), and each tile passes the
+       enable on from ``scan_en_in`` to ``scan_en_out`` in 1.64 to 1.68 ns
+       at SS, three tiles in series below row 3.
+     - serious
+     - A tree for the enable at the top, and an enable that reaches each
+       tile row without passing through the tiles below it, or a
+       pass-through arc of the tile short enough for three in series within
+       the shift mode's 1.5 ns budget and 5 ns period.
+     - Sign-off's slack check in the shift mode at the top. Open: the
+       mend changes the top's flow and RTL or the tile's layout, and neither
+       is made.
    * - V1
      - The tile's and the top's die-area windows did not follow from one
        calculation: a tile at the top of its window gave a top over its
@@ -253,8 +278,8 @@ not passed.
        check's strip utilization against 52%. The tile of run tile-17 is
        129.492 x 190.620 um (24,684 um2) at 54% routed utilization, and its
        sign-off passes the goal. The top on it, 544.320 x 875.880 um
-       (476,759 um2), lies inside its window, which the top's sign-off has
-       not yet judged on this revision: open, in ``signoff/pending``.
+       (476,759 um2), lies inside its window, and the top's sign-off of
+       run top-24 passes the goal. Pass.
    * - V2
      - The skew split left out the SRAM clock pins, whose lead was set at FF
        alone and reached 163 ps from the tile registers' mean at SS (run
@@ -264,10 +289,10 @@ not passed.
        strip's tree with its lead set at SS, and the SRAM inputs' remaining
        hold at FF is met with buffers.
      - Flat timing's skew over all four columns at SS and FF, with the SRAM
-       pins: run top-18 (run top-17's tree) reads 246.4 ps at SS and
-       150.4 ps at FF over all registers, from the earliest tile register
-       to the AXI4-Lite registers behind the ``aclk`` gate, which are the
-       latest (open).
+       pins: run top-24 reads 129.8 ps at SS and 58.9 ps at FF over all
+       registers, from the earliest tile register to the AXI4-Lite
+       registers behind the ``aclk`` gate, which are the latest (open at
+       SS; run top-18: 246.4 and 150.4 ps).
    * - V3
      - Port registers could sit anywhere in a band of up to 60 ps, which put
        them 51.6 ps from their mean against sign-off's 44.4 ps (run top-8).
@@ -275,7 +300,7 @@ not passed.
      - Each clock's port registers within 35 ps of their mean at SS, TT and
        FF; the strip's clock gate subtrees are balanced to one mean.
      - The sign-off clocks check's port-skew items: pass at SS, TT and FF
-       in run top-18's sign-off on the balanced strip tree.
+       in run top-24's sign-off (``clk`` within 21.9 ps of its mean).
    * - V4
      - The recorded stage times of the first pass did not fit a five-hour
        sign-off run.
@@ -292,9 +317,10 @@ not passed.
        placement, with 850 um2 of taps and buffers in the channels reported
        apart), which leaves room for the hold buffers' 8%. A taller strip
        (86.4 um) would also answer it, at the cost of the tile's shape.
-     - The layout check after the tree and hold repair: run top-18's routed
-       top passes, the strip at 54.5% and hold buffers at 0.77% of the cell
-       area.
+     - The layout check after the tree and hold repair: run top-24's routed
+       top passes, the strip at 53.2% and hold buffers at 1.02% of the cell
+       area, every hold step's cells counted (run top-18: 54.5%, 0.77% with
+       the repairer's buffers alone).
    * - W2
      - The utilization counted the taps in the channels between the tiles,
        outside the area that it divided by.
@@ -338,9 +364,10 @@ not passed.
      - minor
      - None yet; a status register beside the slave would end it.
      - Sign-off setup on the aclk group: the worst path, from
-       ``status/hit_event_q`` to ``registers/s_axi_rdata[29]``, meets with
-       +55.8 ps at SS in run top-18 (the finding's path is met there; the
-       status register beside the slave was not built).
+       ``hit_return/slot_freed`` through a rebuffer and four wire buffers to
+       ``registers/s_axi_rdata[23]``, meets with +0.3 ps at SS in run
+       top-24 (run top-18: +55.8 ps from ``status/hit_event_q``); the
+       status register beside the slave was not built.
    * - W8
      - The middle channel's line runs through column 1's odd stack SRAM and
        its halo in the strip, where a trunk buffer has no site.
@@ -367,7 +394,7 @@ not passed.
      - Hold on the hops rests on the tile pins' 10 ps spread and the
        tiles' own delay.
      - Flat timing's hold at FF on every chain path: every tile-to-tile
-       path meets hold in run top-18 (worst +20.4 ps, all four columns).
+       path meets hold in run top-24 (worst +32.7 ps, all four columns).
    * - W12
      - Small errors in the floorplan notes and a dead conditional in the
        pin placement.

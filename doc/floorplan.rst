@@ -432,7 +432,7 @@ The top has eight chains, one for each ``scan_in`` port. Chain 2c + j enters at
 of each tile, down again through chain 2 + j, and leaves the row 0 tile at
 ``scan_out[2c+j]``. The RTL joins each port straight to its tile, and the
 placement stage splices the strip's share into that net
-(``top_scan_chains`` in ``flow/settings.tcl``).
+(``top_scan_chains`` in ``flow/top_settings.tcl``).
 
 After global placement the strip's scan flip-flops are sorted by x and split
 into eight shares of equal count, given to the chains from west to east, so

@@ -58,14 +58,16 @@ At its end, ``make handoff`` runs ``scripts/check_handoff.sh`` on both folders.
 The check requires every file above to exist and not be empty, and fails on
 any absolute path in a view and on any command in an SDC file other than SDC.
 It compares the LEF pins, both netlists and the three Liberty views against
-the netlist's ports, checks the pins' layers and edges, the obstructions, the
-corner of each Liberty view, and the GDS's top cell, extent and black boxes.
+the netlist's ports, checks the pins' layers and edges, the obstructions (at
+the top, M7 covered to half the outline with every track of yours open),
+the corner of each Liberty view, and the GDS's top cell, extent and black
+boxes.
 It then times the netlist in ``sta`` in each mode at each corner, with the
 kit's cells, the SRAM views and (at the top) the handed-off tile views, the
 plain SDC and the SPEF, and requires a report without warnings. ``make
-handoff-fault`` runs the check on two damaged copies of the hand-off, one
-without a SPEF file and one whose SDC sources a file, and requires both to
-fail.
+handoff-fault`` runs the check on three damaged copies of the hand-off, one
+without a SPEF file, one whose SDC sources a file and one whose top abstract
+blocks the whole of M7, and requires each to fail.
 
 Pins
 ----
@@ -122,29 +124,29 @@ Drive ``clk`` at 1.125 GHz (888.888 ps) on the west edge. Every port budget
 counts from the mean clock arrival at the block's own registers, and your
 registers that drive or receive a port must be clocked at that arrival. The
 figures below come from sign-off's clock check on the routed top of run
-top-18, with extracted parasitics, counted from the ``clk`` pin.
+top-24, with extracted parasitics, counted from the ``clk`` pin.
 
 ======  ============================  ================  =============================  ================
 Corner  Mean arrival of ``clk`` at    Farthest from     Mean arrival of ``aclk`` at    Farthest from
         its port registers            the mean (limit   its port registers             the mean (limit
                                       44.4 ps)                                         88.9 ps)
 ======  ============================  ================  =============================  ================
-SS      916.9 ps                      23.9 ps           1020 ps                        1.8 ps
-TT      719.4 ps                      26.6 ps           804.1 ps                       1.7 ps
-FF      604.2 ps                      28.4 ps           678.6 ps                       1.6 ps
+SS      902.4 ps                      21.9 ps           932.9 ps                       2.1 ps
+TT      697.5 ps                      15.1 ps           720.4 ps                       1.7 ps
+FF      578.5 ps                      12.1 ps           597.1 ps                       1.4 ps
 ======  ============================  ================  =============================  ================
 
-The farthest ``clk`` port register is ``aclk_phase`` at every corner; the
-351 ``clk`` and 56 ``aclk`` port registers all lie within the limit. Your
+The farthest ``clk`` port register is ``column1/slots/entry[38].steps_q[3]``
+at SS and ``hit_return/hit_out_data[32]`` at TT and FF; the 352 ``clk`` and
+56 ``aclk`` port registers all lie within the limit. Your
 clock tree must therefore reach your registers on every port of the block
 at these latencies after the edge that it delivers to the ``clk`` pin. If your
 registers are clocked later than this, the difference is lost from the setup
 budget of the inputs and from the hold margin of the outputs. If they are
 clocked earlier, it is lost from the hold margin of the inputs and from the
-setup budget of the outputs. Run top-18 is not signed off (its setup, hold,
-slew and static drop miss), and its clock tree is not the one that the
-present flow builds (commit d27aaa1 moves the strip's tap), so these
-figures will change with the next routed top.
+setup budget of the outputs. Run top-24 is not signed off (its setup, hold,
+slew and static drop miss, and the scan enable's setup in the shift mode),
+so these figures may change with the next routed top.
 
 ``aclk`` is ``clk`` through the clock gate ``aclk_gate``, whose enable is
 ``axi_clk_en``. Drive ``axi_clk_en`` from a register on ``clk`` that is high in
@@ -215,24 +217,24 @@ Scan
 ----
 
 Every flip-flop of the block is on one of eight scan chains. Chain k enters
-the row-0 tile of column k / 2 (rounded down) at ``scan_in[k]``, runs up the
-column through tile chain k mod 2 and down again through tile chain
-2 + k mod 2, and then through its share of the strip's flip-flops, in order of
-falling clock arrival, to ``scan_out[k]``. The chains are set by
-``top_scan_chains`` in ``flow/top_settings.tcl``. In run top-8 the strip's
-share still stood ahead of the tiles.
+at ``scan_in[k]``, runs through its share of the strip's flip-flops into the
+row-0 tile of column k / 2 (rounded down), up the column through tile chain
+k mod 2 and down again through tile chain 2 + k mod 2, and leaves the row-0
+tile at ``scan_out[k]``. The chains are set by ``top_scan_chains`` in
+``flow/top_settings.tcl``.
 
 =======================================  ===========================  ========
 Figure                                   Value                        Run
 =======================================  ===========================  ========
-Flip-flops on the eight chains           105,828                      top-8
-Flip-flops a chain                       13,228 or 13,229             top-8
-Strip flip-flops a chain                 1,264 or 1,265               top-10
+Flip-flops on the eight chains           114,680                      top-24
+Flip-flops a chain                       14,335                       top-24
+Strip flip-flops a chain                 1,363                        top-24
 Shift clock                              200 MHz (5 ns) on ``clk``
 =======================================  ===========================  ========
 
-The scan shift simulation of run top-8 shifted every chain of the final
-netlists and found every bit as expected. Each scan flip-flop (``SDFH``) has an
+The scan shift simulation of run top-24 shifted every chain of the final
+netlists of the top and of run tile-17's tile and found every bit as
+expected. Each scan flip-flop (``SDFH``) has an
 inverted output only, so a chain's output is inverted where its flip-flops and
 inverters add up to an odd number. Trace the polarity in the netlist.
 
@@ -284,15 +286,14 @@ its M6 pins, and 2.0% in the top.
 Level                  Static drop         Limit        Run
 =====================  ==================  ===========  ====================
 Tile                   0.42%               1.0%         tile-17
-Top, VDD               4.93%               2.0%         top-18
-Top, VSS               3.59%               2.0%         top-18
+Top, VDD               6.34%               2.0%         top-24
+Top, VSS               4.47%               2.0%         top-24
 =====================  ==================  ===========  ====================
 
-The tile's figures, here and in the power table below, are from this
-revision (run tile-17, the larger of its VDD and VSS drops); the top's are
-from the RTL before it. By sign-off's default
+The figures, here and in the power table below, are from this revision
+(the tile's the larger of its VDD and VSS drops). By sign-off's default
 for a hardened block, the top's analysis loads each tile instance with the
-tile's own workload power. The top's drop is worst at column 3's even stack
+tile's own workload power. The top's drop is worst at column 3's odd stack
 SRAM, in the south-east corner, and the top does not meet its share yet.
 
 Power in the workload
@@ -305,7 +306,7 @@ cycles. Sign-off's power check on it, at TT, reads:
 Level                          Power       Run
 =============================  ==========  ====================
 ``ciu_tile``, one instance     37.49 mW    tile-17
-``ciu_top``, whole block       620.6 mW    top-8
+``ciu_top``, whole block       704.5 mW    top-24
 =============================  ==========  ====================
 
 The top's figure counts each tile instance with the tile's own run, and the
@@ -322,12 +323,10 @@ therefore estimates:
   Liberty views inherit it.
 * The SRAMs' power and their share of the top's IR drop, which use 3 mW for
   each ``fakeram_256x64`` and 5 mW for each ``fakeram7_64x256``.
-* The top's timing, clock arrivals and power in run top-8, which was built
-  on the tile's early abstract and Liberty views, written from the tile's clock
-  tree database on placement estimates.
 * The top's timing at sign-off, which reads each tile through its Liberty
-  view. Timing across the hierarchy with the tiles' own netlists has not yet
-  run on routed levels.
+  view. Timing across the hierarchy with one column's tiles from their own
+  netlist and parasitics (``make flat-timing``, run top-24) reads tile-to-strip
+  hold 7.6 ps worse at FF than sign-off (-29.7 against -22.0 ps).
 
 Inputs
 ------
@@ -366,31 +365,30 @@ held ``found`` bit in the hull         reach only sum bits that nothing reads, a
 The tile of this revision is routed and signed off (run tile-17:
 setup +8.2 ps at SS, hold +4.9 ps at FF, 129.492 x 190.620 um, 24,684 um2,
 inside the die-area goal of 23,650 to 24,900 um2). The top of this
-revision is routed globally but not yet in detail (run top-23).
-The top figures below are those of run top-18, on the RTL before it.
+revision is routed and fails sign-off on the items below (run top-24).
 
 ===========================  ===================================================
 Item                         State
 ===========================  ===================================================
-Top die area                 544.320 x 875.880 um (476,759 um2) on that tile,
-                             inside the goal of 458,000 to 484,000 um2, not
-                             yet judged by the top's sign-off
-Top layout                   Routed globally without overflow, with setup
-                             -0.2 ps at SS and hold +3.5 ps at FF on the
-                             global routes; the detailed route stopped at
-                             16,418 markers around the hit return (run
-                             top-23)
-Top slack                    Setup -95.1 ps at SS, hold -75.1 ps at SS and
-                             -57.1 ps at FF on a path from ``clk`` into an
-                             ``aclk`` register, which the flow did not repair
-                             (run top-18)
-Top clocks                   One clock pin at 62.1 ps of slew at TT against
-                             60 ps (run top-18); the port registers' spread
-                             passes at every corner
-Top slew                     270 pins over 0.32 ns at SS (run top-18)
-Top IR drop                  4.93% on VDD and 3.59% on VSS against 2% (see
+Top slack                    Setup -72.3 ps at SS (392 endpoints), on gates
+                             whose extracted loads give up to 391 ps of
+                             slew; hold -38.7 ps at SS and -22.0 ps at FF
+                             from the row-0 tiles' ``result_out`` into the
+                             column managers; in both modes (run top-24)
+Scan enable                  Setup in the shift mode -7.756 ns at SS,
+                             -5.877 ns at TT and -4.731 ns at FF at the row-3
+                             tiles' ``scan_en_in``: the enable reaches each
+                             row through the tiles below it (1.64 to 1.68 ns
+                             a tile at SS) behind a line of 31 buffers at the
+                             top (design review F7, run top-24). Until it is
+                             mended, the enable does not settle within one
+                             shift cycle of the port budget
+Top slew                     710 pins over 0.32 ns at SS, 173 at TT and 248
+                             at FF (run top-24)
+Top IR drop                  6.34% on VDD and 4.47% on VSS against 2% (see
                              Power)
-Flat timing                  Tile-to-strip hold -26.6 ps at FF, and a skew
-                             of 246.4 ps at SS over all registers (run
-                             top-18)
+Flat timing                  Tile-to-strip hold -29.7 ps at FF, and a skew
+                             of 129.8 ps at SS over all registers, from the
+                             tile registers to the AXI4-Lite registers
+                             behind the ``aclk`` gate (run top-24)
 ===========================  ===================================================

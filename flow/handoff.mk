@@ -38,9 +38,11 @@ handoff-views:
 handoff-check:
 	THREADS=$(NUM_CORES) scripts/check_handoff.sh --handoff $(HANDOFF) --out $(HANDOFF_CHECK)
 
-# Two damaged copies of the hand-off must each fail the check on their own
-# fault: one without the tile's typical SPEF, one whose top SDC sources a
-# file from the installed tools. Each is timed in one mode and corner.
+# Three damaged copies of the hand-off must each fail the check on their
+# own fault: one without the tile's typical SPEF, one whose top SDC sources
+# a file from the installed tools, and one whose top abstract blocks the
+# whole of M7, the GPU's tracks included. Each is timed in one mode and
+# corner.
 handoff-fault:
 	@rm -rf $(HANDOFF_FAULT) && mkdir -p $(HANDOFF_FAULT)
 	@cp -rl $(HANDOFF) $(HANDOFF_FAULT)/missing
@@ -48,7 +50,13 @@ handoff-fault:
 	@cp -rl $(HANDOFF) $(HANDOFF_FAULT)/source
 	@{ echo "source /opt/signoff/sdc.tcl"; cat $(HANDOFF)/ciu_top/ciu_top.func.sdc; } > $(HANDOFF_FAULT)/ciu_top.func.sdc
 	@mv $(HANDOFF_FAULT)/ciu_top.func.sdc $(HANDOFF_FAULT)/source/ciu_top/ciu_top.func.sdc
-	@for fault in missing:ciu_tile source:ciu_top; do \
+	@cp -rl $(HANDOFF) $(HANDOFF_FAULT)/m7
+	@python3 -c "import re, sys; text = open(sys.argv[1]).read(); \
+	    text, count = re.subn(r'(    LAYER M7 ;\n)(     RECT [^\n]*\n)+', r'\g<1>     RECT  0 0 10000 10000 ;\n', text, count=1); \
+	    sys.exit(1) if count != 1 else None; open(sys.argv[2], 'w').write(text)" \
+	    $(HANDOFF)/ciu_top/ciu_top.lef $(HANDOFF_FAULT)/ciu_top.lef
+	@mv $(HANDOFF_FAULT)/ciu_top.lef $(HANDOFF_FAULT)/m7/ciu_top/ciu_top.lef
+	@for fault in missing:ciu_tile source:ciu_top m7:ciu_top; do \
 	    name=$${fault%:*}; level=$${fault#*:}; log=$(HANDOFF_FAULT)/$$name.log; \
 	    echo "Handoff fault: $$name, $$level"; \
 	    THREADS=$(NUM_CORES) scripts/check_handoff.sh --handoff $(HANDOFF_FAULT)/$$name --out $(HANDOFF_FAULT)/$$name.check \
@@ -60,4 +68,5 @@ handoff-fault:
 	@grep -q 'FAIL  ciu_tile: ciu_tile.TT.spef is missing' $(HANDOFF_FAULT)/missing.log || { echo "Handoff fault: the missing SPEF was not named"; exit 1; }
 	@grep -q 'FAIL  ciu_top: ciu_top.func.sdc holds commands that are not SDC: source' $(HANDOFF_FAULT)/source.log || { echo "Handoff fault: the source line was not named"; exit 1; }
 	@grep -q 'FAIL  ciu_top: ciu_top.func.sdc names an absolute path' $(HANDOFF_FAULT)/source.log || { echo "Handoff fault: the installed path was not named"; exit 1; }
+	@grep -q "FAIL  obstructions on M7 cover .* and leave the GPU's .* tracks open ([1-9][0-9]* covered)" $(HANDOFF_FAULT)/m7.log || { echo "Handoff fault: the blocked M7 tracks were not caught"; exit 1; }
 	@echo "Handoff fault: caught"

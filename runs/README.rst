@@ -109,6 +109,8 @@ top-22         global route,    -784.1    -39.69       -139.0   0 [54]     not r
                stopped [53]     [55]      [55]         [55]                         [7]         [7]
 top-23         detailed route,  -0.2      -0.00        +3.5     0 [57]     16,418   9,550.9     90,871    ``top-23.rst``
                stopped [56]     [58]      [58]         [58]                 [59]    [3]         [3]
+top-24         sign-off [60]    -72.3     -7.39        -38.7    0 [61]     0        9,579.2     91,442    ``top-24.rst``
+                                [62]      [62]         [62]                 [63]    [3]         [3]
 =============  ===============  ========  ===========  =======  =========  =======  ==========  ========  ==========================
 
 [1] With ideal wires on the power grid database; placement stopped before its
@@ -219,12 +221,18 @@ after 14 extra passes; with 0.15 the stage ended with 140 overflows after
 50. Area and cells at placement. [58] After the one-corner repair stage,
 on global-route parasitics, setup at SS and hold at FF, each corner loaded
 alone. [59] Router markers after the fourth pass; the route was stopped in
-its fifth, and no routed database was written.
+its fifth, and no routed database was written. [60] Run top-23's synthesis
+with the pin gap's rows kept for the port logic, a global placement density
+of 0.60 and the enable's hold mend at FF (commit 96f9a55); SIGNOFF FAIL with
+ir, slack and electrical open. [61] With M6 at 0.10, after 20 extra passes.
+[62] Sign-off in the functional mode at SS; the scan enable's setup in the
+shift mode reads -7.756 ns. [63] Router markers after 15 passes; sign-off's
+DRC passes. Area and cells at placement.
 
 ``signoff.csv`` holds the main figures of the last whole ``signoff`` run
 and is written by ``signoff run --record`` (run tile-17 for the tile, run
-top-18 for the top; ``top-18-signoff.txt`` is the top's verdicts, and
-``top-8-signoff.txt`` those of the run before).
+top-24 for the top; ``top-24-signoff.txt`` is the top's verdicts, and
+``top-18-signoff.txt`` and ``top-8-signoff.txt`` those of the runs before).
 ``tile-17-signoff.txt`` is that run's one-line verdict for each check
 (``tile-16-signoff.txt``, ``tile-15-signoff.txt``, ``tile-10-signoff.txt``,
 ``tile-9-signoff.txt`` and ``tile-8-signoff.txt`` for the earlier runs).
@@ -235,16 +243,12 @@ Open items
 - The tile of this revision (run tile-17) is signed off: SIGNOFF PASS
   against the die-area goals recomputed on it (24,684 um2 inside 23,650 to
   24,900 um2).
-- The top of this revision (run top-23, the pin gap without rows, M6 at
-  an adjustment of 0.10) routes globally without overflow and reads setup
-  -0.2 ps at SS and hold +3.5 ps at FF after the one-corner repair stage,
-  but its detailed route stood at 16,418 markers after four passes, nearly
-  all where the hit return stands, and was stopped; sign-off has not run.
-- On the previous RTL, the top was routed (run top-18, 0 markers after nine
-  passes) and through a whole ``signoff`` run that missed setup (-95.1 ps
-  at SS), hold (-75.1 ps at SS, -57.1 ps at FF), slew on 270 pins at SS,
-  one clock pin's slew at TT and static drop (4.93% on VDD)
-  (``top-18.rst``).
+- The top of this revision (run top-24, the pin gap kept for the port
+  logic) routes to 0 markers and fails sign-off: setup -72.3 ps at SS,
+  hold -38.7 ps at SS and -22.0 ps at FF, the scan enable's setup in the
+  shift mode -7.756 ns at SS (design review F7), slew on 710 pins at SS and
+  static drop (6.34% on VDD). Flat timing misses tile-to-strip hold
+  (-29.7 ps at FF) and the register skew at SS (129.8 ps).
 - A route of the ECO's changed nets alone diverged a third time (run
   tile-16), so the ECO routes the tile again in full (63 minutes in run
   tile-17).

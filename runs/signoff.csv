@@ -15,21 +15,27 @@ ciu_tile,setup_slack_ns,0.008242
 ciu_tile,synth_cells,91598
 ciu_tile,timed_endpoints,34255
 ciu_tile,wire_length_um,557347
+ciu_top,bench_centred_clip_steps_per_12_cycles,16
 ciu_top,bench_clip_steps_per_12_cycles,16
+ciu_top,bench_hit_out_records_per_cycle,1
 ciu_top,bench_lone_job_cycles,77
+ciu_top,bench_lost_crossings_t0,0
+ciu_top,bench_lost_crossings_t10,0
+ciu_top,bench_mixed_spread_clip_steps_per_12_cycles,16
 ciu_top,bench_result_chain_cycles,5
 ciu_top,bench_row_spread_cycles,6
+ciu_top,bench_short_job_clip_steps_per_12_cycles,16
 ciu_top,bench_stalled_clip_steps_per_12_cycles,16
 ciu_top,bench_work_chain_cycles,5
-ciu_top,cell_area_um2,8939.07
-ciu_top,core_area_um2,439775
-ciu_top,die_area_um2,445686
+ciu_top,cell_area_um2,9183.59
+ciu_top,core_area_um2,470642
+ciu_top,die_area_um2,476759
 ciu_top,excepted_endpoints,0
 ciu_top,exceptions,2
-ciu_top,hold_slack_ns,-0.075122
+ciu_top,hold_slack_ns,-0.038666
 ciu_top,period_ns,0.888888
-ciu_top,power_mw,660.735
-ciu_top,setup_slack_ns,-0.095081
-ciu_top,synth_cells,50413
-ciu_top,timed_endpoints,58632
-ciu_top,wire_length_um,1.0475e+06
+ciu_top,power_mw,704.494
+ciu_top,setup_slack_ns,-7.7557
+ciu_top,synth_cells,52790
+ciu_top,timed_endpoints,73180
+ciu_top,wire_length_um,1.05343e+06

@@ -201,3 +201,112 @@ SRAMs); after pass 6, 72 in each of those two squares. Run top-23 stood at
 16,418 after pass 3, 98.7% of them around the gap's top; run top-18 cleared
 at pass 8. The route wrote its database with 0 markers, then fill and the
 supply check (every supply pin connected).
+
+Final, views and the layout check
+---------------------------------
+
+A first ``make top-gds top-views NUM_CORES=4 TOP_TILE_DEP=`` wrote the
+final database and its SPEFs (10:59), and then began to build the tile
+again from synthesis, since the tile's stamps record its commands with
+eight threads; it was stopped during the tile's placement. The tile's
+synthesized netlist, final database and GDS kept the content that run
+tile-17's sign-off report names (their SHA-256 sums match), but its
+floorplan, grid and placement stamps now stand for a rerun with four
+threads. ``make -o top-route -o tile-gds -o tile-views top-gds top-views
+NUM_CORES=4 TOP_TILE_DEP=`` then wrote the GDS and the views (11:09).
+
+``make check-floorplan-top`` passes every item on the placed top (above).
+``make check-layout LEVEL=top`` on the routed top passes every item: strip
+cells of 9,320 um2 and the SRAMs fill 53.2% of the strip, 901 um2 of cells
+stand in the channels, SLVT is 6.9% of 95,631 cells, and 1,222 hold cells
+take 104.4 um2, 1.02% of the cell area (686 from the repair, 513 in port
+chains, 23 from the mends). ``make check-layout-fault LEVEL=top`` and
+``make check-layout-hold-fault LEVEL=top`` each fail their damaged copy as
+required.
+
+Scan shift
+----------
+
+``make check-scan-shift LEVEL=top`` on the final netlists of this top and of
+run tile-17's tile: eight chains of 14,335 flip-flops (114,680, every one in
+the netlist), each output inverted, 28,734 shift cycles; every bit came out
+as expected (Verilator, 361 s to build, 129 s to simulate).
+
+Sign-off
+--------
+
+``signoff run signoff/ciu_top.toml -j 10 --record`` from 11:10 to 12:33
+(``top-24-signoff.txt``), with the die-area row taken out of
+``signoff/pending`` before the run::
+
+    SIGNOFF FAIL ciu_top (not signed off): 25 passed; failed: clocks; open: ir, slack, electrical
+
+The clocks check failed only on its stale pending row (clock pin slew
+54.6 ps at TT against 60 ps, every port register within its spread), and
+that row is removed since. DRC, LVS, equivalence, routing, the grid and the
+goals pass; the die area of 476,759 um2 lies inside 458,000 to 484,000 um2.
+No path between ``clk`` and ``aclk`` misses: the ``aclk`` group's worst
+setup is +0.3 ps at SS and its worst hold +6.9 ps at FF.
+
+- Setup in the functional mode: -72.3 ps at SS, 392 endpoints, from
+  ``column0/manager/update_slot[1]`` to a slot's clock gate through an
+  AND3x1 that drives 25.3 fF at 391 ps of slew. The global routes had read
+  -0.0 ps; the extracted loads are larger than the stage's estimates, and
+  710 pins exceed the 0.32 ns slew limit at SS.
+- Hold: -38.7 ps at SS, -26.7 ps at TT and -22.0 ps at FF, from
+  ``tile_c2_r0/result_out[76]`` to ``column2/manager/result_kind_q[1]`` D,
+  in both modes.
+- Shift-mode setup of the scan enable, timed at the top for the first time:
+  -7.756 ns at SS, -5.877 ns at TT and -4.731 ns at FF, at
+  ``tile_c3_r3/scan_en_in`` (4,117 endpoints at SS). From the port buffer,
+  31 buffers in a line, most driving 48 to 105 loads, take 4.2 ns at SS to
+  column 3's row-0 tile, and the enable then passes through three tiles'
+  ``scan_en_in`` to ``scan_en_out`` arcs of 1.64 to 1.68 ns each. The line
+  is the slew repair's buffering of the enable's fan-out; the flow's setup
+  repair holds the enable by case analysis and never saw it. Design review
+  F7.
+- Static drop 6.34% on VDD and 4.47% on VSS at column 3's odd stack SRAM,
+  against 2% (run top-18: 4.93% and 3.59%).
+
+Flat timing
+-----------
+
+``make flat-timing NUM_CORES=2`` (one column a session, its tiles from
+their netlist and SPEF):
+
+================  ==========  ==========  ==========  ==========
+SS, setup         column 0    column 1    column 2    column 3
+================  ==========  ==========  ==========  ==========
+strip to tile     +209.2 ps   +211.7 ps   +110.4 ps   +237.0 ps
+tile to strip     +518.5 ps   +513.4 ps   +453.7 ps   +514.4 ps
+tile to tile      +260.4 ps   +260.5 ps   +263.6 ps   +264.3 ps
+================  ==========  ==========  ==========  ==========
+
+================  ==========  ==========  ==========  ==========
+FF, hold          column 0    column 1    column 2    column 3
+================  ==========  ==========  ==========  ==========
+strip to tile     +54.4 ps    +55.6 ps    +58.4 ps    +56.7 ps
+tile to strip     -13.3 ps    -13.1 ps    -29.7 ps    -18.2 ps
+                  (7 loads)   (6)         (7)         (9)
+tile to tile      +32.8 ps    +32.7 ps    +35.8 ps    +36.4 ps
+================  ==========  ==========  ==========  ==========
+
+The register skew over every register reads 129.8 ps at SS (from 863.9 ps
+at a tile register to 993.7 ps at ``registers/tolerance[0]``, behind the
+``aclk`` gate) against 100 ps, and 58.9 ps at FF. Run top-18 read 246.4 ps
+at SS.
+
+Hand-off
+--------
+
+``make -o tile-gds -o tile-views -o top-gds -o top-views handoff
+NUM_CORES=2`` first failed on the top's abstract: its M7 obstruction covers
+50.0% of the outline, the share that ``views.tcl`` leaves when it opens the
+GPU's tracks, and the check required more than 50% on every layer. The
+check now holds M7 at the top to that share and requires every owned track
+to be free of obstruction; ``make handoff-fault`` gained a copy whose
+abstract blocks all of M7, which fails with all 2,835 tracks covered. Then
+``make handoff-check`` passed (``Handoff check: PASS, ciu_tile ciu_top``),
+and ``make handoff-fault`` caught all three damaged copies. The top views'
+slack equals sign-off's in every mode and corner to 0.6 ps (shift setup
+-7,755.7 ps at SS, functional hold -22.0 ps at FF).

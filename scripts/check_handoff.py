@@ -11,7 +11,11 @@ import sys
 # Pin and grid layers of each level, from the floorplan and power grid
 LEVELS = {
     "ciu_tile": {"signal": {"M5"}, "power": {"M6"}, "top_layer": 6},
-    "ciu_top": {"signal": {"M4", "M5"}, "power": {"M9"}, "top_layer": 9},
+    "ciu_top": {"signal": {"M4", "M5"}, "power": {"M9"}, "top_layer": 9,
+                # The GPU owns every third M7 track (x = 0.016 + 0.192 k um),
+                # which the abstract leaves open with the M7 spacing beside
+                # it: the obstruction covers 0.096 of every 0.192 um
+                "reserved": {"layer": "M7", "first": 0.016, "step": 0.192, "share": 0.5}},
 }
 CORNERS = [("slow", "SS"), ("typical", "TT"), ("fast", "FF")]
 PHYSICAL = re.compile(r"^(FILLER|TAPCELL|DECAP)")
@@ -213,7 +217,26 @@ def check_lef(folder, design, ports):
         area = sum((box[2] - box[0]) * (box[3] - box[1]) for box in boxes)
         cover[layer] = area / (width * height)
     print("Handoff:        obstructions cover " + ", ".join(f"{layer} {100 * cover[layer]:.1f}%" for layer in needed))
-    report(all(cover[layer] > 0.5 for layer in needed), f"obstructions on M1 to M{rules['top_layer']}")
+    reserved = rules.get("reserved")
+    full = [layer for layer in needed if not reserved or layer != reserved["layer"]]
+    report(all(cover[layer] > 0.5 for layer in full), f"obstructions on {', '.join(full)}")
+    if reserved:
+        # The reserved layer is covered to its share, and no obstruction
+        # crosses an owned track's centre line
+        layer = reserved["layer"]
+        tracks = int((width - reserved["first"]) / reserved["step"]) + 1
+        covered = 0
+        for box in macro["obstructions"].get(layer, []):
+            first = max(0, int((box[0] - reserved["first"]) / reserved["step"]) - 1)
+            for index in range(first, tracks):
+                x = reserved["first"] + index * reserved["step"]
+                if x > box[2]:
+                    break
+                if box[0] < x < box[2]:
+                    covered += 1
+        report(cover[layer] >= reserved["share"] - 0.001 and covered == 0,
+               f"obstructions on {layer} cover {100 * cover[layer]:.1f}% (at least {100 * reserved['share']:.0f}%) "
+               f"and leave the GPU's {tracks} tracks open ({covered} covered)")
     return macro["size"]
 
 

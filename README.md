@@ -10,18 +10,21 @@ cycles.
 
 <img src="doc/figures/ciu_top_placed.png" width="180" alt="Placed top">
 
-The placed top of run top-22 (commit 6d94341's floorplan, on run tile-17's
-routed views): sixteen tiles over the 82 um strip, each column's three
-SRAMs in one row, 544.3 x 875.9 um.
+The placed top of run top-24 (commit 96f9a55, on run tile-17's routed
+views): sixteen tiles over the 82 um strip, each column's three SRAMs in
+one row, 544.3 x 875.9 um. The centre of the strip, placed and routed:
+`doc/figures/ciu_top_strip.png` and `doc/figures/ciu_top_strip_routed.png`.
 
 ## Status
 
 The tile of this revision is laid out and signed off (run tile-17, SIGNOFF
 PASS against the die-area goals recomputed on it). The top of this
-revision is placed, with its clock tree and global route, on the routed
-tile's views (run top-23), but its detailed route did not converge and
-it is not signed off. The top layout figures below that name
-runs top-18 or top-20 come from the RTL before commit 3f29c4a.
+revision is laid out on the routed tile's views and routed to 0 markers
+(run top-24, commit 96f9a55), and its sign-off reads SIGNOFF FAIL: setup
+and hold misses in both modes, the scan enable's setup in the shift mode
+(-7.756 ns at SS, design review F7), slew, and static drop. The top
+figures below that name runs top-18 or top-20 come from the RTL before
+commit 3f29c4a.
 
 - Clip arithmetic with an error bound (commit 3f29c4a, tile RTL from commit
   54cd2f9): x, y and r are normalized to the 16-bit range, each
@@ -38,35 +41,41 @@ runs top-18 or top-20 come from the RTL before commit 3f29c4a.
   reset tolerance with ordinary segments (finding F6).
 - The scan enable is timed in the shift mode at both levels (F4): the
   routed tile's sign-off times it to every SE pin (setup 1.514 ns at SS,
-  hold +10.6 ps at TT). The top's flow repairs the paths between `clk` and
-  `aclk` with one corner loaded (stage `top-cross`, F3); on run top-23's
-  global routes those paths read +1.6 ps setup at SS and +12.3 ps hold at
-  FF after it. The layout check counts every hold step's cells
-  (F5): 1.05% on the routed tile.
+  hold +10.6 ps at TT), and the top's sign-off fails it (F7, above). The
+  top's flow repairs the paths between `clk` and `aclk` with one corner
+  loaded (stage `top-cross`, F3), and the top's sign-off of run top-24
+  finds no miss on them. The layout check counts every hold step's cells
+  (F5): 1.05% on the routed tile and 1.02% on the routed top.
 - Die area: the error bound adds 5,401 cells (91,598 in synthesis). At
   the specification's 54% utilization the tile is 129.492 x 190.620 um
   (24,684 um2; goal 23,650 to 24,900 um2) and the top 544.320 x 875.880 um
   (476,759 um2; goal 458,000 to 484,000 um2), the goals recomputed on the
-  tile with the error bound. The top's goal waits for its sign-off in
-  `signoff/pending`.
-- Top global route: in run top-22 (M6 at 0.15) the route cleared its
-  overflow, but 6,942 cells that placement had put into the pin gap between
-  column 1's and column 2's SRAM rows, walled in by SRAMs that block M1 to
-  M4, routed with detours of up to 773 um, and the stage ended at -784.1 ps
-  of setup. The floorplan of commit d5ddc5b cuts that gap's rows. Run
-  top-23 then routes without overflow with M6 at 0.10 (14 passes, 17.23%
-  of the resource, 1,184,098 um of wire), and its stage ends at -102.9 ps
-  of setup at SS (TNS -0.48 ns) and -136.3 ps of hold before the hold
-  stage. The worst paths are the hit return's column choice; part of the
-  hit return now stands in the 10 um passage between column 1's stack
-  SRAMs, where 99 nets still detour. After the hold stage and the
-  one-corner repair stage, the global routes read setup -0.2 ps at SS,
-  hold +6.6 ps at SS and +3.5 ps at FF, and the scan enable's hold +21.0
-  ps at SS and -11.4 ps at FF, each corner alone. Its detailed route
-  stood at 16,418 markers after four passes (run top-18: 260), 98.7% of
-  them in the passage and the band above it where the hit return stands,
-  and was stopped; the hit return needs a place in the full-width band
-  above the SRAM row.
+  tile with the error bound. Sign-off passes both goals (runs tile-17 and
+  top-24).
+- Top layout, run top-24: the pin gap between column 1's and column 2's
+  SRAM rows keeps its rows for the port logic; global placement is kept
+  out of it, and each gap pin's port buffer is then set at its pin, so
+  that the port chains fill the gap from its foot. The top places at a
+  density of 0.60. Run top-22 (gap open to placement: 218 detouring nets,
+  -784.1 ps on the global routes) and run top-23 (gap rows cut: the port
+  cells packed at its top edge, 16,418 markers after four passes) led to
+  it. The global route clears its overflow after 20 passes, and after the
+  one-corner stage every global-route figure is met or within 0.05 ps at
+  SS and FF, the scan enable's hold included (a new mend at FF,
+  `enable_hold_mend`). The detailed route reaches 0 markers after 15
+  passes (61.5 minutes on ten threads).
+- Top sign-off of run top-24: 25 checks pass, among them DRC, LVS,
+  equivalence, the grid, the clock checks and the die-area goal
+  (476,759 um2 inside 458,000 to 484,000 um2), and every path between
+  `clk` and `aclk` (F3). Setup misses by 72.3 ps at SS (392 endpoints) on
+  undersized gates whose extracted loads give up to 391 ps of slew, where
+  the global routes read -0.0 ps; hold misses by 38.7 ps at SS and 22.0 ps
+  at FF from the row-0 tiles into the column managers; slew exceeds
+  0.32 ns on 710 pins at SS; static drop reads 6.34% on VDD and 4.47% on
+  VSS at column 3's odd stack SRAM. Timed for the first time, the scan
+  enable misses setup in the shift mode by 7.756 ns at SS: the top's
+  enable fan-out is a line of 31 slew-repair buffers (4.2 ns), and it
+  passes through three tiles in series (1.64 to 1.68 ns each) to row 3.
 
 RTL freeze was declared on commit 25364af's RTL. The RTL changes since are
 the per-lane select registers, the registered AXI clock enable and the hit
@@ -77,8 +86,8 @@ findings F1 and F2 of the review table as the reason.
 The function figures below come from `signoff run --only
 lock,design,bench,mutants,coverage` at both levels on the RTL of this
 revision, and from `.ci/run` on a clean checkout (see the end of this
-section). The layout figures name their runs: tile-17 and top-21 to
-top-23 on this revision, the others on the previous RTL.
+section). The layout figures name their runs: tile-17 and top-24 on this
+revision, at commit 96f9a55 for the top.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -91,7 +100,7 @@ top-23 on this revision, the others on the previous RTL.
 | Mutants caught | 26 of 30, 14 of 20 | top 26 of 30 and 17 of 20 (survivors 0, 7, 16, 26, 90, 96, 97, each with its reason in the verification plan), tile 30 of 30 and 20 of 20 with one set aside (90) | `signoff --only mutants` on this revision |
 | Coverage | 90% lines and branches | 100% and 100% at both levels (top 790 lines and 351 branches, tile 405 and 157) | `signoff --only coverage` on this revision |
 | Reset to known outputs (R12) | no control output unknown | pass on the RTL of both levels | `make check-reset-x` |
-| Scan chains | every chain shifts | tile 4 chains of 1,621 or 1,622 flip-flops through the routed tile of run tile-17, all pass; top 8 chains through run top-8's routed top and tiles | `make check-scan-shift` on runs tile-17 and top-8 |
+| Scan chains | every chain shifts | tile 4 chains of 1,621 or 1,622 flip-flops through the routed tile of run tile-17, all pass; top 8 chains of 14,335 flip-flops through run top-24's routed top and run tile-17's tiles, all pass | `make check-scan-shift` on runs tile-17 and top-24 |
 | Tile cells | planned 87,000, at most 1.5 times | 91,598 in synthesis with the error bound; 86,197 before (run tile-12, where the size check passed) | `make tile-synth` on this revision |
 | Top cells | planned 49,000, at most 1.5 times | 52,810 in synthesis with the hit return's holding registers; 50,441 in run top-17, 49,889 in run top-11, where the size check passed | `make top-synth` on this revision |
 | Tile setup WNS at SS, placed | about -44 ps for the trial | -11.6 ps (TNS -0.88 ns) with the error bound (run tile-17); -0.4 ps (TNS -0.0004 ns) before it (run tile-12) | runs tile-17, tile-12 |
@@ -100,20 +109,22 @@ top-23 on this revision, the others on the previous RTL.
 | Tile setup WNS at SS, routed | 0 | +8.2 ps (`work_out[221]`), hold +4.9 ps at FF, after the ECO stages; the first route's extraction read -17.1 ps before them | run tile-17, `signoff` |
 | Tile static IR drop and power | 1% per rail (the tile's share) | 0.41% VDD, 0.42% VSS; 37.5 mW in the workload at TT | run tile-17, `signoff` |
 | Tile register clock spread | at most 50 ps at SS and FF | 20.8 ps at SS and 14.1 ps at FF after the tree, 24.7 and 18.5 ps on the global routes | run tile-17 |
-| Hold-buffer area | under 8% | tile 1.05% routed (1,864 buffers, 136.0 um2, with port chain and mend cells counted); the top not yet routed on this revision | `make check-layout`, run tile-17 |
-| Top setup WNS at SS, placed | about -44 ps for the trial | -46.5 ps (TNS -0.35 ns), hold +26.7 ps, on run tile-17's routed views, with the pin gap's rows cut (run top-22 without the cut: +1.2 ps) | run top-23 |
-| Tile clock pin spread, top trunk | at most 10 ps | 3.9 ps at SS, 3.6 ps at FF, placement estimates | run top-23 |
+| Hold-buffer area | under 8% | tile 1.05% routed (1,864 buffers, 136.0 um2), top 1.02% routed (1,222 cells, 104.4 um2: 686 from the repair, 513 in port chains, 23 from the mend), every hold step's cells counted | `make check-layout`, runs tile-17 and top-24 |
+| Top setup WNS at SS, placed | about -44 ps for the trial | -12.5 ps (TNS -0.37 ns), hold +20.9 ps, on run tile-17's routed views, the pin gap kept for the port logic (run top-23 with its rows cut: -46.5 ps) | run top-24 |
+| Tile clock pin spread, top trunk | at most 10 ps | 3.9 ps at SS, 3.6 ps at FF, placement estimates | run top-24 |
 | Tile detailed route | no router marker | 0 markers after eight passes (22,876 after the first), 63 minutes on 8 threads; the ECO's full route also 0 (22,849 after the first), 63 minutes; routing and DRC checks pass | run tile-17, `signoff` |
 | Tile outline | 23,650 to 24,900 um2 | 129.492 x 190.620 um (24,684 um2) at 54% routed utilization: pass | run tile-17, `signoff` |
-| Top outline | 458,000 to 484,000 um2, about 1.6 tall per wide | 544.320 x 875.880 um (476,759 um2, 1.609): inside, not yet judged by sign-off | run top-23, floorplan |
-| Top global route | no overflow | no overflow after 14 passes with M6 at an adjustment of 0.10 (140 after 50 at 0.15); setup -102.9 ps (TNS -0.48 ns) at SS after the stage's repair, before hold repair; 99 nets with detours, in the passage between column 1's stack SRAMs | run top-23 |
-| Top detailed route | no router marker | 16,418 markers after four passes, stopped, nearly all where the hit return stands (run top-23); on the previous RTL 0 markers after nine passes, 91 minutes on ten threads (run top-18) | runs top-23, top-18 |
-| Top setup and hold at sign-off | 0 | not reached on this revision; on the previous RTL setup -95.1 ps at SS (421 endpoints), hold -75.1 ps at SS, -64.3 ps at TT and -57.1 ps at FF (10, 47 and 186 endpoints) | run top-18, `signoff` |
-| Top static IR drop | 2% | previous RTL: 4.93% VDD, 3.59% VSS (VSS from the IR check alone, on the rewritten bump sources), both at column 3's stack SRAMs in the south-east corner; 4.30% and 3.25% in run top-8 | run top-18, `signoff` |
+| Top outline | 458,000 to 484,000 um2, about 1.6 tall per wide | 544.320 x 875.880 um (476,759 um2, 1.609): pass | run top-24, `signoff` |
+| Top global route | no overflow | no overflow after 20 passes with M6 at an adjustment of 0.10; setup -31.0 ps (TNS -0.09 ns) at SS after the stage's repair, on a crossing that the next stage repairs; after the one-corner stage setup -0.0 ps at SS, hold +7.0 ps at SS and +6.0 ps at FF, the scan enable's hold +12.3 and +8.7 ps | run top-24 |
+| Top detailed route | no router marker | 0 markers after 15 passes (26,613 after the first), 61.5 minutes on ten threads; routing and DRC checks pass (run top-23 was stopped at 16,418 after four passes) | run top-24, `signoff` |
+| Top setup and hold at sign-off | 0 | functional mode: setup -72.3 ps at SS (392 of 30,498 endpoints), hold -38.7 ps at SS, -26.7 ps at TT and -22.0 ps at FF (16, 17 and 49 endpoints, tile to column manager); shift mode: the scan enable's setup -7.756 ns at SS, -5.877 ns at TT, -4.731 ns at FF (F7) | run top-24, `signoff` |
+| Top static IR drop | 2% | 6.34% VDD, 4.47% VSS, both at column 3's odd stack SRAM in the south-east corner (run top-18 on the previous RTL: 4.93% and 3.59%) | run top-24, `signoff` |
 | Tile utilization | 54% routed | 54.0% routed | run tile-17, `make check-layout` |
-| Top utilization | 52% within 3 points | 51.5% of the strip with the SRAMs, placed, with 883 um2 of cells in the channels apart | run top-23, `make check-floorplan-top` |
-| SLVT share | at most 28% | tile 16.1% routed (run tile-17), top 12.8% after the hold stage (run top-15) | `make check-layout`, stage reports |
-| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS (run tile-17); top not laid out on this revision; on the previous RTL top SIGNOFF FAIL with 4 open (ir, slack, clocks, electrical) | runs tile-17, top-18 |
+| Top utilization | 52% within 3 points | 51.6% of the strip with the SRAMs placed and 53.2% routed, with 885 and 901 um2 of cells in the channels apart | run top-24, `make check-floorplan-top`, `make check-layout` |
+| SLVT share | at most 28% | tile 16.1% routed (run tile-17), top 6.9% routed (run top-24) | `make check-layout` |
+| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS (run tile-17); top SIGNOFF FAIL, 25 checks passed, open: ir, slack, electrical (clocks failed only on its stale pending row, since removed) | runs tile-17, top-24 |
+| Flat timing across the hierarchy | setup and hold met, register skew at most 100 ps | setup met at SS (strip to tile +110.4 ps, tile to tile +260.4 ps); hold at FF met strip to tile and tile to tile, missed tile to strip (-29.7 ps); skew 129.8 ps at SS, 58.9 ps at FF | run top-24, `make flat-timing` |
+| Hand-off views | every view present and agreeing | pass at both levels; the top views' slack equals sign-off's to 0.6 ps | run top-24, `make handoff` |
 
 `.ci/run` on a clean clone of commit 0705c46 with an empty HOME passed its 9
 steps in 709 s, beside run top-23's detailed route (commit d5ddc5b: 736 s).
@@ -127,7 +138,7 @@ Closed:
 - Specification (with its size split, clock skew budget, clip arithmetic
   with its error bound, and accuracy), interface specification (with the
   rates), multiplier schedule, floorplan derivation and the design review
-  table with R1 to R13, S1 to S3, V1 to V4, W1 to W12 and F1 to F6.
+  table with R1 to R13, S1 to S3, V1 to V4, W1 to W12 and F1 to F7.
 - Bit-exact reference model and generated cases, RTL of both levels at full
   size with `MULTIPLIERS` = 6, both self-checking testbenches, mutants and
   coverage in CI, SDC for both levels and both modes.
@@ -140,7 +151,8 @@ Closed:
 - The own sign-off scripts: the four-state reset simulation, the scan shift
   simulation, the layout check (now with the hold-cell fault case), flat
   timing across the hierarchy and the hand-off check, each with fault cases
-  that fail as required (on this revision run on the tile only).
+  that fail as required; on this revision all run on the routed levels
+  (runs tile-17 and top-24), where flat timing fails (open, below).
 
 Closed on the tile of this revision (run tile-17): routing to 0 markers,
 timing in both modes at every corner with the scan enable timed in the
@@ -148,31 +160,40 @@ shift mode, the power grid and static drop, DRC, LVS, equivalence, the
 layout check and the scan shift simulation, and its die-area goal. Its
 sign-off is SIGNOFF PASS.
 
+Closed on the top of this revision (run top-24): routing to 0 markers, DRC,
+LVS, equivalence, the grid, the clock checks, the die-area goal, every path
+between `clk` and `aclk`, the layout check (hold cells 1.02%), the scan
+shift simulation and the hand-off check.
+
 Open (each stands in `signoff/pending` with its figure, or in the review
 table):
 
-- The top's die-area goal: its floorplan (476,759 um2) lies inside the
-  goal, which no top sign-off run has judged on this revision.
-- The top of this revision: run top-23 is through global route, hold
-  and the one-corner repair stage (setup -0.2 ps at SS on the global
-  routes), but its detailed route did not converge (16,418 markers after
-  four passes, around the hit return in the passage between column 1's
-  stack SRAMs and the band above it) and was stopped; the floorplan must
-  keep the hit return out of the space that the SRAMs wall in. Sign-off,
-  flat timing, the IR map, the hold-buffer share of a routed top and the
-  hand-off check wait on it. The scan enable's hold at FF (-11.4 ps, at
-  an `aclk` register's SE pin with +1,983.6 ps of setup) is left by the
-  hold repair, for a reason not yet found.
-- On the previous RTL's top: setup -95.1 ps at SS, hold -75.1 ps at SS
-  and -57.1 ps at FF, slew on 270 pins at SS, one clock pin over the slew
-  limit at TT, and 4.93% static drop on VDD and 3.59% on VSS; flat timing's
-  tile-to-strip hold (-26.6 ps at FF) and skew (246.4 ps at SS). The
-  extracted clock tree departed from the global route stage's estimate.
-- The hand-off check passed on run top-18 although the top's plain shift
-  SDC timed `aclk` without the latency of `clk` up to its gate (shift hold
-  -679.5 ps at SS against -75.1 ps in sign-off); the check does not compare
-  slack. The shift SDC of this revision no longer holds the gate's enable
-  by case analysis, which the next hand-off check must show.
+- The top's sign-off (run top-24): setup -72.3 ps at SS in the functional
+  mode on gates whose extracted loads give up to 391 ps of slew (the
+  global routes read -0.0 ps), hold -38.7 ps at SS and -22.0 ps at FF from
+  the row-0 tiles into the column managers, slew over 0.32 ns on 710 pins
+  at SS, and static drop of 6.34% on VDD and 4.47% on VSS at column 3's odd
+  stack SRAM. The next step is an ECO on the routed top against the
+  extracted parasitics (`top-eco-fast`, `top-eco`), whose full routes take
+  about an hour each.
+- The scan enable in the shift mode (design review F7): setup -7.756 ns at
+  SS at the row-3 tiles. The top's fan-out is a line of 31 buffers (4.2 ns)
+  that the slew repair built, and the enable passes through three tiles in
+  series (1.64 to 1.68 ns each). A mend needs a tree at the top and an
+  enable that reaches each tile row directly, or a faster pass-through in
+  the tile; it changes the top's RTL and flow or the tile's layout.
+- Flat timing (run top-24): tile-to-strip hold -29.7 ps at FF, 7.6 ps
+  worse than sign-off reads through the tile's view, and a register skew of
+  129.8 ps at SS against 100 ps, from the tile registers to the AXI4-Lite
+  registers behind the `aclk` gate.
+- The hand-off check does not compare the views' slack with sign-off's; on
+  run top-24 they agree to 0.6 ps.
+- The tile's build stamps: a top target run without `-o tile-gds -o
+  tile-views` and with four threads started the tile's build again
+  (stopped in placement); the tile's netlist, database and GDS are those
+  that its sign-off report names, but its floorplan, grid and placement
+  stamps stand for a four-thread rerun, and `make tile-gds` at eight
+  threads will build the tile again from synthesis.
 - The tile's ECO routes the tile again in full (63 minutes in run
   tile-17); a route of the changed nets alone diverged three times.
 - The whole-run wall time of `make signoff` (review V4) has not been
