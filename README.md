@@ -126,10 +126,9 @@ revision, at commit 96f9a55 for the top.
 | Flat timing across the hierarchy | setup and hold met, register skew at most 100 ps | setup met at SS (strip to tile +110.4 ps, tile to tile +260.4 ps); hold at FF met strip to tile and tile to tile, missed tile to strip (-29.7 ps); skew 129.8 ps at SS, 58.9 ps at FF | run top-24, `make flat-timing` |
 | Hand-off views | every view present and agreeing | pass at both levels; the top views' slack equals sign-off's to 0.6 ps | run top-24, `make handoff` |
 
-`.ci/run` on a clean clone of commit 0705c46 with an empty HOME passed its 9
-steps in 709 s, beside run top-23's detailed route (commit d5ddc5b: 736 s).
-Its mutant draw is the one given above. Later commits change only
-documents and run records.
+`.ci/run` on a clean clone of commit 18b1739 with an empty HOME passed its 9
+steps in 714 s. Its mutant draw is the one given above. Later commits
+change only documents and run records.
 
 ## What is closed and what is open
 
