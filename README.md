@@ -22,9 +22,8 @@ PASS against the die-area goals recomputed on it). The top of this
 revision is laid out on the routed tile's views and routed to 0 markers
 (run top-24, commit 96f9a55), and its sign-off reads SIGNOFF FAIL: setup
 and hold misses in both modes, the scan enable's setup in the shift mode
-(-7.756 ns at SS, design review F7), slew, and static drop. The top
-figures below that name runs top-18 or top-20 come from the RTL before
-commit 3f29c4a.
+(-7.756 ns at SS, design review F7), slew, and static drop. Run top-18,
+named below for comparison, was built on the RTL before commit 3f29c4a.
 
 - Clip arithmetic with an error bound (commit 3f29c4a, tile RTL from commit
   54cd2f9): x, y and r are normalized to the 16-bit range, each
