@@ -7,9 +7,9 @@ with twelve SRAMs. These notes tell you what you receive, how to place, clock,
 reset, power and test the block, and which figures are still estimates. The
 ports, records and registers are in the interface specification.
 
-The tile of this revision is signed off (run tile-17); the top is not yet
-laid out with it. The section on known limits
-lists what is still open.
+The tile of this revision is signed off (run tile-17). The top is routed on
+it (run top-24) but not signed off. The section on known limits lists what
+is still open.
 
 Hand-off views
 --------------
