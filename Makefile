@@ -44,8 +44,8 @@ help:
 	@echo "Tile:  make tile-synth tile-floorplan tile-pdn tile-place tile-cts tile-grt tile-ports tile-route tile-eco-grt tile-eco tile-eco-vt tile-final tile-gds tile-views"
 	@echo "       make tile-route-estimate tile-picture tile-picture-routed tile-views-early"
 	@echo "Top:   make top-synth top-floorplan top-pdn top-place top-cts top-ports top-grt top-hold top-cross top-route top-final top-gds top-views"
-	@echo "       make top-eco-fast top-eco (TOP_FINAL_FROM=eco)"
-	@echo "       make top-power-sources top-route-estimate top-picture top-picture-strip top-picture-strip-routed"
+	@echo "       make top-eco-grt top-eco top-mesh (TOP_FINAL_FROM=route skips them)"
+	@echo "       make top-power-sources check-power-sources top-route-estimate top-picture top-picture-strip top-picture-strip-routed"
 	@echo "CI:    make ci-flow check-floorplan"
 
 # Tile
@@ -207,8 +207,8 @@ TILE_VIEWS := $(TILE_VIEWS_DIR)/ciu_tile.lef $(TILE_VIEWS_DIR)/ciu_tile_slow.lib
 PLATFORM_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 TOP_EXTRA_LIBS := $(PLATFORM_LIB)/fakeram7_64x256.lib $(PLATFORM_LIB)/fakeram_256x64.lib $(TILE_VIEWS_DIR)/ciu_tile_slow.lib
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-ports top-grt top-hold top-cross top-route top-eco-fast top-eco
-.PHONY: top-final top-gds top-power-sources
+.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-ports top-grt top-hold top-cross top-route top-eco-grt top-eco top-mesh
+.PHONY: top-final top-gds top-power-sources check-power-sources
 .PHONY: top-route-estimate top-picture top-picture-strip top-picture-strip-routed
 
 # The netlist alone, without ORFS's database step, so that the top's
@@ -313,26 +313,34 @@ top-route: top-cross
 	    INPUT=$(TOP)/6_cross.odb OUTPUT=$(TOP)/6_route.odb REPORTS=$(TOP)/reports \
 	    $(OPENROAD) flow/scripts/top_route.tcl 2>&1 | tee $(TOP)/logs/6_route.log)
 
-# One-corner ECOs on the routed top, for paths between clk and aclk that
-# still miss on the extracted wires: hold at FF, then setup and hold at
-# SS (eco.tcl with ECO_CORNER), each routed again in full on its guides
-top-eco-fast: top-route
-	$(call run_stage,$(TOP)/6_eco_fast.stamp,$(TOP)/6_route.odb flow/scripts/eco.tcl flow/scripts/eco_route.tcl $(TOP_ROUTE_SCRIPTS) $(TOP_SDC) $(TILE_TIMING_VIEWS),\
-	    mkdir -p $(TOP)/reports/6_eco_fast && \
-	    LEVEL=top ECO_CORNER=fast INPUT=$(TOP)/6_route.odb SDC=constraints/ciu_top.func.sdc OUTPUT=$(TOP)/6_eco_fast.odb \
-	    REPORTS=$(TOP)/reports/6_eco_fast $(TOP_LIBS_ENV) $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(TOP)/logs/6_eco_fast.log)
-	$(call check_sdc_log,$(TOP)/logs/6_eco_fast.log)
-
-top-eco: top-eco-fast
-	$(call run_stage,$(TOP)/6_eco.stamp,$(TOP)/6_eco_fast.odb flow/scripts/eco.tcl flow/scripts/eco_route.tcl $(TOP_ROUTE_SCRIPTS) $(TOP_SDC) $(TILE_TIMING_VIEWS),\
+# ECO on the routed top: slew, capacitance, setup and hold repaired on the
+# extracted wires with both corners loaded, then the changed nets' global
+# route (top_eco.tcl), and the detailed route on the guides (eco_route.tcl)
+top-eco-grt: top-route
+	$(call run_stage,$(TOP)/6_eco_grt.stamp,$(TOP)/6_route.odb flow/scripts/top_eco.tcl $(TOP_STAGE_SCRIPTS) $(TOP_SDC) $(TILE_TIMING_VIEWS),\
 	    mkdir -p $(TOP)/reports/6_eco && \
-	    LEVEL=top ECO_CORNER=slow INPUT=$(TOP)/6_eco_fast.odb SDC=constraints/ciu_top.func.sdc OUTPUT=$(TOP)/6_eco.odb \
-	    REPORTS=$(TOP)/reports/6_eco $(TOP_LIBS_ENV) $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(TOP)/logs/6_eco.log)
-	$(call check_sdc_log,$(TOP)/logs/6_eco.log)
+	    INPUT=$(TOP)/6_route.odb SDC=constraints/ciu_top.func.sdc OUTPUT=$(TOP)/6_eco_grt.odb \
+	    REPORTS=$(TOP)/reports/6_eco $(TOP_LIBS_ENV) $(OPENROAD) flow/scripts/top_eco.tcl 2>&1 | tee $(TOP)/logs/6_eco_grt.log)
+	$(call check_sdc_log,$(TOP)/logs/6_eco_grt.log)
 
-# The final stage takes the routed top, or with TOP_FINAL_FROM=eco the
-# one-corner ECOs' database
-TOP_FINAL_FROM ?= route
+# TOP_ECO_REROUTE: all takes every signal wire off and routes again on the
+# guides, changed the nets of new, resized and moved cells alone
+TOP_ECO_REROUTE ?= all
+top-eco: top-eco-grt
+	$(call run_stage,$(TOP)/6_eco.stamp,$(TOP)/6_eco_grt.odb flow/scripts/eco_route.tcl flow/scripts/route_common.tcl $(TOP_STAGE_SCRIPTS),\
+	    LEVEL=top ECO_REROUTE=$(TOP_ECO_REROUTE) INPUT=$(TOP)/6_eco_grt.odb OUTPUT=$(TOP)/6_eco.odb REPORTS=$(TOP)/reports/6_eco \
+	    $(OPENROAD) flow/scripts/eco_route.tcl 2>&1 | tee $(TOP)/logs/6_eco.log)
+
+# The M8 and M9 mesh on a 5 um pitch, on the routed ECO database; the route
+# uses no layer above M7 (top_mesh.tcl)
+top-mesh: top-eco
+	$(call run_stage,$(TOP)/6_mesh.stamp,$(TOP)/6_eco.odb flow/scripts/top_mesh.tcl $(TOP_STAGE_SCRIPTS),\
+	    INPUT=$(TOP)/6_eco.odb OUTPUT=$(TOP)/6_mesh.odb \
+	    $(OPENROAD) flow/scripts/top_mesh.tcl 2>&1 | tee $(TOP)/logs/6_mesh.log)
+
+# The final stage takes the routed top's ECO database with its mesh, or
+# with TOP_FINAL_FROM=eco the ECO's, or route the first route's
+TOP_FINAL_FROM ?= mesh
 top-final: top-$(TOP_FINAL_FROM)
 	$(call run_stage,$(TOP)/6_final.stamp,$(TOP)/6_$(TOP_FINAL_FROM).odb flow/scripts/final.tcl $(TOP_STAGE_SCRIPTS),\
 	    INPUT=$(TOP)/6_$(TOP_FINAL_FROM).odb FINAL=$(TOP)/6_final \
@@ -345,9 +353,14 @@ top-gds: top-final tile-gds
 	    MACRO_GDS=$(TILE)/6_final.gds BLACK_BOXES='fakeram7_64x256 fakeram_256x64' \
 	    klayout -b -r flow/scripts/gds.py 2>&1 | tee $(TOP)/logs/6_gds.log)
 
-# Bump sources for the top's IR drop, written into signoff/ from the grid
-top-power-sources: top-pdn
-	INPUT=$(TOP)/3_pdn.odb OUTPUT=signoff/ciu_top.power.toml $(OPENROAD) scripts/power_sources.tcl 2>&1 | tee $(TOP)/logs/power_sources.log
+# Bump sources for the top's IR drop, written into signoff/ from the final
+# grid
+top-power-sources: top-final
+	INPUT=$(TOP)/6_final.odb OUTPUT=signoff/ciu_top.power.toml $(OPENROAD) scripts/power_sources.tcl 2>&1 | tee $(TOP)/logs/power_sources.log
+
+# The committed bump sources must be those of the routed top's grid and die
+check-power-sources:
+	CHECK=1 INPUT=$(TOP)/6_final.odb OUTPUT=signoff/ciu_top.power.toml $(OPENROAD) scripts/power_sources.tcl 2>&1 | tee $(TOP)/logs/power_sources_check.log
 
 top-route-estimate: top-place
 	LEVEL=top INPUT=$(TOP)/4_place.odb SDC=constraints/ciu_top.func.sdc REPORTS=$(TOP)/reports \

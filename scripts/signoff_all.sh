@@ -45,6 +45,7 @@ step reset_x_fault make_step check-reset-x-fault
 
 # Top to GDS, and its checks
 if step top_flow make_step top-gds top-views; then
+    step top_power_sources make_step check-power-sources
     step top_signoff signoff run signoff/ciu_top.toml -j "$threads" -D build="$build" -D tile_report="$out/ciu_tile/report.json" --out "$out/ciu_top"
     step top_layout make_step check-layout LEVEL=top INPUT="$build/ciu_top/6_final.odb"
     step top_layout_fault make_step check-layout-fault LEVEL=top INPUT="$build/ciu_top/6_final.odb"
@@ -58,7 +59,7 @@ fi
 # Summarize, counting a step that never ran as failed
 failed=0
 for name in tile_flow tile_signoff tile_layout tile_layout_fault tile_scan_shift tile_scan_shift_fault \
-    reset_x reset_x_fault top_flow top_signoff top_layout top_layout_fault top_scan_shift flat_timing flat_timing_fault handoff handoff_fault; do
+    reset_x reset_x_fault top_flow top_power_sources top_signoff top_layout top_layout_fault top_scan_shift flat_timing flat_timing_fault handoff handoff_fault; do
     result=$(cut -d' ' -f1 "$out/$name.result" 2>/dev/null || echo "not run")
     echo "$name: $result"
     [ "$result" = pass ] || failed=$((failed + 1))
