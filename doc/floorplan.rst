@@ -219,10 +219,15 @@ alone and appends those figures to its log. They stand in
 ``<stage>_slow.figures`` and ``<stage>_fast.figures`` beside the two-corner
 ``<stage>.figures``: the worst setup and hold over every path and over the
 paths between ``clk`` and ``aclk``, and the worst hold from the scan enable
-with the enable free. Where the routed top still misses on those paths,
-``make top-eco-fast top-eco`` repairs them once more on the extracted wires
-in the same order, each ECO routing the top again in full, and
-``make top-final TOP_FINAL_FROM=eco`` takes its database.
+with the enable free. The routed top then goes through one ECO stage,
+``top-eco-grt``, which repairs slew, capacitance, setup and hold on the
+top's own extraction with SS and FF loaded, the paths between ``clk`` and
+``aclk`` left out as in the other two-corner stages, and ``top-eco``
+routes the top again in full on its guides. The strip registers that the
+tiles' outputs reach get 10 ps more hold uncertainty in that repair,
+because the tile's view gives those paths more delay than the tile's
+netlist does. ``top-mesh`` then adds M8 and M9 strap pairs between the
+grid's, on a 5 um pitch, and the final stage takes that database.
 
 The routed tile goes through two ECO stages. ``tile-eco-grt`` and
 ``tile-eco`` repair on the extracted wires and route the tile again in full
@@ -471,9 +476,19 @@ M1-M2  horizontal   0.018     0.54      strip rails
 M5     vertical     0.12      5.4       strip straps
 M6     horizontal   0.288     5.4       strip straps
 M7     vertical     0.032     2.688     on free tracks, VDD and VSS 1.344 apart
-M8     horizontal   1.6       20        mesh
-M9     vertical     1.6       20        mesh and pins
+M8     horizontal   1.6       5         mesh
+M9     vertical     1.6       5         mesh and pins
 =====  ===========  ========  ========  =======================================
+
+Each M8 and M9 entry is a pair, VSS and then VDD, 0.4 um apart. The power
+stage lays the mesh on a 20 um pitch; ``top-mesh`` adds the pairs between,
+with the grid's via arrays, on the routed database (the route uses no layer
+above M7). With the 20 um mesh and bump sources for run top-24's own die,
+sign-off's IR check read 3.12% on VDD and 4.47% on VSS on that layout, worst
+at column 3's odd stack SRAM; with the 5 um mesh on both layers it read
+1.98% and 1.53%. The M7 straps, 0.032 um wide, carry 12.5 ohm/um, and the
+pairs between shorten their runs to the M8 pairs from 10 to 2.5 um at most;
+a 16 um bump pad covers three or four M9 straps of its net instead of one.
 
 M7 joins the mesh to the tiles' M6 pins and to the strip's M6 straps. The
 SRAMs get M5 straps over the macro on their M4 pins. The M5 strap pairs are

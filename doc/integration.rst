@@ -8,7 +8,7 @@ reset, power and test the block, and which figures are still estimates. The
 ports, records and registers are in the interface specification.
 
 The tile of this revision is signed off (run tile-17). The top is routed on
-it (run top-24) but not signed off. The section on known limits lists what
+it (run top-25) but not signed off. The section on known limits lists what
 is still open.
 
 Hand-off views
@@ -124,16 +124,16 @@ Drive ``clk`` at 1.125 GHz (888.888 ps) on the west edge. Every port budget
 counts from the mean clock arrival at the block's own registers, and your
 registers that drive or receive a port must be clocked at that arrival. The
 figures below come from sign-off's clock check on the routed top of run
-top-24, with extracted parasitics, counted from the ``clk`` pin.
+top-25, with extracted parasitics, counted from the ``clk`` pin.
 
 ======  ============================  ================  =============================  ================
 Corner  Mean arrival of ``clk`` at    Farthest from     Mean arrival of ``aclk`` at    Farthest from
         its port registers            the mean (limit   its port registers             the mean (limit
                                       44.4 ps)                                         88.9 ps)
 ======  ============================  ================  =============================  ================
-SS      902.4 ps                      21.9 ps           932.9 ps                       2.1 ps
-TT      697.5 ps                      15.1 ps           720.4 ps                       1.7 ps
-FF      578.5 ps                      12.1 ps           597.1 ps                       1.4 ps
+SS      905.0 ps                      20.7 ps           935.9 ps                       2.1 ps
+TT      700.3 ps                      14.2 ps           723.4 ps                       1.7 ps
+FF      581.1 ps                      10.9 ps           599.8 ps                       1.4 ps
 ======  ============================  ================  =============================  ================
 
 The farthest ``clk`` port register is ``column1/slots/entry[38].steps_q[3]``
@@ -144,9 +144,9 @@ at these latencies after the edge that it delivers to the ``clk`` pin. If your
 registers are clocked later than this, the difference is lost from the setup
 budget of the inputs and from the hold margin of the outputs. If they are
 clocked earlier, it is lost from the hold margin of the inputs and from the
-setup budget of the outputs. Run top-24 is not signed off (its setup, hold,
-slew and static drop miss, and the scan enable's setup in the shift mode),
-so these figures may change with the next routed top.
+setup budget of the outputs. Run top-25 is not signed off (its setup, hold
+and slew miss, and the scan enable's setup in the shift mode), so these
+figures may change with the next routed top.
 
 ``aclk`` is ``clk`` through the clock gate ``aclk_gate``, whose enable is
 ``axi_clk_en``. Drive ``axi_clk_en`` from a register on ``clk`` that is high in
@@ -226,13 +226,13 @@ tile at ``scan_out[k]``. The chains are set by ``top_scan_chains`` in
 =======================================  ===========================  ========
 Figure                                   Value                        Run
 =======================================  ===========================  ========
-Flip-flops on the eight chains           114,680                      top-24
-Flip-flops a chain                       14,335                       top-24
-Strip flip-flops a chain                 1,363                        top-24
+Flip-flops on the eight chains           114,680                      top-25
+Flip-flops a chain                       14,335                       top-25
+Strip flip-flops a chain                 1,363                        top-25
 Shift clock                              200 MHz (5 ns) on ``clk``
 =======================================  ===========================  ========
 
-The scan shift simulation of run top-24 shifted every chain of the final
+The scan shift simulation of run top-25 shifted every chain of the final
 netlists of the top and of run tile-17's tile and found every bit as
 expected. Each scan flip-flop (``SDFH``) has an
 inverted output only, so a chain's output is inverted where its flip-flops and
@@ -269,11 +269,11 @@ Power
 -----
 
 The block's supply pins are its M9 straps: 1.6 um wide, one VSS and one VDD
-strap 0.4 um apart in every 20 um (VSS at x = 6.36 + 20 k um, VDD at
-x = 8.36 + 20 k um, to their left edges), running from 2.151 um above the
-south edge to 2.151 um below the north edge. The grid
-continues on M8 and down through M7 on free tracks to the tiles' M6 pins, the
-strip's rails and the SRAMs.
+strap 0.4 um apart in every 5 um (VSS at x = 6.36 + 5 k um, VDD at
+x = 8.36 + 5 k um, to their left edges, k = 0 to 104), running from
+2.151 um above the south edge to 2.151 um below the north edge. The grid
+continues on M8 pairs on the same 5 um pitch and down through M7 on free
+tracks to the tiles' M6 pins, the strip's rails and the SRAMs.
 
 The block's IR analysis assumes your bumps on M9: VDD and VSS each on a 50 um
 pitch, staggered, with VDD centred at (25 + 50 i, 25 + 50 j) um and VSS at
@@ -286,15 +286,17 @@ its M6 pins, and 2.0% in the top.
 Level                  Static drop         Limit        Run
 =====================  ==================  ===========  ====================
 Tile                   0.42%               1.0%         tile-17
-Top, VDD               6.34%               2.0%         top-24
-Top, VSS               4.47%               2.0%         top-24
+Top, VDD               1.99%               2.0%         top-25
+Top, VSS               1.53%               2.0%         top-25
 =====================  ==================  ===========  ====================
 
 The figures, here and in the power table below, are from this revision
 (the tile's the larger of its VDD and VSS drops). By sign-off's default
 for a hardened block, the top's analysis loads each tile instance with the
-tile's own workload power. The top's drop is worst at column 3's odd stack
-SRAM, in the south-east corner, and the top does not meet its share yet.
+tile's own workload power. The top meets its share: its VDD drop is worst
+at a strip clock buffer (``clkbuf_1_1_1_clk_strip``, 333.9, 57.5 um) and its
+VSS drop at column 3's odd stack SRAM, in the south-east corner. The VDD
+figure leaves 0.01 points of the share.
 
 Power in the workload
 ---------------------
@@ -306,7 +308,7 @@ cycles. Sign-off's power check on it, at TT, reads:
 Level                          Power       Run
 =============================  ==========  ====================
 ``ciu_tile``, one instance     37.49 mW    tile-17
-``ciu_top``, whole block       704.5 mW    top-24
+``ciu_top``, whole block       704.5 mW    top-25
 =============================  ==========  ====================
 
 The top's figure counts each tile instance with the tile's own run, and the
@@ -324,9 +326,13 @@ therefore estimates:
 * The SRAMs' power and their share of the top's IR drop, which use 3 mW for
   each ``fakeram_256x64`` and 5 mW for each ``fakeram7_64x256``.
 * The top's timing at sign-off, which reads each tile through its Liberty
-  view. Timing across the hierarchy with one column's tiles from their own
-  netlist and parasitics (``make flat-timing``, run top-24) reads tile-to-strip
-  hold 7.6 ps worse at FF than sign-off (-29.7 against -22.0 ps).
+  view. The view gives the row-0 tiles' ``result_out`` paths more delay
+  than the tile's own netlist and parasitics do: on run top-24's layout
+  the same path read -22.0 ps of hold at FF in sign-off and -29.7 ps in
+  timing across the hierarchy (``make flat-timing``). The top's ECO holds
+  the strip registers that the tiles' outputs reach to 10 ps more hold
+  margin, and on run top-25 flat timing meets hold at FF on every crossing
+  (tile to strip +9.4 ps).
 
 Inputs
 ------
@@ -365,30 +371,33 @@ held ``found`` bit in the hull         reach only sum bits that nothing reads, a
 The tile of this revision is routed and signed off (run tile-17:
 setup +8.2 ps at SS, hold +4.9 ps at FF, 129.492 x 190.620 um, 24,684 um2,
 inside the die-area goal of 23,650 to 24,900 um2). The top of this
-revision is routed and fails sign-off on the items below (run top-24).
+revision is routed and its sign-off is open on the items below (run
+top-25).
 
 ===========================  ===================================================
 Item                         State
 ===========================  ===================================================
-Top slack                    Setup -72.3 ps at SS (392 endpoints), on gates
-                             whose extracted loads give up to 391 ps of
-                             slew; hold -38.7 ps at SS and -22.0 ps at FF
-                             from the row-0 tiles' ``result_out`` into the
-                             column managers; in both modes (run top-24)
-Scan enable                  Setup in the shift mode -7.756 ns at SS,
-                             -5.877 ns at TT and -4.731 ns at FF at the row-3
+Top slack                    Setup -127.7 ps at SS (78 endpoints), from
+                             ``hit_out_ready`` through two hold buffers of
+                             the ECO to ``status/hit_event_q``, and -3.4 ps
+                             from ``clk`` into the AXI4-Lite registers; hold
+                             -3.2 ps at FF (2 endpoints); in the shift mode
+                             the scan enable's hold -21.1 ps at FF into the
+                             AXI4-Lite registers' SE pins (run top-25)
+Scan enable                  Setup in the shift mode -7.670 ns at SS,
+                             -5.763 ns at TT and -4.604 ns at FF at the row-3
                              tiles' ``scan_en_in``: the enable reaches each
                              row through the tiles below it (1.64 to 1.68 ns
-                             a tile at SS) behind a line of 31 buffers at the
-                             top (design review F7, run top-24). Until it is
-                             mended, the enable does not settle within one
-                             shift cycle of the port budget
-Top slew                     710 pins over 0.32 ns at SS, 173 at TT and 248
-                             at FF (run top-24)
-Top IR drop                  6.34% on VDD and 4.47% on VSS against 2% (see
-                             Power)
-Flat timing                  Tile-to-strip hold -29.7 ps at FF, and a skew
-                             of 129.8 ps at SS over all registers, from the
-                             tile registers to the AXI4-Lite registers
-                             behind the ``aclk`` gate (run top-24)
+                             a tile at SS, run top-24) behind a line of
+                             buffers at the top (design review F7, run
+                             top-25). Until it is mended, the enable does not
+                             settle within one shift cycle of the port budget
+Top slew                     54 pins over 0.32 ns at SS, 49 at TT and 91 at
+                             FF, the worst 0.550 ns at FF at the inputs of
+                             two buffers that the ECO's setup repair cloned
+                             onto one net, then the D pins of column 0's
+                             slot ``tolerance_q[3]`` registers (run top-25)
+Flat timing                  A skew of 127.1 ps at SS over all registers,
+                             from the tile registers to the AXI4-Lite
+                             registers behind the ``aclk`` gate (run top-25)
 ===========================  ===================================================
