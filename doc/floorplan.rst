@@ -226,8 +226,13 @@ top's own extraction with SS and FF loaded, the paths between ``clk`` and
 routes the top again in full on its guides. The strip registers that the
 tiles' outputs reach get 10 ps more hold uncertainty in that repair,
 because the tile's view gives those paths more delay than the tile's
-netlist does. ``top-mesh`` then adds M8 and M9 strap pairs between the
-grid's, on a 5 um pitch, and the final stage takes that database.
+netlist does. A second round, ``top-eco2-grt``, loads one corner a
+session, FF and then SS on the FF session's database, so that the paths
+between the clocks are repaired too, and runs the slew repair again after
+the setup repair; ``top-eco2`` routes the top once more in full.
+``top-mesh`` then adds M8 and M9 strap pairs between the grid's, on a 5 um
+pitch, and the final stage takes that database. Run top-25 went through the
+first round alone (``TOP_MESH_FROM=eco``).
 
 The routed tile goes through two ECO stages. ``tile-eco-grt`` and
 ``tile-eco`` repair on the extracted wires and route the tile again in full

@@ -251,7 +251,7 @@ OpenROAD-flow-scripts at `$FLOW_HOME`, Verilator and Python 3.
 | `make tile-gds TILE_FINAL_FROM=route` | The same without the tile's ECO stages: the final stage takes the first route |
 | `make tile-views-early` | Views from the tile's clock tree database on placement estimates, for a first pass at the top |
 | `make top-gds` | The top through clock tree, the one-corner repair stage `top-cross`, routing, the ECO and mesh stages and GDS, with the tile's GDS merged |
-| `make top-gds` (its stages `top-eco-grt`, `top-eco`, `top-mesh`) | The routed top's ECO: slew, capacitance, setup and hold repaired on its extraction with both corners loaded, one full route on the guides, then the M8 and M9 mesh on a 5 um pitch; `TOP_FINAL_FROM=route` leaves them out |
+| `make top-gds` (its stages `top-eco-grt`, `top-eco`, `top-eco2-grt`, `top-eco2`, `top-mesh`) | The routed top's ECO rounds: slew, capacitance, setup and hold repaired on its extraction, first with both corners loaded, then one corner a session (FF, then SS), each round routed again in full on the guides; then the M8 and M9 mesh on a 5 um pitch. `TOP_MESH_FROM=eco` leaves the second round out (run top-25), `TOP_FINAL_FROM=route` all of them |
 | `make top-grt TILE_VIEWS_DIR=build/ciu_tile/views_early TOP_TILE_DEP=` | The top on the tile's early views, before the tile is routed |
 | `make handoff`, `make handoff-fault` | The hand-off views of both levels and their check, and the check's fault cases |
 | `make signoff` | Every level to GDS, `signoff` at each level and the project's own scripts |
