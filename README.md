@@ -12,7 +12,8 @@ cycles.
 
 The placed top of run top-24 (commit 96f9a55, on run tile-17's routed
 views): sixteen tiles over the 82 um strip, each column's three SRAMs in
-one row, 544.3 x 875.9 um. The centre of the strip, placed and routed:
+one row, 544.3 x 875.9 um. The centre of the strip, placed (run top-24)
+and routed after the ECO (run top-25, `make top-picture-strip-routed`):
 `doc/figures/ciu_top_strip.png` and `doc/figures/ciu_top_strip_routed.png`.
 
 ## Status
