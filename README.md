@@ -206,10 +206,12 @@ table):
   0.425 ns). No pin is over its capacitance limit.
 - A second ECO round with one corner a session (`top-eco2-grt`,
   `top-eco2`: FF, then SS, the slew repair again after the setup repair,
-  one full route) is written and running on run top-25's database; its
-  repair read, before the route, hold +6.1 ps and the enable's hold
-  +7.8 ps at FF, and setup +8.1 ps with the `aclk` group at +10.4 ps at SS.
-  It is not yet routed or signed off.
+  one full route) is written, and its route on run top-25's database was
+  started; its repair read, before the route, hold +6.1 ps and the
+  enable's hold +7.8 ps at FF, and setup +8.1 ps with the `aclk` group at
+  +10.4 ps at SS. Its SS session sees the nets that the FF session changed
+  without wires (5 slew violations read where sign-off reads 54), so its
+  slew figure is not a test. It has no sign-off and no run record.
 - The scan enable in the shift mode (design review F7): setup -7.670 ns at
   SS at the row-3 tiles (run top-25). The top's fan-out is a line of 31 buffers (4.2 ns)
   that the slew repair built, and the enable passes through three tiles in
