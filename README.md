@@ -206,12 +206,14 @@ table):
   0.425 ns). No pin is over its capacitance limit.
 - A second ECO round with one corner a session (`top-eco2-grt`,
   `top-eco2`: FF, then SS, the slew repair again after the setup repair,
-  one full route) is written, and its route on run top-25's database was
-  started; its repair read, before the route, hold +6.1 ps and the
-  enable's hold +7.8 ps at FF, and setup +8.1 ps with the `aclk` group at
-  +10.4 ps at SS. Its SS session sees the nets that the FF session changed
-  without wires (5 slew violations read where sign-off reads 54), so its
-  slew figure is not a test. It has no sign-off and no run record.
+  one full route) ran on run top-25's database (run top-26, routed to 0
+  markers, not signed off). Sign-off's slack and electrical checks alone
+  read: hold met in both modes at every corner, the `aclk` group +4.4 ps,
+  setup -93.9 ps at SS from `hit_out_ready` (67 endpoints), and slew over
+  the limit on 29, 26 and 43 pins at SS, TT and FF (worst 0.438 ns at FF,
+  at the same cloned buffers). The resizer in both rounds works on wire
+  load models, not on the extracted SPEF (`EST-0027` before each repair),
+  so it sees few of the slew violations that the timer counts.
 - The scan enable in the shift mode (design review F7): setup -7.670 ns at
   SS at the row-3 tiles (run top-25). The top's fan-out is a line of 31 buffers (4.2 ns)
   that the slew repair built, and the enable passes through three tiles in
