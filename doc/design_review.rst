@@ -215,8 +215,10 @@ not passed.
        +6.9 ps at FF). After the two-corner ECO, run top-25 reads the
        ``aclk`` group's setup at -3.4 ps at SS and the scan enable's hold
        into the ``aclk`` registers' SE pins at -21.1 ps at FF: open. The
-       second ECO round (``top-eco2-grt``) loads one corner a session and
-       read +10.4 ps and +7.8 ps there before its route.
+       second ECO round (``top-eco2-grt``) loads one corner a session; on
+       its routed result (run top-26) sign-off's slack check alone reads
+       the ``aclk`` group at +4.4 ps and hold met in both modes at every
+       corner. Open until a whole sign-off run.
    * - F4
      - The scan enable was held by case analysis in both modes at both
        levels, so no mode timed it from its port to the SE pins, the clock
