@@ -145,9 +145,9 @@ commit 45f7509's ECO and mesh stages.
 | Flat timing across the hierarchy | setup and hold met, register skew at most 100 ps | setup met at SS (strip to tile +179.3 ps, tile to tile +261.9 ps); hold met at FF on every crossing (tile to strip +9.4 ps; run top-24: -29.7 ps); skew 127.1 ps at SS, 57.3 ps at FF | run top-25, `make flat-timing` |
 | Hand-off views | every view present and agreeing | pass at both levels; the top views' slack agrees with sign-off's to 0.8 ps | run top-25, `make handoff` |
 
-`.ci/run` on a clean clone of commit 878be76 with an empty HOME passed its 9
-steps in 794 s. Its mutant draw is the one given above. Later commits
-change only the README and a layout picture.
+`.ci/run` on a clean clone of commit e093b16 with an empty HOME passed its 9
+steps in 673 s. Its mutant draw is the one given above. Later commits
+change only documents.
 
 ## What is closed and what is open
 
