@@ -44,7 +44,7 @@ help:
 	@echo "Tile:  make tile-synth tile-floorplan tile-pdn tile-place tile-cts tile-grt tile-ports tile-route tile-eco-grt tile-eco tile-eco-vt tile-final tile-gds tile-views"
 	@echo "       make tile-route-estimate tile-picture tile-picture-routed tile-views-early"
 	@echo "Top:   make top-synth top-floorplan top-pdn top-place top-cts top-ports top-grt top-hold top-cross top-route top-final top-gds top-views"
-	@echo "       make top-eco-grt top-eco top-eco2-grt top-eco2 top-mesh (TOP_FINAL_FROM=route skips them)"
+	@echo "       make top-eco-grt top-eco top-eco2-grt top-eco2 top-eco3-grt top-eco3 top-mesh (TOP_FINAL_FROM=route skips them)"
 	@echo "       make top-power-sources check-power-sources top-route-estimate top-picture top-picture-strip top-picture-strip-routed"
 	@echo "CI:    make ci-flow check-floorplan"
 
@@ -207,7 +207,7 @@ TILE_VIEWS := $(TILE_VIEWS_DIR)/ciu_tile.lef $(TILE_VIEWS_DIR)/ciu_tile_slow.lib
 PLATFORM_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 TOP_EXTRA_LIBS := $(PLATFORM_LIB)/fakeram7_64x256.lib $(PLATFORM_LIB)/fakeram_256x64.lib $(TILE_VIEWS_DIR)/ciu_tile_slow.lib
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-ports top-grt top-hold top-cross top-route top-eco-grt top-eco top-eco2-grt top-eco2 top-mesh
+.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-ports top-grt top-hold top-cross top-route top-eco-grt top-eco top-eco2-grt top-eco2 top-eco3-grt top-eco3 top-mesh
 .PHONY: top-final top-gds top-power-sources check-power-sources
 .PHONY: top-route-estimate top-picture top-picture-strip top-picture-strip-routed
 
@@ -350,10 +350,30 @@ top-eco2: top-eco2-grt
 	    LEVEL=top ECO_REROUTE=all INPUT=$(TOP)/6_eco2_grt.odb OUTPUT=$(TOP)/6_eco2.odb REPORTS=$(TOP)/reports/6_eco2 \
 	    $(OPENROAD) flow/scripts/eco_route.tcl 2>&1 | tee $(TOP)/logs/6_eco2.log)
 
+# Third ECO round on the routed top, one corner a session (FF, then SS on
+# the FF session's database), with the resizer sizing on the extracted
+# wires, and one detailed route on the guides (top_eco_extracted.tcl,
+# eco_route.tcl)
+TOP_ECO3_SCRIPTS := flow/scripts/top_eco_extracted.tcl flow/scripts/figures.tcl flow/scripts/hold_mend.tcl $(TOP_STAGE_SCRIPTS) $(TOP_SDC) $(TILE_TIMING_VIEWS)
+top-eco3-grt: top-eco2
+	$(call run_stage,$(TOP)/6_eco3_grt.stamp,$(TOP)/6_eco2.odb $(TOP_ECO3_SCRIPTS),\
+	    mkdir -p $(TOP)/reports/6_eco3 && \
+	    ROLE=fast INPUT=$(TOP)/6_eco2.odb SDC=constraints/ciu_top.func.sdc OUTPUT=$(TOP)/6_eco3_fast.odb \
+	    REPORTS=$(TOP)/reports/6_eco3 $(TOP_LIBS_ENV) $(OPENROAD) flow/scripts/top_eco_extracted.tcl 2>&1 | tee $(TOP)/logs/6_eco3_fast.log && \
+	    ROLE=slow INPUT=$(TOP)/6_eco3_fast.odb SDC=constraints/ciu_top.func.sdc OUTPUT=$(TOP)/6_eco3_grt.odb \
+	    REPORTS=$(TOP)/reports/6_eco3 $(TOP_LIBS_ENV) $(OPENROAD) flow/scripts/top_eco_extracted.tcl 2>&1 | tee $(TOP)/logs/6_eco3_slow.log)
+	$(call check_sdc_log,$(TOP)/logs/6_eco3_fast.log)
+	$(call check_sdc_log,$(TOP)/logs/6_eco3_slow.log)
+
+top-eco3: top-eco3-grt
+	$(call run_stage,$(TOP)/6_eco3.stamp,$(TOP)/6_eco3_grt.odb flow/scripts/eco_route.tcl flow/scripts/route_common.tcl $(TOP_STAGE_SCRIPTS),\
+	    LEVEL=top ECO_REROUTE=all INPUT=$(TOP)/6_eco3_grt.odb OUTPUT=$(TOP)/6_eco3.odb REPORTS=$(TOP)/reports/6_eco3 \
+	    $(OPENROAD) flow/scripts/eco_route.tcl 2>&1 | tee $(TOP)/logs/6_eco3.log)
+
 # The M8 and M9 mesh on a 5 um pitch, on the last ECO round's routed
-# database (TOP_MESH_FROM: eco2 or eco); the route uses no layer above M7
-# (top_mesh.tcl)
-TOP_MESH_FROM ?= eco2
+# database (TOP_MESH_FROM: eco3, eco2 or eco); the route uses no layer above
+# M7 (top_mesh.tcl)
+TOP_MESH_FROM ?= eco3
 top-mesh: top-$(TOP_MESH_FROM)
 	$(call run_stage,$(TOP)/6_mesh.stamp,$(TOP)/6_$(TOP_MESH_FROM).odb flow/scripts/top_mesh.tcl $(TOP_STAGE_SCRIPTS),\
 	    INPUT=$(TOP)/6_$(TOP_MESH_FROM).odb OUTPUT=$(TOP)/6_mesh.odb \
