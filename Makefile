@@ -44,7 +44,7 @@ help:
 	@echo "Tile:  make tile-synth tile-floorplan tile-pdn tile-place tile-cts tile-grt tile-ports tile-route tile-eco-grt tile-eco tile-eco-vt tile-final tile-gds tile-views"
 	@echo "       make tile-route-estimate tile-picture tile-picture-routed tile-views-early"
 	@echo "Top:   make top-synth top-floorplan top-pdn top-place top-cts top-ports top-grt top-hold top-cross top-route top-final top-gds top-views"
-	@echo "       make top-eco-grt top-eco top-eco2-grt top-eco2 top-eco3-grt top-eco3 top-mesh (TOP_FINAL_FROM=route skips them)"
+	@echo "       make top-eco-grt top-eco top-eco2-grt top-eco2 top-eco3-grt top-rail-vias top-eco3 top-mesh (TOP_FINAL_FROM=route skips them)"
 	@echo "       make top-power-sources check-power-sources top-route-estimate top-picture top-picture-strip top-picture-strip-routed"
 	@echo "CI:    make ci-flow check-floorplan"
 
@@ -207,7 +207,7 @@ TILE_VIEWS := $(TILE_VIEWS_DIR)/ciu_tile.lef $(TILE_VIEWS_DIR)/ciu_tile_slow.lib
 PLATFORM_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 TOP_EXTRA_LIBS := $(PLATFORM_LIB)/fakeram7_64x256.lib $(PLATFORM_LIB)/fakeram_256x64.lib $(TILE_VIEWS_DIR)/ciu_tile_slow.lib
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-ports top-grt top-hold top-cross top-route top-eco-grt top-eco top-eco2-grt top-eco2 top-eco3-grt top-eco3 top-mesh
+.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-ports top-grt top-hold top-cross top-route top-eco-grt top-eco top-eco2-grt top-eco2 top-eco3-grt top-rail-vias top-eco3 top-mesh
 .PHONY: top-final top-gds top-power-sources check-power-sources
 .PHONY: top-route-estimate top-picture top-picture-strip top-picture-strip-routed
 
@@ -365,9 +365,16 @@ top-eco3-grt: top-eco2
 	$(call check_sdc_log,$(TOP)/logs/6_eco3_fast.log)
 	$(call check_sdc_log,$(TOP)/logs/6_eco3_slow.log)
 
-top-eco3: top-eco3-grt
-	$(call run_stage,$(TOP)/6_eco3.stamp,$(TOP)/6_eco3_grt.odb flow/scripts/eco_route.tcl flow/scripts/route_common.tcl $(TOP_STAGE_SCRIPTS),\
-	    LEVEL=top ECO_REROUTE=all INPUT=$(TOP)/6_eco3_grt.odb OUTPUT=$(TOP)/6_eco3.odb REPORTS=$(TOP)/reports/6_eco3 \
+# Join the first rail past each SRAM's halo to the M5 straps, on the ECO's
+# database before its full route (top_rail_vias.tcl)
+top-rail-vias: top-eco3-grt
+	$(call run_stage,$(TOP)/6_eco3_rails.stamp,$(TOP)/6_eco3_grt.odb flow/scripts/top_rail_vias.tcl $(TOP_STAGE_SCRIPTS),\
+	    INPUT=$(TOP)/6_eco3_grt.odb OUTPUT=$(TOP)/6_eco3_rails.odb \
+	    $(OPENROAD) flow/scripts/top_rail_vias.tcl 2>&1 | tee $(TOP)/logs/6_eco3_rails.log)
+
+top-eco3: top-rail-vias
+	$(call run_stage,$(TOP)/6_eco3.stamp,$(TOP)/6_eco3_rails.odb flow/scripts/eco_route.tcl flow/scripts/route_common.tcl $(TOP_STAGE_SCRIPTS),\
+	    LEVEL=top ECO_REROUTE=all INPUT=$(TOP)/6_eco3_rails.odb OUTPUT=$(TOP)/6_eco3.odb REPORTS=$(TOP)/reports/6_eco3 \
 	    $(OPENROAD) flow/scripts/eco_route.tcl 2>&1 | tee $(TOP)/logs/6_eco3.log)
 
 # The M8 and M9 mesh on a 5 um pitch, on the last ECO round's routed
