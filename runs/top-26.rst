@@ -1,12 +1,13 @@
-Top run 26: a second ECO round, one corner a session (partial sign-off)
-=====================================================================
+Top run 26: a second ECO round, one corner a session
+====================================================
 
 Run top-26 takes run top-25's routed ECO database (``6_eco.odb``) through the
 second ECO round of commit 049599c: ``make -o top-eco -o tile-gds -o
 tile-views top-eco2-grt NUM_CORES=4 TOP_TILE_DEP=`` (FF, then SS on the FF
 session's database), ``top-eco2`` from 17:59, and
-``top-gds top-views`` (mesh, final, GDS and views) from 19:18. It has a
-partial sign-off only (slack and electrical); it is not signed off.
+``top-gds top-views`` (mesh, final, GDS and views) from 19:18. A partial sign-off
+(slack and electrical) came first, then a whole one; it is not signed
+off.
 
 Why
 ---
@@ -96,7 +97,28 @@ top-25 in force)::
   22 and 52 pins, worst 0.425 ns) the count at TT and the worst slew at FF
   are still higher.
 
-Nothing else was run on this top: no other sign-off check, no flat timing,
-layout, scan or hand-off check. The build folder's final database, views
-and GDS are this run's since 19:23; ``build/signoff/ciu_top`` holds run
-top-25's whole sign-off.
+Whole sign-off
+--------------
+
+``signoff run signoff/ciu_top.toml -j 10 --record --out
+build/signoff/ciu_top`` from 20:13 to 21:54 (excerpt in
+``runs/top-26-signoff.txt``, figures in ``runs/signoff.csv``): SIGNOFF
+FAIL, 26 checks passed, ir failed, slack and electrical open with the
+figures above.
+
+- Static drop on VDD: 2.0241% (14.2 mV at ``clkbuf_1_1_1_clk_strip``,
+  333.936, 57.51 um) against 2%, with the same workload power as run
+  top-25 (704.5 mW), which had read 1.9916% at the same buffer. VSS passes.
+- Read per rail from sign-off's ``ir/VDD.voltage.csv``: over the SRAMs'
+  width every rail reads under 3 mV but two, the rail at y 57.51 um above
+  the record SRAMs (14.2 mV over column 2's) and the rail at y 52.65 um
+  above the stack SRAMs (13.1 mV over column 3's). The strip's M5 straps
+  end at the SRAM halo (y 57.492 um above a record SRAM), 0.018 um short of
+  the via enclosure of that first rail, so the rail has no M2-M5 via over
+  the SRAM's width. The next rails up read 1.7 mV.
+- Sign-off's own VDD script, run on a copy of this run's sign-off layout
+  with ``flow/scripts/top_rail_vias.tcl`` applied (58 VDD rails joined):
+  0.97% (6.78 mV at ``clkbuf_6_2__f_clk_strip``, 78.9, 10.5 um).
+
+No flat timing, layout, scan or hand-off check was run on this top. Run
+top-27 takes its routed database further.
