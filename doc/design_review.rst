@@ -214,11 +214,11 @@ not passed.
        clocks (the ``aclk`` group's worst setup +0.3 ps at SS, worst hold
        +6.9 ps at FF). After the two-corner ECO, run top-25 reads the
        ``aclk`` group's setup at -3.4 ps at SS and the scan enable's hold
-       into the ``aclk`` registers' SE pins at -21.1 ps at FF: open. The
-       second ECO round (``top-eco2-grt``) loads one corner a session; on
-       its routed result (run top-26) sign-off's slack check alone reads
-       the ``aclk`` group at +4.4 ps and hold met in both modes at every
-       corner. Open until a whole sign-off run.
+       into the ``aclk`` registers' SE pins at -21.1 ps at FF. The second
+       and third ECO rounds (``top-eco2-grt``, ``top-eco3-grt``) load one
+       corner a session; the whole sign-off of run top-26 and that of run
+       top-27 read no miss between the two clocks and hold met in both
+       modes at every corner. Pass.
    * - F4
      - The scan enable was held by case analysis in both modes at both
        levels, so no mode timed it from its port to the SE pins, the clock
@@ -243,8 +243,8 @@ not passed.
        ``port_hold_<n>``, ``hold_mend_<n>``) at both levels.
      - ``make check-layout-hold-fault`` fails the check with the two new
        kinds at 5% each. The routed tile of run tile-17 reads 1.05% (1,864
-       buffers, 136.0 um2), and the routed top of run top-25 1.29% (1,616
-       cells, 133.1 um2: 1,080 from the repairs, 513 in port chains, 23
+       buffers, 136.0 um2), and the routed top of run top-27 1.35% (1,701
+       cells, 139.7 um2: 1,165 from the repairs, 513 in port chains, 23
        from the mend).
    * - F6
      - The rate goal was measured only on jobs of 10 to 48 steps at T = 2,
@@ -296,10 +296,10 @@ not passed.
        strip's tree with its lead set at SS, and the SRAM inputs' remaining
        hold at FF is met with buffers.
      - Flat timing's skew over all four columns at SS and FF, with the SRAM
-       pins: run top-25 reads 127.1 ps at SS and 57.3 ps at FF over all
+       pins: run top-27 reads 129.7 ps at SS and 58.6 ps at FF over all
        registers, from the earliest tile register to the AXI4-Lite
        registers behind the ``aclk`` gate, which are the latest (open at
-       SS; run top-24: 129.8 and 58.9 ps; run top-18: 246.4 and 150.4 ps).
+       SS; run top-25: 127.1 and 57.3 ps; run top-18: 246.4 and 150.4 ps).
    * - V3
      - Port registers could sit anywhere in a band of up to 60 ps, which put
        them 51.6 ps from their mean against sign-off's 44.4 ps (run top-8).
@@ -372,10 +372,11 @@ not passed.
      - None yet; a status register beside the slave would end it.
      - Sign-off setup on the aclk group: the worst path, from
        ``hit_return/slot_freed`` through a rebuffer and four wire buffers to
-       ``registers/s_axi_rdata[23]``, met with +0.3 ps at SS in run top-24
-       and misses by 3.4 ps in run top-25, after the two-corner ECO (run
-       top-18: +55.8 ps from ``status/hit_event_q``); the status register
-       beside the slave was not built.
+       ``registers/s_axi_rdata[23]``, met with +0.3 ps at SS in run top-24,
+       missed by 3.4 ps in run top-25 after the two-corner ECO, and met in
+       runs top-26 and top-27 after the one-corner rounds (run top-18:
+       +55.8 ps from ``status/hit_event_q``); the status register beside
+       the slave was not built.
    * - W8
      - The middle channel's line runs through column 1's odd stack SRAM and
        its halo in the strip, where a trunk buffer has no site.
@@ -388,10 +389,14 @@ not passed.
        above every record SRAM (PDN-0195), where the dispatcher's output
        registers stand.
      - minor
-     - None yet.
-     - The top's static IR drop on a routed top: run top-25 reads 1.99%
-       on VDD, worst at a strip clock buffer, and 1.53% on VSS, within the
-       top's 2%.
+     - ``top-rail-vias`` carries the M5 straps that end at an SRAM's halo
+       past the first rail above it and copies the straps' via stacks onto
+       that rail: 58 VDD rails above the record and stack SRAMs.
+     - The top's static IR drop on a routed top: run top-26 read 2.02% on
+       VDD, 14.2 mV at a strip clock buffer on the first rail above column
+       2's record SRAM, where every other rail over the SRAMs read under
+       3 mV. With the stage, run top-27 reads 0.98% on VDD, worst beside
+       column 0's record SRAM, and 1.53% on VSS. Pass.
    * - W10
      - The M7 reservation lines up only with the top placed unmirrored in x.
      - minor
@@ -404,7 +409,7 @@ not passed.
      - Hold on the hops rests on the tile pins' 10 ps spread and the
        tiles' own delay.
      - Flat timing's hold at FF on every chain path: every tile-to-tile
-       path meets hold in run top-25 (worst +33.4 ps, all four columns).
+       path meets hold in run top-27 (worst +30.4 ps, all four columns).
    * - W12
      - Small errors in the floorplan notes and a dead conditional in the
        pin placement.

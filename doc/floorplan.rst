@@ -229,10 +229,19 @@ because the tile's view gives those paths more delay than the tile's
 netlist does. A second round, ``top-eco2-grt``, loads one corner a
 session, FF and then SS on the FF session's database, so that the paths
 between the clocks are repaired too, and runs the slew repair again after
-the setup repair; ``top-eco2`` routes the top once more in full.
+the setup repair; ``top-eco2`` routes the top once more in full. A third
+round, ``top-eco3-grt``, again one corner a session, sets the resizer's
+estimate source after reading the extraction, so that the resizer sizes
+on the extracted wires of every net that it leaves alone and on placement
+estimates for those that it changes (the first two rounds' resizer judged
+nets by their pin loads), reads the extraction before the constraints so
+that the port budgets take sign-off's mean clock arrival, and gives loads
+that stay near the slew limit a buffer of their own. ``top-rail-vias``
+then joins the first rail above each SRAM's halo to the M5 straps (see
+Top power grid), and ``top-eco3`` routes the top in full on the guides.
 ``top-mesh`` then adds M8 and M9 strap pairs between the grid's, on a 5 um
 pitch, and the final stage takes that database. Run top-25 went through the
-first round alone (``TOP_MESH_FROM=eco``).
+first round alone (``TOP_MESH_FROM=eco``), run top-26 through two.
 
 The routed tile goes through two ECO stages. ``tile-eco-grt`` and
 ``tile-eco`` repair on the extracted wires and route the tile again in full
@@ -494,6 +503,17 @@ at column 3's odd stack SRAM; with the 5 um mesh on both layers it read
 1.98% and 1.53%. The M7 straps, 0.032 um wide, carry 12.5 ohm/um, and the
 pairs between shorten their runs to the M8 pairs from 10 to 2.5 um at most;
 a 16 um bump pad covers three or four M9 straps of its net instead of one.
+
+pdngen ends the strip's M5 straps at the SRAMs' 2 um halos. Above an SRAM
+the strap's end falls on the first rail of the rows past the halo (y 57.51
+um over the record SRAMs, 52.65 um over the stack SRAMs), 0.018 um short of
+the via's enclosure, so that rail had no M2-M5 via over the SRAM's width:
+sign-off's drop on run top-26 read 14.2 mV on the rail over column 2's
+record SRAM (2.02%) and under 3 mV on every other rail there.
+``top-rail-vias`` carries each such strap end 0.2 um past the rail and
+copies the strap's via stack from the net's next rail onto it (58 VDD
+rails; the VSS rails there are joined already). It runs before the ECO's
+full route, which lays the signal wires around the new shapes.
 
 M7 joins the mesh to the tiles' M6 pins and to the strip's M6 straps. The
 SRAMs get M5 straps over the macro on their M4 pins. The M5 strap pairs are

@@ -8,7 +8,7 @@ reset, power and test the block, and which figures are still estimates. The
 ports, records and registers are in the interface specification.
 
 The tile of this revision is signed off (run tile-17). The top is routed on
-it (run top-25) but not signed off. The section on known limits lists what
+it (run top-27) but not signed off. The section on known limits lists what
 is still open.
 
 Hand-off views
@@ -124,28 +124,28 @@ Drive ``clk`` at 1.125 GHz (888.888 ps) on the west edge. Every port budget
 counts from the mean clock arrival at the block's own registers, and your
 registers that drive or receive a port must be clocked at that arrival. The
 figures below come from sign-off's clock check on the routed top of run
-top-25, with extracted parasitics, counted from the ``clk`` pin.
+top-27, with extracted parasitics, counted from the ``clk`` pin.
 
 ======  ============================  ================  =============================  ================
 Corner  Mean arrival of ``clk`` at    Farthest from     Mean arrival of ``aclk`` at    Farthest from
         its port registers            the mean (limit   its port registers             the mean (limit
                                       44.4 ps)                                         88.9 ps)
 ======  ============================  ================  =============================  ================
-SS      905.0 ps                      20.7 ps           935.9 ps                       2.1 ps
-TT      700.3 ps                      14.2 ps           723.4 ps                       1.7 ps
-FF      581.1 ps                      10.9 ps           599.8 ps                       1.4 ps
+SS      906.8 ps                      22.7 ps           938.3 ps                       2.1 ps
+TT      701.4 ps                      15.9 ps           724.9 ps                       1.6 ps
+FF      582.0 ps                      12.4 ps           601.0 ps                       1.4 ps
 ======  ============================  ================  =============================  ================
 
 The farthest ``clk`` port register is ``column1/slots/entry[38].steps_q[3]``
-at SS and ``hit_return/hit_out_data[32]`` at TT and FF; the 352 ``clk`` and
+at every corner; the 352 ``clk`` and
 56 ``aclk`` port registers all lie within the limit. Your
 clock tree must therefore reach your registers on every port of the block
 at these latencies after the edge that it delivers to the ``clk`` pin. If your
 registers are clocked later than this, the difference is lost from the setup
 budget of the inputs and from the hold margin of the outputs. If they are
 clocked earlier, it is lost from the hold margin of the inputs and from the
-setup budget of the outputs. Run top-25 is not signed off (its setup, hold
-and slew miss, and the scan enable's setup in the shift mode), so these
+setup budget of the outputs. Run top-27 is not signed off (its setup and
+slew miss, and the scan enable's setup in the shift mode), so these
 figures may change with the next routed top.
 
 ``aclk`` is ``clk`` through the clock gate ``aclk_gate``, whose enable is
@@ -226,13 +226,13 @@ tile at ``scan_out[k]``. The chains are set by ``top_scan_chains`` in
 =======================================  ===========================  ========
 Figure                                   Value                        Run
 =======================================  ===========================  ========
-Flip-flops on the eight chains           114,680                      top-25
-Flip-flops a chain                       14,335                       top-25
+Flip-flops on the eight chains           114,680                      top-27
+Flip-flops a chain                       14,335                       top-27
 Strip flip-flops a chain                 1,363                        top-25
 Shift clock                              200 MHz (5 ns) on ``clk``
 =======================================  ===========================  ========
 
-The scan shift simulation of run top-25 shifted every chain of the final
+The scan shift simulation of run top-27 shifted every chain of the final
 netlists of the top and of run tile-17's tile and found every bit as
 expected. Each scan flip-flop (``SDFH``) has an
 inverted output only, so a chain's output is inverted where its flip-flops and
@@ -286,17 +286,17 @@ its M6 pins, and 2.0% in the top.
 Level                  Static drop         Limit        Run
 =====================  ==================  ===========  ====================
 Tile                   0.42%               1.0%         tile-17
-Top, VDD               1.99%               2.0%         top-25
-Top, VSS               1.53%               2.0%         top-25
+Top, VDD               0.98%               2.0%         top-27
+Top, VSS               1.53%               2.0%         top-27
 =====================  ==================  ===========  ====================
 
 The figures, here and in the power table below, are from this revision
 (the tile's the larger of its VDD and VSS drops). By sign-off's default
 for a hardened block, the top's analysis loads each tile instance with the
 tile's own workload power. The top meets its share: its VDD drop is worst
-at a strip clock buffer (``clkbuf_1_1_1_clk_strip``, 333.9, 57.5 um) and its
-VSS drop at column 3's odd stack SRAM, in the south-east corner. The VDD
-figure leaves 0.01 points of the share.
+at a strip clock buffer beside column 0's record SRAM
+(``clkbuf_6_2__f_clk_strip``, 78.9, 10.5 um) and its VSS drop at column 3's
+odd stack SRAM, in the south-east corner.
 
 Power in the workload
 ---------------------
@@ -308,7 +308,7 @@ cycles. Sign-off's power check on it, at TT, reads:
 Level                          Power       Run
 =============================  ==========  ====================
 ``ciu_tile``, one instance     37.49 mW    tile-17
-``ciu_top``, whole block       704.5 mW    top-25
+``ciu_top``, whole block       704.5 mW    top-27
 =============================  ==========  ====================
 
 The top's figure counts each tile instance with the tile's own run, and the
@@ -331,8 +331,8 @@ therefore estimates:
   the same path read -22.0 ps of hold at FF in sign-off and -29.7 ps in
   timing across the hierarchy (``make flat-timing``). The top's ECO holds
   the strip registers that the tiles' outputs reach to 10 ps more hold
-  margin, and on run top-25 flat timing meets hold at FF on every crossing
-  (tile to strip +9.4 ps).
+  margin, and on run top-27 flat timing meets hold at FF on every crossing
+  (tile to strip +8.6 ps).
 
 Inputs
 ------
@@ -372,32 +372,30 @@ The tile of this revision is routed and signed off (run tile-17:
 setup +8.2 ps at SS, hold +4.9 ps at FF, 129.492 x 190.620 um, 24,684 um2,
 inside the die-area goal of 23,650 to 24,900 um2). The top of this
 revision is routed and its sign-off is open on the items below (run
-top-25).
+top-27).
 
 ===========================  ===================================================
 Item                         State
 ===========================  ===================================================
-Top slack                    Setup -127.7 ps at SS (78 endpoints), from
-                             ``hit_out_ready`` through two hold buffers of
-                             the ECO to ``status/hit_event_q``, and -3.4 ps
-                             from ``clk`` into the AXI4-Lite registers; hold
-                             -3.2 ps at FF (2 endpoints); in the shift mode
-                             the scan enable's hold -21.1 ps at FF into the
-                             AXI4-Lite registers' SE pins (run top-25)
-Scan enable                  Setup in the shift mode -7.670 ns at SS,
-                             -5.763 ns at TT and -4.604 ns at FF at the row-3
+Top slack                    Setup -66.3 ps at SS (46 endpoints), from
+                             ``hit_return``'s holding registers to
+                             ``hit_out_data`` through NAND2x1 drivers whose
+                             single loads the last ECO round buffered at
+                             the load; hold met in both modes at every
+                             corner (run top-27)
+Scan enable                  Setup in the shift mode -7.711 ns at SS,
+                             -5.799 ns at TT and -4.641 ns at FF at the row-3
                              tiles' ``scan_en_in``: the enable reaches each
                              row through the tiles below it (1.64 to 1.68 ns
                              a tile at SS, run top-24) behind a line of
                              buffers at the top (design review F7, run
-                             top-25). Until it is mended, the enable does not
+                             top-27). Until it is mended, the enable does not
                              settle within one shift cycle of the port budget
-Top slew                     54 pins over 0.32 ns at SS, 49 at TT and 91 at
-                             FF, the worst 0.550 ns at FF at the inputs of
-                             two buffers that the ECO's setup repair cloned
-                             onto one net, then the D pins of column 0's
-                             slot ``tolerance_q[3]`` registers (run top-25)
-Flat timing                  A skew of 127.1 ps at SS over all registers,
+Top slew                     30 pins over 0.32 ns at SS, 12 at TT and 12
+                             at FF, the worst 0.533 ns at SS at the input of
+                             a load buffer of the last ECO round, 0.356 ns
+                             at FF (run top-27)
+Flat timing                  A skew of 129.7 ps at SS over all registers,
                              from the tile registers to the AXI4-Lite
-                             registers behind the ``aclk`` gate (run top-25)
+                             registers behind the ``aclk`` gate (run top-27)
 ===========================  ===================================================

@@ -27,15 +27,15 @@ ciu_top,bench_row_spread_cycles,6
 ciu_top,bench_short_job_clip_steps_per_12_cycles,16
 ciu_top,bench_stalled_clip_steps_per_12_cycles,16
 ciu_top,bench_work_chain_cycles,5
-ciu_top,cell_area_um2,9258.36
+ciu_top,cell_area_um2,9287.02
 ciu_top,core_area_um2,470642
 ciu_top,die_area_um2,476759
 ciu_top,excepted_endpoints,0
 ciu_top,exceptions,2
-ciu_top,hold_slack_ns,0.005077
+ciu_top,hold_slack_ns,0.005361
 ciu_top,period_ns,0.888888
-ciu_top,power_mw,704.511
-ciu_top,setup_slack_ns,-7.64264
+ciu_top,power_mw,704.542
+ciu_top,setup_slack_ns,-7.71129
 ciu_top,synth_cells,52790
 ciu_top,timed_endpoints,73180
-ciu_top,wire_length_um,1.05409e+06
+ciu_top,wire_length_um,1.05474e+06
