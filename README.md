@@ -152,8 +152,8 @@ top-26), and commits d774346's third round and 70675af's rail stage.
 | Flat timing across the hierarchy | setup and hold met, register skew at most 100 ps | setup met at SS (strip to tile +149.8 ps, tile to strip +448.8 ps, tile to tile +256.4 ps); hold met at FF on every crossing (strip to tile +52.3 ps, tile to strip +8.6 ps, tile to tile +30.4 ps; run top-24: tile to strip -29.7 ps); skew 129.7 ps at SS, 58.6 ps at FF | run top-27, `make flat-timing` |
 | Hand-off views | every view present and agreeing | pass at both levels; the top views' slack agrees with sign-off's to 0.5 ps in every mode and corner | run top-27, `make handoff` |
 
-`.ci/run` on a clean clone of commit e093b16 with an empty HOME passed its 9
-steps in 673 s. Its mutant draw is the one given above. Later commits
+`.ci/run` on a clean clone of commit cc7528c with an empty HOME passed its 9
+steps in 869 s. Its mutant draw is the one given above. Later commits
 change only documents.
 
 ## What is closed and what is open
